@@ -1,0 +1,25 @@
+# Aurochs-FB partition: the specification's limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 48000                      # ceiling: twice the partition's estimate of 24,000
+
+[limits]
+ir_drop_pct = 2.0                  # the partition's share of the 3% static drop; the top has 1%
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clk: 125 MHz, and 50 MHz in scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist", "capture"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
