@@ -276,6 +276,12 @@ is ever lost while ``frame_ready`` is low. The latency from the segment's base
 register in the warp engine to the beat on the bus is 7 cycles at 64 lanes, 8
 at 32 and 10 at 16, counted when ``frame_ready`` is high.
 
+When a strobe finds the block idle, with no row write due and the FIFO empty,
+the first segment's base is registered exactly 5 cycles after the edge that
+samples the strobe. The frame's first beat is then on the bus 12 cycles after
+that edge at 64 lanes, so the testbench measures the segment latency as the
+time from strobe to first beat less 5.
+
 Where requests meet
 -------------------
 
