@@ -1,0 +1,768 @@
+Aurochs-FB plan
+===============
+
+Aurochs-FB builds the binary frames for a 1024 x 384 band of a tilted
+micromirror array in a maskless direct imager. At every stage step it maps each
+mirror through the tilt and through a warp grid, which the host fits to the
+substrate, onto a pixel of the rasterized strip bitmap. The frame leaves for the
+formatter as 1,536 beats of 256 bits. The block is built in IHP SG13G2 at
+125 MHz as the top level ``aurochs_fb`` and four hardened instances of one
+partition, ``fb_gather``. It holds 20 SRAMs, a memory BIST controller with its
+test port, and full scan.
+
+This plan is the specification of the design, with its floorplan and clocking.
+Everything seen at the ports and at the test port registers is defined in
+*Aurochs-FB interface*, which you should read alongside. Its tables are not
+repeated here. The targets are those of *Aurochs-FB: Block Implementation
+Specification*, section Targets.
+
+Names
+-----
+
+============================= =============================================
+item                          name
+============================= =============================================
+top level                     ``aurochs_fb``
+partition                     ``fb_gather``, instances ``u_gather0`` to
+                              ``u_gather3``
+clocks                        ``clk``, ``tck``
+resets                        ``rst_n`` (``clk`` domain), ``trst_n`` (test
+                              port), both active low
+modes                         ``func``, ``bist``, ``shift``, ``capture``
+sizing parameter              ``LANES``, lanes per partition (16, 32 or 64)
+============================= =============================================
+
+The partition is instantiated with no parameter override. Everything that
+differs between the four copies, such as the partition number ``part_id``,
+arrives on pins.
+
+Function
+--------
+
+Units
+~~~~~
+
+================ ========= ====================================================
+unit             level     function
+================ ========= ====================================================
+ingest           top       parses the 64-bit stream into CONFIG, GRID, ROW and
+                           STRIP packets and broadcasts row words and
+                           configuration writes to the partitions on one row
+                           bus
+sequencer        top       on each accepted strobe, issues the frame's 1,536
+                           segments, one every ``64/LANES`` cycles, while the
+                           frame FIFO has room for them
+warp engine      top       interpolates the warp grid, adds the tilt terms and
+                           registers each segment's base and step
+strip buffer     partition four 512x64 SRAMs holding a window of each
+                           bitmap row as a ring
+lane addressing  partition per sub-cycle, the row pair, the word pair, the
+                           four bank addresses and each lane's bit offset
+gather           partition registers the four read words at the macro pins,
+                           aligns both rows and picks each lane's bit
+frame output     top       a FIFO of beats with a bypass into the output
+                           register
+BIST controller  top       one March C- sequencer for all 20 SRAMs
+test port        top       IEEE 1149.1 TAP on ``tck``
+================ ========= ====================================================
+
+Data flow
+~~~~~~~~~
+
+The formatter sends packets on the ingest stream. Configuration writes go to
+shadow registers, which a STRIP packet copies to the working registers. Grid
+words go to the half of the warp memories that belongs to the next strip.
+Bitmap rows are broadcast to the four partitions, and each partition stages the
+five words under its own window and writes them to its strip buffer when the
+ring allows it.
+
+A strobe on ``stage_step`` starts a frame. The sequencer issues the frame's
+segments in order, the warp engine gives each one a base position and a step,
+and each partition gathers its 64 mirrors of the segment from its strip buffer.
+The four 64-bit slices form one beat, which leaves through the frame FIFO.
+
+Frames and segments
+~~~~~~~~~~~~~~~~~~~
+
+A segment is what one beat carries, 256 mirrors of one mirror row. Partition
+``p`` serves mirror columns ``256p`` to ``256p+255``, and in quarter ``q`` of a
+row it contributes the 64 columns from ``256p+64q``. A frame is 384 rows of
+four quarters, 1,536 segments, issued row by row. The bit order on the bus is
+given in *Aurochs-FB interface*, section Frames and segments.
+
+With ``LANES`` = L, a partition handles L mirrors a cycle, so a segment takes
+``64/L`` sub-cycles. L must divide 64. The frame then takes 1,536 cycles at 64
+lanes and 6,144 at 16.
+
+The warp
+~~~~~~~~
+
+The warp engine samples the warp once per segment, at its base, which is
+mirror column ``64q`` of the row. Every lane of the segment then lies a whole
+number of steps from that base. The grid has a west and an east column only,
+so the warp is linear across the band and the base and step are exact along the
+row of mirrors. Along the scan the grid is interpolated between node rows
+``2^S`` rows apart (``S`` is ``GRID_SHIFT``), and here the sampling is an
+approximation. A lane lies up to 831 columns from its base, and with the tilt
+bound below (``|step_y|`` at most 1/64) that is less than 13 bitmap rows.
+Compared with interpolating the grid at every mirror's own row, the error is
+therefore at most::
+
+    E = 13 * D / 2^S   pixels
+
+where ``D`` is the largest change of any node offset between two adjacent node
+rows. You must keep ``D`` below ``2^S / 13`` pixels to hold ``E`` below one
+pixel:
+
+============== ============== =========================================
+``GRID_SHIFT`` node spacing   largest node change for ``E`` < 1 pixel
+============== ============== =========================================
+2              4 rows         0.31 pixel
+3              8 rows         0.62 pixel
+4              16 rows        1.23 pixels
+5              32 rows        2.46 pixels
+6              64 rows        4.92 pixels
+============== ============== =========================================
+
+A fitted substrate distortion changes by far less than this between nodes. The
+reference model uses the same definition, so the testbench compares the RTL
+with it bit for bit whatever the grid holds. The formulas are in
+*Aurochs-FB interface*, section Segment base and step.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Positions carry 8 fractional bits and steps 18 (see *Aurochs-FB interface*,
+section Number formats). A step stored with 18 fractional bits is off by less
+than 2^-18 pixel per column. The farthest lane is 831 columns from its base
+(``256*3 + 63``), so the error it accumulates stays below
+831 x 2^-18 = 0.0032 pixel. That is less than one unit of the position's last
+bit (2^-8 = 0.0039 pixel), because 831 is less than 2^10, the ten extra bits
+of the step. Each lane forms ``(base << 10) + m * step`` at full width and drops
+the fraction once, so no other rounding enters. With 8 fractional bits, as
+first planned, the farthest mirror could be off by 831/512 = 1.6 pixels.
+
+Steps and strips
+~~~~~~~~~~~~~~~~
+
+Every strobe advances the strip's step position, whether or not it starts a
+frame, and each frame keeps the position of its own strobe. After a dropped
+step the next frame therefore lies where the stage is. All per-strip
+configuration is shadowed and switched at a STRIP packet, which carries the
+new strip's frame count. Ingest holds the next STRIP, with ``in_ready`` low,
+until the running strip has had its full count of strobes and their frames are
+done, so the mapping never changes inside a frame. The outcomes are given in *Aurochs-FB interface*,
+sections Steps and Strip changes.
+
+Pipeline and latency
+--------------------
+
+The segment latency is counted in clock edges from the edge that registers the
+segment's base in the warp engine (edge 0) to the edge that puts its beat in the
+frame output register. The first sub-cycle always registers its addresses at
+edge 2, and each later sub-cycle follows one cycle after the one before.
+
+========================================================== ====== ====== ======
+stage                                                      64     32     16
+                                                           lanes  lanes  lanes
+========================================================== ====== ====== ======
+segment base and step registered in the warp engine        0      0      0
+descriptor registered at the partition input               1      1      1
+lane addresses and SRAM addresses of the last sub-cycle    2      3      5
+SRAMs sample the last address                              3      4      6
+read data registered at the macro pins                     4      5      7
+both rows aligned to the segment's first pixel             5      6      8
+lane bits merged, slice registered at the partition output 6      7      9
+beat in the frame output register                          7      8      10
+========================================================== ====== ====== ======
+
+The target is 10 cycles, so at 16 lanes nothing is left. No stage may be added
+to the SRAM paths, and the BIST reaches the memories through their own BIST
+ports rather than through a mux on the functional path.
+
+A completed beat that finds the frame FIFO empty goes straight into the output
+register. Without this bypass the beat would be written to the FIFO first and
+the latency at 16 lanes would be 11 cycles. A beat that finds the FIFO occupied
+waits for ``frame_ready``, and that wait is not part of the latency. The
+sequencer issues a segment only while the FIFO has room for every segment in
+flight. The FIFO must therefore hold at least as many beats as the loop from the
+issue decision to the output register is long, or issue would pause while
+``frame_ready`` is high.
+
+Front-end delay
+~~~~~~~~~~~~~~~
+
+When a strobe finds the block idle, the first segment's base is registered
+exactly 5 cycles after the edge that samples the strobe, so the first beat is on
+the bus 12 cycles after that edge at 64 lanes. The testbench measures the
+segment latency as the time from strobe to first beat less 5 (see
+*Aurochs-FB interface*, section Frame output). The planned split is:
+
+====== =================================================================
+edge   step
+====== =================================================================
+s      ``stage_step`` registered at the port (its input delay is 4.3 ns)
+s+1    strobe judged, step position latched, first segment issued
+s+2    nominal position, grid row and fraction registered, grid address
+       registered when the cell changes
+s+3    warp memories sample the address
+s+4    corner nodes registered
+s+5    base and step registered (edge 0 of the segment)
+====== =================================================================
+
+The terms ``n*STEP``, ``r*ROW`` and ``c*COL`` of the nominal position are kept
+as running sums, so no wide multiplier lies on this path.
+
+Throughput
+----------
+
+At 64 lanes the sequencer issues one segment per cycle, 1,536 cycles a frame.
+Row writes take the gap after a frame's last segment. A partition accepts a row
+commit only when no segment arrived in the ``4 + 64/L`` cycles before, and the
+next commit or segment comes at least 4 cycles later (see *Aurochs-FB
+interface*, section Partition ports). At 64 lanes the first commit therefore
+comes 6 cycles after the last segment, and the next frame's first segment
+another 4 cycles later, 9 cycles more than back-to-back issue. A second row adds
+4 more.
+
+================================================ ================
+case                                             cycles a frame
+================================================ ================
+segments alone                                   1,536
+one row written in the gap (normal operation)    1,545
+two rows written in the gap (warp drift)         1,549
+target, 1,536 plus 1%                            1,551
+================================================ ================
+
+At 1,545 cycles the block builds about 80,900 frames a second. At 16 lanes the
+same gap gives 6,153 cycles, which is 1,538 when scaled to 64 lanes. Warp
+memory reads and grid writes add no cycles. The figure is measured in the
+sustained workload with strobes arriving faster than frames complete.
+
+Strip buffer and ring
+---------------------
+
+Each partition keeps a window of 5 words (320 pixels) of every row, from its own
+window origin ``ORIGINp``. The origin is a pixel address, and the partition
+funnel-shifts the incoming row words by its low six bits as it stages them, so
+the window can start at any pixel. Even rows go to bank pair A (banks 0 and 1)
+and odd rows to pair B (banks 2 and 3). Within a pair, word ``k`` of slot ``s``
+has the linear address ``5s + k``, whose low bit selects the bank. Consecutive
+words therefore lie in different banks, and the rows ``Y`` and ``Y+1`` of a
+sub-cycle lie in different pairs, so one cycle reads both words of both rows
+from the four banks. The mapping is given in *Aurochs-FB interface*, section
+Row writes.
+
+====================================== ===================================
+item                                   size
+====================================== ===================================
+window of a row, per partition         5 words, 320 pixels
+row slots per bank pair                204
+rows in the ring                       2 x 204 = 408
+words used per bank                    510 of 512 (highest address 509)
+time to write one row                  5 words in 3 cycles
+rows staged before writing             2
+====================================== ===================================
+
+Rows are numbered from 0 after each STRIP. Row ``y`` lives in slot
+``(y >> 1) mod 204`` of pair ``y mod 2``, and the partition tracks the newest row
+written, ``N``. A lane that reads a row outside ``N-407`` to ``N`` is a miss.
+
+A staged row ``y`` is written only when ``y <= Ylow + 407``, where ``Ylow`` is
+the lowest row that the last completed frame of the strip could read (0 before
+the first frame). Frames move towards higher rows, so no later frame reads
+below ``Ylow``, and the slot that row ``y`` takes from row ``y-408`` is free.
+Writes take place whenever no frame is being issued, and in the gap after a
+frame's last segment, up to two rows per gap. Rows 0 to 407 of a strip can
+therefore be loaded before its first step. In normal operation one row is
+written per step. The second row per gap lets the ring follow a warp that
+drifts along the strip. A y scale error of 100 ppm needs one extra row every
+10,000 steps, which one row per step could never make up. While a row may not
+yet be written it stays staged, and ``in_ready`` falls once both staging places
+are full.
+
+Warp grid
+---------
+
+The grid of a strip has 2 columns (the band's west and east edges) and 256 node
+rows. A node is a 16-bit x offset and a 16-bit y offset, one 32-bit word. The
+four 256x32 SRAMs at the top hold the nodes by parity. Bank ``2*(g mod 2) + e``
+holds the nodes of grid row ``g`` in column ``e`` (0 west, 1 east), so the four
+corners of any cell lie in four different banks and are read in one cycle. Each
+bank holds 128 nodes of the running strip and 128 of the next one, at address
+``128*h + (g >> 1)`` for half ``h``. A GRID node word holds one grid row and
+writes its west and east nodes to the two banks of that row's parity in one
+cycle. A STRIP swaps the halves.
+
+The four corner nodes of the current cell are kept in registers. The memories
+are read only when a segment falls in a different cell from the segment before
+it, and a grid word is written in a cycle in which its banks are not read. At
+the largest tilt (``|step_y|`` = 1/64, one row per mirror row), a row whose four
+quarters straddle a cell boundary changes cell twice, so the reads per frame
+are about:
+
+============== ================= ===============================
+node spacing   reads per frame   free cycles per frame, 64 lanes
+============== ================= ===============================
+4 rows         480               1,050
+8 rows         240               1,290
+16 rows        120               1,410
+============== ================= ===============================
+
+A whole grid is 256 words, so at a spacing of 4 rows or more it loads within
+one frame at full frame rate. At a spacing of 1 row every segment can change
+cell, and grid words then wait for the gaps between frames, with ``in_ready``
+low. The sustained workload includes a grid load.
+
+Configuration bounds
+--------------------
+
+The configuration is valid when no lane of any frame misses (the miss rules are
+in *Aurochs-FB interface*, section Lanes, window and ring). You keep it valid
+with the following bounds.
+
+Two rows. A sub-cycle reads rows ``Y`` and ``Y+1`` only. Its 64 lanes span
+``63 * |step_y|`` rows, and with ``|step_y| <= 1/64`` that is less than one
+row, so the lanes touch at most two rows whatever the alignment. A whole
+segment then spans less than 831/64 = 13 rows. A lane outside its row pair
+counts as a miss. The first plan allowed a tilt of 16 rows per segment, at which
+64 lanes could touch a third row that the gather does not read.
+
+Two words. A sub-cycle reads window words ``w`` and ``w+1``. The first lane may
+sit on the last pixel of word ``w``, and the last lane must still fall in word
+``w+1``, so ``63 * |step_x| + 1`` must not exceed 65. That gives ``|step_x|``
+at most 64/63, and this plan uses the binary value 65/64 just below it. At 32
+and 16 lanes the same rule allows 2.06 and 4.27, looser than the window, so the
+bound matters only at 64 lanes.
+
+Window. Every lane of every frame of the strip must fall within
+``ORIGINp`` to ``ORIGINp + 319``. A partition's 256 columns cover 256 pixels
+at unit scale, which leaves 64 spare pixels for the scale
+(``255 * (|step_x| - 1)``),
+the tilt's x shift over the frame's rows (``383 * |ROW_X|``), the warp's x range
+and the x drift along the strip. You choose each ``ORIGINp`` per strip.
+
+Resident rows. The rows that one frame reads and the advance to the next frame
+must fit in the ring: the highest row of the next frame must not exceed
+``Ylow + 407``. At one bitmap row per mirror row, a frame covers 384 rows, the
+tilt adds 13 and a step adds 1, so 398 of the 408 rows are used and 10 of the
+24 spare rows remain for the y scale and the warp.
+
+================================ ======================== ====================
+bound                            value                    reason
+================================ ======================== ====================
+``|step_y|``                     at most 1/64             lanes on two rows
+``|step_x|`` at 64 lanes         at most 65/64            lanes in two words
+every lane's pixel               ``ORIGINp`` to           window of 320 pixels
+                                 ``ORIGINp + 319``
+next frame's highest row         at most ``Ylow + 407``   ring of 408 rows
+``STEP_Y``                       0 or more                rows are released at
+                                                          the low end only
+node change between node rows    below ``2^S / 13`` pixel warp error below
+                                                          one pixel
+================================ ======================== ====================
+
+Clocks
+------
+
+``clk`` runs at 125 MHz (8 ns), and at 50 MHz (20 ns) in scan shift. It enters
+at the middle of the south edge. The top builds its tree to its own registers,
+the four warp SRAMs and the four partition clock pins, and balances its
+registers against the insertion delay that the partition timing views give.
+At both levels the SRAM clock pins are tapped early, about 0.8 ns at the slow
+corner, to meet hold at the SRAM inputs (see `SRAM timing`_). The setup
+uncertainty is 0.24 ns and the hold uncertainty 50 ps.
+
+``tck`` runs at 25 MHz (40 ns), asynchronous to ``clk``, and clocks the test
+port only. ``tap_tdo`` is launched on the rising edge of ``tck``. Its output
+budget is half the period, and a launch on the falling edge, as IEEE 1149.1
+draws it, would leave no time at all.
+
+Four signals cross between the clocks:
+
+======================== ========== ===========================================
+signal                   direction  crossing
+======================== ========== ===========================================
+BIST start level         tck to clk two-flop synchronizer and edge detector,
+                                    both reset to 1 by ``rst_n``
+snapshot request         tck to clk level toggled at Update-IR, two-flop
+                                    synchronizer
+snapshot acknowledge     clk to tck level, two-flop synchronizer
+BIST and block status    clk to tck held stable from the acknowledge to the next
+                                    request, sampled without a synchronizer
+======================== ========== ===========================================
+
+Every crossing is bounded by ``set_max_delay`` of one ``clk`` period, 8 ns. The
+status is sampled only after the synchronized acknowledge has changed, at least
+two ``tck`` edges after the data settled, so the bound keeps it stable with
+margin. A request reaches the ``clk`` side within 3 ``clk`` cycles, less than one
+``tck`` cycle, and the acknowledge returns within 3 ``tck`` cycles. The 8
+``tck`` cycles that the host waits after Update-IR (see *Aurochs-FB interface*,
+section Test port) therefore leave margin.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer at the top. The partitions take the synchronized reset on their
+``rst_n`` pin.
+
+=========== ================================ ================================
+reset       clears                           leaves alone
+=========== ================================ ================================
+``rst_n``   the whole ``clk`` domain:        the TAP, the BIST start level
+            ingest, sequencer, warp engine,  and the SRAM contents
+            partitions, frame FIFO, BIST
+            controller and counters
+``trst_n``  the TAP (to Test-Logic-Reset,    the ``clk`` domain, including a
+            with IDCODE) and the BIST start  running BIST
+            level
+=========== ================================ ================================
+
+``rst_n`` alone holds ``in_ready`` and ``frame_valid`` low from its assertion
+until 2 cycles after its release. It aborts a BIST run, which does not restart
+on its own. The start level crosses as a level whose synchronizer and edge
+detector reset to 1, so only a change from 0 to 1 seen after the reset starts a
+run, and the status reports the stale request. After the reset no strip is
+active and the ring is empty, so the old SRAM contents are never read.
+
+The formatter restarts with ``rst_n``. Its first ingest word after the reset
+is a packet header, and its next beat is beat 0 of a frame. The ingest stream
+has no packet marker and the frame bus no frame marker, so if only one side were
+reset neither stream could be realigned.
+
+``trst_n`` alone returns the TAP to Test-Logic-Reset and clears the start
+level. A BIST run in progress goes on to the end.
+
+Minimum lengths:
+
+* ``rst_n`` must stay low for at least 4 ``clk`` cycles. Its assertion clears
+  every ``clk`` register that has a reset at once, through the synchronizer.
+  The flops of the snapshot request's synchronizer have no reset. While the
+  reset is low they load the ``tck`` side's level in two edges, and the request
+  and acknowledge registers behind them take it in two more, so that a request
+  cut by the reset is neither lost nor answered twice.
+* ``trst_n`` must stay low for at least 2 ``tck`` cycles. It clears every
+  ``tck`` register at once, apart from the two flops of the acknowledge
+  synchronizer. These load the ``clk`` side's acknowledge on the two ``tck``
+  edges of the reset, so that the TAP never compares its cleared request with
+  a stale level and reports a snapshot that has not arrived.
+
+The resets may come together or in any order.
+
+Modes
+-----
+
+The four modes are timed by case analysis on static signals.
+
+============= ======= ============= =========== ============= =========
+mode          ``clk`` ``test_mode`` ``scan_en`` BIST enable   ``rst_n``
+============= ======= ============= =========== ============= =========
+``func``      8 ns    0             0           0
+``bist``      8 ns    0             0           1
+``shift``     20 ns   1             1                         1
+``capture``   8 ns    1             0                         1
+============= ======= ============= =========== ============= =========
+
+The BIST enable is the controller's output that drives the partitions'
+``bist_en`` pins. ``tck`` is 40 ns in every mode. In ``shift`` and
+``capture`` the SRAMs are disabled and no scan flop captures their outputs (see
+`Scan`_).
+
+Scan
+----
+
+The design has full scan on ``clk`` with ``sg13g2_sdfrbp`` flops, eight chains
+in each partition and eight at the top, 40 in all. The partition's chains are
+stitched inside the hardened block, so all four instances carry the same
+chains.
+
+============== ======= ======================
+level          chains  scan ports
+============== ======= ======================
+top            8       ``scan_in[7:0]``
+``u_gather0``  8       ``scan_in[15:8]``
+``u_gather1``  8       ``scan_in[23:16]``
+``u_gather2``  8       ``scan_in[31:24]``
+``u_gather3``  8       ``scan_in[39:32]``
+============== ======= ======================
+
+The chains of one level are within 10% of each other in length, and the spread
+across all 40 is reported. Shift runs at 50 MHz and capture at speed.
+
+* Clock gates are ``sg13g2_slgcp_1`` behind their wrapper, with ``scan_en`` on
+  the test enable, so every gated register shifts.
+* The read-data registers sit behind a clock gate that is closed while
+  ``test_mode`` is high and ``scan_en`` low. In capture they keep their
+  shifted-in values, so no scan flop captures an SRAM output, and no gate is put
+  on the SRAM data path.
+* The SRAMs are disabled (``A_MEN`` and ``A_BIST_MEN`` low) while
+  ``test_mode`` is high.
+* The reset synchronizer is bypassed in test mode, and ``rst_n`` is held high in
+  shift and capture.
+* The test port's own ``tck`` registers are not on the chains, because they
+  start and read every test.
+* ``scan_en`` reaches every flop and gets a buffer tree of its own.
+
+Memory BIST
+-----------
+
+The controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+r0) on all 20 macros at once, at 125 MHz, first with a solid background and then
+with a checkerboard. Each partition generates the background from a two-bit
+pattern code, so the BIST bus stays narrow. The controller drives every macro's
+BIST port (``A_BIST_*``, with ``A_BIST_CLK`` on ``clk``) through one register
+stage at each partition input. Each partition compares its four read-data
+registers with the expected word one cycle after the read and keeps a sticky
+fail flag per bank.
+
+The 512-word and 256-word macros share one 9-bit address counter. While its
+high bit is 1, the 256-word macros are idle (``A_BIST_MEN`` low) and their
+compare is masked, so each element visits their words once and in order. If
+they ignored the high bit, address 256 would re-read word 0 and fail a good
+macro.
+
+======================================= ==================
+item                                    cycles
+======================================= ==================
+operations per address                  10
+addresses                               512
+backgrounds                             2
+operations, 10 x 512 x 2                10,240
+with element changes and enable idles   about 10,300
+limit                                   50,000
+======================================= ==================
+
+A start is taken only when the sequencer is idle and the frame FIFO is empty.
+During the run ``in_ready`` is low and strobes are counted as step errors and
+dropped (see *Aurochs-FB interface*, section Memory BIST). The macro needs its
+functional enables idle around a change of ``A_BIST_EN``. Each partition holds
+``A_MEN`` and ``A_WEN`` low for two cycles before and after its own
+``A_BIST_EN`` changes, by gating the registers that drive them rather than the
+pins, and the controller idles its own port for two cycles around each change.
+The run is started and read through the test port, and it must pass in
+simulation on the routed netlist of the whole block.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3.23 x 2.14 mm. Its size is fixed at RTL freeze
+from 63% utilization in each partition and 62% in the top's share. Until then
+the plan assumes the estimates of 1.4 mm\ :sup:`2` per partition and
+1.1 mm\ :sup:`2` for the top.
+
+::
+
+    north
+    +------------------+--+------------------+
+    | u_gather1   MY   |  | u_gather2   R0   |
+    | SRAMs  | logic   |  | logic  | SRAMs   |
+    +------------------+--+------------------+   channels at most 30 um
+    | u_gather0   R0   |  | u_gather3   MY   |
+    | logic  | SRAMs   |  | SRAMs  | logic   |
+    +------+-----------+--+------------------+
+    | TAP  | warp SRAMs, four in a row, R0   |
+    | BIST | warp engine and ingest          |
+    |      | frame FIFO along the south edge |
+    +------+---------------------------------+
+    south
+
+============================================ ============ ============
+item                                         width        height
+============================================ ============ ============
+partition                                    1.60 mm      0.88 mm
+two partition columns and a channel          3.23 mm
+two partition rows, a channel, top strip                  2.14 mm
+die, 6.91 mm\ :sup:`2`, aspect 1.51          3.23 mm      2.14 mm
+============================================ ============ ============
+
+The die is larger than the 6.7 mm\ :sup:`2` of the estimates by the two
+channels.
+
+Partitions
+~~~~~~~~~~
+
+The partitions sit in two columns of two. Each one is about 1.6 x 0.88 mm. Its
+four 512x64 macros are turned a quarter turn, so each is 191 um wide and 784 um
+tall with its pins on a vertical edge. They stand side by side in two facing
+pairs. In the partition's own frame the west macro of a pair is placed R90
+(pins east) and the east one MXR90 (pins west). Between the macros of a pair runs a pin band about 60 um wide that
+holds the read-data, address and BIST compare registers. Pair A (banks 0 and 1)
+lies next to the logic column and pair B beyond it.
+
+============================================ =================
+item                                         size
+============================================ =================
+four turned macros, 4 x 191.34 um            765 um
+two pin bands                                120 um
+logic column                                 715 um
+partition width                              1,600 um
+rows below the macro stack, 880 - 784.5 um   95 um
+macro area                                   0.60 mm\ :sup:`2`
+============================================ =================
+
+The logic column holds lane addressing and the gather. Buses between the bands
+and the logic column run east and west on Metal5 over the macros. Metal5 is the
+only signal layer there, and east-west is its direction, with about 1,860 tracks
+over each macro's 784 um. Unturned macros stacked four high would leave bands of
+about 57 um carrying over 230 horizontal wires each, which does not route, and a
+taller stack would break the 3:2 outline. Pin access on the turned macros is
+checked at the first global route.
+
+At 63% utilization a partition of 1.4 mm\ :sup:`2` holds 0.89 mm\ :sup:`2` of
+cells and macros, which leaves about 0.29 mm\ :sup:`2` for standard cells. At RTL
+freeze the outline is recomputed from the measured cell area in the same way.
+
+=============== ============ ============= =======================
+instance        place        orientation   logic column
+=============== ============ ============= =======================
+``u_gather0``   south-west   R0            west
+``u_gather1``   north-west   MY            east
+``u_gather2``   north-east   R0            west
+``u_gather3``   south-east   MY            east
+=============== ============ ============= =======================
+
+The partitions are mirrored so that each one's logic column lies above its own
+frame slice pins on the south edge.
+
+Top strip
+~~~~~~~~~
+
+The top's share is a strip of about 3.23 x 0.35 mm along the south edge. The
+four warp SRAMs (R0, pins facing south, 417 x 119 um each) sit in its middle,
+with the warp engine and ingest below them. The frame FIFO registers lie along
+the south edge under their pins, and the BIST controller and TAP at the west
+end. The channels between the partitions are plain and at most 30 um wide, and
+carry the top's wires to the north partitions.
+
+Pins
+~~~~
+
+Every formatter pin is on the south edge, in the formatter's order from west to
+east: ``frame_data[0]`` to ``frame_data[127]``, ``frame_valid``,
+``frame_ready``, ``clk``, ``rst_n``, ``stage_step``, ``in_data[0]`` to
+``in_data[63]``, ``in_valid``, ``in_ready``, then ``frame_data[128]`` to
+``frame_data[255]``. These are 327 pins at a pitch of about 10 um. The test port
+and the scan ports, 87 pins, are on the west edge.
+
+A partition has 273 signal pins, all on its south edge. The slice pins lie in
+bit order under the logic column, and the others spread along the rest of the
+edge under the macros, using the rows below the macro stack. In the mirrored
+instances the slice runs east to west, and the top strip restores the
+formatter's order.
+
+Layers
+~~~~~~
+
+================ =================== ==========================================
+level            signal layers       power grid
+================ =================== ==========================================
+``fb_gather``    Metal1 to Metal5    Metal1 rails, Metal5 straps, TopMetal1
+                                     straps that are the supply pins
+``aurochs_fb``   Metal1 to TopMetal1 TopMetal1 and TopMetal2
+================ =================== ==========================================
+
+Crossing on TopMetal1
+~~~~~~~~~~~~~~~~~~~~~
+
+The north partitions reach the top strip through the channel between the rows
+and then on TopMetal1 over the south partition of their column. A south
+partition's abstract blocks TopMetal1 only under its own straps.
+
+================================================== ============
+item                                               figure
+================================================== ============
+TopMetal1 pitch (1.64 um width, 1.64 um spacing)   3.28 um
+tracks across a partition, 1,600 / 3.28            487
+partition straps, at most a quarter of the width   122 tracks
+tracks left for crossing wires                     365
+signal pins of one north partition                 273
+use of the crossing tracks                         75%
+================================================== ============
+
+This holds only with the pins spread over the whole edge. Under a 0.8 mm pin
+edge there would be about 244 tracks before straps for about 300 wires. The
+partition's buses are kept narrow for the same reason: configuration and row
+words share one ingest bus, and the BIST background is generated inside the
+partition. Top wires into a partition get antenna diodes.
+
+Power
+-----
+
+The partition grid has Metal1 rails on the cell rows, Metal5 straps and
+TopMetal1 straps. Once the macros are turned, their Metal4 supply pins run east
+to west, so the Metal5 straps lie along them and are joined to them by vias
+over their length. The TopMetal1 straps run north to south, are the partition's
+supply pins, and may take at most a quarter of its width (see `Crossing on
+TopMetal1`_). The top has its grid on TopMetal1 and TopMetal2, joined to each
+partition's TopMetal1 straps.
+
+Static IR drop is limited to 3% per rail. The drops of the two levels add, so
+the limit is split between them:
+
+================ ==============
+level            static IR drop
+================ ==============
+``fb_gather``    2%
+``aurochs_fb``   1%
+block            3%
+================ ==============
+
+SRAM timing
+-----------
+
+Every path into or out of an SRAM must keep at least 0.3 ns of setup slack in
+``func``. The worst is the read path from a 512x64 macro to its read-data
+register at the slow corner:
+
+================================================= ==========
+item                                              ns
+================================================= ==========
+clock period                                      8.00
+setup uncertainty                                 -0.24
+access, ``A_CLK`` to ``A_DOUT``, with 5% derate   -6.80
+setup of the scan flop                            -0.35
+slack with a balanced clock                       0.61
+early SRAM clock                                  +0.80
+slack before the wire from pin to register        1.41
+required in ``func``                              0.30
+================================================= ==========
+
+The read-data register therefore sits in the pin band, within a few microns of
+its pin. The 256x32 macros at the top have an access of about 5.1 ns and about
+2 ns of slack with a balanced clock.
+
+Every SRAM also needs hold at its inputs that a balanced clock cannot give. The
+512x64 macro needs up to 1.05 ns of hold at ``A_DIN`` and ``A_BIST_DIN`` at the
+slow corner and 0.41 ns at the fast one. Each SRAM clock pin, in the partitions
+and at the top, is therefore clocked about 0.8 ns early at the slow corner,
+rather than repaired with hundreds of delay cells. Together with the clock to
+output delay of the launching register, that covers most of the hold, and the
+few paths left short get delay cells. The paths into the macro give up the same
+0.8 ns of setup, which is why the address, enable and BIST registers also sit
+in the pin band.
+
+Sizes
+-----
+
+The figures below are the estimates that the plan is built on. The measured
+column is filled from the runs.
+
+========================================== ======================= ==================
+item                                       estimate                measured
+========================================== ======================= ==================
+cells per partition at first synthesis     24,000                  not yet measured
+cells at the top at first synthesis        20,000                  not yet measured
+cells as placed                            116,000                 not yet measured
+``LANES``                                  64                      not yet chosen
+outline at RTL freeze                      3.23 x 2.14 mm          not yet measured
+partition outline                          1.60 x 0.88 mm          not yet measured
+utilization                                63% per partition,      not yet measured
+                                           62% at the top
+scan chain lengths                         within 10% per level    not yet measured
+========================================== ======================= ==================
+
+The sign-off ceiling is twice each level's estimate, 48,000 cells for the
+partition and 40,000 for the top. ``LANES`` stays at 64 unless the first
+synthesis of a level exceeds its ceiling. It may then go to 32 or 16, and the
+latency and throughput tables above give the effect.
