@@ -202,16 +202,18 @@ segment latency as the time from strobe to first beat less 5 (see
 edge   step
 ====== =================================================================
 s      ``stage_step`` registered at the port (its input delay is 4.3 ns)
-s+1    strobe judged, step position latched, first segment issued
-s+2    nominal position, grid row and fraction registered, grid address
-       registered when the cell changes
-s+3    warp memories sample the address
-s+4    corner nodes registered
+s+1    strobe judged and first segment issued: nominal position, grid
+       cell and fraction registered, with the grid address when the cell
+       changes
+s+2    warp memories sample the address
+s+3    corner nodes registered
+s+4    west and east offsets interpolated along the scan
 s+5    base and step registered (edge 0 of the segment)
 ====== =================================================================
 
 The terms ``n*STEP``, ``r*ROW`` and ``c*COL`` of the nominal position are kept
-as running sums, so no wide multiplier lies on this path.
+as running sums, so no wide multiplier lies between the strobe and the grid
+address.
 
 Throughput
 ----------
@@ -222,17 +224,17 @@ commit only when no segment arrived in the ``4 + 64/L`` cycles before, and the
 next commit or segment comes at least 4 cycles later (see *Aurochs-FB
 interface*, section Partition ports). At 64 lanes the first commit therefore
 comes 6 cycles after the last segment, and the next frame's first segment
-another 4 cycles later, 9 cycles more than back-to-back issue. A second row adds
-4 more.
+another 4 cycles later, at most 9 cycles more than back-to-back issue. A second
+row adds 4 more.
 
-================================================ ================
-case                                             cycles a frame
-================================================ ================
+================================================ ==========================
+case                                             cycles a frame, at most
+================================================ ==========================
 segments alone                                   1,536
 one row written in the gap (normal operation)    1,545
 two rows written in the gap (warp drift)         1,549
 target, 1,536 plus 1%                            1,551
-================================================ ================
+================================================ ==========================
 
 At 1,545 cycles the block builds about 80,900 frames a second. At 16 lanes the
 same gap gives 6,153 cycles, which is 1,538 when scaled to 64 lanes. Warp
@@ -378,7 +380,7 @@ port only. ``tap_tdo`` is launched on the rising edge of ``tck``. Its output
 budget is half the period, and a launch on the falling edge, as IEEE 1149.1
 draws it, would leave no time at all.
 
-Four signals cross between the clocks:
+Five signals cross between the clocks:
 
 ======================== ========== ===========================================
 signal                   direction  crossing
@@ -388,14 +390,21 @@ BIST start level         tck to clk two-flop synchronizer and edge detector,
 snapshot request         tck to clk level toggled at Update-IR, two-flop
                                     synchronizer
 snapshot acknowledge     clk to tck level, two-flop synchronizer
-BIST and block status    clk to tck held stable from the acknowledge to the next
-                                    request, sampled without a synchronizer
+acknowledge echo         tck to clk the acknowledge as the ``tck`` side sees it,
+                                    two-flop synchronizer reset to 1
+BIST and block status    clk to tck holding registers, sampled without a
+                                    synchronizer
 ======================== ========== ===========================================
 
-Every crossing is bounded by ``set_max_delay`` of one ``clk`` period, 8 ns. The
-status is sampled only after the synchronized acknowledge has changed, at least
-two ``tck`` edges after the data settled, so the bound keeps it stable with
-margin. A request reaches the ``clk`` side within 3 ``clk`` cycles, less than one
+The ``clk`` side loads the holding registers only when a new request has
+arrived and the echo shows that the ``tck`` side has seen the last
+acknowledge. The ``tck`` side takes them only while the acknowledge it sees
+equals its request. The status therefore never changes while it is sampled.
+The echo resets to 1, the opposite of the cleared acknowledge, so after
+``rst_n`` the holding registers keep their contents until the ``tck`` side has
+seen the cleared acknowledge. Every crossing is bounded by ``set_max_delay`` of
+one ``clk`` period, 8 ns, which keeps the status settled long before the
+synchronized acknowledge that qualifies it. A request reaches the ``clk`` side within 3 ``clk`` cycles, less than one
 ``tck`` cycle, and the acknowledge returns within 3 ``tck`` cycles. The 8
 ``tck`` cycles that the host waits after Update-IR (see *Aurochs-FB interface*,
 section Test port) therefore leave margin.
@@ -437,16 +446,20 @@ level. A BIST run in progress goes on to the end.
 Minimum lengths:
 
 * ``rst_n`` must stay low for at least 4 ``clk`` cycles. Its assertion clears
-  every ``clk`` register that has a reset at once, through the synchronizer.
-  The flops of the snapshot request's synchronizer have no reset. While the
-  reset is low they load the ``tck`` side's level in two edges, and the request
-  and acknowledge registers behind them take it in two more, so that a request
-  cut by the reset is neither lost nor answered twice.
-* ``trst_n`` must stay low for at least 2 ``tck`` cycles. It clears every
-  ``tck`` register at once, apart from the two flops of the acknowledge
-  synchronizer. These load the ``clk`` side's acknowledge on the two ``tck``
-  edges of the reset, so that the TAP never compares its cleared request with
-  a stale level and reports a snapshot that has not arrived.
+  the two-flop synchronizer and every ``clk`` register that has a reset at
+  once. The registers without a reset (the clock-gate latches and the data
+  registers behind cleared valid flags) settle on the cleared controls on the
+  following clock edges. The 4 cycles cover the synchronizer's two edges and
+  two more for those registers, with margin for the reset tree across the die,
+  so the whole domain is in a known state before the release, whatever state
+  it started from.
+* ``trst_n`` must stay low for at least 2 ``tck`` cycles. Its assertion clears
+  the TAP, the start level and the ``tck`` side of the snapshot crossing at
+  once. The 2 cycles (80 ns) are longer than the 4 ``clk`` cycles (32 ns) that
+  the ``clk`` side needs to pass the cleared start level and request through its
+  two-flop synchronizers and the registers behind them. The ``clk`` side has
+  therefore seen them before the TAP can leave Test-Logic-Reset, and a start
+  written after the reset always shows as a new rise.
 
 The resets may come together or in any order.
 
