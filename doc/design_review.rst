@@ -1,0 +1,191 @@
+Aurochs-FB design review
+========================
+
+The plan was reviewed before any design work by reading it against the
+block's requirements and working concrete cases through it: area and pins
+against the floorplan, timing budgets across the boundaries and corners, the
+clock and power plans, and the design's own hazards. Findings R1 to R12 come
+from that reading, and S1 to S6 from a second reading of the corrected plan.
+Every finding is fixed in *Aurochs-FB plan* or *Aurochs-FB interface*, and the
+last column names the test or run that must cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The 256x32 macros used only the low 8 bits of the common 9-bit BIST
+       address. In "up r0 w1", address 256 read word 0 again after address 0
+       had been written with 1, and the compare expected 0, so every good warp
+       memory failed.
+     - high
+     - While the address counter's high bit is 1, the 256-word macros are idle
+       (``A_BIST_MEN`` low) and their compare is masked.
+     - bench run bist (RTL and the routed netlist of the whole block), bench
+       run bist_fault (one fault in a 256x32 and one in a 512x64 macro, and
+       exactly those two reported)
+   * - R2
+     - With 8 fractional bits a step is off by up to 1/512 pixel. A y step of
+       0.0100 stored as 3/256 put mirror 831 1.4 rows away from its pixel.
+     - high
+     - Steps carry 18 fractional bits. Each lane forms base plus ``m`` steps at
+       full width and rounds once.
+     - case random, bench run random (largest step magnitudes, every lane of
+       partition 3 compared bit for bit)
+   * - R3
+     - At 16 lanes the last quarter of a beat was merged at edge 9, written to
+       the frame FIFO at 10 and on the bus at 11, one cycle over the latency
+       target.
+     - high at 16 lanes
+     - A completed beat that finds the FIFO empty goes straight into the output
+       register, which gives 7 cycles at 64 lanes and 10 at 16.
+     - bench run workload (``segment_latency`` at the chosen ``LANES``, and
+       once at ``LANES`` = 16 outside sign-off)
+   * - R4
+     - With word-aligned window origins and a tilt of 1/64, a partition's
+       pixels span 261 pixels. For 5 of the 64 alignments that needs a sixth
+       word, and lane 63 read a pixel of another row without any flag. Six-word
+       rows would shrink the ring to 340 rows.
+     - high
+     - The window origin is pixel-granular, and each partition funnel-shifts
+       the row words as it stages them. Tilt, scale and warp are bounded to
+       the 64 spare pixels.
+     - case limits, bench run limits (all 64 values of the origin's low six
+       bits at the largest tilt, one case at the span limit and one just beyond
+       it that must count misses)
+   * - R5
+     - Four unturned 512x64 macros stacked in a partition leave bands of about
+       57 um, each carrying over 230 horizontal wires on about 270 tracks.
+       Metal5 over an unturned macro cannot reach the band, because Metal4 is
+       blocked beneath it.
+     - high
+     - The macros are turned R90 in two facing pairs, with a 60 um pin band in
+       each pair, and the buses run east and west on Metal5 over the macros.
+     - partition global route (no overflow, pin access on the turned macros),
+       floorplan check (orientation and band positions)
+   * - R6
+     - With one row written per step, a y scale error of 100 ppm uses up the
+       ring's spare rows after about 70,000 steps, and frames then read stale
+       slots without a flag.
+     - medium
+     - Rows map to slots by row number, the partition tracks the newest row,
+       up to two rows are written per frame gap, and a read of a row that is
+       not resident gives 0 and counts as a miss.
+     - case limits, bench run limits (a y drift that needs a second row in some
+       gaps, and a withheld row that must count misses)
+   * - R7
+     - A tilted segment spans several bitmap rows and can cross a grid row, so
+       one interpolation at the base differs from one per mirror (4.6 pixels in
+       a worked case).
+     - medium
+     - The warp is defined as sampled once per segment at its base, in the
+       specification and the model alike. The plan bounds the node change
+       against the node spacing so that the physical error stays below one
+       pixel.
+     - case random, bench run random (a grid with a sharp change between node
+       rows, compared bit for bit)
+   * - R8
+     - A BIST start during traffic changed ``A_BIST_EN`` under a live read,
+       dropped the rows accepted during the run and sent March data out as
+       frames.
+     - medium
+     - A start is taken only when the sequencer is idle and the frame FIFO is
+       empty. During the run ``in_ready`` is low and strobes are counted and
+       dropped. Each partition holds ``A_MEN`` and ``A_WEN`` low for two cycles
+       around its own ``A_BIST_EN`` change.
+     - bench run bist_traffic (start requested mid-frame and mid-row, with an
+       assertion on every macro that no access lies within one cycle of an
+       ``A_BIST_EN`` change)
+   * - R9
+     - After ``rst_n`` alone, the start level synchronized from ``tck`` still
+       read 1 and started a second BIST run over incoming traffic.
+     - medium
+     - The start is edge-detected, with the synchronizer and the detector
+       reset to 1, and the status reports the stale request.
+     - bench run resets (``rst_n`` during a run and just after it ends, with no
+       new run until the host writes 0 and then 1)
+   * - R10
+     - The SRAM margins were misstated. Scan-flop setup is 0.35 ns, so the
+       read path keeps about 0.6 ns with a balanced clock. The 512x64 data pins
+       need up to 1.05 ns of hold (slow) and 0.41 ns (fast), and the warp SRAMs
+       had no early clock.
+     - low
+     - Every SRAM clock pin, the warp SRAMs included, is clocked early by
+       design, about 0.8 ns at the slow corner.
+     - SRAM margin script (0.3 ns setup in ``func``), sign-off timing (hold at
+       both corners)
+   * - R11
+     - About 300 wires from each north partition had to cross a south
+       partition on about 250 TopMetal1 tracks under a 0.8 mm pin edge.
+     - low
+     - Rows and configuration share one ingest bus, the BIST background is
+       generated in the partition, and the pins spread along the whole south
+       edge. The plan records 273 partition pins against 365 free tracks.
+     - top global route (no overflow)
+   * - R12
+     - ``tap_tdo`` launched on the falling edge of ``tck`` leaves no time
+       under an output budget of half the period.
+     - medium
+     - ``tap_tdo`` is launched on the rising edge.
+     - sign-off timing (``tap_tdo`` in every mode), bench run bist (reads
+       through the test port)
+   * - S1
+     - At the first plan's tilt of 16 rows per segment, 64 lanes span more
+       than one row and can touch a third row, which the gather does not read.
+     - high
+     - ``|step_y|`` is at most 1/64, so a segment spans at most 13 rows, and a
+       lane outside its row pair counts as a miss.
+     - case limits, bench run limits
+   * - S2
+     - New rows could overwrite rows that the next frame still needs, because
+       two rows enter per gap while one is released. The first 400 rows had no
+       defined time to load.
+     - high
+     - A staged row ``y`` is written only when ``y <= Ylow + 407``, where
+       ``Ylow`` is the lowest row that the last frame could read. Writes are
+       allowed whenever no frame is issued, so rows 0 to 407 load before the
+       first step.
+     - case limits (ring hold-back), bench run limits, bench run workload
+   * - S3
+     - A STRIP packet or a configuration write could change the mapping in the
+       middle of a frame.
+     - medium
+     - All per-strip configuration is shadowed and switched at STRIP. The STRIP
+       carries the strip's frame count and is held, with ``in_ready`` low,
+       until the running strip's steps have all arrived and their frames are
+       done.
+     - case errors, bench run errors
+   * - S4
+     - At full frame rate the warp memories were read nearly every cycle and
+       had almost no free cycles to load the next strip's grid.
+     - medium
+     - The four corner nodes are kept in registers and the memories are read
+       only on a change of cell. Grid words are written in the free cycles, and
+       the workload includes a grid load.
+     - bench run workload (``frame_cycles``)
+   * - S5
+     - After a ``clk`` reset in mid-traffic, neither the ingest stream nor the
+       frame bus could be realigned.
+     - medium
+     - The formatter restarts with ``rst_n``. Its first word after the reset is
+       a packet header and its next beat is beat 0 of a frame.
+     - bench run resets
+   * - S6
+     - Whether a rejected strobe advances the strip's step position was not
+       defined.
+     - low
+     - Every strobe advances the step position, and each frame keeps the
+       position of its own strobe.
+     - case errors, bench run errors
+
+The first reading also worked through the following and found them
+consistent: the strip-buffer addressing (highest bank address 509, and rows
+``Y`` and ``Y+1`` in different pairs across the ring's wrap), the warp grid
+banking, the frame cycles with row writes, the BIST length, the outline
+(3.23 x 2.14 mm), the south-edge pin pitch of about 10 um and the split of the
+IR drop between the levels.
