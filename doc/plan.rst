@@ -202,9 +202,9 @@ segment latency as the time from strobe to first beat less 5 (see
 edge   step
 ====== =================================================================
 s      ``stage_step`` registered at the port (its input delay is 4.3 ns)
-s+1    strobe judged and first segment issued: nominal position, grid
-       cell and fraction registered, with the grid address when the cell
-       changes
+s+1    strobe judged and first segment issued, with its nominal
+       position, grid cell and fraction registered, and the grid address
+       when the cell changes
 s+2    warp memories sample the address
 s+3    corner nodes registered
 s+4    west and east offsets interpolated along the scan
@@ -345,7 +345,7 @@ the tilt's x shift over the frame's rows (``383 * |ROW_X|``), the warp's x range
 and the x drift along the strip. You choose each ``ORIGINp`` per strip.
 
 Resident rows. The rows that one frame reads and the advance to the next frame
-must fit in the ring: the highest row of the next frame must not exceed
+must fit in the ring, so the highest row of the next frame must not exceed
 ``Ylow + 407``. At one bitmap row per mirror row, a frame covers 384 rows, the
 tilt adds 13 and a step adds 1, so 398 of the 408 rows are used and 10 of the
 24 spare rows remain for the y scale and the warp.
@@ -404,10 +404,12 @@ The echo resets to 1, the opposite of the cleared acknowledge, so after
 ``rst_n`` the holding registers keep their contents until the ``tck`` side has
 seen the cleared acknowledge. Every crossing is bounded by ``set_max_delay`` of
 one ``clk`` period, 8 ns, which keeps the status settled long before the
-synchronized acknowledge that qualifies it. A request reaches the ``clk`` side within 3 ``clk`` cycles, less than one
-``tck`` cycle, and the acknowledge returns within 3 ``tck`` cycles. The 8
-``tck`` cycles that the host waits after Update-IR (see *Aurochs-FB interface*,
-section Test port) therefore leave margin.
+synchronized acknowledge that qualifies it.
+
+A request reaches the ``clk`` side within 3 ``clk`` cycles, less than one
+``tck`` cycle, is answered in the next cycle, and the acknowledge returns within
+3 ``tck`` cycles. The 8 ``tck`` cycles that the host waits after Update-IR (see
+*Aurochs-FB interface*, section Test port) therefore leave margin.
 
 Resets
 ------
@@ -419,7 +421,7 @@ synchronizer at the top. The partitions take the synchronized reset on their
 =========== ================================ ================================
 reset       clears                           leaves alone
 =========== ================================ ================================
-``rst_n``   the whole ``clk`` domain:        the TAP, the BIST start level
+``rst_n``   the whole ``clk`` domain, with   the TAP, the BIST start level
             ingest, sequencer, warp engine,  and the SRAM contents
             partitions, frame FIFO, BIST
             controller and counters
@@ -446,13 +448,13 @@ level. A BIST run in progress goes on to the end.
 Minimum lengths:
 
 * ``rst_n`` must stay low for at least 4 ``clk`` cycles. Its assertion clears
-  the two-flop synchronizer and every ``clk`` register that has a reset at
-  once. The registers without a reset (the clock-gate latches and the data
-  registers behind cleared valid flags) settle on the cleared controls on the
-  following clock edges. The 4 cycles cover the synchronizer's two edges and
-  two more for those registers, with margin for the reset tree across the die,
-  so the whole domain is in a known state before the release, whatever state
-  it started from.
+  the two-flop synchronizer and, through it, every ``clk`` register that has a
+  reset at once. The registers without a reset (the clock-gate latches and the
+  data registers behind cleared valid flags) settle on the cleared controls on
+  the following clock edges. The 4 cycles give them at least three edges in
+  reset, with margin for the reset tree across the die, so the whole domain is
+  in a known state before the synchronizer's two release edges begin, whatever
+  state it started from.
 * ``trst_n`` must stay low for at least 2 ``tck`` cycles. Its assertion clears
   the TAP, the start level and the ``tck`` side of the snapshot crossing at
   once. The 2 cycles (80 ns) are longer than the 4 ``clk`` cycles (32 ns) that
@@ -695,7 +697,7 @@ use of the crossing tracks                         75%
 
 This holds only with the pins spread over the whole edge. Under a 0.8 mm pin
 edge there would be about 244 tracks before straps for about 300 wires. The
-partition's buses are kept narrow for the same reason: configuration and row
+partition's buses are kept narrow for the same reason. Configuration and row
 words share one ingest bus, and the BIST background is generated inside the
 partition. Top wires into a partition get antenna diodes.
 
