@@ -199,7 +199,7 @@ adds 1 to the miss counter. Pixels at or beyond ``64*ROW_WORDS`` of a row are 0.
 
 The configuration is valid when no lane of any frame misses. That needs
 ``|step_y| <= 1/64`` (so that 64 lanes span at most two rows),
-``step_x <= 65/64`` at 64 lanes (two words hold the lanes of a sub-cycle), every
+``|step_x| <= 65/64`` at 64 lanes (two words hold the lanes of a sub-cycle), every
 lane's pixel within its partition's 320-pixel window, and every frame's rows
 within the 408 rows of the ring (see `Row writes`_).
 
@@ -232,8 +232,9 @@ Grid writes
 
 The four corner nodes of the current cell are kept in registers, and the grid
 memories are read only when a segment falls in another cell. A GRID node word
-is written in a cycle in which the memories are not read, which leaves
-more than 1,300 free cycles in a frame at a node spacing of 4 rows or more. A
+is written in a cycle in which the memories are not read. At the largest tilt
+that leaves about 1,050 free cycles in a frame at a node spacing of 4 rows, and
+about 1,400 at 16 rows, so a whole grid of 256 words loads within one frame. A
 node word that waits holds ``in_ready`` low.
 
 Steps
