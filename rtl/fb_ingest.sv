@@ -61,9 +61,6 @@ module fb_ingest
   logic [6:0]  words_left;
   logic [8:0]  grid_left;
   logic [7:0]  grid_next_row;
-  logic        pending_valid;
-  logic [63:0] pending_word;
-  logic        pending_next;
   logic        grid_pending_next;
 
   // Working and shadow configuration
@@ -83,51 +80,57 @@ module fb_ingest
   assign next_x0 = shadow_x0;
   assign next_y0 = shadow_y0;
 
-  // Select the header to act on
-  logic        header_present;
-  logic [63:0] header_word;
+  // Decode the header on the bus
   logic [7:0]  header_kind;
   logic [7:0]  grid_first;
   logic [8:0]  grid_count;
   logic        grid_malformed;
 
-  assign header_present = pending_valid || (accept && state == EXPECT_HEADER);
-  assign header_word = pending_valid ? pending_word : in_data;
-  assign header_kind = header_word[63:56];
-  assign grid_first = header_word[23:16];
-  assign grid_count = header_word[8:0];
+  assign header_kind = in_data[63:56];
+  assign grid_first = in_data[23:16];
+  assign grid_count = in_data[8:0];
   assign grid_malformed = (grid_count == 9'd0) || ({1'b0, grid_first} + {1'b0, grid_count} > 10'd256);
 
-  // Decide what the header does now
+  // A header is taken only once it can act. The source holds its word
+  // steady until the transfer, so the word is inspected while in_ready is
+  // low, and a ROW or STRIP that must wait is never taken.
+  logic header_offered;
+  logic header_can_act;
+
+  assign header_offered = state == EXPECT_HEADER && in_valid && !in_ready;
+
+  always_comb begin
+    case (header_kind)
+      KIND_ROW: header_can_act = row_room;
+      KIND_STRIP: header_can_act = strip_allowed && !grid_valid;
+      default: header_can_act = 1'b1;
+    endcase
+  end
+
+  // Act on the header taken
+  logic header_taken;
   logic is_config;
   logic is_grid;
   logic is_row;
   logic is_strip;
   logic is_bad;
-  logic header_waits;
 
-  assign is_config = header_present && header_kind == KIND_CONFIG;
-  assign is_grid = header_present && header_kind == KIND_GRID && !grid_malformed;
-  assign is_row = header_present && header_kind == KIND_ROW;
-  assign is_strip = header_present && header_kind == KIND_STRIP;
-  assign is_bad = header_present && !is_config && !is_grid && !is_row && !is_strip;
-  // A STRIP waits for the last grid word before it, which belongs to the old half
-  logic strip_go;
+  assign header_taken = accept && state == EXPECT_HEADER;
+  assign is_config = header_taken && header_kind == KIND_CONFIG;
+  assign is_grid = header_taken && header_kind == KIND_GRID && !grid_malformed;
+  assign is_row = header_taken && header_kind == KIND_ROW;
+  assign is_strip = header_taken && header_kind == KIND_STRIP;
+  assign is_bad = header_taken && !is_config && !is_grid && !is_row && !is_strip;
 
-  assign strip_go = strip_allowed && !grid_valid;
-  assign header_waits = (is_row && !row_room) || (is_strip && !strip_go);
-
-  assign strip_take = is_strip && strip_go;
-  assign strip_frames = header_word[23:0];
+  assign strip_take = is_strip;
+  assign strip_frames = in_data[23:0];
 
   // Parser state
-  logic row_header_go;
   logic row_word;
   logic row_last_word;
   logic grid_accept;
   logic grid_last_word;
 
-  assign row_header_go = is_row && row_room;
   assign row_word = accept && state == ROW_BODY;
   assign row_last_word = row_word && words_left == 7'd1;
   assign grid_accept = accept && state == GRID_BODY;
@@ -137,14 +140,13 @@ module fb_ingest
     state_next = state;
     if (is_grid) begin
       state_next = GRID_BODY;
-    end else if (row_header_go && cfg_row_words != 7'd0) begin
+    end else if (is_row && cfg_row_words != 7'd0) begin
       state_next = ROW_BODY;
     end else if (row_last_word || grid_last_word) begin
       state_next = EXPECT_HEADER;
     end
   end
 
-  assign pending_next = header_waits;
   assign grid_pending_next = grid_accept || (grid_valid && !grid_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,11 +155,9 @@ module fb_ingest
       words_left <= '0;
       grid_left <= '0;
       grid_next_row <= '0;
-      pending_valid <= 1'b0;
     end else begin
       state <= state_next;
-      pending_valid <= pending_next;
-      if (row_header_go) begin
+      if (is_row) begin
         words_left <= cfg_row_words;
       end else if (row_word) begin
         words_left <= words_left - 7'd1;
@@ -172,12 +172,6 @@ module fb_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_waits) begin
-      pending_word <= header_word;
-    end
-  end
-
   // Hold in_ready low for two cycles after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,14 +181,14 @@ module fb_ingest
     end
   end
 
-  // Predict whether the next word can be taken
+  // Decide whether the next word can be taken
   logic ready_next;
 
   always_comb begin
     case (state_next)
       ROW_BODY: ready_next = 1'b1;
       GRID_BODY: ready_next = !grid_pending_next;
-      default: ready_next = !pending_next && !bist_stop;
+      default: ready_next = header_offered && header_can_act && !bist_stop;
     endcase
   end
 
@@ -206,18 +200,18 @@ module fb_ingest
     end
   end
 
-  assign at_boundary = state == EXPECT_HEADER && !pending_valid && !grid_valid;
+  assign at_boundary = state == EXPECT_HEADER && !in_ready && !grid_valid;
 
   // Broadcast on the row bus
   logic       broadcast;
   logic [1:0] broadcast_kind;
 
-  assign broadcast = is_config || row_header_go || strip_take || row_word;
+  assign broadcast = is_config || is_row || is_strip || row_word;
 
   always_comb begin
     if (row_word) begin
       broadcast_kind = ROW_WORD;
-    end else if (row_header_go) begin
+    end else if (is_row) begin
       broadcast_kind = ROW_START;
     end else if (is_config) begin
       broadcast_kind = ROW_CONFIG;
@@ -234,13 +228,13 @@ module fb_ingest
     end else begin
       row_valid <= broadcast;
       row_kind <= broadcast_kind;
-      row_done <= row_last_word || (row_header_go && cfg_row_words == 7'd0);
+      row_done <= row_last_word || (is_row && cfg_row_words == 7'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (broadcast) begin
-      row_data <= row_word ? in_data : header_word;
+      row_data <= in_data;
     end
   end
 
@@ -264,8 +258,8 @@ module fb_ingest
   logic [7:0]  config_address;
   logic [31:0] config_value;
 
-  assign config_address = header_word[55:48];
-  assign config_value = header_word[31:0];
+  assign config_address = in_data[55:48];
+  assign config_value = in_data[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
