@@ -1,0 +1,61 @@
+# aurochs_fb top flow settings
+
+export DESIGN_NAME = aurochs_fb
+export DESIGN_NICKNAME = aurochs_fb
+export PLATFORM = ihp-sg13g2
+
+TOP_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+COMMON_DIR := $(abspath $(TOP_DIR)../common)
+TOP_DIR := $(abspath $(TOP_DIR))
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(TOP_NETLIST)
+export SDC_FILE ?= $(TOP_SDC)
+
+# Warp grid macros and the partition abstract, with views at every corner
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+WARP_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(WARP_SRAM).lef $(GATHER_ABSTRACT)/fb_gather.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(WARP_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(WARP_SRAM)_slow_1p08V_125C.lib $(GATHER_ABSTRACT)/fb_gather_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(WARP_SRAM)_fast_1p32V_m55C.lib $(GATHER_ABSTRACT)/fb_gather_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(WARP_SRAM)_typ_1p20V_25C.lib $(GATHER_ABSTRACT)/fb_gather_typ.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Outline
+# The die is the planning figure of 3.23 x 2.14 mm until RTL freeze, when it
+# is set from 62% utilization in the top's share and the partition outline.
+# Width and height are whole sites and rows.
+export TOP_WIDTH ?= 3230.4
+export TOP_HEIGHT ?= 2139.48
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 4.8 3.78 $(shell echo "$(TOP_WIDTH) - 4.8" | bc) $(shell echo "$(TOP_HEIGHT) - 3.78" | bc)
+
+# Floorplan
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 4 4
+export TOP_CHANNEL ?= 20
+export TOP_CHANNEL_LIMIT = 30
+export TOP_WARP_GAP ?= 12
+export TOP_WARP_HALO ?= 8
+export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Placement
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PLACE_DENSITY ?= 0.66
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan targets, read by the floorplan check
+export UTILIZATION_TARGET = 62

@@ -1,0 +1,35 @@
+# Top power grid
+
+# Connect the supplies
+# The cells use VDD and VSS, the SRAMs VDD!, VDDARRAY! and VSS!, and the
+# partitions VDD and VSS on their TopMetal1 straps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# Metal1 rails under the rows, TopMetal1 straps up and TopMetal2 straps
+# across, with the block's supply pins on TopMetal2.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partitions' TopMetal1 straps to the TopMetal2 straps above them
+# The partition brings its own straps, so its grid adds vias only and leaves
+# the TopMetal1 tracks between them to the top's signals.
+define_pdn_grid -name partition -macro -cells fb_gather -grid_over_pg_pins -halo 4
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# Cross the warp banks' Metal4 supply pins with Metal5 stripes
+# The stock grid stops above an SRAM, whose supply pins run upright on Metal4.
+define_pdn_grid -name warp_bank -macro -cells RM_IHPSG13_1P_256x32_c2_bm_bist -grid_over_boundary -halo 2
+add_pdn_stripe -grid warp_bank -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
+add_pdn_connect -grid warp_bank -layers {Metal4 Metal5}
+add_pdn_connect -grid warp_bank -layers {Metal5 TopMetal1}
