@@ -1,0 +1,59 @@
+# fb_gather partition flow settings
+
+export DESIGN_NAME = fb_gather
+export DESIGN_NICKNAME = fb_gather
+export PLATFORM = ihp-sg13g2
+
+PARTITION_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+export COMMON_DIR := $(abspath $(PARTITION_DIR)../common)
+PARTITION_DIR := $(abspath $(PARTITION_DIR))
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(FB_NETLIST)
+export SDC_FILE ?= $(FB_SDC)
+
+# Strip buffer macros, with their views at every corner
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Outline
+# The outline is the planning figure until RTL freeze, when it is set from
+# 63% utilization. Rows start one row above the south edge, which carries
+# every pin.
+export FB_WIDTH ?= 1600
+export FB_HEIGHT ?= 880
+export DIE_AREA = 0 0 $(FB_WIDTH) $(FB_HEIGHT)
+export CORE_AREA = 2.4 3.78 $(shell echo "$(FB_WIDTH) - 2.4" | bc) $(shell echo "$(FB_HEIGHT) - 3.78" | bc)
+
+# Floorplan
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FOOTPRINT_TCL = $(PARTITION_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 4 4
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export FB_BAND_WIDTH ?= 60
+export FB_PAIR_GAP ?= 12
+export FB_EAST_MARGIN ?= 6
+export FB_NORTH_MARGIN ?= 4
+export PDN_TCL = $(PARTITION_DIR)/pdn.tcl
+
+# Placement
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PLACE_DENSITY ?= 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+export REMOVE_ABC_BUFFERS = 1

@@ -1,0 +1,68 @@
+# fb_gather partition flow
+
+FB_CONFIG = flow/fb_gather/config.mk
+FB_FLOW = $(BUILD)/fb_gather
+FB_RESULTS = $(FB_FLOW)/results/$(PLATFORM)/fb_gather/base
+FB_STAMPS = $(FB_FLOW)/stamps
+FB_NETLIST = $(abspath $(SYNTH_DIR_fb_gather)/synth.v)
+FB_SDC = $(abspath $(SDC_fb_gather))
+
+# Scripts read by each stage, for the content checks below
+FB_STAGE_2_1_floorplan = $(FB_CONFIG) flow/fb_gather/pins.tcl flow/common/pin_helpers.tcl \
+  flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
+FB_STAGE_2_2_floorplan_macro = flow/fb_gather/macros.tcl
+FB_STAGE_2_3_floorplan_tapcell = flow/common/tapcell.tcl
+FB_STAGE_2_4_floorplan_pdn = flow/fb_gather/pdn.tcl
+FB_STAGE_3_1_place_gp_skip_io = flow/common/scan_stitch.tcl
+FB_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io
+
+FB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FB_CONFIG)) WORK_HOME=$(abspath $(FB_FLOW)) \
+  NUM_CORES=$(NUM_CORES) FB_NETLIST=$(FB_NETLIST) FB_SDC=$(FB_SDC) $(PNR_TOOL_VARS) \
+  $(foreach file,$(sort $(foreach stage,$(FB_STAGES),$(FB_STAGE_$(stage)))),-o $(abspath $(file))) \
+  -o $(abspath $(FB_RESULTS))/1_2_yosys.v -o $(abspath $(FB_RESULTS))/1_2_yosys.sdc
+
+.PHONY: fb_gather-inputs place-fb_gather abstract-fb_gather eqcheck-fb_gather
+
+# Hand the flow its inputs, and drop each stage whose inputs' content changed
+# The flow itself goes by time stamps; a stage is redone here only if the
+# netlist, the constraints or one of its scripts reads differently.
+fb_gather-inputs: $(SYNTH_DIR_fb_gather)/synth.v $(SDC_fb_gather)
+	mkdir -p $(FB_RESULTS) $(FB_STAMPS)
+	if ! cmp -s $(SYNTH_DIR_fb_gather)/synth.v $(FB_RESULTS)/1_2_yosys.v \
+	   || ! cmp -s $(SDC_fb_gather) $(FB_RESULTS)/1_2_yosys.sdc; then \
+	  echo "Netlist or constraints changed: the flow restarts from the floorplan"; \
+	  cp $(SYNTH_DIR_fb_gather)/synth.v $(FB_RESULTS)/1_2_yosys.v; \
+	  cp $(SDC_fb_gather) $(FB_RESULTS)/1_2_yosys.sdc; \
+	  rm -f $(FB_RESULTS)/1_synth.*; \
+	fi
+	$(foreach stage,$(FB_STAGES),\
+	  sum=$$(cat $(FB_STAGE_$(stage)) | md5sum | cut -d' ' -f1); \
+	  if [ "$$(cat $(FB_STAMPS)/$(stage) 2>/dev/null)" != "$$sum" ]; then \
+	    echo "Scripts of $(stage) changed: the flow restarts there"; \
+	    rm -f $(FB_RESULTS)/$(stage).odb; \
+	    echo $$sum > $(FB_STAMPS)/$(stage); \
+	  fi;)
+
+# Placement, then a DEF, a timing report and a picture of the placed partition
+place-fb_gather: fb_gather-inputs
+	@echo "Placing fb_gather in $(FB_FLOW)"
+	$(FB_ORFS) place
+	$(MAKE) --no-print-directory $(FB_FLOW)/fb_gather_placed.def $(FB_FLOW)/place_timing_slow.rpt $(FB_FLOW)/fb_gather_placed.png
+
+$(FB_FLOW)/fb_gather_placed.def: $(FB_RESULTS)/3_place.odb
+	$(call pnr-script,flow/common/write_def.tcl,$(FB_FLOW)/write_def.log,\
+	  ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@))
+
+$(FB_FLOW)/place_timing_slow.rpt: $(FB_RESULTS)/3_place.odb
+	$(call pnr-script,flow/common/report_place.tcl,$(FB_FLOW)/place_timing.log,\
+	  ODB_FILE=$(abspath $<) SDC_FILE=$(abspath $(FB_RESULTS))/3_place.sdc REPORT_FILE=$(abspath $@) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib")
+	grep "Setup WNS" $(FB_FLOW)/place_timing.log
+
+$(FB_FLOW)/fb_gather_placed.png: $(FB_FLOW)/fb_gather_placed.def flow/common/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_512).lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/common/picture.tcl > $(FB_FLOW)/picture.log 2>&1 \
+	  || { tail -20 $(FB_FLOW)/picture.log; exit 1; }
+	@echo "Picture: $@"
