@@ -316,34 +316,22 @@ module fb_gather
     assign read_data[bank] = rdata_q;
   end
 
-  // Align rows Y and Y+1
-  logic         align_swap_even;
-  logic         align_swap_odd;
-  logic         align_row_odd;
-  logic [6:0]   align_rotate;
-  logic [127:0] row_low;
-  logic [127:0] row_high;
-
-  fb_gather_align u_align (
-    .clk(clk),
-    .rst_n(rst_n),
-    .read_data(read_data),
-    .swap_even(align_swap_even),
-    .swap_odd(align_swap_odd),
-    .row_odd(align_row_odd),
-    .rotate(align_rotate),
-    .row_low(row_low),
-    .row_high(row_high)
-  );
-
-  // Lane offsets, hits and misses
+  // Lane offsets and hits
+  logic             align_swap_even;
+  logic             align_swap_odd;
+  logic             align_row_odd;
+  logic             align_flip;
+  logic [6:0]       align_rotate;
   logic             lane_valid;
   logic             lane_last;
   logic [5:0]       lane_first;
+  logic             lane_reverse;
   logic [LANES-1:0] lane_hit;
-  logic [LANES-1:0] lane_upper;
-  logic [6:0]       lane_index [LANES];
-  logic [6:0]       lane_misses;
+  logic [LANES-1:0] lane_prefix;
+  logic [4:0]       lane_local [LANES];
+  logic [6:0]       group_shift [LANES / 8];
+  logic [4:0]       group_edge [LANES / 8];
+  logic [7:0]       merge_split;
 
   fb_lane_offsets #(
     .LANES(LANES)
@@ -369,14 +357,35 @@ module fb_gather
     .align_swap_even(align_swap_even),
     .align_swap_odd(align_swap_odd),
     .align_row_odd(align_row_odd),
+    .align_flip(align_flip),
     .align_rotate(align_rotate),
     .lane_valid(lane_valid),
     .lane_last(lane_last),
     .lane_first(lane_first),
+    .lane_reverse(lane_reverse),
     .lane_hit(lane_hit),
-    .lane_upper(lane_upper),
-    .lane_index(lane_index),
-    .lane_misses(lane_misses)
+    .lane_prefix(lane_prefix),
+    .lane_local(lane_local),
+    .group_shift(group_shift),
+    .group_edge(group_edge),
+    .merge_split(merge_split)
+  );
+
+  // Align the rows of the word pair
+  logic [127:0] row_prefix;
+  logic [127:0] row_suffix;
+
+  fb_gather_align u_align (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read_data(read_data),
+    .swap_even(align_swap_even),
+    .swap_odd(align_swap_odd),
+    .row_odd(align_row_odd),
+    .flip(align_flip),
+    .rotate(align_rotate),
+    .row_prefix(row_prefix),
+    .row_suffix(row_suffix)
   );
 
   // Lane select and slice output
@@ -385,15 +394,18 @@ module fb_gather
   ) u_select (
     .clk(clk),
     .rst_n(rst_n),
-    .row_low(row_low),
-    .row_high(row_high),
+    .row_prefix(row_prefix),
+    .row_suffix(row_suffix),
     .lane_valid(lane_valid),
     .lane_last(lane_last),
     .lane_first(lane_first),
+    .lane_reverse(lane_reverse),
     .lane_hit(lane_hit),
-    .lane_upper(lane_upper),
-    .lane_index(lane_index),
-    .lane_misses(lane_misses),
+    .lane_prefix(lane_prefix),
+    .lane_local(lane_local),
+    .group_shift(group_shift),
+    .group_edge(group_edge),
+    .merge_split(merge_split),
     .slice_valid(slice_valid),
     .slice_data(slice_data),
     .slice_miss(slice_miss)

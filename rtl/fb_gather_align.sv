@@ -7,37 +7,40 @@ module fb_gather_align (
   input  logic         swap_even,
   input  logic         swap_odd,
   input  logic         row_odd,
+  input  logic         flip,
   input  logic [6:0]   rotate,
-  output logic [127:0] row_low,
-  output logic [127:0] row_high
+  output logic [127:0] row_prefix,
+  output logic [127:0] row_suffix
 );
 
   logic [127:0] pair_even;
   logic [127:0] pair_odd;
-  logic [127:0] unaligned_low;
-  logic [127:0] unaligned_high;
-  logic [255:0] doubled_low;
-  logic [255:0] doubled_high;
+  logic         prefix_odd;
+  logic [127:0] unaligned_prefix;
+  logic [127:0] unaligned_suffix;
+  logic [255:0] doubled_prefix;
+  logic [255:0] doubled_suffix;
 
   // Put word w of each pair in the low half
   assign pair_even = swap_even ? {read_data[0], read_data[1]} : {read_data[1], read_data[0]};
   assign pair_odd = swap_odd ? {read_data[2], read_data[3]} : {read_data[3], read_data[2]};
 
-  // Order the pairs as rows Y and Y+1
-  assign unaligned_low = row_odd ? pair_odd : pair_even;
-  assign unaligned_high = row_odd ? pair_even : pair_odd;
+  // Row Y is in the odd pair when Y is odd; the prefix row is Y+1 when flipped
+  assign prefix_odd = row_odd ^ flip;
+  assign unaligned_prefix = prefix_odd ? pair_odd : pair_even;
+  assign unaligned_suffix = prefix_odd ? pair_even : pair_odd;
 
-  // Rotate so that bit 0 is the lowest lane's pixel
-  assign doubled_low = {unaligned_low, unaligned_low} >> rotate;
-  assign doubled_high = {unaligned_high, unaligned_high} >> rotate;
+  // Rotate so that bit 0 is the lowest offset that can hit
+  assign doubled_prefix = {unaligned_prefix, unaligned_prefix} >> rotate;
+  assign doubled_suffix = {unaligned_suffix, unaligned_suffix} >> rotate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_low <= '0;
-      row_high <= '0;
+      row_prefix <= '0;
+      row_suffix <= '0;
     end else begin
-      row_low <= doubled_low[127:0];
-      row_high <= doubled_high[127:0];
+      row_prefix <= doubled_prefix[127:0];
+      row_suffix <= doubled_suffix[127:0];
     end
   end
 

@@ -1,54 +1,90 @@
 // Lane select and slice output
 
-module fb_gather_select
-#(
+module fb_gather_select #(
   parameter int LANES = fb_pkg::LANES
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [127:0]     row_low,
-  input  logic [127:0]     row_high,
+  input  logic [127:0]     row_prefix,
+  input  logic [127:0]     row_suffix,
   input  logic             lane_valid,
   input  logic             lane_last,
   input  logic [5:0]       lane_first,
+  input  logic             lane_reverse,
   input  logic [LANES-1:0] lane_hit,
-  input  logic [LANES-1:0] lane_upper,
-  input  logic [6:0]       lane_index [LANES],
-  input  logic [6:0]       lane_misses,
+  input  logic [LANES-1:0] lane_prefix,
+  input  logic [4:0]       lane_local [LANES],
+  input  logic [6:0]       group_shift [LANES / 8],
+  input  logic [4:0]       group_edge [LANES / 8],
+  input  logic [7:0]       merge_split,
   output logic             slice_valid,
   output logic [63:0]      slice_data,
   output logic [6:0]       slice_miss
 );
 
   localparam int SUBCYCLES = 64 / LANES;
+  localparam int GROUPS = LANES / 8;
+  localparam int LEVELS = $clog2(LANES);
 
-  logic [LANES-1:0] lane_bit;
-  logic [6:0]       miss_total;
-  logic [6:0]       miss_sum_q;
+  // Merge the rows at the boundary offset
+  logic [127:0] merged;
+  logic         edge_bit;
 
-  // Select one bit of 128 with a tree of 2:1 multiplexers
-  function automatic logic pick(input logic [127:0] bits, input logic [6:0] index);
-    logic [127:0] level;
-    level = bits;
-    for (int stage = 0; stage < 7; stage++) begin
-      for (int node = 0; node < (64 >> stage); node++) begin
-        level[node] = index[stage] ? level[2 * node + 1] : level[2 * node];
-      end
-    end
-    return level[0];
-  endfunction
-
-  // Pick each lane's pixel from its row
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_bit
-    logic from_low;
-    logic from_high;
-
-    assign from_low = pick(row_low, lane_index[lane]);
-    assign from_high = pick(row_high, lane_index[lane]);
-    assign lane_bit[lane] = lane_hit[lane] && (lane_upper[lane] ? from_high : from_low);
+  for (genvar place = 0; place < 128; place++) begin : g_merge
+    assign merged[place] = (8'(place) < merge_split) ? row_prefix[place] : row_suffix[place];
   end
 
+  assign edge_bit = row_prefix[merge_split[6:0]];
+
+  // Cut a 32-pixel window for each group of eight lanes
+  logic [31:0]  window [GROUPS];
+  logic [255:0] doubled [GROUPS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_window
+    assign doubled[group] = {merged, merged} >> group_shift[group];
+    assign window[group] = doubled[group][31:0];
+  end
+
+  // Pick each lane's pixel from its group window
+  // A prefix lane on the boundary offset takes its pixel from the prefix
+  // row, because the merged row holds the suffix row there.
+  logic [LANES-1:0] column_bit;
+  logic [LANES-1:0] lane_bit;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pick
+    logic on_edge;
+
+    assign on_edge = lane_prefix[lane] && (lane_local[lane] == group_edge[lane / 8]);
+    assign column_bit[lane] = lane_hit[lane]
+                              && (on_edge ? edge_bit : window[lane / 8][lane_local[lane]]);
+  end
+
+  // Return to lane order
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_order
+    assign lane_bit[lane] = lane_reverse ? column_bit[LANES - 1 - lane] : column_bit[lane];
+  end
+
+  // Count the lanes that hit in a balanced tree
+  logic [6:0] partial_count [LEVELS + 1][LANES];
+  logic [6:0] lane_misses;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_count_leaf
+    assign partial_count[0][lane] = 7'(lane_hit[lane]);
+  end
+
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_count_level
+    for (genvar node = 0; node < (LANES >> level); node++) begin : g_count_node
+      assign partial_count[level][node] = partial_count[level - 1][2 * node]
+                                          + partial_count[level - 1][2 * node + 1];
+    end
+  end
+
+  assign lane_misses = 7'(LANES) - partial_count[LEVELS][0];
+
   // Add the misses of earlier sub-cycles
+  logic [6:0] miss_total;
+  logic [6:0] miss_sum_q;
+
   assign miss_total = (lane_first == 6'd0) ? lane_misses : miss_sum_q + lane_misses;
 
   always_ff @(posedge clk or negedge rst_n) begin

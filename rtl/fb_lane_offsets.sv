@@ -1,7 +1,6 @@
 // Lane offsets and hits
 
-module fb_lane_offsets
-#(
+module fb_lane_offsets #(
   parameter int LANES = fb_pkg::LANES
 ) (
   input  logic               clk,
@@ -25,19 +24,69 @@ module fb_lane_offsets
   output logic               align_swap_even,
   output logic               align_swap_odd,
   output logic               align_row_odd,
+  output logic               align_flip,
   output logic [6:0]         align_rotate,
   output logic               lane_valid,
   output logic               lane_last,
   output logic [5:0]         lane_first,
+  output logic               lane_reverse,
   output logic [LANES-1:0]   lane_hit,
-  output logic [LANES-1:0]   lane_upper,
-  output logic [6:0]         lane_index [LANES],
-  output logic [6:0]         lane_misses
+  output logic [LANES-1:0]   lane_prefix,
+  output logic [4:0]         lane_local [LANES],
+  output logic [6:0]         group_shift [LANES / 8],
+  output logic [4:0]         group_edge [LANES / 8],
+  output logic [7:0]         merge_split
 );
 
-  localparam int GROUPS = (LANES + 7) / 8;
+  localparam int GROUPS = LANES / 8;
+  localparam int LEVELS = $clog2(LANES);
 
-  // Stage 3 scalars
+  // Stage 2 to 3: ring residency of rows Y and Y+1
+  logic signed [19:0] row_distance;
+  logic               resident_low;
+  logic               resident_high;
+
+  assign row_distance = $signed({3'b000, newest_row}) - 20'(issue_row);
+  assign resident_low = resident_any && !issue_row[17]
+                        && !row_distance[19] && (row_distance <= 20'sd407);
+  assign resident_high = resident_any && (issue_row >= -18'sd1)
+                         && (row_distance >= 20'sd1) && (row_distance <= 20'sd408);
+
+  // Stage 2 to 3: window bounds on a lane's column offset
+  // A lane hits when its offset from the lowest lane lies in
+  // [bound_low, bound_high); both are clamped to 0..256, past the largest
+  // offset of 252.
+  logic signed [19:0] word_start;
+  logic signed [19:0] low_limit;
+  logic signed [19:0] high_limit;
+  logic [8:0]         bound_low;
+  logic [8:0]         bound_high;
+  logic [6:0]         rotate;
+
+  function automatic logic [8:0] clamp_limit(input logic signed [19:0] limit);
+    if (limit[19]) begin
+      return 9'd0;
+    end else if (limit > 20'sd256) begin
+      return 9'd256;
+    end else begin
+      return limit[8:0];
+    end
+  endfunction
+
+  assign word_start = issue_column - $signed({12'd0, issue_word, 6'd0});
+  assign low_limit = -word_start;
+  assign high_limit = 20'sd128 - word_start;
+  assign bound_low = clamp_limit(low_limit);
+  assign bound_high = clamp_limit(high_limit);
+
+  // Rotate the rows so that bit 0 is offset bound_low
+  assign rotate = word_start[19] ? 7'd0 : word_start[6:0];
+
+  // Stage 2 to 3: step multiples 0..7
+  function automatic logic [22:0] multiple(input logic [20:0] step, input int factor);
+    return 23'(step) * 23'(factor);
+  endfunction
+
   logic               valid_3;
   logic               last_3;
   logic [5:0]         first_3;
@@ -55,61 +104,6 @@ module fb_lane_offsets
   logic [17:0]        fraction_y_3;
   logic [22:0]        multiple_x_3 [8];
   logic [22:0]        multiple_y_3 [8];
-
-  // Stage 4 lanes and scalars
-  logic               valid_4;
-  logic               last_4;
-  logic [5:0]         first_4;
-  logic               resident_low_4;
-  logic               resident_high_4;
-  logic [8:0]         bound_low_4;
-  logic [8:0]         bound_high_4;
-  logic               reverse_x_4;
-  logic               reverse_y_4;
-  logic [7:0]         offset_x_4 [LANES];
-  logic [LANES-1:0]   same_row_4;
-  logic [LANES-1:0]   next_row_4;
-
-  // Stage 2 to 3: ring residency of rows Y and Y+1
-  logic signed [19:0] row_distance;
-  logic               resident_low;
-  logic               resident_high;
-
-  assign row_distance = $signed({3'b000, newest_row}) - 20'(issue_row);
-  assign resident_low = resident_any && !issue_row[17]
-                        && !row_distance[19] && (row_distance <= 20'sd407);
-  assign resident_high = resident_any && (issue_row >= -18'sd1)
-                         && (row_distance >= 20'sd1) && (row_distance <= 20'sd408);
-
-  // Stage 2 to 3: window bounds on a lane's column offset
-  logic signed [19:0] word_start;
-  logic signed [19:0] low_limit;
-  logic signed [19:0] high_limit;
-  logic [8:0]         bound_low;
-  logic [8:0]         bound_high;
-
-  assign word_start = issue_column - $signed({12'd0, issue_word, 6'd0});
-  assign low_limit = -word_start;
-  assign high_limit = 20'sd128 - word_start;
-
-  // Clamp both limits to 0..256, beyond the largest offset of 252
-  function automatic logic [8:0] clamp_limit(input logic signed [19:0] limit);
-    if (limit[19]) begin
-      return 9'd0;
-    end else if (limit > 20'sd256) begin
-      return 9'd256;
-    end else begin
-      return limit[8:0];
-    end
-  endfunction
-
-  assign bound_low = clamp_limit(low_limit);
-  assign bound_high = clamp_limit(high_limit);
-
-  // Stage 2 to 3: step multiples 0..7
-  function automatic logic [22:0] multiple(input logic [20:0] step, input int factor);
-    return 23'(step) * 23'(factor);
-  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,7 +135,7 @@ module fb_lane_offsets
         resident_high_3 <= resident_high;
         bound_low_3 <= bound_low;
         bound_high_3 <= bound_high;
-        rotate_3 <= word_start[6:0];
+        rotate_3 <= rotate;
         swap_even_3 <= issue_swap_even;
         swap_odd_3 <= issue_swap_odd;
         row_odd_3 <= issue_row[0];
@@ -157,23 +151,41 @@ module fb_lane_offsets
     end
   end
 
-  // Stage 3 to 4: group bases f + 8a*step, shared by eight lanes each
-  logic [25:0] group_x [GROUPS];
-  logic [25:0] group_y [GROUPS];
+  // Stage 3 to 4: column offsets as group base plus offset within the group
+  // Lane n = 8a+b lies n steps above the lowest lane. Eight lanes span at
+  // most 28 pixels, so the offset within a group fits in five bits.
+  logic [25:0] group_sum [GROUPS];
+  logic [22:0] local_sum [LANES];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign group_x[group] = 26'(fraction_x_3) + (26'(multiple_x_3[group]) << 3);
-    assign group_y[group] = 26'(fraction_y_3) + (26'(multiple_y_3[group]) << 3);
+    assign group_sum[group] = 26'(fraction_x_3) + (26'(multiple_x_3[group]) << 3);
   end
 
-  // Stage 3 to 4: lane n sits n steps above the lowest lane
-  logic [25:0] lane_x [LANES];
-  logic [25:0] lane_y [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_sum
-    assign lane_x[lane] = group_x[lane / 8] + 26'(multiple_x_3[lane % 8]);
-    assign lane_y[lane] = group_y[lane / 8] + 26'(multiple_y_3[lane % 8]);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_local
+    assign local_sum[lane] = 23'(group_sum[lane / 8][17:0]) + multiple_x_3[lane % 8];
   end
+
+  // Stage 3 to 4: row offsets, only 0 and 1 matter
+  logic [25:0] row_sum [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_row_sum
+    assign row_sum[lane] = 26'(fraction_y_3) + (26'(multiple_y_3[lane / 8]) << 3)
+                           + 26'(multiple_y_3[lane % 8]);
+  end
+
+  logic               valid_4;
+  logic               last_4;
+  logic [5:0]         first_4;
+  logic               resident_low_4;
+  logic               resident_high_4;
+  logic [8:0]         bound_low_4;
+  logic [8:0]         bound_high_4;
+  logic               reverse_x_4;
+  logic               reverse_y_4;
+  logic [7:0]         group_base_4 [GROUPS];
+  logic [4:0]         local_4 [LANES];
+  logic [LANES-1:0]   same_row_4;
+  logic [LANES-1:0]   next_row_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,11 +201,15 @@ module fb_lane_offsets
       align_swap_even <= 1'b0;
       align_swap_odd <= 1'b0;
       align_row_odd <= 1'b0;
+      align_flip <= 1'b0;
       align_rotate <= '0;
       same_row_4 <= '0;
       next_row_4 <= '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_base_4[group] <= '0;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
-        offset_x_4[lane] <= '0;
+        local_4[lane] <= '0;
       end
     end else begin
       valid_4 <= valid_3;
@@ -209,71 +225,147 @@ module fb_lane_offsets
         align_swap_even <= swap_even_3;
         align_swap_odd <= swap_odd_3;
         align_row_odd <= row_odd_3;
+        align_flip <= reverse_x_3 ^ reverse_y_3;
         align_rotate <= rotate_3;
+        for (int group = 0; group < GROUPS; group++) begin
+          group_base_4[group] <= group_sum[group][25:18];
+        end
         for (int lane = 0; lane < LANES; lane++) begin
-          offset_x_4[lane] <= lane_x[lane][25:18];
-          same_row_4[lane] <= (lane_y[lane][25:18] == 8'd0);
-          next_row_4[lane] <= (lane_y[lane][25:18] == 8'd1);
+          local_4[lane] <= local_sum[lane][22:18];
+          same_row_4[lane] <= (row_sum[lane][25:18] == 8'd0);
+          next_row_4[lane] <= (row_sum[lane][25:18] == 8'd1);
         end
       end
     end
   end
 
-  // Stage 4 to 5: undo the lane order of a negative step
-  logic [7:0]       column_offset [LANES];
+  // Stage 4 to 5: put the rows in the lane order of the columns
+  // Ordered by column, the lanes of one row come before those of the other:
+  // the prefix row is Y when both steps have the same sign, else Y+1.
+  logic             same_order;
   logic [LANES-1:0] same_row;
   logic [LANES-1:0] next_row;
-  logic [LANES-1:0] hit;
-  logic [6:0]       hit_count;
+  logic [LANES-1:0] prefix;
+  logic [LANES-1:0] suffix;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_hit
-    assign column_offset[lane] = reverse_x_4 ? offset_x_4[LANES - 1 - lane] : offset_x_4[lane];
-    assign same_row[lane] = reverse_y_4 ? same_row_4[LANES - 1 - lane] : same_row_4[lane];
-    assign next_row[lane] = reverse_y_4 ? next_row_4[LANES - 1 - lane] : next_row_4[lane];
-    assign hit[lane] = ({1'b0, column_offset[lane]} >= bound_low_4)
-                       && ({1'b0, column_offset[lane]} < bound_high_4)
+  assign same_order = (reverse_x_4 == reverse_y_4);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_order
+    assign same_row[lane] = same_order ? same_row_4[lane] : same_row_4[LANES - 1 - lane];
+    assign next_row[lane] = same_order ? next_row_4[lane] : next_row_4[LANES - 1 - lane];
+    assign prefix[lane] = same_order ? same_row[lane] : next_row[lane];
+    assign suffix[lane] = same_order ? next_row[lane] : same_row[lane];
+  end
+
+  // Stage 4 to 5: hits against group bounds
+  logic [5:0]       group_low [GROUPS];
+  logic [5:0]       group_high [GROUPS];
+  logic [LANES-1:0] hit;
+
+  function automatic logic [5:0] clamp_group(input logic [8:0] bound, input logic [7:0] base);
+    logic signed [9:0] difference;
+    difference = $signed({1'b0, bound}) - $signed({2'b00, base});
+    if (difference[9]) begin
+      return 6'd0;
+    end else if (difference > 10'sd32) begin
+      return 6'd32;
+    end else begin
+      return difference[5:0];
+    end
+  endfunction
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_bounds
+    assign group_low[group] = clamp_group(bound_low_4, group_base_4[group]);
+    assign group_high[group] = clamp_group(bound_high_4, group_base_4[group]);
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
+    assign hit[lane] = ({1'b0, local_4[lane]} >= group_low[lane / 8])
+                       && ({1'b0, local_4[lane]} < group_high[lane / 8])
                        && ((same_row[lane] && resident_low_4) || (next_row[lane] && resident_high_4));
   end
 
-  // Count the lanes that hit in a balanced tree
-  localparam int LEVELS = $clog2(LANES);
+  // Stage 4 to 5: offset of the first suffix lane, where the rows meet
+  logic [LANES-1:0]  suffix_seen;
+  logic [LANES-1:0]  suffix_first;
+  logic [GROUPS-1:0] group_first;
+  logic [4:0]        split_local;
+  logic [7:0]        split_base;
+  logic [8:0]        split;
+  logic signed [9:0] split_place;
 
-  logic [6:0] partial_count [LEVELS + 1][LANES];
+  logic [LANES-1:0]  seen_level [LEVELS + 1];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_count_leaf
-    assign partial_count[0][lane] = 7'(hit[lane]);
+  // Mark the lanes after a suffix lane with a prefix OR
+  assign seen_level[0] = suffix << 1;
+  for (genvar level = 0; level < LEVELS; level++) begin : g_seen
+    assign seen_level[level + 1] = seen_level[level] | (seen_level[level] << (1 << level));
+  end
+  assign suffix_seen = seen_level[LEVELS];
+  assign suffix_first = suffix & ~suffix_seen;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_first
+    assign group_first[group] = |suffix_first[group * 8 +: 8];
   end
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_count_level
-    for (genvar node = 0; node < (LANES >> level); node++) begin : g_count_node
-      assign partial_count[level][node] = partial_count[level - 1][2 * node]
-                                          + partial_count[level - 1][2 * node + 1];
+  always_comb begin
+    split_local = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      split_local = split_local | (suffix_first[lane] ? local_4[lane] : 5'd0);
+    end
+    split_base = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      split_base = split_base | (group_first[group] ? group_base_4[group] : 8'd0);
     end
   end
 
-  assign hit_count = partial_count[LEVELS][0];
+  assign split = 9'(split_base) + 9'(split_local);
+  assign split_place = $signed({1'b0, split}) - $signed({1'b0, bound_low_4});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
       lane_last <= 1'b0;
       lane_first <= '0;
+      lane_reverse <= 1'b0;
       lane_hit <= '0;
-      lane_upper <= '0;
-      lane_misses <= '0;
+      lane_prefix <= '0;
+      merge_split <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_index[lane] <= '0;
+        lane_local[lane] <= '0;
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        group_shift[group] <= '0;
+        group_edge[group] <= '0;
       end
     end else begin
       lane_valid <= valid_4;
       if (valid_4) begin
         lane_last <= last_4;
         lane_first <= first_4;
+        lane_reverse <= reverse_x_4;
         lane_hit <= hit;
-        lane_upper <= next_row;
-        lane_misses <= 7'(LANES) - hit_count;
-        for (int lane = 0; lane < LANES; lane++) begin
-          lane_index[lane] <= column_offset[lane][6:0];
+        lane_prefix <= prefix;
+        lane_local <= local_4;
+
+        // Place the row boundary in the aligned rows
+        if (suffix == '0 || split_place > 10'sd128) begin
+          merge_split <= 8'd128;
+        end else if (split_place[9]) begin
+          merge_split <= 8'd0;
+        end else begin
+          merge_split <= split_place[7:0];
+        end
+
+        // Offset of each group in the aligned rows, and its lane at the boundary
+        for (int group = 0; group < GROUPS; group++) begin
+          group_shift[group] <= 7'(group_base_4[group] - 8'(bound_low_4));
+          if (suffix != '0 && split >= 9'(group_base_4[group])
+              && split < 9'(group_base_4[group]) + 9'd31) begin
+            group_edge[group] <= 5'(split - 9'(group_base_4[group]));
+          end else begin
+            group_edge[group] <= 5'd31;
+          end
         end
       end
     end

@@ -212,11 +212,20 @@ def valid_segment(rng, model, part, tilt=True):
     """A segment whose lanes fall in the window and in resident rows."""
     newest = model.newest if model.newest is not None else 0
     oldest = max(0, newest - RING_ROWS + 1)
-    step_x = (1 << 18) + rng.randint(-(1 << 12), 1 << 12)
-    step_y = rng.randint(-(1 << 12), 1 << 12) if tilt else 0
-    span = 64 * step_x >> 18
+    scale = rng.random()
+    if scale < 0.5:
+        step_x = (1 << 18) + rng.randint(-(1 << 12), 1 << 12)
+    elif scale < 0.8:
+        step_x = rng.randint(1 << 14, (1 << 18) + (1 << 12))
+    else:
+        step_x = rng.randint(1 << 18, 1 << 19)
+    if rng.random() < 0.3:
+        step_x = -step_x
+    step_y = rng.choice([rng.randint(-(1 << 12), 1 << 12), rng.randint(-(1 << 13), 1 << 13)]) if tilt else 0
+    span = 64 * abs(step_x) >> 18
     start = model.origin + rng.randint(0, WINDOW_PIXELS - span - 2)
-    base_x = ((start << 8) - ((256 * part * step_x) >> 10)) + rng.randint(0, 255)
+    anchor = start if step_x >= 0 else start + span
+    base_x = ((anchor << 8) - ((256 * part * step_x) >> 10)) + rng.randint(0, 255)
     row = rng.randint(oldest + 2, max(oldest + 2, newest - 2))
     base_y = ((row << 8) - ((256 * part * step_y) >> 10)) + rng.randint(0, 255)
     return (signed(base_x, 24), signed(base_y, 24), step_x, step_y)
@@ -284,7 +293,7 @@ def build(lanes, part, seed):
 
             # A short frame with the next row flowing in beside it
             segments = []
-            for _ in range(rng.randint(4, 24)):
+            for _ in range(rng.randint(8, 40)):
                 kind = rng.random()
                 if kind < 0.6:
                     segments.append(valid_segment(rng, model, part, tilt=rng.random() < 0.8))
