@@ -23,7 +23,11 @@ module aurochs_fb
   output logic [39:0]   scan_out
 );
 
-  // Beats in flight from issue to departure, one per 64/LANES cycles
+  // A segment holds a credit from its issue until its beat leaves the bus,
+  // 11 + 64/LANES cycles with frame_ready high. One issue every 64/LANES
+  // cycles then needs 12 beats of FIFO at 64 lanes (6 at 32, 3 at 16) beside
+  // the output register, and issue stops when the credits run out, so no beat
+  // is lost while frame_ready is low.
   localparam int FIFO_DEPTH = (11 + SUBCYCLES) / SUBCYCLES;
   localparam int CREDITS = FIFO_DEPTH + 1;
 

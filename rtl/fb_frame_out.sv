@@ -70,9 +70,13 @@ module fb_frame_out #(
       .gated_clk(entry_clk)
     );
 
+    logic [255:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      entry[index] <= slice_data;
+      stored <= slice_data;
     end
+
+    assign entry[index] = stored;
   end
 
   // Output register
