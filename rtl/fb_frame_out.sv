@@ -58,7 +58,13 @@ module fb_frame_out #(
   end
 
   // Store each entry through its own clock gate
-  logic [255:0] entry [DEPTH];
+  // The read array is padded with zeros to a power of two, so that a read
+  // past the last entry is defined and the netlist can be proved equal.
+  logic [255:0] entry [2**POINTER_W];
+
+  for (genvar index = DEPTH; index < 2**POINTER_W; index++) begin : g_pad
+    assign entry[index] = '0;
+  end
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic entry_clk;

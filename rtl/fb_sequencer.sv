@@ -144,7 +144,6 @@ module fb_sequencer
 
   // Staged rows and their commits
   logic        ylow_pending;
-  logic [17:0] ylow_last;
   logic [1:0]  staged;
   logic [23:0] oldest_row;
   logic [4:0]  since_issue;
@@ -159,7 +158,6 @@ module fb_sequencer
   logic [19:0] row_limit;
 
   // A row fits while it lies at most 407 rows past Ylow of the last frame
-  assign row_limit = {{2{ylow_last[17]}}, ylow_last} + 20'sd407;
   assign oldest_fits = !row_limit[19] && ({1'b0, oldest_row} <= {{5{row_limit[19]}}, row_limit});
   assign second_fits = !row_limit[19] && ({1'b0, oldest_row} + 25'd1 <= {{5{row_limit[19]}}, row_limit});
 
@@ -205,14 +203,14 @@ module fb_sequencer
     end
   end
 
-  // Ylow of the last completed frame
+  // Keep Ylow + 407 of the last completed frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ylow_last <= '0;
+      row_limit <= 20'd407;
     end else if (strip_take) begin
-      ylow_last <= '0;
+      row_limit <= 20'd407;
     end else if (frame_ylow_valid) begin
-      ylow_last <= frame_ylow;
+      row_limit <= {{2{frame_ylow[17]}}, frame_ylow} + 20'd407;
     end
   end
 
