@@ -82,10 +82,56 @@ module fb_lane_offsets #(
   // Rotate the rows so that bit 0 is offset bound_low
   assign rotate = word_start[19] ? 7'd0 : word_start[6:0];
 
-  // Stage 2 to 3: step multiples 0..7
+  // Stage 2 to 3: column step multiples 0..7
   function automatic logic [22:0] multiple(input logic [20:0] step, input int factor);
     return 23'(step) * 23'(factor);
   endfunction
+
+  // Stage 2 and 3: count the lanes in row Y and in rows Y and Y+1
+  // Lane n lies in row Y while f + n*step < 1, and in row Y+1 while it is
+  // below 2, so each count is a quotient by the step, capped at LANES. It
+  // is found by restoring division over two stages.
+  localparam int HIGH_STEPS = LEVELS - LEVELS / 2;
+
+  typedef struct packed {
+    logic [26:0]       remainder;
+    logic [LEVELS-1:0] quotient;
+    logic              full;
+  } division_t;
+
+  function automatic division_t divide_high(input logic [26:0] dividend, input logic [20:0] step);
+    division_t result;
+    result.remainder = dividend;
+    result.quotient = '0;
+    result.full = (dividend >= (27'(step) << LEVELS));
+    for (int bit_index = LEVELS - 1; bit_index >= LEVELS - HIGH_STEPS; bit_index--) begin
+      if (result.remainder >= (27'(step) << bit_index)) begin
+        result.remainder = result.remainder - (27'(step) << bit_index);
+        result.quotient[bit_index] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [6:0] divide_low(input division_t partial, input logic [20:0] step);
+    division_t result;
+    result = partial;
+    for (int bit_index = LEVELS - HIGH_STEPS - 1; bit_index >= 0; bit_index--) begin
+      if (result.remainder >= (27'(step) << bit_index)) begin
+        result.remainder = result.remainder - (27'(step) << bit_index);
+        result.quotient[bit_index] = 1'b1;
+      end
+    end
+    return result.full ? 7'(LANES) : 7'(result.quotient) + 7'd1;
+  endfunction
+
+  logic [17:0] fraction_left;
+  division_t   same_division;
+  division_t   next_division;
+
+  assign fraction_left = ~issue_fraction_y;
+  assign same_division = divide_high(27'(fraction_left), issue_step_y);
+  assign next_division = divide_high(27'({1'b1, fraction_left}), issue_step_y);
 
   logic               valid_3;
   logic               last_3;
@@ -101,9 +147,10 @@ module fb_lane_offsets #(
   logic               reverse_x_3;
   logic               reverse_y_3;
   logic [17:0]        fraction_x_3;
-  logic [17:0]        fraction_y_3;
   logic [22:0]        multiple_x_3 [8];
-  logic [22:0]        multiple_y_3 [8];
+  logic [20:0]        step_y_3;
+  division_t          same_division_3;
+  division_t          next_division_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,10 +168,11 @@ module fb_lane_offsets #(
       reverse_x_3 <= 1'b0;
       reverse_y_3 <= 1'b0;
       fraction_x_3 <= '0;
-      fraction_y_3 <= '0;
+      step_y_3 <= '0;
+      same_division_3 <= '0;
+      next_division_3 <= '0;
       for (int factor = 0; factor < 8; factor++) begin
         multiple_x_3[factor] <= '0;
-        multiple_y_3[factor] <= '0;
       end
     end else begin
       valid_3 <= issue_valid;
@@ -142,10 +190,11 @@ module fb_lane_offsets #(
         reverse_x_3 <= issue_reverse_x;
         reverse_y_3 <= issue_reverse_y;
         fraction_x_3 <= issue_fraction_x;
-        fraction_y_3 <= issue_fraction_y;
+        step_y_3 <= issue_step_y;
+        same_division_3 <= same_division;
+        next_division_3 <= next_division;
         for (int factor = 0; factor < 8; factor++) begin
           multiple_x_3[factor] <= multiple(issue_step_x, factor);
-          multiple_y_3[factor] <= multiple(issue_step_y, factor);
         end
       end
     end
@@ -165,13 +214,6 @@ module fb_lane_offsets #(
     assign local_sum[lane] = 23'(group_sum[lane / 8][17:0]) + multiple_x_3[lane % 8];
   end
 
-  // Stage 3 to 4: row offsets, only 0 and 1 matter
-  logic [25:0] row_sum [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_row_sum
-    assign row_sum[lane] = 26'(fraction_y_3) + (26'(multiple_y_3[lane / 8]) << 3)
-                           + 26'(multiple_y_3[lane % 8]);
-  end
 
   logic               valid_4;
   logic               last_4;
@@ -184,8 +226,8 @@ module fb_lane_offsets #(
   logic               reverse_y_4;
   logic [7:0]         group_base_4 [GROUPS];
   logic [4:0]         local_4 [LANES];
-  logic [LANES-1:0]   same_row_4;
-  logic [LANES-1:0]   next_row_4;
+  logic [6:0]         same_count_4;
+  logic [6:0]         next_count_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,8 +245,8 @@ module fb_lane_offsets #(
       align_row_odd <= 1'b0;
       align_flip <= 1'b0;
       align_rotate <= '0;
-      same_row_4 <= '0;
-      next_row_4 <= '0;
+      same_count_4 <= '0;
+      next_count_4 <= '0;
       for (int group = 0; group < GROUPS; group++) begin
         group_base_4[group] <= '0;
       end
@@ -227,13 +269,13 @@ module fb_lane_offsets #(
         align_row_odd <= row_odd_3;
         align_flip <= reverse_x_3 ^ reverse_y_3;
         align_rotate <= rotate_3;
+        same_count_4 <= divide_low(same_division_3, step_y_3);
+        next_count_4 <= divide_low(next_division_3, step_y_3);
         for (int group = 0; group < GROUPS; group++) begin
           group_base_4[group] <= group_sum[group][25:18];
         end
         for (int lane = 0; lane < LANES; lane++) begin
           local_4[lane] <= local_sum[lane][22:18];
-          same_row_4[lane] <= (row_sum[lane][25:18] == 8'd0);
-          next_row_4[lane] <= (row_sum[lane][25:18] == 8'd1);
         end
       end
     end
@@ -251,8 +293,11 @@ module fb_lane_offsets #(
   assign same_order = (reverse_x_4 == reverse_y_4);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_order
-    assign same_row[lane] = same_order ? same_row_4[lane] : same_row_4[LANES - 1 - lane];
-    assign next_row[lane] = same_order ? next_row_4[lane] : next_row_4[LANES - 1 - lane];
+    localparam int ROW_LANE = LANES - 1 - lane;
+
+    assign same_row[lane] = same_order ? (7'(lane) < same_count_4) : (7'(ROW_LANE) < same_count_4);
+    assign next_row[lane] = same_order ? (7'(lane) >= same_count_4) && (7'(lane) < next_count_4)
+                                       : (7'(ROW_LANE) >= same_count_4) && (7'(ROW_LANE) < next_count_4);
     assign prefix[lane] = same_order ? same_row[lane] : next_row[lane];
     assign suffix[lane] = same_order ? next_row[lane] : same_row[lane];
   end
