@@ -163,7 +163,7 @@ module fb_sequencer
 
   assign commit_room = !current_valid || gap_commits != 2'd2;
   assign commit_due = staged != 2'd0 && !ylow_pending && oldest_fits && commit_room
-                      && !current_started && !bist_running;
+                      && !current_started && strip_active && !bist_running;
   assign commit_fire = commit_due && since_issue >= 5'(COMMIT_AFTER_SEGMENT) && since_commit >= 3'd3;
   assign another_due = staged == 2'd2 && second_fits && (!current_valid || gap_commits == 2'd0);
 
@@ -175,11 +175,14 @@ module fb_sequencer
     end
   end
 
+  // Rows staged before a BIST run stay counted, as in the partitions, until
+  // the next STRIP empties both. They are never written, since no strip is
+  // active after the run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged <= '0;
       oldest_row <= '0;
-    end else if (strip_take || bist_running) begin
+    end else if (strip_take) begin
       staged <= '0;
       oldest_row <= '0;
     end else begin
