@@ -82,47 +82,57 @@ module fb_lane_offsets #(
   // Rotate the rows so that bit 0 is offset bound_low
   assign rotate = word_start[19] ? 7'd0 : word_start[6:0];
 
-  // Stage 2 to 3: column step multiples 0..7
-  function automatic logic [22:0] multiple(input logic [20:0] step, input int factor);
-    return 23'(step) * 23'(factor);
-  endfunction
+  // Stage 2 to 3: step multiples 0..7
+  logic [22:0] multiple_x [8];
+  logic [22:0] multiple_y [8];
+
+  for (genvar factor = 0; factor < 8; factor++) begin : g_multiple
+    assign multiple_x[factor] = 23'(issue_step_x) * 23'(factor);
+    assign multiple_y[factor] = 23'(issue_step_y) * 23'(factor);
+  end
+
+  // Stage 2 to 3: group bases f + 8a*step, shared by eight lanes each
+  logic [25:0] group_sum [GROUPS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_sum[group] = 26'(issue_fraction_x) + (26'(multiple_x[group]) << 3);
+  end
 
   // Stage 2 and 3: count the lanes in row Y and in rows Y and Y+1
   // Lane n lies in row Y while f + n*step < 1, and in row Y+1 while it is
-  // below 2, so each count is a quotient by the step, capped at LANES. It
-  // is found by restoring division over two stages.
-  localparam int HIGH_STEPS = LEVELS - LEVELS / 2;
-
+  // below 2, so each count is a quotient by the step, capped at LANES. The
+  // quotient is found in two radix-8 digits, one in each stage.
   typedef struct packed {
-    logic [26:0]       remainder;
-    logic [LEVELS-1:0] quotient;
-    logic              full;
+    logic [23:0] remainder;
+    logic [2:0]  digit;
+    logic        full;
   } division_t;
 
-  function automatic division_t divide_high(input logic [26:0] dividend, input logic [20:0] step);
-    division_t result;
-    result.remainder = dividend;
-    result.quotient = '0;
-    result.full = (dividend >= (27'(step) << LEVELS));
-    for (int bit_index = LEVELS - 1; bit_index >= LEVELS - HIGH_STEPS; bit_index--) begin
-      if (result.remainder >= (27'(step) << bit_index)) begin
-        result.remainder = result.remainder - (27'(step) << bit_index);
-        result.quotient[bit_index] = 1'b1;
+  function automatic division_t divide_high(input logic [26:0] dividend, input logic [22:0] multiple [8]);
+    division_t   result;
+    logic [26:0] subtrahend;
+    result.full = (dividend >= (27'(multiple[1]) << LEVELS));
+    result.digit = '0;
+    subtrahend = '0;
+    for (int digit = 1; digit < GROUPS; digit++) begin
+      if (dividend >= (27'(multiple[digit]) << 3)) begin
+        result.digit = 3'(digit);
+        subtrahend = 27'(multiple[digit]) << 3;
       end
     end
+    result.remainder = 24'(dividend - subtrahend);
     return result;
   endfunction
 
-  function automatic logic [6:0] divide_low(input division_t partial, input logic [20:0] step);
-    division_t result;
-    result = partial;
-    for (int bit_index = LEVELS - HIGH_STEPS - 1; bit_index >= 0; bit_index--) begin
-      if (result.remainder >= (27'(step) << bit_index)) begin
-        result.remainder = result.remainder - (27'(step) << bit_index);
-        result.quotient[bit_index] = 1'b1;
+  function automatic logic [6:0] divide_low(input division_t partial, input logic [22:0] multiple [8]);
+    logic [2:0] digit;
+    digit = '0;
+    for (int factor = 1; factor < 8; factor++) begin
+      if (partial.remainder >= 24'(multiple[factor])) begin
+        digit = 3'(factor);
       end
     end
-    return result.full ? 7'(LANES) : 7'(result.quotient) + 7'd1;
+    return partial.full ? 7'(LANES) : 7'({partial.digit, digit}) + 7'd1;
   endfunction
 
   logic [17:0] fraction_left;
@@ -130,8 +140,8 @@ module fb_lane_offsets #(
   division_t   next_division;
 
   assign fraction_left = ~issue_fraction_y;
-  assign same_division = divide_high(27'(fraction_left), issue_step_y);
-  assign next_division = divide_high(27'({1'b1, fraction_left}), issue_step_y);
+  assign same_division = divide_high(27'(fraction_left), multiple_y);
+  assign next_division = divide_high(27'({1'b1, fraction_left}), multiple_y);
 
   logic               valid_3;
   logic               last_3;
@@ -146,9 +156,10 @@ module fb_lane_offsets #(
   logic               row_odd_3;
   logic               reverse_x_3;
   logic               reverse_y_3;
-  logic [17:0]        fraction_x_3;
+  logic [7:0]         group_base_3 [GROUPS];
+  logic [17:0]        group_fraction_3 [GROUPS];
   logic [22:0]        multiple_x_3 [8];
-  logic [20:0]        step_y_3;
+  logic [22:0]        multiple_y_3 [8];
   division_t          same_division_3;
   division_t          next_division_3;
 
@@ -167,12 +178,15 @@ module fb_lane_offsets #(
       row_odd_3 <= 1'b0;
       reverse_x_3 <= 1'b0;
       reverse_y_3 <= 1'b0;
-      fraction_x_3 <= '0;
-      step_y_3 <= '0;
       same_division_3 <= '0;
       next_division_3 <= '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_base_3[group] <= '0;
+        group_fraction_3[group] <= '0;
+      end
       for (int factor = 0; factor < 8; factor++) begin
         multiple_x_3[factor] <= '0;
+        multiple_y_3[factor] <= '0;
       end
     end else begin
       valid_3 <= issue_valid;
@@ -189,31 +203,25 @@ module fb_lane_offsets #(
         row_odd_3 <= issue_row[0];
         reverse_x_3 <= issue_reverse_x;
         reverse_y_3 <= issue_reverse_y;
-        fraction_x_3 <= issue_fraction_x;
-        step_y_3 <= issue_step_y;
         same_division_3 <= same_division;
         next_division_3 <= next_division;
-        for (int factor = 0; factor < 8; factor++) begin
-          multiple_x_3[factor] <= multiple(issue_step_x, factor);
+        for (int group = 0; group < GROUPS; group++) begin
+          group_base_3[group] <= group_sum[group][25:18];
+          group_fraction_3[group] <= group_sum[group][17:0];
         end
+        multiple_x_3 <= multiple_x;
+        multiple_y_3 <= multiple_y;
       end
     end
   end
 
-  // Stage 3 to 4: column offsets as group base plus offset within the group
-  // Lane n = 8a+b lies n steps above the lowest lane. Eight lanes span at
-  // most 28 pixels, so the offset within a group fits in five bits.
-  logic [25:0] group_sum [GROUPS];
+  // Stage 3 to 4: column offset of each lane within its group
+  // Eight lanes span at most 28 pixels, so the offset fits in five bits.
   logic [22:0] local_sum [LANES];
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign group_sum[group] = 26'(fraction_x_3) + (26'(multiple_x_3[group]) << 3);
-  end
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_local
-    assign local_sum[lane] = 23'(group_sum[lane / 8][17:0]) + multiple_x_3[lane % 8];
+    assign local_sum[lane] = 23'(group_fraction_3[lane / 8]) + multiple_x_3[lane % 8];
   end
-
 
   logic               valid_4;
   logic               last_4;
@@ -269,11 +277,9 @@ module fb_lane_offsets #(
         align_row_odd <= row_odd_3;
         align_flip <= reverse_x_3 ^ reverse_y_3;
         align_rotate <= rotate_3;
-        same_count_4 <= divide_low(same_division_3, step_y_3);
-        next_count_4 <= divide_low(next_division_3, step_y_3);
-        for (int group = 0; group < GROUPS; group++) begin
-          group_base_4[group] <= group_sum[group][25:18];
-        end
+        same_count_4 <= divide_low(same_division_3, multiple_y_3);
+        next_count_4 <= divide_low(next_division_3, multiple_y_3);
+        group_base_4 <= group_base_3;
         for (int lane = 0; lane < LANES; lane++) begin
           local_4[lane] <= local_sum[lane][22:18];
         end
