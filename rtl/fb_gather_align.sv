@@ -13,26 +13,26 @@ module fb_gather_align (
   output logic [127:0] row_suffix
 );
 
-  logic [127:0] pair_even;
-  logic [127:0] pair_odd;
   logic         prefix_odd;
-  logic [127:0] unaligned_prefix;
-  logic [127:0] unaligned_suffix;
+  logic [127:0] prefix_pair;
+  logic [127:0] suffix_pair;
+  logic [6:0]   prefix_rotate;
+  logic [6:0]   suffix_rotate;
   logic [255:0] doubled_prefix;
   logic [255:0] doubled_suffix;
 
-  // Put word w of each pair in the low half
-  assign pair_even = swap_even ? {read_data[0], read_data[1]} : {read_data[1], read_data[0]};
-  assign pair_odd = swap_odd ? {read_data[2], read_data[3]} : {read_data[3], read_data[2]};
-
   // Row Y is in the odd pair when Y is odd; the prefix row is Y+1 when flipped
   assign prefix_odd = row_odd ^ flip;
-  assign unaligned_prefix = prefix_odd ? pair_odd : pair_even;
-  assign unaligned_suffix = prefix_odd ? pair_even : pair_odd;
+  assign prefix_pair = prefix_odd ? {read_data[3], read_data[2]} : {read_data[1], read_data[0]};
+  assign suffix_pair = prefix_odd ? {read_data[1], read_data[0]} : {read_data[3], read_data[2]};
 
   // Rotate so that bit 0 is the lowest offset that can hit
-  assign doubled_prefix = {unaligned_prefix, unaligned_prefix} >> rotate;
-  assign doubled_suffix = {unaligned_suffix, unaligned_suffix} >> rotate;
+  // Word w sits in the odd bank of its pair when its linear address is odd,
+  // which the rotation corrects by a further 64 bits.
+  assign prefix_rotate = rotate + {(prefix_odd ? swap_odd : swap_even), 6'd0};
+  assign suffix_rotate = rotate + {(prefix_odd ? swap_even : swap_odd), 6'd0};
+  assign doubled_prefix = {prefix_pair, prefix_pair} >> prefix_rotate;
+  assign doubled_suffix = {suffix_pair, suffix_pair} >> suffix_rotate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -112,16 +112,18 @@ module fb_strip_stage
   assign stage_room = (stage_count != 2'd2);
   assign new_place = stage_head ^ stage_count[0];
 
-  // Shift an incoming word by the origin's pixel offset
-  logic [127:0] shifted;
-  logic [63:0]  part_low;
-  logic [63:0]  part_high;
+  // Rotate an incoming word by the origin's pixel offset
+  // Row word j fills the low 64-r bits of window word j-Q and the high r
+  // bits of window word j-Q-1, both from the same rotated word.
+  logic [127:0] doubled;
+  logic [63:0]  rotated;
+  logic [63:0]  upper_bits;
   logic signed [10:0] window_index;
   logic         word_used;
 
-  assign shifted = {row_data_q, 64'd0} >> origin[5:0];
-  assign part_low = shifted[127:64];
-  assign part_high = shifted[63:0];
+  assign doubled = {row_data_q, row_data_q} >> origin[5:0];
+  assign rotated = doubled[63:0];
+  assign upper_bits = ~({64{1'b1}} >> origin[5:0]);
   assign window_index = $signed({4'd0, word_count}) - $signed({1'b0, origin[15:6]});
   assign word_used = row_word && filling && (word_count < row_words);
 
@@ -185,12 +187,11 @@ module fb_strip_stage
       end
       if (word_used) begin
         for (int word = 0; word < WINDOW_WORDS; word++) begin
-          if (window_index == 11'(word)) begin
-            stage_word[fill_place][word] <= stage_word[fill_place][word] | part_low;
-          end
-          if (window_index == 11'(word + 1)) begin
-            stage_word[fill_place][word] <= stage_word[fill_place][word] | part_high;
-          end
+          logic [63:0] write_bits;
+          write_bits = ((window_index == 11'(word)) ? ~upper_bits : 64'd0)
+                       | ((window_index == 11'(word + 1)) ? upper_bits : 64'd0);
+          stage_word[fill_place][word] <= (stage_word[fill_place][word] & ~write_bits)
+                                          | (rotated & write_bits);
         end
       end
     end
