@@ -153,6 +153,29 @@ module tb_fb_gather;
     repeat (2) @(negedge clk);
   endtask
 
+  // Compare the stored words with the background codes
+  function automatic logic [63:0] background(input logic [1:0] pattern, input int address);
+    logic [63:0] checkerboard;
+    checkerboard = (address % 2 == 0) ? {16{4'h5}} : {16{4'hA}};
+    case (pattern)
+      2'd0: return '0;
+      2'd1: return '1;
+      2'd2: return checkerboard;
+      default: return ~checkerboard;
+    endcase
+  endfunction
+
+  task automatic check_background(input logic [1:0] pattern);
+    for (int address = 0; address < 512; address += 73) begin
+      checks++;
+      if (dut.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] != background(pattern, address)
+          || dut.u_bank3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] != background(pattern, address)) begin
+        fail($sformatf("background %0d at address %0d: %h", pattern, address,
+                       dut.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address]));
+      end
+    end
+  endtask
+
   // Memory BIST: backgrounds, an injected fault, clearing, the enable guard
   task automatic run_bist();
     $display("bist: write and read every background");
@@ -163,6 +186,8 @@ module tb_fb_gather;
       for (int address = 0; address < 512; address++) begin
         bist_op(1'b1, 1'b0, 9'(address), 2'(pattern));
       end
+      bist_idle(2);
+      check_background(2'(pattern));
       for (int address = 0; address < 512; address++) begin
         bist_op(1'b0, 1'b1, 9'(address), 2'(pattern));
       end
@@ -215,6 +240,40 @@ module tb_fb_gather;
     checks++;
     if (guard_checks < 4) begin
       fail($sformatf("only %0d edges checked after BIST enable changes", guard_checks));
+    end
+  endtask
+
+  // Reset in mid-traffic clears every output
+  task automatic run_reset();
+    $display("reset: asserted during segments and row words");
+    fork
+      begin
+        repeat (3) segment_pulse();
+      end
+      begin
+        @(negedge clk);
+        row_valid = 1'b1;
+        row_kind = 2'd1;
+        @(negedge clk);
+        row_kind = 2'd0;
+        row_data = '1;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b0;
+        row_valid = 1'b0;
+      end
+    join
+    repeat (3) @(negedge clk);
+    checks++;
+    if (slice_valid || slice_data != '0 || slice_miss != '0 || bist_fail != '0) begin
+      fail("outputs not cleared by reset");
+    end
+    rst_n = 1'b1;
+    repeat (12) begin
+      @(negedge clk);
+      checks++;
+      if (slice_valid) begin
+        fail("slice after reset without a segment");
+      end
     end
   endtask
 
@@ -311,6 +370,7 @@ module tb_fb_gather;
     reset_dut();
     run_bist();
     run_test_mode();
+    run_reset();
     reset_dut();
     run_vectors();
     $display("testbench: %0d checks, %0d errors", checks, errors);
