@@ -189,6 +189,17 @@ class Schedule:
             else:
                 self.cycle()
 
+    def fill_staging(self):
+        """Hold commits until both places are full, then commit with a row start right behind."""
+        while len(self.model.staged) < 2 or self.model.filling is not None and \
+                len(self.model.filling[1]) < self.model.row_words:
+            if not self.row_queue:
+                return
+            self.cycle()
+        while not self.can_commit():
+            self.cycle()
+        self.cycle(commit=True)
+
     def segment_burst(self, segments, gap_choices=(0,)):
         """Issue segments as fast as allowed, with row words flowing beside them."""
         for segment in segments:
@@ -269,6 +280,8 @@ def build(lanes, part, seed):
         {"row_words": 64, "origin": rng.randint(0, 64 * 64 - 200), "rows": 60, "frames": 3},
         {"row_words": 3, "origin": rng.randint(0, 150), "rows": 30, "frames": 2},
         {"row_words": 12, "origin": rng.randint(64 * 12 - 330, 64 * 12 - 60), "rows": 420, "frames": 4},
+        {"row_words": 1, "origin": rng.randint(0, 63), "rows": 24, "frames": 1},
+        {"row_words": 64, "origin": rng.randint(0xFF00, 0xFFFF), "rows": 12, "frames": 1},
     ]
     for strip in strips:
         # Write every register, the other partitions' origins too
@@ -288,6 +301,8 @@ def build(lanes, part, seed):
             burst = min(strip["rows"] - rows_loaded, rng.randint(2, 40))
             for _ in range(burst):
                 schedule.queue_row([random_word(rng) for _ in range(strip["row_words"])])
+            if burst >= 3:
+                schedule.fill_staging()
             schedule.drain_rows()
             rows_loaded += burst
 

@@ -27,7 +27,7 @@ sources=(
 )
 
 # lanes, partition, seed
-runs=${RUNS:-"64:0:1 64:3:2 32:1:3 16:2:4"}
+runs=${RUNS:-"64:0:1 64:3:2 64:2:5 32:1:3 32:0:6 16:2:4 16:3:7"}
 
 passed=0
 failed=0
