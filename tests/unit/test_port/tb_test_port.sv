@@ -156,6 +156,7 @@ module tb_test_port;
         check(!bist_men, "access within two cycles after an enable change");
         idle_after <= 0;
       end
+      check(!$isunknown({bist_request, bist_running, bist_finished, bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_pattern, bist_clear}), "unknown BIST output after reset");
       check(!bist_men || bist_en, "access with the enable low");
       check(!(bist_wen && bist_ren), "write and read together");
       men_history <= {men_history[2:0], bist_men};
@@ -185,6 +186,7 @@ module tb_test_port;
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     @(negedge tck);
     tdo_value = tap_tdo;
+    check(trst_n !== 1'b1 || !$isunknown(tdo_value), "unknown tdo");
     tap_tms = tms_value;
     tap_tdi = tdi_value;
     @(posedge tck);
