@@ -180,21 +180,19 @@ module fb_lane_address
       issue_swap_odd <= 1'b0;
     end else begin
       issue_valid <= issue;
-      if (issue) begin
-        issue_last <= last;
-        issue_first <= first_lane;
-        issue_row <= row;
-        issue_column <= column;
-        issue_word <= word;
-        issue_fraction_x <= position_x[17:0];
-        issue_fraction_y <= position_y[17:0];
-        issue_step_x <= reverse_x ? 21'(-seg_dx_q) : 21'(seg_dx_q);
-        issue_step_y <= reverse_y ? 21'(-seg_dy_q) : 21'(seg_dy_q);
-        issue_reverse_x <= reverse_x;
-        issue_reverse_y <= reverse_y;
-        issue_swap_even <= linear_even[0];
-        issue_swap_odd <= linear_odd[0];
-      end
+      issue_last <= last;
+      issue_first <= first_lane;
+      issue_row <= row;
+      issue_column <= column;
+      issue_word <= word;
+      issue_fraction_x <= position_x[17:0];
+      issue_fraction_y <= position_y[17:0];
+      issue_step_x <= reverse_x ? 21'(-seg_dx_q) : 21'(seg_dx_q);
+      issue_step_y <= reverse_y ? 21'(-seg_dy_q) : 21'(seg_dy_q);
+      issue_reverse_x <= reverse_x;
+      issue_reverse_y <= reverse_y;
+      issue_swap_even <= linear_even[0];
+      issue_swap_odd <= linear_odd[0];
     end
   end
 

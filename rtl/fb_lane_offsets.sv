@@ -190,28 +190,26 @@ module fb_lane_offsets #(
       end
     end else begin
       valid_3 <= issue_valid;
-      if (issue_valid) begin
-        last_3 <= issue_last;
-        first_3 <= issue_first;
-        resident_low_3 <= resident_low;
-        resident_high_3 <= resident_high;
-        bound_low_3 <= bound_low;
-        bound_high_3 <= bound_high;
-        rotate_3 <= rotate;
-        swap_even_3 <= issue_swap_even;
-        swap_odd_3 <= issue_swap_odd;
-        row_odd_3 <= issue_row[0];
-        reverse_x_3 <= issue_reverse_x;
-        reverse_y_3 <= issue_reverse_y;
-        same_division_3 <= same_division;
-        next_division_3 <= next_division;
-        for (int group = 0; group < GROUPS; group++) begin
-          group_base_3[group] <= group_sum[group][25:18];
-          group_fraction_3[group] <= group_sum[group][17:0];
-        end
-        multiple_x_3 <= multiple_x;
-        multiple_y_3 <= multiple_y;
+      last_3 <= issue_last;
+      first_3 <= issue_first;
+      resident_low_3 <= resident_low;
+      resident_high_3 <= resident_high;
+      bound_low_3 <= bound_low;
+      bound_high_3 <= bound_high;
+      rotate_3 <= rotate;
+      swap_even_3 <= issue_swap_even;
+      swap_odd_3 <= issue_swap_odd;
+      row_odd_3 <= issue_row[0];
+      reverse_x_3 <= issue_reverse_x;
+      reverse_y_3 <= issue_reverse_y;
+      same_division_3 <= same_division;
+      next_division_3 <= next_division;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_base_3[group] <= group_sum[group][25:18];
+        group_fraction_3[group] <= group_sum[group][17:0];
       end
+      multiple_x_3 <= multiple_x;
+      multiple_y_3 <= multiple_y;
     end
   end
 
@@ -263,26 +261,24 @@ module fb_lane_offsets #(
       end
     end else begin
       valid_4 <= valid_3;
-      if (valid_3) begin
-        last_4 <= last_3;
-        first_4 <= first_3;
-        resident_low_4 <= resident_low_3;
-        resident_high_4 <= resident_high_3;
-        bound_low_4 <= bound_low_3;
-        bound_high_4 <= bound_high_3;
-        reverse_x_4 <= reverse_x_3;
-        reverse_y_4 <= reverse_y_3;
-        align_swap_even <= swap_even_3;
-        align_swap_odd <= swap_odd_3;
-        align_row_odd <= row_odd_3;
-        align_flip <= reverse_x_3 ^ reverse_y_3;
-        align_rotate <= rotate_3;
-        same_count_4 <= divide_low(same_division_3, multiple_y_3);
-        next_count_4 <= divide_low(next_division_3, multiple_y_3);
-        group_base_4 <= group_base_3;
-        for (int lane = 0; lane < LANES; lane++) begin
-          local_4[lane] <= local_sum[lane][22:18];
-        end
+      last_4 <= last_3;
+      first_4 <= first_3;
+      resident_low_4 <= resident_low_3;
+      resident_high_4 <= resident_high_3;
+      bound_low_4 <= bound_low_3;
+      bound_high_4 <= bound_high_3;
+      reverse_x_4 <= reverse_x_3;
+      reverse_y_4 <= reverse_y_3;
+      align_swap_even <= swap_even_3;
+      align_swap_odd <= swap_odd_3;
+      align_row_odd <= row_odd_3;
+      align_flip <= reverse_x_3 ^ reverse_y_3;
+      align_rotate <= rotate_3;
+      same_count_4 <= divide_low(same_division_3, multiple_y_3);
+      next_count_4 <= divide_low(next_division_3, multiple_y_3);
+      group_base_4 <= group_base_3;
+      for (int lane = 0; lane < LANES; lane++) begin
+        local_4[lane] <= local_sum[lane][22:18];
       end
     end
   end
@@ -391,32 +387,30 @@ module fb_lane_offsets #(
       end
     end else begin
       lane_valid <= valid_4;
-      if (valid_4) begin
-        lane_last <= last_4;
-        lane_first <= first_4;
-        lane_reverse <= reverse_x_4;
-        lane_hit <= hit;
-        lane_prefix <= prefix;
-        lane_local <= local_4;
+      lane_last <= last_4;
+      lane_first <= first_4;
+      lane_reverse <= reverse_x_4;
+      lane_hit <= hit;
+      lane_prefix <= prefix;
+      lane_local <= local_4;
 
-        // Place the row boundary in the aligned rows
-        if (suffix == '0 || split_place > 10'sd128) begin
-          merge_split <= 8'd128;
-        end else if (split_place[9]) begin
-          merge_split <= 8'd0;
+      // Place the row boundary in the aligned rows
+      if (suffix == '0 || split_place > 10'sd128) begin
+        merge_split <= 8'd128;
+      end else if (split_place[9]) begin
+        merge_split <= 8'd0;
+      end else begin
+        merge_split <= split_place[7:0];
+      end
+
+      // Offset of each group in the aligned rows, and its lane at the boundary
+      for (int group = 0; group < GROUPS; group++) begin
+        group_shift[group] <= 7'(group_base_4[group] - 8'(bound_low_4));
+        if (suffix != '0 && split >= 9'(group_base_4[group])
+            && split < 9'(group_base_4[group]) + 9'd31) begin
+          group_edge[group] <= 5'(split - 9'(group_base_4[group]));
         end else begin
-          merge_split <= split_place[7:0];
-        end
-
-        // Offset of each group in the aligned rows, and its lane at the boundary
-        for (int group = 0; group < GROUPS; group++) begin
-          group_shift[group] <= 7'(group_base_4[group] - 8'(bound_low_4));
-          if (suffix != '0 && split >= 9'(group_base_4[group])
-              && split < 9'(group_base_4[group]) + 9'd31) begin
-            group_edge[group] <= 5'(split - 9'(group_base_4[group]));
-          end else begin
-            group_edge[group] <= 5'd31;
-          end
+          group_edge[group] <= 5'd31;
         end
       end
     end
