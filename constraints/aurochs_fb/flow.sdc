@@ -46,8 +46,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Scan controls
 # scan_en and test_mode are left free here, unlike in the sign-off modes, so that
-# the flow repairs shift paths for hold and buffers the scan enable.
-set_input_delay {*}$outside -max [expr {$clk_period / 2}] [get_ports {scan_en test_mode}]
+# the flow sees the scan paths and repairs them for hold. Both are static in
+# every mode, so they arrive with the clock edge and carry no budget.
+set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 
 # Test port
