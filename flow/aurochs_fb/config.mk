@@ -45,15 +45,16 @@ export TOP_CHANNEL ?= 20
 export TOP_CHANNEL_LIMIT = 30
 export TOP_WARP_GAP ?= 12
 export TOP_WARP_HALO ?= 8
-export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pdn_release.tcl
 
 # Placement
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PLACE_DENSITY ?= 0.66
 export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 

@@ -11,6 +11,19 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Keep the core grid's TopMetal1 straps off the partitions
+# The partitions' own TopMetal1 straps are their supply pins, and the tracks
+# between them carry the north partitions' wires. The obstructions go again
+# once the grid is built, so that the router may use those tracks.
+set block [ord::get_db_block]
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fb_gather"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # Build the core grid
 # Metal1 rails under the rows, TopMetal1 straps up and TopMetal2 straps
 # across, with the block's supply pins on TopMetal2.

@@ -13,9 +13,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(SDC_aurochs_fb)) \
   GATHER_ABSTRACT=$(abspath $(GATHER_ABSTRACT)) NUM_CORES=$(NUM_CORES) $(PNR_TOOL_VARS)
 
-.PHONY: place-aurochs_fb picture-aurochs_fb check-floorplan-aurochs_fb check-floorplan-faults
+.PHONY: place-aurochs_fb check-floorplan-aurochs_fb check-floorplan-fb_gather check-floorplan-faults
 
-place-aurochs_fb: $(TOP_WORK)/placed.def $(TOP_WORK)/placed.png
+place-aurochs_fb: $(TOP_WORK)/placed.def $(TOP_WORK)/place_timing_slow.rpt $(TOP_WORK)/placed.png
 
 # Run the flow from the netlist through detailed placement
 $(TOP_WORK)/placed.def: $(TOP_NETLIST) $(SDC_aurochs_fb) $(GATHER_ABSTRACT)/fb_gather.lef \
@@ -23,13 +23,73 @@ $(TOP_WORK)/placed.def: $(TOP_NETLIST) $(SDC_aurochs_fb) $(GATHER_ABSTRACT)/fb_g
 	@echo "Placing aurochs_fb in $(TOP_WORK)"
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	$(TOP_FLOW) place
-	PLACED_ODB=$(TOP_RESULTS)/3_place.odb PLACED_DEF=$@ \
-	  $(call pnr-script,flow/aurochs_fb/write_def.tcl,$(TOP_WORK)/write_def.log)
+	$(call pnr-script,flow/common/write_def.tcl,$(TOP_WORK)/write_def.log,\
+	  ODB_FILE=$(abspath $(TOP_RESULTS))/3_place.odb DEF_FILE=$(abspath $@))
 	@echo "Placed layout in $@"
 
+# Time the placed layout at the slow corner
+$(TOP_WORK)/place_timing_slow.rpt: $(TOP_WORK)/placed.def
+	$(call pnr-script,flow/common/report_place.tcl,$(TOP_WORK)/place_timing.log,\
+	  ODB_FILE=$(abspath $(TOP_RESULTS))/3_place.odb SDC_FILE=$(abspath $(TOP_RESULTS))/3_place.sdc \
+	  REPORT_FILE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib $(abspath $(GATHER_ABSTRACT))/fb_gather_slow.lib")
+	grep "Setup WNS" $(TOP_WORK)/place_timing.log
+
 # Draw the placed layout
-$(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def flow/aurochs_fb/picture.py
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
-	  klayout -zz -r flow/aurochs_fb/picture.py > $(TOP_WORK)/picture.log 2>&1 \
+$(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def flow/common/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) LEF_FILES="$(TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/common/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
 	@echo "Picture in $@"
+
+# Floorplan and scan check of a placed level
+# FREEZE=1 also fails a utilization off its target.
+CHECK_WORK = $(BUILD)/check
+FREEZE ?= 0
+FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FREEZE=$(FREEZE) openroad -no_splash -exit scripts/check_floorplan.tcl
+TOP_MACRO_LEFS = $(SRAM_DIR)/lef/$(SRAM_256).lef $(abspath $(GATHER_ABSTRACT))/fb_gather.lef
+GATHER_PLACED ?= $(BUILD)/fb_gather/fb_gather_placed.def
+
+check-floorplan-aurochs_fb: $(TOP_WORK)/placed.def
+	CHECK_LEVEL=aurochs_fb CHECK_DEF=$< CHECK_CONFIG=flow/aurochs_fb/config.mk CHECK_LEFS="$(TOP_MACRO_LEFS)" \
+	  CHECK_STITCHED=1 $(FLOORPLAN_CHECK) | grep -v '^\[INFO'
+
+check-floorplan-fb_gather: $(GATHER_PLACED)
+	CHECK_LEVEL=fb_gather CHECK_DEF=$< CHECK_CONFIG=flow/fb_gather/config.mk CHECK_LEFS="$(SRAM_DIR)/lef/$(SRAM_512).lef" \
+	  CHECK_STITCHED=1 $(FLOORPLAN_CHECK) | grep -v '^\[INFO'
+
+# The check on deliberate faults
+# Each entry is a layout, its settings and the one check that must fail; the
+# partition's clean test layout must pass. The top's faults are edits of the
+# placed top layout.
+FAULTS = tests/faults
+PARTITION_FAULTS = unturned_bank.def:partition.mk:orientation missing_keepout.def:partition.mk:keep-out \
+  north_pin.def:partition.mk:pins partition.def:routing_above_metal5.mk:layers
+
+define expect-fault
+	status=0; $(1) > $(CHECK_WORK)/$(2).log 2>&1 || status=$$?; \
+	failing=$$(grep -E '^FAIL ' $(CHECK_WORK)/$(2).log | awk '{print $$2}' | tr '\n' ' '); \
+	if [ $$status -ne 0 ] && [ "$$failing" = "$(3) " ]; then \
+	  echo "fault $(2): caught by $(3)"; \
+	else \
+	  echo "fault $(2): not caught as expected (exit $$status, failing: $$failing)"; exit 1; \
+	fi
+endef
+
+check-floorplan-faults: $(TOP_WORK)/placed.def
+	mkdir -p $(CHECK_WORK)
+	@echo "Control: the clean partition test layout"
+	CHECK_LEVEL=fb_gather CHECK_DEF=$(FAULTS)/partition.def CHECK_CONFIG=$(FAULTS)/partition.mk \
+	  CHECK_LEFS="$(SRAM_DIR)/lef/$(SRAM_512).lef" $(FLOORPLAN_CHECK) > $(CHECK_WORK)/control.log 2>&1 \
+	  || { grep -v '^\[INFO' $(CHECK_WORK)/control.log; exit 1; }
+	@for fault in $(PARTITION_FAULTS); do \
+	  IFS=: read layout settings check <<< "$$fault"; \
+	  $(call expect-fault,CHECK_LEVEL=fb_gather CHECK_DEF=$(FAULTS)/$$layout CHECK_CONFIG=$(FAULTS)/$$settings \
+	    CHECK_LEFS="$(SRAM_DIR)/lef/$(SRAM_512).lef" $(FLOORPLAN_CHECK),$${layout%.def}_$${settings%.mk},$$check); \
+	done
+	sed -f $(FAULTS)/moved_frame_valid.sed $(TOP_WORK)/placed.def > $(CHECK_WORK)/moved_frame_valid.def
+	@$(call expect-fault,CHECK_LEVEL=aurochs_fb CHECK_DEF=$(CHECK_WORK)/moved_frame_valid.def \
+	  CHECK_CONFIG=flow/aurochs_fb/config.mk CHECK_LEFS="$(TOP_MACRO_LEFS)" $(FLOORPLAN_CHECK),moved_frame_valid,pins)
+	@$(call expect-fault,CHECK_LEVEL=aurochs_fb CHECK_DEF=$(TOP_WORK)/placed.def \
+	  CHECK_CONFIG=$(FAULTS)/top_above_topmetal1.mk CHECK_LEFS="$(TOP_MACRO_LEFS)" $(FLOORPLAN_CHECK),top_above_topmetal1,layers)
+	@echo "Every fault was caught"
