@@ -1,0 +1,515 @@
+# Floorplan and scan check
+
+# Settings from the environment
+set level $::env(CHECK_LEVEL)
+set def_file $::env(CHECK_DEF)
+set config_file $::env(CHECK_CONFIG)
+set freeze [expr {[info exists ::env(CHECK_FREEZE)] && $::env(CHECK_FREEZE) eq "1"}]
+set need_scan [expr {[info exists ::env(CHECK_STITCHED)] && $::env(CHECK_STITCHED) eq "1"}]
+
+set passed 0
+set failed 0
+proc report {verdict check text} {
+  global passed failed
+  if {$verdict eq "PASS"} {
+    incr passed
+  } elseif {$verdict eq "FAIL"} {
+    incr failed
+  }
+  puts [format "%-5s %-12s %s" $verdict $check $text]
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Read the level's rules
+# Utilization targets and macro orientations come from the specification's
+# floorplan, the top routing layer from the level's locked limits.
+switch $level {
+  aurochs_fb {
+    set utilization_target 62
+    set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist fb_gather}
+    set macro_count 8
+  }
+  fb_gather {
+    set utilization_target 63
+    set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+    set macro_count 4
+  }
+  default {
+    error "CHECK_LEVEL must be aurochs_fb or fb_gather, not $level"
+  }
+}
+set limits_file [file join [file dirname [info script]] .. signoff $level.limits.toml]
+set routing_limit ""
+set limits [open $limits_file]
+foreach line [split [read $limits] \n] {
+  if {[regexp {^\s*top_layer\s*=\s*"([^"]+)"} $line -> layer_name]} {
+    set routing_limit $layer_name
+  }
+}
+close $limits
+if {$routing_limit eq ""} {
+  error "$limits_file gives no top_layer"
+}
+
+# Read the flow settings
+# Only plain assignments are taken; a value that refers to another variable
+# is left out and reported where a check needs it.
+set settings [dict create]
+set config [open $config_file]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+    if {![string match {*$(*} $value] && ![dict exists $settings $name]} {
+      dict set settings $name $value
+    }
+  }
+}
+close $config
+proc setting {name {fallback ""}} {
+  global settings
+  if {[dict exists $settings $name]} {
+    return [dict get $settings $name]
+  }
+  return $fallback
+}
+if {[setting UTILIZATION_TARGET] ne ""} {
+  set utilization_target [setting UTILIZATION_TARGET]
+}
+puts "Checking $level in $def_file against $config_file"
+
+# Read the layout
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+
+# Check the routing layers
+set top_setting [setting MAX_ROUTING_LAYER]
+set top_layer [$tech findLayer $top_setting]
+set limit_layer [$tech findLayer $routing_limit]
+if {$top_layer eq "NULL"} {
+  report FAIL layers "MAX_ROUTING_LAYER '$top_setting' is no routing layer"
+} elseif {[$top_layer getRoutingLevel] > [$limit_layer getRoutingLevel]} {
+  report FAIL layers "signals may route on $top_setting, above the limit $routing_limit"
+} else {
+  report PASS layers "signals route up to $top_setting, limit $routing_limit"
+}
+
+# Measure utilization: cell area over the rows left after cutting
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set cell_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    lappend cells $inst
+  }
+}
+if {$row_area <= 0} {
+  report FAIL utilization "no rows"
+} else {
+  set utilization [expr {100.0 * $cell_area / $row_area}]
+  set text [format "%.1f%% of %.0f um2 of rows, target %d%% at RTL freeze" $utilization $row_area $utilization_target]
+  if {abs($utilization - $utilization_target) <= 2.0} {
+    report PASS utilization $text
+  } elseif {$freeze} {
+    report FAIL utilization "$text, more than 2 points off"
+  } else {
+    report NOTE utilization "$text, more than 2 points off (fails only at freeze)"
+  }
+}
+
+# Check macro count and orientation
+set wrong {}
+set counted 0
+foreach inst $macros {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  set orient [$inst getOrient]
+  if {$master_name ni $macro_masters} {
+    lappend wrong "$name is an unplanned $master_name"
+    continue
+  }
+  incr counted
+  switch -glob $master_name {
+    RM_IHPSG13_1P_512x64* {
+      set allowed {R90 R270 MXR90 MYR90}
+    }
+    RM_IHPSG13_1P_256x32* {
+      set allowed {R0}
+    }
+    fb_gather {
+      set allowed [dict get {u_gather0 R0 u_gather1 MY u_gather2 R0 u_gather3 MY} \
+        [expr {[regexp {u_gather[0-3]$} $name partition] ? $partition : "u_gather0"}]]
+      if {![regexp {u_gather[0-3]$} $name]} {
+        lappend wrong "$name is no planned partition instance"
+      }
+    }
+  }
+  if {$orient ni $allowed} {
+    lappend wrong "$name is $orient, expected [join $allowed { or }]"
+  }
+}
+if {$counted != $macro_count} {
+  lappend wrong "$counted macros, expected $macro_count"
+}
+if {[llength $wrong] > 0} {
+  report FAIL orientation [join $wrong "; "]
+} else {
+  report PASS orientation "$counted macros as planned"
+}
+
+# Check the keep-out round each macro
+# A placement blockage or halo must reach at least 1 um past every edge, and
+# no cell may overlap the macro or that margin.
+set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set wrong {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set covered 0
+  set halo [$inst getHalo]
+  if {$halo ne "NULL" && [$halo xMin] >= $margin && [$halo yMin] >= $margin
+      && [$halo xMax] >= $margin && [$halo yMax] >= $margin} {
+    set covered 1
+  }
+  foreach blockage [$block getBlockages] {
+    set keep [$blockage getBBox]
+    if {[$keep xMin] <= $x0 && [$keep yMin] <= $y0 && [$keep xMax] >= $x1 && [$keep yMax] >= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend wrong "[$inst getName] has no keep-out"
+    continue
+  }
+  foreach cell $cells {
+    if {![$cell isPlaced]} {
+      continue
+    }
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+      lappend wrong "[$cell getName] sits in the keep-out of [$inst getName]"
+      break
+    }
+  }
+}
+if {[llength $wrong] > 0} {
+  report FAIL keep-out [join $wrong "; "]
+} else {
+  report PASS keep-out "every macro has a keep-out of 1 um or more, free of cells"
+}
+
+# Find the edge that a port lies on
+proc port_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return north
+  } elseif {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
+proc port_bits {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Check the pin edges and the formatter's order
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    lappend signal_ports [$bterm getName]
+  }
+}
+set wrong {}
+if {$level eq "aurochs_fb"} {
+  set frame [port_bits {frame_data\[*\]}]
+  set south [concat [lrange $frame 0 127] frame_valid frame_ready clk rst_n stage_step \
+    [port_bits {in_data\[*\]}] in_valid in_ready [lrange $frame 128 end]]
+  set strip_top [$die yMax]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fb_gather"} {
+      set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+    }
+  }
+  set last_x -1
+  set last_name ""
+  foreach name $south {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend wrong "no port $name"
+      continue
+    }
+    if {[port_edge $bterm] ne "south"} {
+      lappend wrong "$name is on the [port_edge $bterm] edge, expected south"
+    }
+    set x [[$bterm getBBox] xMin]
+    if {$x <= $last_x} {
+      lappend wrong "$name lies west of $last_name"
+    }
+    set last_x $x
+    set last_name $name
+  }
+  foreach name $signal_ports {
+    if {$name in $south} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {[port_edge $bterm] ne "west"} {
+      lappend wrong "$name is on the [port_edge $bterm] edge, expected west"
+    } elseif {[[$bterm getBBox] yMax] > $strip_top} {
+      lappend wrong "$name lies beside a partition, above the south strip"
+    }
+  }
+  set text "[llength $south] formatter pins south in order, [expr {[llength $signal_ports] - [llength $south]}] test and scan pins west"
+} else {
+  foreach name $signal_ports {
+    set bterm [$block findBTerm $name]
+    if {[port_edge $bterm] ne "south"} {
+      lappend wrong "$name is on the [port_edge $bterm] edge, expected south"
+    }
+  }
+  set text "[llength $signal_ports] pins on the south edge"
+}
+if {[llength $wrong] > 0} {
+  report FAIL pins "[llength $wrong] faults: [join [lrange $wrong 0 9] {; }]"
+} else {
+  report PASS pins $text
+}
+
+# Check the channels and the slices over their frame pins
+if {$level eq "aurochs_fb"} {
+  set limit [setting TOP_CHANNEL_LIMIT 30]
+  set boxes {}
+  foreach partition {u_gather0 u_gather1 u_gather2 u_gather3} {
+    set inst [$block findInst $partition]
+    if {$inst eq "NULL"} {
+      report FAIL channels "no $partition"
+      set boxes {}
+      break
+    }
+    dict set boxes $partition [$inst getBBox]
+  }
+  if {[dict size $boxes] == 4} {
+    set gaps {}
+    foreach {west east} {u_gather0 u_gather3 u_gather1 u_gather2} {
+      lappend gaps [microns [expr {[[dict get $boxes $east] xMin] - [[dict get $boxes $west] xMax]}]]
+    }
+    foreach {south north} {u_gather0 u_gather1 u_gather3 u_gather2} {
+      lappend gaps [microns [expr {[[dict get $boxes $north] yMin] - [[dict get $boxes $south] yMax]}]]
+    }
+    set text "[join [lmap gap $gaps {format %.2f $gap}] {, }] um, limit $limit um"
+    if {[tcl::mathfunc::max {*}$gaps] > $limit || [tcl::mathfunc::min {*}$gaps] <= 0} {
+      report FAIL channels $text
+    } else {
+      report PASS channels $text
+    }
+
+    # Each partition's slice pins must overlap its frame pins along the edge
+    set wrong {}
+    foreach partition {u_gather0 u_gather1 u_gather2 u_gather3} index {0 1 2 3} {
+      set xs {}
+      foreach iterm [[$block findInst $partition] getITerms] {
+        if {[string match slice_data* [[$iterm getMTerm] getName]]} {
+          set pin_box [$iterm getBBox]
+          lappend xs [$pin_box xMin] [$pin_box xMax]
+        }
+      }
+      set frame_xs {}
+      for {set bit [expr {64 * $index}]} {$bit < 64 * ($index + 1)} {incr bit} {
+        set bterm [$block findBTerm "frame_data\[$bit\]"]
+        if {$bterm ne "NULL"} {
+          lappend frame_xs [[$bterm getBBox] xMin]
+        }
+      }
+      if {[llength $xs] == 0 || [llength $frame_xs] == 0} {
+        lappend wrong "$partition has no slice or frame pins"
+        continue
+      }
+      set slice_x0 [tcl::mathfunc::min {*}$xs]
+      set slice_x1 [tcl::mathfunc::max {*}$xs]
+      set frame_x0 [tcl::mathfunc::min {*}$frame_xs]
+      set frame_x1 [tcl::mathfunc::max {*}$frame_xs]
+      if {$slice_x1 < $frame_x0 || $slice_x0 > $frame_x1} {
+        lappend wrong [format "%s slice at %.0f-%.0f um, its frame pins at %.0f-%.0f um" $partition \
+          [microns $slice_x0] [microns $slice_x1] [microns $frame_x0] [microns $frame_x1]]
+      }
+    }
+    if {[llength $wrong] > 0} {
+      report FAIL slices [join $wrong "; "]
+    } else {
+      report PASS slices "each partition's slice pins lie over its frame pins"
+    }
+  }
+}
+
+# Follow a net through buffers and inverters to its scan loads
+# Returns the scan flops whose SCD pin it reaches, the ports and the
+# partition pins that it reaches.
+proc scan_loads {net} {
+  set flops {}
+  set ends {}
+  set frontier [list $net]
+  set seen {}
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach current $frontier {
+      if {$current in $seen} {
+        continue
+      }
+      lappend seen $current
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend ends [$bterm getName]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+          lappend ends "[$inst getName]/$pin"
+        } elseif {[string match sg13g2_sdf* [$master getName]] && $pin eq "SCD"} {
+          lappend flops $inst
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $flops $ends]
+}
+
+# Trace every scan chain of the level
+# At the top, chains 7 to 0 are its own and chain 8p+8+k passes through
+# u_gather<p> as that partition's chain k.
+set chain_count [setting SCAN_CHAINS 8]
+set lengths {}
+set open_chains 0
+set wrong {}
+set on_chains 0
+foreach name [port_bits {scan_in\[*\]}] {
+  regexp {\[([0-9]+)\]} $name -> index
+  set net [[$block findBTerm $name] getNet]
+  if {$level eq "aurochs_fb" && $index >= 8} {
+    set partition "u_gather[expr {($index - 8) / 8}]"
+    set expected "$partition/scan_in\[[expr {($index - 8) % 8}]\]"
+    lassign [scan_loads $net] flops ends
+    if {$expected ni $ends} {
+      lappend wrong "$name does not reach $expected"
+    }
+    set partition_out [[$block findInst $partition] findITerm "scan_out\[[expr {($index - 8) % 8}]\]"]
+    set out_net [expr {$partition_out eq "NULL" ? "NULL" : [$partition_out getNet]}]
+    if {$out_net eq "NULL" || "scan_out\[$index\]" ni [lindex [scan_loads $out_net] 1]} {
+      lappend wrong "$partition does not return chain $index to scan_out\[$index\]"
+    }
+    continue
+  }
+  set length 0
+  set ends {}
+  set visited {}
+  while {$net ne "NULL"} {
+    lassign [scan_loads $net] flops ends
+    if {[llength $flops] == 0} {
+      break
+    }
+    if {[llength $flops] > 1} {
+      lappend wrong "chain $index forks into [llength $flops] flops"
+      break
+    }
+    set flop [lindex $flops 0]
+    if {$flop in $visited} {
+      lappend wrong "chain $index loops at [$flop getName]"
+      break
+    }
+    lappend visited $flop
+    incr length
+    set net [[$flop findITerm Q] getNet]
+  }
+  incr on_chains $length
+  if {$length == 0} {
+    incr open_chains
+  } elseif {"scan_out\[$index\]" ni $ends} {
+    lappend wrong "chain $index of $length flops does not end at scan_out\[$index\]"
+  }
+  lappend lengths $length
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {[llength $lengths] != $chain_count} {
+  lappend wrong "[llength $lengths] chains, expected $chain_count"
+}
+if {[llength $lengths] == 0} {
+  report FAIL scan "no scan chain of this level: [join $wrong {; }]"
+} elseif {$open_chains == [llength $lengths] && [llength $wrong] == 0} {
+  if {$need_scan} {
+    report FAIL scan "[llength $lengths] chains, none stitched"
+  } else {
+    report NOTE scan "[llength $lengths] chains, not stitched yet, so lengths are unchecked"
+  }
+} else {
+  if {$open_chains > 0} {
+    lappend wrong "$open_chains chains are empty"
+  }
+  if {$on_chains != $scan_flops} {
+    lappend wrong "[expr {$scan_flops - $on_chains}] of $scan_flops scan flops are on no chain"
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest > 0 && $longest - $shortest > 0.10 * $longest} {
+    lappend wrong "lengths $shortest to $longest differ by more than 10%"
+  }
+  if {[llength $wrong] > 0} {
+    report FAIL scan [join $wrong "; "]
+  } else {
+    report PASS scan "[llength $lengths] chains of $shortest to $longest flops"
+  }
+}
+
+# Summary
+puts "floorplan: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
