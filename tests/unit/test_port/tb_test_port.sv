@@ -398,6 +398,46 @@ module tb_test_port;
     finish_test();
   endtask
 
+  // Read IDCODE and load BYPASS with a pause in the middle of each shift
+  task automatic test_pause();
+    logic [31:0] value;
+    logic [3:0] captured;
+    test_name = "pause";
+    tap_quiet_step(1'b1);
+    tap_quiet_step(1'b0);
+    tap_quiet_step(1'b0);
+    for (int index = 0; index < 32; index++) begin
+      tap_step(index == 12 || index == 31, 1'b0, value[index]);
+      if (index == 12) begin
+        tap_quiet_step(1'b0);
+        tap_quiet_step(1'b0);
+        tap_quiet_step(1'b1);
+        tap_quiet_step(1'b0);
+      end
+    end
+    tap_quiet_step(1'b1);
+    tap_quiet_step(1'b0);
+    check(value == 32'h1AF8B001, $sformatf("IDCODE read across Pause-DR gave %h", value));
+    tap_quiet_step(1'b1);
+    tap_quiet_step(1'b1);
+    tap_quiet_step(1'b0);
+    tap_quiet_step(1'b0);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 1 || index == 3, BYPASS[index], captured[index]);
+      if (index == 1) begin
+        tap_quiet_step(1'b0);
+        tap_quiet_step(1'b1);
+        tap_quiet_step(1'b0);
+      end
+    end
+    tap_quiet_step(1'b1);
+    tap_quiet_step(1'b0);
+    check(captured == 4'b0001, $sformatf("Capture-IR across Pause-IR gave %b", captured));
+    tap_idle(1);
+    check(u_test.u_tap.instruction == BYPASS, "BYPASS not loaded across Pause-IR");
+    finish_test();
+  endtask
+
   task automatic test_bypass();
     logic [63:0] value;
     test_name = "bypass";
@@ -703,6 +743,7 @@ module tb_test_port;
     case (group)
       "main": begin
         test_idcode();
+        test_pause();
         test_bypass();
         test_bist_ctrl();
         test_good_run();
