@@ -36,13 +36,15 @@ module fb_gather_select #(
 
   assign edge_bit = row_prefix[merge_split[6:0]];
 
-  // Cut a 32-pixel window for each group of eight lanes
+  // Cut a 29-pixel window for each group of eight lanes
+  // Eight lanes lie at most 28 pixels above the group's first lane, so
+  // window bits 29 to 31 are never read.
   logic [31:0]  window [GROUPS];
   logic [255:0] doubled [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_window
     assign doubled[group] = {merged, merged} >> group_shift[group];
-    assign window[group] = doubled[group][31:0];
+    assign window[group] = {3'b000, doubled[group][28:0]};
   end
 
   // Pick each lane's pixel from its group window
