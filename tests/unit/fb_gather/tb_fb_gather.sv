@@ -108,7 +108,7 @@ module tb_fb_gather;
     bist_en_seen = pin_bist_en;
     if (since_change < 2) begin
       guard_checks++;
-      if (pin_men != '0) begin
+      if (pin_men !== '0) begin
         fail($sformatf("functional enable %b at edge %0d after a BIST enable change", pin_men, since_change + 1));
       end
     end
@@ -168,8 +168,8 @@ module tb_fb_gather;
   task automatic check_background(input logic [1:0] pattern);
     for (int address = 0; address < 512; address += 73) begin
       checks++;
-      if (dut.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] != background(pattern, address)
-          || dut.u_bank3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] != background(pattern, address)) begin
+      if (dut.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] !== background(pattern, address)
+          || dut.u_bank3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] !== background(pattern, address)) begin
         fail($sformatf("background %0d at address %0d: %h", pattern, address,
                        dut.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address]));
       end
@@ -193,7 +193,7 @@ module tb_fb_gather;
       end
       bist_idle(5);
       checks++;
-      if (bist_fail != 4'b0000) begin
+      if (bist_fail !== 4'b0000) begin
         fail($sformatf("bist_fail %b on good memories, background %0d", bist_fail, pattern));
       end
     end
@@ -206,14 +206,14 @@ module tb_fb_gather;
     end
     bist_idle(5);
     checks++;
-    if (bist_fail != 4'b0100) begin
+    if (bist_fail !== 4'b0100) begin
       fail($sformatf("bist_fail %b after a fault in bank 2, expected 0100", bist_fail));
     end
 
     $display("bist: flags stay until cleared");
     bist_idle(10);
     checks++;
-    if (bist_fail != 4'b0100) begin
+    if (bist_fail !== 4'b0100) begin
       fail($sformatf("bist_fail %b did not hold", bist_fail));
     end
     @(negedge clk);
@@ -222,7 +222,7 @@ module tb_fb_gather;
     bist_clear = 1'b0;
     bist_idle(3);
     checks++;
-    if (bist_fail != 4'b0000) begin
+    if (bist_fail !== 4'b0000) begin
       fail($sformatf("bist_fail %b after bist_clear", bist_fail));
     end
 
@@ -264,7 +264,7 @@ module tb_fb_gather;
     join
     repeat (3) @(negedge clk);
     checks++;
-    if (slice_valid || slice_data != '0 || slice_miss != '0 || bist_fail != '0) begin
+    if (slice_valid !== 1'b0 || slice_data !== '0 || slice_miss !== '0 || bist_fail !== '0) begin
       fail("outputs not cleared by reset");
     end
     rst_n = 1'b1;
@@ -288,13 +288,13 @@ module tb_fb_gather;
     repeat (4) begin
       segment_pulse();
       checks++;
-      if (pin_men != '0 || pin_bist_men != '0) begin
+      if (pin_men !== '0 || pin_bist_men !== '0) begin
         fail("macro enabled in test mode");
       end
     end
     repeat (8) @(negedge clk);
     checks++;
-    if (dut.read_data[1] != held) begin
+    if (dut.read_data[1] !== held) begin
       fail("read-data register changed in scan capture");
     end
     test_mode = 1'b0;
@@ -339,6 +339,9 @@ module tb_fb_gather;
       row_commit = vector[0];
       @(posedge clk);
       #1;
+      if (slice_valid === 1'bx || slice_valid === 1'bz) begin
+        fail($sformatf("slice_valid unknown at edge %0d", edge_number));
+      end
       if (slice_valid) begin
         checks++;
         if (slice_index >= slice_count) begin
@@ -348,7 +351,7 @@ module tb_fb_gather;
           if (entry[103:72] != 32'(edge_number)) begin
             fail($sformatf("slice %0d at edge %0d, expected at %0d", slice_index, edge_number, entry[103:72]));
           end
-          if (slice_data != entry[63:0] || slice_miss != entry[70:64]) begin
+          if (slice_data !== entry[63:0] || slice_miss !== entry[70:64]) begin
             fail($sformatf("slice %0d: data %h miss %0d, expected %h miss %0d", slice_index,
                            slice_data, slice_miss, entry[63:0], entry[70:64]));
           end
