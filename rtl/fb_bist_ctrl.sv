@@ -193,12 +193,12 @@ module fb_bist_ctrl (
   end
 
   // Flag the run
+  assign bist_running = (phase != IDLE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_running <= 1'b0;
       bist_finished <= 1'b0;
     end else begin
-      bist_running <= (run_accept || bist_running) && !run_end;
       bist_finished <= run_end;
     end
   end
