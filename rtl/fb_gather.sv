@@ -33,7 +33,7 @@ module fb_gather
   input  logic        test_mode
 );
 
-  // The flow stitches the chains
+  // Tie the scan outputs until the chains are stitched
   assign scan_out = '0;
 
   // Partition number
@@ -164,7 +164,7 @@ module fb_gather
     .bist_fail(bist_fail)
   );
 
-  // Bank port registers
+  // Bank port registers, held off around BIST enable changes
   logic       bank_write [4];
   logic [8:0] bank_write_address [4];
   logic [63:0] bank_write_data [4];
@@ -211,7 +211,7 @@ module fb_gather
     end
   end
 
-  // Note that a read is in the macros, so its data can be loaded next
+  // Flag a read in the macros for the read-data clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sampled <= 1'b0;
@@ -220,7 +220,7 @@ module fb_gather
     end
   end
 
-  // Strip buffer banks
+  // Strip buffer banks, off in test mode
   fb_sram_512x64 u_bank0 (
     .clk(clk),
     .men(men_q[0] && !test_mode),

@@ -301,6 +301,10 @@ def build(lanes, part, seed):
             burst = min(strip["rows"] - rows_loaded, rng.randint(2, 40))
             for _ in range(burst):
                 schedule.queue_row([random_word(rng) for _ in range(strip["row_words"])])
+            # Shadow writes in mid-strip must not touch the working copy
+            if rng.random() < 0.3:
+                schedule.queue_config(0x09, rng.getrandbits(32))
+                schedule.queue_config(0x0C + part, rng.getrandbits(32))
             if burst >= 3:
                 schedule.fill_staging()
             schedule.drain_rows()
