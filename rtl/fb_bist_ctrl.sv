@@ -25,7 +25,7 @@ module fb_bist_ctrl (
 
   import fb_pkg::*;
 
-  // Size the lead and the tail. A read reaches its fail flag about six cycles after it leaves here (partition input register, macro, read-data register, compare, flag), so the tail waits eight before taking the flags.
+  // Size the lead and the tail. The port idles for two cycles on each side of every enable change. A read sets its fail flag at most six cycles after it leaves here (partition input register, macro, read-data register, compare and flag), so the tail waits eight cycles before taking the flags.
   localparam int LEAD_LAST = 3;
   localparam int TAIL_LAST = 8;
   localparam int ENABLE_EDGE = 2;
@@ -97,6 +97,7 @@ module fb_bist_ctrl (
     following_down = (element_following == 3'd3) || (element_following == 3'd4);
   end
 
+  // Decode the operation and its data
   always_comb begin
     operation_write = (element == 3'd0) || (element_pair && second_operation);
     case (element)

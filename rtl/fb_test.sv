@@ -123,6 +123,7 @@ module fb_test (
     .q(snapshot_echo)
   );
 
+  // Serve a new request once the tck side has seen the last acknowledge
   assign snapshot_load = (snapshot_request_seen != snapshot_ack) && (snapshot_echo == snapshot_ack);
 
   // Acknowledge a request with the load
