@@ -290,7 +290,6 @@ module fb_lane_offsets #(
   logic [LANES-1:0] same_row;
   logic [LANES-1:0] next_row;
   logic [LANES-1:0] prefix;
-  logic [LANES-1:0] suffix;
 
   assign same_order = (reverse_x_4 == reverse_y_4);
 
@@ -301,7 +300,6 @@ module fb_lane_offsets #(
     assign next_row[lane] = same_order ? (7'(lane) >= same_count_4) && (7'(lane) < next_count_4)
                                        : (7'(ROW_LANE) >= same_count_4) && (7'(ROW_LANE) < next_count_4);
     assign prefix[lane] = same_order ? same_row[lane] : next_row[lane];
-    assign suffix[lane] = same_order ? next_row[lane] : same_row[lane];
   end
 
   // Stage 4 to 5: hits against group bounds
@@ -333,7 +331,10 @@ module fb_lane_offsets #(
   end
 
   // Stage 4 to 5: offset of the first suffix lane, where the rows meet
-  logic [LANES-1:0]  suffix_seen;
+  // In column order the suffix row starts at lane n1 when both steps have
+  // the same sign, else at lane LANES-n1, where n1 counts the lanes of row Y.
+  logic [6:0]        split_lane;
+  logic              split_any;
   logic [LANES-1:0]  suffix_first;
   logic [GROUPS-1:0] group_first;
   logic [4:0]        split_local;
@@ -341,15 +342,12 @@ module fb_lane_offsets #(
   logic [8:0]        split;
   logic signed [9:0] split_place;
 
-  logic [LANES-1:0]  seen_level [LEVELS + 1];
+  assign split_lane = same_order ? same_count_4 : 7'(LANES) - same_count_4;
+  assign split_any = same_order ? (same_count_4 < next_count_4) : 1'b1;
 
-  // Mark the lanes after a suffix lane with a prefix OR
-  assign seen_level[0] = suffix << 1;
-  for (genvar level = 0; level < LEVELS; level++) begin : g_seen
-    assign seen_level[level + 1] = seen_level[level] | (seen_level[level] << (1 << level));
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_split
+    assign suffix_first[lane] = split_any && (split_lane == 7'(lane));
   end
-  assign suffix_seen = seen_level[LEVELS];
-  assign suffix_first = suffix & ~suffix_seen;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_first
     assign group_first[group] = |suffix_first[group * 8 +: 8];
@@ -395,7 +393,7 @@ module fb_lane_offsets #(
       lane_local <= local_4;
 
       // Place the row boundary in the aligned rows
-      if (suffix == '0 || split_place > 10'sd128) begin
+      if (!split_any || split_place > 10'sd128) begin
         merge_split <= 8'd128;
       end else if (split_place[9]) begin
         merge_split <= 8'd0;
@@ -406,7 +404,7 @@ module fb_lane_offsets #(
       // Offset of each group in the aligned rows, and its lane at the boundary
       for (int group = 0; group < GROUPS; group++) begin
         group_shift[group] <= 7'(group_base_4[group] - 8'(bound_low_4));
-        if (suffix != '0 && split >= 9'(group_base_4[group])
+        if (split_any && split >= 9'(group_base_4[group])
             && split < 9'(group_base_4[group]) + 9'd31) begin
           group_edge[group] <= 5'(split - 9'(group_base_4[group]));
         end else begin
