@@ -1,0 +1,1473 @@
+// Aurochs-FB top-level testbench
+
+`timescale 1ns/1ps
+
+module fb_tb;
+
+  localparam int FRAME_BEATS = 1536;
+  localparam int MAX_BEATS = 98304;
+  localparam int MAX_SCRIPT = 262144;
+  localparam int MAX_FRAMES = 512;
+  localparam int MAX_STROBES = 8192;
+  localparam int MAX_STRIPS = 32;
+  localparam logic [67:0] EMPTY_ITEM = 68'hE_0000_0000_0000_0000;
+
+  localparam logic [31:0] IDCODE_VALUE = 32'h1AF8B001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b0100;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_BLOCK_STATUS = 4'b0110;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam int BIST_STATUS_BITS = 42;
+  localparam int BLOCK_STATUS_BITS = 41;
+
+  // One operation per cycle: 10 March C- operations on 512 addresses, two backgrounds
+  localparam int BIST_MIN_CYCLES = 10240;
+  localparam int BIST_MAX_CYCLES = 50000;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [63:0] in_data = '0;
+  logic in_valid = 1'b0;
+  wire in_ready;
+  wire [255:0] frame_data;
+  wire frame_valid;
+  logic frame_ready = 1'b1;
+  logic stage_step = 1'b0;
+  logic tck = 1'b0;
+  logic trst_n = 1'b0;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
+  wire tap_tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  wire [39:0] scan_out;
+
+  aurochs_fb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data(in_data),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .frame_data(frame_data),
+    .frame_valid(frame_valid),
+    .frame_ready(frame_ready),
+    .stage_step(stage_step),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  int errors = 0;
+  int error_reports = 0;
+  real clk_period = 8.0;
+  real tck_period = 40.0;
+  real tck_phase = 0.0;
+  longint cycle = 0;
+  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+  int lanes_model = 64;
+
+  // Report a failure and keep running
+  task automatic fail(input string message);
+    errors++;
+    if (error_reports < 40) begin
+      $display("ERROR [%0d ns, cycle %0d] %s", $time, cycle, message);
+      error_reports++;
+      if (error_reports == 40)
+        $display("ERROR further reports suppressed");
+    end
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0d ns] %s: %s", $time, test_name, message);
+  endtask
+
+  task automatic check_value(input string what, input longint got, input longint want);
+    if (got != want)
+      fail($sformatf("%s is %0d, expected %0d", what, got, want));
+    else
+      note($sformatf("%s = %0d as expected", what, got));
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // Draw a random word (xorshift, seeded by +seed)
+  function automatic logic [31:0] rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[31:0];
+  endfunction
+
+  // Mix a bitmap word from strip seed, row and word index
+  function automatic logic [63:0] bitmap_word(input int seed, input longint row, input longint word);
+    logic [63:0] x;
+    x = {seed[15:0], row[23:0], word[23:0]} ^ 64'h632B_E59B_D9B4_E019;
+    x ^= x >> 33;
+    x *= 64'hFF51_AFD7_ED55_8CCD;
+    x ^= x >> 33;
+    x *= 64'hC4CE_B9FE_1A85_EC53;
+    x ^= x >> 33;
+    return x;
+  endfunction
+
+  function automatic longint sign_extend(input longint value, input int width);
+    longint mask;
+    mask = (longint'(1) << width) - 1;
+    value = value & mask;
+    if (value >= (longint'(1) << (width - 1)))
+      value = value - (longint'(1) << width);
+    return value;
+  endfunction
+
+  // Clock counter and reset tracking
+  int edges_since_release = 0;
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      edges_since_release <= 0;
+    else if (edges_since_release < 1000)
+      edges_since_release <= edges_since_release + 1;
+  end
+
+  // Watchdog
+  longint watchdog_ns = 2000000;
+
+  initial begin
+    #1;
+    while ($time < watchdog_ns)
+      #1000;
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port monitors
+
+  longint beats_seen = 0;
+  longint words_seen = 0;
+  longint strobes_seen = 0;
+  longint strobe_edge [0:MAX_STROBES-1];
+  longint last_strobe_edge = -1;
+  longint beat_edge = -1;
+  longint frame_first_edge [0:MAX_FRAMES-1];
+  longint frame_last_edge [0:MAX_FRAMES-1];
+  longint min_beat_spacing = 1000000;
+  longint in_ready_high = 0;
+  bit check_ready_window = 1'b0;
+  bit beat_pending = 1'b0;
+  bit held_pending = 1'b0;
+  logic [255:0] held_data = '0;
+  bit case_mode = 1'b0;
+  longint expected_misses = 0;
+  int beat_reports = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n)
+      armed = 1'b1;
+    if (armed) begin
+
+      // Outputs quiet in reset and for two edges after release
+      if (!rst_n || edges_since_release <= 2) begin
+        if (in_ready !== 1'b0)
+          fail($sformatf("in_ready is %b during reset or within 2 cycles of release", in_ready));
+        if (frame_valid !== 1'b0)
+          fail($sformatf("frame_valid is %b during reset or within 2 cycles of release", frame_valid));
+      end else begin
+        if ($isunknown(in_ready))
+          fail("in_ready is unknown after reset");
+        if ($isunknown(frame_valid))
+          fail("frame_valid is unknown after reset");
+      end
+
+      // Beat held steady until taken
+      if (held_pending && rst_n) begin
+        if (frame_valid !== 1'b1)
+          fail("frame_valid fell before the beat was taken");
+        else if (frame_data !== held_data)
+          fail("frame_data changed while frame_ready was low");
+      end
+      held_pending = rst_n && frame_valid === 1'b1 && frame_ready === 1'b0;
+      held_data = frame_data;
+
+      // Beats and their timing
+      if (!rst_n) begin
+        beat_pending = 1'b0;
+      end else if (frame_valid === 1'b1) begin
+        if (!beat_pending) begin
+          if (beats_seen % FRAME_BEATS != 0 && beat_edge >= 0 && cycle - beat_edge < min_beat_spacing)
+            min_beat_spacing = cycle - beat_edge;
+          beat_edge = cycle;
+          if (beats_seen % FRAME_BEATS == 0 && beats_seen / FRAME_BEATS < MAX_FRAMES)
+            frame_first_edge[beats_seen / FRAME_BEATS] = cycle;
+        end
+        beat_pending = frame_ready !== 1'b1;
+        if (frame_ready === 1'b1) begin
+          if (beats_seen % FRAME_BEATS == FRAME_BEATS - 1 && beats_seen / FRAME_BEATS < MAX_FRAMES)
+            frame_last_edge[beats_seen / FRAME_BEATS] = cycle;
+          check_beat(beats_seen, frame_data);
+          beats_seen++;
+        end
+      end else begin
+        beat_pending = 1'b0;
+      end
+
+      // Ingest transfers
+      if (rst_n && in_valid && in_ready === 1'b1)
+        words_seen++;
+      if (check_ready_window && in_ready === 1'b1)
+        in_ready_high++;
+
+      // Strobes
+      if (rst_n && stage_step) begin
+        if (strobes_seen < MAX_STROBES)
+          strobe_edge[strobes_seen] = cycle + 1;
+        strobes_seen++;
+        last_strobe_edge = cycle + 1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Expected frames: a reference-model case, or the bench's own strips
+
+  logic [67:0] script_mem [0:MAX_SCRIPT-1];
+  logic [255:0] frames_mem [0:MAX_BEATS-1];
+  logic [63:0] expect_mem [0:7];
+  longint case_frames = 0;
+  longint case_beats = 0;
+  longint case_misses = 0;
+  longint case_step_errors = 0;
+  longint case_packet_errors = 0;
+
+  // Strips of the bench: register images, bitmap seed, rows sent
+  logic [31:0] strip_reg [0:MAX_STRIPS-1][0:15];
+  int strip_seed [0:MAX_STRIPS-1];
+  int strip_frames [0:MAX_STRIPS-1];
+  longint strip_newest [0:MAX_STRIPS-1];
+  int exp_strip [0:MAX_FRAMES-1];
+  longint exp_n [0:MAX_FRAMES-1];
+  longint exp_newest [0:MAX_FRAMES-1];
+  int exp_count = 0;
+
+  task automatic check_beat(input longint index, input logic [255:0] data);
+    logic [255:0] want;
+    int misses;
+    longint frame;
+    frame = index / FRAME_BEATS;
+    if (case_mode) begin
+      if (index >= case_beats) begin
+        fail($sformatf("unexpected beat %0d beyond the case's %0d beats", index, case_beats));
+        return;
+      end
+      want = frames_mem[index];
+    end else begin
+      if (frame >= exp_count) begin
+        fail($sformatf("unexpected beat %0d: only %0d frames expected", index, exp_count));
+        return;
+      end
+      want = directed_beat(int'(frame), int'(index % FRAME_BEATS), misses);
+      expected_misses += misses;
+    end
+    if (data !== want) begin
+      errors++;
+      if (beat_reports < 12) begin
+        $display("ERROR [%0d ns] beat %0d (frame %0d, row %0d, quarter %0d): got %h expected %h, differing bits %h",
+                 $time, index, frame, (index % FRAME_BEATS) / 4, index % 4, data, want, data ^ want);
+        beat_reports++;
+      end
+    end
+  endtask
+
+  // Beat of a bench strip, from the segment and lane rules with a zero warp grid
+  function automatic logic [255:0] directed_beat(input int frame, input int beat, output int misses);
+    logic [255:0] result;
+    int s;
+    longint n, r, q, nx, ny, base_x, base_y, dx, dy, newest, origin, words;
+    longint first_px, last_px, first_py, last_py, row_y, rel_first, rel_last, w;
+    longint m, px, py, rel, pixel;
+    logic [63:0] word;
+    s = exp_strip[frame];
+    n = exp_n[frame];
+    newest = exp_newest[frame];
+    r = beat / 4;
+    q = beat % 4;
+    nx = (sign_extend(strip_reg[s][0], 24) <<< 10) + n * sign_extend(strip_reg[s][2], 21)
+         + r * sign_extend(strip_reg[s][4], 21) + 64 * q * sign_extend(strip_reg[s][6], 21);
+    ny = (sign_extend(strip_reg[s][1], 24) <<< 10) + n * sign_extend(strip_reg[s][3], 21)
+         + r * sign_extend(strip_reg[s][5], 21) + 64 * q * sign_extend(strip_reg[s][7], 21);
+    base_x = sign_extend(nx >>> 10, 24);
+    base_y = sign_extend(ny >>> 10, 24);
+    dx = sign_extend(strip_reg[s][6], 21);
+    dy = sign_extend(strip_reg[s][7], 21);
+    words = strip_reg[s][9] & 32'h7F;
+    result = '0;
+    misses = 0;
+    for (int p = 0; p < 4; p++) begin
+      origin = strip_reg[s][12 + p] & 32'hFFFF;
+      for (int k = 0; k < 64 / lanes_model; k++) begin
+        m = 256 * p + k * lanes_model;
+        first_px = ((base_x <<< 10) + m * dx) >>> 18;
+        first_py = ((base_y <<< 10) + m * dy) >>> 18;
+        m = m + lanes_model - 1;
+        last_px = ((base_x <<< 10) + m * dx) >>> 18;
+        last_py = ((base_y <<< 10) + m * dy) >>> 18;
+        row_y = first_py < last_py ? first_py : last_py;
+        rel_first = first_px - origin;
+        rel_last = last_px - origin;
+        w = (rel_first < rel_last ? rel_first : rel_last) >>> 6;
+        if (w < 0) w = 0;
+        if (w > 3) w = 3;
+        for (int i = k * lanes_model; i < (k + 1) * lanes_model; i++) begin
+          m = 256 * p + i;
+          px = ((base_x <<< 10) + m * dx) >>> 18;
+          py = ((base_y <<< 10) + m * dy) >>> 18;
+          rel = px - origin;
+          if ((py == row_y || py == row_y + 1) && newest >= 0 && py >= 0 && py <= newest && py >= newest - 407
+              && rel >= 0 && rel < 320 && ((rel >>> 6) == w || (rel >>> 6) == w + 1)) begin
+            pixel = origin + rel;
+            if (pixel < 64 * words) begin
+              word = bitmap_word(strip_seed[s], py, pixel >> 6);
+              result[64 * p + i] = word[pixel & 63];
+            end
+          end else begin
+            misses++;
+          end
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic clear_expectations();
+    exp_count = 0;
+    beats_seen = 0;
+    expected_misses = 0;
+    beat_edge = -1;
+  endtask
+
+  task automatic expect_frame(input int s, input longint n);
+    if (exp_count >= MAX_FRAMES) begin
+      fail("too many expected frames");
+      return;
+    end
+    exp_strip[exp_count] = s;
+    exp_n[exp_count] = n;
+    exp_newest[exp_count] = strip_newest[s];
+    exp_count++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stimulus: every driver changes inputs 1 ns after a rising edge of clk
+
+  bit ingest_abort = 1'b0;
+  int words_stuck = 0;
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) next_cycle();
+  endtask
+
+  task automatic send_word(input logic [63:0] word);
+    bit taken;
+    longint waited;
+    in_data = word;
+    in_valid = 1'b1;
+    taken = 1'b0;
+    waited = 0;
+    while (!taken && !ingest_abort) begin
+      @(negedge clk);
+      taken = rst_n && in_ready === 1'b1;
+      next_cycle();
+      waited++;
+      if (waited == 200000) begin
+        fail($sformatf("ingest word %h not taken within 200,000 cycles", word));
+        words_stuck++;
+        break;
+      end
+    end
+    in_valid = 1'b0;
+  endtask
+
+  task automatic strobe(input int count);
+    stage_step = 1'b1;
+    repeat (count) next_cycle();
+    stage_step = 1'b0;
+  endtask
+
+  function automatic logic [63:0] config_word(input logic [7:0] address, input logic [31:0] value);
+    return {8'h01, address, 16'h0000, value};
+  endfunction
+
+  function automatic logic [63:0] grid_word(input logic [7:0] first_row, input logic [8:0] count);
+    return {8'h02, 32'h0, first_row, 7'h00, count};
+  endfunction
+
+  function automatic logic [63:0] row_word();
+    return {8'h03, 56'h0};
+  endfunction
+
+  function automatic logic [63:0] strip_word(input logic [23:0] frames);
+    return {8'h04, 32'h0, frames};
+  endfunction
+
+  // Straight mapping: one bitmap pixel per mirror column, row_y_raw rows per mirror row
+  task automatic define_strip(input int s, input int x0_px, input int y0_px, input int step_y_raw,
+                              input int row_y_raw, input int origin_shift, input int row_words,
+                              input int frames, input int seed);
+    for (int a = 0; a < 16; a++)
+      strip_reg[s][a] = '0;
+    strip_reg[s][0] = 32'(x0_px * 256 + 128);
+    strip_reg[s][1] = 32'(y0_px * 256 + 128);
+    strip_reg[s][3] = 32'(step_y_raw) & 32'h1F_FFFF;
+    strip_reg[s][5] = 32'(row_y_raw) & 32'h1F_FFFF;
+    strip_reg[s][6] = 32'h4_0000;
+    strip_reg[s][9] = 32'(row_words);
+    for (int p = 0; p < 4; p++)
+      strip_reg[s][12 + p] = 32'(256 * p + x0_px + origin_shift) & 32'hFFFF;
+    strip_frames[s] = frames;
+    strip_seed[s] = seed;
+    strip_newest[s] = -1;
+  endtask
+
+  // Rows that frames 0 to frames-1 of a bench strip read
+  function automatic longint strip_last_row(input int s);
+    longint y, n;
+    n = strip_frames[s] - 1;
+    y = (sign_extend(strip_reg[s][1], 24) <<< 10) + n * sign_extend(strip_reg[s][3], 21)
+        + 383 * sign_extend(strip_reg[s][5], 21);
+    return y >>> 18;
+  endfunction
+
+  task automatic send_setup(input int s);
+    int addresses [14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 13, 14, 15};
+    foreach (addresses[a])
+      send_word(config_word(8'(addresses[a]), strip_reg[s][addresses[a]]));
+    send_word(grid_word(8'd0, 9'd256));
+    repeat (256) send_word(64'h0);
+  endtask
+
+  task automatic send_strip(input int s);
+    send_word(strip_word(24'(strip_frames[s])));
+    strip_newest[s] = -1;
+  endtask
+
+  task automatic send_rows(input int s, input longint first, input longint last);
+    for (longint y = first; y <= last && !ingest_abort; y++) begin
+      send_word(row_word());
+      for (int k = 0; k < (strip_reg[s][9] & 32'h7F); k++)
+        send_word(bitmap_word(strip_seed[s], y, k));
+      if (!ingest_abort)
+        strip_newest[s] = y;
+    end
+  endtask
+
+  // Full set-up of a bench strip, rows included, then time for the row writes
+  task automatic load_strip(input int s);
+    send_setup(s);
+    send_strip(s);
+    send_rows(s, 0, strip_last_row(s));
+    wait_cycles(64);
+  endtask
+
+  // Wait until the expected beats have arrived, then for stray ones
+  task automatic wait_beats(input longint count, input longint limit_cycles);
+    longint start;
+    start = cycle;
+    while (beats_seen < count && cycle - start < limit_cycles)
+      next_cycle();
+    if (beats_seen < count)
+      fail($sformatf("only %0d of %0d beats arrived within %0d cycles", beats_seen, count, limit_cycles));
+  endtask
+
+  task automatic wait_frames_done(input longint settle);
+    wait_beats(longint'(exp_count) * FRAME_BEATS, longint'(exp_count) * FRAME_BEATS * 8 + 20000);
+    wait_cycles(settle);
+    if (beats_seen != longint'(exp_count) * FRAME_BEATS)
+      fail($sformatf("%0d beats seen, expected %0d", beats_seen, longint'(exp_count) * FRAME_BEATS));
+  endtask
+
+  // Reset of the clk domain, asserted at a random phase
+  task automatic pulse_rst(input int length_cycles);
+    #((clk_period / 16.0) * (rand32() % 8));
+    rst_n = 1'b0;
+    #(clk_period * length_cycles);
+    rst_n = 1'b1;
+    clear_expectations();
+  endtask
+
+  // Frame formatter: always ready, or ready at random with long stalls
+  bit ready_random = 1'b0;
+  int ready_low_percent = 30;
+  int stall_left = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (!ready_random) begin
+      frame_ready = 1'b1;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      frame_ready = 1'b0;
+    end else if (rand32() % 1500 == 0) begin
+      stall_left = 200 + int'(rand32() % 1000);
+      frame_ready = 1'b0;
+    end else begin
+      frame_ready = (rand32() % 100) >= ready_low_percent;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test port host: tck is free-running, tms and tdi change at its falling edge
+
+  typedef enum logic [3:0] {
+    TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SEL_IR, CAP_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+  bit tap_reset_seen = 1'b0;
+  bit tap_fresh = 1'b1;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
+    case (state)
+      TLR:       return tms ? TLR : RTI;
+      RTI:       return tms ? SEL_DR : RTI;
+      SEL_DR:    return tms ? SEL_IR : CAP_DR;
+      CAP_DR:    return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:  return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:  return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:  return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:  return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms ? SEL_DR : RTI;
+      SEL_IR:    return tms ? TLR : CAP_IR;
+      CAP_IR:    return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:  return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:  return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:  return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:  return tms ? UPDATE_IR : SHIFT_IR;
+      default:   return tms ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TLR;
+      tap_fresh <= 1'b1;
+    end else begin
+      tap_state <= tap_next(tap_state, tap_tms);
+      tap_fresh <= 1'b0;
+    end
+  end
+
+  // tap_tdo is 0 outside the shift states and never unknown once trst_n has acted
+  always @(negedge tck) begin
+    if (!trst_n)
+      tap_reset_seen = 1'b1;
+    if (tap_reset_seen) begin
+      if ($isunknown(tap_tdo))
+        fail("tap_tdo is unknown");
+      else if (trst_n && !tap_fresh && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0)
+        fail($sformatf("tap_tdo is 1 in TAP state %s", tap_state.name()));
+    end
+  end
+
+  longint ready_count_at_update = 0;
+  longint ready_count_at_capture = 0;
+
+  // Sample tdo, then drive tms and tdi for the next rising edge
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    tdo = tap_tdo;
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(negedge tck);
+  endtask
+
+  task automatic tap_idle(input int count);
+    logic unused;
+    repeat (count) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_to_idle();
+    logic unused;
+    @(negedge tck);
+    if (tap_state == TLR)
+      tap_step(1'b0, 1'b0, unused);
+    if (tap_state != RTI)
+      fail($sformatf("test port host lost step: TAP in %s", tap_state.name()));
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic unused;
+    @(negedge tck);
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic bit_out;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      if (i == 3)
+        ready_count_at_update = in_ready_high;
+      tap_step(i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_shift_ir(code, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_dr(input int width, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic bit_out;
+    tap_to_idle();
+    data_out = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < width; i++) begin
+      tap_step(i == width - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    ready_count_at_capture = in_ready_high;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic check_idcode(input string when);
+    logic [63:0] value;
+    tap_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %s is %h, expected %h", when, value[31:0], IDCODE_VALUE));
+    else
+      note($sformatf("IDCODE %s reads %h", when, value[31:0]));
+  endtask
+
+  // Snapshot read: load the instruction, wait 10 tck, rescan while bit 0 is 0
+  task automatic read_status(input logic [3:0] code, output logic [63:0] value);
+    int width;
+    width = code == IR_BIST_STATUS ? BIST_STATUS_BITS : BLOCK_STATUS_BITS;
+    tap_ir(code);
+    tap_idle(10);
+    tap_dr(width, 64'h0, value);
+    for (int retry = 0; retry < 4 && value[0] !== 1'b1; retry++) begin
+      tap_idle(4);
+      tap_dr(width, 64'h0, value);
+    end
+    if (value[0] !== 1'b1)
+      fail($sformatf("status register %b never became valid: %h", code, value));
+    if ($isunknown(value & ((64'h1 << width) - 1)))
+      fail($sformatf("status register %b holds unknown bits: %h", code, value));
+  endtask
+
+  task automatic read_block_status(output longint misses, output longint step_errors, output longint packet_errors);
+    logic [63:0] value;
+    read_status(IR_BLOCK_STATUS, value);
+    misses = value[24:1];
+    step_errors = value[32:25];
+    packet_errors = value[40:33];
+    note($sformatf("BLOCK_STATUS misses %0d, step errors %0d, packet errors %0d", misses, step_errors, packet_errors));
+  endtask
+
+  function automatic longint saturate(input longint value, input int width);
+    longint top;
+    top = (longint'(1) << width) - 1;
+    return value > top ? top : value;
+  endfunction
+
+  task automatic check_block_status(input longint misses, input longint step_errors, input longint packet_errors);
+    longint got_misses, got_steps, got_packets;
+    read_block_status(got_misses, got_steps, got_packets);
+    check_value("miss counter", got_misses, saturate(misses, 24));
+    check_value("step error counter", got_steps, saturate(step_errors, 8));
+    check_value("packet error counter", got_packets, saturate(packet_errors, 8));
+  endtask
+
+  task automatic bist_start_level(input logic level);
+    logic [63:0] captured;
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, {63'h0, level}, captured);
+  endtask
+
+  function automatic string bist_text(input logic [63:0] status);
+    return $sformatf("valid %b running %b done %b pass %b stale %b fail %05h cycles %0d level %b",
+                     status[0], status[1], status[2], status[3], status[4], status[24:5], status[40:25], status[41]);
+  endfunction
+
+  // Poll until a run has finished; in_ready must stay low between two snapshots of one run
+  task automatic wait_bist_done(input bit check_ready, output logic [63:0] status);
+    bit was_running;
+    longint since_capture;
+    was_running = 1'b0;
+    since_capture = 0;
+    check_ready_window = check_ready;
+    for (int poll = 0; poll < 400; poll++) begin
+      read_status(IR_BIST_STATUS, status);
+      if (check_ready && was_running && status[1] && ready_count_at_update != since_capture)
+        fail("in_ready was high while BIST was running");
+      was_running = status[1];
+      since_capture = ready_count_at_capture;
+      if (poll % 8 == 0)
+        note($sformatf("BIST_STATUS %s", bist_text(status)));
+      if (status[2] && !status[1])
+        break;
+    end
+    check_ready_window = 1'b0;
+    note($sformatf("BIST_STATUS %s", bist_text(status)));
+    if (!(status[2] && !status[1]))
+      fail("BIST run did not finish");
+  endtask
+
+  task automatic wait_bist_running(output logic [63:0] status);
+    for (int poll = 0; poll < 100; poll++) begin
+      read_status(IR_BIST_STATUS, status);
+      if (status[1])
+        break;
+    end
+    if (!status[1])
+      fail($sformatf("BIST run did not start: %s", bist_text(status)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reference-model cases
+
+  task automatic load_case(input string name, output bit ok);
+    string dir;
+    int fd;
+    if (lanes_model != 64)
+      name = $sformatf("%s_l%0d", name, lanes_model);
+    dir = {"tests/cases/", name, "/"};
+    ok = 1'b1;
+    foreach (expect_mem[i])
+      expect_mem[i] = '0;
+    for (int i = 0; i < MAX_SCRIPT; i++)
+      script_mem[i] = EMPTY_ITEM;
+    fd = $fopen({dir, "script.hex"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: %sscript.hex is missing", name, dir));
+      ok = 1'b0;
+      return;
+    end
+    $fclose(fd);
+    fd = $fopen({dir, "expect.hex"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: %sexpect.hex is missing", name, dir));
+      ok = 1'b0;
+      return;
+    end
+    $fclose(fd);
+    $readmemh({dir, "script.hex"}, script_mem);
+    $readmemh({dir, "expect.hex"}, expect_mem);
+    case_frames = expect_mem[0];
+    case_beats = expect_mem[1];
+    case_misses = expect_mem[2];
+    case_step_errors = expect_mem[3];
+    case_packet_errors = expect_mem[4];
+    if (case_beats != case_frames * FRAME_BEATS || case_beats > MAX_BEATS) begin
+      fail($sformatf("case %s: %0d frames and %0d beats do not fit the bench", name, case_frames, case_beats));
+      ok = 1'b0;
+      return;
+    end
+    if (case_beats > 0) begin
+      fd = $fopen({dir, "frames.hex"}, "r");
+      if (fd == 0) begin
+        fail($sformatf("case %s: %sframes.hex is missing", name, dir));
+        ok = 1'b0;
+        return;
+      end
+      $fclose(fd);
+      $readmemh({dir, "frames.hex"}, frames_mem, 0, int'(case_beats) - 1);
+    end
+    note($sformatf("case %s: %0d frames, %0d misses, %0d step errors, %0d packet errors expected",
+                   name, case_frames, case_misses, case_step_errors, case_packet_errors));
+  endtask
+
+  // Hold a step until the given number of beats has arrived
+  task automatic wait_for_beats(input longint count);
+    longint last_progress, last_beats;
+    last_progress = cycle;
+    last_beats = beats_seen;
+    while (beats_seen < count) begin
+      next_cycle();
+      if (beats_seen != last_beats) begin
+        last_beats = beats_seen;
+        last_progress = cycle;
+      end else if (cycle - last_progress > 100000) begin
+        fail($sformatf("no beat for 100,000 cycles while waiting for beat %0d (%0d seen)", count, beats_seen));
+        words_stuck++;
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_script(input string name);
+    logic [3:0] op;
+    logic [63:0] arg;
+    int index;
+    words_stuck = 0;
+    for (index = 0; index < MAX_SCRIPT && words_stuck == 0; index++) begin
+      op = script_mem[index][67:64];
+      arg = script_mem[index][63:0];
+      if (op == 4'hF)
+        break;
+      case (op)
+        4'h0: send_word(arg);
+        4'h1: begin
+          wait_for_beats(arg[31:0]);
+          strobe(1);
+        end
+        4'h2: begin
+          wait_for_beats(arg[47:16]);
+          if (arg[15:0] > 0)
+            strobe(int'(arg[15:0]));
+        end
+        4'h3: wait_cycles(arg[31:0]);
+        default: begin
+          fail($sformatf("case %s: item %0d has unknown operation %h", name, index, op));
+          return;
+        end
+      endcase
+      if (index % 20000 == 0 && index > 0)
+        note($sformatf("case %s: item %0d, %0d beats so far", name, index, beats_seen));
+    end
+    if (index >= MAX_SCRIPT)
+      fail($sformatf("case %s: script has no end item", name));
+  endtask
+
+  // Run one case from reset and compare every beat and counter
+  task automatic run_case(input string name);
+    bit ok;
+    load_case(name, ok);
+    if (!ok)
+      return;
+    pulse_rst(8);
+    case_mode = 1'b1;
+    wait_cycles(4);
+    note($sformatf("case %s: driving the script", name));
+    run_script(name);
+    wait_beats(case_beats, case_beats * 8 + 40000);
+    wait_cycles(3000);
+    if (beats_seen != case_beats)
+      fail($sformatf("case %s: %0d beats seen, expected %0d", name, beats_seen, case_beats));
+    if (errors == 0)
+      note($sformatf("case %s: all %0d beats match", name, beats_seen));
+    check_block_status(case_misses, case_step_errors, case_packet_errors);
+    case_mode = 1'b0;
+  endtask
+
+  function automatic string word_list_item(input string list, input int index);
+    int count, start;
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (count == index)
+          return list.substr(start, i - 1);
+        count++;
+        start = i + 1;
+      end
+    end
+    return "";
+  endfunction
+
+  task automatic run_cases(input string default_list);
+    string list, name;
+    if (!$value$plusargs("case=%s", list))
+      list = default_list;
+    for (int i = 0; ; i++) begin
+      name = word_list_item(list, i);
+      if (name == "")
+        break;
+      run_case(name);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  // Sustained frame period from the workload, lanes, and the idle segment latency
+  task automatic report_throughput();
+    longint intervals [0:MAX_FRAMES-1];
+    longint count, sum, swap, median, frames, lanes, frame_cycles, spacing_lanes;
+    bit sustained;
+    frames = beats_seen / FRAME_BEATS;
+    count = 0;
+    for (longint f = 0; f + 1 < frames && f + 1 < MAX_FRAMES; f++) begin
+      sustained = 1'b0;
+      for (longint k = 0; k < strobes_seen && k < MAX_STROBES; k++)
+        if (strobe_edge[k] >= frame_first_edge[f] && strobe_edge[k] <= frame_last_edge[f])
+          sustained = 1'b1;
+      if (sustained) begin
+        intervals[count] = frame_first_edge[f + 1] - frame_first_edge[f];
+        count++;
+      end
+    end
+    if (count == 0) begin
+      fail("workload has no frame that started while the previous one was sent");
+      return;
+    end
+    for (longint i = 1; i < count; i++)
+      for (longint j = i; j > 0 && intervals[j - 1] > intervals[j]; j--) begin
+        swap = intervals[j];
+        intervals[j] = intervals[j - 1];
+        intervals[j - 1] = swap;
+      end
+    median = intervals[count / 2];
+    sum = 0;
+    frames = 0;
+    for (longint i = 0; i < count; i++)
+      if (intervals[i] * 2 <= median * 3) begin
+        sum += intervals[i];
+        frames++;
+      end
+    frame_cycles = (sum + frames - 1) / frames;
+    note($sformatf("%0d sustained frame intervals, median %0d, mean %0d cycles", frames, median, frame_cycles));
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+
+    // LANES from the frame period: the nominal period 98,304 / LANES nearest below it
+    lanes = 0;
+    if (frame_cycles >= 98304 / 16)
+      lanes = 16;
+    else if (frame_cycles >= 98304 / 32)
+      lanes = 32;
+    else if (frame_cycles >= 98304 / 64)
+      lanes = 64;
+    if (lanes == 0) begin
+      fail($sformatf("frame period %0d is below the 1,536 cycles possible at 64 lanes", frame_cycles));
+      return;
+    end
+    $display("FIGURE lanes %0d", lanes);
+    spacing_lanes = min_beat_spacing > 0 ? 64 / min_beat_spacing : 0;
+    if (spacing_lanes != lanes)
+      fail($sformatf("beats leave every %0d cycles within a frame, which is not %0d lanes",
+                     min_beat_spacing, lanes));
+    lanes_model = int'(lanes);
+  endtask
+
+  task automatic measure_latency();
+    longint strobe_at, expected, latency;
+    clear_expectations();
+    define_strip(0, 0, 0, 1 << 18, 1 << 14, 0, 16, 1, 71);
+    pulse_rst(4);
+    wait_cycles(2);
+    load_strip(0);
+    expect_frame(0, 0);
+    strobe(1);
+    strobe_at = last_strobe_edge;
+    wait_frames_done(200);
+    latency = frame_first_edge[0] - strobe_at - 5;
+    expected = lanes_model == 64 ? 7 : lanes_model == 32 ? 8 : 10;
+    note($sformatf("first beat %0d cycles after the strobe", frame_first_edge[0] - strobe_at));
+    $display("FIGURE segment_latency %0d", latency);
+    if (latency != expected)
+      fail($sformatf("segment latency is %0d cycles, the specification gives %0d at %0d lanes",
+                     latency, expected, lanes_model));
+    check_block_status(expected_misses, 0, 0);
+  endtask
+
+  task automatic test_workload();
+    string name;
+    bit ok;
+    if (!$value$plusargs("case=%s", name))
+      name = "workload";
+    load_case(name, ok);
+    if (!ok)
+      return;
+    case_mode = 1'b1;
+    strobes_seen = 0;
+    min_beat_spacing = 1000000;
+    $display("FIGURE workload_start_ns %0d", $time);
+    note($sformatf("case %s: driving the script", name));
+    run_script(name);
+    wait_beats(case_beats, case_beats * 8 + 40000);
+    $display("FIGURE workload_end_ns %0d", $time);
+    wait_cycles(3000);
+    if (beats_seen != case_beats)
+      fail($sformatf("case %s: %0d beats seen, expected %0d", name, beats_seen, case_beats));
+    check_block_status(case_misses, case_step_errors, case_packet_errors);
+    report_throughput();
+    case_mode = 1'b0;
+    measure_latency();
+  endtask
+
+  // Test port registers, then one BIST run on good memories
+  task automatic test_bist();
+    logic [63:0] value, status;
+
+    // Check instruction capture and BYPASS
+    tap_ir(IR_BYPASS);
+    tap_dr(9, 64'h1A5, value);
+    if (value[8:0] !== {8'hA5, 1'b0})
+      fail($sformatf("BYPASS shifted %b, expected %b", value[8:0], {8'hA5, 1'b0}));
+    tap_ir(4'b0111);
+    tap_dr(5, 64'h16, value);
+    if (value[4:0] !== 5'b01100)
+      fail($sformatf("unused code 0111 does not act as BYPASS: %b", value[4:0]));
+    tap_ir(IR_IDCODE);
+    check_idcode("after IR scan");
+
+    // Check the start level register
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 64'h0, value);
+    if (value[0] !== 1'b0)
+      fail("BIST_CTRL does not capture 0 after trst_n");
+    read_status(IR_BIST_STATUS, status);
+    note($sformatf("BIST_STATUS before the run: %s", bist_text(status)));
+    if (status[4:1] !== 4'b0000 || status[41] !== 1'b0)
+      fail("BIST_STATUS is not idle after reset");
+
+    // Run and read back
+    bist_start_level(1'b1);
+    tap_dr(1, 64'h1, value);
+    if (value[0] !== 1'b1)
+      fail("BIST_CTRL does not capture its own value 1");
+    wait_bist_running(status);
+    strobe(3);
+    wait_bist_done(1'b1, status);
+    if (status[3] !== 1'b1 || status[24:5] !== 20'h0)
+      fail($sformatf("BIST failed on good memories: %s", bist_text(status)));
+    if (status[41] !== 1'b1 || status[4] !== 1'b0)
+      fail($sformatf("start level or stale flag wrong after a run: %s", bist_text(status)));
+    if (status[40:25] < BIST_MIN_CYCLES || status[40:25] >= BIST_MAX_CYCLES)
+      fail($sformatf("BIST took %0d cycles, outside %0d to %0d", status[40:25], BIST_MIN_CYCLES, BIST_MAX_CYCLES));
+    $display("FIGURE bist_cycles %0d", status[40:25]);
+
+    // Steps during and after the run find no strip
+    strobe(1);
+    wait_cycles(8);
+    check_block_status(0, 4, 0);
+
+    // Start level left at 1: no second run
+    wait_cycles(200);
+    read_status(IR_BIST_STATUS, status);
+    if (status[1] !== 1'b0 || status[2] !== 1'b1)
+      fail($sformatf("a second run started without a new rising start level: %s", bist_text(status)));
+    bist_start_level(1'b0);
+  endtask
+
+  // Fail bits of the memories named by +sram_fault
+  task automatic fault_mask(input string list, output logic [19:0] mask, output bit ok);
+    string entry, name;
+    int colon, p, b;
+    mask = '0;
+    ok = 1'b1;
+    for (int i = 0; ; i++) begin
+      entry = word_list_item(list, i);
+      if (entry == "")
+        break;
+      colon = -1;
+      for (int c = 0; c < entry.len(); c++)
+        if (colon < 0 && entry.getc(c) == ":")
+          colon = c;
+      name = colon > 0 ? entry.substr(0, colon - 1) : entry;
+      if (name.len() == 17 && name.substr(0, 7) == "u_gather" && name.substr(9, 15) == ".u_bank") begin
+        p = name.getc(8) - "0";
+        b = name.getc(16) - "0";
+        if (p < 0 || p > 3 || b < 0 || b > 3)
+          ok = 1'b0;
+        else
+          mask[4 * p + b] = 1'b1;
+      end else if (name.len() == 12 && name.substr(0, 10) == "u_warp_bank") begin
+        b = name.getc(11) - "0";
+        if (b < 0 || b > 3)
+          ok = 1'b0;
+        else
+          mask[16 + b] = 1'b1;
+      end else begin
+        ok = 1'b0;
+      end
+      if (!ok)
+        fail($sformatf("+sram_fault names no memory of the block: %s", name));
+    end
+  endtask
+
+  task automatic test_bist_fault();
+    string list;
+    logic [19:0] mask;
+    logic [63:0] status;
+    bit ok;
+    if (!$value$plusargs("sram_fault=%s", list)) begin
+      fail("bist_fault needs +sram_fault=MEMORY:ADDRESS:BIT:VALUE,...");
+      return;
+    end
+    fault_mask(list, mask, ok);
+    if (!ok)
+      return;
+    note($sformatf("faults injected in %s, expected fail bits %05h", list, mask));
+    bist_start_level(1'b1);
+    wait_bist_done(1'b1, status);
+    if (status[24:5] !== mask)
+      fail($sformatf("fail bits %05h, expected exactly %05h", status[24:5], mask));
+    else
+      note($sformatf("fail bits %05h name exactly the faulty memories", status[24:5]));
+    if (status[3] !== 1'b0)
+      fail("BIST reports pass with faulty memories");
+    if (status[40:25] < BIST_MIN_CYCLES || status[40:25] >= BIST_MAX_CYCLES)
+      fail($sformatf("BIST took %0d cycles", status[40:25]));
+  endtask
+
+  // A case with the formatter stalling: every beat still arrives once and in order
+  task automatic test_backpressure();
+    ready_random = 1'b1;
+    note($sformatf("frame_ready low %0d%% of cycles, with stalls of 200 to 1,200 cycles", ready_low_percent));
+    run_cases("limit_ring");
+    ready_random = 1'b0;
+  endtask
+
+  // Reset of the clk domain in mid-packet, mid-frame and at minimum length
+  task automatic test_resets();
+    logic [63:0] status;
+
+    define_strip(0, 0, 0, 1 << 16, 1 << 14, 0, 16, 2, 41);
+    define_strip(1, 7, 3, 1 << 16, 1 << 14, 0, 16, 2, 42);
+
+    // Reset while a row is half sent, then start again with a header
+    note("rst_n in mid-packet");
+    fork
+      begin
+        send_setup(0);
+        send_strip(0);
+        send_rows(0, 0, strip_last_row(0));
+      end
+      begin
+        wait (words_seen >= 14 + 257 + 1 + 17 * 10 + 7);
+        ingest_abort = 1'b1;
+        pulse_rst(4);
+      end
+    join
+    ingest_abort = 1'b0;
+    next_cycle();
+    load_strip(1);
+    expect_frame(1, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+
+    // Reset while beats stream: the next beat is beat 0 of a frame
+    note("rst_n in mid-frame");
+    expect_frame(1, 1);
+    strobe(1);
+    wait (beats_seen >= 700);
+    pulse_rst(4);
+    next_cycle();
+    load_strip(0);
+    expect_frame(0, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+
+    // Reset with the formatter stalled and the frame FIFO filling
+    note("rst_n in mid-frame with the formatter stalling");
+    pulse_rst(4);
+    next_cycle();
+    load_strip(1);
+    ready_random = 1'b1;
+    expect_frame(1, 0);
+    strobe(1);
+    wait (beats_seen >= 300);
+    pulse_rst(4);
+    ready_random = 1'b0;
+    next_cycle();
+    load_strip(1);
+    expect_frame(1, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+
+    // Both resets in mid-frame
+    note("rst_n and trst_n together in mid-frame");
+    pulse_rst(4);
+    next_cycle();
+    load_strip(0);
+    expect_frame(0, 0);
+    strobe(1);
+    wait (beats_seen >= 1000);
+    fork
+      pulse_trst(2);
+      pulse_rst(4);
+    join
+    next_cycle();
+    check_idcode("after both resets");
+    load_strip(1);
+    expect_frame(1, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+
+    snapshot_sweep();
+
+    // trst_n alone does not stop a BIST run
+    note("trst_n during a BIST run");
+    bist_start_level(1'b1);
+    wait_bist_running(status);
+    pulse_trst(2);
+    check_idcode("after trst_n");
+    wait_bist_done(1'b1, status);
+    if (status[3] !== 1'b1 || status[40:25] < BIST_MIN_CYCLES)
+      fail($sformatf("BIST run stopped by trst_n: %s", bist_text(status)));
+    if (status[41] !== 1'b0 || status[4] !== 1'b0)
+      fail($sformatf("trst_n did not clear the start level: %s", bist_text(status)));
+
+    // Abort a run last, because a memory model check that fails there ends the simulation
+    note("rst_n and trst_n together during a BIST run");
+    bist_start_level(1'b1);
+    wait_bist_running(status);
+    fork
+      pulse_trst(2);
+      pulse_rst(4);
+    join
+    check_idcode("after both resets");
+    wait_cycles(500);
+    read_status(IR_BIST_STATUS, status);
+    note($sformatf("BIST_STATUS %s", bist_text(status)));
+    if (status[4:1] !== 4'b0000 || status[41] !== 1'b0)
+      fail($sformatf("status after both resets is not idle: %s", bist_text(status)));
+  endtask
+
+  task automatic pulse_trst(input int length_tck);
+    #((tck_period / 8.0) * (rand32() % 8));
+    trst_n = 1'b0;
+    #(tck_period * length_tck);
+    trst_n = 1'b1;
+  endtask
+
+  // Resets in each cycle of a status snapshot transfer; the scan after must succeed
+  task automatic snapshot_sweep();
+    longint misses, steps, packets, want_steps, want_packets;
+    int kind, offset;
+    note("resets in each cycle of a snapshot transfer");
+    pulse_rst(4);
+    next_cycle();
+    want_steps = 0;
+    want_packets = 0;
+
+    // Trials 0-39 rst_n at each clk cycle, 40-49 trst_n and 50-59 both at each tck cycle
+    for (int trial = 0; trial < 60; trial++) begin
+      kind = trial < 40 ? 0 : trial < 50 ? 1 : 2;
+      offset = trial < 40 ? trial : trial < 50 ? trial - 40 : trial - 50;
+
+      // Give the counters a value that only rst_n clears
+      send_word(64'h7700_0000_0000_0000);
+      strobe(1);
+      want_packets++;
+      want_steps++;
+
+      tap_ir(trial % 2 ? IR_BIST_STATUS : IR_BLOCK_STATUS);
+      fork
+        tap_idle(9);
+        begin
+          if (kind == 0) begin
+            #(clk_period * offset);
+            pulse_rst(4);
+          end else begin
+            #(tck_period * offset);
+            fork
+              pulse_trst(2);
+              if (kind == 2) pulse_rst(4);
+            join
+          end
+        end
+      join
+      if (kind != 1) begin
+        want_steps = 0;
+        want_packets = 0;
+      end
+      next_cycle();
+      read_block_status(misses, steps, packets);
+      if (steps != want_steps || packets != want_packets)
+        fail($sformatf("reset kind %0d at offset %0d: counters %0d and %0d, expected %0d and %0d",
+                       kind, offset, steps, packets, want_steps, want_packets));
+      if (trial % 10 == 9)
+        note($sformatf("snapshot sweep: %0d of 60 resets done", trial + 1));
+    end
+  endtask
+
+  // BIST requested mid-frame and mid-row, and resets around a run
+  task automatic test_bist_traffic();
+    logic [63:0] status;
+    longint step_errors, words_before, last_row;
+
+    define_strip(0, 0, 0, 1 << 14, 1 << 14, 0, 16, 2, 51);
+    define_strip(1, 9, 4, 1 << 16, 1 << 14, 0, 16, 1, 52);
+    step_errors = 0;
+
+    // Two frames held and a row half sent when the request comes; the frames do not read that row
+    send_setup(0);
+    send_strip(0);
+    last_row = strip_last_row(0) + 1;
+    send_rows(0, 0, last_row - 1);
+    wait_cycles(64);
+    expect_frame(0, 0);
+    expect_frame(0, 1);
+    strobe(2);
+    send_word(row_word());
+    for (int k = 0; k < 5; k++)
+      send_word(bitmap_word(strip_seed[0], last_row, k));
+    note("BIST requested in mid-frame and mid-row");
+    bist_start_level(1'b1);
+    if (beats_seen >= FRAME_BEATS)
+      fail("frame 0 was over before the request, so the test lost its purpose");
+
+    // The rest of the row is still taken, steps are dropped
+    for (int k = 5; k < 16; k++)
+      send_word(bitmap_word(strip_seed[0], last_row, k));
+    strobe(2);
+    step_errors += 2;
+
+    // The next header must wait for the end of the run
+    words_before = words_seen;
+    in_data = row_word();
+    in_valid = 1'b1;
+    wait_cycles(300);
+    in_valid = 1'b0;
+    if (words_seen != words_before)
+      fail("ingest took a packet after BIST was requested");
+    wait_bist_done(1'b1, status);
+    if (status[3] !== 1'b1 || status[24:5] !== 20'h0)
+      fail($sformatf("BIST after traffic failed: %s", bist_text(status)));
+    wait_frames_done(10);
+
+    // Traffic resumes with no strip active
+    note("traffic after the run");
+    strobe(1);
+    step_errors++;
+    load_strip(1);
+    expect_frame(1, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, step_errors, 0);
+
+    // rst_n right after done: no new run until the host writes 0 then 1
+    note("rst_n right after a BIST run");
+    pulse_rst(4);
+    check_no_run("after rst_n following a finished run");
+    bist_start_level(1'b0);
+    read_status(IR_BIST_STATUS, status);
+    if (status[4] !== 1'b0)
+      fail($sformatf("stale_request stays set at start level 0: %s", bist_text(status)));
+    bist_start_level(1'b1);
+    wait_bist_running(status);
+
+    // rst_n during a run, last because the abort may trip a memory model check
+    note("rst_n during a BIST run");
+    pulse_rst(4);
+    check_no_run("after rst_n during a run");
+    bist_start_level(1'b0);
+    bist_start_level(1'b1);
+    wait_bist_done(1'b1, status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("BIST after the abort failed: %s", bist_text(status)));
+  endtask
+
+  task automatic check_no_run(input string when);
+    logic [63:0] status;
+    read_status(IR_BIST_STATUS, status);
+    note($sformatf("BIST_STATUS %s: %s", when, bist_text(status)));
+    if (status[1] !== 1'b0 || status[2] !== 1'b0 || status[4] !== 1'b1 || status[41] !== 1'b1)
+      fail($sformatf("%s: expected no run and stale_request: %s", when, bist_text(status)));
+    wait_cycles(1000);
+    read_status(IR_BIST_STATUS, status);
+    if (status[1] !== 1'b0 || status[2] !== 1'b0)
+      fail($sformatf("%s: a run started on its own: %s", when, bist_text(status)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      rng_state = rng_state ^ {32'h0, seed};
+    if ($value$plusargs("lanes=%d", lanes_model))
+      ;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.0;
+    tck_phase = 1.0 + (rand32() % 380) / 10.0;
+
+    // Generate clk and tck
+    fork
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(tck_phase);
+        forever begin
+          #(tck_period / 2.0);
+          tck = ~tck;
+        end
+      end
+    join_none
+
+    case (test_name)
+      "origins":      watchdog_ns = 10000000;
+      "random":       watchdog_ns = 6000000;
+      "limits":       watchdog_ns = 6000000;
+      default:        watchdog_ns = 4000000;
+    endcase
+    note($sformatf("clk %0.2f ns, tck %0.1f ns, watchdog %0d ns", clk_period, tck_period, watchdog_ns));
+
+    // Both resets from the start; outputs are judged once rst_n has acted
+    #(tck_period * 3);
+    trst_n = 1'b1;
+    #(clk_period * 4);
+    rst_n = 1'b1;
+    next_cycle();
+    check_idcode("after trst_n");
+
+    case (test_name)
+      "workload":     test_workload();
+      "bist":         test_bist();
+      "bist_fault":   test_bist_fault();
+      "random":       run_cases("random");
+      "origins":      run_cases("origins");
+      "backpressure": test_backpressure();
+      "limits":       run_cases("limit_span,limit_beyond,limit_tilt,limit_scale,limit_withheld,limit_ring");
+      "errors":       run_cases("error_headers,error_steps,error_strip");
+      "resets":       test_resets();
+      "bist_traffic": test_bist_traffic();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
