@@ -33,9 +33,11 @@ set_case_analysis 1 [get_ports bist_en]
 # registers there. The top's share of an input path is its clock to output
 # (0.45 ns at the slow corner), about 2.7 mm of buffered wire to the farthest
 # pin of a north partition (1.0 ns) and clock skew between the levels (0.3 ns),
-# 1.8 ns with derates. An output adds the frame FIFO's bypass mux (0.5 ns) and
-# a scan flop's setup (0.35 ns), 2.7 ns. The budgets of 3.0 ns in and 4.0 ns out
-# leave 4.76 ns and 3.76 ns inside the partition, where every port is registered.
+# 1.8 ns with derates. An output crosses the same wire and then the miss
+# counter's adder (2.5 ns) or the frame FIFO's bypass mux, and a scan flop's
+# setup (0.35 ns), 4.4 ns with derates. The budgets of 3.0 ns in and 5.0 ns out
+# leave 4.76 ns and 2.76 ns inside the partition, where every port is
+# registered.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -44,14 +46,14 @@ set_input_delay {*}$outside -max 3.0 [get_ports {seg_* row_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {seg_* row_*}]
 
 # Frame slice
-set_output_delay {*}$outside -max 4.0 [get_ports {slice_*}]
+set_output_delay {*}$outside -max 5.0 [get_ports {slice_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {slice_*}]
 
 # BIST bus
 set bist_inputs [get_ports {bist_en bist_men bist_wen bist_ren bist_addr[*] bist_pattern[*] bist_clear}]
 set_input_delay {*}$outside -max 3.0 $bist_inputs
 set_input_delay {*}$outside -min 0.0 $bist_inputs
-set_output_delay {*}$outside -max 4.0 [get_ports {bist_fail[*]}]
+set_output_delay {*}$outside -max 5.0 [get_ports {bist_fail[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_fail[*]}]
 
 # Reset and partition number
