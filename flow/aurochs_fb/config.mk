@@ -24,8 +24,10 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Outline
-# The die is the planning figure of 3.23 x 2.14 mm until RTL freeze, when it
-# is set from 62% utilization in the top's share and the partition outline.
+# Across, two partitions of 1600 um and a 20 um channel leave 5 um at each
+# edge. Up, two partitions of 880 um and a channel sit on the south strip of
+# about 350 um. The die is this planning figure until RTL freeze, when it is
+# set from 62% utilization in the top's share and the partition outline.
 # Width and height are whole sites and rows.
 export TOP_WIDTH ?= 3230.4
 export TOP_HEIGHT ?= 2139.48

@@ -19,6 +19,9 @@ proc top_outline {} {
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set channel $::env(TOP_CHANNEL)
+  if {$channel > $::env(TOP_CHANNEL_LIMIT)} {
+    utl::error FLW 944 "Channel of $channel um is wider than $::env(TOP_CHANNEL_LIMIT) um"
+  }
 
   set die_width [expr {[$die dx] / double($dbu)}]
   set core_x0 [expr {[$core xMin] / double($dbu)}]
