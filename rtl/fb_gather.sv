@@ -85,8 +85,6 @@ module fb_gather
   logic               read_request;
   logic [8:0]         read_address [4];
   logic               issue_valid;
-  logic               issue_last;
-  logic [5:0]         issue_first;
   logic signed [17:0] issue_row;
   logic signed [19:0] issue_column;
   logic [1:0]         issue_word;
@@ -115,8 +113,6 @@ module fb_gather
     .read_request(read_request),
     .read_address(read_address),
     .issue_valid(issue_valid),
-    .issue_last(issue_last),
-    .issue_first(issue_first),
     .issue_row(issue_row),
     .issue_column(issue_column),
     .issue_word(issue_word),
@@ -323,8 +319,6 @@ module fb_gather
   logic             align_flip;
   logic [6:0]       align_rotate;
   logic             lane_valid;
-  logic             lane_last;
-  logic [5:0]       lane_first;
   logic             lane_reverse;
   logic [LANES-1:0] lane_hit;
   logic [LANES-1:0] lane_prefix;
@@ -341,8 +335,6 @@ module fb_gather
     .resident_any(resident_any),
     .newest_row(newest_row),
     .issue_valid(issue_valid),
-    .issue_last(issue_last),
-    .issue_first(issue_first),
     .issue_row(issue_row),
     .issue_column(issue_column),
     .issue_word(issue_word),
@@ -360,8 +352,6 @@ module fb_gather
     .align_flip(align_flip),
     .align_rotate(align_rotate),
     .lane_valid(lane_valid),
-    .lane_last(lane_last),
-    .lane_first(lane_first),
     .lane_reverse(lane_reverse),
     .lane_hit(lane_hit),
     .lane_prefix(lane_prefix),
@@ -397,8 +387,6 @@ module fb_gather
     .row_prefix(row_prefix),
     .row_suffix(row_suffix),
     .lane_valid(lane_valid),
-    .lane_last(lane_last),
-    .lane_first(lane_first),
     .lane_reverse(lane_reverse),
     .lane_hit(lane_hit),
     .lane_prefix(lane_prefix),

@@ -8,8 +8,6 @@ module fb_gather_select #(
   input  logic [127:0]     row_prefix,
   input  logic [127:0]     row_suffix,
   input  logic             lane_valid,
-  input  logic             lane_last,
-  input  logic [5:0]       lane_first,
   input  logic             lane_reverse,
   input  logic [LANES-1:0] lane_hit,
   input  logic [LANES-1:0] lane_prefix,
@@ -83,19 +81,37 @@ module fb_gather_select #(
 
   assign lane_misses = 7'(LANES) - partial_count[LEVELS][0];
 
-  // Add the misses of earlier sub-cycles
+  // Count sub-cycles and add their misses
+  // Sub-cycles of a segment arrive back to back, so a count of valid
+  // sub-cycles here stays in step with the one at the partition input.
   logic [6:0] miss_total;
-  logic [6:0] miss_sum_q;
+  logic [5:0] part;
+  logic       last;
 
-  assign miss_total = (lane_first == 6'd0) ? lane_misses : miss_sum_q + lane_misses;
+  if (SUBCYCLES > 1) begin : g_sub
+    localparam int SUB_W = $clog2(SUBCYCLES);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      miss_sum_q <= '0;
-    end else if (lane_valid) begin
-      miss_sum_q <= miss_total;
+    logic [SUB_W-1:0] part_q;
+    logic [6:0]       miss_sum_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_q <= '0;
+        miss_sum_q <= '0;
+      end else if (lane_valid) begin
+        part_q <= part_q + 1'b1;
+        miss_sum_q <= miss_total;
+      end
     end
+
+    assign part = 6'(part_q);
+    assign miss_total = (part == 6'd0) ? lane_misses : miss_sum_q + lane_misses;
+  end else begin : g_no_sub
+    assign part = '0;
+    assign miss_total = lane_misses;
   end
+
+  assign last = (part == 6'(SUBCYCLES - 1));
 
   // Write the sub-cycle's lanes into the slice
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,15 +120,15 @@ module fb_gather_select #(
       slice_data <= '0;
       slice_miss <= '0;
     end else begin
-      slice_valid <= lane_valid && lane_last;
+      slice_valid <= lane_valid && last;
       if (lane_valid) begin
-        for (int part = 0; part < SUBCYCLES; part++) begin
-          if (lane_first == 6'(part * LANES)) begin
-            slice_data[part * LANES +: LANES] <= lane_bit;
+        for (int index = 0; index < SUBCYCLES; index++) begin
+          if (part == 6'(index)) begin
+            slice_data[index * LANES +: LANES] <= lane_bit;
           end
         end
       end
-      if (lane_valid && lane_last) begin
+      if (lane_valid && last) begin
         slice_miss <= miss_total;
       end
     end

@@ -17,8 +17,6 @@ module fb_lane_address
   output logic               read_request,
   output logic [8:0]         read_address [4],
   output logic               issue_valid,
-  output logic               issue_last,
-  output logic [5:0]         issue_first,
   output logic signed [17:0] issue_row,
   output logic signed [19:0] issue_column,
   output logic [1:0]         issue_word,
@@ -34,7 +32,6 @@ module fb_lane_address
 
   localparam int SUBCYCLES = 64 / LANES;
   localparam int LANE_BITS = $clog2(LANES);
-  localparam int SUB_W = (SUBCYCLES > 1) ? $clog2(SUBCYCLES) : 1;
   localparam int SUM_W = 40;
 
   logic               seg_valid_q;
@@ -42,9 +39,8 @@ module fb_lane_address
   logic signed [23:0] seg_y_q;
   logic signed [20:0] seg_dx_q;
   logic signed [20:0] seg_dy_q;
-  logic [SUB_W-1:0]   sub_q;
+  logic [5:0]         sub;
   logic               issue;
-  logic               last;
   logic [5:0]         first_lane;
   logic               reverse_x;
   logic               reverse_y;
@@ -84,19 +80,28 @@ module fb_lane_address
   end
 
   // Count sub-cycles of the held segment
-  assign issue = seg_valid_q || (sub_q != '0);
-  assign last = (sub_q == SUB_W'(SUBCYCLES - 1));
+  if (SUBCYCLES > 1) begin : g_sub
+    localparam int SUB_W = $clog2(SUBCYCLES);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sub_q <= '0;
-    end else if (issue) begin
-      sub_q <= last ? '0 : sub_q + 1'b1;
+    logic [SUB_W-1:0] sub_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sub_q <= '0;
+      end else if (issue) begin
+        sub_q <= sub_q + 1'b1;
+      end
     end
+
+    assign sub = 6'(sub_q);
+  end else begin : g_no_sub
+    assign sub = '0;
   end
 
+  assign issue = seg_valid_q || (sub != '0);
+
   // Pick the first or last lane, whichever lies lower
-  assign first_lane = 6'(sub_q) << LANE_BITS;
+  assign first_lane = sub << LANE_BITS;
   assign reverse_x = seg_dx_q[20];
   assign reverse_y = seg_dy_q[20];
 
@@ -165,8 +170,6 @@ module fb_lane_address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      issue_last <= 1'b0;
-      issue_first <= '0;
       issue_row <= '0;
       issue_column <= '0;
       issue_word <= '0;
@@ -180,8 +183,6 @@ module fb_lane_address
       issue_swap_odd <= 1'b0;
     end else begin
       issue_valid <= issue;
-      issue_last <= last;
-      issue_first <= first_lane;
       issue_row <= row;
       issue_column <= column;
       issue_word <= word;

@@ -8,8 +8,6 @@ module fb_lane_offsets #(
   input  logic               resident_any,
   input  logic [16:0]        newest_row,
   input  logic               issue_valid,
-  input  logic               issue_last,
-  input  logic [5:0]         issue_first,
   input  logic signed [17:0] issue_row,
   input  logic signed [19:0] issue_column,
   input  logic [1:0]         issue_word,
@@ -27,8 +25,6 @@ module fb_lane_offsets #(
   output logic               align_flip,
   output logic [6:0]         align_rotate,
   output logic               lane_valid,
-  output logic               lane_last,
-  output logic [5:0]         lane_first,
   output logic               lane_reverse,
   output logic [LANES-1:0]   lane_hit,
   output logic [LANES-1:0]   lane_prefix,
@@ -40,6 +36,7 @@ module fb_lane_offsets #(
 
   localparam int GROUPS = LANES / 8;
   localparam int LEVELS = $clog2(LANES);
+  localparam int DIGIT_W = $clog2(GROUPS);
 
   // Stage 2 to 3: ring residency of rows Y and Y+1
   logic signed [19:0] row_distance;
@@ -104,7 +101,7 @@ module fb_lane_offsets #(
   // quotient is found in two radix-8 digits, one in each stage.
   typedef struct packed {
     logic [23:0] remainder;
-    logic [2:0]  digit;
+    logic [DIGIT_W-1:0] digit;
     logic        full;
   } division_t;
 
@@ -116,7 +113,7 @@ module fb_lane_offsets #(
     subtrahend = '0;
     for (int digit = 1; digit < GROUPS; digit++) begin
       if (dividend >= (27'(multiple[digit]) << 3)) begin
-        result.digit = 3'(digit);
+        result.digit = DIGIT_W'(digit);
         subtrahend = 27'(multiple[digit]) << 3;
       end
     end
@@ -144,8 +141,6 @@ module fb_lane_offsets #(
   assign next_division = divide_high(27'({1'b1, fraction_left}), multiple_y);
 
   logic               valid_3;
-  logic               last_3;
-  logic [5:0]         first_3;
   logic               resident_low_3;
   logic               resident_high_3;
   logic [8:0]         bound_low_3;
@@ -156,18 +151,16 @@ module fb_lane_offsets #(
   logic               row_odd_3;
   logic               reverse_x_3;
   logic               reverse_y_3;
-  logic [7:0]         group_base_3 [GROUPS];
+  logic [7:0]         group_base_3 [1:GROUPS-1];
   logic [17:0]        group_fraction_3 [GROUPS];
-  logic [22:0]        multiple_x_3 [8];
-  logic [22:0]        multiple_y_3 [8];
+  logic [22:0]        odd_x_3 [4];
+  logic [22:0]        odd_y_3 [4];
   division_t          same_division_3;
   division_t          next_division_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
-      last_3 <= 1'b0;
-      first_3 <= '0;
       resident_low_3 <= 1'b0;
       resident_high_3 <= 1'b0;
       bound_low_3 <= '0;
@@ -181,17 +174,17 @@ module fb_lane_offsets #(
       same_division_3 <= '0;
       next_division_3 <= '0;
       for (int group = 0; group < GROUPS; group++) begin
-        group_base_3[group] <= '0;
         group_fraction_3[group] <= '0;
       end
-      for (int factor = 0; factor < 8; factor++) begin
-        multiple_x_3[factor] <= '0;
-        multiple_y_3[factor] <= '0;
+      for (int group = 1; group < GROUPS; group++) begin
+        group_base_3[group] <= '0;
+      end
+      for (int factor = 0; factor < 4; factor++) begin
+        odd_x_3[factor] <= '0;
+        odd_y_3[factor] <= '0;
       end
     end else begin
       valid_3 <= issue_valid;
-      last_3 <= issue_last;
-      first_3 <= issue_first;
       resident_low_3 <= resident_low;
       resident_high_3 <= resident_high;
       bound_low_3 <= bound_low;
@@ -205,11 +198,32 @@ module fb_lane_offsets #(
       same_division_3 <= same_division;
       next_division_3 <= next_division;
       for (int group = 0; group < GROUPS; group++) begin
-        group_base_3[group] <= group_sum[group][25:18];
         group_fraction_3[group] <= group_sum[group][17:0];
       end
-      multiple_x_3 <= multiple_x;
-      multiple_y_3 <= multiple_y;
+      for (int group = 1; group < GROUPS; group++) begin
+        group_base_3[group] <= group_sum[group][25:18];
+      end
+      for (int factor = 0; factor < 4; factor++) begin
+        odd_x_3[factor] <= multiple_x[2 * factor + 1];
+        odd_y_3[factor] <= multiple_y[2 * factor + 1];
+      end
+    end
+  end
+
+  // Rebuild the even multiples by shifting
+  logic [22:0] multiple_x_3 [8];
+  logic [22:0] multiple_y_3 [8];
+
+  for (genvar factor = 0; factor < 8; factor++) begin : g_even
+    if (factor == 0) begin : g_zero
+      assign multiple_x_3[factor] = '0;
+      assign multiple_y_3[factor] = '0;
+    end else if (factor % 2 == 1) begin : g_odd
+      assign multiple_x_3[factor] = odd_x_3[factor / 2];
+      assign multiple_y_3[factor] = odd_y_3[factor / 2];
+    end else begin : g_shift
+      assign multiple_x_3[factor] = multiple_x_3[factor / 2] << 1;
+      assign multiple_y_3[factor] = multiple_y_3[factor / 2] << 1;
     end
   end
 
@@ -222,15 +236,13 @@ module fb_lane_offsets #(
   end
 
   logic               valid_4;
-  logic               last_4;
-  logic [5:0]         first_4;
   logic               resident_low_4;
   logic               resident_high_4;
   logic [8:0]         bound_low_4;
   logic [8:0]         bound_high_4;
   logic               reverse_x_4;
   logic               reverse_y_4;
-  logic [7:0]         group_base_4 [GROUPS];
+  logic [7:0]         group_base_4 [1:GROUPS-1];
   logic [4:0]         local_4 [LANES];
   logic [6:0]         same_count_4;
   logic [6:0]         next_count_4;
@@ -238,8 +250,6 @@ module fb_lane_offsets #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
-      last_4 <= 1'b0;
-      first_4 <= '0;
       resident_low_4 <= 1'b0;
       resident_high_4 <= 1'b0;
       bound_low_4 <= '0;
@@ -253,16 +263,11 @@ module fb_lane_offsets #(
       align_rotate <= '0;
       same_count_4 <= '0;
       next_count_4 <= '0;
-      for (int group = 0; group < GROUPS; group++) begin
+      for (int group = 1; group < GROUPS; group++) begin
         group_base_4[group] <= '0;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        local_4[lane] <= '0;
       end
     end else begin
       valid_4 <= valid_3;
-      last_4 <= last_3;
-      first_4 <= first_3;
       resident_low_4 <= resident_low_3;
       resident_high_4 <= resident_high_3;
       bound_low_4 <= bound_low_3;
@@ -277,10 +282,33 @@ module fb_lane_offsets #(
       same_count_4 <= divide_low(same_division_3, multiple_y_3);
       next_count_4 <= divide_low(next_division_3, multiple_y_3);
       group_base_4 <= group_base_3;
-      for (int lane = 0; lane < LANES; lane++) begin
-        local_4[lane] <= local_sum[lane][22:18];
+    end
+  end
+
+  // Keep the offsets within each group, zero for its first lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_local_q
+    if (lane % 8 == 0) begin : g_first_lane
+      assign local_4[lane] = '0;
+      assign lane_local[lane] = '0;
+    end else begin : g_other_lane
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          local_4[lane] <= '0;
+          lane_local[lane] <= '0;
+        end else begin
+          local_4[lane] <= local_sum[lane][22:18];
+          lane_local[lane] <= local_4[lane];
+        end
       end
     end
+  end
+
+  // The first group starts at the lowest lane
+  logic [7:0] group_base [GROUPS];
+
+  assign group_base[0] = '0;
+  for (genvar group = 1; group < GROUPS; group++) begin : g_base
+    assign group_base[group] = group_base_4[group];
   end
 
   // Stage 4 to 5: put the rows in the lane order of the columns
@@ -320,8 +348,8 @@ module fb_lane_offsets #(
   endfunction
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_bounds
-    assign group_low[group] = clamp_group(bound_low_4, group_base_4[group]);
-    assign group_high[group] = clamp_group(bound_high_4, group_base_4[group]);
+    assign group_low[group] = clamp_group(bound_low_4, group_base[group]);
+    assign group_high[group] = clamp_group(bound_high_4, group_base[group]);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
@@ -360,7 +388,7 @@ module fb_lane_offsets #(
     end
     split_base = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      split_base = split_base | (group_first[group] ? group_base_4[group] : 8'd0);
+      split_base = split_base | (group_first[group] ? group_base[group] : 8'd0);
     end
   end
 
@@ -370,27 +398,19 @@ module fb_lane_offsets #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
-      lane_last <= 1'b0;
-      lane_first <= '0;
       lane_reverse <= 1'b0;
       lane_hit <= '0;
       lane_prefix <= '0;
       merge_split <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_local[lane] <= '0;
-      end
       for (int group = 0; group < GROUPS; group++) begin
         group_shift[group] <= '0;
         group_edge[group] <= '0;
       end
     end else begin
       lane_valid <= valid_4;
-      lane_last <= last_4;
-      lane_first <= first_4;
       lane_reverse <= reverse_x_4;
       lane_hit <= hit;
       lane_prefix <= prefix;
-      lane_local <= local_4;
 
       // Place the row boundary in the aligned rows
       if (!split_any || split_place > 10'sd128) begin
@@ -403,10 +423,10 @@ module fb_lane_offsets #(
 
       // Offset of each group in the aligned rows, and its lane at the boundary
       for (int group = 0; group < GROUPS; group++) begin
-        group_shift[group] <= 7'(group_base_4[group] - 8'(bound_low_4));
-        if (split_any && split >= 9'(group_base_4[group])
-            && split < 9'(group_base_4[group]) + 9'd31) begin
-          group_edge[group] <= 5'(split - 9'(group_base_4[group]));
+        group_shift[group] <= 7'(group_base[group] - 8'(bound_low_4));
+        if (split_any && split >= 9'(group_base[group])
+            && split < 9'(group_base[group]) + 9'd31) begin
+          group_edge[group] <= 5'(split - 9'(group_base[group]));
         end else begin
           group_edge[group] <= 5'd31;
         end
