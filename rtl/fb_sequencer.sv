@@ -267,7 +267,7 @@ module fb_sequencer
     end
   end
 
-  // Frame slots
+  // Move frames through the slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;

@@ -427,7 +427,9 @@ module fb_warp
     end
   end
 
-  // Interpolate along the scan: (upper * f + lower * (256 - f)) >> 8
+  // Interpolate along the scan as (upper * f + lower * (256 - f)) >> 8. This
+  // equals lower + ((upper - lower) * f >> 8) and keeps a subtraction off the
+  // path from the read-data registers.
   logic signed [15:0] lower [4];
   logic signed [15:0] upper [4];
   logic signed [26:0] blend [4];
@@ -482,7 +484,9 @@ module fb_warp
     end
   end
 
-  // Offset at the quarter, (west * (16 - q) + east * q) >> 4, added to the nominal position
+  // Add the offset at the quarter, (west * (16 - q) + east * q) >> 4, to the
+  // nominal position in one sum. The offset lies between west and east, so
+  // its 16-bit wrap never acts and can be left out.
   logic signed [27:0] offset_x16;
   logic signed [27:0] offset_y16;
   logic [STEP_W-1:0]  step_x;
