@@ -409,13 +409,15 @@ module tb_top;
     repeat (40) @(negedge clk);
     start_frames = frames_seen;
     first_beat_cycle.delete();
+    grid_to_send = 1;
     rows_to_send = 22;
     for (int k = 0; k < 12; k++) begin
       strobe(ok);
       if (!ok) fail("throughput strobe refused");
       while (expect_n.size() >= 1) @(negedge clk);
     end
-    while (rows_to_send != 0) @(negedge clk);
+    while (rows_to_send != 0 || grid_to_send) @(negedge clk);
+    $display("  grid words written in free cycles while frames were issued");
     wait_frames(start_frames + 12, 40000);
     for (int k = 1; k < first_beat_cycle.size(); k++) begin
       automatic int period = first_beat_cycle[k] - first_beat_cycle[k - 1];
@@ -480,6 +482,7 @@ module tb_top;
   bit strip_sent = 1;
   logic [63:0] strip_word = '0;
   int rows_to_send = 0;
+  bit grid_to_send = 0;
   int stall_cycles = 0;
 
   initial begin
@@ -488,6 +491,10 @@ module tb_top;
       if (!strip_sent) begin
         send(strip_word);
         strip_sent = 1;
+      end
+      if (grid_to_send) begin
+        grid_write(0, 256, 1, 0);
+        grid_to_send = 0;
       end
       while (rows_to_send != 0) begin
         row_send();
