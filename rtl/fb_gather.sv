@@ -36,7 +36,7 @@ module fb_gather
   // Tie the scan outputs until the chains are stitched
   assign scan_out = '0;
 
-  // Partition number
+  // Register the partition number
   logic [1:0] part_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

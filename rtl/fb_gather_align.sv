@@ -21,7 +21,7 @@ module fb_gather_align (
   logic [255:0] doubled_prefix;
   logic [255:0] doubled_suffix;
 
-  // Row Y is in the odd pair when Y is odd; the prefix row is Y+1 when flipped
+  // Take the prefix and suffix rows from the pairs
   assign prefix_odd = row_odd ^ flip;
   assign prefix_pair = prefix_odd ? {read_data[3], read_data[2]} : {read_data[1], read_data[0]};
   assign suffix_pair = prefix_odd ? {read_data[1], read_data[0]} : {read_data[3], read_data[2]};

@@ -71,8 +71,9 @@ module fb_gather_bist (
   assign bank_bist_din = {32{odd_bits_q, even_bits_q}};
 
   // Keep the functional port idle around each change of the BIST enable
-  // The hold starts when the new level reaches the input, one cycle before
-  // the macro pin changes, and lasts two cycles after it.
+  // The hold covers the run and the two macro edges after each change. With
+  // one register stage on the enable it cannot reach back before a rising
+  // change, so the controller starts a run only with the gather idle.
   assign functional_hold = bist_en || bank_bist_en || enable_delayed;
 
   // Carry each read's expected bits to its data

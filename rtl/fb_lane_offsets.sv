@@ -38,7 +38,9 @@ module fb_lane_offsets #(
   localparam int LEVELS = $clog2(LANES);
   localparam int DIGIT_W = $clog2(GROUPS);
 
-  // Stage 2 to 3: ring residency of rows Y and Y+1
+  // Stage 2 to 3
+
+  // Check that rows Y and Y+1 are in the ring
   logic signed [19:0] row_distance;
   logic               resident_low;
   logic               resident_high;
@@ -49,9 +51,9 @@ module fb_lane_offsets #(
   assign resident_high = resident_any && (issue_row >= -18'sd1)
                          && (row_distance >= 20'sd1) && (row_distance <= 20'sd408);
 
-  // Stage 2 to 3: window bounds on a lane's column offset
+  // Bound a lane's column offset by the window and the word pair
   // A lane hits when its offset from the lowest lane lies in
-  // [bound_low, bound_high); both are clamped to 0..256, past the largest
+  // [bound_low, bound_high). Both are clamped to 0..256, past the largest
   // offset of 252.
   logic signed [19:0] word_start;
   logic signed [19:0] low_limit;
@@ -79,7 +81,7 @@ module fb_lane_offsets #(
   // Rotate the rows so that bit 0 is offset bound_low
   assign rotate = word_start[19] ? 7'd0 : word_start[6:0];
 
-  // Stage 2 to 3: step multiples 0..7
+  // Form the step multiples 0..7
   logic [22:0] multiple_x [8];
   logic [22:0] multiple_y [8];
 
@@ -88,14 +90,14 @@ module fb_lane_offsets #(
     assign multiple_y[factor] = 23'(issue_step_y) * 23'(factor);
   end
 
-  // Stage 2 to 3: group bases f + 8a*step, shared by eight lanes each
+  // Form the group bases f + 8a*step, each shared by eight lanes
   logic [25:0] group_sum [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     assign group_sum[group] = 26'(issue_fraction_x) + (26'(multiple_x[group]) << 3);
   end
 
-  // Stage 2 and 3: count the lanes in row Y and in rows Y and Y+1
+  // Count the lanes in row Y and in rows Y and Y+1
   // Lane n lies in row Y while f + n*step < 1, and in row Y+1 while it is
   // below 2, so each count is a quotient by the step, capped at LANES. The
   // quotient is found in two radix-8 digits, one in each stage.
@@ -210,6 +212,8 @@ module fb_lane_offsets #(
     end
   end
 
+  // Stage 3 to 4
+
   // Rebuild the even multiples by shifting
   logic [22:0] multiple_x_3 [8];
   logic [22:0] multiple_y_3 [8];
@@ -227,7 +231,7 @@ module fb_lane_offsets #(
     end
   end
 
-  // Stage 3 to 4: column offset of each lane within its group
+  // Add each lane's column offset within its group
   // Eight lanes span at most 28 pixels, so the offset fits in five bits.
   logic [22:0] local_sum [LANES];
 
@@ -303,7 +307,9 @@ module fb_lane_offsets #(
     end
   end
 
-  // The first group starts at the lowest lane
+  // Stage 4 to 5
+
+  // Start the first group at the lowest lane
   logic [7:0] group_base [GROUPS];
 
   assign group_base[0] = '0;
@@ -311,9 +317,9 @@ module fb_lane_offsets #(
     assign group_base[group] = group_base_4[group];
   end
 
-  // Stage 4 to 5: put the rows in the lane order of the columns
-  // Ordered by column, the lanes of one row come before those of the other:
-  // the prefix row is Y when both steps have the same sign, else Y+1.
+  // Order the rows by column
+  // Ordered by column, the lanes of one row come before those of the other.
+  // The prefix row is Y when both steps have the same sign, else Y+1.
   logic             same_order;
   logic [LANES-1:0] same_row;
   logic [LANES-1:0] next_row;
@@ -330,7 +336,7 @@ module fb_lane_offsets #(
     assign prefix[lane] = same_order ? same_row[lane] : next_row[lane];
   end
 
-  // Stage 4 to 5: hits against group bounds
+  // Test each lane against its group's bounds
   logic [5:0]       group_low [GROUPS];
   logic [5:0]       group_high [GROUPS];
   logic [LANES-1:0] hit;
@@ -358,7 +364,7 @@ module fb_lane_offsets #(
                        && ((same_row[lane] && resident_low_4) || (next_row[lane] && resident_high_4));
   end
 
-  // Stage 4 to 5: offset of the first suffix lane, where the rows meet
+  // Find the offset of the first suffix lane, where the rows meet
   // In column order the suffix row starts at lane n1 when both steps have
   // the same sign, else at lane LANES-n1, where n1 counts the lanes of row Y.
   logic [6:0]        split_lane;
@@ -421,7 +427,7 @@ module fb_lane_offsets #(
         merge_split <= split_place[7:0];
       end
 
-      // Offset of each group in the aligned rows, and its lane at the boundary
+      // Place each group in the aligned rows and mark its lane on the boundary
       for (int group = 0; group < GROUPS; group++) begin
         group_shift[group] <= 7'(group_base[group] - 8'(bound_low_4));
         if (split_any && split >= 9'(group_base[group])

@@ -25,7 +25,7 @@ module fb_strip_stage
 
   localparam logic [16:0] LAST_ROW = '1;
 
-  // Row bus input register
+  // Register the row bus at the input
   logic        row_valid_q;
   logic [1:0]  row_kind_q;
   logic [63:0] row_data_q;
@@ -45,6 +45,7 @@ module fb_strip_stage
     end
   end
 
+  // Decode the row kinds
   logic row_word;
   logic row_start;
   logic config_write;
