@@ -630,44 +630,46 @@ module fb_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
+  // One IR or DR scan from Run-Test/Idle, optionally through Pause after pause_at bits
+  task automatic tap_shift(input bit ir, input int width, input logic [63:0] data_in, input int pause_at,
+                           output logic [63:0] data_out);
     logic bit_out;
+    bit leave;
     tap_to_idle();
+    data_out = '0;
     tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b1, 1'b0, bit_out);
+    if (ir)
+      tap_step(1'b1, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < 4; i++) begin
-      if (i == 3)
+    for (int i = 0; i < width; i++) begin
+      if (ir && i == width - 1)
         ready_count_at_update = in_ready_high;
-      tap_step(i == 3, code[i], bit_out);
-      captured[i] = bit_out;
+      leave = i == width - 1 || i == pause_at - 1;
+      tap_step(leave, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (leave && i != width - 1) begin
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
     end
+    if (!ir)
+      ready_count_at_capture = in_ready_high;
     tap_step(1'b1, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
   endtask
 
   task automatic tap_ir(input logic [3:0] code);
-    logic [3:0] captured;
-    tap_shift_ir(code, captured);
-    if (captured !== 4'b0001)
-      fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, {60'h0, code}, 0, captured);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
   endtask
 
   task automatic tap_dr(input int width, input logic [63:0] data_in, output logic [63:0] data_out);
-    logic bit_out;
-    tap_to_idle();
-    data_out = '0;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
-    for (int i = 0; i < width; i++) begin
-      tap_step(i == width - 1, data_in[i], bit_out);
-      data_out[i] = bit_out;
-    end
-    ready_count_at_capture = in_ready_high;
-    tap_step(1'b1, 1'b0, bit_out);
-    tap_step(1'b0, 1'b0, bit_out);
+    tap_shift(1'b0, width, data_in, 0, data_out);
   endtask
 
   task automatic check_idcode(input string when);
@@ -1030,15 +1032,29 @@ module fb_tb;
   task automatic test_bist();
     logic [63:0] value, status;
 
-    // Check instruction capture and BYPASS
-    tap_ir(IR_BYPASS);
-    tap_dr(9, 64'h1A5, value);
-    if (value[8:0] !== {8'hA5, 1'b0})
-      fail($sformatf("BYPASS shifted %b, expected %b", value[8:0], {8'hA5, 1'b0}));
-    tap_ir(4'b0111);
-    tap_dr(5, 64'h16, value);
-    if (value[4:0] !== 5'b01100)
-      fail($sformatf("unused code 0111 does not act as BYPASS: %b", value[4:0]));
+    // Check BYPASS and every unused instruction code
+    for (int code = 0; code < 16; code++) begin
+      if (code == IR_IDCODE || code == IR_BIST_CTRL || code == IR_BIST_STATUS || code == IR_BLOCK_STATUS)
+        continue;
+      tap_ir(4'(code));
+      tap_dr(9, 64'h1A5 ^ code, value);
+      if (value[8:0] !== {8'hA5 ^ 8'(code), 1'b0})
+        fail($sformatf("code %b does not act as BYPASS: shifted %b", code[3:0], value[8:0]));
+    end
+    note("BYPASS checked on all twelve unused codes");
+
+    // Check IDCODE after a reset by tms and through Pause-DR and Pause-IR
+    tap_reset_by_tms();
+    check_idcode("after five tms high");
+    tap_shift(1'b0, 32, 64'h0, 13, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-DR is %h", value[31:0]));
+    tap_shift(1'b1, 4, {60'h0, IR_BYPASS}, 2, value);
+    if (value[3:0] !== 4'b0001)
+      fail($sformatf("Capture-IR through Pause-IR gave %b", value[3:0]));
+    tap_dr(3, 64'h3, value);
+    if (value[2:0] !== 3'b110)
+      fail("an IR scan through Pause-IR did not load BYPASS");
     tap_ir(IR_IDCODE);
     check_idcode("after IR scan");
 
@@ -1148,6 +1164,19 @@ module fb_tb;
     note($sformatf("frame_ready low %0d%% of cycles, with stalls of 200 to 1,200 cycles", ready_low_percent));
     run_cases("limit_ring");
     ready_random = 1'b0;
+  endtask
+
+  // The model's error cases, then the 8-bit counters at saturation
+  task automatic test_errors();
+    run_cases("error_headers,error_steps,error_strip");
+    pulse_rst(4);
+    next_cycle();
+    note("300 malformed headers and 300 steps with no strip");
+    repeat (300)
+      send_word(64'hC300_0000_0000_0000);
+    strobe(300);
+    wait_cycles(8);
+    check_block_status(0, 300, 300);
   endtask
 
   // Reset of the clk domain in mid-packet, mid-frame and at minimum length
@@ -1461,7 +1490,7 @@ module fb_tb;
       "origins":      run_cases("origins");
       "backpressure": test_backpressure();
       "limits":       run_cases("limit_span,limit_beyond,limit_tilt,limit_scale,limit_withheld,limit_ring");
-      "errors":       run_cases("error_headers,error_steps,error_strip");
+      "errors":       test_errors();
       "resets":       test_resets();
       "bist_traffic": test_bist_traffic();
       default:        fail($sformatf("unknown test %s", test_name));
