@@ -1352,7 +1352,7 @@ module fb_tb;
     logic [63:0] status;
     longint step_errors, words_before, last_row;
 
-    define_strip(0, 0, 0, 1 << 14, 1 << 14, 0, 16, 2, 51);
+    define_strip(0, 0, 0, 1 << 14, 1 << 14, 0, 16, 10, 51);
     define_strip(1, 9, 4, 1 << 16, 1 << 14, 0, 16, 1, 52);
     step_errors = 0;
 
@@ -1362,6 +1362,7 @@ module fb_tb;
     last_row = strip_last_row(0) + 1;
     send_rows(0, 0, last_row - 1);
     wait_cycles(64);
+    ready_random = 1'b1;
     expect_frame(0, 0);
     expect_frame(0, 1);
     strobe(2);
@@ -1391,8 +1392,9 @@ module fb_tb;
     if (status[3] !== 1'b1 || status[24:5] !== 20'h0)
       fail($sformatf("BIST after traffic failed: %s", bist_text(status)));
     wait_frames_done(10);
+    ready_random = 1'b0;
 
-    // Traffic resumes with no strip active
+    // Traffic resumes with no strip active, and the unfinished strip does not hold the next STRIP
     note("traffic after the run");
     strobe(1);
     step_errors++;
