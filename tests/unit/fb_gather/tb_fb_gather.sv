@@ -114,7 +114,7 @@ module tb_fb_gather;
     end
   end
 
-  // BIST bus helpers
+  // Drive the BIST bus
   task automatic bist_op(input logic write, input logic read, input logic [8:0] address,
                          input logic [1:0] pattern);
     @(negedge clk);
