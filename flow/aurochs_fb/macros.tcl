@@ -8,8 +8,8 @@ set outline [top_outline]
 
 # Place the partitions in two columns of two
 # Each partition's logic column must stand over its own frame slice pins, so
-# the west column's logic faces the channel in the north row and the die edge
-# in the south row, and the east column the other way round.
+# the north row's logic columns face the channel between the columns and the
+# south row's face the die edges.
 set slots {
   u_gather0 west south R0
   u_gather1 west north MY
