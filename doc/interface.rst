@@ -54,7 +54,7 @@ port             dir   width function
 Both streams use valid/ready handshakes: a word or beat moves at a rising edge
 of ``clk`` where valid and ready are both high. The source keeps valid and its
 data steady until the transfer. ``in_ready`` and ``frame_valid`` are driven
-from registers. Scan chains 7 to 0 are the top's, chains ``8p+7`` to ``8p``
+from registers. Scan chains 7 to 0 are the top's, and chains ``8p+15`` to ``8p+8``
 belong to partition instance ``u_gather<p>``.
 
 Frames and segments
