@@ -24,3 +24,43 @@ PNR_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL_EXE)
 define pnr-script
 	$(3) $(PNR_TOOL_EXE) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
+
+# Equivalence of a level's netlist with its RTL: $(1) level, $(2) netlist, $(3) folder
+# The scan enable is held low and the scan outputs are taken off both sides,
+# because the RTL ties them low and the chains drive them in the netlist.
+# The checker refuses paths through links, so it runs in the real folder with
+# its inputs one folder below.
+EQ_BUDGET_S ?= 1500
+comma = ,
+space = $(subst ,, )
+EQ_THREADS ?= $(NUM_CORES)
+
+define eqcheck-run
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(SYNTH_TOOL) ref --top $(1) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(3)/in/ref.found -o $(3)/in/ref.v $(SYNTH_RTL_$(1)) > $(3)/ref.log 2>&1 \
+	  || { tail -20 $(3)/ref.log; exit 1; }
+	python3 tools/drop_output.py $(2) $(3)/in/netlist.v $(1) scan_out
+	cp -r $(SYNTH_DIR_$(1))/stages $(3)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(EQ_THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(3)/job.yaml
+	@echo "Checking $(1) against its RTL in $(3)"
+	status=0; cd $(3) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  tail -15 $(3)/run.log; echo "Equivalence exit status $$status"; exit $$status
+endef
