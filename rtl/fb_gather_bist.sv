@@ -45,7 +45,6 @@ module fb_gather_bist (
   // Register the BIST bus once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_bist_en <= 1'b0;
       bist_men_q <= 1'b0;
       bank_bist_wen <= 1'b0;
       bank_bist_ren <= 1'b0;
@@ -53,9 +52,7 @@ module fb_gather_bist (
       even_bits_q <= 1'b0;
       odd_bits_q <= 1'b0;
       clear_q <= 1'b0;
-      enable_delayed <= 1'b0;
     end else begin
-      bank_bist_en <= bist_en;
       bist_men_q <= bist_men;
       bank_bist_wen <= bist_wen;
       bank_bist_ren <= bist_ren;
@@ -63,6 +60,17 @@ module fb_gather_bist (
       even_bits_q <= even_bits;
       odd_bits_q <= odd_bits;
       clear_q <= bist_clear;
+    end
+  end
+
+  // Hold the BIST enable through a reset
+  // An asynchronous clear would drop A_BIST_EN in the cycle of an aborted
+  // access, which the macro forbids. The enable keeps its value while rst_n is
+  // low and takes the controller's cleared enable after the release, when the
+  // banks have been idle for the whole reset.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      bank_bist_en <= bist_en;
       enable_delayed <= bank_bist_en;
     end
   end

@@ -56,22 +56,30 @@ module fb_warp
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en_q <= 1'b0;
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
       bist_ren_q <= 1'b0;
       bist_addr_q <= '0;
       bist_pattern_q <= '0;
       bist_clear_q <= 1'b0;
-      bist_en_history <= '0;
     end else begin
-      bist_en_q <= bist_en;
       bist_men_q <= bist_men;
       bist_wen_q <= bist_wen;
       bist_ren_q <= bist_ren;
       bist_addr_q <= bist_addr;
       bist_pattern_q <= bist_pattern;
       bist_clear_q <= bist_clear;
+    end
+  end
+
+  // Hold the BIST enable through a reset
+  // An asynchronous clear would drop A_BIST_EN in the cycle of an aborted
+  // access, which the macro forbids. The enable keeps its value while rst_n is
+  // low and takes the controller's cleared enable after the release, when the
+  // memories have been idle for the whole reset.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      bist_en_q <= bist_en;
       bist_en_history <= {bist_en_history[0], bist_en_q};
     end
   end
