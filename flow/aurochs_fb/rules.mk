@@ -43,10 +43,10 @@ $(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def flow/common/picture.tcl
 	@echo "Picture in $@"
 
 # Floorplan and scan check of a placed level
-# FREEZE=1 also fails a utilization off its target.
+# FLOORPLAN_FREEZE=1 also fails a utilization off its target.
 CHECK_WORK = $(BUILD)/check
-FREEZE ?= 0
-FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FREEZE=$(FREEZE) openroad -no_splash -exit scripts/check_floorplan.tcl
+FLOORPLAN_FREEZE ?= 0
+FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FREEZE=$(FLOORPLAN_FREEZE) openroad -no_splash -exit scripts/check_floorplan.tcl
 TOP_MACRO_LEFS = $(SRAM_DIR)/lef/$(SRAM_256).lef $(abspath $(GATHER_ABSTRACT))/fb_gather.lef
 GATHER_PLACED ?= $(BUILD)/fb_gather/fb_gather_placed.def
 
