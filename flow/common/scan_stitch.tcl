@@ -145,3 +145,15 @@ close $report
 
 set lengths [lmap chain $chains {llength $chain}]
 puts "Scan stitch: $flop_count flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+# Keep the placer's repairs off the high-fanout port nets
+# Their trees are built by location after detailed placement; buffers and
+# inverter pairs put in earlier would only be in the way.
+if {[info exists ::env(FANOUT_TREE_PORTS)]} {
+  foreach port $::env(FANOUT_TREE_PORTS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL"} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
+}

@@ -51,9 +51,11 @@ export PDN_TCL = $(PARTITION_DIR)/pdn.tcl
 # Placement
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
-export PLACE_DENSITY ?= 0.62
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export PLACE_DENSITY ?= 0.75
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export FANOUT_TREE_PORTS = rst_n scan_en test_mode
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 export REMOVE_ABC_BUFFERS = 1

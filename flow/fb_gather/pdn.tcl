@@ -9,13 +9,38 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Find the pin bands between the facing macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+    lappend banks [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]]
+  }
+}
+set banks [lsort -real -index 0 $banks]
+set band_centres {}
+foreach {west east} $banks {
+  lappend band_centres [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+}
+
 # Build the core grid
 # The TopMetal1 straps are the partition's supply pins, which the top joins
-# from TopMetal2. Their pitch leaves TopMetal1 tracks free for the top's
-# wires that cross the partition.
+# from TopMetal2. Each VDD and VSS pair stands 7 um apart, and the pitch puts
+# one pair over each pin band, because the bands' short rows reach no other
+# strap. Five pitches span the two bands.
+set strap_width 3.0
+set strap_spacing 4.0
+set pitch [expr {round(([lindex $band_centres 1] - [lindex $band_centres 0]) / 5.0 * 100) / 100.0}]
+set first [expr {[lindex $band_centres 0] - ($strap_width + $strap_spacing / 2) - $core_x0}]
+set offset [expr {fmod($first, $pitch)}]
+puts "TopMetal1 straps: pitch $pitch um, offset $offset um, bands at $band_centres"
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 100.32 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+  -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Reach the turned macros

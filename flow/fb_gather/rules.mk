@@ -10,11 +10,15 @@ FB_SDC = $(abspath $(SDC_fb_gather))
 # Scripts read by each stage, for the content checks below
 FB_STAGE_2_1_floorplan = $(FB_CONFIG) flow/fb_gather/pins.tcl flow/common/pin_helpers.tcl \
   flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
+FB_VALUES_2_1_floorplan = FB_WIDTH=$(FB_WIDTH) FB_HEIGHT=$(FB_HEIGHT)
 FB_STAGE_2_2_floorplan_macro = flow/fb_gather/macros.tcl
 FB_STAGE_2_3_floorplan_tapcell = flow/common/tapcell.tcl
 FB_STAGE_2_4_floorplan_pdn = flow/fb_gather/pdn.tcl
 FB_STAGE_3_1_place_gp_skip_io = flow/common/scan_stitch.tcl
-FB_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io
+FB_VALUES_3_1_place_gp_skip_io = PLACE_DENSITY=$(PLACE_DENSITY)
+FB_STAGE_3_5_place_dp = flow/common/place_repair.tcl flow/common/fanout_tree.tcl
+FB_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io \
+  3_5_place_dp
 
 FB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FB_CONFIG)) WORK_HOME=$(abspath $(FB_FLOW)) \
@@ -37,7 +41,7 @@ fb_gather-inputs: $(SYNTH_DIR_fb_gather)/synth.v $(SDC_fb_gather)
 	  rm -f $(FB_RESULTS)/1_synth.*; \
 	fi
 	$(foreach stage,$(FB_STAGES),\
-	  sum=$$(cat $(FB_STAGE_$(stage)) | md5sum | cut -d' ' -f1); \
+	  sum=$$( (cat $(FB_STAGE_$(stage)); echo '$(FB_VALUES_$(stage))') | md5sum | cut -d' ' -f1); \
 	  if [ "$$(cat $(FB_STAMPS)/$(stage) 2>/dev/null)" != "$$sum" ]; then \
 	    echo "Scripts of $(stage) changed: the flow restarts there"; \
 	    rm -f $(FB_RESULTS)/$(stage).odb; \
@@ -66,3 +70,39 @@ $(FB_FLOW)/fb_gather_placed.png: $(FB_FLOW)/fb_gather_placed.def flow/common/pic
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/common/picture.tcl > $(FB_FLOW)/picture.log 2>&1 \
 	  || { tail -20 $(FB_FLOW)/picture.log; exit 1; }
 	@echo "Picture: $@"
+
+# Equivalence of the placed netlist with the RTL
+FB_EQ_DIR = $(realpath $(BUILD))/fb_gather/eqcheck
+
+eqcheck-fb_gather: place-fb_gather
+	$(call pnr-script,flow/common/write_netlist.tcl,$(FB_FLOW)/write_netlist.log,\
+	  ODB_FILE=$(abspath $(FB_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(FB_FLOW))/fb_gather_placed.v)
+	$(call eqcheck-run,fb_gather,$(FB_FLOW)/fb_gather_placed.v,$(FB_EQ_DIR))
+
+# Abstract of the placed partition for the top's placement
+# Each corner's timing view is written in a session of its own, from the
+# placed constraints without set_driving_cell.
+FB_ABSTRACT = $(FB_FLOW)/abstract
+FB_CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib
+FB_CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib
+FB_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib
+FB_ABSTRACT_VARS = DESIGN_NAME=fb_gather PLATFORM_DIR=$(PLATFORM_DIR) \
+  ODB_FILE=$(abspath $(FB_RESULTS))/3_place.odb SDC_FILE=$(abspath $(FB_ABSTRACT))/fb_gather.sdc
+
+abstract-fb_gather: place-fb_gather
+	$(MAKE) --no-print-directory $(addprefix $(FB_ABSTRACT)/fb_gather,.lef _slow.lib _fast.lib _typ.lib)
+	@ls -l $(FB_ABSTRACT)
+
+$(FB_ABSTRACT)/fb_gather.sdc: $(FB_RESULTS)/3_place.sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(FB_ABSTRACT)/fb_gather_slow.lib $(FB_ABSTRACT)/fb_gather.lef &: $(FB_RESULTS)/3_place.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl
+	$(call pnr-script,flow/common/abstract.tcl,$(FB_ABSTRACT)/slow.log,\
+	  $(FB_ABSTRACT_VARS) CORNER=slow LIB_FILES="$(FB_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(FB_ABSTRACT))/fb_gather_slow.lib \
+	  LEF_OUT=$(abspath $(FB_ABSTRACT))/fb_gather.lef ABSTRACT_PIN_LAYER=Metal4 \
+	  ABSTRACT_CLOSED_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5")
+
+$(FB_ABSTRACT)/fb_gather_%.lib: $(FB_RESULTS)/3_place.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl
+	$(call pnr-script,flow/common/abstract.tcl,$(FB_ABSTRACT)/$*.log,\
+	  $(FB_ABSTRACT_VARS) CORNER=$* LIB_FILES="$(FB_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@))
