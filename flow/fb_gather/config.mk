@@ -30,7 +30,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export FB_WIDTH ?= 1600
 export FB_HEIGHT ?= 880
 export DIE_AREA = 0 0 $(FB_WIDTH) $(FB_HEIGHT)
-export CORE_AREA = 2.4 3.78 $(shell echo "$(FB_WIDTH) - 2.4" | bc) $(shell echo "$(FB_HEIGHT) - 3.78" | bc)
+export CORE_AREA = 2.4 3.78 $(shell awk "BEGIN { print $(FB_WIDTH) - 2.4, $(FB_HEIGHT) - 3.78 }")
 
 # Floorplan
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
@@ -47,6 +47,8 @@ export FB_PAIR_GAP ?= 12
 export FB_EAST_MARGIN ?= 6
 export FB_NORTH_MARGIN ?= 4
 export PDN_TCL = $(PARTITION_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PARTITION_DIR)/sram_straps.tcl
+export FB_SRAM_STRAP_EVERY ?= 4
 
 # Placement
 export SCAN_CHAINS = 8

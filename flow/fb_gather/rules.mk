@@ -13,7 +13,7 @@ FB_STAGE_2_1_floorplan = $(FB_CONFIG) flow/fb_gather/pins.tcl flow/common/pin_he
 FB_VALUES_2_1_floorplan = FB_WIDTH=$(FB_WIDTH) FB_HEIGHT=$(FB_HEIGHT)
 FB_STAGE_2_2_floorplan_macro = flow/fb_gather/macros.tcl
 FB_STAGE_2_3_floorplan_tapcell = flow/common/tapcell.tcl
-FB_STAGE_2_4_floorplan_pdn = flow/fb_gather/pdn.tcl
+FB_STAGE_2_4_floorplan_pdn = flow/fb_gather/pdn.tcl flow/fb_gather/sram_straps.tcl
 FB_STAGE_3_1_place_gp_skip_io = flow/common/scan_stitch.tcl
 FB_VALUES_3_1_place_gp_skip_io = PLACE_DENSITY=$(PLACE_DENSITY)
 FB_STAGE_3_5_place_dp = flow/common/place_repair.tcl flow/common/fanout_tree.tcl
@@ -72,7 +72,7 @@ $(FB_FLOW)/fb_gather_placed.png: $(FB_FLOW)/fb_gather_placed.def flow/common/pic
 	@echo "Picture: $@"
 
 # Equivalence of the placed netlist with the RTL
-FB_EQ_DIR = $(realpath $(BUILD))/fb_gather/eqcheck
+FB_EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/fb_gather/eqcheck
 
 eqcheck-fb_gather: place-fb_gather
 	$(call pnr-script,flow/common/write_netlist.tcl,$(FB_FLOW)/write_netlist.log,\
