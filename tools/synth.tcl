@@ -39,7 +39,9 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 link_design
 
 # Keep the instantiated clock gates, also those held open
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+puts "Keeping [llength $clock_gates] instantiated clock gates"
+set_dont_touch $clock_gates
 
 # Read the constraints, which may source the sign-off helper
 read_sdc -read_dir $::env(SYNTH_SDC_HELPER_DIR) $::env(SYNTH_SDC)
