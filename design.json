@@ -60,17 +60,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=bist",
-      "+test=bist_fault +sram_fault=u_gather2.u_bank1:17:5:1,u_warp_bank3:40:3:0",
-      "+test=bist_fault +sram_fault=u_gather0.u_bank0:0:0:0,u_gather0.u_bank1:11:5:1,u_gather0.u_bank2:22:10:0,u_gather0.u_bank3:33:15:1,u_gather1.u_bank0:37:13:1,u_gather1.u_bank1:48:18:0,u_gather1.u_bank2:59:23:1,u_gather1.u_bank3:70:28:0,u_gather2.u_bank0:74:26:0,u_gather2.u_bank1:85:31:1,u_gather2.u_bank2:96:36:0,u_gather2.u_bank3:107:41:1,u_gather3.u_bank0:111:39:1,u_gather3.u_bank1:122:44:0,u_gather3.u_bank2:133:49:1,u_gather3.u_bank3:144:54:0,u_warp_bank0:3:1:0,u_warp_bank1:32:8:1,u_warp_bank2:61:15:0,u_warp_bank3:90:22:1",
-      "+test=random",
-      "+test=origins",
-      "+test=backpressure",
-      "+test=limits",
-      "+test=errors",
-      "+test=resets",
-      "+test=bist_traffic"
+      "+lanes=32 +test=workload",
+      "+lanes=32 +test=bist",
+      "+lanes=32 +test=bist_fault +sram_fault=u_gather2.u_bank1:17:5:1,u_warp_bank3:40:3:0",
+      "+lanes=32 +test=bist_fault +sram_fault=u_gather0.u_bank0:0:0:0,u_gather0.u_bank1:11:5:1,u_gather0.u_bank2:22:10:0,u_gather0.u_bank3:33:15:1,u_gather1.u_bank0:37:13:1,u_gather1.u_bank1:48:18:0,u_gather1.u_bank2:59:23:1,u_gather1.u_bank3:70:28:0,u_gather2.u_bank0:74:26:0,u_gather2.u_bank1:85:31:1,u_gather2.u_bank2:96:36:0,u_gather2.u_bank3:107:41:1,u_gather3.u_bank0:111:39:1,u_gather3.u_bank1:122:44:0,u_gather3.u_bank2:133:49:1,u_gather3.u_bank3:144:54:0,u_warp_bank0:3:1:0,u_warp_bank1:32:8:1,u_warp_bank2:61:15:0,u_warp_bank3:90:22:1",
+      "+lanes=32 +test=random",
+      "+lanes=32 +test=origins",
+      "+lanes=32 +test=backpressure",
+      "+lanes=32 +test=limits",
+      "+lanes=32 +test=errors",
+      "+lanes=32 +test=resets",
+      "+lanes=32 +test=bist_traffic"
     ]
   },
   "spec": "doc/plan.rst",

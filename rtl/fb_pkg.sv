@@ -3,7 +3,7 @@
 package fb_pkg;
 
   // Lanes per partition: 16, 32 or 64
-  localparam int LANES = 64;
+  localparam int LANES = 32;
   localparam int SUBCYCLES = 64 / LANES;
 
   // Fixed-point widths
