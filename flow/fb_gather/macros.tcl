@@ -115,6 +115,9 @@ proc macro_registers {inst} {
             continue
           }
           set master_name [[$cell getMaster] getName]
+          if {[[$cell getMaster] isBlock]} {
+            continue
+          }
           if {[[$cell getMaster] isSequential]} {
             lappend registers $cell
           } elseif {[regexp {^sg13g2_(buf|inv)_} $master_name]} {
