@@ -6,7 +6,7 @@ export PLATFORM = ihp-sg13g2
 
 PARTITION_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 export COMMON_DIR := $(abspath $(PARTITION_DIR)../common)
-PARTITION_DIR := $(abspath $(PARTITION_DIR))
+export PARTITION_DIR := $(abspath $(PARTITION_DIR))
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(FB_NETLIST)
@@ -40,7 +40,8 @@ export MAX_ROUTING_LAYER = Metal5
 export FOOTPRINT_TCL = $(PARTITION_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
-export MACRO_PLACE_HALO = 4 4
+export FB_MACRO_HALO ?= 4
+export MACRO_PLACE_HALO = $(FB_MACRO_HALO) $(FB_MACRO_HALO)
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export FB_BAND_WIDTH ?= 60
 export FB_PAIR_GAP ?= 12
@@ -53,7 +54,7 @@ export FB_SRAM_STRAP_EVERY ?= 4
 # Placement
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/detail_place.tcl
 export PLACE_DENSITY ?= 0.75
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

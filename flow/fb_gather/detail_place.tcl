@@ -1,0 +1,4 @@
+# Partition placement finish
+
+source $::env(PARTITION_DIR)/pin_registers.tcl
+source $::env(COMMON_DIR)/place_repair.tcl
