@@ -908,8 +908,30 @@ module fb_tb;
     return "";
   endfunction
 
+  // LANES from the beat spacing of one bench frame: a beat leaves every 64/LANES cycles
+  task automatic probe_lanes();
+    int strip;
+    if ($test$plusargs("lanes="))
+      return;
+    strip = MAX_STRIPS - 1;
+    define_strip(strip, 2, 1, 0, 1 << 14, 0, 16, 1, 61);
+    pulse_rst(4);
+    next_cycle();
+    load_strip(strip);
+    min_beat_spacing = 1000000;
+    expect_frame(strip, 0);
+    strobe(1);
+    wait_frames_done(100);
+    if (min_beat_spacing == 1 || min_beat_spacing == 2 || min_beat_spacing == 4)
+      lanes_model = 64 / int'(min_beat_spacing);
+    else
+      fail($sformatf("beats leave every %0d cycles within a frame, which fits no lane count", min_beat_spacing));
+    note($sformatf("beats every %0d cycles, so the cases for %0d lanes are used", min_beat_spacing, lanes_model));
+  endtask
+
   task automatic run_cases(input string default_list);
     string list, name;
+    probe_lanes();
     if (!$value$plusargs("case=%s", list))
       list = default_list;
     for (int i = 0; ; i++) begin
@@ -979,7 +1001,8 @@ module fb_tb;
     if (spacing_lanes != lanes)
       fail($sformatf("beats leave every %0d cycles within a frame, which is not %0d lanes",
                      min_beat_spacing, lanes));
-    lanes_model = int'(lanes);
+    if (lanes != lanes_model)
+      fail($sformatf("the frame period gives %0d lanes, the beat spacing or +lanes %0d", lanes, lanes_model));
   endtask
 
   task automatic measure_latency();
@@ -1008,9 +1031,12 @@ module fb_tb;
     bit ok;
     if (!$value$plusargs("case=%s", name))
       name = "workload";
+    probe_lanes();
     load_case(name, ok);
     if (!ok)
       return;
+    pulse_rst(4);
+    next_cycle();
     case_mode = 1'b1;
     strobes_seen = 0;
     min_beat_spacing = 1000000;
