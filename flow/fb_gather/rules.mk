@@ -1,7 +1,9 @@
 # fb_gather partition flow
 
 FB_CONFIG = flow/fb_gather/config.mk
-FB_FLOW = $(BUILD)/fb_gather
+# A LANES variant runs in a folder of its own, so that it leaves the default's
+# results and abstract alone.
+FB_FLOW = $(BUILD)/fb_gather$(if $(strip $(LANES)),/lanes$(LANES))
 FB_RESULTS = $(FB_FLOW)/results/$(PLATFORM)/fb_gather/base
 FB_STAMPS = $(FB_FLOW)/stamps
 FB_NETLIST = $(abspath $(SYNTH_DIR_fb_gather)/synth.v)
@@ -73,7 +75,7 @@ $(FB_FLOW)/fb_gather_placed.png: $(FB_FLOW)/fb_gather_placed.def flow/common/pic
 	@echo "Picture: $@"
 
 # Equivalence of the placed netlist with the RTL
-FB_EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/fb_gather/eqcheck
+FB_EQ_DIR = $(shell mkdir -p $(FB_FLOW) && realpath $(FB_FLOW))/eqcheck
 
 eqcheck-fb_gather: place-fb_gather
 	$(call pnr-script,flow/common/write_netlist.tcl,$(FB_FLOW)/write_netlist.log,\
