@@ -15,19 +15,16 @@ SRAM_256 = RM_IHPSG13_1P_256x32_c2_bm_bist
 SYNTH_THREADS ?= 4
 NUM_CORES ?= 8
 
-# Platform cells barred, plus scan flops and the flop without a scan twin
+# Cells barred by the platform, and the scan flops, which the flow swaps in
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
                  sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_1
 
 # Macro views
 SRAM_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib
-SRAM_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
-SRAM_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_256)_typ_1p20V_25C.lib
 SRAM_LEFS = $(SRAM_DIR)/lef/$(SRAM_512).lef $(SRAM_DIR)/lef/$(SRAM_256).lef
-SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_512).gds $(SRAM_DIR)/gds/$(SRAM_256).gds
 
 # RTL, package first
-# LANES=16 or 32 synthesizes a copy of the package in build/ with that
+# LANES=16, 32 or 64 synthesizes a copy of the package in build/ with that
 # lane count; the committed package is left as it is.
 RTL_DIR ?= rtl
 RTL_PKG = $(RTL_DIR)/fb_pkg.sv
