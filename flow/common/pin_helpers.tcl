@@ -56,3 +56,38 @@ proc spread_ports {edge layer names margin} {
   }
   puts "Placed $count pins on the $edge edge, [format %.2f $step] um apart"
 }
+
+# Return port names with each bus kept whole, buses ordered by the mean x of
+# the cells that they connect to
+proc order_by_loads {names} {
+  set block [ord::get_db_block]
+  set buses {}
+  foreach name $names {
+    set bus [regsub {\[[0-9]+\]$} $name ""]
+    if {![info exists total($bus)]} {
+      lappend buses $bus
+      set total($bus) 0.0
+      set count($bus) 0
+    }
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set total($bus) [expr {$total($bus) + ([$box xMin] + [$box xMax]) / 2.0}]
+      incr count($bus)
+    }
+  }
+
+  set centres {}
+  foreach bus $buses {
+    lappend centres [list $bus [expr {$count($bus) > 0 ? $total($bus) / $count($bus) : 0.0}]]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 1 $centres] {
+    set bus [lindex $entry 0]
+    foreach name $names {
+      if {[regsub {\[[0-9]+\]$} $name ""] eq $bus} {
+        lappend ordered $name
+      }
+    }
+  }
+  return $ordered
+}

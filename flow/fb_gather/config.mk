@@ -53,7 +53,7 @@ export FB_SRAM_STRAP_EVERY ?= 4
 
 # Placement
 export SCAN_CHAINS = 8
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/detail_place.tcl
 export PLACE_DENSITY ?= 0.75
 export GPL_ROUTABILITY_DRIVEN = 1

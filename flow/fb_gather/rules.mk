@@ -16,9 +16,10 @@ FB_VALUES_2_1_floorplan = FB_WIDTH=$(FB_WIDTH) FB_HEIGHT=$(FB_HEIGHT)
 FB_STAGE_2_2_floorplan_macro = flow/fb_gather/macros.tcl
 FB_STAGE_2_3_floorplan_tapcell = flow/common/tapcell.tcl
 FB_STAGE_2_4_floorplan_pdn = flow/fb_gather/pdn.tcl flow/fb_gather/sram_straps.tcl
-FB_STAGE_3_1_place_gp_skip_io = flow/common/scan_stitch.tcl
+FB_STAGE_3_1_place_gp_skip_io = flow/fb_gather/global_place.tcl flow/common/scan_stitch.tcl \
+  flow/common/pin_helpers.tcl
 FB_VALUES_3_1_place_gp_skip_io = PLACE_DENSITY=$(PLACE_DENSITY)
-FB_STAGE_3_5_place_dp = flow/fb_gather/detail_place.tcl flow/fb_gather/pin_registers.tcl \
+FB_STAGE_3_5_place_dp = flow/fb_gather/detail_place.tcl flow/fb_gather/pin_ties.tcl flow/fb_gather/pin_registers.tcl \
   flow/common/place_repair.tcl flow/common/fanout_tree.tcl
 FB_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io \
   3_5_place_dp
