@@ -13,6 +13,14 @@ set report $::env(REPORT_FILE)
 report_checks -path_delay max -group_path_count 20 -format end > $report
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
+
+# Report the worst read path out of each macro
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    report_checks -path_delay max -from [get_cells [$inst getName]] -format end >> $report
+  }
+}
+
 report_tns >> $report
 report_wns >> $report
 report_worst_slack -max >> $report

@@ -62,7 +62,7 @@ $(FB_FLOW)/fb_gather_placed.def: $(FB_RESULTS)/3_place.odb
 	$(call pnr-script,flow/common/write_def.tcl,$(FB_FLOW)/write_def.log,\
 	  ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@))
 
-$(FB_FLOW)/place_timing_slow.rpt: $(FB_RESULTS)/3_place.odb
+$(FB_FLOW)/place_timing_slow.rpt: $(FB_RESULTS)/3_place.odb flow/common/report_place.tcl
 	$(call pnr-script,flow/common/report_place.tcl,$(FB_FLOW)/place_timing.log,\
 	  ODB_FILE=$(abspath $<) SDC_FILE=$(abspath $(FB_RESULTS))/3_place.sdc REPORT_FILE=$(abspath $@) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib")
