@@ -64,3 +64,12 @@ define eqcheck-run
 	status=0; cd $(3) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  tail -15 $(3)/run.log; echo "Equivalence exit status $$status"; exit $$status
 endef
+
+# Equivalence of the partition's placed netlist with its RTL
+FB_EQ_DIR = $(shell mkdir -p $(FB_FLOW) && realpath $(FB_FLOW))/eqcheck
+
+.PHONY: eqcheck-fb_gather
+eqcheck-fb_gather: place-fb_gather
+	$(call pnr-script,flow/common/write_netlist.tcl,$(FB_FLOW)/write_netlist.log,\
+	  ODB_FILE=$(abspath $(FB_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(FB_FLOW))/fb_gather_placed.v)
+	$(call eqcheck-run,fb_gather,$(FB_FLOW)/fb_gather_placed.v,$(FB_EQ_DIR))
