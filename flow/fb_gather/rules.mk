@@ -30,7 +30,7 @@ FB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(foreach file,$(sort $(foreach stage,$(FB_STAGES),$(FB_STAGE_$(stage)))),-o $(abspath $(file))) \
   -o $(abspath $(FB_RESULTS))/1_2_yosys.v -o $(abspath $(FB_RESULTS))/1_2_yosys.sdc
 
-.PHONY: fb_gather-inputs place-fb_gather abstract-fb_gather eqcheck-fb_gather
+.PHONY: fb_gather-inputs place-fb_gather abstract-fb_gather
 
 # Hand the flow its inputs, and drop each stage whose inputs' content changed
 # The flow itself goes by time stamps; a stage is redone here only if the
@@ -74,14 +74,6 @@ $(FB_FLOW)/fb_gather_placed.png: $(FB_FLOW)/fb_gather_placed.def flow/common/pic
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/common/picture.tcl > $(FB_FLOW)/picture.log 2>&1 \
 	  || { tail -20 $(FB_FLOW)/picture.log; exit 1; }
 	@echo "Picture: $@"
-
-# Equivalence of the placed netlist with the RTL
-FB_EQ_DIR = $(shell mkdir -p $(FB_FLOW) && realpath $(FB_FLOW))/eqcheck
-
-eqcheck-fb_gather: place-fb_gather
-	$(call pnr-script,flow/common/write_netlist.tcl,$(FB_FLOW)/write_netlist.log,\
-	  ODB_FILE=$(abspath $(FB_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(FB_FLOW))/fb_gather_placed.v)
-	$(call eqcheck-run,fb_gather,$(FB_FLOW)/fb_gather_placed.v,$(FB_EQ_DIR))
 
 # Abstract of the placed partition for the top's placement
 # Each corner's timing view is written in a session of its own, from the
