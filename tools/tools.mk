@@ -38,7 +38,7 @@ EQ_THREADS ?= $(NUM_CORES)
 define eqcheck-run
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(SYNTH_TOOL) ref --top $(1) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
+	  $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) $(foreach box,$(SYNTH_BLACKBOX_$(1)),--blackbox $(box)) \
 	  --remove-port scan_out --findings $(3)/in/ref.found -o $(3)/in/ref.v $(SYNTH_RTL_$(1)) > $(3)/ref.log 2>&1 \
 	  || { tail -20 $(3)/ref.log; exit 1; }
 	python3 tools/drop_output.py $(2) $(3)/in/netlist.v $(1) scan_out
@@ -53,7 +53,8 @@ define eqcheck-run
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [clk]" \
+	  "clock: [$(EQ_CLOCKS_$(1))]" \
+	  $(EQ_EXTRA_$(1)) \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
 	  "threads: $(EQ_THREADS)" \
@@ -65,6 +66,13 @@ define eqcheck-run
 	  tail -15 $(3)/run.log; echo "Equivalence exit status $$status"; exit $$status
 endef
 
+# Clocks of each level; the top's two clocks need the control rule off, so
+# glitches and crossings are left to the sign-off crossing check
+EQ_CLOCKS_fb_gather = clk
+EQ_CLOCKS_aurochs_fb = clk, tck
+EQ_EXTRA_fb_gather =
+EQ_EXTRA_aurochs_fb = "control_rule: off"
+
 # Equivalence of the partition's placed netlist with its RTL
 FB_EQ_DIR = $(shell mkdir -p $(FB_FLOW) && realpath $(FB_FLOW))/eqcheck
 
@@ -73,3 +81,12 @@ eqcheck-fb_gather: place-fb_gather
 	$(call pnr-script,flow/common/write_netlist.tcl,$(FB_FLOW)/write_netlist.log,\
 	  ODB_FILE=$(abspath $(FB_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(FB_FLOW))/fb_gather_placed.v)
 	$(call eqcheck-run,fb_gather,$(FB_FLOW)/fb_gather_placed.v,$(FB_EQ_DIR))
+
+# Equivalence of the top's placed netlist with its RTL, partitions as boxes
+TOP_EQ_DIR = $(shell mkdir -p $(TOP_WORK) && realpath $(TOP_WORK))/eqcheck
+
+.PHONY: eqcheck-aurochs_fb
+eqcheck-aurochs_fb: place-aurochs_fb
+	$(call pnr-script,flow/common/write_netlist.tcl,$(TOP_WORK)/write_netlist.log,\
+	  ODB_FILE=$(abspath $(TOP_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(TOP_WORK))/aurochs_fb_placed.v)
+	$(call eqcheck-run,aurochs_fb,$(TOP_WORK)/aurochs_fb_placed.v,$(TOP_EQ_DIR))
