@@ -83,3 +83,19 @@ cell-counts: $(SYNTH_DIR_fb_gather)/synth.v $(SYNTH_DIR_aurochs_fb)/synth.v
 
 include flow/fb_gather/rules.mk
 -include flow/aurochs_fb/rules.mk
+
+# Placement legality and supply connections of each placed level
+.PHONY: check-placed-fb_gather check-placed-aurochs_fb
+check-placed-fb_gather: $(BUILD)/fb_gather/fb_gather_placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$< CHECK_LEFS="$(SRAM_DIR)/lef/$(SRAM_512).lef" \
+	  openroad -no_splash -exit scripts/check_placed.tcl | grep -v '^\[INFO'
+
+check-placed-aurochs_fb: $(BUILD)/aurochs_fb/placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$< \
+	  CHECK_LEFS="$(SRAM_DIR)/lef/$(SRAM_256).lef $(BUILD)/fb_gather/abstract/fb_gather.lef" \
+	  openroad -no_splash -exit scripts/check_placed.tcl | grep -v '^\[INFO'
+
+# Continuous integration, as the README gives it
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,85 @@
+#!/bin/bash
+# Continuous integration run
+# Runs the model's self-tests, the bench and mutants at both levels, the flow
+# at full size through placement at both levels, the early sign-off of each
+# placed level, the floorplan and scan check with its fault cases, the placed
+# slack against the pending list and the equivalence of each placed netlist.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+mkdir -p "$LOGS"
+failures=()
+start=$(date +%s)
+
+# Record a step's result
+step() {
+  local name=$1
+  shift
+  local began=$(date +%s)
+  echo "ci: $name"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    echo "ci: $name passed in $(( $(date +%s) - began )) s"
+  else
+    echo "ci: $name FAILED in $(( $(date +%s) - began )) s; last lines of $LOGS/$name.log:"
+    tail -25 "$LOGS/$name.log"
+    failures+=("$name")
+  fi
+}
+
+# Collect a background step
+collect() {
+  local name=$1
+  local pid=$2
+  if wait "$pid"; then
+    echo "ci: $name passed"
+  else
+    echo "ci: $name FAILED; last lines of $LOGS/$name.log:"
+    tail -25 "$LOGS/$name.log"
+    failures+=("$name")
+  fi
+}
+
+# Start the bench and mutants of both levels
+echo "ci: bench and mutants of both levels, in the background"
+signoff run signoff/aurochs_fb.toml --only lock,design,bench,mutants -j 4 \
+  --out build/signoff/ci_aurochs_fb > "$LOGS/function_aurochs_fb.log" 2>&1 &
+top_function=$!
+signoff run signoff/fb_gather.toml --only lock,design,bench,mutants -j 3 \
+  --out build/signoff/ci_fb_gather > "$LOGS/function_fb_gather.log" 2>&1 &
+gather_function=$!
+
+# Check the model
+step model_selftest python3 -m unittest discover -s tests/unit/model
+
+# Synthesize and place both levels
+step synth make synth cell-counts
+step place_fb_gather make place-fb_gather abstract-fb_gather
+step place_aurochs_fb make place-aurochs_fb
+
+# Judge the placed levels
+step early_fb_gather signoff run signoff/fb_gather.toml --early build/fb_gather/fb_gather_placed.def \
+  --out build/signoff/ci_early_fb_gather
+step early_aurochs_fb signoff run signoff/aurochs_fb.toml --early build/aurochs_fb/placed.def \
+  --out build/signoff/ci_early_aurochs_fb
+step placed_fb_gather make check-placed-fb_gather
+step placed_aurochs_fb make check-placed-aurochs_fb
+step floorplan_fb_gather make check-floorplan-fb_gather
+step floorplan_aurochs_fb make check-floorplan-aurochs_fb
+step floorplan_faults make check-floorplan-faults
+step slack_fb_gather scripts/check_placed_slack.sh fb_gather build/fb_gather/place_timing.log
+step slack_aurochs_fb scripts/check_placed_slack.sh aurochs_fb build/aurochs_fb/place_timing.log
+step equivalence_fb_gather make eqcheck-fb_gather
+step equivalence_aurochs_fb make eqcheck-aurochs_fb
+
+# Wait for the bench and mutants
+collect function_aurochs_fb $top_function
+collect function_fb_gather $gather_function
+grep -hE "^(PASS|FAIL|SIGNOFF)|figures:" "$LOGS"/function_*.log
+
+echo "ci: $(( $(date +%s) - start )) s in all"
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "ci: FAILED: ${failures[*]}"
+  exit 1
+fi
+echo "ci: PASSED"
