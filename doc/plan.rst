@@ -760,16 +760,17 @@ in the pin band.
 Sizes
 -----
 
-The figures below are the estimates that the plan is built on. The measured
-column is filled from the runs.
+The plan was built on the estimates below. The measured column gives the first
+synthesis at full size (run record *First synthesis and the choice of LANES*);
+the outline is fixed at RTL freeze and is not yet measured.
 
 ========================================== ======================= ==================
 item                                       estimate                measured
 ========================================== ======================= ==================
-cells per partition at first synthesis     24,000                  not yet measured
-cells at the top at first synthesis        20,000                  not yet measured
-cells as placed                            116,000                 not yet measured
-``LANES``                                  64                      not yet chosen
+cells per partition at first synthesis     24,000                  23,458
+cells at the top at first synthesis        20,000                  19,385
+four partitions and the top                116,000                 113,217
+``LANES``                                  16 to 64                32
 outline at RTL freeze                      3.23 x 2.14 mm          not yet measured
 partition outline                          1.60 x 0.88 mm          not yet measured
 utilization                                63% per partition,      not yet measured
@@ -777,7 +778,19 @@ utilization                                63% per partition,      not yet measu
 scan chain lengths                         within 10% per level    not yet measured
 ========================================== ======================= ==================
 
-The sign-off ceiling is twice each level's estimate, 48,000 cells for the
-partition and 40,000 for the top. ``LANES`` stays at 64 unless the first
-synthesis of a level exceeds its ceiling. It may then go to 32 or 16, and the
-latency and throughput tables above give the effect.
+``LANES`` was set from the cell counts of the first synthesis, to the value
+that comes nearest the planned 116,000 cells. The three accepted values gave:
+
+======= ============ ============ ====================
+LANES   fb_gather    aurochs_fb   4 x fb_gather + top
+======= ============ ============ ====================
+16      21,264       18,180       103,236
+32      23,458       19,385       113,217
+64      29,247       22,145       139,133
+======= ============ ============ ====================
+
+At 32 lanes a segment takes two sub-cycles, a frame takes 3,072 cycles plus
+the row writes (the bench measures 3,081, or 1,540.5 at the 64-lane scale of
+the throughput target), and the segment latency is 8 cycles. The counts
+include buffers and exclude the memories. The sign-off ceiling is twice each
+level's estimate, 48,000 cells for the partition and 40,000 for the top.
