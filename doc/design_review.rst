@@ -182,6 +182,19 @@ last column names the test or run that must cover it.
      - Every strobe advances the step position, and each frame keeps the
        position of its own strobe.
      - case errors, bench run errors
+   * - D1
+     - A ``clk`` reset during a BIST run cleared each memory's ``A_BIST_EN``
+       register asynchronously, in the cycle of the access it aborted. The
+       macros forbid an access within one cycle of a change of that pin. Found
+       by the memory models' check in bench runs resets and bist_traffic.
+     - medium
+     - The register that drives ``A_BIST_EN``, in each partition and in the
+       warp engine, has no reset. It keeps its value while ``rst_n`` is low and
+       takes the controller's cleared enable after the release, when the
+       memories have been idle for the whole reset.
+     - bench run resets, bench run bist_traffic
+
+Row D1 was found in the design, not in the plan, and changes no interface.
 
 The first reading also worked through the following and found them
 consistent: the strip-buffer addressing (highest bank address 509, and rows
