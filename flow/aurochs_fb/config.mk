@@ -5,8 +5,8 @@ export DESIGN_NICKNAME = aurochs_fb
 export PLATFORM = ihp-sg13g2
 
 TOP_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
-COMMON_DIR := $(abspath $(TOP_DIR)../common)
-TOP_DIR := $(abspath $(TOP_DIR))
+export COMMON_DIR := $(abspath $(TOP_DIR)../common)
+export TOP_DIR := $(abspath $(TOP_DIR))
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(TOP_NETLIST)
@@ -53,12 +53,15 @@ export POST_PDN_TCL = $(TOP_DIR)/pdn_release.tcl
 
 # Placement
 export SCAN_CHAINS = 8
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
+export FANOUT_TREE_PORTS = scan_en
 export PLACE_DENSITY ?= 0.66
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
+export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan targets, read by the floorplan check
 export UTILIZATION_TARGET = 62
