@@ -1056,7 +1056,8 @@ module fb_tb;
 
   // Test port registers, then one BIST run on good memories
   task automatic test_bist();
-    logic [63:0] value, status;
+    logic [63:0] value, status, again;
+    longint first_cycles;
 
     // Check BYPASS and every unused instruction code
     for (int code = 0; code < 16; code++) begin
@@ -1100,6 +1101,15 @@ module fb_tb;
     if (value[0] !== 1'b1)
       fail("BIST_CTRL does not capture its own value 1");
     wait_bist_running(status);
+
+    // Scan BIST_STATUS again without Update-IR: the snapshot must not move
+    tap_idle(40);
+    tap_dr(BIST_STATUS_BITS, 64'h0, again);
+    if (again[BIST_STATUS_BITS-1:0] !== status[BIST_STATUS_BITS-1:0])
+      fail($sformatf("BIST_STATUS changed between two DR scans of one snapshot: %s, then %s",
+                     bist_text(status), bist_text(again)));
+    else
+      note("a second DR scan returns the same BIST_STATUS snapshot");
     strobe(3);
     wait_bist_done(1'b1, status);
     if (status[3] !== 1'b1 || status[24:5] !== 20'h0)
@@ -1109,6 +1119,7 @@ module fb_tb;
     if (status[40:25] < BIST_MIN_CYCLES || status[40:25] >= BIST_MAX_CYCLES)
       fail($sformatf("BIST took %0d cycles, outside %0d to %0d", status[40:25], BIST_MIN_CYCLES, BIST_MAX_CYCLES));
     $display("FIGURE bist_cycles %0d", status[40:25]);
+    first_cycles = status[40:25];
 
     // Steps during and after the run find no strip
     strobe(1);
@@ -1120,6 +1131,30 @@ module fb_tb;
     read_status(IR_BIST_STATUS, status);
     if (status[1] !== 1'b0 || status[2] !== 1'b1)
       fail($sformatf("a second run started without a new rising start level: %s", bist_text(status)));
+    bist_start_level(1'b0);
+
+    // Request a second run in mid-row with the block idle; it must wait for the end of the packet
+    note("second BIST run requested in mid-row");
+    define_strip(0, 0, 0, 1 << 14, 1 << 14, 0, 16, 1, 81);
+    send_setup(0);
+    send_strip(0);
+    send_word(row_word());
+    for (int k = 0; k < 5; k++)
+      send_word(bitmap_word(strip_seed[0], 0, k));
+    bist_start_level(1'b1);
+    wait_cycles(BIST_MIN_CYCLES + 2000);
+    read_status(IR_BIST_STATUS, status);
+    note($sformatf("BIST_STATUS with the row unfinished: %s", bist_text(status)));
+    if (status[1] !== 1'b1)
+      fail($sformatf("BIST run did not wait for the end of the ingest packet: %s", bist_text(status)));
+
+    // Finish the row; the run then starts and takes as long as the first
+    for (int k = 5; k < 16; k++)
+      send_word(bitmap_word(strip_seed[0], 0, k));
+    wait_bist_done(1'b1, status);
+    if (status[3] !== 1'b1 || status[24:5] !== 20'h0)
+      fail($sformatf("second BIST run failed on good memories: %s", bist_text(status)));
+    check_value("cycles of the second BIST run", status[40:25], first_cycles);
     bist_start_level(1'b0);
   endtask
 
@@ -1197,6 +1232,9 @@ module fb_tb;
     run_cases("error_headers,error_steps,error_strip");
     pulse_rst(4);
     next_cycle();
+    check_snapshot_held();
+    pulse_rst(4);
+    next_cycle();
     note("300 malformed headers and 300 steps with no strip");
     repeat (300)
       send_word(64'hC300_0000_0000_0000);
@@ -1205,12 +1243,80 @@ module fb_tb;
     check_block_status(0, 300, 300);
   endtask
 
+  // A snapshot is taken at Update-IR only, so a second DR scan returns the same counters
+  task automatic check_snapshot_held();
+    logic [63:0] first, again;
+    note("BLOCK_STATUS snapshot held across DR scans");
+    repeat (5)
+      send_word(64'hC300_0000_0000_0000);
+    strobe(5);
+    wait_cycles(8);
+    read_status(IR_BLOCK_STATUS, first);
+    repeat (3)
+      send_word(64'hC300_0000_0000_0000);
+    strobe(4);
+    wait_cycles(8);
+    tap_idle(10);
+    tap_dr(BLOCK_STATUS_BITS, 64'h0, again);
+    if (again[BLOCK_STATUS_BITS-1:0] !== first[BLOCK_STATUS_BITS-1:0])
+      fail($sformatf("BLOCK_STATUS changed between two DR scans of one snapshot: %h, then %h",
+                     first[BLOCK_STATUS_BITS-1:0], again[BLOCK_STATUS_BITS-1:0]));
+    else
+      note("a second DR scan returns the same BLOCK_STATUS snapshot");
+    check_block_status(0, 9, 8);
+  endtask
+
+  // The model's limit cases, then the ring after a strip change and a frame with every lane missing
+  task automatic test_limits();
+    int far, near, empty;
+    run_cases("limit_span,limit_beyond,limit_tilt,limit_steep,limit_scale,limit_withheld,limit_ring");
+
+    // A strip whose frame reads rows 300 to 324, one word a row
+    far = MAX_STRIPS - 2;
+    near = MAX_STRIPS - 3;
+    empty = MAX_STRIPS - 4;
+    define_strip(far, 0, 300, 0, 1 << 14, 0, 1, 1, 91);
+    define_strip(near, 0, 0, 0, 1 << 18, 0, 4, 1, 92);
+    define_strip(empty, 0, 0, 0, 1 << 18, 0, 16, 1, 93);
+    pulse_rst(4);
+    next_cycle();
+    note("frame on rows 300 to 324, then a strip whose rows 408 and 409 must wait");
+    load_strip(far);
+    expect_frame(far, 0);
+    strobe(1);
+    wait_frames_done(100);
+
+    // Ylow restarts at 0 with the new strip, so rows 408 and 409 stay staged and rows 0 and 1 stay resident
+    send_setup(near);
+    send_strip(near);
+    send_rows(near, 0, 409);
+    strip_newest[near] = 407;
+    wait_cycles(64);
+    expect_frame(near, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+
+    // No row sent: every lane misses
+    note("frame with no row resident");
+    pulse_rst(4);
+    next_cycle();
+    send_setup(empty);
+    send_strip(empty);
+    wait_cycles(64);
+    expect_frame(empty, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_value("expected misses with no row", expected_misses, FRAME_BEATS * 256);
+    check_block_status(expected_misses, 0, 0);
+  endtask
+
   // Reset of the clk domain in mid-packet, mid-frame and at minimum length
   task automatic test_resets();
     logic [63:0] status;
 
     define_strip(0, 0, 0, 1 << 16, 1 << 14, 0, 16, 2, 41);
-    define_strip(1, 7, 3, 1 << 16, 1 << 14, 0, 16, 2, 42);
+    define_strip(1, 7, 3, 1 << 16, 1 << 14, 1, 16, 2, 42);
 
     // Reset while a row is half sent, then start again with a header
     note("rst_n in mid-packet");
@@ -1517,7 +1623,7 @@ module fb_tb;
       "random":       run_cases("random");
       "origins":      run_cases("origins");
       "backpressure": test_backpressure();
-      "limits":       run_cases("limit_span,limit_beyond,limit_tilt,limit_scale,limit_withheld,limit_ring");
+      "limits":       test_limits();
       "errors":       test_errors();
       "resets":       test_resets();
       "bist_traffic": test_bist_traffic();
