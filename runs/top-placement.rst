@@ -104,8 +104,9 @@ the setup repair rebuilt some 270 cones of logic. The early sign-off on the
 placed DEF (``signoff run signoff/aurochs_fb.toml --early
 build/aurochs_fb/placed.def``) passes its lock, exceptions, constrained and
 sdc checks. The top's placement takes about 80 s on 8 threads, against 62 s
-before. The partition's last placement took under a minute, so both levels
-stay far inside the time that CI allows.
+before. From a fresh checkout, ``make synth abstract-fb_gather
+place-aurochs_fb`` took 2 min 41 s and gave the same figures, far inside the
+time that CI allows.
 
 What was not checked
 --------------------

@@ -42,6 +42,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+# Drop the synthesis buffers instead of repairing timing before placement,
+# because that repair, blind to wires, chained the reset through inverters
+export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 4 4
 export TOP_CHANNEL ?= 20
 export TOP_CHANNEL_LIMIT = 30
@@ -61,7 +64,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
-export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan targets, read by the floorplan check
 export UTILIZATION_TARGET = 62
