@@ -12,4 +12,5 @@ run                          stage         WNS (ns)  TNS (ns)  hold (ns) overflo
 first synthesis, 16/32/64    synthesis     --        --        --        --        --      --            first-synthesis.rst
 partition, 32 lanes          placement     +0.241    0.000     -0.720    2,775     not run 982,606       partition-placement.rst
 top, 32 lanes, first         placement     -0.661    -5.922    -0.423    not run   not run 6,235,663     top-placement.rst
+top, trees and wide wires    placement     +0.144    0.000     -0.407    not run   not run --            top-placement.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================
