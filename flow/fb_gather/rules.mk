@@ -30,7 +30,7 @@ FB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(foreach file,$(sort $(foreach stage,$(FB_STAGES),$(FB_STAGE_$(stage)))),-o $(abspath $(file))) \
   -o $(abspath $(FB_RESULTS))/1_2_yosys.v -o $(abspath $(FB_RESULTS))/1_2_yosys.sdc
 
-.PHONY: fb_gather-inputs place-fb_gather abstract-fb_gather
+.PHONY: fb_gather-inputs place-fb_gather groute-fb_gather abstract-fb_gather
 
 # Hand the flow its inputs, and drop each stage whose inputs' content changed
 # The flow itself goes by time stamps; a stage is redone here only if the
@@ -74,6 +74,31 @@ $(FB_FLOW)/fb_gather_placed.png: $(FB_FLOW)/fb_gather_placed.def flow/common/pic
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/common/picture.tcl > $(FB_FLOW)/picture.log 2>&1 \
 	  || { tail -20 $(FB_FLOW)/picture.log; exit 1; }
 	@echo "Picture: $@"
+
+# Global route of the placed partition, with its congestion map
+# The route is written even where gcell edges overflow, so that the map can be
+# read; the target then fails on any overflow.
+FB_GROUTE = $(FB_FLOW)/groute
+
+groute-fb_gather: place-fb_gather
+	$(MAKE) --no-print-directory $(FB_GROUTE)/fb_gather_groute.odb $(FB_GROUTE)/congestion.png
+	grep -E "^Macro pins without access|^Global route (overflow|setup)" $(FB_GROUTE)/groute.log
+	grep -q "^Global route overflow: 0 tracks" $(FB_GROUTE)/groute.log
+
+$(FB_GROUTE)/fb_gather_groute.odb: $(FB_RESULTS)/3_place.odb flow/fb_gather/global_route.tcl flow/common/fastroute.tcl
+	mkdir -p $(FB_GROUTE)
+	$(call pnr-script,flow/fb_gather/global_route.tcl,$(FB_GROUTE)/groute.log,\
+	  NUM_CORES=$(NUM_CORES) ODB_FILE=$(abspath $<) SDC_FILE=$(abspath $(FB_RESULTS))/3_place.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(FB_CORNER_LIBS_slow)" \
+	  FASTROUTE_TCL=$(abspath flow/common/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  PIN_ACCESS_FILE=$(abspath $(FB_GROUTE))/macro_pin_access.rpt CONGESTION_FILE=$(abspath $(FB_GROUTE))/congestion.rpt \
+	  OUTLINE_FILE=$(abspath $(FB_GROUTE))/outline.txt TIMING_FILE=$(abspath $(FB_GROUTE))/groute_timing_slow.rpt \
+	  OUTPUT_ODB=$(abspath $@) OUTPUT_DEF=$(abspath $(FB_GROUTE))/fb_gather_groute.def)
+	cat $(FB_GROUTE)/macro_pin_access.rpt
+
+$(FB_GROUTE)/congestion.png: $(FB_GROUTE)/fb_gather_groute.odb flow/fb_gather/congestion_map.py
+	python3 flow/fb_gather/congestion_map.py $(FB_GROUTE)/congestion.rpt $(FB_GROUTE)/outline.txt $@ \
+	  | tee $(FB_GROUTE)/congestion_summary.txt
 
 # Abstract of the placed partition for the top's placement
 # Each corner's timing view is written in a session of its own, from the
