@@ -260,19 +260,34 @@ def case_random():
     rng = random.Random(202)
     script = Script()
     strips = []
-    tilts = [4096, -4096, 1234, -2900, 3600, -600]
+    tilts = [4096, -4096, 1234, -2900, 3600, -600, 4096, -3800, 2700, 4096, -4096]
     while len(strips) < len(tilts):
         tilt = tilts[len(strips)]
         strip = Strip(tilted_registers(rng, tilt, rng.randint(18, 20)), flat_grid())
         shift = strip.registers["GRID_SHIFT"]
+        spread = 4096 - abs(tilt)
 
         # Push the steps to their largest magnitudes in the first two strips
         if len(strips) < 2:
             strip.set(COL_X=ONE + ONE // 64)
             strip.nodes = random_grid(rng, shift, (0, 0), (0, 0), 5, -1)
-        else:
-            spread = 4096 - abs(tilt)
+        elif len(strips) < 6:
             strip.nodes = random_grid(rng, shift, (-1500, 0), (-spread // 2, spread // 2), rng.uniform(-6, 6), rng.uniform(-1.5, 1.5))
+
+        # Mirror the scan, so that x falls along the mirror row
+        elif len(strips) < 9:
+            strip.set(X0=rng.randint(1070 * PIXEL, 1090 * PIXEL))
+            if len(strips) == 6:
+                strip.set(COL_X=-(ONE + ONE // 64))
+                strip.nodes = random_grid(rng, shift, (0, 0), (0, 0), -4, 1)
+            else:
+                strip.set(COL_X=-strip.registers["COL_X"])
+                strip.nodes = random_grid(rng, shift, (0, 1500), (-spread // 2, spread // 2), rng.uniform(-6, 6), rng.uniform(-1.5, 1.5))
+
+        # Shrink the scale, so that neighbouring lanes often share a pixel column
+        else:
+            strip.set(COL_X=rng.randint(ONE * 84 // 100, ONE * 90 // 100))
+            strip.nodes = random_grid(rng, shift, (-800, 800), (0, 0), rng.uniform(-3, 3), rng.uniform(-1, 1))
         if not (strip.place_rows(rng.randint(0, 2)) and strip.place_windows(range(2), rng)):
             continue
         if strip_misses(strip, [0, 1]) != 0:
@@ -287,7 +302,9 @@ def case_random():
                 strip.feed(script, rng, n)
             script.step()
     script.end()
-    return script, "Six random valid configurations, two frames each: tilt, scale, origins and warp grids with a sharp change between node rows; the first two at the largest step magnitudes."
+    return script, ("Eleven random valid configurations, two frames each: tilt, scale, origins and warp grids with a sharp change between node rows; "
+                    "the first two at the largest step magnitudes, three mirrored (negative step_x, the first at -65/64), "
+                    "and two at a scale near 0.87 with a tilt of 1/64.")
 
 
 def case_origins():
@@ -399,6 +416,23 @@ def case_limit_tilt():
         script.step()
     script.end()
     return script, "Tilt of 17/1024, just above 1/64: at 64 lanes the last lanes of some sub-cycles fall on row Y+2 and miss; at 32 and 16 lanes none do."
+
+
+def case_limit_steep():
+    rng = random.Random(525)
+    script = Script()
+    registers = base_registers(18)
+    registers.update({"COL_Y": 3 * 4096, "ROW_X": -3 * 4096, "ROW_Y": ONE * 3 // 4 + 311, "Y0": PIXEL + 57})
+    strip = Strip(registers, flat_grid())
+    assert strip.place_rows(1) and strip.place_windows([0, 1], rng)
+    strip.send_setup(script, 2)
+    strip.send_rows(script, rng, strip.reach(0).row_high)
+    for n in range(2):
+        if n:
+            strip.feed(script, rng, n)
+        script.step()
+    script.end()
+    return script, "Tilt of 3/64: 64 and 32 lanes span more than two rows, so the lanes past row Y+1 miss; 16 lanes span less than one row and none do."
 
 
 def case_limit_scale():
@@ -574,6 +608,7 @@ CASES = [
     ("limit_span", case_limit_span, 0),
     ("limit_beyond", case_limit_beyond, "some"),
     ("limit_tilt", case_limit_tilt, {64: "some", 32: 0, 16: 0}),
+    ("limit_steep", case_limit_steep, {64: "some", 32: "some", 16: 0}),
     ("limit_scale", case_limit_scale, "some"),
     ("limit_withheld", case_limit_withheld, "some"),
     ("limit_ring", case_limit_ring, 0),
