@@ -99,3 +99,5 @@ check-placed-aurochs_fb: $(BUILD)/aurochs_fb/placed.def
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+include tools/sim.mk
