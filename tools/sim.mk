@@ -4,9 +4,6 @@ SIM_TOOL ?= poppy
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
 SIM_WORK = $(BUILD)/sim
-KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SIM_CELLS = -v $(KIT_VERILOG)/sg13g2_udp.v -v $(KIT_VERILOG)/sg13g2_stdcell.v
-SIM_MODELS = models/sram_single_port_model.v models/$(SRAM_512).v models/$(SRAM_256).v
 
 # Compile and run one testbench: $(1) top, $(2) folder, $(3) sources and
 # options, $(4) the line that a passing run prints
@@ -21,7 +18,6 @@ endef
 XCHECK_RTL_DIR ?= rtl
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(DESIGN_FILES))
-XCHECK_TB = tests/xcheck/tb_xcheck.sv
 
 .PHONY: xcheck xcheck-rtl xcheck-netlist
 
@@ -30,8 +26,34 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	@echo "Reset X check of the RTL in $(XCHECK_RTL_DIR)"
 	test -n "$(DESIGN_FILES)"
-	$(call sim-run,tb_xcheck,$(SIM_WORK)/xcheck_rtl,$(XCHECK_RTL) $(SIM_MODELS) $(SIM_CELLS) $(XCHECK_TB),XCHECK PASS)
+	$(call sim-run,tb_xcheck,$(SIM_WORK)/xcheck_rtl,$(XCHECK_RTL) -f tests/xcheck/files.f,XCHECK PASS)
 
 xcheck-netlist: $(SYNTH_DIR_aurochs_fb)/synth.v $(SYNTH_DIR_fb_gather)/synth.v
 	@echo "Reset X check of the synthesized netlists"
-	$(call sim-run,tb_xcheck,$(SIM_WORK)/xcheck_netlist,-nospecify $^ $(SIM_MODELS) $(SIM_CELLS) $(XCHECK_TB),XCHECK PASS)
+	$(call sim-run,tb_xcheck,$(SIM_WORK)/xcheck_netlist,-nospecify $^ -f tests/xcheck/files.f,XCHECK PASS)
+
+# Scan shift check of the placed netlists of both levels
+# The netlists are written here from the placed databases, so that the check
+# never reads a netlist older than the layout.
+SCAN_WORK = $(SIM_WORK)/scan
+SCAN_LEVELS = fb_gather aurochs_fb
+SCAN_PLACED_fb_gather = $(FB_RESULTS)/3_place.odb
+SCAN_PLACED_aurochs_fb = $(TOP_RESULTS)/3_place.odb
+SCAN_REPORT_fb_gather = $(FB_FLOW)/reports/$(PLATFORM)/fb_gather/base/scan_chains.rpt
+SCAN_REPORT_aurochs_fb = $(TOP_WORK)/reports/$(PLATFORM)/aurochs_fb/base/scan_chains.rpt
+SCAN_NETLISTS ?= $(foreach level,$(SCAN_LEVELS),$(SCAN_WORK)/$(level)_placed.v)
+
+define scan-netlist
+$$(SCAN_WORK)/$(1)_placed.v: $$(SCAN_PLACED_$(1))
+	mkdir -p $$(SCAN_WORK)
+	$$(call pnr-script,flow/common/write_netlist.tcl,$$(SCAN_WORK)/$(1)_netlist.log,\
+	  ODB_FILE=$$(abspath $$<) VERILOG_FILE=$$(abspath $$@))
+endef
+$(foreach level,$(SCAN_LEVELS),$(eval $(call scan-netlist,$(level))))
+
+.PHONY: scan-shift
+
+scan-shift: $(SCAN_NETLISTS)
+	@echo "Scan shift check of $(SCAN_NETLISTS)"
+	$(call sim-run,tb_scan_shift,$(SCAN_WORK),-nospecify $(SCAN_NETLISTS) -f tests/scan/files.f,SCAN SHIFT PASS)
+	python3 tests/scan/compare_chains.py $(SCAN_WORK)/sim.log $(SCAN_REPORT_aurochs_fb) $(SCAN_REPORT_fb_gather)
