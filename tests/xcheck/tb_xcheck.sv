@@ -11,6 +11,8 @@ module tb_xcheck;
   localparam int SYNC_CYCLES = 2;
   localparam int IDLE_CYCLES = 100;
   localparam int TRAFFIC_CYCLES = 500;
+  localparam int CASE_CYCLES = 20000;
+  localparam int MAX_SCRIPT = 65536;
 
   logic clk = 1'b0;
   logic tck = 1'b0;
@@ -120,6 +122,73 @@ module tb_xcheck;
     end
   endtask
 
+  // Drive a reference-model case script for at most CASE_CYCLES cycles
+  // Items are 68 bits: 0 sends a word, 1 and 2 wait for a beat count and
+  // pulse stage_step, 3 waits a number of cycles, F ends the script.
+  logic [67:0] script [MAX_SCRIPT];
+  longint beats = 0;
+  int case_cycles = 0;
+
+  always @(posedge clk) begin
+    if (clk_armed && frame_valid === 1'b1 && frame_ready === 1'b1) beats <= beats + 1;
+  end
+
+  task automatic case_cycle();
+    @(negedge clk);
+    case_cycles++;
+  endtask
+
+  task automatic case_send(input logic [63:0] word);
+    logic accepted;
+    in_data = word;
+    in_valid = 1'b1;
+    do begin
+      @(posedge clk);
+      accepted = in_ready === 1'b1;
+      case_cycle();
+    end while (!accepted && case_cycles < CASE_CYCLES);
+    in_valid = 1'b0;
+  endtask
+
+  task automatic case_wait_beats(input longint count);
+    while (beats < count && case_cycles < CASE_CYCLES) case_cycle();
+  endtask
+
+  task automatic case_strobe(input int count);
+    stage_step = 1'b1;
+    repeat (count) case_cycle();
+    stage_step = 1'b0;
+  endtask
+
+  task automatic clk_case(input string directory, output int items);
+    logic [3:0] operation;
+    logic [63:0] argument;
+    for (int index = 0; index < MAX_SCRIPT; index++) script[index] = {4'hF, 64'd0};
+    $readmemh({directory, "/script.hex"}, script);
+    for (items = 0; items < MAX_SCRIPT && case_cycles < CASE_CYCLES; items++) begin
+      operation = script[items][67:64];
+      argument = script[items][63:0];
+      if (operation == 4'hF) break;
+      case (operation)
+        4'h0: case_send(argument);
+        4'h1: begin
+          case_wait_beats(argument[31:0]);
+          case_strobe(1);
+        end
+        4'h2: begin
+          case_wait_beats(argument[47:16]);
+          case_strobe(int'(argument[15:0]));
+        end
+        4'h3: repeat (argument[31:0]) case_cycle();
+        default: begin
+          $error("Item %0d of %s/script.hex has unknown operation %h", items, directory, operation);
+          failures++;
+          return;
+        end
+      endcase
+    end
+  endtask
+
   // Step the test port on the falling edge of tck
   task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
     @(negedge tck);
@@ -144,6 +213,9 @@ module tb_xcheck;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
 
+    // Give a status snapshot its 8 tck cycles to arrive
+    repeat (8) tap_step(1'b0, 1'b0, tdo);
+
     // Shift the data register out, ones in
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -157,6 +229,9 @@ module tb_xcheck;
   endtask
 
   // Reset the clk domain
+  string case_folder;
+  int case_items;
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     repeat (RESET_CYCLES) @(posedge clk);
@@ -169,6 +244,22 @@ module tb_xcheck;
 
     clk_idle(IDLE_CYCLES);
     $display("Idle for %0d cycles, %0d failures", IDLE_CYCLES, failures);
+
+    // Run the case given with +case=FOLDER
+    if (!$value$plusargs("case=%s", case_folder)) begin
+      $error("No +case=FOLDER given");
+      failures++;
+    end else begin
+      $display("Driving %s/script.hex", case_folder);
+      clk_case(case_folder, case_items);
+      $display("Case for %0d cycles: %0d items, %0d beats, %0d failures", case_cycles, case_items, beats, failures);
+      if (case_items == 0 || beats == 0) begin
+        $error("The case drove no traffic");
+        failures++;
+      end
+    end
+    clk_idle(IDLE_CYCLES);
+
     clk_traffic(TRAFFIC_CYCLES);
     $display("Random input for %0d cycles, %0d failures", TRAFFIC_CYCLES, failures);
     clk_idle(IDLE_CYCLES);
@@ -200,9 +291,14 @@ module tb_xcheck;
     tap_step(1'b0, 1'b0, tdo);
     tap_shift(4'b0001, 32, data);
     $display("IDCODE read as 0x%08h", data[31:0]);
-    tap_shift(4'b0101, 42, data);
-    $display("BIST_STATUS read as 0x%011h", data[41:0]);
-    forever tap_step(1'b0, 1'b0, tdo);
+
+    // Read the status snapshots over and over while traffic runs
+    for (int reads = 1; ; reads++) begin
+      tap_shift(4'b0101, 42, data);
+      if (reads % 20 == 1) $display("BIST_STATUS read %0d as 0x%011h", reads, data[41:0]);
+      tap_shift(4'b0110, 41, data);
+      if (reads % 20 == 1) $display("BLOCK_STATUS read %0d as 0x%011h", reads, data[40:0]);
+    end
   end
 
 endmodule
