@@ -19,6 +19,10 @@ XCHECK_RTL_DIR ?= rtl
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(DESIGN_FILES))
 
+# Take the workload case of the package's lane count
+XCHECK_LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' $(RTL_PKG))
+XCHECK_CASE = tests/cases/workload$(if $(filter-out 64,$(XCHECK_LANES)),_l$(XCHECK_LANES))
+
 .PHONY: xcheck xcheck-rtl xcheck-netlist
 
 xcheck: xcheck-rtl xcheck-netlist
@@ -26,11 +30,11 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	@echo "Reset X check of the RTL in $(XCHECK_RTL_DIR)"
 	test -n "$(DESIGN_FILES)"
-	$(call sim-run,tb_xcheck,$(SIM_WORK)/xcheck_rtl,$(XCHECK_RTL) -f tests/xcheck/files.f,XCHECK PASS)
+	$(call sim-run,tb_xcheck,$(SIM_WORK)/xcheck_rtl,$(XCHECK_RTL) -f tests/xcheck/files.f +case=$(XCHECK_CASE),XCHECK PASS)
 
 xcheck-netlist: $(SYNTH_DIR_aurochs_fb)/synth.v $(SYNTH_DIR_fb_gather)/synth.v
 	@echo "Reset X check of the synthesized netlists"
-	$(call sim-run,tb_xcheck,$(SIM_WORK)/xcheck_netlist,-nospecify $^ -f tests/xcheck/files.f,XCHECK PASS)
+	$(call sim-run,tb_xcheck,$(SIM_WORK)/xcheck_netlist,-nospecify $^ -f tests/xcheck/files.f +case=$(XCHECK_CASE),XCHECK PASS)
 
 # Scan shift check of the placed netlists of both levels
 # The netlists are written here from the placed databases, so that the check
