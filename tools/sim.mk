@@ -61,3 +61,32 @@ scan-shift: $(SCAN_NETLISTS)
 	@echo "Scan shift check of $(SCAN_NETLISTS)"
 	$(call sim-run,tb_scan_shift,$(SCAN_WORK),-nospecify $(SCAN_NETLISTS) -f tests/scan/files.f,SCAN SHIFT PASS)
 	python3 tests/scan/compare_chains.py $(SCAN_WORK)/sim.log $(SCAN_REPORT_aurochs_fb) $(SCAN_REPORT_fb_gather)
+
+# The simulation checks on deliberate faults
+# Each copy carries one fault, and its check must fail for that reason.
+FAULT_WORK = $(SIM_WORK)/faults
+
+define expect-sim-fault
+	status=0; $(MAKE) --no-print-directory $(1) > $(FAULT_WORK)/$(2).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(3)" $(FAULT_WORK)/$(2).log; then \
+	  echo "fault $(2): caught ($(3))"; \
+	else \
+	  echo "fault $(2): not caught (exit $$status), see $(FAULT_WORK)/$(2).log"; exit 1; \
+	fi
+endef
+
+.PHONY: sim-faults
+
+sim-faults: $(SCAN_WORK)/fb_gather_placed.v $(SCAN_WORK)/aurochs_fb_placed.v
+	rm -rf $(FAULT_WORK) && mkdir -p $(FAULT_WORK)/rtl
+	cp rtl/*.sv $(FAULT_WORK)/rtl/
+	sed -f tests/xcheck/unreset_ingest_state.sed rtl/fb_ingest.sv > $(FAULT_WORK)/rtl/fb_ingest.sv
+	! cmp -s rtl/fb_ingest.sv $(FAULT_WORK)/rtl/fb_ingest.sv
+	@$(call expect-sim-fault,xcheck-rtl XCHECK_RTL_DIR=$(FAULT_WORK)/rtl SIM_WORK=$(FAULT_WORK),unreset_ingest_state,FAIL: in_ready is x)
+	python3 tests/scan/break_chain.py cut $(SCAN_WORK)/fb_gather_placed.v $(FAULT_WORK)/fb_gather_cut.v
+	@$(call expect-sim-fault,scan-shift SCAN_NETLISTS="$(FAULT_WORK)/fb_gather_cut.v $(SCAN_WORK)/aurochs_fb_placed.v" \
+	  SIM_WORK=$(FAULT_WORK)/cut,scan_cut,matches at no length)
+	python3 tests/scan/break_chain.py bypass --flop 2000 $(SCAN_WORK)/aurochs_fb_placed.v $(FAULT_WORK)/aurochs_fb_bypass.v
+	@$(call expect-sim-fault,scan-shift SCAN_NETLISTS="$(SCAN_WORK)/fb_gather_placed.v $(FAULT_WORK)/aurochs_fb_bypass.v" \
+	  SIM_WORK=$(FAULT_WORK)/bypass,scan_bypass,agree with the reports$(comma) 1 do not)
+	@echo "Every simulation fault was caught"
