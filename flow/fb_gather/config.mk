@@ -24,11 +24,12 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Outline
-# The outline is the planning figure until RTL freeze, when it is set from
-# 63% utilization. Rows start one row above the south edge, which carries
-# every pin.
-export FB_WIDTH ?= 1600
-export FB_HEIGHT ?= 880
+# The outline holds the logic column at 63% utilization, the figure planned
+# for RTL freeze, and leaves 117 um of rows under the macro stack as the
+# channel from the pins there to the logic column. Rows start one row above
+# the south edge, which carries every pin.
+export FB_WIDTH ?= 1700
+export FB_HEIGHT ?= 920
 export DIE_AREA = 0 0 $(FB_WIDTH) $(FB_HEIGHT)
 export CORE_AREA = 2.4 3.78 $(shell awk "BEGIN { print $(FB_WIDTH) - 2.4, $(FB_HEIGHT) - 3.78 }")
 
@@ -43,7 +44,9 @@ export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl
 export FB_MACRO_HALO ?= 4
 export MACRO_PLACE_HALO = $(FB_MACRO_HALO) $(FB_MACRO_HALO)
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
-export FB_BAND_WIDTH ?= 60
+# The write data, addresses and BIST nets of a band's two macros climb from
+# its south end, which needs 80 um of vertical tracks.
+export FB_BAND_WIDTH ?= 80
 export FB_PAIR_GAP ?= 12
 export FB_EAST_MARGIN ?= 6
 export FB_NORTH_MARGIN ?= 4

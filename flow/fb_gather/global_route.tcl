@@ -58,11 +58,13 @@ close $report
 puts "Macro pins without access: $missing_total"
 
 # Route on the gcell grid
-# Overflow is allowed here so that the congestion report and the database are
-# written even for a crowded placement; the caller judges the overflow. The
-# router writes the report only when some gcell edge is over capacity.
+# The rounds of rerouting are those of the flow's own routing step, so that the
+# result stands for it. Overflow is allowed here so that the congestion report
+# and the database are written even for a crowded placement, and the caller
+# judges the overflow. The report is written only when some gcell edge is over
+# capacity.
 file delete -force $::env(CONGESTION_FILE)
-global_route -congestion_report_file $::env(CONGESTION_FILE) -allow_congestion -verbose
+global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_FILE) -allow_congestion -verbose
 
 # Count the overflow from the congestion report
 set edges 0

@@ -94,7 +94,8 @@ create_blockage -region [list $east $y $core_x1 $core_y1]
 # Guide the macros' own registers into the bands
 # Registers that load a macro input or capture a macro output, directly or
 # through buffers, are the read-data, address and BIST registers. Each band
-# is a region that holds them; other cells may still use the space left.
+# is a region that holds them and the gates at their inputs. Note that the
+# placer keeps every other cell out of a region that holds cells.
 proc macro_registers {inst} {
   set registers {}
   foreach iterm [$inst getITerms] {
@@ -136,6 +137,44 @@ proc macro_registers {inst} {
   return [lsort -unique $registers]
 }
 
+# Return the gates that feed only this register's D input, up to three deep
+# These are the hold and select muxes in front of each register. Left outside
+# the band, a mux reads the register's output and drives its input, so each
+# bit crosses the band's south end twice.
+proc input_gates {register} {
+  set gates {}
+  set iterm [$register findITerm D]
+  if {$iterm eq "NULL"} {
+    return $gates
+  }
+  set frontier [list [$iterm getNet]]
+  for {set depth 0} {$depth < 3 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set gate [$driver getInst]
+      set master [$gate getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$gate getGroup] ne "NULL"} {
+        continue
+      }
+      lappend gates $gate
+      foreach pin [$gate getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend next [$pin getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $gates]
+}
+
 set band_index 0
 foreach band_box $bands pair [list [lrange $banks 0 1] [lrange $banks 2 3]] {
   lassign $band_box bx0 by0 bx1 by1
@@ -153,6 +192,21 @@ foreach band_box $bands pair [list [lrange $banks 0 1] [lrange $banks 2 3]] {
       }
     }
   }
-  puts "Band $band_index holds $count registers of $pair"
+  set gate_count 0
+  foreach register [$group getInsts] {
+    foreach gate [input_gates $register] {
+      $group addInst $gate
+      incr gate_count
+    }
+  }
+  puts "Band $band_index holds $count registers of $pair and $gate_count gates at their inputs"
   incr band_index
 }
+
+# Leave the rows under the macro stack to routing
+# They are the channel from the pins under the stack to the logic column.
+# Left open, they take the strip stage, whose write data goes to both bands at
+# each bit's own height and so climbs through the bands' south ends. From the
+# logic column it runs east on Metal5 over the macros instead.
+create_blockage -region [list [expr {$macro_x0 - $halo}] $core_y0 $core_x1 [expr {$y - $halo}]]
+puts "Rows under the macro stack left to routing, from x = [expr {$macro_x0 - $halo}] um"

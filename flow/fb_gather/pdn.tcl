@@ -45,7 +45,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Reach the turned macros
 # Their Metal4 supply pins run east to west once turned, so the TopMetal1
-# straps cross them and drop onto them through via stacks.
+# straps cross them and drop onto them through via stacks. Each stack keeps
+# to one row of cuts, because a full stack's Metal5 landing closes half the
+# tracks under a strap, and Metal5 is the only signal layer over the macros.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist \
   -grid_over_boundary -halo {4 4 4 4} -voltage_domains CORE
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 1
