@@ -421,18 +421,85 @@ def case_limit_tilt():
 def case_limit_steep():
     rng = random.Random(525)
     script = Script()
+
+    # Tilt in 1/64 and mirror rows per mirror row; the frame stays within the ring
+    for tilt, row_y in ((3, 0.75), (7, 0.6), (-7, 0.6), (20, 0.2)):
+        registers = base_registers(18)
+        registers.update({"COL_Y": tilt * 4096, "ROW_X": 0, "ROW_Y": int(ONE * row_y) + 311, "Y0": PIXEL + 57, "X0": 80 * PIXEL + 77})
+        strip = Strip(registers, flat_grid())
+        assert strip.place_rows(1) and strip.place_windows([0, 1], rng)
+        strip.send_setup(script, 2)
+        strip.send_rows(script, rng, strip.reach(0).row_high)
+        for n in range(2):
+            if n:
+                strip.feed(script, rng, n)
+            script.step()
+
+    # Tilt of 0.7 rows per column with the first lane 0.05 rows into its row: exactly three lanes lie in rows Y and Y+1
     registers = base_registers(18)
-    registers.update({"COL_Y": 3 * 4096, "ROW_X": -3 * 4096, "ROW_Y": ONE * 3 // 4 + 311, "Y0": PIXEL + 57})
+    registers.update({"COL_Y": ONE * 7 // 10, "ROW_X": 0, "ROW_Y": ONE // 2, "Y0": PIXEL + 13, "X0": 80 * PIXEL + 77})
     strip = Strip(registers, flat_grid())
-    assert strip.place_rows(1) and strip.place_windows([0, 1], rng)
-    strip.send_setup(script, 2)
-    strip.send_rows(script, rng, strip.reach(0).row_high)
-    for n in range(2):
-        if n:
-            strip.feed(script, rng, n)
+    assert strip.place_rows(1) and strip.place_windows([0], rng)
+    strip.send_setup(script, 1)
+    strip.send_rows(script, rng, fb.RING_ROWS - 1)
+    script.step()
+    script.end()
+    return script, ("Tilts of 3/64, 7/64, -7/64, 20/64 and 0.7: a sub-cycle's lanes span more than two rows, so the lanes past row Y+1 miss; "
+                    "at 3/64 only the 64-lane and 32-lane sub-cycles do. At 0.7 exactly three lanes of the first sub-cycle lie in rows Y and Y+1.")
+
+
+def case_limit_stretch():
+    rng = random.Random(545)
+    script = Script()
+
+    # Scales of 2.6 and 3.9 pixels per column at a tilt of 1/64, origins at each partition's lowest pixel
+    for col_x, tilt, row_x in ((ONE * 26 // 10, 4096, ONE * 137 // 1000), (ONE * 39 // 10, -4096, 0)):
+        registers = base_registers(64)
+        registers.update({"COL_X": col_x, "COL_Y": tilt, "ROW_X": row_x, "ROW_Y": ONE - 7777, "X0": 11 * PIXEL + 99})
+        strip = Strip(registers, flat_grid())
+        assert strip.place_rows(1)
+        strip.place_windows([0, 1])
+        assert max(strip.reach(n).pixel_max[3] for n in (0, 1)) < 64 * strip.registers["ROW_WORDS"]
+        strip.send_setup(script, 2)
+        strip.send_rows(script, rng, strip.reach(0).row_high)
+        for n in range(2):
+            if n:
+                strip.feed(script, rng, n)
+            script.step()
+
+    # Every segment alike: lane 29 at offset 114 with the row boundary after it, then lane 16 at offset 64 in one row
+    for col_x, y0 in ((ONE * 393 // 100, PIXEL + 138), (ONE * 399 // 100, PIXEL + 64)):
+        registers = base_registers(64)
+        registers.update({"COL_X": col_x, "COL_Y": 4096, "ROW_X": 0, "ROW_Y": ONE, "STEP_Y": 0, "X0": 11 * PIXEL + 128, "Y0": y0})
+        strip = Strip(registers, flat_grid())
+        strip.place_windows([0])
+        assert strip.reach(0).pixel_max[3] < 64 * strip.registers["ROW_WORDS"] and strip.reach(0).row_high < fb.RING_ROWS
+        strip.send_setup(script, 1)
+        strip.send_rows(script, rng, strip.reach(0).row_high)
         script.step()
     script.end()
-    return script, "Tilt of 3/64: 64 and 32 lanes span more than two rows, so the lanes past row Y+1 miss; 16 lanes span less than one row and none do."
+    return script, ("Scales of 2.6 and 3.9 pixels per mirror column with tilts of 1/64 and -1/64: a sub-cycle's lanes spread over "
+                    "the whole word pair, and the lanes outside each partition's window miss. Two frames at scales of 3.93 and 3.99 "
+                    "repeat one lane pattern in every segment, with lanes at offsets 114 and 64 from the lowest lane.")
+
+
+def case_limit_deep():
+    rng = random.Random(565)
+    script = Script()
+    registers = base_registers(1)
+    registers.update({"Y0": 16400 * PIXEL + 31, "ROW_Y": 0, "STEP_Y": ONE // 2, "X0": 5 * PIXEL + 3})
+    strip = Strip(registers, flat_grid())
+    strip.place_windows([0, 1], rng, inside_row=False)
+    strip.send_setup(script, 2)
+    strip.send_rows(script, rng, fb.RING_ROWS - 1)
+    script.step()
+
+    # Fill the ring up to the rows that frame 1 reads, past row 16,384
+    strip.feed(script, rng, 1)
+    script.step()
+    script.end()
+    return script, ("A strip whose frames read rows near 16,400 with one-word rows: frame 0 finds none of its rows and misses in "
+                    "every lane, and frame 1 finds them all after the host has sent 16,400 rows.")
 
 
 def case_limit_scale():
@@ -459,23 +526,27 @@ def case_limit_scale():
 def case_limit_withheld():
     rng = random.Random(606)
     script = Script()
-    strip = Strip(tilted_registers(rng, 1500, 18), flat_grid())
-    strip.set(STEP_Y=ONE)
-    strip.nodes = random_grid(rng, strip.registers["GRID_SHIFT"], (-300, 300), (-200, 200), 2, 0.5)
-    assert strip.place_rows(1) and strip.place_windows(range(4), rng)
-    strip.send_setup(script, 4)
-    strip.send_rows(script, rng, strip.reach(0).row_high)
-    script.step()
 
-    # Withhold the row that frame 1 needs, and step while the block is idle
-    script.step("idle")
-    script.pause(300)
-    strip.feed(script, rng, 2)
-    script.step()
-    strip.feed(script, rng, 3)
-    script.step()
+    # With a negative tilt the first partition reads the newest rows
+    for tilt in (1500, -1500):
+        strip = Strip(tilted_registers(rng, tilt, 18), flat_grid())
+        strip.set(STEP_Y=ONE)
+        strip.nodes = random_grid(rng, strip.registers["GRID_SHIFT"], (-300, 300), (-200, 200), 2, 0.5)
+        assert strip.place_rows(1) and strip.place_windows(range(4), rng)
+        strip.send_setup(script, 4)
+        strip.send_rows(script, rng, strip.reach(0).row_high)
+        script.step()
+
+        # Withhold the row that frame 1 needs, and step while the block is idle
+        script.step("idle")
+        script.pause(300)
+        strip.feed(script, rng, 2)
+        script.step()
+        strip.feed(script, rng, 3)
+        script.step()
     script.end()
-    return script, "The host withholds the newest row that frame 1 reads, so that frame misses on it; the row comes late and frames 2 and 3 are whole."
+    return script, ("The host withholds the newest row that frame 1 reads, so that frame misses on it; the row comes late and frames 2 and 3 are whole. "
+                    "A second strip repeats this with the tilt reversed.")
 
 
 def case_limit_ring():
@@ -608,7 +679,9 @@ CASES = [
     ("limit_span", case_limit_span, 0),
     ("limit_beyond", case_limit_beyond, "some"),
     ("limit_tilt", case_limit_tilt, {64: "some", 32: 0, 16: 0}),
-    ("limit_steep", case_limit_steep, {64: "some", 32: "some", 16: 0}),
+    ("limit_steep", case_limit_steep, "some"),
+    ("limit_stretch", case_limit_stretch, "some"),
+    ("limit_deep", case_limit_deep, "some"),
     ("limit_scale", case_limit_scale, "some"),
     ("limit_withheld", case_limit_withheld, "some"),
     ("limit_ring", case_limit_ring, 0),

@@ -1269,7 +1269,7 @@ module fb_tb;
   // The model's limit cases, then the ring after a strip change and a frame with every lane missing
   task automatic test_limits();
     int far, near, empty;
-    run_cases("limit_span,limit_beyond,limit_tilt,limit_steep,limit_scale,limit_withheld,limit_ring");
+    run_cases("limit_span,limit_beyond,limit_tilt,limit_steep,limit_stretch,limit_scale,limit_withheld,limit_ring,limit_deep");
 
     // A strip whose frame reads rows 300 to 324, one word a row
     far = MAX_STRIPS - 2;
@@ -1487,6 +1487,9 @@ module fb_tb;
     define_strip(0, 0, 0, 1 << 14, 1 << 14, 0, 16, 10, 51);
     define_strip(1, 9, 4, 1 << 16, 1 << 14, 0, 16, 1, 52);
     step_errors = 0;
+
+    // Move the first partition's window past every pixel: its lanes all miss
+    strip_reg[1][12] = strip_reg[1][12] | 32'h8000;
 
     // Two frames held and a row half sent when the request comes; the frames do not read that row
     send_setup(0);
