@@ -24,13 +24,13 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Outline
-# Across, two partitions of 1600 um and a 20 um channel leave 5 um at each
-# edge. Up, two partitions of 880 um and a channel sit on the south strip of
-# about 350 um. The die is this planning figure until RTL freeze, when it is
-# set from 62% utilization in the top's share and the partition outline.
-# Width and height are whole sites and rows.
-export TOP_WIDTH ?= 3230.4
-export TOP_HEIGHT ?= 2139.48
+# Across, two partitions of 1700 um and a 20 um channel leave 5 um at each
+# edge. Up, two partitions of 920 um and a channel sit on the south strip of
+# about 360 um. The die follows the partition outline of the partition's
+# settings until RTL freeze, when it is set from 62% utilization in the top's
+# share. Width and height are whole sites and rows, 1.55:1.
+export TOP_WIDTH ?= 3430.08
+export TOP_HEIGHT ?= 2218.86
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell echo "$(TOP_WIDTH) - 4.8" | bc) $(shell echo "$(TOP_HEIGHT) - 3.78" | bc)
 
