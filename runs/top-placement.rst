@@ -99,7 +99,7 @@ path that ends on a register comes from ``u_gather2/slice_miss`` into
   Buffer tree of scan_en: 3692 cell loads, 853 buffers, 18 branches left to repair, 4 partition pins on the root net
 
 ``make check-floorplan-aurochs_fb`` passes all seven checks, and ``make
-eqcheck-aurochs_fb`` finds the placed netlist equivalent to the RTL, although
+equivalence-aurochs_fb`` finds the placed netlist equivalent to the RTL, although
 the setup repair rebuilt some 270 cones of logic. The early sign-off on the
 placed DEF (``signoff run signoff/aurochs_fb.toml --early
 build/aurochs_fb/placed.def``) passes its lock, exceptions, constrained and

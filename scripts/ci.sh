@@ -3,7 +3,8 @@
 # Runs the model's self-tests, the bench and mutants at both levels, the flow
 # at full size through placement at both levels, the early sign-off of each
 # placed level, the floorplan and scan check with its fault cases, the placed
-# slack against the pending list and the equivalence of each placed netlist.
+# slack against the pending list, the equivalence of each placed netlist, the
+# four-state reset check and the scan shift through every chain.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -69,8 +70,11 @@ step floorplan_aurochs_fb make check-floorplan-aurochs_fb
 step floorplan_faults make check-floorplan-faults
 step slack_fb_gather scripts/check_placed_slack.sh fb_gather build/fb_gather/place_timing.log
 step slack_aurochs_fb scripts/check_placed_slack.sh aurochs_fb build/aurochs_fb/place_timing.log
-step equivalence_fb_gather make eqcheck-fb_gather
-step equivalence_aurochs_fb make eqcheck-aurochs_fb
+step equivalence_fb_gather make equivalence-fb_gather
+step equivalence_aurochs_fb make equivalence-aurochs_fb
+step reset_xcheck make xcheck
+step scan_shift make scan-shift
+step simulation_faults make sim-faults
 
 # Wait for the bench and mutants
 collect function_aurochs_fb $top_function
