@@ -90,3 +90,14 @@ sim-faults: $(SCAN_WORK)/fb_gather_placed.v $(SCAN_WORK)/aurochs_fb_placed.v
 	@$(call expect-sim-fault,scan-shift SCAN_NETLISTS="$(SCAN_WORK)/fb_gather_placed.v $(FAULT_WORK)/aurochs_fb_bypass.v" \
 	  SIM_WORK=$(FAULT_WORK)/bypass,scan_bypass,agree with the reports$(comma) 1 do not)
 	@echo "Every simulation fault was caught"
+
+# Bench workload at 16 lanes, outside sign-off
+# The package copy at 16 lanes is the one that LANES=16 synthesis uses; the
+# bench selects the 16-lane cases and checks the 10-cycle segment latency.
+BENCH16_PKG = $(BUILD)/synth/pkg_lanes16/fb_pkg.sv
+BENCH16_RTL = $(BENCH16_PKG) $(filter-out $(RTL_PKG),$(DESIGN_FILES))
+
+.PHONY: bench-lanes16
+bench-lanes16:
+	$(MAKE) --no-print-directory LANES=16 $(BENCH16_PKG)
+	$(call sim-run,fb_tb,$(SIM_WORK)/bench_lanes16,$(BENCH16_RTL) $(filter-out tests/xcheck/%,$(shell cat tests/xcheck/files.f)) tb/fb_tb.sv +lanes=16 +test=workload +period_ns=8,BENCH PASS)
