@@ -75,6 +75,7 @@ step equivalence_aurochs_fb make equivalence-aurochs_fb
 step reset_xcheck make xcheck
 step scan_shift make scan-shift
 step simulation_faults make sim-faults
+step bench_lanes16 make bench-lanes16
 
 # Wait for the bench and mutants
 collect function_aurochs_fb $top_function
