@@ -45,7 +45,7 @@ last column names the test or run that must cover it.
      - A completed beat that finds the FIFO empty goes straight into the output
        register, which gives 7 cycles at 64 lanes and 10 at 16.
      - bench run workload (``segment_latency`` at the chosen ``LANES``, and
-       once at ``LANES`` = 16 outside sign-off)
+       the 16-lane workload outside sign-off, ``make bench-lanes16``)
    * - R4
      - With word-aligned window origins and a tilt of 1/64, a partition's
        pixels span 261 pixels. For 5 of the 64 alignments that needs a sixth

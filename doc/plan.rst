@@ -594,6 +594,11 @@ die, 6.91 mm\ :sup:`2`, aspect 1.51          3.23 mm      2.14 mm
 The die is larger than the 6.7 mm\ :sup:`2` of the estimates by the two
 channels.
 
+The layout placed so far departs from these planning figures. The partition's
+global route needed 80 um pin bands and 117 um of rows under the macro stack
+(run record *Partition global route*), so the partition is 1.70 x 0.92 mm and
+the die 3.43 x 2.22 mm, aspect 1.55. Both are fixed only at RTL freeze.
+
 Partitions
 ~~~~~~~~~~
 
@@ -772,7 +777,7 @@ cells at the top at first synthesis        20,000                  19,385
 four partitions and the top                116,000                 113,217
 ``LANES``                                  16 to 64                32
 outline at RTL freeze                      3.23 x 2.14 mm          not yet measured
-partition outline                          1.60 x 0.88 mm          not yet measured
+partition outline                          1.60 x 0.88 mm          1.70 x 0.92 mm placed
 utilization                                63% per partition,      not yet measured
                                            62% at the top
 scan chain lengths                         within 10% per level    not yet measured
