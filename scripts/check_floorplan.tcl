@@ -6,6 +6,8 @@ set def_file $::env(CHECK_DEF)
 set config_file $::env(CHECK_CONFIG)
 set freeze [expr {[info exists ::env(CHECK_FREEZE)] && $::env(CHECK_FREEZE) eq "1"}]
 set need_scan [expr {[info exists ::env(CHECK_STITCHED)] && $::env(CHECK_STITCHED) eq "1"}]
+set need_grid [expr {[info exists ::env(CHECK_GRID)] && $::env(CHECK_GRID) eq "1"}]
+set chain_file [expr {[info exists ::env(CHECK_CHAIN_FILE)] ? $::env(CHECK_CHAIN_FILE) : ""}]
 
 set passed 0
 set failed 0
@@ -24,18 +26,24 @@ proc microns {value} {
 }
 
 # Read the level's rules
-# Utilization targets and macro orientations come from the specification's
-# floorplan, the top routing layer from the level's locked limits.
+# Utilization targets, macro orientations and grid layers come from the
+# specification's floorplan, the top routing layer from the level's locked
+# limits.
+set rail_layer Metal1
 switch $level {
   aurochs_fb {
     set utilization_target 62
     set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist fb_gather}
     set macro_count 8
+    set grid_layers {TopMetal1 TopMetal2}
+    set supply_pin_layers {TopMetal1 TopMetal2}
   }
   fb_gather {
     set utilization_target 63
     set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
     set macro_count 4
+    set grid_layers {Metal5 TopMetal1}
+    set supply_pin_layers {TopMetal1}
   }
   default {
     error "CHECK_LEVEL must be aurochs_fb or fb_gather, not $level"
@@ -100,6 +108,105 @@ if {$top_layer eq "NULL"} {
   report FAIL layers "signals may route on $top_setting, above the limit $routing_limit"
 } else {
   report PASS layers "signals route up to $top_setting, limit $routing_limit"
+}
+
+# Check the supply grid's layers
+# Rails are followpins, and every other special wire is a strap, except a
+# DRCFILL patch of 10 um or less, which only widens a via landing.
+if {!$need_grid} {
+  report NOTE grid "supply layers unchecked (CHECK_GRID=1 checks them)"
+} else {
+  # Sort the special wires into rails and straps, and find the supply pins
+  set patch_limit [expr {10 * [$block getDbUnitsPerMicron]}]
+  set block_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend block_boxes [$inst getBBox]
+    }
+  }
+  set rails [dict create]
+  set straps [dict create]
+  set over_macros [dict create]
+  set strap_nets [dict create]
+  set pin_layers [dict create]
+  set supply_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    lappend supply_nets [$net getName]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        set shape [$box getWireShapeType]
+        if {$shape eq "FOLLOWPIN"} {
+          dict incr rails $layer
+          continue
+        }
+        if {$shape eq "DRCFILL" && max([$box getDX], [$box getDY]) <= $patch_limit} {
+          continue
+        }
+        dict incr straps $layer
+        dict set strap_nets $layer [$net getName] 1
+        foreach macro_box $block_boxes {
+          if {[$box xMax] > [$macro_box xMin] && [$box xMin] < [$macro_box xMax]
+              && [$box yMax] > [$macro_box yMin] && [$box yMin] < [$macro_box yMax]} {
+            dict incr over_macros $layer
+            break
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          dict incr pin_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+
+  # Judge the layers against the level's plan
+  set wrong {}
+  if {[llength $supply_nets] == 0 || [dict size $straps] == 0} {
+    lappend wrong "no supply grid"
+  }
+  dict for {layer count} $rails {
+    if {$layer ne $rail_layer} {
+      lappend wrong "$count rails on $layer"
+    }
+  }
+  dict for {layer count} $straps {
+    if {$layer ni $grid_layers} {
+      set over [expr {[dict exists $over_macros $layer] ? [dict get $over_macros $layer] : 0}]
+      lappend wrong "$count straps on $layer ($over over macros)"
+    }
+  }
+  foreach layer $grid_layers {
+    foreach net_name $supply_nets {
+      if {![dict exists $strap_nets $layer $net_name]} {
+        lappend wrong "no $net_name strap on $layer"
+      }
+    }
+  }
+  if {[dict size $pin_layers] == 0} {
+    lappend wrong "no supply pins"
+  }
+  dict for {layer count} $pin_layers {
+    if {$layer ni $supply_pin_layers} {
+      lappend wrong "$count supply pin shapes on $layer"
+    }
+  }
+  set strap_text [join [lmap layer [lsort [dict keys $straps]] {format "%s (%d)" $layer [dict get $straps $layer]}] {, }]
+  set text "rails on [join [dict keys $rails] {, }], straps on $strap_text, supply pins on [join [dict keys $pin_layers] {, }]"
+  if {[llength $wrong] > 0} {
+    report FAIL grid "[join $wrong {; }]; expected straps on [join $grid_layers { and }] only"
+  } else {
+    report PASS grid $text
+  }
 }
 
 # Measure utilization: cell area over the rows left after cutting
@@ -426,12 +533,15 @@ set lengths {}
 set open_chains 0
 set wrong {}
 set on_chains 0
+set chain_lines {}
+set chain_ends {}
 foreach name [port_bits {scan_in\[*\]}] {
   regexp {\[([0-9]+)\]} $name -> index
   set net [[$block findBTerm $name] getNet]
   if {$level eq "aurochs_fb" && $index >= 8} {
     set partition "u_gather[expr {($index - 8) / 8}]"
     set expected "$partition/scan_in\[[expr {($index - 8) % 8}]\]"
+    set faults_before [llength $wrong]
     lassign [scan_loads $net] flops ends
     if {$expected ni $ends} {
       lappend wrong "$name does not reach $expected"
@@ -440,6 +550,9 @@ foreach name [port_bits {scan_in\[*\]}] {
     set out_net [expr {$partition_out eq "NULL" ? "NULL" : [$partition_out getNet]}]
     if {$out_net eq "NULL" || "scan_out\[$index\]" ni [lindex [scan_loads $out_net] 1]} {
       lappend wrong "$partition does not return chain $index to scan_out\[$index\]"
+    }
+    if {[llength $wrong] == $faults_before} {
+      lappend chain_lines "chain $index through $partition [expr {($index - 8) % 8}]"
     }
     continue
   }
@@ -469,8 +582,11 @@ foreach name [port_bits {scan_in\[*\]}] {
     incr open_chains
   } elseif {"scan_out\[$index\]" ni $ends} {
     lappend wrong "chain $index of $length flops does not end at scan_out\[$index\]"
+  } else {
+    lappend chain_ends [lindex $visited end]
   }
   lappend lengths $length
+  lappend chain_lines [string trim "chain $index $length [expr {$length > 0 ? [[lindex $visited end] getName] : ""}]"]
 }
 set scan_flops 0
 foreach inst $cells {
@@ -506,6 +622,38 @@ if {[llength $lengths] == 0} {
   } else {
     report PASS scan "[llength $lengths] chains of $shortest to $longest flops"
   }
+}
+
+# Write the chain lengths for the spread over the whole block
+if {$chain_file ne ""} {
+  set out [open $chain_file w]
+  puts $out "# $level chains traced in $def_file"
+  puts $out [join $chain_lines \n]
+  close $out
+}
+
+# Check that no chain ends on a synchronizer's first stage
+# The first stage of every two-flop synchronizer is its register stage1.
+set first_stage_pattern {*_sync.stage1*}
+set first_stages 0
+foreach inst $cells {
+  if {[string match $first_stage_pattern [$inst getName]]} {
+    incr first_stages
+  }
+}
+set wrong {}
+foreach flop $chain_ends {
+  if {[string match $first_stage_pattern [$flop getName]]} {
+    lappend wrong "a chain ends on [$flop getName]"
+  }
+}
+if {[llength $chain_ends] == 0} {
+  set verdict [expr {$need_scan ? "FAIL" : "NOTE"}]
+  report $verdict chain-ends "no stitched chain ends at its scan_out"
+} elseif {[llength $wrong] > 0} {
+  report FAIL chain-ends "[join $wrong {; }]"
+} else {
+  report PASS chain-ends "[llength $chain_ends] chain ends, none of them one of the $first_stages synchronizer first stages"
 }
 
 # Summary
