@@ -1,0 +1,2 @@
+# Deliberate fault for the chain spread: the partition's chain 5 lost
+/^chain 5 /d
