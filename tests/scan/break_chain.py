@@ -52,12 +52,20 @@ def main():
         print(f"Scan input of {name} left open (was {net})")
 
     # Feed the next flop from this flop's own scan input
+    # The flop is the first from --flop on whose output drives a scan input
+    # directly, since a link through a hold buffer leaves no input to move.
     else:
+        followers = {}
+        for other, other_pins in flops:
+            followers.setdefault(other_pins["SCD"][1], (other, other_pins))
+        for name, pins in flops[arguments.flop:]:
+            if pins.get("Q", (0, None))[1] in followers:
+                break
+        else:
+            sys.exit(f"No scan flop from position {arguments.flop} on feeds another directly")
+        net = pins["SCD"][1]
         output = pins["Q"][1]
-        following = [(other, other_pins) for other, other_pins in flops if other_pins["SCD"][1] == output]
-        if not following:
-            sys.exit(f"{name} is the last flop of its chain; choose another with --flop")
-        other, other_pins = following[0]
+        other, other_pins = followers[output]
         other_line = other_pins["SCD"][0]
         lines[other_line] = lines[other_line].replace(f".SCD({output}", f".SCD({net}", 1)
         print(f"Scan input of {other} moved from {output} to {net}, around {name}")
