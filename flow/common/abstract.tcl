@@ -11,15 +11,19 @@ read_db $::env(ODB_FILE)
 # driver into every arc of the model.
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(EXTRACTION_RULES)]} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $::env(LIB_OUT)
 puts "Wrote $::env(LIB_OUT)"
 
 # Write the LEF, then close the block's own routing layers
-# The layout is not routed yet, so every signal layer up to the block's top
-# layer is obstructed whole. The pin layer stays open along the pin edge, and
+# Every signal layer up to the block's top layer is obstructed whole. The pin layer stays open along the pin edge, and
 # TopMetal1 stays open between the supply straps, which are the block's pins,
 # so that the top can route over the block there.
 proc write_block_lef {lef_file} {

@@ -65,3 +65,18 @@ export FANOUT_TREE_PORTS = rst_n scan_en test_mode
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 export REMOVE_ABC_BUFFERS = 1
+
+# Clock tree
+# The tree is built without timing repair, and the hook reads the constraints
+# again behind it before repairing, so that port delays follow the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PARTITION_DIR)/release_bands.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export FLOW_SDC = $(FB_SDC)
+export SRAM_CLOCK_EARLY = 0.8
+export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+
+# Routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

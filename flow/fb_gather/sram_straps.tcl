@@ -11,7 +11,69 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set metal4 [$tech findLayer Metal4]
 set metal5 [$tech findLayer Metal5]
-set via [$tech findVia Via4_s]
+set via4 [$tech findLayer Via4]
+
+# Build a two-cut via for the wide pins
+# The Metal4 supply pins are wider than 1.4 um, where the rules want at least
+# two cuts in each via.
+set via [odb::dbVia_create $block Via4_pair]
+odb::dbBox_create $via $metal4 [expr {round(-0.30 * $dbu)}] [expr {round(-0.145 * $dbu)}] \
+  [expr {round(0.30 * $dbu)}] [expr {round(0.145 * $dbu)}]
+odb::dbBox_create $via $metal5 [expr {round(-0.395 * $dbu)}] [expr {round(-0.19 * $dbu)}] \
+  [expr {round(0.395 * $dbu)}] [expr {round(0.19 * $dbu)}]
+foreach centre {-0.205 0.205} {
+  odb::dbBox_create $via $via4 [expr {round(($centre - 0.095) * $dbu)}] [expr {round(-0.095 * $dbu)}] \
+    [expr {round(($centre + 0.095) * $dbu)}] [expr {round(0.095 * $dbu)}]
+}
+
+# Find where the grid's stacked vias already land on the macros
+# A strap's own vias keep 2 um clear of them, for cut spacing.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+proc over_macro {x y} {
+  foreach box $::macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set ::stacked {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getTechVia] ne "NULL" && [string match *Via4* [[$sbox getTechVia] getName]]} {
+        if {[over_macro [$sbox xMin] [$sbox yMin]]} {
+          lappend ::stacked [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      } elseif {[$sbox isVia] && [$sbox getBlockVia] ne "NULL"} {
+        foreach box [[$sbox getBlockVia] getBoxes] {
+          if {[$box getTechLayer] eq $via4 && [over_macro [$sbox xMin] [$sbox yMin]]} {
+            lappend ::stacked [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            break
+          }
+        }
+      }
+    }
+  }
+}
+set ::clearance [expr {round(2.0 * $dbu)}]
+proc near_stacked {x y} {
+  foreach box $::stacked {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $::clearance && $x < $x1 + $::clearance && $y > $y0 - $::clearance && $y < $y1 + $::clearance} {
+      return 1
+    }
+  }
+  return 0
+}
 set pair_step $::env(FB_SRAM_STRAP_EVERY)
 set via_pitch [expr {round(1.92 * $dbu)}]
 set via_rows [expr {round(0.96 * $dbu)}]
@@ -74,11 +136,15 @@ foreach inst [$block getInsts] {
     odb::dbSBox_create $wire $metal5 $left $bottom $right $top STRIPE
     incr strap_count
 
-    # Three rows of single cuts, every 1.92 um along the strap
+    # Three rows of two-cut vias, every 1.92 um along the strap
     set middle [expr {($bottom + $top) / 2}]
     for {set x [expr {$left + $via_pitch / 2}]} {$x < $right - $via_pitch / 4} {incr x $via_pitch} {
       foreach row {-1 0 1} {
-        odb::dbSBox_create $wire $via $x [expr {$middle + $row * $via_rows}] STRIPE
+        set y [expr {$middle + $row * $via_rows}]
+        if {[near_stacked $x $y]} {
+          continue
+        }
+        odb::dbSBox_create $wire $via $x $y STRIPE
         incr via_count
       }
     }
