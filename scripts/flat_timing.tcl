@@ -1,0 +1,65 @@
+# Flat timing of both levels
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set sdc_dir [setting SDC_DIR constraints/$top]
+set modes [setting MODES "func bist shift capture"]
+set digits 3
+
+# Give the start, end and slack of the worst path
+proc worst_path {delay} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return [list - - -]
+  }
+  set worst [lindex $ends 0]
+  list [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] \
+    [format %.3f [get_property $worst slack]]
+}
+
+set rows {}
+foreach mode $modes {
+  puts "Timing mode $mode at the $corner corner"
+  read_mode_sdc $mode $sdc_dir/$mode.sdc
+
+  # Collect the totals
+  set setup_wns [worst_slack -max]
+  set hold_wns [worst_slack -min]
+  if {abs($setup_wns) > 1e6 || abs($hold_wns) > 1e6} {
+    error "mode $mode has no constrained path"
+  }
+  set setup_tns [total_negative_slack -max]
+  set hold_tns [total_negative_slack -min]
+  set setup_failing [sta::endpoint_violation_count max]
+  set hold_failing [sta::endpoint_violation_count min]
+  set setup_path [worst_path max]
+  set hold_path [worst_path min]
+
+  # Write the worst paths of each group, then the worst endpoints
+  set report $out_dir/${mode}_setup.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits $digits > $report
+  report_checks -path_delay max -group_path_count 100 -format end -digits $digits >> $report
+  set report $out_dir/${mode}_hold.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits $digits > $report
+  report_checks -path_delay min -group_path_count 100 -format end -digits $digits >> $report
+
+  puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, %d failing; hold WNS %.3f ns, TNS %.3f ns, %d failing" \
+    $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing]
+  lappend rows [join [list $mode $corner [format %.3f $setup_wns] [format %.3f $setup_tns] $setup_failing \
+    [format %.3f $hold_wns] [format %.3f $hold_tns] $hold_failing {*}$setup_path {*}$hold_path] "\t"]
+}
+
+# Write this corner's rows for the summary
+set output [open $out_dir/slack.tsv w]
+puts $output "# corner: $corner"
+puts $output "# parasitics: $parasitics"
+puts $output "# top netlist: $top_netlist"
+puts $output "# partition netlist: $partition_netlist ([join $partition_instances {, }])"
+puts $output "# top parasitics: $top_spef"
+puts $output "# partition parasitics: $partition_spef"
+puts $output "# antenna diodes not timed: $diodes"
+puts $output [join {mode corner setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing \
+  setup_start setup_end setup_slack hold_start hold_end hold_slack} "\t"]
+puts $output [join $rows "\n"]
+close $output
+puts "Wrote $out_dir/slack.tsv"

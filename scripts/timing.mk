@@ -1,0 +1,149 @@
+# Flat timing across both levels, parasitics and clock arrival
+
+TIMING_WORK = $(BUILD)/flat_timing
+TIMING_CORNERS ?= slow fast
+TIMING_MODES ?= func bist shift capture
+TIMING_THREADS ?= 4
+TIMING_LEVELS = fb_gather aurochs_fb
+TIMING_INSTANCES = u_gather0 u_gather1 u_gather2 u_gather3
+
+# Libraries of each corner, without the partition's own views
+TIMING_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib
+TIMING_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
+
+# Layout of each level
+# TIMING_LAYOUT_<level> = placed takes the placed database, writes its
+# netlist into the build folder and estimates parasitics from the placement,
+# so that the flow can be tried before the layouts are routed.
+TIMING_LAYOUT_fb_gather ?= routed
+TIMING_LAYOUT_aurochs_fb ?= routed
+TIMING_PLACED = $(TIMING_WORK)/placed
+
+define timing-level
+TIMING_RESULTS_$(1) = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
+ifeq ($$(TIMING_LAYOUT_$(1)),placed)
+TIMING_ODB_$(1) ?= $$(TIMING_RESULTS_$(1))/3_place.odb
+TIMING_NETLIST_$(1) ?= $(TIMING_PLACED)/$(1).v
+TIMING_SPEF_DIR_$(1) ?= $(TIMING_PLACED)
+TIMING_SPEF_NAME_$(1) = $(1)_
+TIMING_PARASITICS_$(1) = estimate
+else
+TIMING_ODB_$(1) ?= $$(TIMING_RESULTS_$(1))/6_final.odb
+TIMING_NETLIST_$(1) ?= $(BUILD)/$(1)/final.v
+TIMING_SPEF_DIR_$(1) ?= $(BUILD)/$(1)
+TIMING_SPEF_NAME_$(1) = final_
+TIMING_PARASITICS_$(1) = extracted
+endif
+endef
+$(foreach level,$(TIMING_LEVELS),$(eval $(call timing-level,$(level))))
+
+TIMING_SPEF = $(TIMING_SPEF_DIR_$(1))/$(TIMING_SPEF_NAME_$(1))$(2).spef
+
+.PHONY: $(foreach level,$(TIMING_LEVELS),spef-$(level)) flat-timing clock-report flat-timing-faults
+
+# Netlist of a placed level
+define timing-netlist
+$(TIMING_PLACED)/$(1).v: $(TIMING_ODB_$(1)) flow/common/write_netlist.tcl
+	mkdir -p $(TIMING_WORK)/logs $(TIMING_PLACED)
+	$$(call pnr-script,flow/common/write_netlist.tcl,$(TIMING_WORK)/logs/write_netlist_$(1).log,\
+	  ODB_FILE=$(abspath $(TIMING_ODB_$(1))) VERILOG_FILE=$$(abspath $$@))
+endef
+$(foreach level,$(TIMING_LEVELS),$(if $(filter placed,$(TIMING_LAYOUT_$(level))),\
+  $(eval $(call timing-netlist,$(level)))))
+
+# Parasitics of each level at each corner
+define timing-spef
+$(call TIMING_SPEF,$(1),$(2)): $(TIMING_ODB_$(1)) flow/common/write_spef.tcl
+	@echo "Parasitics of $(1) at the $(2) corner ($(TIMING_PARASITICS_$(1)))"
+	mkdir -p $(TIMING_WORK)/logs
+	$$(call pnr-script,flow/common/write_spef.tcl,$(TIMING_WORK)/logs/spef_$(1)_$(2).log,\
+	  ODB_FILE=$(abspath $(TIMING_ODB_$(1))) SPEF_FILE=$(abspath $(call TIMING_SPEF,$(1),$(2))) \
+	  CORNER=$(2) THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PARASITICS=$(TIMING_PARASITICS_$(1)) LIB_FILES="$(TIMING_LIBS_$(2))")
+endef
+$(foreach level,$(TIMING_LEVELS),$(foreach corner,$(TIMING_CORNERS),\
+  $(eval $(call timing-spef,$(level),$(corner)))))
+
+$(foreach level,$(TIMING_LEVELS),\
+  $(eval spef-$(level): $(foreach corner,$(TIMING_CORNERS),$(call TIMING_SPEF,$(level),$(corner)))))
+
+# Settings of a flat session at one corner
+TIMING_SESSION = CORNER=$(1) LIB_FILES="$(TIMING_LIBS_$(1))" THREADS=$(TIMING_THREADS) \
+  TOP_NETLIST=$(TIMING_NETLIST_aurochs_fb) PARTITION_NETLIST=$(TIMING_NETLIST_fb_gather) \
+  TOP_SPEF=$(call TIMING_SPEF,aurochs_fb,$(1)) PARTITION_SPEF=$(call TIMING_SPEF,fb_gather,$(1)) \
+  TOP_PARASITICS=$(TIMING_PARASITICS_aurochs_fb) PARTITION_PARASITICS=$(TIMING_PARASITICS_fb_gather) \
+  PARTITION_INSTANCES="$(TIMING_INSTANCES)" SDC_DIR=constraints/aurochs_fb OUT_DIR=$(TIMING_WORK)/$(1)
+TIMING_INPUTS = $(TIMING_NETLIST_aurochs_fb) $(TIMING_NETLIST_fb_gather) \
+  $(call TIMING_SPEF,aurochs_fb,$(1)) $(call TIMING_SPEF,fb_gather,$(1)) scripts/flat_load.tcl
+
+# Flat timing of every mode, one session a corner
+# Each session takes TIMING_THREADS threads, so make -j runs both corners at
+# twice that.
+define timing-corner
+$(TIMING_WORK)/$(1)/slack.tsv: $(call TIMING_INPUTS,$(1)) scripts/flat_timing.tcl \
+    $(foreach mode,$(TIMING_MODES),constraints/aurochs_fb/$(mode).sdc)
+	@echo "Flat timing at the $(1) corner"
+	mkdir -p $(TIMING_WORK)/$(1)
+	$$(call pnr-script,scripts/flat_timing.tcl,$(TIMING_WORK)/$(1)/flat_timing.log,\
+	  $(call TIMING_SESSION,$(1)) MODES="$(TIMING_MODES)")
+	grep -E "^\S+ $(1): setup WNS" $(TIMING_WORK)/$(1)/flat_timing.log
+
+$(TIMING_WORK)/clock_$(1).txt: $(call TIMING_INPUTS,$(1)) scripts/clock_report.tcl constraints/aurochs_fb/func.sdc
+	@echo "Clock arrival at the $(1) corner"
+	mkdir -p $(TIMING_WORK)/$(1)
+	$$(call pnr-script,scripts/clock_report.tcl,$(TIMING_WORK)/$(1)/clock_report.log,\
+	  $(call TIMING_SESSION,$(1)) CLOCK_MODE=func CLOCK_REPORT=$$@)
+	sed -n '/^Clock clk/,/^SRAM clock pins/p' $$@ | grep -v '^SRAM clock pins'
+endef
+$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing-corner,$(corner))))
+
+flat-timing: $(TIMING_WORK)/summary.txt
+
+$(TIMING_WORK)/summary.txt: $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/$(corner)/slack.tsv) scripts/timing_summary.py
+	python3 scripts/timing_summary.py merge $(TIMING_WORK) $(TIMING_CORNERS) --modes "$(TIMING_MODES)"
+
+clock-report: $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/clock_$(corner).txt)
+
+# Flat timing on bad inputs
+# Each case must stop the session with its own message: a missing partition
+# SPEF, a partition SPEF that names an SRAM the netlist lacks, an SDC port
+# name that matches nothing, and a mode whose only clock is tck, which leaves
+# the clk pins without an arrival in the clock report.
+TIMING_FAULTS = $(TIMING_WORK)/faults
+
+define expect-timing-fault
+	status=0; ( $(call pnr-script,$(2),$(TIMING_FAULTS)/$(1).log,$(call TIMING_SESSION,slow) OUT_DIR=$(TIMING_FAULTS)/$(1) $(3)) ) \
+	  > /dev/null || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(4)" $(TIMING_FAULTS)/$(1).log; then \
+	  echo "fault $(1): stopped with \"$(4)\""; \
+	else \
+	  echo "fault $(1): not caught (exit $$status)"; tail -5 $(TIMING_FAULTS)/$(1).log; exit 1; \
+	fi
+endef
+
+flat-timing-faults: $(call TIMING_INPUTS,slow) scripts/flat_timing.tcl scripts/clock_report.tcl
+	rm -rf $(TIMING_FAULTS)
+	mkdir -p $(TIMING_FAULTS)/unmatched_port $(TIMING_FAULTS)/no_clk
+	@echo "Control: the func mode as committed"
+	$(call pnr-script,scripts/flat_timing.tcl,$(TIMING_FAULTS)/control.log,\
+	  $(call TIMING_SESSION,slow) OUT_DIR=$(TIMING_FAULTS)/control MODES=func)
+	sed 's/get_ports {in_data\[\*\] in_valid frame_ready}/get_ports {in_data[*] in_valid frame_ready_typo}/' \
+	  constraints/aurochs_fb/func.sdc > $(TIMING_FAULTS)/unmatched_port/func.sdc
+	if cmp -s constraints/aurochs_fb/func.sdc $(TIMING_FAULTS)/unmatched_port/func.sdc; then \
+	  echo "the port name to break is no longer in func.sdc"; exit 1; fi
+	sed 's/^\(\*[0-9]* u_bank0\\\.u_macro\)$$/\1_renamed/' $(call TIMING_SPEF,fb_gather,slow) > $(TIMING_FAULTS)/stale.spef
+	if cmp -s $(call TIMING_SPEF,fb_gather,slow) $(TIMING_FAULTS)/stale.spef; then \
+	  echo "no SRAM instance to rename in the partition SPEF"; exit 1; fi
+	printf '%s\n' "create_clock -name tck -period 40.0 [get_ports tck]" "set_propagated_clock [all_clocks]" \
+	  > $(TIMING_FAULTS)/no_clk/func.sdc
+	@$(call expect-timing-fault,missing_spef,scripts/flat_timing.tcl,\
+	  PARTITION_SPEF=$(TIMING_FAULTS)/absent.spef MODES=func,missing input)
+	@$(call expect-timing-fault,stale_spef,scripts/flat_timing.tcl,\
+	  PARTITION_SPEF=$(TIMING_FAULTS)/stale.spef MODES=func,cells that the netlist lacks)
+	@$(call expect-timing-fault,unmatched_port,scripts/flat_timing.tcl,\
+	  SDC_DIR=$(TIMING_FAULTS)/unmatched_port MODES=func,names objects that do not exist)
+	@$(call expect-timing-fault,no_clk,scripts/clock_report.tcl,\
+	  SDC_DIR=$(TIMING_FAULTS)/no_clk CLOCK_REPORT=$(TIMING_FAULTS)/no_clk/clock.txt,have no clock arrival)
+	@echo "Every fault was caught"

@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""Flat timing summary and run record body."""
+
+import argparse
+import csv
+import pathlib
+import re
+import sys
+
+COLUMNS = [
+    ("mode", "mode"),
+    ("corner", "corner"),
+    ("setup WNS", "setup_wns"),
+    ("setup TNS", "setup_tns"),
+    ("failing", "setup_failing"),
+    ("hold WNS", "hold_wns"),
+    ("hold TNS", "hold_tns"),
+    ("failing", "hold_failing"),
+]
+
+
+def read_corner(path, modes):
+    """Read one corner's slack file"""
+    if not path.is_file():
+        sys.exit(f"timing_summary: missing {path}")
+    settings = {}
+    lines = []
+    for line in path.read_text().splitlines():
+        if line.startswith("# "):
+            key, _, value = line[2:].partition(": ")
+            settings[key] = value
+        elif line.strip():
+            lines.append(line)
+    rows = list(csv.DictReader(lines, delimiter="\t"))
+    missing = [mode for mode in modes if mode not in [row["mode"] for row in rows]]
+    if missing:
+        sys.exit(f"timing_summary: {path} has no row for {', '.join(missing)}")
+    return settings, rows
+
+
+def table(rows):
+    """Lay out rows as a text table"""
+    cells = [[label for label, _ in COLUMNS]]
+    cells += [[row[key] for _, key in COLUMNS] for row in rows]
+    widths = [max(len(line[index]) for line in cells) for index in range(len(COLUMNS))]
+    text = []
+    for number, line in enumerate(cells):
+        text.append("  ".join(cell.ljust(width) if index < 2 else cell.rjust(width)
+                              for index, (cell, width) in enumerate(zip(line, widths))).rstrip())
+        if number == 0:
+            text.append("  ".join("-" * width for width in widths))
+    return text
+
+
+def merge(folder, corners, modes):
+    """Write summary.txt from the corners' slack files"""
+    folder = pathlib.Path(folder)
+    sections = []
+    all_rows = []
+    for corner in corners:
+        settings, rows = read_corner(folder / corner / "slack.tsv", modes)
+        sections.append((corner, settings))
+        all_rows += rows
+    lines = ["Flat timing of aurochs_fb with its four fb_gather instances", ""]
+    for corner, settings in sections:
+        lines.append(f"{corner} corner: parasitics {settings.get('parasitics', 'unknown')}, "
+                     f"{settings.get('antenna diodes not timed', '?')} antenna diodes not timed")
+        lines.append(f"  netlists {settings.get('top netlist', '?')}, {settings.get('partition netlist', '?')}")
+        lines.append(f"  SPEF {settings.get('top parasitics', '?')}, {settings.get('partition parasitics', '?')}")
+    lines += ["", "Slack in ns; failing counts endpoints with negative slack.", ""]
+    lines += table(all_rows)
+    lines += ["", "Worst paths", ""]
+    for row in all_rows:
+        lines.append(f"{row['mode']} {row['corner']} setup {row['setup_slack']}: "
+                     f"{row['setup_start']} -> {row['setup_end']}")
+        lines.append(f"{row['mode']} {row['corner']} hold {row['hold_slack']}: "
+                     f"{row['hold_start']} -> {row['hold_end']}")
+    output = folder / "summary.txt"
+    output.write_text("\n".join(lines) + "\n")
+    print(f"timing_summary: wrote {output}")
+    print("\n".join(table(all_rows)))
+
+
+def parse_summary(path):
+    """Split a summary into inputs, rows and paths"""
+    inputs, rows, paths = [], [], []
+    for line in path.read_text().splitlines():
+        if re.match(r"^(slow|fast|typ) corner: ", line) or (line.startswith("  ") and inputs):
+            inputs.append(line.strip())
+        elif re.match(r"^\S+\s+(slow|fast|typ)\s+-?[0-9]", line):
+            rows.append(line.split())
+        elif re.match(r"^\S+ \S+ (setup|hold) \S+: ", line):
+            paths.append(line)
+    if not rows:
+        sys.exit(f"timing_summary: no table rows in {path}")
+    return inputs, rows, paths
+
+
+def clock_lines(path):
+    """Take the clock tables of a clock report"""
+    lines = path.read_text().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.startswith("Clock ") and line.endswith("(ns)")]
+    if not starts:
+        sys.exit(f"timing_summary: no clock table in {path}")
+    kept = []
+    for line in lines[starts[0]:]:
+        if line.startswith("SRAM clock pins"):
+            break
+        kept.append(line)
+    while kept and not kept[-1].strip():
+        kept.pop()
+    return kept
+
+
+def record(summary):
+    """Print a run record body from a summary"""
+    summary = pathlib.Path(summary)
+    if not summary.is_file():
+        sys.exit(f"timing_summary: missing {summary}")
+    inputs, rows, paths = parse_summary(summary)
+    out = []
+    out += ["Inputs", "------", "", "::", ""]
+    out += [f"    {line}" for line in inputs]
+    out += ["", "Slack", "-----", ""]
+    out.append("Slack is in ns. A failing count is the number of endpoints with negative slack.")
+    out.append("")
+    headers = [label for label, _ in COLUMNS]
+    widths = [max(len(headers[index]), *(len(row[index]) for row in rows)) for index in range(len(headers))]
+    rule = " ".join("=" * width for width in widths)
+    out += [rule, " ".join(header.ljust(width) for header, width in zip(headers, widths)), rule]
+    out += [" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    out += [rule, "", "Worst paths", "-----------", "", "::", ""]
+    out += [f"    {line}" for line in paths]
+
+    # Add the clock report of each corner, where there is one
+    out += ["", "Clock arrival", "-------------", ""]
+    unchecked = []
+    for corner in sorted({row[1] for row in rows}, key=["slow", "typ", "fast"].index):
+        report = summary.parent / f"clock_{corner}.txt"
+        if report.is_file():
+            out += [f"{corner.capitalize()} corner, from ``{report.name}``::", ""]
+            out += [f"    {line}".rstrip() for line in clock_lines(report)]
+            out.append("")
+        else:
+            unchecked.append(f"No clock report for the {corner} corner ({report.name} is missing).")
+    failing = [row for row in rows if float(row[2]) < 0 or float(row[5]) < 0]
+    if failing:
+        out += ["Failing", "-------", ""]
+        out.append("Negative slack remains in "
+                   + ", ".join(f"{row[0]} at {row[1]}" for row in failing) + ".")
+        out.append("")
+    for line in inputs:
+        found = re.match(r"^(\w+) corner: parasitics top (\w+), partition (\w+), (\d+) antenna", line)
+        if not found:
+            continue
+        corner, top, partition, diodes = found.groups()
+        for level, kind in (("top", top), ("partition", partition)):
+            if kind == "estimate":
+                unchecked.append(f"The {level}'s parasitics at the {corner} corner are placement "
+                                 "estimates, not extracted from routed metal.")
+        if int(diodes):
+            unchecked.append(f"At the {corner} corner, the pin capacitance of {diodes} antenna diodes "
+                             "is not timed, because the routed netlists leave them out.")
+    out += ["Not checked", "-----------", ""]
+    out += [f"* {line}" for line in unchecked] or ["Nothing was left out of this run."]
+    print("\n".join(out))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    merge_parser = commands.add_parser("merge", help="write summary.txt from each corner's slack.tsv")
+    merge_parser.add_argument("folder")
+    merge_parser.add_argument("corners", nargs="+")
+    merge_parser.add_argument("--modes", default="func bist shift capture", help="modes that every corner must have")
+    record_parser = commands.add_parser("record", help="print a run record body from summary.txt")
+    record_parser.add_argument("summary")
+    arguments = parser.parse_args()
+    if arguments.command == "merge":
+        merge(arguments.folder, arguments.corners, arguments.modes.split())
+    else:
+        record(arguments.summary)
+
+
+if __name__ == "__main__":
+    main()
