@@ -37,6 +37,7 @@ proc level_of {name} {
 }
 
 # Collect the register clock pins
+puts "Reading the clock arrival at every register of both levels"
 set groups {}
 set pin_lines {}
 set missing {}
@@ -58,6 +59,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Collect the SRAM clock pins
+puts "Reading the clock arrival at every SRAM"
 set sram_pins {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   set pin [get_pins -quiet [get_full_name $cell]/$sram_clock_pin]
@@ -80,6 +82,7 @@ foreach pin $sram_pins {
 }
 
 # Stop on what the report cannot stand without
+puts "Found [llength $pin_lines] clock arrivals, [llength $missing] pins without one"
 if {[llength $missing]} {
   error "[llength $missing] clock pins have no clock arrival, first [lrange $missing 0 9]"
 }
