@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     set master [$db findMaster $master_name]
     set name "pin_tie_$made"
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $iterm disconnect
     $iterm connect $net
     [$tie findITerm [dict get $::tie_outputs $master_name]] connect $net
