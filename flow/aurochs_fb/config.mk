@@ -16,7 +16,7 @@ export SDC_FILE ?= $(TOP_SDC)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 WARP_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(WARP_SRAM).lef $(GATHER_ABSTRACT)/fb_gather.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(WARP_SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(WARP_SRAM).gds $(GATHER_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(WARP_SRAM)_slow_1p08V_125C.lib $(GATHER_ABSTRACT)/fb_gather_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(WARP_SRAM)_fast_1p32V_m55C.lib $(GATHER_ABSTRACT)/fb_gather_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(WARP_SRAM)_typ_1p20V_25C.lib $(GATHER_ABSTRACT)/fb_gather_typ.lib
@@ -48,7 +48,9 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 4 4
 export TOP_CHANNEL ?= 20
 export TOP_CHANNEL_LIMIT = 30
-export TOP_WARP_GAP ?= 12
+export TOP_WARP_BAND ?= 40
+export TOP_WARP_MARGIN ?= 6
+export TOP_WARP_SOUTH_MARGIN ?= 24
 export TOP_WARP_HALO ?= 8
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
@@ -67,3 +69,18 @@ export SKIP_REPORT_METRICS = 1
 
 # Floorplan targets, read by the floorplan check
 export UTILIZATION_TARGET = 62
+
+# Clock tree
+# The tree is built without timing repair, and the hook reads the constraints
+# again behind it before repairing, so that port delays follow the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export FLOW_SDC = $(TOP_SDC)
+export SRAM_CLOCK_EARLY = 0.8
+export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/partition_diodes.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

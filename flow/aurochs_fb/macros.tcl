@@ -38,21 +38,33 @@ if {[llength $banks] != 4} {
   utl::error FLW 951 "Expected four warp grid banks, found [llength $banks]"
 }
 
-# Line them up in the middle of the south strip, pins facing south
-# The warp engine and ingest are placed below them, towards the south pins.
+# Stand them in two facing pairs at the ends of the south strip
+# In a row across the middle of the strip they stood between the south
+# partitions' pins and the top's logic, and global routing overflowed in the
+# gap above them and in the logic below (run record *Top global route*). At
+# the ends, the lower bank of a pair is flipped (MX) so that its pins face the
+# upper one's across a band, which opens towards the logic in the middle. The
+# pairs keep a margin from the south edge, where the formatter's pins under
+# them leave sideways.
 set master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$master getWidth] / double($dbu)}]
 set bank_height [expr {[$master getHeight] / double($dbu)}]
-set gap $::env(TOP_WARP_GAP)
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
-set row_width [expr {4 * $bank_width + 3 * $gap}]
-set x [expr {round(($die_width - $row_width) / 2 / 0.48) * 0.48}]
-set y [expr {[dict get $outline strip_top] - $::env(TOP_CHANNEL) - $bank_height}]
-set y [expr {3.78 * floor($y / 3.78)}]
-foreach name $banks {
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-  puts "Placed $name at ([format %.2f $x], [format %.2f $y]) R0"
-  set x [expr {round(($x + $bank_width + $gap) / 0.48) * 0.48}]
+set band $::env(TOP_WARP_BAND)
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set lower_y [expr {$core_y0 + 3.78 * ceil($::env(TOP_WARP_SOUTH_MARGIN) / 3.78)}]
+set upper_y [expr {$lower_y + 3.78 * ceil(($bank_height + $band) / 3.78)}]
+if {$upper_y + $bank_height > [dict get $outline strip_top] - $::env(TOP_WARP_HALO)} {
+  utl::error FLW 952 "A pair of warp banks and a $band um band do not fit below the partitions"
+}
+set west_x [expr {$core_x0 + 0.48 * ceil($::env(TOP_WARP_MARGIN) / 0.48)}]
+set east_x [expr {$core_x0 + 0.48 * floor(($core_x1 - $::env(TOP_WARP_MARGIN) - $bank_width - $core_x0) / 0.48)}]
+foreach name $banks x [list $west_x $west_x $east_x $east_x] y [list $lower_y $upper_y $lower_y $upper_y] \
+    orient {MX R0 MX R0} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  puts "Placed $name at ([format %.2f $x], [format %.2f $y]) $orient"
 }
 
 # Keep cells off a margin round every macro
@@ -81,3 +93,19 @@ set north_box [[$block findInst u_gather1] getBBox]
 set columns [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]
 set rows [expr {([$north_box yMin] - [$west_box yMax]) / double($dbu)}]
 puts "Channels: [format %.2f $columns] um between columns, [format %.2f $rows] um between rows"
+
+# Keep cells out of the channels until the antenna diodes go in
+# Repeaters placed there strung their nets along the channels, which carry
+# only about 40 tracks a layer. The blockages are taken off again before
+# global routing, so that the diodes can sit beside the partition pins.
+set south_box [[$block findInst u_gather0] getBBox]
+set north_top [[$block findInst u_gather1] getBBox]
+set channels [list \
+  [list [expr {[$west_box xMax] / double($dbu)}] [expr {[$south_box yMin] / double($dbu)}] \
+     [expr {[$east_box xMin] / double($dbu)}] [expr {[$north_top yMax] / double($dbu)}]] \
+  [list [expr {[$west_box xMin] / double($dbu)}] [expr {[$west_box yMax] / double($dbu)}] \
+     [expr {[$east_box xMax] / double($dbu)}] [expr {[$north_box yMin] / double($dbu)}]]]
+foreach channel $channels {
+  set blockage [create_blockage -region $channel]
+}
+puts "Channels blocked: $channels"

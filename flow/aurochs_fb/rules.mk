@@ -4,6 +4,7 @@ TOP_WORK = $(BUILD)/aurochs_fb
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/aurochs_fb/base
 TOP_NETLIST ?= $(SYNTH_DIR_aurochs_fb)/synth.v
 GATHER_ABSTRACT ?= $(BUILD)/fb_gather/abstract
+GATHER_GDS ?= $(BUILD)/fb_gather/final.gds
 TOP_FLOW_FILES = $(wildcard flow/aurochs_fb/*.tcl flow/common/*.tcl) flow/aurochs_fb/config.mk
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/$(SRAM_256).lef $(abspath $(GATHER_ABSTRACT))/fb_gather.lef
@@ -11,9 +12,9 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/aurochs_fb/config.mk) WORK_HOME=$(abspath $(TOP_WORK)) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(SDC_aurochs_fb)) \
-  GATHER_ABSTRACT=$(abspath $(GATHER_ABSTRACT)) NUM_CORES=$(NUM_CORES) $(PNR_TOOL_VARS)
+  GATHER_ABSTRACT=$(abspath $(GATHER_ABSTRACT)) GATHER_GDS=$(abspath $(GATHER_GDS)) NUM_CORES=$(NUM_CORES) $(PNR_TOOL_VARS)
 
-.PHONY: place-aurochs_fb check-floorplan-aurochs_fb check-floorplan-fb_gather check-floorplan-faults
+.PHONY: place-aurochs_fb route-aurochs_fb check-floorplan-aurochs_fb check-floorplan-fb_gather check-floorplan-faults
 
 place-aurochs_fb: $(TOP_WORK)/placed.def $(TOP_WORK)/place_timing_slow.rpt $(TOP_WORK)/placed.png
 
@@ -26,6 +27,19 @@ $(TOP_WORK)/placed.def: $(TOP_NETLIST) $(SDC_aurochs_fb) $(GATHER_ABSTRACT)/fb_g
 	$(call pnr-script,flow/common/write_def.tcl,$(TOP_WORK)/write_def.log,\
 	  ODB_FILE=$(abspath $(TOP_RESULTS))/3_place.odb DEF_FILE=$(abspath $@))
 	@echo "Placed layout in $@"
+
+# Clock tree, routing, fill and GDS on the placed layout
+# final.def and final.gds are the layout that sign-off reads; the GDS holds
+# the partitions' own GDS.
+route-aurochs_fb: $(TOP_WORK)/final.def
+
+$(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS)
+	@echo "Routing aurochs_fb in $(TOP_WORK)"
+	$(TOP_FLOW) finish
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cp $(TOP_RESULTS)/6_final.def $@
+	@echo "Routed layout in $@ and $(TOP_WORK)/final.gds"
 
 # Time the placed layout at the slow corner
 $(TOP_WORK)/place_timing_slow.rpt: $(TOP_WORK)/placed.def
