@@ -101,3 +101,4 @@ ci:
 	scripts/ci.sh
 
 include tools/sim.mk
+include scripts/targets.mk

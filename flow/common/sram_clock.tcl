@@ -91,13 +91,14 @@ proc build_sram_clock {port_name early_target} {
 
   # Delay the trunk or the register tree until the lead is near the target
   # A lead short of the target puts a delay cell between the port and the
-  # register tree's root, and one past it a delay cell at the trunk's root.
+  # register tree's root, and one past it a delay cell at the trunk's root. A
+  # cell moves the lead by about 0.3 ns, so the loop stops within half of that.
   set trunk_delays 0
   set tree_delays 0
   while 1 {
     set lead [expr {[register_clock_mean] - [sram_clock_arrival $pins]}]
     puts [format "SRAM clock lead %.3f ns with %d trunk and %d tree delay cells" $lead $trunk_delays $tree_delays]
-    if {abs($lead - $early_target) < 0.1 || $trunk_delays + $tree_delays >= 6} {
+    if {abs($lead - $early_target) < 0.15 || $trunk_delays + $tree_delays >= 6} {
       break
     }
     if {$lead > $early_target} {
