@@ -73,20 +73,16 @@ EQ_CLOCKS_aurochs_fb = clk, tck
 EQ_EXTRA_fb_gather =
 EQ_EXTRA_aurochs_fb = "control_rule: off"
 
-# Equivalence of the partition's placed netlist with its RTL
+# Equivalence of the partition's routed netlist with its RTL
 FB_EQ_DIR = $(shell mkdir -p $(FB_FLOW) && realpath $(FB_FLOW))/eqcheck
 
 .PHONY: equivalence-fb_gather
-equivalence-fb_gather: place-fb_gather
-	$(call pnr-script,flow/common/write_netlist.tcl,$(FB_FLOW)/write_netlist.log,\
-	  ODB_FILE=$(abspath $(FB_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(FB_FLOW))/fb_gather_placed.v)
-	$(call eqcheck-run,fb_gather,$(FB_FLOW)/fb_gather_placed.v,$(FB_EQ_DIR))
+equivalence-fb_gather: route-fb_gather
+	$(call eqcheck-run,fb_gather,$(FB_FLOW)/final.v,$(FB_EQ_DIR))
 
-# Equivalence of the top's placed netlist with its RTL, partitions as boxes
+# Equivalence of the top's routed netlist with its RTL, partitions as boxes
 TOP_EQ_DIR = $(shell mkdir -p $(TOP_WORK) && realpath $(TOP_WORK))/eqcheck
 
 .PHONY: equivalence-aurochs_fb
-equivalence-aurochs_fb: place-aurochs_fb
-	$(call pnr-script,flow/common/write_netlist.tcl,$(TOP_WORK)/write_netlist.log,\
-	  ODB_FILE=$(abspath $(TOP_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(TOP_WORK))/aurochs_fb_placed.v)
-	$(call eqcheck-run,aurochs_fb,$(TOP_WORK)/aurochs_fb_placed.v,$(TOP_EQ_DIR))
+equivalence-aurochs_fb: route-aurochs_fb
+	$(call eqcheck-run,aurochs_fb,$(TOP_WORK)/final.v,$(TOP_EQ_DIR))
