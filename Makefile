@@ -102,3 +102,5 @@ ci:
 
 include tools/sim.mk
 include scripts/targets.mk
+include scripts/timing.mk
+include flow/handoff.mk

@@ -38,6 +38,7 @@ module sram_single_port_model #(
   logic enable_previous;
   logic enable_changed_previous;
   logic access_previous;
+  bit armed;
 
   assign dout = read_data;
 
@@ -86,13 +87,19 @@ module sram_single_port_model #(
   end
 
   // Check that no access lies within one cycle of a change of the BIST enable
+  // The check is armed at the first edge with neither port accessing. From a
+  // random start the enable registers, which have no reset, settle during
+  // reset while the memory enables still hold their start values.
   always @(posedge functional_clock) begin
     logic access_now;
     logic enable_changed;
     access_now = ((functional_men === 1'b1) && (functional_wen === 1'b1 || functional_ren === 1'b1)) || ((bist_men === 1'b1) && (bist_wen === 1'b1 || bist_ren === 1'b1));
     enable_changed = !$isunknown(bist_en) && !$isunknown(enable_previous) && (bist_en != enable_previous);
-    if (enable_check && ((enable_changed && (access_now || access_previous)) || (enable_changed_previous && access_now))) begin
+    if (enable_check && armed && ((enable_changed && (access_now || access_previous)) || (enable_changed_previous && access_now))) begin
       $error("%s: access within one cycle of a change of A_BIST_EN", instance_path);
+    end
+    if (!access_now) begin
+      armed <= 1'b1;
     end
     enable_previous <= bist_en;
     enable_changed_previous <= enable_changed;
@@ -109,6 +116,7 @@ module sram_single_port_model #(
     enable_previous = 1'bx;
     enable_changed_previous = 1'b0;
     access_previous = 1'b0;
+    armed = 1'b0;
     path = wrapper_path($sformatf("%m"));
     instance_path = path;
     if ($value$plusargs("sram_fault=%s", list)) begin
@@ -149,6 +157,45 @@ module sram_single_port_model #(
     return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
+  // Compare the last levels of a path with a name, level by level. A netlist
+  // reader may prefix a flattened instance's name (u_bank0.u_macro becomes
+  // u_u_bank0.u_macro), so a level may end with its name after an underscore.
+  function automatic bit same_tail(input string path, input string name);
+    string path_levels [$];
+    string name_levels [$];
+    string level;
+    level = "";
+    for (int index = 0; index <= path.len(); index++) begin
+      if (index == path.len() || path.getc(index) == ".") begin
+        path_levels.push_back(level);
+        level = "";
+      end else begin
+        level = {level, path.substr(index, index)};
+      end
+    end
+    for (int index = 0; index <= name.len(); index++) begin
+      if (index == name.len() || name.getc(index) == ".") begin
+        name_levels.push_back(level);
+        level = "";
+      end else begin
+        level = {level, name.substr(index, index)};
+      end
+    end
+    if (name_levels.size() > path_levels.size()) begin
+      return 1'b0;
+    end
+    for (int offset = 1; offset <= name_levels.size(); offset++) begin
+      string path_level;
+      string name_level;
+      path_level = path_levels[path_levels.size() - offset];
+      name_level = name_levels[name_levels.size() - offset];
+      if (!(path_level == name_level || ends_with(path_level, {"_", name_level}))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic int parse_number(input string text);
     if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X")) begin
       return text.substr(2, text.len() - 1).atohex();
@@ -176,7 +223,7 @@ module sram_single_port_model #(
       return;
     end
     name = entry.substr(0, colons[0] - 1);
-    if (!(path == name || ends_with(path, {".", name}))) begin
+    if (!(path == name || ends_with(path, {".", name}) || same_tail(path, name))) begin
       return;
     end
     address = parse_number(entry.substr(colons[0] + 1, colons[1] - 1));

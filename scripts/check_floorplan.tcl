@@ -258,7 +258,7 @@ foreach inst $macros {
       set allowed {R90 R270 MXR90 MYR90}
     }
     RM_IHPSG13_1P_256x32* {
-      set allowed {R0}
+      set allowed {R0 MX}
     }
     fb_gather {
       set allowed [dict get {u_gather0 R0 u_gather1 MY u_gather2 R0 u_gather3 MY} \

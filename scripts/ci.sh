@@ -1,10 +1,11 @@
 #!/bin/bash
 # Continuous integration run
-# Runs the model's self-tests, the bench and mutants at both levels, the flow
-# at full size through placement at both levels, the early sign-off of each
-# placed level, the floorplan and scan check with its fault cases, the placed
-# slack against the pending list, the equivalence of each placed netlist, the
-# four-state reset check and the scan shift through every chain.
+# Runs the model's self-tests, the bench, mutants and coverage at both levels,
+# the flow at full size through detailed routing at both levels, the early
+# sign-off of each placed level, the floorplan and scan check with its fault
+# cases, the router's violations and the routed slack against the pending list,
+# the equivalence of each routed netlist, the four-state reset check, the scan
+# shift through every chain and the memory BIST on the routed netlists.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -41,22 +42,31 @@ collect() {
   fi
 }
 
-# Start the bench and mutants of both levels
-echo "ci: bench and mutants of both levels, in the background"
-signoff run signoff/aurochs_fb.toml --only lock,design,bench,mutants -j 4 \
+# Start the bench, mutants and coverage of both levels
+echo "ci: bench, mutants and coverage of both levels, in the background"
+signoff run signoff/aurochs_fb.toml --only lock,design,bench,mutants,coverage -j 3 \
   --out build/signoff/ci_aurochs_fb > "$LOGS/function_aurochs_fb.log" 2>&1 &
 top_function=$!
-signoff run signoff/fb_gather.toml --only lock,design,bench,mutants -j 3 \
+signoff run signoff/fb_gather.toml --only lock,design,bench,mutants,coverage -j 2 \
   --out build/signoff/ci_fb_gather > "$LOGS/function_fb_gather.log" 2>&1 &
 gather_function=$!
 
 # Check the model
 step model_selftest python3 -m unittest discover -s tests/unit/model
 
-# Synthesize and place both levels
+# Synthesize, place and route both levels
 step synth make synth cell-counts
-step place_fb_gather make place-fb_gather abstract-fb_gather
-step place_aurochs_fb make place-aurochs_fb
+step route_fb_gather make place-fb_gather route-fb_gather abstract-fb_gather
+step route_aurochs_fb make route-aurochs_fb
+
+# Time both routed levels in the background
+echo "ci: slack of both routed levels, in the background"
+signoff run signoff/fb_gather.toml --only slack -j 2 \
+  --out build/signoff/ci_slack_fb_gather > "$LOGS/slack_fb_gather.log" 2>&1 &
+gather_slack=$!
+signoff run signoff/aurochs_fb.toml --only slack -j 2 \
+  --out build/signoff/ci_slack_aurochs_fb > "$LOGS/slack_aurochs_fb.log" 2>&1 &
+top_slack=$!
 
 # Judge the placed levels
 step early_fb_gather signoff run signoff/fb_gather.toml --early build/fb_gather/fb_gather_placed.def \
@@ -69,18 +79,26 @@ step floorplan_fb_gather make check-floorplan-fb_gather
 step floorplan_aurochs_fb make check-floorplan-aurochs_fb
 step floorplan_faults make check-floorplan-faults
 step slack_fb_gather scripts/check_placed_slack.sh fb_gather build/fb_gather/place_timing.log
-step slack_aurochs_fb scripts/check_placed_slack.sh aurochs_fb build/aurochs_fb/place_timing.log
+step route_drc_fb_gather scripts/check_route.sh fb_gather \
+  build/fb_gather/logs/ihp-sg13g2/fb_gather/base/5_2_route.log build/fb_gather/reports/ihp-sg13g2/fb_gather/base/5_route_drc.rpt
+step route_drc_aurochs_fb scripts/check_route.sh aurochs_fb \
+  build/aurochs_fb/logs/ihp-sg13g2/aurochs_fb/base/5_2_route.log build/aurochs_fb/reports/ihp-sg13g2/aurochs_fb/base/5_route_drc.rpt
+step route_drc_fault bash -c '! scripts/check_route.sh aurochs_fb tests/faults/route_drc.log tests/faults/route_drc.rpt'
 step equivalence_fb_gather make equivalence-fb_gather
 step equivalence_aurochs_fb make equivalence-aurochs_fb
 step reset_xcheck make xcheck
-step scan_shift make scan-shift
+step sim_routed make sim-routed
 step simulation_faults make sim-faults
 step bench_lanes16 make bench-lanes16
 
-# Wait for the bench and mutants
+# Wait for the slack, bench, mutants and coverage
+# A routed level's slack passes only as PASS, or as OPEN with the miss on the
+# pending list.
+collect slack_fb_gather $gather_slack
+collect slack_aurochs_fb $top_slack
 collect function_aurochs_fb $top_function
 collect function_fb_gather $gather_function
-grep -hE "^(PASS|FAIL|SIGNOFF)|figures:" "$LOGS"/function_*.log
+grep -hE "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|figures:" "$LOGS"/slack_*.log "$LOGS"/function_*.log
 
 echo "ci: $(( $(date +%s) - start )) s in all"
 if [ ${#failures[@]} -gt 0 ]; then
