@@ -58,7 +58,7 @@ foreach instance $partition_instances {
   read_spef -path $instance $partition_spef
 }
 
-# Give the instances that a SPEF connects and the netlist lacks
+# Give the instances that a SPEF connects and the netlist lacks, with their cells
 proc spef_foreign_instances {spef_file scope} {
   set input [open $spef_file r]
   set text [read $input]
@@ -73,7 +73,7 @@ proc spef_foreign_instances {spef_file scope} {
     dict set present [get_full_name $cell] 1
   }
   set foreign {}
-  foreach {line instance} [regexp -all -inline -line {^\*I (\S+):\S+ } $text] {
+  foreach {line instance master} [regexp -all -inline -line {^\*I (\S+):\S+ .*\*D (\S+)} $text] {
     if {[dict exists $names $instance]} {
       set instance [dict get $names $instance]
     }
@@ -82,24 +82,25 @@ proc spef_foreign_instances {spef_file scope} {
       set instance $scope/$instance
     }
     if {![dict exists $present $instance]} {
-      dict set foreign $instance 1
+      dict set foreign $instance $master
     }
   }
-  dict keys $foreign
+  return $foreign
 }
 
 # Accept only antenna diodes among the connected cells that the netlist lacks
 # The routed netlists leave out physical-only cells, so the diodes' pin
 # capacitance is not timed.
+set antenna_cells [setting ANTENNA_CELLS sg13g2_antennanp]
 set diodes 0
 foreach {spef_file scope copies} [list $top_spef "" 1 $partition_spef [lindex $partition_instances 0] \
     [llength $partition_instances]] {
   set others {}
-  foreach instance [spef_foreign_instances $spef_file $scope] {
-    if {[regexp {(^|/)ANTENNA_\d+$} $instance]} {
+  dict for {instance master} [spef_foreign_instances $spef_file $scope] {
+    if {$master in $antenna_cells} {
       incr diodes $copies
     } else {
-      lappend others $instance
+      lappend others "$instance ($master)"
     }
   }
   if {[llength $others]} {
