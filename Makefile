@@ -81,6 +81,7 @@ cell-counts: $(SYNTH_DIR_fb_gather)/synth.v $(SYNTH_DIR_aurochs_fb)/synth.v
 	  "4 x fb_gather + aurochs_fb" $$((4 * partition + top)) \
 	  | tee $(BUILD)/synth/cell_counts$(LANES_SUFFIX).txt
 
+include flow/eco.mk
 include flow/fb_gather/rules.mk
 -include flow/aurochs_fb/rules.mk
 

@@ -13,7 +13,7 @@ TOP_CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 TOP_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/$(SRAM_256)_typ_1p20V_25C.lib $(abspath $(GATHER_ABSTRACT))/fb_gather_typ.lib
 TOP_ABSTRACT_VARS = DESIGN_NAME=aurochs_fb PLATFORM_DIR=$(PLATFORM_DIR) \
-  ODB_FILE=$(abspath $(TOP_RESULTS))/6_final.odb SDC_FILE=$(abspath $(TOP_ABSTRACT))/aurochs_fb.sdc \
+  ODB_FILE=$(abspath $(TOP_ECO_RESULTS))/6_final.odb SDC_FILE=$(abspath $(TOP_ABSTRACT))/aurochs_fb.sdc \
   EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 .PHONY: abstract-aurochs_fb handoff handoff-fb_gather handoff-aurochs_fb signoff
@@ -21,18 +21,18 @@ TOP_ABSTRACT_VARS = DESIGN_NAME=aurochs_fb PLATFORM_DIR=$(PLATFORM_DIR) \
 abstract-aurochs_fb: route-aurochs_fb
 	$(MAKE) --no-print-directory $(addprefix $(TOP_ABSTRACT)/aurochs_fb,.lef _slow.lib _fast.lib _typ.lib)
 
-$(TOP_ABSTRACT)/aurochs_fb.sdc: $(TOP_RESULTS)/6_final.sdc
+$(TOP_ABSTRACT)/aurochs_fb.sdc: $(TOP_ECO_RESULTS)/6_final.sdc
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
 # The top's pins lie on two edges and two layers, so its LEF keeps the
 # layout's own obstructions rather than closing whole layers.
-$(TOP_ABSTRACT)/aurochs_fb_slow.lib $(TOP_ABSTRACT)/aurochs_fb.lef &: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/aurochs_fb.sdc flow/common/abstract.tcl
+$(TOP_ABSTRACT)/aurochs_fb_slow.lib $(TOP_ABSTRACT)/aurochs_fb.lef &: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ABSTRACT)/aurochs_fb.sdc flow/common/abstract.tcl
 	$(call pnr-script,flow/common/abstract.tcl,$(TOP_ABSTRACT)/slow.log,\
 	  $(TOP_ABSTRACT_VARS) CORNER=slow LIB_FILES="$(TOP_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(TOP_ABSTRACT))/aurochs_fb_slow.lib \
 	  LEF_OUT=$(abspath $(TOP_ABSTRACT))/aurochs_fb.lef ABSTRACT_PIN_LAYER=Metal2 ABSTRACT_CLOSED_LAYERS="")
 
-$(TOP_ABSTRACT)/aurochs_fb_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/aurochs_fb.sdc flow/common/abstract.tcl
+$(TOP_ABSTRACT)/aurochs_fb_%.lib: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ABSTRACT)/aurochs_fb.sdc flow/common/abstract.tcl
 	$(call pnr-script,flow/common/abstract.tcl,$(TOP_ABSTRACT)/$*.log,\
 	  $(TOP_ABSTRACT_VARS) CORNER=$* LIB_FILES="$(TOP_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@))
 

@@ -6,11 +6,11 @@ TARGET_LEVELS = fb_gather aurochs_fb
 
 # Routed layouts of each level
 TARGETS_DEF_fb_gather ?= $(BUILD)/fb_gather/final.def
-TARGETS_ODB_fb_gather ?= $(BUILD)/fb_gather/results/$(PLATFORM)/fb_gather/base/6_final.odb
-TARGETS_SPEF_fb_gather ?= $(BUILD)/fb_gather/results/$(PLATFORM)/fb_gather/base/6_final.spef
+TARGETS_ODB_fb_gather ?= $(BUILD)/fb_gather/results/$(PLATFORM)/fb_gather/eco/6_final.odb
+TARGETS_SPEF_fb_gather ?= $(BUILD)/fb_gather/final_slow.spef
 TARGETS_DEF_aurochs_fb ?= $(BUILD)/aurochs_fb/final.def
-TARGETS_ODB_aurochs_fb ?= $(BUILD)/aurochs_fb/results/$(PLATFORM)/aurochs_fb/base/6_final.odb
-TARGETS_SPEF_aurochs_fb ?= $(BUILD)/aurochs_fb/results/$(PLATFORM)/aurochs_fb/base/6_final.spef
+TARGETS_ODB_aurochs_fb ?= $(BUILD)/aurochs_fb/results/$(PLATFORM)/aurochs_fb/eco/6_final.odb
+TARGETS_SPEF_aurochs_fb ?= $(BUILD)/aurochs_fb/final_slow.spef
 TARGETS_ABSTRACT ?= $(BUILD)/fb_gather/abstract
 
 # TARGETS_ESTIMATE=1 times placed databases with estimated wires instead of
@@ -58,7 +58,7 @@ endef
 # Run every target script on the routed layouts
 # Each step goes on after a failure, so that the summary has a line for
 # every target.
-targets:
+targets: $(TARGETS_SPEF_fb_gather) $(TARGETS_SPEF_aurochs_fb)
 	mkdir -p $(TARGETS_WORK)
 	rm -f $(TARGETS_WORK)/*.log $(TARGETS_WORK)/*.txt $(TARGETS_WORK)/*.rpt
 	@echo "Floorplan, grid and scan of fb_gather in $(TARGETS_DEF_fb_gather)"

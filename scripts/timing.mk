@@ -30,7 +30,7 @@ TIMING_SPEF_DIR_$(1) ?= $(TIMING_PLACED)
 TIMING_SPEF_NAME_$(1) = $(1)_
 TIMING_PARASITICS_$(1) = estimate
 else
-TIMING_ODB_$(1) ?= $$(TIMING_RESULTS_$(1))/6_final.odb
+TIMING_ODB_$(1) ?= $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/eco/6_final.odb
 TIMING_NETLIST_$(1) ?= $(BUILD)/$(1)/final.v
 TIMING_SPEF_DIR_$(1) ?= $(BUILD)/$(1)
 TIMING_SPEF_NAME_$(1) = final_

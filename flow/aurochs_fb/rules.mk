@@ -2,6 +2,11 @@
 
 TOP_WORK = $(BUILD)/aurochs_fb
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/aurochs_fb/base
+TOP_ECO_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/aurochs_fb/eco
+TOP_ECO_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib $(abspath $(GATHER_ABSTRACT))/fb_gather_slow.lib
+TOP_ECO_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib $(abspath $(GATHER_ABSTRACT))/fb_gather_fast.lib
 TOP_NETLIST ?= $(SYNTH_DIR_aurochs_fb)/synth.v
 GATHER_ABSTRACT ?= $(BUILD)/fb_gather/abstract
 GATHER_GDS ?= $(BUILD)/fb_gather/final.gds
@@ -28,17 +33,20 @@ $(TOP_WORK)/placed.def: $(TOP_NETLIST) $(SDC_aurochs_fb) $(GATHER_ABSTRACT)/fb_g
 	  ODB_FILE=$(abspath $(TOP_RESULTS))/3_place.odb DEF_FILE=$(abspath $@))
 	@echo "Placed layout in $@"
 
-# Clock tree, routing, fill and GDS on the placed layout
+# Clock tree, routing, fill, the timing ECO and GDS on the placed layout
 # final.def and final.gds are the layout that sign-off reads; the GDS holds
 # the partitions' own GDS.
 route-aurochs_fb: $(TOP_WORK)/final.def
 
-$(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS)
+$(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS) flow/common/eco.tcl flow/eco.mk
 	@echo "Routing aurochs_fb in $(TOP_WORK)"
 	$(TOP_FLOW) finish
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
-	cp $(TOP_RESULTS)/6_final.def $@
+	$(call eco-run,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LIBS_slow),$(TOP_ECO_LIBS_fast))
+	mkdir -p $(TOP_WORK)/logs/$(PLATFORM)/aurochs_fb/eco $(TOP_WORK)/objects/$(PLATFORM)/aurochs_fb/eco
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cp $(TOP_ECO_RESULTS)/6_final.def $@
 	@echo "Routed layout in $@ and $(TOP_WORK)/final.gds"
 
 # Time the placed layout at the slow corner

@@ -1,5 +1,8 @@
 # Partition placement finish
 
+set ::port_buffers {}
+source $::env(PARTITION_DIR)/port_buffers.tcl
+
 source $::env(PARTITION_DIR)/pin_ties.tcl
 
 # Connect the supplies of the new tie cells

@@ -208,5 +208,7 @@ foreach band_box $bands pair [list [lrange $banks 0 1] [lrange $banks 2 3]] {
 # Left open, they take the strip stage, whose write data goes to both bands at
 # each bit's own height and so climbs through the bands' south ends. From the
 # logic column it runs east on Metal5 over the macros instead.
-create_blockage -region [list [expr {$macro_x0 - $halo}] $core_y0 $core_x1 [expr {$y - $halo}]]
-puts "Rows under the macro stack left to routing, from x = [expr {$macro_x0 - $halo}] um"
+# The first two rows stay open for the port buffers, which stand at their pins.
+set port_rows [expr {$core_y0 + 2 * $row}]
+create_blockage -region [list [expr {$macro_x0 - $halo}] $port_rows $core_x1 [expr {$y - $halo}]]
+puts "Rows under the macro stack left to routing, from x = [expr {$macro_x0 - $halo}] um and y = $port_rows um"

@@ -5,6 +5,7 @@ FB_CONFIG = flow/fb_gather/config.mk
 # results and abstract alone.
 FB_FLOW = $(BUILD)/fb_gather$(if $(strip $(LANES)),/lanes$(LANES))
 FB_RESULTS = $(FB_FLOW)/results/$(PLATFORM)/fb_gather/base
+FB_ECO_RESULTS = $(FB_FLOW)/results/$(PLATFORM)/fb_gather/eco
 FB_STAMPS = $(FB_FLOW)/stamps
 FB_NETLIST = $(abspath $(SYNTH_DIR_fb_gather)/synth.v)
 FB_SDC = $(abspath $(SDC_fb_gather))
@@ -19,7 +20,7 @@ FB_STAGE_2_4_floorplan_pdn = flow/fb_gather/pdn.tcl flow/fb_gather/sram_straps.t
 FB_STAGE_3_1_place_gp_skip_io = flow/fb_gather/global_place.tcl flow/common/scan_stitch.tcl \
   flow/common/pin_helpers.tcl
 FB_VALUES_3_1_place_gp_skip_io = PLACE_DENSITY=$(PLACE_DENSITY)
-FB_STAGE_3_5_place_dp = flow/fb_gather/detail_place.tcl flow/fb_gather/pin_ties.tcl flow/fb_gather/pin_registers.tcl \
+FB_STAGE_3_5_place_dp = flow/fb_gather/detail_place.tcl flow/fb_gather/port_buffers.tcl flow/fb_gather/pin_ties.tcl flow/fb_gather/pin_registers.tcl \
   flow/common/place_repair.tcl flow/common/fanout_tree.tcl
 FB_STAGE_4_1_cts = flow/fb_gather/release_bands.tcl flow/common/post_cts.tcl flow/common/sram_clock.tcl
 FB_VALUES_4_1_cts = SRAM_CLOCK_EARLY=$(SRAM_CLOCK_EARLY) SRAM_CLOCK_DELAY_CELL=$(SRAM_CLOCK_DELAY_CELL) CTS_ARGS=$(CTS_ARGS)
@@ -111,34 +112,45 @@ FB_CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(S
 FB_CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib
 FB_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib
 FB_ABSTRACT_VARS = DESIGN_NAME=fb_gather PLATFORM_DIR=$(PLATFORM_DIR) \
-  ODB_FILE=$(abspath $(FB_RESULTS))/6_final.odb SDC_FILE=$(abspath $(FB_ABSTRACT))/fb_gather.sdc \
+  ODB_FILE=$(abspath $(FB_ECO_RESULTS))/6_final.odb SDC_FILE=$(abspath $(FB_ABSTRACT))/fb_gather.sdc \
   EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 abstract-fb_gather: route-fb_gather
 	$(MAKE) --no-print-directory $(addprefix $(FB_ABSTRACT)/fb_gather,.lef _slow.lib _fast.lib _typ.lib)
 	@ls -l $(FB_ABSTRACT)
 
-$(FB_ABSTRACT)/fb_gather.sdc: $(FB_RESULTS)/6_final.sdc
+$(FB_ABSTRACT)/fb_gather.sdc: $(FB_ECO_RESULTS)/6_final.sdc
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(FB_ABSTRACT)/fb_gather_slow.lib $(FB_ABSTRACT)/fb_gather.lef &: $(FB_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl
+$(FB_ABSTRACT)/fb_gather_slow.lib $(FB_ABSTRACT)/fb_gather.lef &: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl
 	$(call pnr-script,flow/common/abstract.tcl,$(FB_ABSTRACT)/slow.log,\
 	  $(FB_ABSTRACT_VARS) CORNER=slow LIB_FILES="$(FB_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(FB_ABSTRACT))/fb_gather_slow.lib \
 	  LEF_OUT=$(abspath $(FB_ABSTRACT))/fb_gather.lef ABSTRACT_PIN_LAYER=Metal4 \
 	  ABSTRACT_CLOSED_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5")
 
-$(FB_ABSTRACT)/fb_gather_%.lib: $(FB_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl
+$(FB_ABSTRACT)/fb_gather_%.lib: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl
 	$(call pnr-script,flow/common/abstract.tcl,$(FB_ABSTRACT)/$*.log,\
 	  $(FB_ABSTRACT_VARS) CORNER=$* LIB_FILES="$(FB_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@))
 
-# Clock tree, routing, fill and GDS
-# final.def and final.gds are the layout that sign-off and the top read.
+# Clock tree, routing, fill, the timing ECO and GDS
+# final.def and final.gds are the patched layout that sign-off and the top
+# read.
 .PHONY: route-fb_gather
 route-fb_gather: fb_gather-inputs
 	@echo "Routing fb_gather in $(FB_FLOW)"
 	$(FB_ORFS) finish
-	cp $(FB_RESULTS)/6_final.def $(FB_FLOW)/final.def
-	cp $(FB_RESULTS)/6_final.gds $(FB_FLOW)/final.gds
-	cp $(FB_RESULTS)/6_final.v $(FB_FLOW)/final.v
+	$(MAKE) --no-print-directory $(FB_ECO_RESULTS)/6_final.gds
+	cp $(FB_ECO_RESULTS)/6_final.def $(FB_FLOW)/final.def
+	cp $(FB_ECO_RESULTS)/6_final.gds $(FB_FLOW)/final.gds
+	cp $(FB_ECO_RESULTS)/6_final.v $(FB_FLOW)/final.v
 	@echo "Routed layout in $(FB_FLOW)/final.def and final.gds"
+
+$(FB_ECO_RESULTS)/6_final.odb: $(FB_RESULTS)/6_final.odb flow/common/eco.tcl flow/eco.mk
+	$(call eco-run,$(FB_RESULTS),$(FB_ECO_RESULTS),$(FB_CORNER_LIBS_slow),$(FB_CORNER_LIBS_fast))
+
+$(FB_ECO_RESULTS)/6_final.gds: $(FB_ECO_RESULTS)/6_final.odb
+	mkdir -p $(FB_FLOW)/logs/$(PLATFORM)/fb_gather/eco $(FB_FLOW)/objects/$(PLATFORM)/fb_gather/eco
+	$(FB_ORFS) FLOW_VARIANT=eco do-gds
+
+$(FB_ECO_RESULTS)/6_final.sdc $(FB_ECO_RESULTS)/6_final.def $(FB_ECO_RESULTS)/6_final.v: $(FB_ECO_RESULTS)/6_final.odb

@@ -1,0 +1,21 @@
+# Timing ECO stage on a routed level
+
+ECO_SETUP_MARGIN ?= 0.15
+ECO_HOLD_MARGIN ?= 0.05
+ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Repair a level's routed database: $(1) base results, $(2) ECO results,
+# $(3) slow libraries, $(4) fast libraries
+# The patched layout is written as the 6_final files of a flow variant of
+# its own, whose GDS the flow then streams.
+define eco-run
+	mkdir -p $(2)
+	$(call pnr-script,flow/common/eco.tcl,$(2)/eco.log,\
+	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  SLOW_LIB_FILES="$(3)" FAST_LIB_FILES="$(4)" FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ODB_IN=$(abspath $(1))/6_final.odb SDC_IN=$(abspath $(1))/6_final.sdc \
+	  ODB_OUT=$(abspath $(2))/6_final.odb DEF_OUT=$(abspath $(2))/6_final.def \
+	  VERILOG_OUT=$(abspath $(2))/6_final.v SDC_OUT=$(abspath $(2))/6_final.sdc DRC_OUT=$(abspath $(2))/eco_drc.rpt)
+	grep -E "^ECO (before|after)" $(2)/eco.log
+endef
