@@ -561,10 +561,9 @@ simulation on the routed netlist of the whole block.
 Floorplan
 ---------
 
-The die is a rectangle of about 3.23 x 2.14 mm. Its size is fixed at RTL freeze
-from 63% utilization in each partition and 62% in the top's share. Until then
-the plan assumes the estimates of 1.4 mm\ :sup:`2` per partition and
-1.1 mm\ :sup:`2` for the top.
+The die is a rectangle of about 3:2 whose size is fixed at RTL freeze from 63%
+utilization in each partition and 62% in the top's share, where utilization is
+the area of cells and macros over the outline, as the estimates above count it.
 
 ::
 
@@ -575,29 +574,42 @@ the plan assumes the estimates of 1.4 mm\ :sup:`2` per partition and
     +------------------+--+------------------+   channels at most 30 um
     | u_gather0   R0   |  | u_gather3   MY   |
     | logic  | SRAMs   |  | SRAMs  | logic   |
-    +------+-----------+--+------------------+
-    | TAP  | warp SRAMs, four in a row, R0   |
-    | BIST | warp engine and ingest          |
-    |      | frame FIFO along the south edge |
-    +------+---------------------------------+
+    +------+-----------+--+-----------+------+
+    | warp |  TAP, BIST, warp engine, | warp |
+    | 0, 1 |  ingest and frame FIFO   | 2, 3 |
+    +------+--------------------------+------+
     south
 
-============================================ ============ ============
-item                                         width        height
-============================================ ============ ============
-partition                                    1.60 mm      0.88 mm
-two partition columns and a channel          3.23 mm
-two partition rows, a channel, top strip                  2.14 mm
-die, 6.91 mm\ :sup:`2`, aspect 1.51          3.23 mm      2.14 mm
-============================================ ============ ============
+RTL freeze
+~~~~~~~~~~
 
-The die is larger than the 6.7 mm\ :sup:`2` of the estimates by the two
-channels.
+The RTL is frozen at the commit that declares it in the README. From then on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The outline below is derived from the frozen synthesis of the
+committed package (32 lanes) by ``scripts/outline.py``, which reads the cell
+and macro areas of the two synthesis reports and solves for a 3:2 die with two
+columns and two rows of partitions, 20 um channels and the top's share as a
+strip along the south edge:
 
-The layout placed so far departs from these planning figures. The partition's
-global route needed 80 um pin bands and 117 um of rows under the macro stack
-(run record *Partition global route*), so the partition is 1.70 x 0.92 mm and
-the die 3.43 x 2.22 mm, aspect 1.55. Both are fixed only at RTL freeze.
+============================================ ======================
+item                                         value
+============================================ ======================
+partition cells and macros, synthesized      0.951 mm\ :sup:`2`
+top cells and macros, synthesized            0.528 mm\ :sup:`2`
+partition at 63%                             1.509 mm\ :sup:`2`
+top's share at 62%                           0.852 mm\ :sup:`2`
+partition outline                            1.609 x 0.938 mm
+channels                                     20 um
+south strip                                  0.263 mm
+die                                          3.238 x 2.159 mm
+die area                                     6.99 mm\ :sup:`2`
+============================================ ======================
+
+The layouts of the first full pass are still built on the outline that the
+partition's global route asked for before freeze, 1.70 x 0.92 mm a partition
+and a die of 3.43 x 2.22 mm (1.55:1). Their utilization is below the targets
+(``signoff/pending``), and the frozen outline replaces it in the next
+floorplan pass.
 
 Partitions
 ~~~~~~~~~~
@@ -648,12 +660,18 @@ frame slice pins on the south edge.
 Top strip
 ~~~~~~~~~
 
-The top's share is a strip of about 3.23 x 0.35 mm along the south edge. The
-four warp SRAMs (R0, pins facing south, 417 x 119 um each) sit in its middle,
-with the warp engine and ingest below them. The frame FIFO registers lie along
-the south edge under their pins, and the BIST controller and TAP at the west
-end. The channels between the partitions are plain and at most 30 um wide, and
-carry the top's wires to the north partitions.
+The top's share is a strip of about 3.4 x 0.35 mm along the south edge. The
+four warp SRAMs (417 x 119 um each) stand in two facing pairs at its west and
+east ends, 24 um above the die edge. In each pair the lower bank is flipped
+(MX) so that its pins face the upper bank's (R0) across a 40 um band, which
+opens towards the logic in the middle of the strip. In a row across the middle
+of the strip, the banks stood between the south partitions' pins and the logic
+and global routing overflowed (run record *Top global route*). The warp engine,
+ingest, frame FIFO, BIST controller and TAP fill the strip between the pairs,
+the frame FIFO registers along the south edge under their pins. The channels
+between the partitions are plain and at most 30 um wide, and are kept free of
+cells except for the partitions' antenna diodes. The top crosses the
+partitions on TopMetal1 only.
 
 Pins
 ~~~~
@@ -766,22 +784,25 @@ Sizes
 -----
 
 The plan was built on the estimates below. The measured column gives the first
-synthesis at full size (run record *First synthesis and the choice of LANES*);
-the outline is fixed at RTL freeze and is not yet measured.
+synthesis at full size (run record *First synthesis and the choice of LANES*),
+the outline derived at RTL freeze (`RTL freeze`_) and the chain lengths of the
+routed layouts.
 
-========================================== ======================= ==================
+========================================== ======================= ==========================
 item                                       estimate                measured
-========================================== ======================= ==================
+========================================== ======================= ==========================
 cells per partition at first synthesis     24,000                  23,458
 cells at the top at first synthesis        20,000                  19,385
 four partitions and the top                116,000                 113,217
 ``LANES``                                  16 to 64                32
-outline at RTL freeze                      3.23 x 2.14 mm          not yet measured
-partition outline                          1.60 x 0.88 mm          1.70 x 0.92 mm placed
-utilization                                63% per partition,      not yet measured
-                                           62% at the top
-scan chain lengths                         within 10% per level    not yet measured
-========================================== ======================= ==================
+outline at RTL freeze                      3.23 x 2.14 mm          3.238 x 2.159 mm derived
+partition outline                          1.60 x 0.88 mm          1.609 x 0.938 mm derived,
+                                                                   1.70 x 0.92 mm laid out
+utilization                                63% per partition,      applied with the frozen
+                                           62% at the top          outline, not yet laid out
+scan chain lengths                         within 10% per level    8 x 367 per partition,
+                                                                   8 x 460 to 461 at the top
+========================================== ======================= ==========================
 
 ``LANES`` was set from the cell counts of the first synthesis, to the value
 that comes nearest the planned 116,000 cells. The three accepted values gave:

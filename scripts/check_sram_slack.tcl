@@ -66,8 +66,23 @@ if {$estimate} {
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     give_up "no count of unannotated drivers in: $annotation"
   }
-  if {$unannotated + $partial > 0} {
-    give_up "$spef_file leaves $unannotated drivers unannotated and $partial in part, so it is not this layout's"
+  # Tie cells drive constants, which carry no timing; every other driver
+  # must be annotated.
+  with_output_to_variable listed {report_parasitic_annotation -report_unannotated}
+  set ties 0
+  foreach line [split $listed \n] {
+    if {[regexp {^\s*(\S+)/(L_LO|L_HI)\s*$} $line -> instance]} {
+      set cell [get_cells -quiet $instance]
+      if {$cell ne "" && [string match sg13g2_tie* [get_property $cell ref_name]]} {
+        incr ties
+      }
+    }
+  }
+  if {$unannotated - $ties + $partial > 0} {
+    give_up "$spef_file leaves [expr {$unannotated - $ties}] drivers unannotated and $partial in part, so it is not this layout's"
+  }
+  if {$ties > 0} {
+    puts "NOTE  sram-slack   $ties tie cell outputs without parasitics are constants and not timed"
   }
   set clock_tree_built 1
   read_sdc $sdc_file
