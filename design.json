@@ -70,7 +70,8 @@
       "+lanes=32 +test=limits",
       "+lanes=32 +test=errors",
       "+lanes=32 +test=resets",
-      "+lanes=32 +test=bist_traffic"
+      "+lanes=32 +test=bist_traffic",
+      "+lanes=32 +test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,6 +71,7 @@ module fb_tb;
   int errors = 0;
   int error_reports = 0;
   real clk_period = 8.0;
+  real period_at_speed = 8.0;
   real tck_period = 40.0;
   real tck_phase = 0.0;
   longint cycle = 0;
@@ -141,6 +142,7 @@ module fb_tb;
   // Clock counter and reset tracking
   int edges_since_release = 0;
   bit armed = 1'b0;
+  bit ports_judged = 1'b1;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -188,10 +190,10 @@ module fb_tb;
   always @(negedge clk) begin
     if (!rst_n)
       armed = 1'b1;
-    if (armed) begin
+    if (armed && ports_judged) begin
 
       // Outputs quiet in reset and for two edges after release
-      if (!rst_n || edges_since_release <= 2) begin
+      if (!rst_n || (edges_since_release <= 2 && !test_mode)) begin
         if (in_ready !== 1'b0)
           fail($sformatf("in_ready is %b during reset or within 2 cycles of release", in_ready));
         if (frame_valid !== 1'b0)
@@ -248,6 +250,9 @@ module fb_tb;
         strobes_seen++;
         last_strobe_edge = cycle + 1;
       end
+    end else begin
+      held_pending = 1'b0;
+      beat_pending = 1'b0;
     end
   end
 
@@ -271,6 +276,8 @@ module fb_tb;
   int exp_strip [0:MAX_FRAMES-1];
   longint exp_n [0:MAX_FRAMES-1];
   longint exp_newest [0:MAX_FRAMES-1];
+  bit exp_zero [0:MAX_FRAMES-1];
+  bit expect_zero_beats = 1'b0;
   int exp_count = 0;
 
   task automatic check_beat(input longint index, input logic [255:0] data);
@@ -291,6 +298,8 @@ module fb_tb;
       end
       want = directed_beat(int'(frame), int'(index % FRAME_BEATS), misses);
       expected_misses += misses;
+      if (exp_zero[frame])
+        want = '0;
     end
     if (data !== want) begin
       errors++;
@@ -377,6 +386,7 @@ module fb_tb;
     exp_strip[exp_count] = s;
     exp_n[exp_count] = n;
     exp_newest[exp_count] = strip_newest[s];
+    exp_zero[exp_count] = expect_zero_beats;
     exp_count++;
   endtask
 
@@ -659,6 +669,19 @@ module fb_tb;
       ready_count_at_capture = in_ready_high;
     tap_step(1'b1, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Capture, then straight to Exit1 and Update with no shift
+  task automatic tap_skip_shift(input bit ir);
+    logic unused;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, unused);
+    if (ir)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
   endtask
 
   task automatic tap_ir(input logic [3:0] code);
@@ -1085,6 +1108,11 @@ module fb_tb;
     tap_ir(IR_IDCODE);
     check_idcode("after IR scan");
 
+    // Update-IR with no shift loads the captured 0001
+    tap_ir(IR_BYPASS);
+    tap_skip_shift(1'b1);
+    check_idcode("after an IR scan with no shift");
+
     // Check the start level register
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, 64'h0, value);
@@ -1095,8 +1123,9 @@ module fb_tb;
     if (status[4:1] !== 4'b0000 || status[41] !== 1'b0)
       fail("BIST_STATUS is not idle after reset");
 
-    // Run and read back
+    // Run and read back; a DR scan with no shift writes back the captured level
     bist_start_level(1'b1);
+    tap_skip_shift(1'b0);
     tap_dr(1, 64'h1, value);
     if (value[0] !== 1'b1)
       fail("BIST_CTRL does not capture its own value 1");
@@ -1225,6 +1254,38 @@ module fb_tb;
     note($sformatf("frame_ready low %0d%% of cycles, with stalls of 200 to 1,200 cycles", ready_low_percent));
     run_cases("limit_ring");
     ready_random = 1'b0;
+    strobe_sweep();
+  endtask
+
+  // Strobes in each cycle around the last segment of a frame
+  // Each strobe comes at a different offset from the cycle in which the
+  // previous frame's last segment base is registered, so that one of them
+  // meets the end of the frame's issue. The strip starts two rows above the
+  // bitmap, which clamps the first segments to grid row 0 and makes their
+  // upper lanes miss.
+  task automatic strobe_sweep();
+    int s;
+    longint spacing, latency, target;
+    s = MAX_STRIPS - 5;
+    latency = lanes_model == 64 ? 7 : lanes_model == 32 ? 8 : 10;
+    define_strip(s, 0, -2, 1 << 14, 1 << 14, 0, 4, 24, 94);
+    pulse_rst(4);
+    next_cycle();
+    note("strobes from 10 cycles before to 10 cycles after the end of a frame's issue");
+    load_strip(s);
+    spacing = 64 / lanes_model;
+    expect_frame(s, 0);
+    strobe(1);
+    for (int trial = 0; trial < 21; trial++) begin
+      wait_beats(longint'(trial) * FRAME_BEATS + 1, 20000);
+      target = frame_first_edge[trial] - latency + spacing * (FRAME_BEATS - 1) + trial - 10;
+      while (cycle < target)
+        next_cycle();
+      expect_frame(s, trial + 1);
+      strobe(1);
+    end
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
   endtask
 
   // The model's error cases, then the 8-bit counters at saturation
@@ -1573,6 +1634,138 @@ module fb_tb;
       fail($sformatf("%s: a run started on its own: %s", when, bist_text(status)));
   endtask
 
+  // Edges from the release of rst_n to the first one after which in_ready is high
+  // A write to an unused register address is offered throughout, because
+  // in_ready rises only for a word on the bus.
+  task automatic release_edges(output int edges);
+    in_data = config_word(8'h0A, 32'h0);
+    in_valid = 1'b1;
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    clear_expectations();
+    edges = 0;
+    do begin
+      @(negedge clk);
+      edges++;
+    end while (in_ready !== 1'b1 && edges < 20);
+    next_cycle();
+    in_valid = 1'b0;
+  endtask
+
+  // Shift at 20 ns with random chain inputs
+  task automatic scan_shift(input int count);
+    clk_period = 20.0;
+    scan_en = 1'b1;
+    repeat (count) begin
+      scan_in = {rand32(), rand32()};
+      next_cycle();
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    clk_period = period_at_speed;
+    next_cycle();
+  endtask
+
+  // Scan capture and shift around traffic
+  // The functional logic runs as usual with test_mode high and scan_en low,
+  // but the strip buffer banks are off and the read-data registers keep
+  // their value. After rst_n that value is 0, so every beat of a frame built
+  // in capture is 0 while its lanes miss as usual.
+  task automatic test_scan();
+    int edges_functional, edges_test;
+
+    define_strip(0, 3, 2, 0, 1 << 14, 1, 16, 3, 61);
+
+    // Load the strip and fill both grid halves with zeros
+    note("strip loaded and one frame sent in functional mode");
+    send_setup(0);
+    send_strip(0);
+    send_rows(0, 0, strip_last_row(0));
+    send_setup(0);
+    wait_cycles(64);
+    expect_frame(0, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+
+    // Send the same rows with other contents in capture, after rst_n cleared the read-data registers
+    note("rst_n, then the strip sent again with test_mode high and scan_en low");
+    pulse_rst(4);
+
+    // Let the partitions leave reset through the synchronizer before test_mode bypasses it
+    wait_cycles(4);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    strip_seed[0] = 62;
+    send_setup(0);
+    send_strip(0);
+    send_rows(0, 0, strip_last_row(0));
+    wait_cycles(64);
+    expect_zero_beats = 1'b1;
+    expect_frame(0, 0);
+    strobe(1);
+    wait_frames_done(100);
+    expect_zero_beats = 1'b0;
+    if (errors == 0)
+      note("every beat built in capture is 0");
+
+    // Back in functional mode the banks still hold the first rows
+    note("frame after test_mode falls, from the rows written before it rose");
+    test_mode = 1'b0;
+    wait_cycles(4);
+    strip_seed[0] = 61;
+    expect_frame(0, 1);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+
+    // The synchronizer's two flops are bypassed in test mode
+    release_edges(edges_functional);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    release_edges(edges_test);
+    note($sformatf("in_ready rises %0d edges after the release of rst_n, %0d in test mode",
+                   edges_functional, edges_test));
+    if (edges_test != edges_functional - 2)
+      fail($sformatf("in test mode in_ready rises %0d edges after release, expected %0d",
+                     edges_test, edges_functional - 2));
+
+    // Shift, capture and shift with random chain inputs; the ports are not judged while the chains hold them
+    note("shift, two capture cycles and shift again");
+    ports_judged = 1'b0;
+    scan_shift(120);
+    wait_cycles(2);
+    scan_shift(120);
+    release_edges(edges_test);
+    ports_judged = 1'b1;
+
+    // Capture traffic after the shift: positions may come from shifted-in warp corners, data is 0
+    note("strip and frame in capture after the shift");
+    define_strip(1, 5, 1, 0, 1 << 14, 0, 16, 1, 63);
+    send_setup(1);
+    send_strip(1);
+    send_rows(1, 0, strip_last_row(1));
+    wait_cycles(64);
+    expect_zero_beats = 1'b1;
+    expect_frame(1, 0);
+    strobe(1);
+    wait_frames_done(100);
+    expect_zero_beats = 1'b0;
+
+    // Leave test mode through rst_n and run a frame
+    note("functional mode again after rst_n");
+    test_mode = 1'b0;
+    wait_cycles(2);
+    pulse_rst(4);
+    next_cycle();
+    load_strip(1);
+    expect_frame(1, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence
 
@@ -1586,6 +1779,7 @@ module fb_tb;
       ;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.0;
+    period_at_speed = clk_period;
     tck_phase = 1.0 + (rand32() % 380) / 10.0;
 
     // Generate clk and tck
@@ -1630,6 +1824,7 @@ module fb_tb;
       "errors":       test_errors();
       "resets":       test_resets();
       "bist_traffic": test_bist_traffic();
+      "scan":         test_scan();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
