@@ -115,3 +115,9 @@ check-floorplan-faults: $(TOP_WORK)/placed.def
 	@$(call expect-fault,CHECK_LEVEL=aurochs_fb CHECK_DEF=$(TOP_WORK)/placed.def \
 	  CHECK_CONFIG=$(FAULTS)/top_above_topmetal1.mk CHECK_LEFS="$(TOP_MACRO_LEFS)" $(FLOORPLAN_CHECK),top_above_topmetal1,layers)
 	@echo "Every fault was caught"
+
+# Picture of the routed top
+$(TOP_WORK)/final.png: $(TOP_WORK)/final.def flow/common/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) LEF_FILES="$(TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/common/picture.tcl > $(TOP_WORK)/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/final_picture.log; exit 1; }

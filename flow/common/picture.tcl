@@ -25,7 +25,8 @@ set dbu [$block getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 file delete -force $::env(IMAGE_FILE)
-save_image -area $area -width 1600 $::env(IMAGE_FILE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -area $area -width $width $::env(IMAGE_FILE)
 if {![file exists $::env(IMAGE_FILE)]} {
   error "No picture written to $::env(IMAGE_FILE)"
 }

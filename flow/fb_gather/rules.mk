@@ -73,7 +73,7 @@ $(FB_FLOW)/place_timing_slow.rpt: $(FB_RESULTS)/3_place.odb flow/common/report_p
 	grep "Setup WNS" $(FB_FLOW)/place_timing.log
 
 $(FB_FLOW)/fb_gather_placed.png: $(FB_FLOW)/fb_gather_placed.def flow/common/picture.tcl
-	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1000 \
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_512).lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/common/picture.tcl > $(FB_FLOW)/picture.log 2>&1 \
 	  || { tail -20 $(FB_FLOW)/picture.log; exit 1; }
@@ -154,3 +154,10 @@ $(FB_ECO_RESULTS)/6_final.gds: $(FB_ECO_RESULTS)/6_final.odb
 	$(FB_ORFS) FLOW_VARIANT=eco do-gds
 
 $(FB_ECO_RESULTS)/6_final.sdc $(FB_ECO_RESULTS)/6_final.def $(FB_ECO_RESULTS)/6_final.v: $(FB_ECO_RESULTS)/6_final.odb
+
+# Picture of the routed partition
+$(FB_FLOW)/final.png: $(FB_FLOW)/final.def flow/common/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1000 \
+	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_512).lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/common/picture.tcl > $(FB_FLOW)/final_picture.log 2>&1 \
+	  || { tail -20 $(FB_FLOW)/final_picture.log; exit 1; }
