@@ -26,6 +26,23 @@ puts "Wrote $::env(LIB_OUT)"
 # Every signal layer up to the block's top layer is obstructed whole. The pin layer stays open along the pin edge, and
 # TopMetal1 stays open between the supply straps, which are the block's pins,
 # so that the top can route over the block there.
+# Return the x extents of the pin shapes on a layer within a depth of the south edge
+proc pin_intervals {layer_name depth} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set intervals {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer_name && [$box yMin] < $depth * $dbu} {
+          lappend intervals [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 $intervals]
+}
+
 proc write_block_lef {lef_file} {
   set raw $lef_file.raw
   write_abstract_lef -bloat_factor 1 $raw
@@ -41,6 +58,22 @@ proc write_block_lef {lef_file} {
   foreach layer $::env(ABSTRACT_CLOSED_LAYERS) {
     if {$layer eq $::env(ABSTRACT_PIN_LAYER)} {
       lappend closed [format "    LAYER %s ;\n      RECT 0 %.3f %.3f %.3f ;" $layer $pin_depth $width $height]
+      # Close the pin strip between the pins as well
+      # Left open, the strip let the top's wires run beside the pins over
+      # the block's own Metal4, which sign-off's DRC and LVS found as a
+      # spacing fault and two touches at the partition's edge.
+      set edge [pin_intervals $layer $pin_depth]
+      set x 0.0
+      foreach interval $edge {
+        lassign $interval x0 x1
+        if {$x0 > $x} {
+          lappend closed [format "      RECT %.3f 0 %.3f %.3f ;" $x $x0 $pin_depth]
+        }
+        set x [expr {max($x, $x1)}]
+      }
+      if {$x < $width} {
+        lappend closed [format "      RECT %.3f 0 %.3f %.3f ;" $x $width $pin_depth]
+      }
     } else {
       lappend closed [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;" $layer $width $height]
     }
