@@ -59,10 +59,20 @@ the 20 fF load of its own constraints, and drives 0.11 pF of the top's wire.
 The misses stand in ``signoff/pending`` (``flat_timing_setup``). In shift, at
 20 ns, the same paths have 5.2 ns of slack.
 
+Run 3: partition pin strip closed
+---------------------------------
+
+After the partition's Metal4 pin strip was closed between its pins (commit
+``9257a79``) the top was placed and routed again. Flat timing then gave
+-0.921 ns in func and bist (15 endpoints) and -0.826 ns in capture (13) at the
+slow corner, again only ``scan_out`` ports fed from ``u_gather3``; hold passed
+at +0.054 ns (fast) and shift at +5.079 ns. The SRAM clock lead at the top
+became 1.44 ns. These are the figures in ``signoff/pending``.
+
 Clock arrival across levels
 ---------------------------
 
-At the slow corner (``build/flat_timing/clock_slow.txt``):
+At the slow corner in run 2 (``build/flat_timing/clock_slow.txt``):
 
 =============================== ====== ======= ======= ======= =======
 group                           pins   min     mean    max     skew
