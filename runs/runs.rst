@@ -2,7 +2,8 @@ Runs
 ====
 
 One line for each run that decided something. Slack is at the slow corner,
-with ideal clocks and estimated wires until the clock tree is built. Overflow
+with ideal clocks and estimated wires until the clock tree is built, and from
+the sign-off command once a level is routed; hold is at the fast corner. Overflow
 is the global router's count of overflowing tracks. Area is the placed design
 area with the macros and, at the top, the partitions, as the placer reports it.
 
@@ -15,4 +16,16 @@ top, 32 lanes, first         placement     -0.661    -5.922    -0.423    not run
 top, trees and wide wires    placement     +0.144    0.000     -0.407    not run   not run --            top-placement.rst
 partition, 1.70 x 0.92 mm    global route  +0.276    0.000     -0.693    7         not run --            partition-global-route.rst
 top, 3.43 x 2.22 mm die      placement     +0.110    0.000     -0.442    not run   not run --            top-placement.rst
+partition, route run 1       global route  --        --        --        4,241     not run --            partition-route.rst
+partition, route run 2       detail route  --        --        --        647       26,016  --            partition-route.rst
+partition, route run 3       sign-off      +0.186    0.000     +0.054    2         0       --            partition-route.rst
+top, warp row in the middle  global route  --        --        --        17,364    not run --            top-route.rst
+top, channels blocked        global route  --        --        --        21,012    not run --            top-route.rst
+top, warp pairs at the ends  detail route  --        --        --        1,721     190,130 --            top-route.rst
+top, no layer rule           detail route  --        --        --        2,913     140-535 --            top-route.rst
+top, TopMetal1 on 3.28 um    timing only   +0.077    0.000     +0.070    2,220     0       --            top-route.rst
+flat, first routed pair      flat timing   -2.127    -9.943    +0.089    --        --      --            flat-timing.rst
+partition, pin buffers, ECO  sign-off      +0.141    0.000     +0.107    2         0       1,067,337     signoff-runs.rst
+top, first whole run         sign-off      +0.095    0.000     +0.046    2,220     1       --            signoff-runs.rst
+flat, after ECO              flat timing   -0.921    -4.453    +0.054    --        --      --            flat-timing.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

@@ -78,7 +78,7 @@ step placed_aurochs_fb make check-placed-aurochs_fb
 step floorplan_fb_gather make check-floorplan-fb_gather
 step floorplan_aurochs_fb make check-floorplan-aurochs_fb
 step floorplan_faults make check-floorplan-faults
-step slack_fb_gather scripts/check_placed_slack.sh fb_gather build/fb_gather/place_timing.log
+step placed_slack_fb_gather scripts/check_placed_slack.sh fb_gather build/fb_gather/place_timing.log
 step route_drc_fb_gather scripts/check_route.sh fb_gather \
   build/fb_gather/logs/ihp-sg13g2/fb_gather/base/5_2_route.log build/fb_gather/reports/ihp-sg13g2/fb_gather/base/5_route_drc.rpt
 step route_drc_aurochs_fb scripts/check_route.sh aurochs_fb \
