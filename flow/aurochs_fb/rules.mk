@@ -44,8 +44,8 @@ $(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS) flow/common/eco.tcl 
 	$(call eco-run,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LIBS_slow),$(TOP_ECO_LIBS_fast))
 	mkdir -p $(TOP_WORK)/logs/$(PLATFORM)/aurochs_fb/eco $(TOP_WORK)/objects/$(PLATFORM)/aurochs_fb/eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cmp -s $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds || cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cmp -s $(TOP_ECO_RESULTS)/6_final.v $(TOP_WORK)/final.v || cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_WORK)/final.v
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
 	@echo "Routed layout in $@ and $(TOP_WORK)/final.gds"
 

@@ -141,9 +141,9 @@ route-fb_gather: fb_gather-inputs
 	@echo "Routing fb_gather in $(FB_FLOW)"
 	$(FB_ORFS) finish
 	$(MAKE) --no-print-directory $(FB_ECO_RESULTS)/6_final.gds
-	cp $(FB_ECO_RESULTS)/6_final.def $(FB_FLOW)/final.def
-	cp $(FB_ECO_RESULTS)/6_final.gds $(FB_FLOW)/final.gds
-	cp $(FB_ECO_RESULTS)/6_final.v $(FB_FLOW)/final.v
+	cmp -s $(FB_ECO_RESULTS)/6_final.def $(FB_FLOW)/final.def || cp $(FB_ECO_RESULTS)/6_final.def $(FB_FLOW)/final.def
+	cmp -s $(FB_ECO_RESULTS)/6_final.gds $(FB_FLOW)/final.gds || cp $(FB_ECO_RESULTS)/6_final.gds $(FB_FLOW)/final.gds
+	cmp -s $(FB_ECO_RESULTS)/6_final.v $(FB_FLOW)/final.v || cp $(FB_ECO_RESULTS)/6_final.v $(FB_FLOW)/final.v
 	@echo "Routed layout in $(FB_FLOW)/final.def and final.gds"
 
 $(FB_ECO_RESULTS)/6_final.odb: $(FB_RESULTS)/6_final.odb flow/common/eco.tcl flow/eco.mk
