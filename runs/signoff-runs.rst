@@ -1,0 +1,81 @@
+Sign-off runs
+=============
+
+Each level was signed off whole with ``signoff run signoff/<level>.toml -j N
+--record``, the partition first, since the top's run reads the partition's
+report for its ``levels`` and black-box checks. The figures of the last run of
+each level are in ``runs/signoff.csv``.
+
+Partition
+---------
+
+The first whole run, on the first routed layout, stopped its netlist checks on
+a tie cell and its net that shared one name (run record *Partition clock tree
+and route*). The second, after the tie nets were renamed and the SRAM clock
+loop was changed, failed setup at two endpoints::
+
+    fail setup/func/slow_1p08V_125C: -0.16737 ns (at least 0), part_q[1]$_DFF_PN0_/Q to addr_q[3][6]$_DFFE_PN0P_/D
+
+The path ran through one ``sg13g2_inv_1`` that drove 0.16 pF with a 1.0 ns
+slew to bank 3's address register. The timing ECO stage (``flow/common/eco.tcl``)
+now repairs each routed level on extracted wires, and the port buffers stand
+at their pins (run record *Flat timing*). The third run, on the layouts of
+commit ``612b6a2``, passed in 21 minutes on 6 jobs::
+
+    PASS  slack        72 of 72 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS fb_gather: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+======================== ==========
+figure                   value
+======================== ==========
+setup slack, slow        +0.141 ns
+hold slack, fast         +0.107 ns
+clock latency, slow      1.571 ns
+clock skew               0.096 ns
+placed cells             28,738
+cell area                466,927 um2
+utilization (sign-off)   69.1%
+wire length              1.88 m
+power                    39.1 mW
+static IR drop           0.11%
+router violations        0
+DRC violations           0
+lines, branches covered  100%, 98.8%
+mutants caught           93%, control 80%
+======================== ==========
+
+The gate-level runs from random starts had first failed on the SRAM model's
+check of the BIST enable: from a random start, the enable registers, which
+have no reset, settle during reset while the memory enables still hold their
+start values. The check now arms at the first edge with no access. The fault
+runs had failed because the netlist reader names the flattened macro
+instances ``u_u_bank0`` and so on; the model's fault entries now also match
+such a name.
+
+Top
+---
+
+The first whole run (57 minutes on 8 jobs, layouts of commit ``612b6a2``)
+failed three checks::
+
+    FAIL  crossings    3 of 6 items passed
+        fail unlisted/func: 146 crossings with no [[crossing]] entry
+    FAIL  lvs          10 of 11 items passed
+        fail macro/fb_gather: 2 faults at the macro's edge: a wire touches its inner Metal4 at (1137.12, 353.22), ...
+    FAIL  drc          3 of 4 items passed
+        fail rule/M4.b: 1 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' at (1040.16, 353.03) in aurochs_fb
+    SIGNOFF FAIL aurochs_fb (not signed off): 27 passed; failed: crossings, drc, lvs
+
+It passed slack (setup +0.095 ns, hold +0.046 ns), ir, routing, antenna,
+gatesim, mutants and coverage. The crossings had no entries in the top's
+configuration; the four synchronizers, the reset synchronizer, the qualified
+status registers and ``trst_n`` are now listed, and the crossing check passes
+on its own (``--only crossings``). The DRC and LVS faults lay 1.5 to 1.7 um
+inside the south partitions' edge: the partition's abstract left a 2 um strip
+of Metal4 open along the whole pin edge, and the top routed beside the pins
+over the partition's own Metal4. The strip is now closed between the pins,
+and the top was routed again (commit ``9257a79``).
