@@ -2,7 +2,7 @@
 # Continuous integration run
 # Runs the model's self-tests, the bench, mutants and coverage at both levels,
 # the flow at full size through detailed routing at both levels, the early
-# sign-off of each placed level, the floorplan and scan check with its fault
+# sign-off of each placed level, the floorplan, scan and target checks with their fault
 # cases, the router's violations and the routed slack against the pending list,
 # the equivalence of each routed netlist, the four-state reset check, the scan
 # shift through every chain and the memory BIST on the routed netlists.
@@ -78,6 +78,7 @@ step placed_aurochs_fb make check-placed-aurochs_fb
 step floorplan_fb_gather make check-floorplan-fb_gather
 step floorplan_aurochs_fb make check-floorplan-aurochs_fb
 step floorplan_faults make check-floorplan-faults
+step target_faults make targets-faults
 step placed_slack_fb_gather scripts/check_placed_slack.sh fb_gather build/fb_gather/place_timing.log
 step route_drc_fb_gather scripts/check_route.sh fb_gather \
   build/fb_gather/logs/ihp-sg13g2/fb_gather/base/5_2_route.log build/fb_gather/reports/ihp-sg13g2/fb_gather/base/5_route_drc.rpt

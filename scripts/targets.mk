@@ -110,7 +110,7 @@ endef
 # The target scripts on deliberate faults
 # The grid faults are edits of a partition test layout with its supply grid,
 # the others edits of the routed layouts and their constraints.
-targets-faults:
+targets-faults: $(TARGETS_SPEF_fb_gather) $(TARGETS_SPEF_aurochs_fb)
 	rm -rf $(TARGETS_FAULTS) && mkdir -p $(TARGETS_FAULTS)
 	sed -f tests/faults/metal4_straps.sed tests/faults/powered_partition.def > $(TARGETS_FAULTS)/metal4_straps.def
 	sed -f tests/faults/topmetal2_straps.sed tests/faults/powered_partition.def > $(TARGETS_FAULTS)/topmetal2_straps.def
