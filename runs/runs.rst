@@ -27,5 +27,6 @@ top, TopMetal1 on 3.28 um    timing only   +0.077    0.000     +0.070    2,220  
 flat, first routed pair      flat timing   -2.127    -9.943    +0.089    --        --      --            flat-timing.rst
 partition, pin buffers, ECO  sign-off      +0.141    0.000     +0.107    2         0       1,067,337     signoff-runs.rst
 top, first whole run         sign-off      +0.095    0.000     +0.046    2,220     1       --            signoff-runs.rst
-flat, after ECO              flat timing   -0.921    -4.453    +0.054    --        --      --            flat-timing.rst
+flat, pin strip closed       flat timing   -0.921    -4.453    +0.054    --        --      --            flat-timing.rst
+top, pin strip closed        sign-off      +0.266    0.000     +0.059    2,220     0       --            signoff-runs.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

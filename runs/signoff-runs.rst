@@ -3,8 +3,9 @@ Sign-off runs
 
 Each level was signed off whole with ``signoff run signoff/<level>.toml -j N
 --record``, the partition first, since the top's run reads the partition's
-report for its ``levels`` and black-box checks. The figures of the last run of
-each level are in ``runs/signoff.csv``.
+report for its ``levels`` and black-box checks. ``runs/signoff.csv`` holds the
+figures of the last run of each level, as ``--record`` writes them; later runs
+are held within 2% of them.
 
 Partition
 ---------
@@ -79,3 +80,43 @@ inside the south partitions' edge: the partition's abstract left a 2 um strip
 of Metal4 open along the whole pin edge, and the top routed beside the pins
 over the partition's own Metal4. The strip is now closed between the pins,
 and the top was routed again (commit ``9257a79``).
+
+The second whole run (65 minutes on 8 jobs, with a CI run beside it for part
+of the time) passed::
+
+    PASS  crossings    10 of 10 items passed
+    PASS  slack        90 of 90 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 3899 s
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS aurochs_fb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+======================== ===================
+figure                   value
+======================== ===================
+setup slack, slow        +0.266 ns
+hold slack, fast         +0.059 ns
+clock latency, slow      2.150 ns
+clock skew               0.143 ns
+placed cells             28,363
+cell area                477,080 um2
+wire length              3.29 m
+power                    177.8 mW
+static IR drop           0.12%
+router violations        0
+DRC violations           0
+lines, branches covered  100%, 99.4%
+mutants caught           90%, control 90%
+frame cycles, 64 lanes   1,540.5
+======================== ===================
+
+The sign-off command therefore passes at both levels. The design is not yet
+signed off, because the project's own target scripts still list misses
+(``signoff/pending``): flat timing's ``scan_out`` paths, utilization on the
+outline before freeze, the warp banks' Metal5 straps, the SRAM clock lead
+after extraction and the global router's overflow against its derated
+capacity. The top's sign-off times the partitions by their timing models;
+only flat timing sees the scan_out misses.
