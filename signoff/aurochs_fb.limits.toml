@@ -74,3 +74,11 @@ max = 10
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Outline fixed at RTL freeze: 63% utilization of the synthesized cells and
+# macros in each partition and 62% in the top's share give a die of
+# 3.238 x 2.159 mm (6.991 mm2); the bounds allow half a percent for the grid
+[[goal]]
+figure = "die_area_um2"
+min = 6956000
+max = 7026000

@@ -23,3 +23,11 @@ name = "clk"
 modes = ["func", "bist", "capture"]
 period_ns = 8.0
 uncertainty_ns = [0.05, 0.24]
+
+# Outline fixed at RTL freeze: 63% utilization of the synthesized cells and
+# macros give 1.609 x 0.938 mm (1.509 mm2); the bounds allow half a percent
+# for the grid
+[[goal]]
+figure = "die_area_um2"
+min = 1502000
+max = 1517000
