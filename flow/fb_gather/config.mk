@@ -24,12 +24,11 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Outline
-# The outline holds the logic column at 63% utilization, the figure planned
-# for RTL freeze, and leaves 117 um of rows under the macro stack as the
-# channel from the pins there to the logic column. Rows start one row above
-# the south edge, which carries every pin.
-export FB_WIDTH ?= 1700
-export FB_HEIGHT ?= 920
+# The outline is the one derived at RTL freeze, on whole sites and rows:
+# 3,353 sites of 0.48 um by 248 rows of 3.78 um. Rows start one row above the
+# south edge, which carries every pin.
+export FB_WIDTH ?= 1609.44
+export FB_HEIGHT ?= 937.44
 export DIE_AREA = 0 0 $(FB_WIDTH) $(FB_HEIGHT)
 export CORE_AREA = 2.4 3.78 $(shell awk "BEGIN { print $(FB_WIDTH) - 2.4, $(FB_HEIGHT) - 3.78 }")
 
