@@ -26,40 +26,82 @@ proc microns {value} {
 }
 
 # Read the level's rules
-# Utilization targets, macro orientations and grid layers come from the
-# specification's floorplan, the top routing layer from the level's locked
-# limits.
+# Macro orientations, grid layers, the channel limit and the die's aspect come
+# from the specification's floorplan, the top routing layer and the frozen
+# outline's bounds from the level's locked limits.
 set rail_layer Metal1
 switch $level {
   aurochs_fb {
-    set utilization_target 62
     set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist fb_gather}
     set macro_count 8
     set grid_layers {TopMetal1 TopMetal2}
     set supply_pin_layers {TopMetal1 TopMetal2}
+    set aspect_range {1.45 1.55}
+    set channel_limit 30
   }
   fb_gather {
-    set utilization_target 63
     set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
     set macro_count 4
     set grid_layers {Metal5 TopMetal1}
     set supply_pin_layers {TopMetal1}
+    set aspect_range {}
   }
   default {
     error "CHECK_LEVEL must be aurochs_fb or fb_gather, not $level"
   }
 }
-set limits_file [file join [file dirname [info script]] .. signoff $level.limits.toml]
+
+# Read the locked limits
+# Each [[goal]] table is kept as a dict of its keys, quotes taken off.
+if {[info exists ::env(CHECK_LIMITS)]} {
+  set limits_file $::env(CHECK_LIMITS)
+} else {
+  set limits_file [file join [file dirname [info script]] .. signoff $level.limits.toml]
+}
 set routing_limit ""
+set goals {}
+set table ""
 set limits [open $limits_file]
 foreach line [split [read $limits] \n] {
-  if {[regexp {^\s*top_layer\s*=\s*"([^"]+)"} $line -> layer_name]} {
-    set routing_limit $layer_name
+  if {[regexp {^\s*\[\[?\s*([A-Za-z_.]+)\s*\]} $line -> table]} {
+    if {$table eq "goal"} {
+      lappend goals [dict create]
+    }
+    continue
+  }
+  if {![regexp {^\s*([A-Za-z_0-9]+)\s*=\s*("[^"]*"|[^#]*?)\s*(#.*)?$} $line -> key value]} {
+    continue
+  }
+  set value [string trim $value \"]
+  if {$table eq "routing" && $key eq "top_layer"} {
+    set routing_limit $value
+  } elseif {$table eq "goal"} {
+    lset goals end [dict replace [lindex $goals end] $key $value]
   }
 }
 close $limits
 if {$routing_limit eq ""} {
   error "$limits_file gives no top_layer"
+}
+
+# Find the bounds of the die area goal
+set area_bounds {}
+set bounds_fault ""
+foreach goal $goals {
+  if {[dict exists $goal figure] && [dict get $goal figure] eq "die_area_um2"} {
+    foreach bound {min max} {
+      set value [expr {[dict exists $goal $bound] ? [string map {_ ""} [dict get $goal $bound]] : ""}]
+      if {![string is double -strict $value]} {
+        set bounds_fault "the die_area_um2 goal of $limits_file has no numeric $bound"
+      }
+      lappend area_bounds $value
+    }
+  }
+}
+if {[llength $area_bounds] == 0} {
+  set bounds_fault "$limits_file has no die_area_um2 goal"
+} elseif {[llength $area_bounds] != 2} {
+  set bounds_fault "$limits_file has more than one die_area_um2 goal"
 }
 
 # Read the flow settings
@@ -81,9 +123,6 @@ proc setting {name {fallback ""}} {
     return [dict get $settings $name]
   }
   return $fallback
-}
-if {[setting UTILIZATION_TARGET] ne ""} {
-  set utilization_target [setting UTILIZATION_TARGET]
 }
 puts "Checking $level in $def_file against $config_file"
 
@@ -209,15 +248,12 @@ if {!$need_grid} {
   }
 }
 
-# Measure utilization: cell area over the rows left after cutting
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
-}
-set cell_area 0.0
+# Sort the instances into macros and cells
+# Fill, well taps and end caps are no cells here, as in the synthesized area
+# that the outline was derived from.
 set macros {}
 set cells {}
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -227,18 +263,63 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-if {$row_area <= 0} {
-  report FAIL utilization "no rows"
+
+# Check the outline against the frozen one
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set text [format "%.2f x %.2f um, %.0f um2" $die_width $die_height $die_area]
+if {$bounds_fault ne ""} {
+  report FAIL outline "$text, no bounds to hold it to: $bounds_fault"
 } else {
-  set utilization [expr {100.0 * $cell_area / $row_area}]
-  set text [format "%.1f%% of %.0f um2 of rows, target %d%% at RTL freeze" $utilization $row_area $utilization_target]
-  if {abs($utilization - $utilization_target) <= 2.0} {
-    report PASS utilization $text
+  lassign $area_bounds area_min area_max
+  set text [format "%s, frozen outline %.0f to %.0f um2" $text $area_min $area_max]
+  if {$die_area >= $area_min && $die_area <= $area_max} {
+    report PASS outline $text
   } elseif {$freeze} {
-    report FAIL utilization "$text, more than 2 points off"
+    report FAIL outline "$text, off the frozen outline"
   } else {
-    report NOTE utilization "$text, more than 2 points off (fails only at freeze)"
+    report NOTE outline "$text, off the frozen outline (fails only at freeze)"
   }
+}
+
+# Check the die's aspect
+if {[llength $aspect_range] == 2} {
+  lassign $aspect_range aspect_min aspect_max
+  set aspect [expr {$die_height > 0 ? $die_width / $die_height : 0}]
+  set text [format "%.3f:1, frozen range %.2f to %.2f" $aspect $aspect_min $aspect_max]
+  if {$aspect >= $aspect_min && $aspect <= $aspect_max} {
+    report PASS aspect $text
+  } elseif {$freeze} {
+    report FAIL aspect "$text, off the frozen outline"
+  } else {
+    report NOTE aspect "$text, off the frozen outline (fails only at freeze)"
+  }
+}
+
+# Report utilization as the plan counts it
+# At the top the partitions are no macros of its own, so their outlines are
+# taken off the die.
+set macro_area 0.0
+set partition_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+  if {[[$inst getMaster] getName] eq "fb_gather"} {
+    set partition_area [expr {$partition_area + $area}]
+  } else {
+    set macro_area [expr {$macro_area + $area}]
+  }
+}
+set share [expr {$die_area - $partition_area}]
+if {$share <= 0} {
+  report FAIL utilization [format "the partitions take %.0f um2 of a die of %.0f um2" $partition_area $die_area]
+} elseif {$level eq "aurochs_fb"} {
+  report NOTE utilization [format "%.1f%% of the top's share: %.0f um2 of cells and %.0f um2 of warp macros in %.0f um2, the die less %.0f um2 of partition outlines" \
+    [expr {100.0 * ($cell_area + $macro_area) / $share}] $cell_area $macro_area $share $partition_area]
+} else {
+  report NOTE utilization [format "%.1f%% of the outline: %.0f um2 of cells and %.0f um2 of macros in %.0f um2" \
+    [expr {100.0 * ($cell_area + $macro_area) / $share}] $cell_area $macro_area $share]
 }
 
 # Check macro count and orientation
@@ -416,7 +497,7 @@ if {[llength $wrong] > 0} {
 
 # Check the channels and the slices over their frame pins
 if {$level eq "aurochs_fb"} {
-  set limit [setting TOP_CHANNEL_LIMIT 30]
+  set limit $channel_limit
   set boxes {}
   foreach partition {u_gather0 u_gather1 u_gather2 u_gather3} {
     set inst [$block findInst $partition]

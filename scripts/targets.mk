@@ -27,8 +27,8 @@ TARGETS_LIBS_aurochs_fb = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib $(TARGETS_ABSTRACT)/fb_gather_slow.lib
 
 # Checks that each level's floorplan run reports
-TARGETS_CHECKS_fb_gather = layers grid utilization orientation keep-out pins scan chain-ends
-TARGETS_CHECKS_aurochs_fb = layers grid utilization orientation keep-out pins channels slices scan chain-ends
+TARGETS_CHECKS_fb_gather = layers grid outline orientation keep-out pins scan chain-ends
+TARGETS_CHECKS_aurochs_fb = layers grid outline aspect orientation keep-out pins channels slices scan chain-ends
 
 # Floorplan, grid and scan of one level: $(1) level, $(2) DEF, $(3) log, $(4) settings
 define targets-floorplan
@@ -80,6 +80,12 @@ targets: $(TARGETS_SPEF_fb_gather) $(TARGETS_SPEF_aurochs_fb)
 	  $(call targets-collect,$(level),$(TARGETS_WORK)/sram_slack_$(level).log,sram-slack);\
 	  $(call targets-collect,$(level),$(TARGETS_WORK)/floorplan_$(level).log,$(TARGETS_CHECKS_$(level)));)
 	@$(call targets-collect,block,$(TARGETS_WORK)/chain_spread.log,chain-spread)
+	@for level in $(TARGET_LEVELS); do \
+	  grep -E "^NOTE +utilization " $(TARGETS_WORK)/floorplan_$$level.log | sed "s/^NOTE */$$(printf '%-11s' $$level) /" \
+	    || printf '%-11s utilization  no figure, see %s\n' $$level $(TARGETS_WORK)/floorplan_$$level.log; \
+	done > $(TARGETS_WORK)/figures.txt
+	@echo "Figures in $(TARGETS_WORK)/figures.txt"
+	@cat $(TARGETS_WORK)/figures.txt
 	@echo "Targets in $(TARGETS_WORK)/targets.txt"
 	@cat $(TARGETS_WORK)/targets.txt
 	@total=$$(wc -l < $(TARGETS_WORK)/targets.txt); \
@@ -108,8 +114,10 @@ fi
 endef
 
 # The target scripts on deliberate faults
-# The grid faults are edits of a partition test layout with its supply grid,
-# the others edits of the routed layouts and their constraints.
+# The grid and partition outline faults are edits of the partition test
+# layouts and limits, the others edits of the routed layouts and their
+# constraints. The top's outline faults change only its die, so a partition
+# may stand past the die's edge there, which none of these checks reads.
 targets-faults: $(TARGETS_SPEF_fb_gather) $(TARGETS_SPEF_aurochs_fb)
 	rm -rf $(TARGETS_FAULTS) && mkdir -p $(TARGETS_FAULTS)
 	sed -f tests/faults/metal4_straps.sed tests/faults/powered_partition.def > $(TARGETS_FAULTS)/metal4_straps.def
@@ -121,6 +129,37 @@ targets-faults: $(TARGETS_SPEF_fb_gather) $(TARGETS_SPEF_aurochs_fb)
 	    $(call targets-floorplan,fb_gather,$(TARGETS_FAULTS)/$$fault.def,$(TARGETS_FAULTS)/$${fault}_bad.log,\
 	      CHECK_CONFIG=tests/faults/partition.mk CHECK_GRID=1),\
 	    grid); \
+	done
+	@echo "Outline of the partition test layout"
+	sed -f tests/faults/frozen_partition.sed tests/faults/partition.def > $(TARGETS_FAULTS)/frozen_partition.def
+	sed -f tests/faults/short_partition.sed tests/faults/partition.def > $(TARGETS_FAULTS)/short_partition.def
+	sed -f tests/faults/wide_partition.sed tests/faults/partition.def > $(TARGETS_FAULTS)/wide_partition.def
+	sed -f tests/faults/no_outline_bound.sed signoff/fb_gather.limits.toml > $(TARGETS_FAULTS)/no_outline_bound.toml
+	@for fault in short_partition:short_partition:signoff/fb_gather.limits.toml \
+	    wide_partition:wide_partition:signoff/fb_gather.limits.toml \
+	    no_outline_bound:frozen_partition:$(TARGETS_FAULTS)/no_outline_bound.toml; do \
+	  IFS=: read fault layout limits <<< "$$fault"; \
+	  $(call expect-target-fault,$${fault},\
+	    $(call targets-floorplan,fb_gather,$(TARGETS_FAULTS)/frozen_partition.def,$(TARGETS_FAULTS)/$${fault}_good.log,\
+	      CHECK_CONFIG=tests/faults/partition.mk CHECK_FREEZE=1),\
+	    $(call targets-floorplan,fb_gather,$(TARGETS_FAULTS)/$$layout.def,$(TARGETS_FAULTS)/$${fault}_bad.log,\
+	      CHECK_CONFIG=tests/faults/partition.mk CHECK_FREEZE=1 CHECK_LIMITS=$$limits),\
+	    outline); \
+	done
+	@echo "Outline, aspect and channels of the routed top on a frozen die"
+	sed -f tests/faults/frozen_die.sed $(TARGETS_DEF_aurochs_fb) > $(TARGETS_FAULTS)/frozen_die.def
+	for fault in small_die large_die wide_die tall_die; do \
+	  sed -f tests/faults/$$fault.sed $(TARGETS_DEF_aurochs_fb) > $(TARGETS_FAULTS)/$$fault.def; \
+	done
+	python3 tests/faults/wide_channel.py $(TARGETS_FAULTS)/frozen_die.def $(TARGETS_FAULTS)/wide_channel.def
+	-$(call targets-floorplan,aurochs_fb,$(TARGETS_FAULTS)/frozen_die.def,$(TARGETS_FAULTS)/frozen_die.log,CHECK_FREEZE=1)
+	@for fault in small_die:outline large_die:outline wide_die:aspect tall_die:aspect wide_channel:channels; do \
+	  IFS=: read fault check <<< "$$fault"; \
+	  $(call expect-target-fault,$${fault},\
+	    cp $(TARGETS_FAULTS)/frozen_die.log $(TARGETS_FAULTS)/$${fault}_good.log,\
+	    $(call targets-floorplan,aurochs_fb,$(TARGETS_FAULTS)/$$fault.def,$(TARGETS_FAULTS)/$${fault}_bad.log,\
+	      CHECK_FREEZE=1),\
+	    $$check); \
 	done
 	@$(call expect-target-fault,slow_sram_read,\
 	  $(call targets-sram,fb_gather,constraints/fb_gather/func.sdc,$(TARGETS_FAULTS)/slow_sram_read_good.log,\

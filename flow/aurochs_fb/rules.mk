@@ -65,7 +65,7 @@ $(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def flow/common/picture.tcl
 	@echo "Picture in $@"
 
 # Floorplan and scan check of a placed level
-# FLOORPLAN_FREEZE=1 also fails a utilization off its target.
+# FLOORPLAN_FREEZE=1 also fails an outline off the frozen one.
 CHECK_WORK = $(BUILD)/check
 FLOORPLAN_FREEZE ?= 0
 FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FREEZE=$(FLOORPLAN_FREEZE) openroad -no_splash -exit scripts/check_floorplan.tcl
