@@ -1,0 +1,700 @@
+Aurochs-FB integration
+======================
+
+Aurochs-FB is delivered to the imaging-head controller as one hard block,
+``aurochs_fb``. It holds four instances of one hardened partition,
+``fb_gather``, and the top's own logic, which includes ingest, the sequencer,
+the warp engine, the frame FIFO, a March C- memory BIST controller and an
+IEEE 1149.1 test port. It runs on one functional clock, ``clk``, at 125 MHz
+(50 MHz in scan shift), and is built in IHP SG13G2. You connect it to the
+formatter's ingest stream and frame bus, to the stage's step strobe, to
+``clk`` and ``rst_n``, and to the tester through the test port and 40 scan
+chains.
+
+These notes give what you need to place, power, clock and test the block in
+the controller. The behaviour at the ports is defined in *Aurochs-FB
+interface*, and the reasons behind the floorplan and clocking in *Aurochs-FB
+plan*. Every figure below names the run or the committed file that gave it. No
+layout, sign-off or timing run was made for these notes.
+
+Note that every run record so far was made on the outline used before RTL
+freeze, a die of 3.43 x 2.22 mm with partitions of 1.70 x 0.92 mm. The
+outline derived at RTL freeze replaces it, and the partition's flow settings
+already carry it. Figures that will change with it are marked as pending and
+are filled from the runs on the frozen outline.
+
+Outline and floorplan
+---------------------
+
+The four partitions stand in two columns of two. The top's logic and its four
+warp-grid SRAMs fill a strip along the south edge, below the partitions. The
+channels between the partitions are plain and are kept free of cells except
+for the partitions' antenna diodes.
+
+::
+
+    north
+    +------------------+--+------------------+
+    | u_gather1   MY   |  | u_gather2   R0   |
+    +------------------+--+------------------+
+    | u_gather0   R0   |  | u_gather3   MY   |
+    +------------------+--+------------------+
+    | top strip: warp SRAMs, TAP, BIST,      |
+    | warp engine, ingest and frame FIFO     |
+    +----------------------------------------+
+    south: formatter pins           west: test and scan pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - value
+     - source
+   * - die, width x height
+     - FIGURE-PENDING(die outline of the final top layout, um)
+     - 3.238 x 2.159 mm derived at RTL freeze (plan, section RTL freeze)
+   * - partition, width x height
+     - 1,609.44 x 937.44 um, 3,353 sites by 248 rows
+     - the partition's flow settings, from the 1.609 x 0.938 mm derived at
+       RTL freeze (plan, section RTL freeze)
+   * - core inset from the die edge
+     - 4.8 um west and east, 3.78 um south and north
+     - the top's flow settings
+   * - channels between rows and columns
+     - 20 um, at most 30 um
+     - the top's flow settings, plan section Top strip
+   * - south strip and warp SRAM places
+     - FIGURE-PENDING(strip height and warp SRAM places after the re-plan)
+     - the top's macro placement script
+
+The partitions are mirrored so that each one's logic column, and with it its
+64-bit frame slice, lies above its own share of ``frame_data`` on the south
+edge:
+
+=============== ============ =========== ============== ================ ===========
+instance        place        orientation logic column   ``frame_data``   ``part_id``
+=============== ============ =========== ============== ================ ===========
+``u_gather0``   south-west   R0          west           63:0             0
+``u_gather1``   north-west   MY          east           127:64           1
+``u_gather2``   north-east   R0          west           191:128          2
+``u_gather3``   south-east   MY          east           255:192          3
+=============== ============ =========== ============== ================ ===========
+
+Pins
+----
+
+The block has 414 signal pins on two edges, as the top's pin script places
+them. The 327 formatter pins are on the south edge and the 87 test and scan
+pins on the west edge, at its south end beside the strip. The exact pin shapes
+and positions are in the LEF of the hand-off (see `Hand-off views`_).
+
+South edge
+~~~~~~~~~~
+
+The south pins follow the formatter's own order from west to east. They are
+on Metal2, 0.24 um wide and 1.0 um deep, spread evenly between 20 um margins
+at each corner and snapped to a 0.48 um grid, which gives a pitch of
+(die width - 40 um) / 326, about 10 um.
+
+=========== ==========================================
+position    pins
+=========== ==========================================
+1 to 128    ``frame_data[0]`` to ``frame_data[127]``
+129         ``frame_valid``
+130         ``frame_ready``
+131         ``clk``
+132         ``rst_n``
+133         ``stage_step``
+134 to 197  ``in_data[0]`` to ``in_data[63]``
+198         ``in_valid``
+199         ``in_ready``
+200 to 327  ``frame_data[128]`` to ``frame_data[255]``
+=========== ==========================================
+
+West edge
+~~~~~~~~~
+
+The test and scan pins are on Metal3, 1.0 um deep and 0.24 um wide, from
+10 um above the south edge to 10 um below the top of the south strip, snapped
+to a 0.42 um grid. They stay along the strip, because beside the partitions
+every layer that could carry their wires east is closed. From south to north:
+
+=========== ==========================================
+position    pins
+=========== ==========================================
+1 to 5      ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+6, 7        ``test_mode``, ``scan_en``
+8 to 87     ``scan_in[k]`` and ``scan_out[k]`` in pairs, ``k`` from 0 to
+            39
+=========== ==========================================
+
+Inside the block, each partition has 273 signal pins on its south edge, on
+Metal4. The north partitions reach the strip through the channel between the
+rows and then on TopMetal1 over the south partition of their column.
+
+Layers
+------
+
+The block routes its signals on Metal1 to TopMetal1 and has its power grid on
+TopMetal1 and TopMetal2.
+
+=============== ==============================================================
+layer           use inside the outline
+=============== ==============================================================
+Metal1          cell rails and signals
+Metal2 to       signals in the strip and inside the partitions. Metal2 carries
+Metal5          the south pins and Metal3 the west pins. Metal5 also carries
+                power straps over the four warp SRAMs (see `What is open`_).
+TopMetal1       signals from the north partitions across the south ones, the
+                partitions' supply straps, and the top grid's straps in the
+                strip
+TopMetal2       the block's supply straps, which are its supply pins, and
+                nothing else
+=============== ==============================================================
+
+No layer is wholly free above the block. TopMetal2 holds only the supply
+straps, 2.2 um wide with each net at a pitch of 75.6 um, so you can route
+over the block on TopMetal2 in the gaps between them. The LEF gives every
+strap. It keeps the layout's own obstructions on each layer rather than
+closing whole layers, because the block's pins lie on two edges and two
+layers. If your router must keep off Metal1 to TopMetal1 over the block, add a
+routing blockage on those layers over the outline, clear of the pin edges.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins are joined to it inside the block. The block
+was timed at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast
+(1.32 V, -40 °C for the cells and -55 °C for the SRAMs) corners of the kit.
+
+Feeding the grid
+~~~~~~~~~~~~~~~~
+
+You feed the block on TopMetal2. Its supply pins are the TopMetal2 straps,
+which run east to west across the whole core, from 4.8 um inside the west edge
+to 4.8 um inside the east edge. Your grid can reach them at either end across
+that margin, or run straps of the same net over them on TopMetal2. TopMetal2
+is the kit's top metal, so nothing can be dropped onto them from above. The
+power grid scripts of the two levels build the following:
+
+============ ============ ========== ================ ===========================
+level        layer        width      pitch            use
+============ ============ ========== ================ ===========================
+top          TopMetal2    2.2 um     75.6 um a net,   supply pins, across the
+                                     VDD and VSS      die
+                                     alternating
+top          TopMetal1    2.2 um     75.6 um          north to south in the strip
+                                                      and channels, kept off the
+                                                      partitions
+top          Metal5       2.0 um     20 um            over the four warp SRAMs
+                                                      only
+top          Metal1       0.44 um    every row        cell rails
+partition    TopMetal1    3.0 um,    see below        partition supply pins,
+                          VDD and                     joined by vias from the
+                          VSS 7 um                    top's TopMetal2
+                          apart
+partition    Metal5       --         every fourth     along the turned SRAMs'
+                                     pair of SRAM     Metal4 supply pins
+                                     supply pins
+partition    Metal1       0.44 um    every row        cell rails
+============ ============ ========== ================ ===========================
+
+The partition's TopMetal1 pairs are spaced so that one pair lies over each of
+its two SRAM pin bands, with five pitches between the bands' centres:
+FIGURE-PENDING(partition TopMetal1 strap pitch, um). The straps take at most a
+quarter of the partition's width, so that the top's wires can cross the south
+partitions on TopMetal1 between them.
+
+IR drop
+~~~~~~~
+
+Static IR drop is limited to 3% per rail for the block. The drops of the two
+levels add, so the limit is split between them. The split covers the block
+from its TopMetal2 pins down, and the drop in your grid up to those pins comes
+on top of it.
+
+=============== ======== ========== ============================================
+level           limit    measured   run
+=============== ======== ========== ============================================
+``fb_gather``   2%       0.11%      sign-off of the routed partition, third
+                                    run (*Sign-off runs*)
+``aurochs_fb``  1%       0.12%      sign-off of the routed top, second whole
+                                    run (*Sign-off runs*)
+block           3%       0.23%      the sum of the two
+=============== ======== ========== ============================================
+
+The same runs report 39.1 mW for the partition and 177.8 mW for the top. The
+record does not say how the top's figure splits between its own logic and the
+partitions.
+
+Clock
+-----
+
+``clk`` enters on the south edge as pin 131 of 327 counted from the west,
+between ``frame_ready`` and ``rst_n``, about two fifths of the way along the
+edge. The top's tree reaches its own registers, the four warp SRAMs and the
+four partitions' ``clk`` pins, and each partition has its own tree behind its
+pin. The top's registers are balanced against the insertion delay that the
+partition's timing views give, so both levels see the edge at about the same
+time.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock report of flat timing gives the arrival at every register of both
+levels, measured from the ``clk`` pin, at the slow corner in run 2 of the run
+record *Flat timing*:
+
+=============================== ====== ================ ================ ======= =======
+group                           pins   min (ns)         mean (ns)        max     skew
+=============================== ====== ================ ================ ======= =======
+top registers                   3,685  2.091            2.158            2.221   0.130
+registers of one partition      2,936  2.157 to 2.264   2.211 to 2.318   2.358   0.095
+(range over the four)
+all partition registers         11,744 2.157            2.268            2.358   0.201
+all registers                   15,429 2.091            2.242            2.358   0.267
+=============================== ====== ================ ================ ======= =======
+
+The formatter ports start and end at top registers, whose mean arrival was
+2.158 ns at the slow corner in that run (2.242 ns over the registers of both
+levels). Balance the ``clk`` pin against your own registers with that
+insertion delay, because the block's port budgets count from the mean arrival
+(see `Port budgets`_). The sign-off of each level reports a clock latency of
+1.571 ns for the partition and 2.150 ns for the top at the slow corner
+(*Sign-off runs*). The record gives no register arrival at the fast corner.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Every SRAM clock pin, in the partitions and at the top, is tapped early from
+its level's tree, by about 0.8 ns at the slow corner, to meet the hold that the
+macros need at their data inputs. The layout flow sets the lead on placement
+estimates, and ``make clock-report`` measures it on the extracted layouts
+against the mean of the same level's registers. On the final layouts it is
+FIGURE-PENDING(SRAM clock lead per level, slow and fast corners, ns).
+The lead concerns only the paths into and out of the SRAMs inside the block.
+
+Test clock
+~~~~~~~~~~
+
+``tck`` enters as the southernmost pin of the west edge. It runs at 25 MHz,
+asynchronous to ``clk``, and clocks the test port only. Its five crossings to
+and from ``clk`` are two-flop synchronizers or qualified holding registers, and
+each crossing path is bounded to 8 ns (*Aurochs-FB plan*, section Clocks).
+
+Resets
+------
+
+Both resets are active low, are asserted asynchronously and may come together
+or in any order. ``rst_n`` is released through a two-flop synchronizer at the
+top, and the partitions take the synchronized reset (*Aurochs-FB plan*,
+section Resets).
+
+=========== ============================ ================================= ==========================
+reset       minimum length               alone, it                         and leaves alone
+=========== ============================ ================================= ==========================
+``rst_n``   4 ``clk`` cycles (32 ns)     clears the whole ``clk`` domain,  the TAP, the BIST start
+                                         holds ``in_ready`` and            level and the SRAM
+                                         ``frame_valid`` low until 2       contents
+                                         cycles after its release, and
+                                         aborts a BIST run, which does
+                                         not restart on its own
+``trst_n``  2 ``tck`` cycles (80 ns)     returns the TAP to                the ``clk`` domain,
+                                         Test-Logic-Reset with IDCODE      including a running BIST
+                                         selected and clears the BIST
+                                         start level
+=========== ============================ ================================= ==========================
+
+The formatter must restart with ``rst_n``. Neither stream carries a packet or
+frame marker, so after the reset the first ingest word is a packet header and
+the next beat is beat 0 of a frame. After ``rst_n`` no strip is active, so the
+host sends the configuration, the grid, a STRIP and the rows again.
+
+The timing constraints bound the path from each reset pin to 8 ns and drop
+its hold check. In scan test (``test_mode`` high) the reset synchronizer is
+bypassed, and you must hold ``rst_n`` high in shift and capture.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers of the level
+that it belongs to, not from the ``clk`` pin. An input budget is the time that
+your side may take from the clock edge to the pin. An output budget is the
+time that your side needs from the pin to its capturing register, setup
+included. Every minimum is 0 ns, so an input may change as early as the edge
+and no earlier. The block was timed with each input driven by an
+``sg13g2_buf_4`` and each port loaded with 20 fF, so drive its inputs at least
+that strongly and load its outputs with no more.
+
+Top
+~~~
+
+These are the specification's budgets at the formatter, the stage and the
+tester:
+
+========================================== ========= =====================================
+ports                                      direction budget
+========================================== ========= =====================================
+``in_data``, ``in_valid``, ``frame_ready`` in        3.1 ns
+``in_ready``, ``frame_data``,              out       3.5 ns
+``frame_valid``
+``stage_step``                             in        4.3 ns
+``scan_in``                                in        half the ``clk`` period
+``scan_out``                               out       half the ``clk`` period
+``tap_tms``, ``tap_tdi``                   in        half the ``tck`` period, 20 ns
+``tap_tdo``                                out       half the ``tck`` period, 20 ns
+``rst_n``, ``trst_n``                      in        asynchronous, 8 ns to their
+                                                     synchronizers
+``test_mode``, ``scan_en``                 in        static in each mode
+========================================== ========= =====================================
+
+The block keeps the rest of the ``clk`` period, less 0.24 ns of setup
+uncertainty, for its own side of each path.
+
+Partition instances
+~~~~~~~~~~~~~~~~~~~
+
+The four instances share one hardened layout and one set of timing views, so
+they carry the same budgets. The budgets are set for the farthest case, a
+north partition, whose pins lie up to 2.7 mm of wire from the top registers in
+the strip. They are held in ``constraints/fb_gather/budgets.toml`` and in the
+partition's SDC of each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 22 18 18
+
+   * - ports
+     - modes
+     - input
+     - output
+   * - ``seg_*``, ``row_*``, ``part_id``, ``bist_en``, ``bist_men``,
+       ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_pattern``,
+       ``bist_clear``
+     - all four
+     - FIGURE-PENDING(partition input budget, ns)
+     - --
+   * - ``rst_n``
+     - func, bist
+     - same as the other inputs
+     - --
+   * - ``slice_*``, ``bist_fail``
+     - all four
+     - --
+     - FIGURE-PENDING(partition output budget, ns)
+   * - ``scan_in``, ``scan_out``
+     - all four
+     - half the period
+     - half the period
+
+The input and output budgets are derived from the top's wires. An input is
+launched by a top register in the strip and crosses the buffered wire to a
+north partition's farthest pin. An output crosses the same wire back and then
+the top's miss counter adder or the frame FIFO's bypass mux before a top
+register. With the committed derivation (the partition's constraints of the
+func mode) the top's share adds up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part of the path at the top, slow corner
+     - input (ns)
+     - output (ns)
+   * - clock to output of the launching top register
+     - 0.45
+     - --
+   * - buffered wire, up to 2.7 mm
+     - 1.0
+     - 1.0
+   * - clock skew between the levels
+     - 0.3
+     - 0.3
+   * - miss counter adder or frame FIFO bypass mux
+     - --
+     - 2.5
+   * - setup of the capturing scan flop
+     - --
+     - 0.35
+   * - sum with 5% derates
+     - 1.8
+     - 4.4
+
+Each budget is set above this share, and the partition keeps the rest of
+the period, less 0.24 ns of uncertainty, for its own side, where every port is
+registered.
+
+The scan ports do not follow this derivation. They get half the period inside
+the partition and half outside the top, which leaves no time for the wire of up
+to 3 mm between a partition's ``scan_out`` and the west edge (run record *Top
+placement timing*, section What was not checked). This is why flat timing
+misses on ``scan_out`` ports (see `Timing across both levels`_).
+
+Test access
+-----------
+
+Test port
+~~~~~~~~~
+
+The test port is an IEEE 1149.1 TAP on ``tck`` with a 4-bit instruction
+register. Capture-IR loads ``0001``, and registers shift least significant bit
+first.
+
+=========== ================ ===== ============================================
+code        instruction      bits  data register
+=========== ================ ===== ============================================
+``0001``    IDCODE           32    ``0x1AF8B001``, selected after
+                                   Test-Logic-Reset
+``0100``    BIST_CTRL        1     the BIST start level
+``0101``    BIST_STATUS      42    BIST result, from a snapshot
+``0110``    BLOCK_STATUS     41    miss, step error and packet error counters,
+                                   from a snapshot
+``1111``    BYPASS           1     captures 0; every other code selects it too
+=========== ================ ===== ============================================
+
+``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge
+that IEEE 1149.1 draws, so your tester must sample it before the next rising
+edge. Outside Shift-IR and Shift-DR it is driven to 0 rather than left
+floating, so a TDO line that other devices also drive needs a mux on your
+side. The instructions and both status registers are defined in *Aurochs-FB
+interface*, section Test port.
+
+Memory BIST
+~~~~~~~~~~~
+
+One controller runs March C- on all 20 SRAMs at once at 125 MHz, with a solid
+and then a checkerboard background. You start and read a run through the test
+port:
+
+#. Release ``trst_n`` and ``rst_n``, each after its minimum length.
+#. Load BIST_CTRL (``0100``) and shift in 1. The run starts on the rise of
+   the start level as the ``clk`` domain sees it. If BIST_STATUS shows
+   ``stale_request``, write 0 first and then 1.
+#. Keep ``frame_ready`` high. From the start, strobes are dropped and counted
+   as step errors, ingest stops at the next packet boundary with ``in_ready``
+   low, staged rows are discarded, and held frames are completed and drained
+   before the march begins.
+#. Load BIST_STATUS (``0101``), wait at least 8 ``tck`` cycles after
+   Update-IR, then capture and shift out its 42 bits. Repeat until ``valid``,
+   ``done`` and not ``running``.
+#. Read ``pass`` and the 20 fail bits, then send the configuration, the grid,
+   a STRIP and the rows again before the next frames.
+
+====== ===================== ====================================================
+bits   field                 meaning
+====== ===================== ====================================================
+0      ``valid``             the snapshot is complete
+1      ``running``           a run is in progress or waiting to start
+2      ``done``              the last run has finished since reset
+3      ``pass``              ``done`` and no fail bit set
+4      ``stale_request``     the start level is 1 but has not risen since the
+                             last ``rst_n``
+24:5   ``fail``              bit ``4p+b`` for bank ``b`` of ``u_gather<p>``, bit
+                             16+b for warp bank ``b``
+40:25  ``cycles``            ``clk`` cycles of the last run, 16 bits, wrapping
+41     ``start_level``       the start level as the ``clk`` domain sees it
+====== ===================== ====================================================
+
+A run on good memories takes 10,253 cycles, and 10,505 ``clk`` cycles pass from
+the Update-DR of the start level to the capture of the done snapshot, against a
+limit of 50,000 (*Memory BIST check*, section Results, on the routed
+partition and routed top). ``rst_n`` aborts a run, while ``trst_n`` lets it
+finish.
+
+Scan
+~~~~
+
+The block has full scan on ``clk`` with ``sg13g2_sdfrbp`` flops, in 40 chains.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The partition's chains
+are stitched inside the hardened layout, so all four instances carry the same
+chains.
+
+=========== =========================== ============== ==================
+chains      ports                       level          flops per chain
+=========== =========================== ============== ==================
+0 to 7      ``scan_in[7:0]``,           top            460 or 461
+            ``scan_out[7:0]``
+8 to 15     ``scan_in[15:8]``,          ``u_gather0``  367
+            ``scan_out[15:8]``
+16 to 23    ``scan_in[23:16]``,         ``u_gather1``  367
+            ``scan_out[23:16]``
+24 to 31    ``scan_in[31:24]``,         ``u_gather2``  367
+            ``scan_out[31:24]``
+32 to 39    ``scan_in[39:32]``,         ``u_gather3``  367
+            ``scan_out[39:32]``
+=========== =========================== ============== ==================
+
+The lengths were measured by shifting a flush pattern through all 40 chains
+of the routed partition and routed top, and each agreed with the layout flow's
+chain report (*Scan shift check*, section Results). Chain ``j`` of
+``u_gather<p>`` is port ``8p+8+j``.
+
+================== =========== =============== =============== =========
+mode               ``clk``     ``test_mode``   ``scan_en``     ``rst_n``
+================== =========== =============== =============== =========
+shift              20 ns       1               1               1
+capture            8 ns        1               0               1
+================== =========== =============== =============== =========
+
+Shift runs at 50 MHz and capture at speed. ``tck`` is not used by scan, and the
+test port's own registers are not on the chains, because they start and read
+every test. Clock gates open in shift through ``scan_en`` on their test
+enable, so every gated register shifts.
+
+In scan test the SRAMs are disabled (``A_MEN`` and ``A_BIST_MEN`` low while
+``test_mode`` is high), and no scan flop captures an SRAM output. The
+read-data registers at the SRAM pins sit behind a clock gate that is closed
+while ``test_mode`` is high and ``scan_en`` low, so in capture they keep the
+value shifted into them. Your pattern generator should model the SRAMs as
+black boxes and the read-data registers as holding their value in capture.
+
+Timing across both levels
+-------------------------
+
+The top's sign-off times the partitions through their timing models. Flat
+timing reads the routed top with its four routed partitions in one timing
+run a corner: both final netlists, each level's SPEF (the partition's read once
+for each instance) and each mode's SDC of the top. It is the only check that
+sees a path from one level into the other with the real wire at both ends.
+
+Results
+~~~~~~~
+
+Run 3 of the run record *Flat timing*, on the layouts of commit ``9257a79``,
+gave at the slow corner:
+
+========= =============== ===================
+mode      setup WNS (ns)  failing endpoints
+========= =============== ===================
+func      -0.921          15
+bist      -0.921          15
+shift     +5.079          0
+capture   -0.826          13
+========= =============== ===================
+
+The setup TNS in func was -4.453 ns, and hold was met in every mode, with
++0.054 ns at the fast corner. The worst endpoint is ``scan_out[39]``,
+fed from ``u_gather3``. The setup report of the same run also lists
+``scan_out`` ports of ``u_gather1`` and ``u_gather2`` among the failing
+endpoints, and one BIST address register inside ``u_gather2`` at -0.065 ns.
+In shift, where your tester samples ``scan_out``, the same paths have
++5.079 ns.
+
+Slow and fast corners use the same extracted RC, because the kit's extraction
+rules hold one model, and only the libraries differ. The pin capacitance of
+the top's antenna diodes is not timed.
+
+Repeating it
+~~~~~~~~~~~~
+
+Route both levels, then run flat timing and the clock report::
+
+    make route-fb_gather route-aurochs_fb
+    make flat-timing clock-report
+
+The rules are in ``scripts/timing.mk``. They extract each level's SPEF at
+each corner first (``make spef-fb_gather spef-aurochs_fb``). Each corner runs
+on ``TIMING_THREADS`` threads (4 by default), so ``make -j2`` takes twice that.
+``TIMING_CORNERS`` and ``TIMING_MODES`` select corners and modes, and
+``TIMING_LAYOUT_<level>=placed`` takes that level's placed database with
+estimated wires instead of the routed one.
+
+=============================================== ================================
+file in ``build/flat_timing/``                  contents
+=============================================== ================================
+``summary.txt``                                 setup and hold WNS, TNS and
+                                                failing endpoints of every mode
+                                                and corner, and the worst paths
+``<corner>/<mode>_setup.rpt``,                  the worst paths and the endpoint
+``<corner>/<mode>_hold.rpt``                    list of each mode
+``clock_<corner>.txt``                          insertion delay and skew of each
+                                                group of registers and SRAMs,
+                                                and the SRAM clock lead of each
+                                                level
+``<corner>/clock_pins.txt``                     the arrival at every register
+                                                and SRAM clock pin
+=============================================== ================================
+
+A missing input, a SPEF that does not match its netlist, an SDC name that
+matches nothing or a clock pin without an arrival stops the run with an error.
+``make flat-timing-faults`` shows each of these cases failing.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from the routed layouts in
+``build/handoff/aurochs_fb/`` and ``build/handoff/fb_gather/``:
+
+=================================== ==============================================
+file                                contents
+=================================== ==============================================
+``final.gds``                       layout. The top's holds the partitions and the
+                                    SRAMs.
+``final.def``                       placed and routed design
+``final.v``                         routed netlist. The top's instantiates
+                                    ``fb_gather`` four times, so gate-level work
+                                    needs the partition's netlist as well.
+``<level>.lef``                     abstract
+``lib/<level>_<corner>.lib``        timing model at the slow, typical and fast
+                                    corners
+``spef/final_<corner>.spef``        extracted parasitics at the slow and fast
+                                    corners
+``sdc/<mode>.sdc``                  constraints of the func, bist, shift and
+                                    capture modes
+``MANIFEST``                        SHA-256 of every file
+=================================== ==============================================
+
+The mode constraints take the mean register arrival from SDC procedures that
+the installed sign-off command provides, and they source them from its
+installation path, so your timing run needs that installation too. ``make
+signoff`` rebuilds both levels to GDS, makes the views, signs off each level
+and then runs the project's own checks.
+
+What is open
+------------
+
+The design is not signed off. The sign-off command passed at both levels in
+the runs of *Sign-off runs*, but the project's own target scripts still list
+misses in ``signoff/pending``. As they stand there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - item
+     - figure
+     - what it means for you
+   * - utilization of the partition
+     - 68.2% of its outline as the plan counts it, against 63%, on the
+       1.70 x 0.92 mm outline
+     - the outline changes (see `Outline and floorplan`_)
+   * - utilization of the top
+     - about 50% of its share of the die, against 62%, on the
+       3.43 x 2.22 mm die
+     - the die changes
+   * - layers of the top's grid
+     - 48 Metal5 straps over the four warp SRAMs, besides TopMetal1 and
+       TopMetal2
+     - none at the block's boundary
+   * - flat timing setup
+     - -0.921 ns in func and bist (15 endpoints) and -0.826 ns in capture
+       (13) at the slow corner
+     - ``scan_out`` timing at speed (see `Timing across both levels`_)
+   * - SRAM clock lead
+     - 1.44 ns at the top and 1.10 ns in each partition at the slow corner,
+       against about 0.8 ns
+     - none at the ports
+   * - global route overflow
+     - 2 tracks (partition) and 2,220 tracks (top) over the router's derated
+       capacity, none short of physical tracks, and no detailed route
+       violation
+     - none
+
+The sign-off runs on record also predate the goal on die area that the
+specification's limits now carry at each level, between 6.956 and
+7.026 mm\ :sup:`2` for the die and between 1.502 and 1.517 mm\ :sup:`2` for
+the partition. Their layouts, with a die of 7.61 mm\ :sup:`2` and a partition
+of 1.56 mm\ :sup:`2` (*Sign-off runs*), are larger than that, so the runs on
+the frozen outline must meet it.
