@@ -10,22 +10,62 @@ TOP_ECO_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 TOP_NETLIST ?= $(SYNTH_DIR_aurochs_fb)/synth.v
 GATHER_ABSTRACT ?= $(BUILD)/fb_gather/abstract
 GATHER_GDS ?= $(BUILD)/fb_gather/final.gds
-TOP_FLOW_FILES = $(wildcard flow/aurochs_fb/*.tcl flow/common/*.tcl) flow/aurochs_fb/config.mk
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/$(SRAM_256).lef $(abspath $(GATHER_ABSTRACT))/fb_gather.lef
 
+# Inputs of each stage, for the content checks below
+# Placement takes every file of this folder and every common script, so that
+# a new or renamed script counts without an edit here. Left out are this file
+# and the common scripts that only the picture, report, abstract and SPEF
+# rules read. The ECO's own scripts restart routing only. A setting that the
+# configuration lets the command line override counts by its value.
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_ROUTE_FILES = flow/common/eco.tcl flow/eco.mk
+TOP_OTHER_FILES = flow/aurochs_fb/rules.mk \
+  $(addprefix flow/common/,abstract.tcl picture.tcl report_place.tcl write_netlist.tcl write_spef.tcl)
+TOP_FLOW_FILES = $(filter-out $(TOP_ROUTE_FILES) $(TOP_OTHER_FILES),$(sort $(wildcard flow/aurochs_fb/* flow/common/*.tcl)))
+TOP_PLACE_INPUTS = $(TOP_NETLIST) $(SDC_aurochs_fb) \
+  $(addprefix $(GATHER_ABSTRACT)/fb_gather,.lef _slow.lib _fast.lib) $(TOP_FLOW_FILES)
+TOP_SETTINGS := $(shell sed -n 's/^ *export *\([A-Z_0-9]*\) *?=.*/\1/p' flow/aurochs_fb/config.mk)
+TOP_PLACE_VALUES = $(foreach name,$(TOP_SETTINGS),$(name)=$($(name)))
+TOP_ROUTE_VALUES = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+# The flow itself goes by time stamps, so it is told that every input above
+# is old, and the stamps decide.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/aurochs_fb/config.mk) WORK_HOME=$(abspath $(TOP_WORK)) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(SDC_aurochs_fb)) \
-  GATHER_ABSTRACT=$(abspath $(GATHER_ABSTRACT)) GATHER_GDS=$(abspath $(GATHER_GDS)) NUM_CORES=$(NUM_CORES) $(PNR_TOOL_VARS)
+  GATHER_ABSTRACT=$(abspath $(GATHER_ABSTRACT)) GATHER_GDS=$(abspath $(GATHER_GDS)) NUM_CORES=$(NUM_CORES) $(PNR_TOOL_VARS) \
+  $(foreach file,$(TOP_PLACE_INPUTS) $(TOP_ROUTE_FILES),-o $(abspath $(file)))
 
-.PHONY: place-aurochs_fb route-aurochs_fb check-floorplan-aurochs_fb check-floorplan-fb_gather check-floorplan-faults
+# Write a stage's stamp only when its inputs read differently: $(1) stage,
+# $(2) files, $(3) values
+# The stamp's date then moves only on a change of content, whatever the
+# files' dates.
+define top-stamp
+	mkdir -p $(TOP_STAMPS)
+	@sum=$$( (md5sum $(2) | sed 's|  .*/|  |' && echo '$(3)') | md5sum | cut -d' ' -f1); \
+	if [ "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" != "$$sum" ]; then \
+	  echo "Inputs of the top's $(1) stage changed: it restarts"; \
+	  echo $$sum > $(TOP_STAMPS)/$(1); \
+	else \
+	  echo "Inputs of the top's $(1) stage read as before"; \
+	fi
+endef
+
+.PHONY: place-aurochs_fb route-aurochs_fb check-floorplan-aurochs_fb check-floorplan-fb_gather check-floorplan-faults \
+  aurochs_fb-inputs
+
+$(TOP_STAMPS)/place: $(TOP_PLACE_INPUTS) aurochs_fb-inputs
+	$(call top-stamp,place,$(TOP_PLACE_INPUTS),$(TOP_PLACE_VALUES))
+
+$(TOP_STAMPS)/route: $(TOP_ROUTE_FILES) aurochs_fb-inputs
+	$(call top-stamp,route,$(TOP_ROUTE_FILES),$(TOP_ROUTE_VALUES))
 
 place-aurochs_fb: $(TOP_WORK)/placed.def $(TOP_WORK)/place_timing_slow.rpt $(TOP_WORK)/placed.png
 
 # Run the flow from the netlist through detailed placement
-$(TOP_WORK)/placed.def: $(TOP_NETLIST) $(SDC_aurochs_fb) $(GATHER_ABSTRACT)/fb_gather.lef \
-    $(GATHER_ABSTRACT)/fb_gather_slow.lib $(GATHER_ABSTRACT)/fb_gather_fast.lib $(TOP_FLOW_FILES)
+$(TOP_WORK)/placed.def: $(TOP_STAMPS)/place
 	@echo "Placing aurochs_fb in $(TOP_WORK)"
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	$(TOP_FLOW) place
@@ -38,7 +78,7 @@ $(TOP_WORK)/placed.def: $(TOP_NETLIST) $(SDC_aurochs_fb) $(GATHER_ABSTRACT)/fb_g
 # the partitions' own GDS.
 route-aurochs_fb: $(TOP_WORK)/final.def
 
-$(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS) flow/common/eco.tcl flow/eco.mk
+$(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS) $(TOP_STAMPS)/route
 	@echo "Routing aurochs_fb in $(TOP_WORK)"
 	$(TOP_FLOW) finish
 	$(call eco-run,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LIBS_slow),$(TOP_ECO_LIBS_fast))
