@@ -13,16 +13,33 @@ set top aurochs_fb
 set partition fb_gather
 set partition_instances [setting PARTITION_INSTANCES "u_gather0 u_gather1 u_gather2 u_gather3"]
 set top_netlist [setting TOP_NETLIST build/$top/final.v]
-set partition_netlist [setting PARTITION_NETLIST build/$partition/final.v]
 set top_spef [setting TOP_SPEF build/$top/final_$corner.spef]
-set partition_spef [setting PARTITION_SPEF build/$partition/final_$corner.spef]
-set parasitics "top [setting TOP_PARASITICS extracted], partition [setting PARTITION_PARASITICS extracted]"
 set out_dir [setting OUT_DIR build/flat_timing/$corner]
 file mkdir $out_dir
 set_thread_count [setting THREADS 4]
 
+# Pick the partition's view
+# The liberty view links each instance to the partition's timing model, as
+# the top's own flow and sign-off see it, so that its boundary slack can be
+# set against the netlist view's.
+set partition_view [setting PARTITION_VIEW netlist]
+if {$partition_view eq "netlist"} {
+  set partition_netlist [setting PARTITION_NETLIST build/$partition/final.v]
+  set partition_spef [setting PARTITION_SPEF build/$partition/final_$corner.spef]
+  set parasitics "top [setting TOP_PARASITICS extracted], partition [setting PARTITION_PARASITICS extracted]"
+  set inputs [list $top_netlist $partition_netlist $top_spef $partition_spef]
+} elseif {$partition_view eq "liberty"} {
+  set partition_lib [setting PARTITION_LIB build/$partition/abstract/${partition}_$corner.lib]
+  set partition_netlist "timing model $partition_lib"
+  set partition_spef "none, inside the timing model"
+  set parasitics "top [setting TOP_PARASITICS extracted], partition model"
+  set inputs [list $top_netlist $top_spef $partition_lib]
+} else {
+  error "PARTITION_VIEW must be netlist or liberty, not $partition_view"
+}
+
 # Check the inputs before the long steps
-foreach file [concat $::env(LIB_FILES) [list $top_netlist $partition_netlist $top_spef $partition_spef]] {
+foreach file [concat $::env(LIB_FILES) $inputs] {
   if {![file readable $file]} {
     error "missing input $file"
   }
@@ -34,28 +51,42 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 
-# Link the partition as a module of the top
-# The partition netlist is read first and no partition Liberty is read, so
-# every u_gather instance is linked to its gates rather than to a box.
-puts "Linking $top with $partition as a module"
-read_verilog $partition_netlist
-read_verilog $top_netlist
-link_design -hier $top
+# Link the top with its partitions
+# In the netlist view the partition netlist is read first and no partition
+# Liberty is read, so every u_gather instance is linked to its gates rather
+# than to a box.
+if {$partition_view eq "netlist"} {
+  puts "Linking $top with $partition as a module"
+  read_verilog $partition_netlist
+  read_verilog $top_netlist
+  link_design -hier $top
+} else {
+  puts "Linking $top with $partition as its timing model"
+  read_liberty $partition_lib
+  read_verilog $top_netlist
+  link_design $top
+}
 foreach instance $partition_instances {
   set cell [get_cells -quiet $instance]
   if {[llength $cell] != 1 || [get_property $cell ref_name] ne $partition} {
     error "no $partition instance $instance in $top"
   }
-  if {[llength [get_cells -quiet $instance/*]] == 0} {
+  set inner [llength [get_cells -quiet $instance/*]]
+  if {$partition_view eq "netlist" && $inner == 0} {
     error "$instance is linked as a box, not as the $partition netlist"
+  }
+  if {$partition_view eq "liberty" && $inner != 0} {
+    error "$instance is linked as a netlist, not as the $partition timing model"
   }
 }
 
 # Read each level's parasitics
 puts "Reading parasitics ($parasitics)"
 read_spef $top_spef
-foreach instance $partition_instances {
-  read_spef -path $instance $partition_spef
+if {$partition_view eq "netlist"} {
+  foreach instance $partition_instances {
+    read_spef -path $instance $partition_spef
+  }
 }
 
 # Give the instances that a SPEF connects and the netlist lacks, with their cells
@@ -93,8 +124,11 @@ proc spef_foreign_instances {spef_file scope} {
 # capacitance is not timed.
 set antenna_cells [setting ANTENNA_CELLS sg13g2_antennanp]
 set diodes 0
-foreach {spef_file scope copies} [list $top_spef "" 1 $partition_spef [lindex $partition_instances 0] \
-    [llength $partition_instances]] {
+set spef_scopes [list $top_spef "" 1]
+if {$partition_view eq "netlist"} {
+  lappend spef_scopes $partition_spef [lindex $partition_instances 0] [llength $partition_instances]
+}
+foreach {spef_file scope copies} $spef_scopes {
   set others {}
   dict for {instance master} [spef_foreign_instances $spef_file $scope] {
     if {$master in $antenna_cells} {

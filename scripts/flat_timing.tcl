@@ -17,7 +17,44 @@ proc worst_path {delay} {
     [format %.3f [get_property $worst slack]]
 }
 
+# Give the worst slack of the paths through a pin, with their start and end
+proc slack_through {pin delay} {
+  set worst {}
+  foreach path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {![llength $worst]} {
+    return [list - - -]
+  }
+  lreplace $worst 0 0 [format %.3f [lindex $worst 0]]
+}
+
+# Write the slack through every port pin of every partition instance
+# The clock pins carry no data path, so they are left out in both views.
+set boundary_clocks [setting BOUNDARY_CLOCK_PINS clk]
+proc boundary_rows {mode} {
+  set rows {}
+  foreach instance $::partition_instances {
+    foreach pin [get_pins $instance/*] {
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      if {$port in $::boundary_clocks} {
+        continue
+      }
+      lassign [slack_through $pin max] setup setup_start setup_end
+      lassign [slack_through $pin min] hold
+      lappend rows [join [list $mode $instance $port [get_property $pin direction] \
+        $setup $hold $setup_start $setup_end] "\t"]
+    }
+  }
+  return $rows
+}
+
 set rows {}
+set boundary {}
 foreach mode $modes {
   puts "Timing mode $mode at the $corner corner"
   read_mode_sdc $mode $sdc_dir/$mode.sdc
@@ -47,6 +84,10 @@ foreach mode $modes {
     $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing]
   lappend rows [join [list $mode $corner [format %.3f $setup_wns] [format %.3f $setup_tns] $setup_failing \
     [format %.3f $hold_wns] [format %.3f $hold_tns] $hold_failing {*}$setup_path {*}$hold_path] "\t"]
+
+  set pins [boundary_rows $mode]
+  puts "$mode $corner: slack through [llength $pins] partition pins"
+  lappend boundary {*}$pins
 }
 
 # Write this corner's rows for the summary
@@ -54,6 +95,7 @@ set output [open $out_dir/slack.tsv w]
 puts $output "# corner: $corner"
 puts $output "# parasitics: $parasitics"
 puts $output "# top netlist: $top_netlist"
+puts $output "# partition view: $partition_view"
 puts $output "# partition netlist: $partition_netlist ([join $partition_instances {, }])"
 puts $output "# top parasitics: $top_spef"
 puts $output "# partition parasitics: $partition_spef"
@@ -63,3 +105,14 @@ puts $output [join {mode corner setup_wns setup_tns setup_failing hold_wns hold_
 puts $output [join $rows "\n"]
 close $output
 puts "Wrote $out_dir/slack.tsv"
+
+# Write the boundary slack of this view
+set output [open $out_dir/boundary.tsv w]
+puts $output "# corner: $corner"
+puts $output "# partition view: $partition_view"
+puts $output "# partition: $partition_netlist"
+puts $output "# clock pins left out: $boundary_clocks"
+puts $output [join {mode instance pin direction setup hold setup_start setup_end} "\t"]
+puts $output [join $boundary "\n"]
+close $output
+puts "Wrote $out_dir/boundary.tsv"

@@ -13,6 +13,14 @@ TIMING_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TIMING_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
 
+# Timing model of the partition at each corner, for the boundary comparison
+TIMING_PARTITION_LIB_slow ?= $(BUILD)/fb_gather/abstract/fb_gather_slow.lib
+TIMING_PARTITION_LIB_fast ?= $(BUILD)/fb_gather/abstract/fb_gather_fast.lib
+
+# Largest difference in ns between the netlist's and the model's slack through
+# a partition pin
+BOUNDARY_LIMIT = 0.050
+
 # Layout of each level
 # TIMING_LAYOUT_<level> = placed takes the placed database, writes its
 # netlist into the build folder and estimates parasitics from the placement,
@@ -77,6 +85,8 @@ TIMING_SESSION = CORNER=$(1) LIB_FILES="$(TIMING_LIBS_$(1))" THREADS=$(TIMING_TH
   PARTITION_INSTANCES="$(TIMING_INSTANCES)" SDC_DIR=constraints/aurochs_fb OUT_DIR=$(TIMING_WORK)/$(1)
 TIMING_INPUTS = $(TIMING_NETLIST_aurochs_fb) $(TIMING_NETLIST_fb_gather) \
   $(call TIMING_SPEF,aurochs_fb,$(1)) $(call TIMING_SPEF,fb_gather,$(1)) scripts/flat_load.tcl
+TIMING_MODEL_INPUTS = $(TIMING_NETLIST_aurochs_fb) $(call TIMING_SPEF,aurochs_fb,$(1)) \
+  $(TIMING_PARTITION_LIB_$(1)) scripts/flat_load.tcl
 
 # Flat timing of every mode, one session a corner
 # Each session takes TIMING_THREADS threads, so make -j runs both corners at
@@ -90,6 +100,16 @@ $(TIMING_WORK)/$(1)/slack.tsv: $(call TIMING_INPUTS,$(1)) scripts/flat_timing.tc
 	  $(call TIMING_SESSION,$(1)) MODES="$(TIMING_MODES)")
 	grep -E "^\S+ $(1): setup WNS" $(TIMING_WORK)/$(1)/flat_timing.log
 
+# The top with the partition's timing model, as the top's flow sees it
+$(TIMING_WORK)/$(1)/model/slack.tsv: $(call TIMING_MODEL_INPUTS,$(1)) scripts/flat_timing.tcl \
+    $(foreach mode,$(TIMING_MODES),constraints/aurochs_fb/$(mode).sdc)
+	@echo "Top timing with the partition's model at the $(1) corner"
+	mkdir -p $(TIMING_WORK)/$(1)/model
+	$$(call pnr-script,scripts/flat_timing.tcl,$(TIMING_WORK)/$(1)/model/flat_timing.log,\
+	  $(call TIMING_SESSION,$(1)) OUT_DIR=$(TIMING_WORK)/$(1)/model PARTITION_VIEW=liberty \
+	  PARTITION_LIB=$(TIMING_PARTITION_LIB_$(1)) MODES="$(TIMING_MODES)")
+	grep -E "^\S+ $(1): setup WNS" $(TIMING_WORK)/$(1)/model/flat_timing.log
+
 $(TIMING_WORK)/clock_$(1).txt: $(call TIMING_INPUTS,$(1)) scripts/clock_report.tcl constraints/aurochs_fb/func.sdc
 	@echo "Clock arrival at the $(1) corner"
 	mkdir -p $(TIMING_WORK)/$(1)
@@ -99,7 +119,10 @@ $(TIMING_WORK)/clock_$(1).txt: $(call TIMING_INPUTS,$(1)) scripts/clock_report.t
 endef
 $(foreach corner,$(TIMING_CORNERS),$(eval $(call timing-corner,$(corner))))
 
-flat-timing: $(TIMING_WORK)/summary.txt
+# Both views' slack through every partition pin, which must agree
+flat-timing: $(TIMING_WORK)/summary.txt $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/$(corner)/model/slack.tsv)
+	python3 scripts/timing_summary.py boundary $(TIMING_WORK) $(TIMING_CORNERS) --modes "$(TIMING_MODES)" \
+	  --limit $(BOUNDARY_LIMIT)
 
 $(TIMING_WORK)/summary.txt: $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/$(corner)/slack.tsv) scripts/timing_summary.py
 	python3 scripts/timing_summary.py merge $(TIMING_WORK) $(TIMING_CORNERS) --modes "$(TIMING_MODES)"
@@ -110,8 +133,33 @@ clock-report: $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/clock_$(corner).
 # Each case must stop the session with its own message: a missing partition
 # SPEF, a partition SPEF that names an SRAM the netlist lacks, an SDC port
 # name that matches nothing, and a mode whose only clock is tck, which leaves
-# the clk pins without an arrival in the clock report.
+# the clk pins without an arrival in the clock report. The boundary comparison
+# is then given the control's own slack as both views, which must agree, and
+# copies with one slack moved by the limit and just past it, one pin dropped
+# and one pin left unconstrained in the model.
 TIMING_FAULTS = $(TIMING_WORK)/faults
+BOUNDARY_FAULTS = $(TIMING_FAULTS)/boundary
+boundary_comma := ,
+
+# Write a boundary case from the control: $(1) case, $(2) awk program for the model's rows
+define boundary-case
+	mkdir -p $(BOUNDARY_FAULTS)/$(1)/slow/model
+	cp $(TIMING_FAULTS)/control/boundary.tsv $(BOUNDARY_FAULTS)/$(1)/slow/boundary.tsv
+	awk -F '\t' -v OFS='\t' '/^# partition view:/ { print "# partition view: liberty"; next } \
+	  /^#/ || $$1 == "mode" { print; next } { row++ } $(2)' \
+	  $(TIMING_FAULTS)/control/boundary.tsv > $(BOUNDARY_FAULTS)/$(1)/slow/model/boundary.tsv
+endef
+
+# Compare a boundary case: $(1) case, $(2) 0 to pass or 1 to fail, $(3) message
+define expect-boundary
+	status=0; python3 scripts/timing_summary.py boundary $(BOUNDARY_FAULTS)/$(1) slow --modes func \
+	  --limit $(BOUNDARY_LIMIT) > $(BOUNDARY_FAULTS)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq $(2) ] && grep -q "$(3)" $(BOUNDARY_FAULTS)/$(1).log; then \
+	  echo "boundary $(1): exit $$status with \"$(3)\""; \
+	else \
+	  echo "boundary $(1): not as expected (exit $$status)"; tail -5 $(BOUNDARY_FAULTS)/$(1).log; exit 1; \
+	fi
+endef
 
 define expect-timing-fault
 	status=0; ( $(call pnr-script,$(2),$(TIMING_FAULTS)/$(1).log,$(call TIMING_SESSION,slow) OUT_DIR=$(TIMING_FAULTS)/$(1) $(3)) ) \
@@ -146,4 +194,14 @@ flat-timing-faults: $(call TIMING_INPUTS,slow) scripts/flat_timing.tcl scripts/c
 	  SDC_DIR=$(TIMING_FAULTS)/unmatched_port MODES=func,names objects that do not exist)
 	@$(call expect-timing-fault,no_clk,scripts/clock_report.tcl,\
 	  SDC_DIR=$(TIMING_FAULTS)/no_clk CLOCK_REPORT=$(TIMING_FAULTS)/no_clk/clock.txt,have no clock arrival)
+	$(call boundary-case,same,{ print })
+	$(call boundary-case,at_limit,!done && $$5 != "-" { $$5 = sprintf("%.3f"$(boundary_comma) $$5 + 0.050); done = 1 } { print })
+	$(call boundary-case,past_limit,!done && $$5 != "-" { $$5 = sprintf("%.3f"$(boundary_comma) $$5 + 0.051); done = 1 } { print })
+	$(call boundary-case,dropped,row != 1 { print })
+	$(call boundary-case,unconstrained,!done && $$6 != "-" { $$6 = "-"; done = 1 } { print })
+	@$(call expect-boundary,same,0,Every boundary slack agrees)
+	@$(call expect-boundary,at_limit,0,Every boundary slack agrees)
+	@$(call expect-boundary,past_limit,1,differ by more than 50 ps)
+	@$(call expect-boundary,dropped,1,only in the netlist view)
+	@$(call expect-boundary,unconstrained,1,unconstrained in the model view only)
 	@echo "Every fault was caught"

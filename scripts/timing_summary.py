@@ -166,6 +166,122 @@ def record(summary):
     print("\n".join(out))
 
 
+BOUNDARY_CHECKS = ("setup", "hold")
+
+
+def read_boundary(path, view, modes):
+    """Read one view's slack through the partition pins"""
+    if not path.is_file():
+        sys.exit(f"timing_summary: missing {path}")
+    settings = {}
+    lines = []
+    for line in path.read_text().splitlines():
+        if line.startswith("# "):
+            key, _, value = line[2:].partition(": ")
+            settings[key] = value
+        elif line.strip():
+            lines.append(line)
+    if settings.get("partition view") != view:
+        sys.exit(f"timing_summary: {path} holds the {settings.get('partition view', 'unknown')} view, "
+                 f"not the {view} view")
+    rows = {}
+    for number, row in enumerate(csv.DictReader(lines, delimiter="\t"), start=2):
+        key = (row["mode"], row["instance"], row["pin"])
+        for check in BOUNDARY_CHECKS:
+            value = row.get(check)
+            if value is None or not re.fullmatch(r"-|-?\d+\.\d+", value):
+                sys.exit(f"timing_summary: {path} line {number}: unreadable {check} slack {value!r}")
+        if key in rows:
+            sys.exit(f"timing_summary: {path} has {' '.join(key)} twice")
+        rows[key] = row
+    missing = sorted({mode for mode in modes} - {key[0] for key in rows})
+    if missing:
+        sys.exit(f"timing_summary: {path} has no pins for {', '.join(missing)}")
+    return settings, rows
+
+
+def boundary(folder, corners, modes, limit):
+    """Set the netlist view's slack through every partition pin against the model's"""
+    folder = pathlib.Path(folder)
+    summary = []
+    misses = []
+    table_lines = []
+    for corner in corners:
+        _, flat = read_boundary(folder / corner / "boundary.tsv", "netlist", modes)
+        model_settings, model = read_boundary(folder / corner / "model" / "boundary.tsv", "liberty", modes)
+        for key in sorted(set(flat) ^ set(model)):
+            side = "netlist" if key in flat else "model"
+            misses.append((float("inf"), f"{corner} {' '.join(key)}: only in the {side} view"))
+        for mode in modes:
+            for check in BOUNDARY_CHECKS:
+                keys = sorted(key for key in set(flat) & set(model) if key[0] == mode)
+                counted = constrained = over = 0
+                worst = None
+                worst_flat = worst_model = None
+                for key in keys:
+                    counted += 1
+                    flat_value, model_value = flat[key][check], model[key][check]
+                    _, instance, pin = key
+                    label = f"{corner} {mode} {check} {instance}/{pin}"
+                    if flat_value == "-" and model_value == "-":
+                        table_lines.append(f"{label:<52} {'-':>8} {'-':>8} {'-':>8}")
+                        continue
+                    if "-" in (flat_value, model_value):
+                        side = "netlist" if flat_value == "-" else "model"
+                        misses.append((float("inf"), f"{label}: unconstrained in the {side} view only "
+                                      f"(netlist {flat_value}, model {model_value})"))
+                        over += 1
+                        table_lines.append(f"{label:<52} {flat_value:>8} {model_value:>8} {'?':>8}  MISS")
+                        continue
+                    constrained += 1
+                    difference = float(model_value) - float(flat_value)
+                    miss = abs(difference) > limit + 1e-9
+                    table_lines.append(f"{label:<52} {flat_value:>8} {model_value:>8} {difference:>+8.3f}"
+                                       + ("  MISS" if miss else ""))
+                    if miss:
+                        over += 1
+                        path = flat[key]["setup_start"] + " -> " + flat[key]["setup_end"] if check == "setup" else ""
+                        misses.append((abs(difference), f"{label}: netlist {flat_value}, model {model_value}, "
+                                      f"difference {difference:+.3f}" + (f" ({path})" if path else "")))
+                    if worst is None or abs(difference) > abs(worst[0]):
+                        worst = (difference, f"{instance}/{pin}")
+                    worst_flat = min(worst_flat, float(flat_value)) if worst_flat is not None else float(flat_value)
+                    worst_model = min(worst_model, float(model_value)) if worst_model is not None else float(model_value)
+                summary.append([corner, mode, check, str(counted), str(constrained),
+                                "-" if worst_flat is None else f"{worst_flat:.3f}",
+                                "-" if worst_model is None else f"{worst_model:.3f}",
+                                "-" if worst is None else f"{worst[0]:+.3f}",
+                                "-" if worst is None else worst[1], str(over)])
+        print(f"timing_summary: {corner} model {model_settings.get('partition', '?')}")
+    misses = [text for _, text in sorted(misses, key=lambda miss: -miss[0])]
+    headers = ["corner", "mode", "check", "pins", "timed", "netlist", "model", "largest", "at", "misses"]
+    widths = [max(len(line[index]) for line in [headers] + summary) for index in range(len(headers))]
+    text = ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip()
+            for line in [headers, ["-" * width for width in widths]] + summary]
+    verdict = (f"{len(misses)} boundary slacks differ by more than {limit * 1000:.0f} ps or are timed in one view only"
+               if misses else f"Every boundary slack agrees within {limit * 1000:.0f} ps")
+    report = ["Boundary slack: the partition's netlist against its timing model", "",
+              "Worst slack in ns through each partition pin, clock pins aside; netlist and model give the",
+              "worst over the pins, largest is the model's slack less the netlist's where it differs most.", ""]
+    report += text + ["", verdict, ""]
+    if misses:
+        report += ["Misses", ""] + misses + [""]
+    report += ["Every pin", "", f"{'corner mode check pin':<52} {'netlist':>8} {'model':>8} {'diff':>8}"]
+    report += table_lines
+    output = folder / "boundary.txt"
+    output.write_text("\n".join(report) + "\n")
+    print("\n".join(text))
+    shown = 40
+    for line in misses[:shown]:
+        print(f"miss: {line}")
+    if len(misses) > shown:
+        print(f"miss: {len(misses) - shown} more in {output}")
+    print(f"timing_summary: wrote {output}")
+    print(verdict)
+    if misses:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -175,9 +291,17 @@ def main():
     merge_parser.add_argument("--modes", default="func bist shift capture", help="modes that every corner must have")
     record_parser = commands.add_parser("record", help="print a run record body from summary.txt")
     record_parser.add_argument("summary")
+    boundary_parser = commands.add_parser("boundary", help="compare the slack through the partition pins "
+                                          "of the netlist and model views, and fail on a difference over the limit")
+    boundary_parser.add_argument("folder")
+    boundary_parser.add_argument("corners", nargs="+")
+    boundary_parser.add_argument("--modes", default="func bist shift capture", help="modes that every view must have")
+    boundary_parser.add_argument("--limit", type=float, default=0.050, help="largest difference in ns")
     arguments = parser.parse_args()
     if arguments.command == "merge":
         merge(arguments.folder, arguments.corners, arguments.modes.split())
+    elif arguments.command == "boundary":
+        boundary(arguments.folder, arguments.corners, arguments.modes.split(), arguments.limit)
     else:
         record(arguments.summary)
 
