@@ -14,6 +14,34 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(EXTRACTION_RULES)]} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+
+  # Hand the extracted wires to the timer through a SPEF
+  # Extraction alone left the timer without wires, and the model's clock to
+  # output arcs came out up to 1.6 ns short of flat timing.
+  set spef_file $::env(LIB_OUT).spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+
+  # Stop on a driver without parasitics
+  # Tie cells are left out, because their constant outputs are not timed.
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set annotation [utl::redirectStringEnd]
+  set unannotated {}
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set section none
+    } elseif {[regexp {^Found \d+ partially} $line]} {
+      set section partial
+    } elseif {$section eq "none" && [string trim $line] ne "" && ![regexp {/L_(HI|LO)$} [string trim $line]]} {
+      lappend unannotated [string trim $line]
+    }
+  }
+  if {[llength $unannotated]} {
+    error "[llength $unannotated] drivers have no parasitics, first [lrange $unannotated 0 9]"
+  }
 } else {
   estimate_parasitics -placement
 }
