@@ -29,4 +29,5 @@ partition, pin buffers, ECO  sign-off      +0.141    0.000     +0.107    2      
 top, first whole run         sign-off      +0.095    0.000     +0.046    2,220     1       --            signoff-runs.rst
 flat, pin strip closed       flat timing   -0.921    -4.453    +0.054    --        --      --            flat-timing.rst
 top, pin strip closed        sign-off      +0.266    0.000     +0.059    2,220     0       --            signoff-runs.rst
+partition, IR drop estimate  IR drop       --        --        --        --        --      --            partition-ir-drop.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================
