@@ -476,9 +476,9 @@ module fb_tb;
     return y >>> 18;
   endfunction
 
-  task automatic send_setup(input int s);
+  task automatic send_setup(input int s, input int first = 0);
     int addresses [14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 13, 14, 15};
-    foreach (addresses[a])
+    for (int a = first; a < 14; a++)
       send_word(config_word(8'(addresses[a]), strip_reg[s][addresses[a]]));
     send_word(grid_word(8'd0, 9'd256));
     repeat (256) send_word(64'h0);
@@ -562,6 +562,8 @@ module fb_tb;
   } tap_state_t;
 
   tap_state_t tap_state = TLR;
+  logic [3:0] tap_ir_shift = 4'b0001;
+  logic [3:0] tap_instruction = IR_IDCODE;
   bit tap_reset_seen = 1'b0;
   bit tap_fresh = 1'b1;
 
@@ -586,13 +588,22 @@ module fb_tb;
     endcase
   endfunction
 
+  // Follow the controller and the instruction it holds
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tap_state <= TLR;
       tap_fresh <= 1'b1;
+      tap_instruction <= IR_IDCODE;
     end else begin
       tap_state <= tap_next(tap_state, tap_tms);
       tap_fresh <= 1'b0;
+      case (tap_state)
+        TLR:       tap_instruction <= IR_IDCODE;
+        CAP_IR:    tap_ir_shift <= 4'b0001;
+        SHIFT_IR:  tap_ir_shift <= {tap_tdi, tap_ir_shift[3:1]};
+        UPDATE_IR: tap_instruction <= tap_ir_shift;
+        default:   ;
+      endcase
     end
   end
 
@@ -1452,7 +1463,11 @@ module fb_tb;
     wait_frames_done(100);
     check_block_status(expected_misses, 0, 0);
 
+    trst_mid_frame();
+    random_start_resets(6);
     snapshot_sweep();
+    first_access();
+    start_level_sweep();
 
     // trst_n alone does not stop a BIST run
     note("trst_n during a BIST run");
@@ -1537,6 +1552,338 @@ module fb_tb;
                        kind, offset, steps, packets, want_steps, want_packets));
       if (trial % 10 == 9)
         note($sformatf("snapshot sweep: %0d of 60 resets done", trial + 1));
+    end
+  endtask
+
+  // Hold rst_n low for exactly its minimum of 4 clk cycles from now
+  task automatic hold_rst();
+    rst_n = 1'b0;
+    #(clk_period * 4);
+    rst_n = 1'b1;
+    clear_expectations();
+  endtask
+
+  // Hold trst_n low for exactly its minimum of 2 tck cycles from now
+  task automatic hold_trst();
+    trst_n = 1'b0;
+    #(tck_period * 2);
+    trst_n = 1'b1;
+  endtask
+
+  // Hold trst_n for 2 tck cycles from a falling edge with tms low
+  // The first rising edge after the release then takes the TAP out of
+  // Test-Logic-Reset, so the next scan starts in the first cycle.
+  task automatic trst_at_fall();
+    @(negedge tck);
+    tap_tms = 1'b0;
+    tap_tdi = 1'b0;
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  // Walk the TAP at random until stopped
+  // tdi stays 0 while BIST_CTRL is selected, so the walk never starts a run.
+  bit tap_walk_stop = 1'b0;
+
+  task automatic tap_walk();
+    logic unused;
+    @(negedge tck);
+    while (!tap_walk_stop)
+      tap_step(rand32() % 4 == 0, tap_instruction != IR_BIST_CTRL && rand32() % 2 == 1, unused);
+  endtask
+
+  // Go to Run-Test/Idle through an Update state, never through Test-Logic-Reset
+  task automatic tap_home();
+    logic unused;
+    @(negedge tck);
+    for (int i = 0; i < 8 && tap_state != RTI; i++)
+      tap_step(!(tap_state inside {TLR, SEL_DR, SEL_IR, UPDATE_DR, UPDATE_IR}), 1'b0, unused);
+    if (tap_state != RTI)
+      fail($sformatf("test port host did not reach Run-Test/Idle: TAP in %s", tap_state.name()));
+  endtask
+
+  // Scan the data register of the instruction last loaded, with no IR scan before it
+  task automatic check_tap_instruction(input string when);
+    logic [63:0] value;
+    case (tap_instruction)
+      IR_IDCODE: check_idcode(when);
+      IR_BIST_CTRL: begin
+        tap_dr(1, 64'h0, value);
+        if (value[0] !== 1'b0)
+          fail($sformatf("BIST_CTRL %s captures %b, expected 0", when, value[0]));
+        else
+          note($sformatf("BIST_CTRL still selected %s", when));
+      end
+      IR_BIST_STATUS, IR_BLOCK_STATUS: begin
+        value = '0;
+        for (int retry = 0; retry < 5 && value[0] !== 1'b1; retry++) begin
+          tap_idle(8);
+          tap_dr(tap_instruction == IR_BIST_STATUS ? BIST_STATUS_BITS : BLOCK_STATUS_BITS, 64'h0, value);
+        end
+        if (value[0] !== 1'b1)
+          fail($sformatf("status instruction %b %s gives no valid snapshot: %h", tap_instruction, when, value));
+        else
+          note($sformatf("status instruction %b still selected %s", tap_instruction, when));
+      end
+      default: begin
+        tap_dr(9, 64'h0B3, value);
+        if (value[8:0] !== 9'h166)
+          fail($sformatf("BYPASS code %b %s shifted %b", tap_instruction, when, value[8:0]));
+        else
+          note($sformatf("BYPASS code %b still selected %s", tap_instruction, when));
+      end
+    endcase
+  endtask
+
+  // An ingest word in the first cycle of in_ready after rst_n, a TAP access in the first tck cycle after trst_n
+  task automatic first_access();
+    int edges_bad, edges_strip, edges_config, s;
+    longint words_before;
+    logic [63:0] status;
+
+    // A malformed header offered across the release is taken and counted
+    note("rst_n at its minimum length with a malformed header offered across the release");
+    words_before = words_seen;
+    release_edges(64'hC300_0000_0000_0000, edges_bad);
+    check_value("words taken after the release", words_seen - words_before, 1);
+    wait_cycles(4);
+    check_block_status(0, 0, 1);
+
+    // A STRIP as the first word is taken at once and copies the reset values
+    // The grid is loaded before the reset, which leaves the SRAM contents alone.
+    note("rst_n with a STRIP header offered across the release");
+    s = MAX_STRIPS - 6;
+    for (int a = 0; a < 16; a++)
+      strip_reg[s][a] = '0;
+    strip_reg[s][9] = 32'd1;
+    strip_frames[s] = 1;
+    strip_seed[s] = 301;
+    while (bitmap_word(strip_seed[s], 0, 0) % 2 == 0)
+      strip_seed[s]++;
+    pulse_rst(4);
+    next_cycle();
+    send_word(grid_word(8'd0, 9'd256));
+    repeat (256) send_word(64'h0);
+    wait_cycles(20);
+    release_edges(strip_word(24'd1), edges_strip);
+    check_value("edges to in_ready with a STRIP offered", edges_strip, edges_bad);
+    strip_newest[s] = -1;
+    send_rows(s, 0, 3);
+    wait_cycles(64);
+    expect_frame(s, 0);
+    strobe(1);
+    wait_frames_done(100);
+    strobe(1);
+    wait_cycles(8);
+    check_block_status(expected_misses, 1, 0);
+
+    // A configuration write as the first word takes effect at the next STRIP
+    note("rst_n with a write of X0 offered across the release");
+    s = MAX_STRIPS - 7;
+    define_strip(s, 7, 2, 0, 1 << 14, 1, 16, 1, 302);
+    release_edges(config_word(8'h00, strip_reg[s][0]), edges_config);
+    check_value("edges to in_ready with a CONFIG offered", edges_config, edges_bad);
+    send_setup(s, 1);
+    send_strip(s);
+    send_rows(s, 0, strip_last_row(s));
+    wait_cycles(64);
+    expect_frame(s, 0);
+    strobe(1);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+
+    // Scans that start at the first rising edge of tck after trst_n
+    note("trst_n at its minimum length, then IDCODE scanned at once");
+    tap_ir(IR_BYPASS);
+    trst_at_fall();
+    check_idcode("in the first scan after trst_n");
+    trst_at_fall();
+    tap_ir(IR_BIST_CTRL);
+    check_tap_instruction("in the first IR scan after trst_n");
+
+    // A start written at once after trst_n shows as a new rise
+    note("start level left at 1 across an aborted run, then trst_n and a start at once");
+    bist_start_level(1'b1);
+    wait_bist_running(status);
+    pulse_rst(4);
+    read_status(IR_BIST_STATUS, status);
+    note($sformatf("BIST_STATUS after the abort: %s", bist_text(status)));
+    if (status[2:1] !== 2'b00 || status[4] !== 1'b1 || status[41] !== 1'b1)
+      fail($sformatf("after rst_n in a run expected no run and stale_request: %s", bist_text(status)));
+    trst_at_fall();
+    bist_start_level(1'b1);
+    wait_bist_done(1'b1, status);
+    if (status[3] !== 1'b1 || status[4] !== 1'b0 || status[41] !== 1'b1)
+      fail($sformatf("the start written after trst_n did not run to a pass: %s", bist_text(status)));
+    bist_start_level(1'b0);
+  endtask
+
+  // trst_n alone in mid-frame leaves the clk domain alone
+  task automatic trst_mid_frame();
+    note("trst_n alone in mid-frame");
+    pulse_rst(4);
+    next_cycle();
+    load_strip(1);
+    expect_frame(1, 0);
+    expect_frame(1, 1);
+    strobe(1);
+    wait (beats_seen >= 900);
+    strobe(1);
+    pulse_trst(2);
+    check_idcode("after trst_n in mid-frame");
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+  endtask
+
+  // Random traffic, then one reset at exactly its minimum length at a random moment
+  // Kind 0 is rst_n, 1 trst_n and 2 both. The first three trials reset
+  // while the strip loads, the others while frames leave. The TAP walks at
+  // random throughout, so it is in a random state when trst_n comes, and
+  // rst_n must leave it where the walk left it. The rows sent reach 16
+  // past the frames' nominal rows, which covers a tilt of up to 1/64.
+  bit traffic_abort = 1'b0;
+
+  task automatic random_start_resets(input int trials);
+    int kind, s, delay, gap;
+    longint step_errors, packet_errors;
+    logic [63:0] status;
+    for (int trial = 0; trial < trials; trial++) begin
+      kind = trial % 3;
+      s = MAX_STRIPS - 8 - trial % 4;
+      define_strip(s, 3 + int'(rand32() % 40), int'(rand32() % 24), int'(rand32() % (1 << 16)),
+                   (1 << 14) + int'(rand32() % (1 << 14)), int'(rand32() % 3), 8 + int'(rand32() % 9), 2,
+                   400 + trial);
+      if (rand32() % 2 == 1)
+        strip_reg[s][7] = rand32() % (1 << 12);
+      delay = trial < 3 ? 100 + int'(rand32() % 2000) : 2000 + int'(rand32() % 7000);
+      gap = int'(rand32() % 3000);
+      step_errors = 0;
+      packet_errors = 0;
+      pulse_rst(4);
+      next_cycle();
+      note($sformatf("random start %0d: reset kind %0d after %0d cycles", trial, kind, delay));
+      traffic_abort = 1'b0;
+      tap_walk_stop = 1'b0;
+      ready_random = rand32() % 2 == 1;
+      fork
+        begin
+          if (!traffic_abort) begin
+            send_word(64'hC300_0000_0000_0000);
+            packet_errors++;
+          end
+          if (!traffic_abort) begin
+            strobe(1);
+            step_errors++;
+          end
+          if (!traffic_abort) send_setup(s);
+          if (!traffic_abort) send_strip(s);
+          if (!traffic_abort) send_rows(s, 0, strip_last_row(s) + 16);
+          if (!traffic_abort) wait_cycles(64);
+          if (!traffic_abort) begin
+            expect_frame(s, 0);
+            strobe(1);
+          end
+          for (int i = 0; i < gap && !traffic_abort; i++)
+            next_cycle();
+          if (!traffic_abort) begin
+            expect_frame(s, 1);
+            strobe(1);
+          end
+          for (int i = 0; i < 40000 && !traffic_abort && beats_seen < longint'(exp_count) * FRAME_BEATS; i++)
+            next_cycle();
+        end
+        tap_walk();
+        begin
+          wait_cycles(delay);
+          if (kind != 1) begin
+            traffic_abort = 1'b1;
+            ingest_abort = 1'b1;
+          end
+          if (kind != 0)
+            tap_walk_stop = 1'b1;
+          case (kind)
+            0: pulse_rst(4);
+            1: pulse_trst(2);
+            default: fork
+              pulse_trst(2);
+              pulse_rst(4);
+            join
+          endcase
+          tap_walk_stop = 1'b1;
+        end
+      join
+      ingest_abort = 1'b0;
+      ready_random = 1'b0;
+      tap_home();
+      check_tap_instruction(kind == 0 ? "after rst_n alone" : "after trst_n");
+      if (kind == 1) begin
+        wait_frames_done(100);
+        check_block_status(expected_misses, step_errors, packet_errors);
+      end else begin
+        check_block_status(0, 0, 0);
+        read_status(IR_BIST_STATUS, status);
+        if (status[3:1] !== 3'b000 || status[41] !== 1'b0)
+          fail($sformatf("BIST_STATUS after rst_n is not idle: %s", bist_text(status)));
+        send_setup(s);
+        send_strip(s);
+        send_rows(s, 0, strip_last_row(s) + 16);
+        wait_cycles(64);
+        expect_frame(s, 0);
+        strobe(1);
+        wait_frames_done(100);
+        check_block_status(expected_misses, 0, 0);
+      end
+    end
+    traffic_abort = 1'b0;
+  endtask
+
+  // Resets in each clk cycle of the start level's crossing into clk
+  // The level changes at the rising edge of tck that leaves Update-DR. The
+  // clk side takes two edges to synchronize it, one to see the rise and one
+  // to accept the run, so the offsets cover the crossing and the first
+  // cycles of the run. trst_n lets a run that has been requested go on, and
+  // a level cut by it within 2 clk cycles may or may not have been seen.
+  task automatic start_level_sweep();
+    logic [63:0] status;
+    int offsets;
+    for (int kind = 0; kind < 3; kind++) begin
+      offsets = kind == 1 ? 7 : 10;
+      for (int offset = 0; offset < offsets; offset++) begin
+        hold_rst();
+        wait_cycles(4);
+        fork
+          bist_start_level(1'b1);
+          begin
+            wait (tap_state == UPDATE_DR);
+            @(posedge tck);
+            #(clk_period * offset + 1.0);
+            case (kind)
+              0: hold_rst();
+              1: hold_trst();
+              default: fork
+                hold_trst();
+                hold_rst();
+              join
+            endcase
+          end
+        join
+        if (kind == 1 && offset >= 2)
+          wait_bist_done(1'b0, status);
+        else
+          read_status(IR_BIST_STATUS, status);
+        if (kind == 1 && status[1])
+          wait_bist_done(1'b0, status);
+        if (status[1] !== 1'b0
+            || (kind == 1 && offset >= 2 && status[2] !== 1'b1)
+            || (kind == 0 && (status[2] !== 1'b0 || status[4] !== 1'b1 || status[41] !== 1'b1))
+            || (kind == 1 && (status[2] !== status[3] || status[4] !== 1'b0 || status[41] !== 1'b0))
+            || (kind == 2 && (status[2] !== 1'b0 || status[4] !== 1'b0 || status[41] !== 1'b0)))
+          fail($sformatf("reset kind %0d %0d clk cycles after the start level rose: %s",
+                         kind, offset, bist_text(status)));
+        bist_start_level(1'b0);
+      end
+      note($sformatf("start level sweep of reset kind %0d done", kind));
     end
   endtask
 
@@ -1635,10 +1982,10 @@ module fb_tb;
   endtask
 
   // Edges from the release of rst_n to the first one after which in_ready is high
-  // A write to an unused register address is offered throughout, because
-  // in_ready rises only for a word on the bus.
-  task automatic release_edges(output int edges);
-    in_data = config_word(8'h0A, 32'h0);
+  // The word is offered throughout, because in_ready rises only for a word
+  // on the bus, and it is taken in the first cycle of in_ready.
+  task automatic release_edges(input logic [63:0] word, output int edges);
+    in_data = word;
     in_valid = 1'b1;
     rst_n = 1'b0;
     wait_cycles(4);
@@ -1721,10 +2068,10 @@ module fb_tb;
     check_block_status(expected_misses, 0, 0);
 
     // The synchronizer's two flops are bypassed in test mode
-    release_edges(edges_functional);
+    release_edges(config_word(8'h0A, 32'h0), edges_functional);
     test_mode = 1'b1;
     wait_cycles(2);
-    release_edges(edges_test);
+    release_edges(config_word(8'h0A, 32'h0), edges_test);
     note($sformatf("in_ready rises %0d edges after the release of rst_n, %0d in test mode",
                    edges_functional, edges_test));
     if (edges_test != edges_functional - 2)
@@ -1737,7 +2084,7 @@ module fb_tb;
     scan_shift(120);
     wait_cycles(2);
     scan_shift(120);
-    release_edges(edges_test);
+    release_edges(config_word(8'h0A, 32'h0), edges_test);
     ports_judged = 1'b1;
 
     // Capture traffic after the shift: positions may come from shifted-in warp corners, data is 0
