@@ -106,6 +106,38 @@ puts $output [join $rows "\n"]
 close $output
 puts "Wrote $out_dir/slack.tsv"
 
+# Write the load that the top hangs on each partition output
+# Only the model view sees the top's own net from the pin; the partition's
+# budgets take the largest of these.
+if {$partition_view eq "liberty"} {
+  set output [open $out_dir/boundary_loads.tsv w]
+  puts $output "# corner: $corner"
+  puts $output "# top parasitics: $top_spef"
+  puts $output [join {instance pin net pin_cap wire_cap total_cap} "\t"]
+  foreach instance $partition_instances {
+    foreach pin [get_pins $instance/*] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      utl::redirectStringBegin
+      report_net -digits 4 $net
+      set text [utl::redirectStringEnd]
+      set values {}
+      foreach label {Pin Wire Total} {
+        if {![regexp "$label capacitance: (\\S+)" $text -> value]} {
+          error "no $label capacitance for net [get_full_name $net] on $instance pin"
+        }
+        lappend values [lindex [split $value -] end]
+      }
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      puts $output [join [list $instance $port [get_full_name $net] {*}$values] "\t"]
+    }
+  }
+  close $output
+  puts "Wrote $out_dir/boundary_loads.tsv"
+}
+
 # Write the boundary slack of this view
 set output [open $out_dir/boundary.tsv w]
 puts $output "# corner: $corner"

@@ -18,8 +18,9 @@ TIMING_PARTITION_LIB_slow ?= $(BUILD)/fb_gather/abstract/fb_gather_slow.lib
 TIMING_PARTITION_LIB_fast ?= $(BUILD)/fb_gather/abstract/fb_gather_fast.lib
 
 # Largest difference in ns between the netlist's and the model's slack through
-# a partition pin
+# a partition pin, and the budgets that hold the top's load on its outputs
 BOUNDARY_LIMIT = 0.050
+BOUNDARY_BUDGETS = constraints/fb_gather/budgets.toml
 
 # Layout of each level
 # TIMING_LAYOUT_<level> = placed takes the placed database, writes its
@@ -122,7 +123,7 @@ $(foreach corner,$(TIMING_CORNERS),$(eval $(call timing-corner,$(corner))))
 # Both views' slack through every partition pin, which must agree
 flat-timing: $(TIMING_WORK)/summary.txt $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/$(corner)/model/slack.tsv)
 	python3 scripts/timing_summary.py boundary $(TIMING_WORK) $(TIMING_CORNERS) --modes "$(TIMING_MODES)" \
-	  --limit $(BOUNDARY_LIMIT)
+	  --limit $(BOUNDARY_LIMIT) --budgets $(BOUNDARY_BUDGETS)
 
 $(TIMING_WORK)/summary.txt: $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/$(corner)/slack.tsv) scripts/timing_summary.py
 	python3 scripts/timing_summary.py merge $(TIMING_WORK) $(TIMING_CORNERS) --modes "$(TIMING_MODES)"
@@ -135,16 +136,21 @@ clock-report: $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/clock_$(corner).
 # name that matches nothing, and a mode whose only clock is tck, which leaves
 # the clk pins without an arrival in the clock report. The boundary comparison
 # is then given the control's own slack as both views, which must agree, and
-# copies with one slack moved by the limit and just past it, one pin dropped
-# and one pin left unconstrained in the model.
+# copies with one slack moved by the limit and just past it, one pin dropped,
+# one pin left unconstrained in the model and one output load over its budget.
+# The loads are made up, one scan_out pin each, since the control runs only the
+# netlist view.
 TIMING_FAULTS = $(TIMING_WORK)/faults
 BOUNDARY_FAULTS = $(TIMING_FAULTS)/boundary
 boundary_comma := ,
 
-# Write a boundary case from the control: $(1) case, $(2) awk program for the model's rows
+# Write a boundary case from the control: $(1) case, $(2) awk program for the
+# model's rows, $(3) load in pF on the one scan_out pin
 define boundary-case
 	mkdir -p $(BOUNDARY_FAULTS)/$(1)/slow/model
 	cp $(TIMING_FAULTS)/control/boundary.tsv $(BOUNDARY_FAULTS)/$(1)/slow/boundary.tsv
+	printf '%s\t%s\t%s\t%s\t%s\t%s\n' instance pin net pin_cap wire_cap total_cap \
+	  u_gather0 'scan_out[0]' net0 0.0100 0.0500 $(3) > $(BOUNDARY_FAULTS)/$(1)/slow/model/boundary_loads.tsv
 	awk -F '\t' -v OFS='\t' '/^# partition view:/ { print "# partition view: liberty"; next } \
 	  /^#/ || $$1 == "mode" { print; next } { row++ } $(2)' \
 	  $(TIMING_FAULTS)/control/boundary.tsv > $(BOUNDARY_FAULTS)/$(1)/slow/model/boundary.tsv
@@ -153,7 +159,7 @@ endef
 # Compare a boundary case: $(1) case, $(2) 0 to pass or 1 to fail, $(3) message
 define expect-boundary
 	status=0; python3 scripts/timing_summary.py boundary $(BOUNDARY_FAULTS)/$(1) slow --modes func \
-	  --limit $(BOUNDARY_LIMIT) > $(BOUNDARY_FAULTS)/$(1).log 2>&1 || status=$$?; \
+	  --limit $(BOUNDARY_LIMIT) --budgets $(BOUNDARY_BUDGETS) > $(BOUNDARY_FAULTS)/$(1).log 2>&1 || status=$$?; \
 	if [ $$status -eq $(2) ] && grep -q "$(3)" $(BOUNDARY_FAULTS)/$(1).log; then \
 	  echo "boundary $(1): exit $$status with \"$(3)\""; \
 	else \
@@ -194,14 +200,16 @@ flat-timing-faults: $(call TIMING_INPUTS,slow) scripts/flat_timing.tcl scripts/c
 	  SDC_DIR=$(TIMING_FAULTS)/unmatched_port MODES=func,names objects that do not exist)
 	@$(call expect-timing-fault,no_clk,scripts/clock_report.tcl,\
 	  SDC_DIR=$(TIMING_FAULTS)/no_clk CLOCK_REPORT=$(TIMING_FAULTS)/no_clk/clock.txt,have no clock arrival)
-	$(call boundary-case,same,{ print })
-	$(call boundary-case,at_limit,!done && $$5 != "-" { $$5 = sprintf("%.3f"$(boundary_comma) $$5 + 0.050); done = 1 } { print })
-	$(call boundary-case,past_limit,!done && $$5 != "-" { $$5 = sprintf("%.3f"$(boundary_comma) $$5 + 0.051); done = 1 } { print })
-	$(call boundary-case,dropped,row != 1 { print })
-	$(call boundary-case,unconstrained,!done && $$6 != "-" { $$6 = "-"; done = 1 } { print })
+	$(call boundary-case,same,{ print },0.0600)
+	$(call boundary-case,at_limit,!done && $$5 != "-" { $$5 = sprintf("%.3f"$(boundary_comma) $$5 + 0.050); done = 1 } { print },0.0600)
+	$(call boundary-case,past_limit,!done && $$5 != "-" { $$5 = sprintf("%.3f"$(boundary_comma) $$5 + 0.051); done = 1 } { print },0.0600)
+	$(call boundary-case,dropped,row != 1 { print },0.0600)
+	$(call boundary-case,unconstrained,!done && $$6 != "-" { $$6 = "-"; done = 1 } { print },0.0600)
+	$(call boundary-case,load_over,{ print },0.9000)
 	@$(call expect-boundary,same,0,Every boundary slack agrees)
 	@$(call expect-boundary,at_limit,0,Every boundary slack agrees)
 	@$(call expect-boundary,past_limit,1,differ by more than 50 ps)
 	@$(call expect-boundary,dropped,1,only in the netlist view)
 	@$(call expect-boundary,unconstrained,1,unconstrained in the model view only)
+	@$(call expect-boundary,load_over,1,over the partition's budget)
 	@echo "Every fault was caught"

@@ -3,9 +3,11 @@
 
 import argparse
 import csv
+import fnmatch
 import pathlib
 import re
 import sys
+import tomllib
 
 COLUMNS = [
     ("mode", "mode"),
@@ -200,11 +202,60 @@ def read_boundary(path, view, modes):
     return settings, rows
 
 
-def boundary(folder, corners, modes, limit):
+def load_budgets(path):
+    """Give the output load of each port pattern in the partition's budgets, in pF"""
+    if not path.is_file():
+        sys.exit(f"timing_summary: missing {path}")
+    with path.open("rb") as handle:
+        ports = tomllib.load(handle).get("timing", {}).get("port", [])
+    budgets = []
+    for entry in ports:
+        if "load_ff" in entry:
+            names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+            budgets += [(name, entry["load_ff"] / 1000.0) for name in names]
+    if not budgets:
+        sys.exit(f"timing_summary: {path} sets no load_ff")
+    return budgets
+
+
+def boundary_loads(path, budgets, misses):
+    """Sum up the top's load on each partition output bus, and hold every pin to its budget"""
+    if not path.is_file():
+        sys.exit(f"timing_summary: missing {path}")
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("# ")]
+    buses = {}
+    for number, row in enumerate(csv.DictReader(lines, delimiter="\t"), start=2):
+        value = row.get("total_cap") or ""
+        if not re.fullmatch(r"\d+\.\d+", value):
+            sys.exit(f"timing_summary: {path} line {number}: unreadable load {value!r}")
+        bus = re.sub(r"\[\d+\]$", "", row["pin"])
+        buses.setdefault(bus, []).append((float(value), f"{row['instance']}/{row['pin']}"))
+    if not buses:
+        sys.exit(f"timing_summary: no loads in {path}")
+    rows = []
+    for bus, loads in sorted(buses.items()):
+        # A named entry can only tighten the one for every port, so the largest load binds
+        matching = [load for name, load in budgets if fnmatch.fnmatchcase(bus, name)]
+        if not matching:
+            sys.exit(f"timing_summary: no load budget matches {bus}")
+        budget = max(matching)
+        over = [(load, pin) for load, pin in loads if load > budget + 1e-9]
+        for load, pin in sorted(over, reverse=True):
+            misses.append((float("inf"), f"{path.parent.parent.name} load on {pin}: {load:.4f} pF, "
+                                         f"over the partition's budget of {budget:.3f} pF"))
+        largest = max(loads)
+        rows.append([bus, str(len(loads)), f"{min(loads)[0]:.4f}", f"{sum(load for load, _ in loads) / len(loads):.4f}",
+                     f"{largest[0]:.4f}", largest[1], f"{budget:.3f}", str(len(over))])
+    return rows
+
+
+def boundary(folder, corners, modes, limit, budgets_file):
     """Set the netlist view's slack through every partition pin against the model's"""
     folder = pathlib.Path(folder)
+    budgets = load_budgets(pathlib.Path(budgets_file))
     summary = []
     misses = []
+    load_tables = {}
     table_lines = []
     for corner in corners:
         _, flat = read_boundary(folder / corner / "boundary.tsv", "netlist", modes)
@@ -253,17 +304,27 @@ def boundary(folder, corners, modes, limit):
                                 "-" if worst is None else f"{worst[0]:+.3f}",
                                 "-" if worst is None else worst[1], str(over)])
         print(f"timing_summary: {corner} model {model_settings.get('partition', '?')}")
+    for corner in corners:
+        load_tables[corner] = boundary_loads(folder / corner / "model" / "boundary_loads.tsv", budgets, misses)
     misses = [text for _, text in sorted(misses, key=lambda miss: -miss[0])]
     headers = ["corner", "mode", "check", "pins", "timed", "netlist", "model", "largest", "at", "misses"]
     widths = [max(len(line[index]) for line in [headers] + summary) for index in range(len(headers))]
     text = ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip()
             for line in [headers, ["-" * width for width in widths]] + summary]
-    verdict = (f"{len(misses)} boundary slacks differ by more than {limit * 1000:.0f} ps or are timed in one view only"
-               if misses else f"Every boundary slack agrees within {limit * 1000:.0f} ps")
+    verdict = (f"{len(misses)} boundary misses: slacks that differ by more than {limit * 1000:.0f} ps or are timed "
+               "in one view only, and loads over the partition's budget"
+               if misses else f"Every boundary slack agrees within {limit * 1000:.0f} ps and every load is within budget")
     report = ["Boundary slack: the partition's netlist against its timing model", "",
               "Worst slack in ns through each partition pin, clock pins aside; netlist and model give the",
               "worst over the pins, largest is the model's slack less the netlist's where it differs most.", ""]
     report += text + ["", verdict, ""]
+    for corner in corners:
+        headers = ["output", "pins", "least", "mean", "largest", "at", "budget", "over"]
+        loads = load_tables[corner]
+        widths = [max(len(line[index]) for line in [headers] + loads) for index in range(len(headers))]
+        report += [f"Load in pF that the top hangs on the partition outputs, {corner} corner", ""]
+        report += ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip()
+                   for line in [headers, ["-" * width for width in widths]] + loads] + [""]
     if misses:
         report += ["Misses", ""] + misses + [""]
     report += ["Every pin", "", f"{'corner mode check pin':<52} {'netlist':>8} {'model':>8} {'diff':>8}"]
@@ -297,11 +358,12 @@ def main():
     boundary_parser.add_argument("corners", nargs="+")
     boundary_parser.add_argument("--modes", default="func bist shift capture", help="modes that every view must have")
     boundary_parser.add_argument("--limit", type=float, default=0.050, help="largest difference in ns")
+    boundary_parser.add_argument("--budgets", required=True, help="the partition's port budgets, for the output loads")
     arguments = parser.parse_args()
     if arguments.command == "merge":
         merge(arguments.folder, arguments.corners, arguments.modes.split())
     elif arguments.command == "boundary":
-        boundary(arguments.folder, arguments.corners, arguments.modes.split(), arguments.limit)
+        boundary(arguments.folder, arguments.corners, arguments.modes.split(), arguments.limit, arguments.budgets)
     else:
         record(arguments.summary)
 
