@@ -20,6 +20,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
+# scan_out and the slice outputs carry the largest load that the top's extracted
+# wires put on any instance's pin (0.224 pF and 0.252 pF in the run record Flat
+# timing, section Run 4), rounded up.
+set_load 0.225 [get_ports {scan_out[*]}]
+set_load 0.255 [get_ports {slice_*}]
 
 # Scan shift
 # rst_n is held inactive because the top bypasses its reset synchronizer in

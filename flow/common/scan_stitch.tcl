@@ -33,30 +33,121 @@ if {$flop_count < $chain_count} {
   utl::error FLW 930 "Only $flop_count scan flops for $chain_count chains"
 }
 
-# Cut the flops into vertical strips of equal count, one chain each
-# Within a strip the chain snakes through bands of rows, so that each link is
-# short. Strip sizes differ by one flop at most.
-set by_x [lsort -integer -index 1 $flops]
-set bucket [expr {round(20.0 * $dbu)}]
-set chains {}
-for {set k 0} {$k < $chain_count} {incr k} {
-  set first [expr {($k * $flop_count) / $chain_count}]
-  set last [expr {(($k + 1) * $flop_count) / $chain_count - 1}]
-  set strip [lrange $by_x $first $last]
+# Return the centre of a port's pin, or an empty list while it is unplaced
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    return {}
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] == 0 && [$box xMax] == 0 && [$box yMin] == 0 && [$box yMax] == 0} {
+    return {}
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
+# Take the free flop nearest a point out of the pool
+proc nearest_flop {pool_name point avoid} {
+  upvar $pool_name pool
+  lassign $point x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $pool {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {($best < 0 || $distance < $best_distance) && ![string match $avoid [[lindex $flop 0] getName]]} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    return {}
+  }
+  set flop [lindex $pool $best]
+  set pool [lreplace $pool $best $best]
+  return $flop
+}
+
+# Give a snake through bands of rows, upwards or downwards
+proc snake {flops upwards bucket} {
   set rows [dict create]
-  foreach flop $strip {
+  foreach flop $flops {
     dict lappend rows [expr {[lindex $flop 2] / $bucket}] $flop
+  }
+  set bands [lsort -integer [dict keys $rows]]
+  if {!$upwards} {
+    set bands [lreverse $bands]
   }
   set order {}
   set flip 0
-  foreach row [lsort -integer [dict keys $rows]] {
-    set sorted [lsort -integer -index 1 [dict get $rows $row]]
+  foreach band $bands {
+    set sorted [lsort -integer -index 1 [dict get $rows $band]]
     if {$flip} {
       set sorted [lreverse $sorted]
     }
     lappend order {*}$sorted
     set flip [expr {!$flip}]
+  }
+  return $order
+}
+
+# Put each chain's first and last flop at its scan pins
+# Ended in the far band of its strip, a chain's scan_out ran over a millimetre
+# of the partition's wire on a loaded functional net before it reached the
+# port, and flat timing missed setup there by 0.92 ns. The flops nearest the
+# pins are taken first, so that only a scan link crosses the block.
+set ends {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set start {}
+  set end {}
+  set in_pin [pin_centre "scan_in\[$k\]"]
+  set out_pin [pin_centre "scan_out\[$k\]"]
+  if {[llength $out_pin]} {
+    set end [nearest_flop flops $out_pin $no_end_pattern]
+  }
+  if {[llength $in_pin]} {
+    set start [nearest_flop flops $in_pin ""]
+  }
+  if {![llength $in_pin] || ![llength $out_pin]} {
+    puts "Scan stitch: the scan pins of chain $k are not placed, so its ends stay in its strip"
+  }
+  lappend ends [list $start $end $out_pin]
+}
+set pool_count [llength $flops]
+
+# Cut the other flops into vertical strips of equal count, one chain each
+# Within a strip the chain runs up through bands of rows in one half and down
+# through the other, so that each link is short and both ends of the strip
+# lie in its lowest band, next to pins on a south edge. The half nearer the
+# scan_out pin comes last. Strip sizes differ by one flop at most.
+set by_x [lsort -integer -index 1 $flops]
+set bucket [expr {round(20.0 * $dbu)}]
+set chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set first [expr {($k * $pool_count) / $chain_count}]
+  set last [expr {(($k + 1) * $pool_count) / $chain_count - 1}]
+  set strip [lrange $by_x $first $last]
+  lassign [lindex $ends $k] start end out_pin
+
+  set middle [expr {[llength $strip] / 2}]
+  set west [lrange $strip 0 [expr {$middle - 1}]]
+  set east [lrange $strip $middle end]
+  if {[llength $out_pin] && [llength $west] && [llength $east]} {
+    set split [lindex $strip $middle 1]
+    if {[lindex $out_pin 0] < $split} {
+      set order [concat [snake $east 1 $bucket] [snake $west 0 $bucket]]
+    } else {
+      set order [concat [snake $west 1 $bucket] [snake $east 0 $bucket]]
+    }
+  } else {
+    set order [snake $strip 1 $bucket]
+  }
+  if {[llength $start]} {
+    set order [linsert $order 0 $start]
+  }
+  if {[llength $end]} {
+    lappend order $end
   }
   set order [lmap flop $order {lindex $flop 0}]
 
