@@ -69,6 +69,160 @@ slow corner, again only ``scan_out`` ports fed from ``u_gather3``; hold passed
 at +0.054 ns (fast) and shift at +5.079 ns. The SRAM clock lead at the top
 became 1.44 ns. These are the figures in ``signoff/pending``.
 
+Run 4: boundary comparison, timing model and scan_out drivers
+--------------------------------------------------------------
+
+In run 3 the top's sign-off, which reads the partition as its Liberty model,
+passed the same ``scan_out`` paths with +0.266 ns that flat timing missed by
+0.921 ns. ``make flat-timing`` now times the top a second time with the
+partition's model (``build/flat_timing/<corner>/model/``) and writes, in both
+views, the worst setup and hold slack through every port pin of every
+instance (``clk`` aside). ``boundary.txt`` sets the two against each other
+for all four modes at both corners and the target fails where they differ by
+more than 50 ps or a pin is timed in one view only. The model view also
+writes the load that the top hangs on each partition output, which is held to
+the ``load_ff`` of the partition's budgets. ``make flat-timing-faults``
+shows the comparison passing on equal views and at the limit and failing past
+it, on a dropped pin, on a pin left unconstrained and on a load over its
+budget.
+
+Cause
+~~~~~
+
+On the run 3 layouts the two views give the same load on the pin, but the
+model's clock to output arc is 1.6 ns short. The top with the model, func at
+the slow corner (fanout, cap, slew, delay, time)::
+
+                                0.857    0.857   clock network delay (propagated)
+         2    0.049    0.318    1.976    2.833 ^ u_gather3/scan_out[7] (fb_gather)
+
+The same path in flat timing (``func_setup.rpt``)::
+
+                                2.371    2.371   clock network delay (propagated)
+         1    0.107    0.680    0.816    3.187 ^ u_gather3/g_rdata[3].rdata_q[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         4    0.181    0.578    0.738    3.925 ^ u_gather3/rebuffer1963/X (sg13g2_buf_2)
+         2    0.050    0.324    0.535    4.460 ^ u_gather3/output740/X (sg13g2_buf_1)
+
+The model table covers the load (0 to 0.3 pF), and the top's SPEF carries
+its own wire on the pin, so neither extrapolation nor the 20 fF budget hid
+the miss. The abstract step extracted the routed partition, but the
+extraction does not reach the timer until it is written and read as a SPEF
+(``abstract/slow.log`` notes it), so every arc of the model was timed without
+wires: no internal clock tree delay and no wire on the chain's last flop,
+which stood in the far band of its strip, 1.7 mm from its pin.
+
+Fixes
+~~~~~
+
+* ``flow/common/abstract.tcl`` writes and reads the extracted parasitics
+  before ``write_timing_model`` and stops on any driver without them.
+* ``flow/common/scan_stitch.tcl`` takes the flops nearest each chain's
+  ``scan_in`` and ``scan_out`` pins as its first and last, and runs the
+  strip up one half and down the other, so that only a scan link crosses the
+  block.
+* The partition's budgets and SDCs give ``scan_out`` 0.225 pF and the slice
+  outputs 0.255 pF, the largest loads that the top's extracted wires put on
+  any instance's pin at either corner (0.224 pF on ``u_gather2/scan_out[1]``
+  and 0.252 pF on ``u_gather1/slice_data[54]``), rounded up.
+* ``flow/fb_gather/port_buffers.tcl`` sizes each output's buffer at its pin
+  for that load: the smallest drive within 20 ps of the fastest port arrival.
+  74 outputs took ``sg13g2_buf_16``, 6 ``sg13g2_buf_8`` and the four
+  ``bist_fail`` buffers ``sg13g2_buf_2``.
+
+Comparison
+~~~~~~~~~~
+
+Misses of the comparison in each view pair (17,408 slack comparisons):
+
+===================================== ====== ============ ============ ==========
+layouts and model                     misses largest slow largest fast loads over
+===================================== ====== ============ ============ ==========
+run 3 layouts, model as written       13,767 +1.863       +0.712       32
+run 3 layouts, model rebuilt          862    -0.182       -0.100       32
+rerouted with the fixes               971    -0.299       -0.147       191
+===================================== ====== ============ ============ ==========
+
+The largest difference is the model's slack less the netlist's, in ns. Loads
+over count output pins over their budget at both corners, the 32 of the run 3
+layouts being the ``bist_fail`` pins.
+
+With the rebuilt model every pin but ``scan_in`` and ``scan_out`` agrees
+within 3 ps (8 ps on the rerouted pair) at both corners and in every mode.
+The rerouted pair is the partition on the 1.70 x 0.92 mm outline of run 3
+(``FB_WIDTH=1700 FB_HEIGHT=920``) and the top at commit ``c9693f9``, laid out
+in ``build/bnd/old``, because the top's flow at that commit does not yet place
+the 1.609 x 0.937 mm partition (its north row and halo leave the die, and a
+taller die overflowed global routing at the west edge).
+
+Flat timing of the rerouted pair (``build/bnd/old/flat_timing``):
+
+======= ====== ========= ======= ======== =======
+mode    corner setup WNS failing hold WNS failing
+======= ====== ========= ======= ======== =======
+func    slow   +0.206    0       +0.168   0
+bist    slow   +0.206    0       +0.168   0
+shift   slow   +5.901    0       +0.168   0
+capture slow   +0.206    0       +0.167   0
+func    fast   +2.496    0       +0.015   0
+bist    fast   +2.496    0       +0.015   0
+shift   fast   +7.122    0       +0.015   0
+capture fast   +2.496    0       +0.015   0
+======= ====== ========= ======= ======== =======
+
+The worst ``scan_out`` setup slack rose from -0.921 to +0.904 ns at the slow
+corner. ``scan_out[39]`` now leaves ``u_gather3`` at 3.450 ns through the
+``sg13g2_buf_16`` at its pin, against 4.460 ns in run 3, and reaches the
+die's pin at 4.342 ns with +1.768 ns. The setup worst path is now the
+warp engine's own (``u_warp.seg_dy[18]`` to ``u_warp.reach_row[15]``). The
+top's own chains start on the flop nearest their ``scan_in`` pin as well, and
+the hold worst path, ``scan_in[0]`` to ``u_frame_out.frame_data[13]/SCD`` at
+the fast corner, has +0.015 ns. Scan shift on the rerouted netlists passes,
+with all 40 chains at the lengths of the reports.
+
+What still differs
+~~~~~~~~~~~~~~~~~~
+
+Every remaining slack miss is on ``scan_in`` or ``scan_out``, whose paths
+start or end at the top's scan ports. Their budgets count from the register
+nearest the mean clock arrival, and the two views pick different registers:
+in flat timing the partitions' registers take part and one inside a partition
+is picked, in the model view only the top's. The arrival at the partition pin
+agrees (4.052 against 4.047 ns on ``u_gather3/scan_out[5]``), while the
+reference and its reconvergence credit do not::
+
+    flat    2.413 u_gather3/u_offsets.local_4[26][3]/CLK   -0.183 pessimism
+    model   2.585 u_frame_out.g_entry[5].stored[177]/CLK   -0.061 pessimism
+
+The difference is up to 0.30 ns (hold, slow) and changes sign with the
+layout: on the run 3 layouts the model was pessimistic on ``scan_out`` setup
+by 0.10 to 0.18 ns and optimistic on ``scan_in`` setup by 0.11 ns. The model
+cannot carry the partitions' registers into the top's mean, so this stays a
+miss of the comparison until the top's port budgets count from a reference
+that both views share.
+
+In capture, on the run 3 layouts, ``scan_out[7]`` was timed in the model only:
+its chain ended on a read-data register whose clock is off in test mode,
+which the one model for every mode cannot know. The rerouted chains end on
+clocked registers, so the miss is gone, but a chain end on a gated register
+would bring it back.
+
+The rerouted top hangs up to 0.420 pF on ``scan_out`` and 0.463 pF on the
+slice outputs, against the 0.225 and 0.255 pF of the budgets: given stronger
+drivers, the top's repair left the first stretch of wire unbuffered. The
+``bist_fail`` outputs take up to 0.262 pF against their 20 fF, in run 3 as
+well. The top's nets from the partition pins to the die's ``scan_out`` pins
+span 1.2 mm (``u_gather0``) to 3.8 mm (``u_gather2``) and take up to 1.89 ns
+through ``sg13g2_buf_1``, ``_2`` and ``_4`` repeaters.
+
+Not run
+~~~~~~~
+
+Neither sign-off command nor the equivalence checks were run on the rerouted
+layouts. The partition was also taken through routing on the 1.609 x 0.937 mm
+outline with these fixes (``build/bnd``, ECO +0.171 ns setup and +0.105 ns
+hold), but without a top it was not timed flat. The loads must be measured
+again on the replanned top, and the budgets set from them.
+
 Clock arrival across levels
 ---------------------------
 
