@@ -4,6 +4,11 @@ ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.05
 ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# SRAM clock lead, set on extracted wires
+# The target is the level's SRAM_CLOCK_EARLY, unless make is given one.
+eco-level = $(notdir $(patsubst %/base,%,$(1)))
+eco-lead-target = $(or $(SRAM_CLOCK_EARLY),$(shell sed -n 's/^export SRAM_CLOCK_EARLY *[?:]*= *//p' flow/$(call eco-level,$(1))/config.mk))
+
 # Repair a level's routed database: $(1) base results, $(2) ECO results,
 # $(3) slow libraries, $(4) fast libraries
 # The patched layout is written as the 6_final files of a flow variant of
@@ -14,8 +19,9 @@ define eco-run
 	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  SLOW_LIB_FILES="$(3)" FAST_LIB_FILES="$(4)" FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SRAM_CLOCK_EARLY=$(call eco-lead-target,$(1)) \
 	  ODB_IN=$(abspath $(1))/6_final.odb SDC_IN=$(abspath $(1))/6_final.sdc \
 	  ODB_OUT=$(abspath $(2))/6_final.odb DEF_OUT=$(abspath $(2))/6_final.def \
 	  VERILOG_OUT=$(abspath $(2))/6_final.v SDC_OUT=$(abspath $(2))/6_final.sdc DRC_OUT=$(abspath $(2))/eco_drc.rpt)
-	grep -E "^ECO (before|after)" $(2)/eco.log
+	grep -E "^ECO (before|after|hold|SRAM)" $(2)/eco.log
 endef

@@ -1,5 +1,7 @@
 # Timing ECO on the routed database
 
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # Read both corners and the routed layout
 set_thread_count $::env(NUM_CORES)
 define_corners slow fast
@@ -15,19 +17,48 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set lead_target $::env(SRAM_CLOCK_EARLY)
+set lead_tolerance $::sram_lead_tolerance
 
 # Time the routed layout as it stands
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "ECO before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+report_sram_clock "SRAM clock before the ECO, extracted (ns)" {slow fast}
+lassign [report_hold_cells "ECO before"] hold_cells_before pad_cells_before
+
+# Set the SRAM clock lead on extracted wires
+# The flow sets it on global route estimates, and extraction differs a little.
+# A changed net is estimated from the placement until it is routed, so the
+# lead is routed and measured again, up to three rounds.
+remove_fillers
+set pads_removed 0
+for {set round 0} {$round < 3} {incr round} {
+  global_route -start_incremental
+  set_sram_clock_lead slow $lead_target $lead_tolerance $::sram_lead_cells $::sram_leaf_cells
+
+  # Take out the SRAM input pads that hold at the set lead does not need
+  # The hold repair padded them on estimated wires.
+  if {$round == 0} {
+    set pads_removed [remove_spare_sram_pads {slow fast} $::env(ECO_HOLD_MARGIN)]
+  }
+
+  # Route the changed nets and time them extracted
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 0
+  extract_parasitics -for_timing -ext_model_file $rules
+  set deviation [lead_deviation [lindex [register_insertion slow] 1] slow $lead_target]
+  puts [format "SRAM clock lead routed: farthest pin %.3f ns off %.3f ns" $deviation $lead_target]
+  if {$deviation <= $lead_tolerance / 2.0} {
+    break
+  }
+}
 
 # Repair on extracted wires, then route what changed
-# The fillers come out first so that new and resized cells find room, and go
-# back once the route is final. The margins cover the sign-off's maximum RC
-# at the slow corner and minimum RC at the fast one, which the single set of
-# extraction rules here does not give.
-remove_fillers
+# The fillers go back once the route is final. The margins cover the
+# sign-off's maximum RC at the slow corner and minimum RC at the fast one,
+# which the single set of extraction rules here does not give.
 repair_routed_timing -extract_args [list -ext_model_file $rules] \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 filler_placement $::env(FILL_CELLS)
@@ -35,11 +66,30 @@ global_connect
 check_placement
 
 # Report the result
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
 puts [format "ECO after: setup %.3f ns, hold %.3f ns" $setup_after $hold_after]
+set leads [report_sram_clock "SRAM clock after the ECO, extracted (ns)" {slow fast}]
+lassign [report_hold_cells "ECO after"] hold_cells_after pad_cells_after
+puts [format "ECO hold cells: %d before, %d after; in front of SRAM inputs %d before, %d removed, %d after" \
+  $hold_cells_before $hold_cells_after $pad_cells_before $pads_removed $pad_cells_after]
 detailed_route -check_only -output_drc $::env(DRC_OUT)
+
+# Stop on an SRAM clock pin off the lead
+set missed 0
+foreach pin [sram_clock_pins] lead $leads {
+  if {abs($lead - $lead_target) > $lead_tolerance} {
+    puts [format "SRAM clock lead of %s is %.3f ns, outside %.3f +- %.3f ns" [get_full_name $pin] $lead \
+      $lead_target $lead_tolerance]
+    incr missed
+  }
+}
+if {$missed} {
+  utl::error FLW 965 "$missed SRAM clock pins miss the lead"
+}
+puts [format "ECO SRAM clock lead: %d pins within %.3f +- %.3f ns at the slow corner, extracted" \
+  [llength $leads] $lead_target $lead_tolerance]
 
 # Write the patched layout
 set physical {}
