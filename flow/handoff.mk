@@ -36,25 +36,41 @@ $(TOP_ABSTRACT)/aurochs_fb_%.lib: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ABSTRACT)
 	$(call pnr-script,flow/common/abstract.tcl,$(TOP_ABSTRACT)/$*.log,\
 	  $(TOP_ABSTRACT_VARS) CORNER=$* LIB_FILES="$(TOP_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@))
 
-# Collect one level's views: $(1) level, $(2) abstract folder
+# Views of one level, a row each: hand-off name, source, make target, flow
+# stage and log: $(1) level, $(2) level folder, $(3) abstract, $(4) ECO results
+# Every layout view is the ECO-patched database that sign-off reads.
+handoff-views = \
+  $(1)/$(1).odb,$(4)/6_final.odb,route-$(1),eco,$(4)/eco.log \
+  $(1)/$(1).def,$(2)/final.def,route-$(1),eco,$(4)/eco.log \
+  $(1)/$(1).v,$(2)/final.v,route-$(1),eco,$(4)/eco.log \
+  $(1)/$(1).gds,$(2)/final.gds,route-$(1),eco-gds,$(2)/logs/$(PLATFORM)/$(1)/eco/6_1_merge.log \
+  $(1)/$(1).lef,$(3)/$(1).lef,abstract-$(1),abstract-slow,$(3)/slow.log \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/lib/$(1)_$(corner).lib,$(3)/$(1)_$(corner).lib,abstract-$(1),abstract-$(corner),$(3)/$(corner).log) \
+  $(foreach corner,$(TIMING_CORNERS),$(1)/spef/$(1)_$(corner).spef,$(2)/final_$(corner).spef,spef-$(1),extraction-$(corner),$(TIMING_WORK)/logs/spef_$(1)_$(corner).log) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)/sdc/$(mode).sdc,constraints/$(1)/$(mode).sdc,committed,-,-)
+
+# Collect one level's views and its manifest: $(1) level, $(2) level folder,
+# $(3) ECO results
 define handoff-level
-	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/lib $(HANDOFF)/$(1)/spef $(HANDOFF)/$(1)/sdc
-	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/
-	cp $(2)/$(1).lef $(HANDOFF)/$(1)/
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/$(1)_$(corner).lib $(HANDOFF)/$(1)/lib/;)
-	$(foreach corner,$(TIMING_CORNERS),cp $(BUILD)/$(1)/final_$(corner).spef $(HANDOFF)/$(1)/spef/;)
-	$(foreach mode,$(HANDOFF_MODES),cp constraints/$(1)/$(mode).sdc $(HANDOFF)/$(1)/sdc/;)
-	cd $(HANDOFF)/$(1) && find . -type f | sort | xargs sha256sum > MANIFEST
-	@echo "Views of $(1) in $(HANDOFF)/$(1)"
+	for view in final.def final.v final.gds; do \
+	  cmp -s $(2)/$$view $(3)/6_$$view \
+	    || { echo "$(2)/$$view is not the ECO layout in $(3)"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/$(1)
+	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/$(1)/manifest.tsv $(call handoff-views,$(1),$(2),$(4),$(3))
 endef
 
 handoff-fb_gather: abstract-fb_gather spef-fb_gather
-	$(call handoff-level,fb_gather,$(FB_ABSTRACT))
+	$(call handoff-level,fb_gather,$(FB_FLOW),$(FB_ECO_RESULTS),$(FB_ABSTRACT))
 
 handoff-aurochs_fb: abstract-aurochs_fb spef-aurochs_fb
-	$(call handoff-level,aurochs_fb,$(TOP_ABSTRACT))
+	$(call handoff-level,aurochs_fb,$(TOP_WORK),$(TOP_ECO_RESULTS),$(TOP_ABSTRACT))
 
 handoff: handoff-fb_gather handoff-aurochs_fb
+	cat $(HANDOFF)/fb_gather/manifest.tsv > $(HANDOFF)/manifest.tsv
+	grep -v '^#' $(HANDOFF)/aurochs_fb/manifest.tsv | tail -n +2 >> $(HANDOFF)/manifest.tsv
+	rm $(HANDOFF)/fb_gather/manifest.tsv $(HANDOFF)/aurochs_fb/manifest.tsv
+	@echo "Hand-off views of both levels in $(HANDOFF), listed in $(HANDOFF)/manifest.tsv"
 
 # Every level to GDS, the sign-off of each, and the project's own checks
 # The partition signs off first, since the top's run reads its views.
