@@ -16,7 +16,7 @@ TOP_ABSTRACT_VARS = DESIGN_NAME=aurochs_fb PLATFORM_DIR=$(PLATFORM_DIR) \
   ODB_FILE=$(abspath $(TOP_ECO_RESULTS))/6_final.odb SDC_FILE=$(abspath $(TOP_ABSTRACT))/aurochs_fb.sdc \
   EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: abstract-aurochs_fb handoff handoff-fb_gather handoff-aurochs_fb signoff
+.PHONY: abstract-aurochs_fb handoff handoff-fb_gather handoff-aurochs_fb handoff-check handoff-check-faults signoff
 
 abstract-aurochs_fb: route-aurochs_fb
 	$(MAKE) --no-print-directory $(addprefix $(TOP_ABSTRACT)/aurochs_fb,.lef _slow.lib _fast.lib _typ.lib)
@@ -71,6 +71,122 @@ handoff: handoff-fb_gather handoff-aurochs_fb
 	grep -v '^#' $(HANDOFF)/aurochs_fb/manifest.tsv | tail -n +2 >> $(HANDOFF)/manifest.tsv
 	rm $(HANDOFF)/fb_gather/manifest.tsv $(HANDOFF)/aurochs_fb/manifest.tsv
 	@echo "Hand-off views of both levels in $(HANDOFF), listed in $(HANDOFF)/manifest.tsv"
+
+# Hand-off views opened as a new user would
+# The sessions read only build/handoff and the kit's own views, the ones that
+# built the layouts and that sign-off reads, and the top's figures are held
+# to those of a sign-off slack run of the top.
+HANDOFF_CHECK = $(BUILD)/handoff_check
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/aurochs_fb
+HANDOFF_SLACK_LIMIT ?= 0.050
+HANDOFF_KIT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+HANDOFF_KIT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib
+HANDOFF_KIT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
+HANDOFF_SESSIONS = $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)_$(mode)))
+
+# Run a check session: $(1) hand-off folder, $(2) log, $(3) settings
+handoff-session = HANDOFF=$(1) KIT_LEFS="$(HANDOFF_KIT_LEFS)" $(3) openroad -no_splash -exit scripts/handoff_check.tcl > $(2) 2>&1
+
+$(HANDOFF)/manifest.tsv:
+	@echo "No hand-off views in $(HANDOFF): run make handoff first"
+	@exit 1
+
+$(HANDOFF_CHECK)/views.log: $(HANDOFF)/manifest.tsv scripts/handoff_check.tcl scripts/handoff_check.py
+	mkdir -p $(HANDOFF_CHECK)
+	@echo "Checking $(HANDOFF) against its manifest"
+	python3 scripts/handoff_check.py manifest $(HANDOFF)
+	@echo "Reading the LEF and Liberty views of both levels"
+	$(call handoff-session,$(HANDOFF),$@.part,CHECK_STEP=views) || { grep -E '^(FAIL|Error)' $@.part; exit 1; }
+	grep -E '^view ' $@.part
+	mv $@.part $@
+
+$(HANDOFF_CHECK)/partition.log: $(HANDOFF)/manifest.tsv scripts/handoff_check.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	@echo "Linking the partition's netlist and reading its parasitics"
+	$(call handoff-session,$(HANDOFF),$@.part,CHECK_STEP=partition \
+	  KIT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib") \
+	  || { grep -E '^(FAIL|Error)' $@.part; exit 1; }
+	grep -E '^view ' $@.part
+	mv $@.part $@
+
+# The saved database is written by the router, whose schema is newer than the
+# open OpenROAD's, so it is opened by the router.
+$(HANDOFF_CHECK)/database_%.log: $(HANDOFF)/manifest.tsv scripts/handoff_check.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	@echo "Opening the saved database of $*"
+	$(call pnr-script,scripts/handoff_check.tcl,$@.part,HANDOFF=$(HANDOFF) CHECK_STEP=database LEVEL=$*)
+	grep -E '^view ' $@.part
+	mv $@.part $@
+
+session-corner = $(firstword $(subst _, ,$(1)))
+session-mode = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF_CHECK)/timing_%.tsv: $(HANDOFF)/manifest.tsv scripts/handoff_check.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	@echo "Timing the top from its hand-off views: $(call session-mode,$*) mode, $(call session-corner,$*) corner"
+	$(call handoff-session,$(HANDOFF),$(HANDOFF_CHECK)/timing_$*.log,CHECK_STEP=timing \
+	  CORNER=$(call session-corner,$*) MODE=$(call session-mode,$*) \
+	  KIT_LIBS="$(HANDOFF_KIT_LIBS_$(call session-corner,$*))" SLACK_FILE=$(abspath $@).part) \
+	  || { grep -E '^(FAIL|Error)' $(HANDOFF_CHECK)/timing_$*.log; exit 1; }
+	grep '^slack ' $(HANDOFF_CHECK)/timing_$*.log
+	mv $@.part $@
+
+handoff-check: $(HANDOFF_CHECK)/views.log $(HANDOFF_CHECK)/partition.log $(HANDOFF_CHECK)/database_fb_gather.log \
+    $(HANDOFF_CHECK)/database_aurochs_fb.log $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/timing_$(session).tsv)
+	python3 scripts/handoff_check.py compare $(HANDOFF_SIGNOFF)/report.json $(HANDOFF)/manifest.tsv \
+	  $(HANDOFF_SLACK_LIMIT) $(filter %.tsv,$^) | tee $(HANDOFF_CHECK)/compare.txt
+
+# The check on bad inputs
+# A fault folder links to every hand-off view but the one it breaks. The
+# comparison is given a control report that holds the hand-off figures
+# themselves, which must pass, then copies with one figure 1 ps past the limit
+# and with one figure taken out.
+HANDOFF_FAULTS = $(HANDOFF_CHECK)/faults
+HANDOFF_FAULT_SESSIONS = $(HANDOFF_CHECK)/timing_slow_func.tsv $(HANDOFF_CHECK)/timing_fast_shift.tsv
+
+# Expect a command to fail with a message: $(1) case, $(2) command, $(3) message
+define expect-handoff-fault
+	status=0; $(2) > $(HANDOFF_FAULTS)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(3)" $(HANDOFF_FAULTS)/$(1).log; then \
+	  echo "fault $(1): failed with \"$(3)\""; \
+	else \
+	  echo "fault $(1): not caught (exit $$status)"; tail -5 $(HANDOFF_FAULTS)/$(1).log; exit 1; \
+	fi
+endef
+
+# Link a copy of the hand-off folder: $(1) case
+define handoff-fault-folder
+	rm -rf $(HANDOFF_FAULTS)/$(1) && mkdir -p $(HANDOFF_FAULTS)/$(1)
+	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF_FAULTS)/$(1)/
+endef
+
+handoff-check-faults: $(HANDOFF)/manifest.tsv $(HANDOFF_FAULT_SESSIONS) scripts/handoff_check.tcl scripts/handoff_check.py
+	mkdir -p $(HANDOFF_FAULTS)
+	$(call handoff-fault-folder,truncated_lef)
+	rm $(HANDOFF_FAULTS)/truncated_lef/aurochs_fb/aurochs_fb.lef
+	head -n $$(( $$(wc -l < $(HANDOFF)/aurochs_fb/aurochs_fb.lef) / 2 )) $(HANDOFF)/aurochs_fb/aurochs_fb.lef \
+	  > $(HANDOFF_FAULTS)/truncated_lef/aurochs_fb/aurochs_fb.lef
+	$(call handoff-fault-folder,wrong_spef)
+	ln -sf $(abspath $(HANDOFF))/fb_gather/spef/fb_gather_slow.spef $(HANDOFF_FAULTS)/wrong_spef/aurochs_fb/spef/aurochs_fb_slow.spef
+	python3 scripts/handoff_check.py control $(HANDOFF)/manifest.tsv $(HANDOFF_FAULT_SESSIONS) > $(HANDOFF_FAULTS)/control.json
+	python3 scripts/handoff_check.py fault $(HANDOFF_FAULTS)/control.json $(HANDOFF_CHECK)/timing_slow_func.tsv \
+	  setup $(HANDOFF_SLACK_LIMIT) 0.001 > $(HANDOFF_FAULTS)/moved_figure.json
+	python3 scripts/handoff_check.py fault $(HANDOFF_FAULTS)/control.json $(HANDOFF_CHECK)/timing_fast_shift.tsv \
+	  hold > $(HANDOFF_FAULTS)/missing_figure.json
+	@echo "Control: the comparison of the hand-off figures with themselves"
+	python3 scripts/handoff_check.py compare $(HANDOFF_FAULTS)/control.json $(HANDOFF)/manifest.tsv \
+	  $(HANDOFF_SLACK_LIMIT) $(HANDOFF_FAULT_SESSIONS) > $(HANDOFF_FAULTS)/control.out
+	tail -1 $(HANDOFF_FAULTS)/control.out
+	@$(call expect-handoff-fault,truncated_lef,$(call handoff-session,$(HANDOFF_FAULTS)/truncated_lef,\
+	  /dev/null,CHECK_STEP=views),FAIL aurochs_fb.lef)
+	@$(call expect-handoff-fault,wrong_spef,$(call handoff-session,$(HANDOFF_FAULTS)/wrong_spef,\
+	  /dev/null,CHECK_STEP=timing CORNER=slow MODE=func KIT_LIBS="$(HANDOFF_KIT_LIBS_slow)" \
+	  SLACK_FILE=$(HANDOFF_FAULTS)/wrong_spef.tsv),FAIL aurochs_fb_slow.spef)
+	@$(call expect-handoff-fault,moved_figure,python3 scripts/handoff_check.py compare $(HANDOFF_FAULTS)/moved_figure.json \
+	  $(HANDOFF)/manifest.tsv $(HANDOFF_SLACK_LIMIT) $(HANDOFF_FAULT_SESSIONS),differs from sign-off)
+	@$(call expect-handoff-fault,missing_figure,python3 scripts/handoff_check.py compare $(HANDOFF_FAULTS)/missing_figure.json \
+	  $(HANDOFF)/manifest.tsv $(HANDOFF_SLACK_LIMIT) $(HANDOFF_FAULT_SESSIONS),no sign-off figure)
+	@echo "Every fault was caught"
 
 # Every level to GDS, the sign-off of each, and the project's own checks
 # The partition signs off first, since the top's run reads its views.
