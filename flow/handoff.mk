@@ -78,7 +78,11 @@ handoff: handoff-fb_gather handoff-aurochs_fb
 # to those of a sign-off slack run of the top.
 HANDOFF_CHECK = $(BUILD)/handoff_check
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/aurochs_fb
-HANDOFF_SLACK_LIMIT ?= 0.050
+
+# Largest difference in ns of a WNS from sign-off's, which is the limit that
+# flat timing sets between the partition's netlist and its timing model. A
+# TNS may differ by it at each endpoint that misses.
+HANDOFF_SLACK_LIMIT ?= $(BOUNDARY_LIMIT)
 HANDOFF_KIT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 HANDOFF_KIT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib
 HANDOFF_KIT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib

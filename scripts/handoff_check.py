@@ -45,19 +45,20 @@ def check_manifest(handoff):
 
 
 def signoff_figures(report):
-    """{(side, mode, corner): (worst slack, total negative slack)} from a sign-off report."""
+    """{(side, mode, corner): [worst slack, total negative slack, failing endpoints]} from a sign-off report."""
     found = {}
     for name, value in report.get("figures", {}).items():
         match = re.fullmatch(r"(setup|hold)_slack_([a-z]+)_([a-z]+)_\w+_ns", name)
         if match:
-            found[match.groups()] = [value, 0.0]
+            found[match.groups()] = [value, 0.0, 0]
     for item in report.get("checks", {}).get("slack", {}).get("items", []):
         parts = item["name"].split("/")
-        total = re.search(r"by (\S+) ns in all", item.get("text", ""))
+        total = re.search(r"(\d+) of \d+ endpoints miss, by (\S+) ns in all", item.get("text", ""))
         side = next((side for side, kinds in SIDES.items() if parts[0] in kinds), None)
         key = (side, parts[1], parts[2].split("_")[0]) if side and len(parts) == 3 else None
         if total and key in found:
-            found[key][1] -= float(total.group(1))
+            found[key][1] -= float(total.group(2))
+            found[key][2] += int(total.group(1))
     return found
 
 
@@ -95,14 +96,14 @@ def compare(report_file, manifest_file, limit, slack_files):
                 if key not in figures:
                     faults.append(f"no sign-off figure for {side} in {row['mode']} at {row['corner']}")
                     continue
-                signoff_wns, signoff_tns = figures[key]
+                signoff_wns, signoff_tns, endpoints = figures[key]
                 print(f"{row['mode']:8} {row['corner']:6} {side:6} {wns:12.3f} {signoff_wns:9.3f} {wns - signoff_wns:+7.3f}"
                       f" {tns:13.3f} {signoff_tns:9.3f}")
                 if abs(wns - signoff_wns) > limit + 1e-6:
                     faults.append(f"{side} WNS {wns:.3f} ns in {row['mode']} at {row['corner']} differs from sign-off's"
                                   f" {signoff_wns:.3f} ns by more than {limit * 1000:.0f} ps")
-                endpoints = max(1, round(abs(signoff_tns) / max(abs(signoff_wns), 1e-3)))
-                if abs(tns - signoff_tns) > limit * endpoints + 1e-6:
+                # Each failing endpoint may move by the limit
+                if abs(tns - signoff_tns) > limit * max(1, endpoints) + 1e-6:
                     faults.append(f"{side} TNS {tns:.3f} ns in {row['mode']} at {row['corner']} differs from sign-off's"
                                   f" {signoff_tns:.3f} ns")
     for fault in faults:
@@ -124,7 +125,7 @@ def control(manifest_file, slack_files):
                 figures[f"{side}_slack_{label}_ns"] = float(row[f"{side}_wns"])
                 if float(row[f"{side}_tns"]) < 0:
                     items.append({"name": f"{side}/{row['mode']}/{row['corner']}_handoff",
-                                  "text": f"by {-float(row[f'{side}_tns'])} ns in all"})
+                                  "text": f"1 of 1 endpoints miss, by {-float(row[f'{side}_tns'])} ns in all"})
     inputs = {row["source"]: row["sha256"] for row in read_tsv(manifest_file)}
     print(json.dumps({"name": "control", "verdict": "none", "figures": figures,
                       "checks": {"slack": {"items": items}}, "inputs": inputs}, indent=1))
