@@ -56,7 +56,7 @@ define handoff-level
 	  cmp -s $(2)/$$view $(3)/6_$$view \
 	    || { echo "$(2)/$$view is not the ECO layout in $(3)"; exit 1; }; \
 	done
-	rm -rf $(HANDOFF)/$(1)
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/manifest.tsv
 	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/$(1)/manifest.tsv $(call handoff-views,$(1),$(2),$(4),$(3))
 endef
 
