@@ -24,11 +24,13 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Outline
-# The outline is the one derived at RTL freeze, on whole sites and rows:
-# 3,353 sites of 0.48 um by 248 rows of 3.78 um. Rows start one row above the
-# south edge, which carries every pin.
-export FB_WIDTH ?= 1609.44
-export FB_HEIGHT ?= 937.44
+# The layouts stay on the outline of the partition's first global route, 1700
+# x 920 um. On the outline derived at RTL freeze (FB_WIDTH=1609.44
+# FB_HEIGHT=937.44, 3,353 sites by 248 rows) the partition routes clean, but
+# no top built on it has routed yet. Rows start one row above the south edge,
+# which carries every pin.
+export FB_WIDTH ?= 1700
+export FB_HEIGHT ?= 920
 export DIE_AREA = 0 0 $(FB_WIDTH) $(FB_HEIGHT)
 export CORE_AREA = 2.4 3.78 $(shell awk "BEGIN { print $(FB_WIDTH) - 2.4, $(FB_HEIGHT) - 3.78 }")
 
