@@ -196,11 +196,15 @@ handoff-check-faults: $(HANDOFF)/manifest.tsv $(HANDOFF_FAULT_SESSIONS) scripts/
 # The partition signs off first, since the top's run reads its views.
 # Every step runs whatever an earlier one gave, and the target fails at the
 # end if any did.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+
 signoff: handoff
 	status=0; \
-	signoff run signoff/fb_gather.toml --out $(BUILD)/signoff/fb_gather || status=1; \
-	signoff run signoff/aurochs_fb.toml --out $(BUILD)/signoff/aurochs_fb || status=1; \
-	for check in targets flat-timing clock-report sim-routed; do \
+	signoff run signoff/fb_gather.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fb_gather || status=1; \
+	signoff run signoff/aurochs_fb.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aurochs_fb || status=1; \
+	for check in targets flat-timing clock-report sim-routed handoff-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
