@@ -605,11 +605,19 @@ die                                          3.238 x 2.159 mm
 die area                                     6.99 mm\ :sup:`2`
 ============================================ ======================
 
-The layouts of the first full pass are still built on the outline that the
-partition's global route asked for before freeze, 1.70 x 0.92 mm a partition
-and a die of 3.43 x 2.22 mm (1.55:1). Their utilization is below the targets
-(``signoff/pending``), and the frozen outline replaces it in the next
-floorplan pass.
+The outline is the utilization target. The floorplan and target checks
+(``make targets``) hold each level's laid-out die area to the die-area bounds
+of its limits, the die to 1.45 to 1.55:1 and the channels to 30 um, and they
+report the placed utilization (cells and macros over the outline, at the top
+over the die less the four partition outlines) as a figure.
+
+The layouts are still built on the outline that the partition's global route
+asked for before freeze, 1.70 x 0.92 mm a partition and a die of 3.43 x 2.22
+mm (1.55:1), and miss the frozen outline (``signoff/pending``). On the frozen
+outline the partition routes clean, but no top built on it has routed: the
+wires into the north partitions, which cross the south ones on TopMetal1 alone,
+left 1,300 to 2,000 shorts in the detailed router in every arrangement tried
+(run record *Top on the frozen outline*).
 
 Partitions
 ~~~~~~~~~~
@@ -711,11 +719,11 @@ partition's abstract blocks TopMetal1 only under its own straps.
 item                                               figure
 ================================================== ============
 TopMetal1 pitch (1.64 um width, 1.64 um spacing)   3.28 um
-tracks across a partition, 1,600 / 3.28            487
-partition straps, at most a quarter of the width   122 tracks
-tracks left for crossing wires                     365
+tracks across a partition, 1,700 / 3.28            518
+partition straps, ten pairs at 158.24 um          about 40 tracks
+tracks left for crossing wires                     about 478
 signal pins of one north partition                 273
-use of the crossing tracks                         75%
+use of the crossing tracks                         57%
 ================================================== ============
 
 This holds only with the pins spread over the whole edge. Under a 0.8 mm pin
@@ -723,6 +731,33 @@ edge there would be about 244 tracks before straps for about 300 wires. The
 partition's buses are kept narrow for the same reason. Configuration and row
 words share one ingest bus, and the BIST background is generated inside the
 partition. Top wires into a partition get antenna diodes.
+
+Global routing capacity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The global router is given only part of each layer's tracks, so that the
+detailed router keeps room for what the global router does not count. Both
+levels must reach no overflow against this derated capacity before detailed
+routing.
+
+=========== ============ ==================================================
+layer       capacity     reason
+=========== ============ ==================================================
+Metal2      35%          every cell pin on Metal1 is reached through Metal2,
+                         so its vias and access stubs fill most of the
+                         tracks in the rows
+Metal3      50%          the first horizontal layer above the pins, which
+                         takes the jogs out of the pin access
+Metal4      85%          only via stacks to the straps and the macro pins
+Metal5      85%          as Metal4
+TopMetal1   100%         the tracks are set at 3.28 um, the wire width plus
+                         its spacing, so every track can be used
+=========== ============ ==================================================
+
+The figures for Metal2 to Metal5 are the sign-off tool's closing notes for this
+kit at size (section *ihp-sg13g2, at size*), which found that these
+adjustments took under half the detailed routing time of one flat derating.
+They were not tuned on this design.
 
 Power
 -----
