@@ -246,3 +246,58 @@ partition); extraction then makes the registers' deeper tree slower than the
 short trunk. At the fast corner the leads are 0.65 ns (top) and 0.45 ns
 (partition). The miss of the target stands in ``signoff/pending``
 (``sram_clock_lead``).
+
+Run 5: layouts of commit 23674ed
+--------------------------------
+
+Both levels were routed on the pre-freeze outline with the boundary fixes of
+run 4 and the SRAM clock lead set on extracted wires, and timed with ``make
+flat-timing clock-report``. Every mode meets setup and hold at both corners:
+
+========= ========== ========== ========== ==========
+mode      setup slow setup fast hold slow  hold fast
+========= ========== ========== ========== ==========
+func      +0.169     +2.396     +0.104     +0.028
+bist      +0.169     +2.396     +0.104     +0.028
+shift     +5.783     +7.069     +0.104     +0.028
+capture   +0.169     +2.395     +0.104     +0.028
+========= ========== ========== ========== ==========
+
+The ``scan_out`` misses of runs 3 and 4 are gone; the worst setup path now
+runs inside ``u_gather0``. The target still fails, on its boundary
+comparison (801 misses)::
+
+    slow    func     setup  1088  1068   0.446    0.326  -0.120   u_gather0/scan_in[6]   56
+    slow    func     hold   1088  1068   0.400    0.399  -0.229   u_gather0/scan_out[7]  64
+    scan_out     32    0.0669  0.2086  0.4178   u_gather3/scan_out[5]     0.225   11
+    slice_data   256   0.0478  0.1997  0.4582   u_gather2/slice_data[57]  0.255   61
+    bist_fail    16    0.0517  0.1312  0.3953   u_gather3/bist_fail[0]    0.020   16
+
+The loads that the top hangs on the partition outputs are now up to 0.46 pF,
+about twice what run 4 measured on the earlier top. Since the partition's
+output buffers were sized up for the budgets, the top's repairs no longer
+buffer its long wires near the pins, and the whole wire hangs on the pin. The
+model's tables end at about 0.3 pF, so the largest loads are extrapolated,
+which is the likely cause of the slack differences on ``scan_in`` and
+``scan_out``; this was not traced further. Closing it needs the budget carried
+into the partition's model as the output pins' maximum capacitance, so that
+the top buffers its wires, or budgets raised to the measured loads and the
+model's tables widened, and then both levels laid out again.
+
+Clock arrival on these layouts (``make clock-report``), in ns:
+
+=============================== ====== ======= ======= ======= ======= =======
+group                           pins   slow    slow    slow    slow    fast
+                                       min     mean    max     skew    skew
+=============================== ====== ======= ======= ======= ======= =======
+top registers                   3,685  2.003   2.070   2.133   0.129   0.047
+partition registers, per        2,936  1.767   1.813   1.878   0.111   0.038
+instance (range of the four)           to      to      to
+                                       1.991   2.037   2.102
+all registers                   15,429 1.767   1.956   2.133   0.366   0.152
+=============================== ====== ======= ======= ======= ======= =======
+
+The SRAM clock pins lead their level's register mean by 0.787 to 0.788 ns in
+the partitions and 0.805 ns at the top at the slow corner (0.296 and 0.333 ns
+at the fast one), within the 0.8 +- 0.05 ns that the ECO stage sets (run
+record *SRAM clock lead*).
