@@ -17,11 +17,12 @@ interface*, and the reasons behind the floorplan and clocking in *Aurochs-FB
 plan*. Every figure below names the run or the committed file that gave it. No
 layout, sign-off or timing run was made for these notes.
 
-Note that every run record so far was made on the outline used before RTL
-freeze, a die of 3.43 x 2.22 mm with partitions of 1.70 x 0.92 mm. The
-outline derived at RTL freeze replaces it, and the partition's flow settings
-already carry it. Figures that will change with it are marked as pending and
-are filled from the runs on the frozen outline.
+Note that the layouts are still on the outline used before RTL freeze, a die
+of 3.43 x 2.22 mm with partitions of 1.70 x 0.92 mm, because no top built on
+the outline derived at freeze has routed (run record *Top on the frozen
+outline*). The figures below are those of the layouts of commit ``23674ed``
+unless a run is named. Expect the die to shrink to about 3.25 x 2.16 mm when
+the frozen outline is laid out.
 
 Outline and floorplan
 ---------------------
@@ -52,12 +53,13 @@ for the partitions' antenna diodes.
      - value
      - source
    * - die, width x height
-     - FIGURE-PENDING(die outline of the final top layout, um)
-     - 3.238 x 2.159 mm derived at RTL freeze (plan, section RTL freeze)
+     - 3,430.08 x 2,218.86 um
+     - the top's flow settings; 3.238 x 2.159 mm was derived at RTL freeze
+       (plan, section RTL freeze) and is not laid out yet
    * - partition, width x height
-     - 1,609.44 x 937.44 um, 3,353 sites by 248 rows
-     - the partition's flow settings, from the 1.609 x 0.938 mm derived at
-       RTL freeze (plan, section RTL freeze)
+     - 1,700 x 920 um
+     - the partition's flow settings; 1.609 x 0.938 mm was derived at RTL
+       freeze and is not laid out yet
    * - core inset from the die edge
      - 4.8 um west and east, 3.78 um south and north
      - the top's flow settings
@@ -65,7 +67,9 @@ for the partitions' antenna diodes.
      - 20 um, at most 30 um
      - the top's flow settings, plan section Top strip
    * - south strip and warp SRAM places
-     - FIGURE-PENDING(strip height and warp SRAM places after the re-plan)
+     - about 360 um of rows; the four warp SRAMs in two facing pairs at the
+       strip's west and east ends, the lower one of each pair flipped (MX)
+       24 um above the south edge, their pins facing across a 40 um band
      - the top's macro placement script
 
 The partitions are mirrored so that each one's logic column, and with it its
@@ -202,9 +206,9 @@ partition    Metal1       0.44 um    every row        cell rails
 ============ ============ ========== ================ ===========================
 
 The partition's TopMetal1 pairs are spaced so that one pair lies over each of
-its two SRAM pin bands, with five pitches between the bands' centres:
-FIGURE-PENDING(partition TopMetal1 strap pitch, um). The straps take at most a
-quarter of the partition's width, so that the top's wires can cross the south
+its two SRAM pin bands, with three pitches between the bands' centres, which
+gives a pitch of 158.24 um (23 straps). They take under a tenth of the 518
+TopMetal1 tracks over a partition, so that the top's wires can cross the south
 partitions on TopMetal1 between them.
 
 IR drop
@@ -243,27 +247,26 @@ time.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock report of flat timing gives the arrival at every register of both
-levels, measured from the ``clk`` pin, at the slow corner in run 2 of the run
-record *Flat timing*:
+The clock report of flat timing (``make clock-report``) gives the arrival at
+every register of both levels, measured from the ``clk`` pin, on the layouts
+of commit ``23674ed``:
 
-=============================== ====== ================ ================ ======= =======
-group                           pins   min (ns)         mean (ns)        max     skew
-=============================== ====== ================ ================ ======= =======
-top registers                   3,685  2.091            2.158            2.221   0.130
-registers of one partition      2,936  2.157 to 2.264   2.211 to 2.318   2.358   0.095
-(range over the four)
-all partition registers         11,744 2.157            2.268            2.358   0.201
-all registers                   15,429 2.091            2.242            2.358   0.267
-=============================== ====== ================ ================ ======= =======
+=============================== ====== ======== ======== ======== ======= ======= =======
+group                           pins   slow min slow mean slow max slow    fast    fast
+                                                                  skew    mean    skew
+=============================== ====== ======== ======== ======== ======= ======= =======
+top registers                   3,685  2.003    2.070    2.133    0.129   0.905   0.047
+registers of one partition      2,936  1.767 to 1.813 to 1.878 to 0.111   0.790 to 0.038
+(range over the four)                  1.991    2.037    2.102            0.902
+all registers                   15,429 1.767    1.956    2.133    0.366   0.857   0.152
+=============================== ====== ======== ======== ======== ======= ======= =======
 
-The formatter ports start and end at top registers, whose mean arrival was
-2.158 ns at the slow corner in that run (2.242 ns over the registers of both
-levels). Balance the ``clk`` pin against your own registers with that
-insertion delay, because the block's port budgets count from the mean arrival
-(see `Port budgets`_). The sign-off of each level reports a clock latency of
-1.571 ns for the partition and 2.150 ns for the top at the slow corner
-(*Sign-off runs*). The record gives no register arrival at the fast corner.
+Times are in ns. The north partitions see the edge about 0.2 ns before the
+south ones, because their ``clk`` pins are nearer the top's tree root. The
+formatter ports start and end at top registers, whose mean arrival is 2.070 ns
+at the slow corner and 0.905 ns at the fast one. Balance the ``clk`` pin
+against your own registers with that insertion delay, because the block's port
+budgets count from the mean arrival (see `Port budgets`_).
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -271,9 +274,12 @@ SRAM clock lead
 Every SRAM clock pin, in the partitions and at the top, is tapped early from
 its level's tree, by about 0.8 ns at the slow corner, to meet the hold that the
 macros need at their data inputs. The layout flow sets the lead on placement
-estimates, and ``make clock-report`` measures it on the extracted layouts
+estimates and the ECO stage sets it again on extracted wires, and ``make
+clock-report`` measures it on the extracted layouts
 against the mean of the same level's registers. On the final layouts it is
-FIGURE-PENDING(SRAM clock lead per level, slow and fast corners, ns).
+0.787 to 0.788 ns in the partitions and 0.805 ns at the top at the slow
+corner, and 0.296 and 0.333 ns at the fast corner, where the lead shrinks with
+the tree (clock report on the layouts of commit ``23674ed``).
 The lead concerns only the paths into and out of the SRAMs inside the block.
 
 Test clock
@@ -374,7 +380,7 @@ partition's SDC of each mode.
        ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_pattern``,
        ``bist_clear``
      - all four
-     - FIGURE-PENDING(partition input budget, ns)
+     - 0 to 3.0 ns
      - --
    * - ``rst_n``
      - func, bist
@@ -383,13 +389,16 @@ partition's SDC of each mode.
    * - ``slice_*``, ``bist_fail``
      - all four
      - --
-     - FIGURE-PENDING(partition output budget, ns)
+     - 0 to 5.0 ns
    * - ``scan_in``, ``scan_out``
      - all four
      - half the period
      - half the period
 
-The input and output budgets are derived from the top's wires. An input is
+Each port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load,
+except ``scan_out`` (225 fF) and ``slice_*`` (255 fF), which carry the largest
+load that the top's extracted wires put on any instance's pin, as flat timing
+measures it. The input and output budgets are derived from the top's wires. An input is
 launched by a top register in the strip and crosses the buffered wire to a
 north partition's farthest pin. An output crosses the same wire back and then
 the top's miss counter adder or the frame FIFO's bypass mux before a top
@@ -562,25 +571,22 @@ sees a path from one level into the other with the real wire at both ends.
 Results
 ~~~~~~~
 
-Run 3 of the run record *Flat timing*, on the layouts of commit ``9257a79``,
-gave at the slow corner:
+Run 5 of the run record *Flat timing*, on the layouts of commit ``23674ed``,
+gave (worst slack in ns, no failing endpoint in any mode):
 
-========= =============== ===================
-mode      setup WNS (ns)  failing endpoints
-========= =============== ===================
-func      -0.921          15
-bist      -0.921          15
-shift     +5.079          0
-capture   -0.826          13
-========= =============== ===================
+========= ========== ========== ========== ==========
+mode      setup slow setup fast hold slow  hold fast
+========= ========== ========== ========== ==========
+func      +0.169     +2.396     +0.104     +0.028
+bist      +0.169     +2.396     +0.104     +0.028
+shift     +5.783     +7.069     +0.104     +0.028
+capture   +0.169     +2.395     +0.104     +0.028
+========= ========== ========== ========== ==========
 
-The setup TNS in func was -4.453 ns, and hold was met in every mode, with
-+0.054 ns at the fast corner. The worst endpoint is ``scan_out[39]``,
-fed from ``u_gather3``. The setup report of the same run also lists
-``scan_out`` ports of ``u_gather1`` and ``u_gather2`` among the failing
-endpoints, and one BIST address register inside ``u_gather2`` at -0.065 ns.
-In shift, where your tester samples ``scan_out``, the same paths have
-+5.079 ns.
+The worst setup path runs inside ``u_gather0`` (a segment register to a bank
+address register), and the worst hold path from ``scan_in[1]`` to a frame
+FIFO register of the top. The comparison of the partition's netlist with its
+timing model at every partition pin fails (see `What is open`_).
 
 Slow and fast corners use the same extracted RC, because the kit's extraction
 rules hold one model, and only the libraries differ. The pin capacitance of
@@ -655,9 +661,8 @@ and then runs the project's own checks.
 What is open
 ------------
 
-The design is not signed off. The sign-off command passed at both levels in
-the runs of *Sign-off runs*, but the project's own target scripts still list
-misses in ``signoff/pending``. As they stand there:
+The design is not signed off. Every miss stands in ``signoff/pending``, and
+the run record *Sign-off runs* gives the sign-off command's report lines:
 
 .. list-table::
    :header-rows: 1
@@ -666,35 +671,25 @@ misses in ``signoff/pending``. As they stand there:
    * - item
      - figure
      - what it means for you
-   * - utilization of the partition
-     - 68.2% of its outline as the plan counts it, against 63%, on the
-       1.70 x 0.92 mm outline
-     - the outline changes (see `Outline and floorplan`_)
-   * - utilization of the top
-     - about 50% of its share of the die, against 62%, on the
-       3.43 x 2.22 mm die
-     - the die changes
+   * - outline of both levels
+     - die 7.61 mm\ :sup:`2` against 6.956 to 7.026, partition 1.564
+       mm\ :sup:`2` against 1.502 to 1.517; the die-area goals of the
+       sign-off fail
+     - the die will shrink to about 3.25 x 2.16 mm (see `Outline and
+       floorplan`_)
    * - layers of the top's grid
      - 48 Metal5 straps over the four warp SRAMs, besides TopMetal1 and
        TopMetal2
      - none at the block's boundary
-   * - flat timing setup
-     - -0.921 ns in func and bist (15 endpoints) and -0.826 ns in capture
-       (13) at the slow corner
-     - ``scan_out`` timing at speed (see `Timing across both levels`_)
-   * - SRAM clock lead
-     - 1.44 ns at the top and 1.10 ns in each partition at the slow corner,
-       against about 0.8 ns
-     - none at the ports
+   * - partition boundary in flat timing
+     - the top hangs up to 0.460 pF on partition outputs budgeted for 0.225
+       and 0.255 pF, and the partition's timing model differs from its
+       netlist by up to 0.229 ns on ``scan_in`` and ``scan_out``; flat timing
+       itself meets setup (+0.169 ns) and hold (+0.028 ns)
+     - time the block with both netlists and their SPEF, not the
+       partition's Liberty, until this closes
    * - global route overflow
-     - 2 tracks (partition) and 2,220 tracks (top) over the router's derated
+     - 2 tracks (partition) and 1,195 tracks (top) over the router's derated
        capacity, none short of physical tracks, and no detailed route
        violation
      - none
-
-The sign-off runs on record also predate the goal on die area that the
-specification's limits now carry at each level, between 6.956 and
-7.026 mm\ :sup:`2` for the die and between 1.502 and 1.517 mm\ :sup:`2` for
-the partition. Their layouts, with a die of 7.61 mm\ :sup:`2` and a partition
-of 1.56 mm\ :sup:`2` (*Sign-off runs*), are larger than that, so the runs on
-the frozen outline must meet it.
