@@ -4,7 +4,7 @@ Aurochs-FB design review
 The plan was reviewed before any design work by reading it against the
 block's requirements and working concrete cases through it: area and pins
 against the floorplan, timing budgets across the boundaries and corners, the
-clock and power plans, and the design's own hazards. Findings R1 to R12 come
+clock and power plans, and the design's hazards. Findings R1 to R12 come
 from that reading, and S1 to S6 from a second reading of the corrected plan.
 Every finding is fixed in *Aurochs-FB plan* or *Aurochs-FB interface*, and the
 last column names the test or run that must cover it.
@@ -83,8 +83,8 @@ last column names the test or run that must cover it.
        one interpolation at the base differs from one per mirror (4.6 pixels in
        a worked case).
      - medium
-     - The warp is defined as sampled once per segment at its base, in the
-       specification and the model alike. The plan bounds the node change
+     - The warp is defined as sampled once per segment at its base, in
+       *Aurochs-FB plan* and the model alike. The plan bounds the node change
        against the node spacing so that the physical error stays below one
        pixel.
      - case random, bench run random (a grid with a sharp change between node

@@ -11,11 +11,10 @@ formatter's ingest stream and frame bus, to the stage's step strobe, to
 ``clk`` and ``rst_n``, and to the tester through the test port and 40 scan
 chains.
 
-These notes give what you need to place, power, clock and test the block in
-the controller. The behaviour at the ports is defined in *Aurochs-FB
-interface*, and the reasons behind the floorplan and clocking in *Aurochs-FB
-plan*. Every figure below names the run or the committed file that gave it. No
-layout, sign-off or timing run was made for these notes.
+The behaviour at the ports is defined in *Aurochs-FB interface*, and the reasons
+behind the floorplan and clocking in *Aurochs-FB plan*. Every figure below names
+the run or the committed file that gave it. No layout, sign-off or timing run
+was made for these notes.
 
 Note that the layouts are still on the outline used before RTL freeze, a die
 of 3.43 x 2.22 mm with partitions of 1.70 x 0.92 mm, because no top built on
@@ -54,20 +53,20 @@ for the partitions' antenna diodes.
      - source
    * - die, width x height
      - 3,430.08 x 2,218.86 um
-     - the top's flow settings; 3.238 x 2.159 mm was derived at RTL freeze
-       (plan, section RTL freeze) and is not laid out yet
+     - the top's flow settings. The 3.238 x 2.159 mm derived at RTL freeze
+       (*Aurochs-FB plan*, section RTL freeze) is not laid out yet.
    * - partition, width x height
      - 1,700 x 920 um
-     - the partition's flow settings; 1.609 x 0.938 mm was derived at RTL
-       freeze and is not laid out yet
+     - the partition's flow settings. The 1.609 x 0.938 mm derived at RTL
+       freeze is not laid out yet.
    * - core inset from the die edge
      - 4.8 um west and east, 3.78 um south and north
      - the top's flow settings
    * - channels between rows and columns
      - 20 um, at most 30 um
-     - the top's flow settings, plan section Top strip
+     - the top's flow settings, and *Aurochs-FB plan*, section Top strip
    * - south strip and warp SRAM places
-     - about 360 um of rows; the four warp SRAMs in two facing pairs at the
+     - about 360 um of rows, with the four warp SRAMs in two facing pairs at the
        strip's west and east ends, the lower one of each pair flipped (MX)
        24 um above the south edge, their pins facing across a 40 um band
      - the top's macro placement script
@@ -96,7 +95,7 @@ and positions are in the LEF of the hand-off (see `Hand-off views`_).
 South edge
 ~~~~~~~~~~
 
-The south pins follow the formatter's own order from west to east. They are
+The south pins follow the formatter's order from west to east. They are
 on Metal2, 0.24 um wide and 1.0 um deep, spread evenly between 20 um margins
 at each corner and snapped to a 0.48 um grid, which gives a pitch of
 (die width - 40 um) / 326, about 10 um.
@@ -160,7 +159,7 @@ TopMetal2       the block's supply straps, which are its supply pins, and
 No layer is wholly free above the block. TopMetal2 holds only the supply
 straps, 2.2 um wide with each net at a pitch of 75.6 um, so you can route
 over the block on TopMetal2 in the gaps between them. The LEF gives every
-strap. It keeps the layout's own obstructions on each layer rather than
+strap. It keeps the layout's obstructions on each layer rather than
 closing whole layers, because the block's pins lie on two edges and two
 layers. If your router must keep off Metal1 to TopMetal1 over the block, add a
 routing blockage on those layers over the outline, clear of the pin edges.
@@ -171,7 +170,7 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins are joined to it inside the block. The block
 was timed at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast
-(1.32 V, -40 °C for the cells and -55 °C for the SRAMs) corners of the kit.
+(1.32 V, -40 °C for the cells and -55 °C for the SRAMs) corners of the PDK.
 
 Feeding the grid
 ~~~~~~~~~~~~~~~~
@@ -180,7 +179,7 @@ You feed the block on TopMetal2. Its supply pins are the TopMetal2 straps,
 which run east to west across the whole core, from 4.8 um inside the west edge
 to 4.8 um inside the east edge. Your grid can reach them at either end across
 that margin, or run straps of the same net over them on TopMetal2. TopMetal2
-is the kit's top metal, so nothing can be dropped onto them from above. The
+is the PDK's top metal, so nothing can be dropped onto them from above. The
 power grid scripts of the two levels build the following:
 
 ============ ============ ========== ================ ===========================
@@ -251,15 +250,15 @@ The clock report of flat timing (``make clock-report``) gives the arrival at
 every register of both levels, measured from the ``clk`` pin, on the layouts
 of commit ``23674ed``:
 
-=============================== ====== ======== ======== ======== ======= ======= =======
-group                           pins   slow min slow mean slow max slow    fast    fast
-                                                                  skew    mean    skew
-=============================== ====== ======== ======== ======== ======= ======= =======
-top registers                   3,685  2.003    2.070    2.133    0.129   0.905   0.047
+=============================== ====== ======== ======== ======== ======= ======== =======
+group                           pins   slow     slow     slow     slow    fast     fast
+                                       min      mean     max      skew    mean     skew
+=============================== ====== ======== ======== ======== ======= ======== =======
+top registers                   3,685  2.003    2.070    2.133    0.129   0.905    0.047
 registers of one partition      2,936  1.767 to 1.813 to 1.878 to 0.111   0.790 to 0.038
 (range over the four)                  1.991    2.037    2.102            0.902
-all registers                   15,429 1.767    1.956    2.133    0.366   0.857   0.152
-=============================== ====== ======== ======== ======== ======= ======= =======
+all registers                   15,429 1.767    1.956    2.133    0.366   0.857    0.152
+=============================== ====== ======== ======== ======== ======= ======== =======
 
 Times are in ns. The north partitions see the edge about 0.2 ns before the
 south ones, because their ``clk`` pins are nearer the top's tree root. The
@@ -274,13 +273,13 @@ SRAM clock lead
 Every SRAM clock pin, in the partitions and at the top, is tapped early from
 its level's tree, by about 0.8 ns at the slow corner, to meet the hold that the
 macros need at their data inputs. The layout flow sets the lead on placement
-estimates and the ECO stage sets it again on extracted wires, and ``make
-clock-report`` measures it on the extracted layouts
-against the mean of the same level's registers. On the final layouts it is
-0.787 to 0.788 ns in the partitions and 0.805 ns at the top at the slow
-corner, and 0.296 and 0.333 ns at the fast corner, where the lead shrinks with
-the tree (clock report on the layouts of commit ``23674ed``).
-The lead concerns only the paths into and out of the SRAMs inside the block.
+estimates and the ECO stage sets it again on extracted wires. ``make
+clock-report`` measures it on the extracted layouts against the mean of the
+same level's registers. On the final layouts it is 0.787 to 0.788 ns in the
+partitions and 0.805 ns at the top at the slow corner, and 0.296 and 0.333 ns
+at the fast corner, where the lead shrinks with the tree (clock report on the
+layouts of commit ``23674ed``). The lead concerns only the paths into and out
+of the SRAMs inside the block.
 
 Test clock
 ~~~~~~~~~~
@@ -329,16 +328,15 @@ Every budget counts from the mean clock arrival at the registers of the level
 that it belongs to, not from the ``clk`` pin. An input budget is the time that
 your side may take from the clock edge to the pin. An output budget is the
 time that your side needs from the pin to its capturing register, setup
-included. Every minimum is 0 ns, so an input may change as early as the edge
-and no earlier. The block was timed with each input driven by an
+included. Every minimum is 0 ns, which means that an input may change as early
+as the edge and no earlier. The block was timed with each input driven by an
 ``sg13g2_buf_4`` and each port loaded with 20 fF, so drive its inputs at least
 that strongly and load its outputs with no more.
 
 Top
 ~~~
 
-These are the specification's budgets at the formatter, the stage and the
-tester:
+The budgets at the formatter, the stage and the tester are:
 
 ========================================== ========= =====================================
 ports                                      direction budget
@@ -395,15 +393,15 @@ partition's SDC of each mode.
      - half the period
      - half the period
 
-Each port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load,
-except ``scan_out`` (225 fF) and ``slice_*`` (255 fF), which carry the largest
-load that the top's extracted wires put on any instance's pin, as flat timing
-measures it. The input and output budgets are derived from the top's wires. An input is
-launched by a top register in the strip and crosses the buffered wire to a
-north partition's farthest pin. An output crosses the same wire back and then
-the top's miss counter adder or the frame FIFO's bypass mux before a top
-register. With the committed derivation (the partition's constraints of the
-func mode) the top's share adds up as follows:
+Each port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load, except
+``scan_out`` (225 fF) and ``slice_*`` (255 fF), which carry the largest load
+that the top's extracted wires put on any instance's pin, as flat timing
+measures it. The input and output budgets are derived from the top's wires. An
+input is launched by a top register in the strip and crosses the buffered wire
+to a north partition's farthest pin. An output crosses the same wire back and
+then the top's miss counter adder or the frame FIFO's bypass mux before a top
+register. With the committed derivation (the partition's constraints of the func
+mode) the top's share adds up as follows:
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +458,7 @@ code        instruction      bits  data register
 ``0101``    BIST_STATUS      42    BIST result, from a snapshot
 ``0110``    BLOCK_STATUS     41    miss, step error and packet error counters,
                                    from a snapshot
-``1111``    BYPASS           1     captures 0; every other code selects it too
+``1111``    BYPASS           1     captures 0, and any other code selects it
 =========== ================ ===== ============================================
 
 ``tap_tdo`` is launched on the rising edge of ``tck``, not the falling edge
@@ -517,7 +515,7 @@ Scan
 
 The block has full scan on ``clk`` with ``sg13g2_sdfrbp`` flops, in 40 chains.
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The partition's chains
-are stitched inside the hardened layout, so all four instances carry the same
+are stitched inside the hardened layout, and all four instances carry the same
 chains.
 
 =========== =========================== ============== ==================
@@ -564,9 +562,10 @@ Timing across both levels
 
 The top's sign-off times the partitions through their timing models. Flat
 timing reads the routed top with its four routed partitions in one timing
-run a corner: both final netlists, each level's SPEF (the partition's read once
-for each instance) and each mode's SDC of the top. It is the only check that
-sees a path from one level into the other with the real wire at both ends.
+run a corner. Each run reads both final netlists, each level's SPEF (the
+partition's once for each instance) and each mode's SDC of the top. It is the
+only check that sees a path from one level into the other with the real wire
+at both ends.
 
 Results
 ~~~~~~~
@@ -588,9 +587,9 @@ address register), and the worst hold path from ``scan_in[1]`` to a frame
 FIFO register of the top. The comparison of the partition's netlist with its
 timing model at every partition pin fails (see `What is open`_).
 
-Slow and fast corners use the same extracted RC, because the kit's extraction
-rules hold one model, and only the libraries differ. The pin capacitance of
-the top's antenna diodes is not timed.
+Slow and fast corners use the same extracted RC, because the platform's
+extraction rules hold one model, and only the libraries differ. The pin
+capacitance of the top's antenna diodes is not timed.
 
 Repeating it
 ~~~~~~~~~~~~
@@ -602,7 +601,7 @@ Route both levels, then run flat timing and the clock report::
 
 The rules are in ``scripts/timing.mk``. They extract each level's SPEF at
 each corner first (``make spef-fb_gather spef-aurochs_fb``). Each corner runs
-on ``TIMING_THREADS`` threads (4 by default), so ``make -j2`` takes twice that.
+on ``TIMING_THREADS`` threads (4 by default), and ``make -j2`` takes twice that.
 ``TIMING_CORNERS`` and ``TIMING_MODES`` select corners and modes, and
 ``TIMING_LAYOUT_<level>=placed`` takes that level's placed database with
 estimated wires instead of the routed one.
@@ -656,7 +655,7 @@ The mode constraints take the mean register arrival from SDC procedures that
 the installed sign-off command provides, and they source them from its
 installation path, so your timing run needs that installation too. ``make
 signoff`` rebuilds both levels to GDS, makes the views, signs off each level
-and then runs the project's own checks.
+and then runs the project's checks.
 
 What is open
 ------------
@@ -673,8 +672,8 @@ the run record *Sign-off runs* gives the sign-off command's report lines:
      - what it means for you
    * - outline of both levels
      - die 7.61 mm\ :sup:`2` against 6.956 to 7.026, partition 1.564
-       mm\ :sup:`2` against 1.502 to 1.517; the die-area goals of the
-       sign-off fail
+       mm\ :sup:`2` against 1.502 to 1.517. The die-area goals of the
+       sign-off fail.
      - the die will shrink to about 3.25 x 2.16 mm (see `Outline and
        floorplan`_)
    * - layers of the top's grid
@@ -684,8 +683,8 @@ the run record *Sign-off runs* gives the sign-off command's report lines:
    * - partition boundary in flat timing
      - the top hangs up to 0.460 pF on partition outputs budgeted for 0.225
        and 0.255 pF, and the partition's timing model differs from its
-       netlist by up to 0.229 ns on ``scan_in`` and ``scan_out``; flat timing
-       itself meets setup (+0.169 ns) and hold (+0.028 ns)
+       netlist by up to 0.229 ns on ``scan_in`` and ``scan_out``. Flat timing
+       itself meets setup (+0.169 ns) and hold (+0.028 ns).
      - time the block with both netlists and their SPEF, not the
        partition's Liberty, until this closes
    * - global route overflow

@@ -2,10 +2,10 @@ Aurochs-FB interface
 ====================
 
 Aurochs-FB turns a rasterized strip bitmap into binary frames for a band of
-1024 x 384 micromirrors. This document gives what is seen at the ports of the
-block and of its partition, and at the registers of the test port. It is the
-reference for the testbench and the reference model. The plan of the design
-(the specification, with its floorplan and clocking) gives the reasons.
+1024 x 384 micromirrors. What is seen at the ports of the block and of its
+partition, and at the registers of the test port, is defined below, and the
+testbench and the reference model are checked against it. *Aurochs-FB plan*
+gives the reasons.
 
 Number formats
 --------------
@@ -51,11 +51,12 @@ port             dir   width function
 ``scan_out``     out   40    scan chain outputs
 ================ ===== ===== ==================================================
 
-Both streams use valid/ready handshakes: a word or beat moves at a rising edge
-of ``clk`` where valid and ready are both high. The source keeps valid and its
-data steady until the transfer. ``in_ready`` and ``frame_valid`` are driven
-from registers. Scan chains 7 to 0 are the top's, and chains ``8p+15`` to ``8p+8``
-belong to partition instance ``u_gather<p>``.
+Both streams use valid/ready handshakes, in which a word or beat moves at a
+rising edge of ``clk`` where valid and ready are both high. The source keeps
+valid and its data steady until the transfer. ``in_ready`` and
+``frame_valid`` are driven from registers. Scan chains 7 to 0 are the top's,
+and chains ``8p+15`` to ``8p+8`` belong to partition instance
+``u_gather<p>``.
 
 Frames and segments
 -------------------
@@ -77,14 +78,14 @@ Every packet starts with a header word whose bits 63 to 56 give its kind.
 ====== ============ =========================================================
 kind   name         fields of the header, and the words that follow
 ====== ============ =========================================================
-0x01   CONFIG       bits 55 to 48 register address, bits 31 to 0 value;
-                    no further words
+0x01   CONFIG       bits 55 to 48 register address, bits 31 to 0 value,
+                    and no further words
 0x02   GRID         bits 23 to 16 first grid row ``g0``, bits 8 to 0 word
-                    count ``n`` (1 to 256, with ``g0 + n`` at most 256);
-                    ``n`` node words follow
-0x03   ROW          no fields; ``ROW_WORDS`` bitmap words follow
-0x04   STRIP        bits 23 to 0 frame count ``F`` of the new strip;
-                    no further words
+                    count ``n`` (1 to 256, with ``g0 + n`` at most 256),
+                    then ``n`` node words
+0x03   ROW          no fields, then ``ROW_WORDS`` bitmap words
+0x04   STRIP        bits 23 to 0 frame count ``F`` of the new strip,
+                    and no further words
 others              malformed
 ====== ============ =========================================================
 
@@ -178,18 +179,19 @@ is::
     py = ((base_y << 10) + m*step_y) >> 18
 
 With ``LANES`` = L, partition ``p`` handles the segment in ``64/L`` sub-cycles.
-Sub-cycle ``k`` covers ``i`` from ``kL`` to ``kL+L-1``; its first and last lanes
-set the rows and words that are read:
+Sub-cycle ``k`` covers ``i`` from ``kL`` to ``kL+L-1``, and its first and
+last lanes set the rows and words that are read:
 
-* ``Y = min(py(first), py(last))``; the sub-cycle reads rows ``Y`` and ``Y+1``.
-* ``rel = px - ORIGINp`` is the pixel's place in the partition's window.
-  ``w = min(max(min(rel(first), rel(last)) >> 6, 0), 3)``; the sub-cycle reads
-  window words ``w`` and ``w+1`` of both rows.
+* The sub-cycle reads rows ``Y`` and ``Y+1``, where
+  ``Y = min(py(first), py(last))``.
+* ``rel = px - ORIGINp`` is the pixel's place in the partition's window. The
+  sub-cycle reads window words ``w`` and ``w+1`` of both rows, where
+  ``w = min(max(min(rel(first), rel(last)) >> 6, 0), 3)``.
 
 A lane is a hit when all of these hold, and a miss otherwise:
 
 * ``py`` is ``Y`` or ``Y+1``;
-* ``py`` is resident: ``N - 407 <= py <= N`` and ``py >= 0``, where ``N`` is
+* ``py`` is resident (``N - 407 <= py <= N`` and ``py >= 0``), where ``N`` is
   the newest row written in the strip (no row is resident before the first);
 * ``0 <= rel < 320``;
 * ``rel >> 6`` is ``w`` or ``w+1``.
@@ -199,22 +201,22 @@ adds 1 to the miss counter. Pixels at or beyond ``64*ROW_WORDS`` of a row are 0.
 
 The configuration is valid when no lane of any frame misses. That needs
 ``|step_y| <= 1/64`` (so that 64 lanes span at most two rows),
-``|step_x| <= 65/64`` at 64 lanes (two words hold the lanes of a sub-cycle), every
-lane's pixel within its partition's 320-pixel window, and every frame's rows
-within the 408 rows of the ring (see `Row writes`_).
+``|step_x| <= 65/64`` at 64 lanes (two words hold the lanes of a sub-cycle),
+every lane's pixel within its partition's 320-pixel window, and every frame's
+rows within the 408 rows of the ring (see `Row writes`_).
 
 Row writes
 ----------
 
 Each partition keeps a window of 5 words (320 pixels) of each row, starting at
-its own ``ORIGINp``: window word ``k`` holds row pixels ``ORIGINp+64k`` to
+its ``ORIGINp``. Window word ``k`` holds row pixels ``ORIGINp+64k`` to
 ``ORIGINp+64k+63``. Row ``y`` is stored in bank pair ``y mod 2`` (pair 0 is
 banks 0 and 1, pair 1 is banks 2 and 3) at slot ``s = (y >> 1) mod 204``.
-Window word ``k`` has the linear address ``a = 5s + k``; it lies in bank
+Window word ``k`` has the linear address ``a = 5s + k`` and lies in bank
 ``2*(y mod 2) + (a mod 2)`` at address ``a >> 1``.
 
-Rows arrive in ROW packets and are first staged, two at most. A staged row
-``y`` is written to the banks only when ``y <= Ylow + 407``, where ``Ylow`` is the
+Rows arrive in ROW packets and are first staged, two at most. A staged row ``y``
+is written to the banks only when ``y <= Ylow + 407``, where ``Ylow`` is the
 lowest row that the last completed frame of the strip could read (0 before the
 strip's first frame)::
 
@@ -261,21 +263,21 @@ Strip changes
 -------------
 
 A STRIP packet is held in ingest, with ``in_ready`` low, until the strip before
-it is finished: all ``F`` of its steps have arrived, and no frame of it is held
-or in the gather. The first STRIP after reset or after a BIST run is taken at
-once. Taking a STRIP copies the shadow registers, swaps the two halves of the
-grid, empties the ring (no row is resident) and sets ``n`` to 0. Rows and
-grid words that follow it belong to the new strip.
+it is finished, that is, until all ``F`` of its steps have arrived and no frame
+of it is held or in the gather. The first STRIP after reset or after a BIST run
+is taken at once. Taking a STRIP copies the shadow registers, swaps the two
+halves of the grid, empties the ring (no row is resident) and sets ``n`` to 0.
+Rows and grid words that follow it belong to the new strip.
 
 Frame output
 ------------
 
-Beats leave in segment order. The frame output holds a FIFO of beats; a beat
-that finds it empty goes straight to the output register. The sequencer issues
-a segment only while the FIFO has room for every segment in flight, so no beat
-is ever lost while ``frame_ready`` is low. The latency from the segment's base
-register in the warp engine to the beat on the bus is 7 cycles at 64 lanes, 8
-at 32 and 10 at 16, counted when ``frame_ready`` is high.
+Beats leave in segment order. The frame output holds a FIFO of beats, and a beat
+that finds it empty goes straight to the output register. The sequencer issues a
+segment only while the FIFO has room for every segment in flight, so no beat is
+ever lost while ``frame_ready`` is low. The latency from the segment's base
+register in the warp engine to the beat on the bus is 7 cycles at 64 lanes, 8 at
+32 and 10 at 16, counted when ``frame_ready`` is high.
 
 When a strobe finds the block idle, with no row write due and the FIFO empty,
 the first segment's base is registered exactly 5 cycles after the edge that
@@ -289,15 +291,17 @@ Where requests meet
 ============================================== ===============================
 case                                           outcome
 ============================================== ===============================
-row write and gather read of the same bank     never in one cycle: writes use
-                                               the gaps between frames
-grid write and warp read of one memory         never in one cycle: the write
-                                               waits for a cycle without read
+row write and gather read of the same bank     never in one cycle, because
+                                               writes use the gaps between
+                                               frames
+grid write and warp read of one memory         never in one cycle, because the
+                                               write waits for a cycle without
+                                               a read
 step while a frame is issued or waiting        see `Steps`_
 STRIP while the previous strip is unfinished   held (see `Strip changes`_)
 BIST start during traffic                      see `Memory BIST`_
 ``frame_ready`` low                            issue stops when the FIFO is
-                                               full; nothing is dropped
+                                               full, and nothing is dropped
 lane outside window, words, rows or ring       0 and one miss
 ``rst_n`` during a transfer                    see `Resets`_
 ============================================== ===============================
@@ -307,7 +311,7 @@ Test port
 
 The test port is an IEEE 1149.1 TAP on ``tck`` with a 4-bit instruction
 register. Capture-IR loads ``0001``. ``tap_tdo`` is launched on the rising edge
-of ``tck``: in Shift-IR and Shift-DR it shows the bit at the output end of the
+of ``tck``. In Shift-IR and Shift-DR it shows the bit at the output end of the
 selected register, and the host samples it before the next rising edge, which
 shifts. Outside the shift states ``tap_tdo`` is 0. Registers shift least
 significant bit first.
@@ -319,7 +323,7 @@ instruction name         width data register
 ``0100``    BIST_CTRL    1     bit 0: BIST start level
 ``0101``    BIST_STATUS  42    see below, captured from a snapshot
 ``0110``    BLOCK_STATUS 41    see below, captured from a snapshot
-``1111``    BYPASS       1     captures 0; every other code selects it too
+``1111``    BYPASS       1     captures 0, and any other code selects it
 =========== ============ ===== ==============================================
 
 BIST_CTRL is written at Update-DR and captures its own value. Each time
@@ -338,9 +342,9 @@ bits   field               meaning
 2      ``done``            the last run has finished since reset
 3      ``pass``            ``done`` and no fail bit set
 4      ``stale_request``   the start level is 1 but has not risen since the
-                           last ``rst_n``: a run was aborted by reset, or the
-                           level was left at 1
-24:5   ``fail``            one bit per memory: ``4p+b`` for bank ``b`` of
+                           last ``rst_n`` (a run was aborted by reset, or the
+                           level was left at 1)
+24:5   ``fail``            one bit per memory, ``4p+b`` for bank ``b`` of
                            partition ``p``, 16 + ``b`` for warp bank ``b``
 40:25  ``cycles``          ``clk`` cycles of the last run
 41     ``start_level``     the start level as seen in the ``clk`` domain
@@ -371,7 +375,7 @@ March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), first with a
 solid background and then with a checkerboard, one operation per cycle. The
 256-word memories are idle while the address counter is 256 or more. A run takes
 about 10,300 cycles. When it ends, ``done`` is set, the fail bits stand until
-the next run, and traffic resumes with no strip active: the host must send the
+the next run, and traffic resumes with no strip active. The host must send the
 configuration, the grid, a STRIP and the rows again.
 
 Resets
@@ -379,12 +383,12 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. It must stay low for at least 4 ``clk`` cycles. It clears the
-whole ``clk`` domain: ingest, sequencer, warp engine, partitions, frame FIFO,
-BIST controller and the counters. ``in_ready`` and ``frame_valid`` are low from
-its assertion until 2 cycles after its release; a word offered in the first
+whole ``clk`` domain (ingest, sequencer, warp engine, partitions, frame FIFO,
+BIST controller and the counters). ``in_ready`` and ``frame_valid`` are low from
+its assertion until 2 cycles after its release, and a word offered in the first
 cycle of ``in_ready`` is taken. A BIST run in progress is aborted and does not
 restart (``stale_request`` reports it) until the host writes 0 and then 1 to the
-start level. The formatter restarts with the block: its next ingest word is a
+start level. The formatter restarts with the block. Its next ingest word is a
 packet header and its next beat is beat 0 of a frame.
 
 ``trst_n`` is asserted and released asynchronously. It must stay low for at
@@ -435,15 +439,15 @@ port              dir   width function
 ================= ===== ===== ================================================
 
 Segments may come at most once every ``64/L`` cycles. The slice of a segment
-that arrives at edge ``t`` leaves with ``slice_valid`` at edge ``t + 5 + 64/L
-- 1``. A row start word comes before the words of each row, and a partition
-counts rows from 0 after each STRIP header. ``row_commit`` is asserted for one
-cycle, only when no segment arrived in the 4 + ``64/L`` cycles before; the next
-``row_commit`` or segment comes at least 4 cycles later. The partition writes the
-row's five words in three cycles.
+that arrives at edge ``t`` leaves with ``slice_valid`` at edge
+``t + 5 + 64/L - 1``. A row start word comes before the words of each row, and
+a partition counts rows from 0 after each STRIP header. ``row_commit`` is
+asserted for one cycle, only when no segment arrived in the 4 + ``64/L``
+cycles before. The next ``row_commit`` or segment comes at least 4 cycles
+later. The partition writes the row's five words in three cycles.
 
 The checkerboard word is ``0x5555...5`` at even addresses and ``0xAAAA...A`` at
-odd ones; code 3 is its inverse. The BIST inputs are registered once in the
+odd ones, and code 3 is its inverse. The BIST inputs are registered once in the
 partition. Read data is compared with the expected word in the read-data
 registers one cycle after the memory is read, and a difference sets the
 bank's fail flag. The partition holds its memories' functional enables low for

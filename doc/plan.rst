@@ -90,7 +90,7 @@ row it contributes the 64 columns from ``256p+64q``. A frame is 384 rows of
 four quarters, 1,536 segments, issued row by row. The bit order on the bus is
 given in *Aurochs-FB interface*, section Frames and segments.
 
-With ``LANES`` = L, a partition handles L mirrors a cycle, so a segment takes
+With ``LANES`` = L, a partition handles L mirrors a cycle and a segment takes
 ``64/L`` sub-cycles. L must divide 64. The frame then takes 1,536 cycles at 64
 lanes and 6,144 at 16.
 
@@ -125,8 +125,8 @@ pixel:
 ============== ============== =========================================
 
 A fitted substrate distortion changes by far less than this between nodes. The
-reference model uses the same definition, so the testbench compares the RTL
-with it bit for bit whatever the grid holds. The formulas are in
+reference model uses the same definition, which lets the testbench compare the
+RTL with it bit for bit whatever the grid holds. The formulas are in
 *Aurochs-FB interface*, section Segment base and step.
 
 Number formats
@@ -151,8 +151,8 @@ step the next frame therefore lies where the stage is. All per-strip
 configuration is shadowed and switched at a STRIP packet, which carries the
 new strip's frame count. Ingest holds the next STRIP, with ``in_ready`` low,
 until the running strip has had its full count of strobes and their frames are
-done, so the mapping never changes inside a frame. The outcomes are given in *Aurochs-FB interface*,
-sections Steps and Strip changes.
+done, so the mapping never changes inside a frame. The outcomes are given in
+*Aurochs-FB interface*, sections Steps and Strip changes.
 
 Pipeline and latency
 --------------------
@@ -176,9 +176,9 @@ lane bits merged, slice registered at the partition output 6      7      9
 beat in the frame output register                          7      8      10
 ========================================================== ====== ====== ======
 
-The target is 10 cycles, so at 16 lanes nothing is left. No stage may be added
-to the SRAM paths, and the BIST reaches the memories through their own BIST
-ports rather than through a mux on the functional path.
+The target is 10 cycles, which leaves nothing to spare at 16 lanes. No stage may
+be added to the SRAM paths, and the BIST reaches the memories through their own
+BIST ports rather than through a mux on the functional path.
 
 A completed beat that finds the frame FIFO empty goes straight into the output
 register. Without this bypass the beat would be written to the FIFO first and
@@ -212,8 +212,8 @@ s+5    base and step registered (edge 0 of the segment)
 ====== =================================================================
 
 The terms ``n*STEP``, ``r*ROW`` and ``c*COL`` of the nominal position are kept
-as running sums, so no wide multiplier lies between the strobe and the grid
-address.
+as running sums to keep a wide multiplier out of the path from the strobe to
+the grid address.
 
 Throughput
 ----------
@@ -244,7 +244,7 @@ sustained workload with strobes arriving faster than frames complete.
 Strip buffer and ring
 ---------------------
 
-Each partition keeps a window of 5 words (320 pixels) of every row, from its own
+Each partition keeps a window of 5 words (320 pixels) of every row, from its
 window origin ``ORIGINp``. The origin is a pixel address, and the partition
 funnel-shifts the incoming row words by its low six bits as it stages them, so
 the window can start at any pixel. Even rows go to bank pair A (banks 0 and 1)
@@ -267,12 +267,12 @@ rows staged before writing             2
 ====================================== ===================================
 
 Rows are numbered from 0 after each STRIP. Row ``y`` lives in slot
-``(y >> 1) mod 204`` of pair ``y mod 2``, and the partition tracks the newest row
-written, ``N``. A lane that reads a row outside ``N-407`` to ``N`` is a miss.
+``(y >> 1) mod 204`` of pair ``y mod 2``, and the partition tracks the newest
+row written, ``N``. A lane that reads a row outside ``N-407`` to ``N`` is a miss.
 
 A staged row ``y`` is written only when ``y <= Ylow + 407``, where ``Ylow`` is
 the lowest row that the last completed frame of the strip could read (0 before
-the first frame). Frames move towards higher rows, so no later frame reads
+the first frame). Because frames move towards higher rows, no later frame reads
 below ``Ylow``, and the slot that row ``y`` takes from row ``y-408`` is free.
 Writes take place whenever no frame is being issued, and in the gap after a
 frame's last segment, up to two rows per gap. Rows 0 to 407 of a strip can
@@ -311,8 +311,8 @@ node spacing   reads per frame   free cycles per frame, 64 lanes
 16 rows        120               1,410
 ============== ================= ===============================
 
-A whole grid is 256 words, so at a spacing of 4 rows or more it loads within
-one frame at full frame rate. At a spacing of 1 row every segment can change
+At a spacing of 4 rows or more, a whole grid of 256 words loads within one
+frame at full frame rate. At a spacing of 1 row every segment can change
 cell, and grid words then wait for the gaps between frames, with ``in_ready``
 low. The sustained workload includes a grid load.
 
@@ -489,7 +489,7 @@ Scan
 
 The design has full scan on ``clk`` with ``sg13g2_sdfrbp`` flops, eight chains
 in each partition and eight at the top, 40 in all. The partition's chains are
-stitched inside the hardened block, so all four instances carry the same
+stitched inside the hardened block, and all four instances carry the same
 chains.
 
 ============== ======= ======================
@@ -525,7 +525,7 @@ Memory BIST
 The controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0) on all 20 macros at once, at 125 MHz, first with a solid background and then
 with a checkerboard. Each partition generates the background from a two-bit
-pattern code, so the BIST bus stays narrow. The controller drives every macro's
+pattern code to keep the BIST bus narrow. The controller drives every macro's
 BIST port (``A_BIST_*``, with ``A_BIST_CLK`` on ``clk``) through one register
 stage at each partition input. Each partition compares its four read-data
 registers with the expected word one cycle after the read and keeps a sticky
@@ -614,7 +614,7 @@ over the die less the four partition outlines) as a figure.
 The layouts are still built on the outline that the partition's global route
 asked for before freeze, 1.70 x 0.92 mm a partition and a die of 3.43 x 2.22
 mm (1.55:1), and miss the frozen outline (``signoff/pending``). On the frozen
-outline the partition routes clean, but no top built on it has routed: the
+outline the partition routes clean, but no top built on it has routed. The
 wires into the north partitions, which cross the south ones on TopMetal1 alone,
 left 1,300 to 2,000 shorts in the detailed router in every arrangement tried
 (run record *Top on the frozen outline*).
@@ -623,12 +623,13 @@ Partitions
 ~~~~~~~~~~
 
 The partitions sit in two columns of two. Each one is about 1.6 x 0.88 mm. Its
-four 512x64 macros are turned a quarter turn, so each is 191 um wide and 784 um
-tall with its pins on a vertical edge. They stand side by side in two facing
-pairs. In the partition's own frame the west macro of a pair is placed R90
-(pins east) and the east one MXR90 (pins west). Between the macros of a pair runs a pin band about 60 um wide that
-holds the read-data, address and BIST compare registers. Pair A (banks 0 and 1)
-lies next to the logic column and pair B beyond it.
+four 512x64 macros are turned a quarter turn. Each is then 191 um wide and
+784 um tall with its pins on a vertical edge. They stand side by side in two facing
+pairs. In the partition's own frame the west macro of a pair is placed R90 (pins
+east) and the east one MXR90 (pins west). Between the macros of a pair runs a
+pin band about 60 um wide that holds the read-data, address and BIST compare
+registers. Pair A (banks 0 and 1) lies next to the logic column and pair B
+beyond it.
 
 ============================================ =================
 item                                         size
@@ -650,8 +651,9 @@ taller stack would break the 3:2 outline. Pin access on the turned macros is
 checked at the first global route.
 
 At 63% utilization a partition of 1.4 mm\ :sup:`2` holds 0.89 mm\ :sup:`2` of
-cells and macros, which leaves about 0.29 mm\ :sup:`2` for standard cells. At RTL
-freeze the outline is recomputed from the measured cell area in the same way.
+cells and macros, which leaves about 0.29 mm\ :sup:`2` for standard cells. At
+RTL freeze the outline is recomputed from the measured cell area in the same
+way.
 
 =============== ============ ============= =======================
 instance        place        orientation   logic column
@@ -713,18 +715,18 @@ Crossing on TopMetal1
 
 The north partitions reach the top strip through the channel between the rows
 and then on TopMetal1 over the south partition of their column. A south
-partition's abstract blocks TopMetal1 only under its own straps.
+partition's abstract blocks TopMetal1 only under its straps.
 
-================================================== ============
+================================================== ===============
 item                                               figure
-================================================== ============
+================================================== ===============
 TopMetal1 pitch (1.64 um width, 1.64 um spacing)   3.28 um
 tracks across a partition, 1,700 / 3.28            518
-partition straps, ten pairs at 158.24 um          about 40 tracks
+partition straps, ten pairs at 158.24 um           about 40 tracks
 tracks left for crossing wires                     about 478
 signal pins of one north partition                 273
 use of the crossing tracks                         57%
-================================================== ============
+================================================== ===============
 
 This holds only with the pins spread over the whole edge. Under a 0.8 mm pin
 edge there would be about 244 tracks before straps for about 300 wires. The
@@ -764,7 +766,7 @@ Power
 
 The partition grid has Metal1 rails on the cell rows, Metal5 straps and
 TopMetal1 straps. Once the macros are turned, their Metal4 supply pins run east
-to west, so the Metal5 straps lie along them and are joined to them by vias
+to west, and the Metal5 straps lie along them and are joined to them by vias
 over their length. The TopMetal1 straps run north to south, are the partition's
 supply pins, and may take at most a quarter of its width (see `Crossing on
 TopMetal1`_). The top has its grid on TopMetal1 and TopMetal2, joined to each
