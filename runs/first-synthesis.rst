@@ -3,7 +3,7 @@ First synthesis and the choice of LANES
 
 Both levels were synthesized at full size for each accepted lane count, with
 the partition as a black box at the top (``make synth LANES=16``, ``32`` and
-the committed package for 64; commit ``317cf31`` and the ones before it).
+the committed package for 64, at commit ``317cf31`` and the ones before it).
 Counts include buffers and exclude the memories.
 
 ======= ============ ============ ====================

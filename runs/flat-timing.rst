@@ -2,10 +2,10 @@ Flat timing
 ===========
 
 ``make flat-timing clock-report`` times the routed top with its four routed
-partitions in one session a corner: both final netlists, each level's SPEF
-(``make spef-<level>``, the partition's read once for each instance with
-``read_spef -path``), and each mode's SDC of the top. Slow and fast get the
-same extracted RC, because the platform's extraction rules hold one model;
+partitions in one session a corner. Each session reads both final netlists, each
+level's SPEF (``make spef-<level>``, the partition's read once for each instance
+with ``read_spef -path``), and each mode's SDC of the top. Slow and fast get the
+same extracted RC, because the platform's extraction rules hold one model, and
 only the libraries differ. The pin capacitance of the top's antenna diodes is
 not timed, since the netlists leave out physical cells. Results are in
 ``build/flat_timing/``.
@@ -28,9 +28,9 @@ than 100 um from the pin, the BIST inputs up to 1.4 mm. The partition's
 timing model gives a pin only the capacitance of its buffer, so neither level
 saw that wire.
 
-Fix: after detailed placement the partition moves each port's buffer to its
-pin, in two rows left open along the south edge, and holds it there. The wire
-beyond the buffer is then part of the buffer's own arc in the model.
+The fix moves each of the partition's port buffers to its pin after detailed
+placement, in two rows left open along the south edge, and holds it there. The
+wire beyond the buffer is then part of the buffer's arc in the model.
 
 Run 2: after the fix and the ECO stage
 --------------------------------------
@@ -65,7 +65,7 @@ Run 3: partition pin strip closed
 After the partition's Metal4 pin strip was closed between its pins (commit
 ``9257a79``) the top was placed and routed again. Flat timing then gave
 -0.921 ns in func and bist (15 endpoints) and -0.826 ns in capture (13) at the
-slow corner, again only ``scan_out`` ports fed from ``u_gather3``; hold passed
+slow corner, again only ``scan_out`` ports fed from ``u_gather3``. Hold passed
 at +0.054 ns (fast) and shift at +5.079 ns. The SRAM clock lead at the top
 became 1.44 ns. These are the figures in ``signoff/pending``.
 
@@ -108,8 +108,8 @@ its own wire on the pin, so neither extrapolation nor the 20 fF budget hid
 the miss. The abstract step extracted the routed partition, but the
 extraction does not reach the timer until it is written and read as a SPEF
 (``abstract/slow.log`` notes it), so every arc of the model was timed without
-wires: no internal clock tree delay and no wire on the chain's last flop,
-which stood in the far band of its strip, 1.7 mm from its pin.
+wires. It had no internal clock tree delay and no wire on the chain's last
+flop, which stood in the far band of its strip, 1.7 mm from its pin.
 
 Fixes
 ~~~~~
@@ -125,7 +125,8 @@ Fixes
   any instance's pin at either corner (0.224 pF on ``u_gather2/scan_out[1]``
   and 0.252 pF on ``u_gather1/slice_data[54]``), rounded up.
 * ``flow/fb_gather/port_buffers.tcl`` sizes each output's buffer at its pin
-  for that load: the smallest drive within 20 ps of the fastest port arrival.
+  for that load, as the smallest drive within 20 ps of the fastest port
+  arrival.
   74 outputs took ``sg13g2_buf_16``, 6 ``sg13g2_buf_8`` and the four
   ``bist_fail`` buffers ``sg13g2_buf_2``.
 
@@ -182,32 +183,32 @@ with all 40 chains at the lengths of the reports.
 What still differs
 ~~~~~~~~~~~~~~~~~~
 
-Every remaining slack miss is on ``scan_in`` or ``scan_out``, whose paths
-start or end at the top's scan ports. Their budgets count from the register
-nearest the mean clock arrival, and the two views pick different registers:
-in flat timing the partitions' registers take part and one inside a partition
-is picked, in the model view only the top's. The arrival at the partition pin
-agrees (4.052 against 4.047 ns on ``u_gather3/scan_out[5]``), while the
+Every remaining slack miss is on ``scan_in`` or ``scan_out``, whose paths start
+or end at the top's scan ports. Their budgets count from the register nearest
+the mean clock arrival, and the two views pick different registers. In flat
+timing the partitions' registers take part and one inside a partition is picked,
+while in the model view only the top's take part. The arrival at the partition
+pin agrees (4.052 against 4.047 ns on ``u_gather3/scan_out[5]``), while the
 reference and its reconvergence credit do not::
 
     flat    2.413 u_gather3/u_offsets.local_4[26][3]/CLK   -0.183 pessimism
     model   2.585 u_frame_out.g_entry[5].stored[177]/CLK   -0.061 pessimism
 
 The difference is up to 0.30 ns (hold, slow) and changes sign with the
-layout: on the run 3 layouts the model was pessimistic on ``scan_out`` setup
+layout. On the run 3 layouts the model was pessimistic on ``scan_out`` setup
 by 0.10 to 0.18 ns and optimistic on ``scan_in`` setup by 0.11 ns. The model
 cannot carry the partitions' registers into the top's mean, so this stays a
 miss of the comparison until the top's port budgets count from a reference
 that both views share.
 
-In capture, on the run 3 layouts, ``scan_out[7]`` was timed in the model only:
-its chain ended on a read-data register whose clock is off in test mode,
+In capture, on the run 3 layouts, ``scan_out[7]`` was timed in the model only.
+Its chain ended on a read-data register whose clock is off in test mode,
 which the one model for every mode cannot know. The rerouted chains end on
 clocked registers, so the miss is gone, but a chain end on a gated register
 would bring it back.
 
 The rerouted top hangs up to 0.420 pF on ``scan_out`` and 0.463 pF on the
-slice outputs, against the 0.225 and 0.255 pF of the budgets: given stronger
+slice outputs, against the 0.225 and 0.255 pF of the budgets. Given stronger
 drivers, the top's repair left the first stretch of wire unbuffered. The
 ``bist_fail`` outputs take up to 0.262 pF against their 20 fF, in run 3 as
 well. The top's nets from the partition pins to the die's ``scan_out`` pins
@@ -242,8 +243,8 @@ all registers                   15,429 2.091   2.242   2.358   0.267
 The SRAM clock pins lead their own level's register mean by 1.59 ns at the top
 (warp banks) and 1.10 ns in each partition, against the 0.8 ns aimed at. The
 flow sets the lead on placement estimates (0.81 ns at the top and in the
-partition); extraction then makes the registers' deeper tree slower than the
-short trunk. At the fast corner the leads are 0.65 ns (top) and 0.45 ns
+partition), and extraction then makes the registers' deeper tree slower than
+the short trunk. At the fast corner the leads are 0.65 ns (top) and 0.45 ns
 (partition). The miss of the target stands in ``signoff/pending``
 (``sram_clock_lead``).
 
@@ -263,8 +264,8 @@ shift     +5.783     +7.069     +0.104     +0.028
 capture   +0.169     +2.395     +0.104     +0.028
 ========= ========== ========== ========== ==========
 
-The ``scan_out`` misses of runs 3 and 4 are gone; the worst setup path now
-runs inside ``u_gather0``. The target still fails, on its boundary
+The ``scan_out`` misses of runs 3 and 4 are gone, and the worst setup path
+now runs inside ``u_gather0``. The target still fails, on its boundary
 comparison (801 misses)::
 
     slow    func     setup  1088  1068   0.446    0.326  -0.120   u_gather0/scan_in[6]   56
@@ -279,7 +280,7 @@ output buffers were sized up for the budgets, the top's repairs no longer
 buffer its long wires near the pins, and the whole wire hangs on the pin. The
 model's tables end at about 0.3 pF, so the largest loads are extrapolated,
 which is the likely cause of the slack differences on ``scan_in`` and
-``scan_out``; this was not traced further. Closing it needs the budget carried
+``scan_out``. This was not traced further. Closing it needs the budget carried
 into the partition's model as the output pins' maximum capacitance, so that
 the top buffers its wires, or budgets raised to the measured loads and the
 model's tables widened, and then both levels laid out again.

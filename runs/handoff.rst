@@ -5,7 +5,7 @@ Hand-off views
 ``aurochs_fb``, into ``build/handoff/``. Every layout view comes from the
 routed, ECO-patched database of its level, the one whose DEF and GDS sign-off
 reads, and the target stops if ``final.def``, ``final.v`` or ``final.gds``
-differs from the ECO stage's own output.
+differs from the ECO stage's output.
 
 ================================== ===========================================
 file                               content
@@ -54,8 +54,8 @@ The kit's files are the platform's, which built the layouts and which sign-off
 reads. The PDK's own copies are a later release (0.1.4 against 0.1.3) with
 other pin capacitances and via rules. The top's SPEF connects antenna diodes
 that the netlist leaves out as physical cells (2,646 in the layout below). The
-timer warns about each of them, and their pin capacitance is not timed. The saved
-databases are written by the router at schema 0.139, and the installed
+timer warns about each of them, and their pin capacitance is not timed. The
+saved databases are written by the router at schema 0.139, and the installed
 OpenROAD reads up to 0.129, so you need the router's release to open them, or
 you take the DEF.
 
@@ -86,8 +86,8 @@ This run
 
 The top did not route in this run. Its detailed route was stopped for not
 converging, and a second attempt finished routing with 94 shorts, on which
-extraction stops, so neither the timing ECO nor the top's GDS
-was reached. ``make handoff`` was therefore not run, since it would have
+extraction stops, so neither the timing ECO nor the top's GDS was
+reached. ``make handoff`` was therefore not run, since it would have
 routed the top. The partition's views were collected with ``make
 handoff-fb_gather`` from the layout of commit ``c4c04fa`` in a dirty tree.
 
@@ -119,7 +119,7 @@ Every view of the stand-in folder read without fault::
     view fb_gather.odb: 107885 instances, 28527 nets
     read aurochs_fb_slow.spef, 2646 antenna diodes not in the netlist (2002 warnings)
 
-and each fault case failed as it should::
+Each fault case failed as it should::
 
     fault truncated_lef: failed with "FAIL aurochs_fb.lef"
     fault wrong_spef: failed with "FAIL aurochs_fb_slow.spef"

@@ -10,7 +10,7 @@ drop came from.
 The estimate
 ------------
 
-The estimate was a short script that was never committed. It was run from
+The estimate was a short script that was not committed. It was run from
 ``build/gr`` on the placed partitions of the global route trials, before
 commit ``495a65c``::
 
@@ -34,8 +34,8 @@ the report was::
     Worstcase IR drop: 1.09e-01 V
     Percentage drop  : 10.14 %
 
-The drop was local. Only 121 cell pins saw more than half of the worst drop,
-all of them at x = 567 to 689 um and y = 423 to 469 um, which is the east edge of
+The drop was local. Only 121 cell pins saw more than half of the worst drop, all
+of them at x = 567 to 689 um and y = 423 to 469 um, which is the east edge of
 the logic column. The median pin saw 1.5 mV.
 
 The sign-off measurement

@@ -2,9 +2,10 @@ Partition placement
 ===================
 
 ``make place-fb_gather`` places the partition on the planned 1.6 x 0.88 mm
-outline with the committed package (32 lanes): the four 512x64 macros turned
-into two facing pairs at the east end, a 60 um pin band in each pair, the logic
-column to the west and all 273 pins on the south edge. The figures below come
+outline with the committed package (32 lanes). The four 512x64 macros are
+turned into two facing pairs at the east end with a 60 um pin band in each
+pair, the logic column lies to the west, and all 273 pins are on the south
+edge. The figures below come
 from ``build/fb_gather/place_timing.log`` and the stage logs of a CI run from a
 clean checkout (commit ``b5a48b9``, and again at the README's commit, with the
 same result).
@@ -50,6 +51,6 @@ Not checked, or still open
 * The partition's utilization is 76% of the core with the macros (61% of the
   rows' area). At 63% with macros the partition would be about 1.93 mm wide,
   which the outline at RTL freeze must settle.
-* The tie cells beside the macro pins were first left without supplies; the
+* The tie cells beside the macro pins were first left without supplies. The
   placement check (``make check-placed-fb_gather``) found 1,032 open supply
   pins and the flow now connects them.

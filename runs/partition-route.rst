@@ -42,7 +42,7 @@ five rounds::
 Every one was a Via4 of VDD or VSS on the Metal5 straps over the macros. The
 macros' Metal4 supply pins are wider than 1.4 um, where the technology wants
 two cuts in each via, and the straps used single cuts, some of them next to
-the cuts of the grid's own stacked vias.
+the cuts of the grid's stacked vias.
 
 Run 3: clean
 ------------
@@ -55,8 +55,8 @@ vias over the macros. The route closed::
 
 The SRAM clock loop, which first stopped within 0.1 ns of the target, added a
 tree delay and a trunk delay cell in turn (1 trunk and 3 tree cells for a lead
-of 0.843 ns). It now stops within half a cell's step, at one tree delay cell
-and a lead of 0.694 ns. The hold repair still pads every write-data bit: the
+of 0.843 ns). It now stops within half a cell's step, at one tree delay cell and
+a lead of 0.694 ns. The hold repair still pads every write-data bit, because the
 512x64 macro wants up to 1.05 ns of hold at ``A_DIN`` at the slow corner, more
 than the lead and the register's clock to output give.
 
@@ -77,7 +77,8 @@ Sign-off of the routed partition
 --------------------------------
 
 ``signoff run signoff/fb_gather.toml`` (whole, 14 minutes on 6 jobs) on the
-run 3 layout with three tree delay cells passed the timing, layout and deck checks::
+run 3 layout with three tree delay cells passed the timing, layout and deck
+checks::
 
     PASS  slack        72 of 72 items passed
     PASS  clocks       20 of 20 items passed
@@ -88,5 +89,5 @@ run 3 layout with three tree delay cells passed the timing, layout and deck chec
 
 Its netlist checks (rtl, equiv, structure, crossings, gatesim, power, ir)
 stopped on a name that a tie cell and its net shared, and parasitics missed
-those 516 nets. The pin ties' nets now end in ``_net``; the run that follows
-is in *Sign-off runs*.
+those 516 nets. The pin ties' nets now end in ``_net``, and the run that
+follows is in *Sign-off runs*.

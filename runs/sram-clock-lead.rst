@@ -17,7 +17,7 @@ of the level's registers, rising edge, slow corner. The clock tree stage sets
 it on global route estimates, which came within 30 ps of extraction. The ECO
 stage on the routed database sets it again on extracted wires
 (``flow/common/sram_clock.tcl``, ``flow/common/eco.tcl``), takes out the
-delay cells in front of SRAM inputs that hold at that lead does not need,
+delay cells in front of SRAM inputs that hold no longer needs at that lead,
 repairs, reroutes, and prints the lead of every pin. A pin outside 0.8 +-
 0.05 ns is reported as a miss, and the layout is kept, since a pin that leads
 too little has no delay cell left to remove.
@@ -52,10 +52,10 @@ lead is made of tree depth, and at the fast corner, where hold is judged, it
 falls to 0.30 ns. The 512x64 macro's ``A_DIN`` hold there is 0.36 to 0.48 ns
 (its Liberty, hold_rising for a write), and the launching register adds only
 about 0.1 ns of clock to output. About 230 ``A_DIN`` bits therefore keep
-their delay cells. The ECO removed the cells that hold at the set lead did
-not need, and its hold repair, which keeps a 0.05 ns margin, put more back in
+their delay cells. The ECO removed the cells that hold did not need at the
+set lead, and its hold repair, which keeps a 0.05 ns margin, put more back in
 each run. A lead that holds at the fast corner would be about 1.1 ns at the
 slow one, and would cost the read paths the same amount of setup.
 
-What was not done: the designed lead of 0.8 ns was kept, not derived again
-from the fast corner's hold, and the hold cells' count was not brought down.
+The designed lead of 0.8 ns was kept and not derived again from the fast
+corner's hold, and the count of hold cells was not brought down.

@@ -17,18 +17,18 @@ Where the cells went
 ``scripts/cell_kinds.py`` counts a netlist's cells by kind. On the routed
 netlist of the earlier outline (commit 992e0ad) against its synthesis:
 
-=========================== ============== =============== ===============
-kind                        synthesis      routed, before  placed, after
-=========================== ============== =============== ===============
-registers                   3,744, 183,452 3,744, 237,117  3,744
-reset and scan enable trees 0              1,066, 25,144   674
-timing repeaters            0              4,555, 35,994   see below
-antenna diodes              0              1,759, 9,575    added before
-                                                           global route
-ties                        2              676, 4,906      648
-logic and the rest          15,635         16,563, 155,264
+=========================== =============== =============== ===============
+kind                        synthesis       routed, before  placed, after
+=========================== =============== =============== ===============
+registers                   3,744, 183,452  3,744, 237,117  3,744
+reset and scan enable trees 0               1,066, 25,144   674
+timing repeaters            0               4,555, 35,994   see below
+antenna diodes              0               1,759, 9,575    added before
+                                                            global route
+ties                        2               676, 4,906      648
+logic and the rest          15,635          16,563, 155,264
 all but fill                19,381, 330,616 28,363, 477,080
-=========================== ============== =============== ===============
+=========================== =============== =============== ===============
 
 Figures are cells and um\ :sup:`2`. The scan flops are 54,000 um\ :sup:`2` of
 the growth, because synthesis maps plain flops and the flow swaps in the scan
@@ -39,7 +39,7 @@ flops, and that stays. Three causes were fixed:
   for 3,692 scan enable loads, 213 for 1,007 reset loads), each an
   ``sg13g2_buf_8``. ``flow/common/fanout_tree.tcl`` now cuts the loads into
   groups of exactly the fanout limit of 8 at every level, and the trees use
-  ``sg13g2_buf_4``: 529 and 145 buffers.
+  ``sg13g2_buf_4`` (529 and 145 buffers).
 * The repairs estimated every wire at the platform's mean signal resistance,
   2.07 ohm/um, while the top's long wires run on Metal5 (0.68 ohm/um) and
   TopMetal1 (0.013 ohm/um). They put 4,555 repeaters on them.
@@ -97,7 +97,7 @@ Runs 2 and 3. Each north partition now takes the orientation of the one
 below it, so a broadcast bit's pins in a column stand at one x, and each
 north input gets a buffer in the strip directly below its pin. The overflow
 stayed in the row channel, where the north partitions' antenna diodes stand
-and every wire into them drops from TopMetal1 to its Metal4 pin: an 18.9 um
+and every wire into them drops from TopMetal1 to its Metal4 pin, and an 18.9 um
 channel falls across two gcell rows, each with about 10 um of it.
 
 Run 4. With 26.46 um between the rows the channel cleared, and no gcell edge
@@ -168,22 +168,23 @@ violations stayed on TopMetal1 over the south partitions (1,531 of 1,557),
 now in two clusters at x = 1,230 to 1,340 um and 2,690 to 2,910 um, on the
 buffered wires into the north partitions' segment and row pins. Run 10b, the
 same on the pre-freeze die, came down to 25 violations in the router's first
-call and rose again to between 390 and 784 in its later calls; it was stopped.
+call and rose again to between 390 and 784 in its later calls. It was
+stopped.
 
 Outcome
 -------
 
 Ten arrangements of the frozen outline failed in the detailed router, each
-for the same cause in the end: the top's wires into the north partitions
+for the same cause in the end. The top's wires into the north partitions
 cross the south partitions on TopMetal1 alone, which runs only north to
 south, and whatever the strip, the pins or the straps, a few hundred of them
 need jogs there that TopMetal1 cannot make. The layouts of this revision stay
 on the pre-freeze outline (partition 1,700 x 920 um, die 3,430.08 x 2,218.86
 um), which routes, and the frozen outline stays open in ``signoff/pending``.
 
-What would change the cause, not tried: carrying the north partitions' buses
-in the channel between the columns on every layer, a layer above the
-partitions for jogs (TopMetal2, which the plan keeps for the grid), or
-segment and row pins on the partitions' north edge for the north row, which
-would need a second partition view.
+Three changes that would address the cause were not tried: the north
+partitions' buses carried in the channel between the columns on every layer,
+a layer above the partitions for jogs (TopMetal2, which the plan keeps for the
+grid), or segment and row pins on the partitions' north edge for the north
+row, which would need a second partition view.
 

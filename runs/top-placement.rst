@@ -99,14 +99,13 @@ path that ends on a register comes from ``u_gather2/slice_miss`` into
   Buffer tree of scan_en: 3692 cell loads, 853 buffers, 18 branches left to repair, 4 partition pins on the root net
 
 ``make check-floorplan-aurochs_fb`` passes all seven checks, and ``make
-equivalence-aurochs_fb`` finds the placed netlist equivalent to the RTL, although
-the setup repair rebuilt some 270 cones of logic. The early sign-off on the
-placed DEF (``signoff run signoff/aurochs_fb.toml --early
-build/aurochs_fb/placed.def``) passes its lock, exceptions, constrained and
-sdc checks. The top's placement takes about 80 s on 8 threads, against 62 s
-before. From a fresh checkout, ``make synth abstract-fb_gather
-place-aurochs_fb`` took 2 min 41 s and gave the same figures, far inside the
-time that CI allows.
+equivalence-aurochs_fb`` finds the placed netlist equivalent to the RTL,
+although the setup repair rebuilt some 270 cones of logic. The early sign-off on
+the placed DEF (``signoff run signoff/aurochs_fb.toml --early
+build/aurochs_fb/placed.def``) passes its lock, exceptions, constrained and sdc
+checks. The top's placement takes about 80 s on 8 threads, against 62 s before.
+From a fresh checkout, ``make synth abstract-fb_gather place-aurochs_fb`` took
+2 min 41 s and gave the same figures.
 
 What was not checked
 --------------------

@@ -4,7 +4,7 @@ Top global route
 ``make route-aurochs_fb`` takes the placed top through the clock tree, global
 and detailed routing, fill and GDS, on the routed partition's abstract. The
 partitions close Metal1 to Metal5 over their whole area, so the top can cross
-them only on TopMetal1, between the partitions' own TopMetal1 straps. The
+them only on TopMetal1, between the partitions' TopMetal1 straps. The
 first routed top took five runs, all with the congestion map of the global
 router (``flow/fb_gather/congestion_map.py`` on the run's ``congestion.rpt``).
 
@@ -21,7 +21,7 @@ below the south partitions, global routing failed::
 The map showed three places: the 20 um channel between the partition columns,
 the channel between the rows, and the 21 um gap between the south partitions
 and the warp row. The nets in the channels were repeater nets (``net*``) and
-synthesized nets (``_*``): the placer had put repeaters for the wires to the
+synthesized nets (``_*``). The placer had put repeaters for the wires to the
 north partitions into the channels, and strung their nets along them.
 
 Run 2: channels blocked, partition nets held to the upper layers
@@ -71,7 +71,7 @@ With TopMetal1 tracks 3.28 um apart, the route closed in 23 seconds::
     [INFO DRT-0199]   Number of violations = 0.
 
 The global router's overflow is against the derated capacity (Metal2 at 35%,
-Metal3 at 50% and Metal4 and Metal5 at 85% of their tracks); no gcell edge is
+Metal3 at 50% and Metal4 and Metal5 at 85% of their tracks). No gcell edge is
 short of physical tracks, and the detailed router closed.
 
 ============================= ========== ========== ========== ========== ==========
