@@ -7,8 +7,7 @@ four partition instances and ``build/aurochs_fb/final.v``), without timing
 annotation, with the project's SRAM models. Both are in CI (``make
 sim-routed``, step ``sim_routed``), and ``make sim-faults`` shows each check
 failing on a planted fault. The figures below are from the CI run on a clean
-checkout of commit ``59cbecf``, whose layouts equal those of commit
-``23674ed``.
+checkout of commit ``23674ed``.
 
 Scan shift
 ----------
