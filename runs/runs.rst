@@ -30,4 +30,7 @@ top, first whole run         sign-off      +0.095    0.000     +0.046    2,220  
 flat, pin strip closed       flat timing   -0.921    -4.453    +0.054    --        --      --            flat-timing.rst
 top, pin strip closed        sign-off      +0.266    0.000     +0.059    2,220     0       --            signoff-runs.rst
 partition, IR drop estimate  IR drop       --        --        --        --        --      --            partition-ir-drop.rst
+top, frozen outline, ten     detail route  --        --        --        <=13,499  <=2,012 --            top-frozen-outline.rst
+partition, pre-freeze again  sign-off      +0.049    0.000     +0.056    2         0       1,069,011     signoff-runs.rst
+flat, layouts 23674ed        flat timing   +0.169    0.000     +0.028    --        --      --            flat-timing.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

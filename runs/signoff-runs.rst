@@ -120,3 +120,88 @@ outline before freeze, the warp banks' Metal5 straps, the SRAM clock lead
 after extraction and the global router's overflow against its derated
 capacity. The top's sign-off times the partitions by their timing models;
 only flat timing sees the scan_out misses.
+
+Layouts of commit 23674ed, from a clean checkout
+------------------------------------------------
+
+Both levels were built again on the pre-freeze outline (run record *Top on
+the frozen outline* gives why) and signed off from a clean checkout with
+``make signoff SIGNOFF_FLAGS=--record``, which rebuilds both levels, writes
+the hand-off views, runs ``signoff run`` on the partition and then on the
+top with ``--record``, and then the project's target, flat timing, clock,
+routed simulation and hand-off checks. While it was building, the checkout
+was brought forward to commit ``cc8fe04``, and during the partition's run to
+``59cbecf``. The commits after ``23674ed`` touch only ``signoff/pending`` and
+documents, so the layouts are those of ``23674ed``. A clean checkout has no copy of the specification's limits
+beside it, so the ``lock`` check is not applicable there; it passed in the
+whole run of the partition in the working tree (below).
+
+The partition's run took 34 minutes on 8 jobs, beside a CI run::
+
+    PASS  slack        72 of 72 items passed, 474 s
+    PASS  lvs          10 of 10 items passed, 1011 s
+    PASS  ir           2 of 2 items passed, 1061 s
+    PASS  gatesim      24 of 24 items passed, 1633 s
+    PASS  drc          3 of 3 items passed, 2024 s
+    PASS  mutants      2 of 2 items passed, 2062 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2/max: 1.564e+06 (at most 1.517e+06) [open: ...]
+    SIGNOFF OPEN fb_gather (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+A whole run of the same layouts in the working tree, before the pending row
+named the goal's item as the command reports it (``die_area_um2/max``),
+ended ``SIGNOFF FAIL fb_gather (not signed off): 28 passed; failed: goals``,
+with ``lock`` passed. Nothing else differed.
+
+======================== ===================
+figure                   value
+======================== ===================
+setup slack, slow        +0.049 ns
+hold slack, fast         +0.056 ns
+clock latency, slow      1.412 ns
+clock skew               0.107 ns
+placed cells             28,878
+cell area                468,601 um2
+utilization              69.2%
+wire length              1.80 m
+power                    40.3 mW
+static IR drop           0.12%
+router violations        0
+DRC violations           0
+lines, branches covered  100%, 98.8%
+mutants caught           90%, control 80%
+======================== ===================
+
+Setup slack fell from the ECO's +0.181 ns to +0.049 ns, because the sign-off
+reads the slow corner with 12% more wire capacitance than the single set of
+extraction rules that the flow uses.
+
+The top's run followed, on 8 jobs::
+
+    PASS  routing      6 of 6 items passed, 615 s
+    OPEN  slack        87 of 90 items passed, 825 s
+            fail setup/func/slow_1p08V_125C: -0.006805 ns (at least 0), scan_in[32] to u_gather3/scan_in[0]; 1 of 8510 endpoints miss, by 0.006805 ns in all [open: ...]
+            fail setup/bist/slow_1p08V_125C: -0.006805 ns (at least 0), scan_in[32] to u_gather3/scan_in[0]; ...
+            fail setup/capture/slow_1p08V_125C: -0.006864 ns (at least 0), scan_in[32] to u_gather3/scan_in[0]; ...
+    PASS  crossings    10 of 10 items passed, 957 s
+    PASS  lvs          11 of 11 items passed, 1400 s
+    PASS  ir           2 of 2 items passed, 1460 s
+    PASS  gatesim      24 of 24 items passed, 1579 s
+    PASS  mutants      2 of 2 items passed, 2316 s
+
+When this record was written, the top's ``drc`` check had run for over 100
+minutes (the whole drc of the earlier top run took 65, with less beside it),
+and ``levels``, ``goals`` and the verdict had not been reached. The goal on
+die area will be open, as listed. The top's figures of this run were
+therefore not recorded in ``runs/signoff.csv``, whose top rows are still
+those of the earlier layouts, and the project's checks that ``make signoff``
+runs after the two sign-off runs did not run in this checkout. The static IR
+drop in the ir check's log was 0.14% on VDD and on VSS.
+
+The setup miss is one path from ``scan_in[32]`` on the west edge to
+``u_gather3/scan_in[0]`` 3 mm east, through two ``sg13g2_buf_2`` that drive
+0.18 and 0.41 pF. The ECO stage saw it with more than its 0.15 ns margin on
+nominal extraction (its worst setup slack was +0.336 ns), and the sign-off's
+slow corner, with 12% more wire capacitance, puts it 7 ps short. It stands in ``signoff/pending``.
+The same miss made the routed slack step of the first CI run of this commit
+fail before the row was added.

@@ -25,15 +25,15 @@ fb_gather,bench_lanes,32
 fb_gather,bench_segment_latency,8
 fb_gather,bench_workload_end_ns,380165
 fb_gather,bench_workload_start_ns,1725
-fb_gather,cell_area_um2,466927
+fb_gather,cell_area_um2,468601
 fb_gather,core_area_um2,1.544e+06
 fb_gather,die_area_um2,1.564e+06
 fb_gather,excepted_endpoints,0
 fb_gather,exceptions,12
-fb_gather,hold_slack_ns,0.107458
+fb_gather,hold_slack_ns,0.055824
 fb_gather,period_ns,8
-fb_gather,power_mw,39.0521
-fb_gather,setup_slack_ns,0.140684
-fb_gather,synth_cells,23454
-fb_gather,timed_endpoints,30243
-fb_gather,wire_length_um,1.88085e+06
+fb_gather,power_mw,40.2551
+fb_gather,setup_slack_ns,0.049416
+fb_gather,synth_cells,23139
+fb_gather,timed_endpoints,30244
+fb_gather,wire_length_um,1.79514e+06
