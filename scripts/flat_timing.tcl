@@ -59,6 +59,16 @@ foreach mode $modes {
   puts "Timing mode $mode at the $corner corner"
   read_mode_sdc $mode $sdc_dir/$mode.sdc
 
+  # Write the constraints as read, with their reference pins
+  # The port budgets count from the register nearest the mean clock arrival,
+  # which the model view finds among the top's registers and the netlist view
+  # among the partitions' as well. The netlist view reads the model view's
+  # written constraints, so that both time a port path from the same register.
+  if {[setting WRITE_SDC_DIR ""] ne ""} {
+    file mkdir $::env(WRITE_SDC_DIR)
+    write_sdc -no_timestamp $::env(WRITE_SDC_DIR)/$mode.sdc
+  }
+
   # Collect the totals
   set setup_wns [worst_slack -max]
   set hold_wns [worst_slack -min]

@@ -93,12 +93,11 @@ TIMING_MODEL_INPUTS = $(TIMING_NETLIST_aurochs_fb) $(call TIMING_SPEF,aurochs_fb
 # Each session takes TIMING_THREADS threads, so make -j runs both corners at
 # twice that.
 define timing-corner
-$(TIMING_WORK)/$(1)/slack.tsv: $(call TIMING_INPUTS,$(1)) scripts/flat_timing.tcl \
-    $(foreach mode,$(TIMING_MODES),constraints/aurochs_fb/$(mode).sdc)
+$(TIMING_WORK)/$(1)/slack.tsv: $(call TIMING_INPUTS,$(1)) scripts/flat_timing.tcl $(TIMING_WORK)/$(1)/model/slack.tsv
 	@echo "Flat timing at the $(1) corner"
 	mkdir -p $(TIMING_WORK)/$(1)
 	$$(call pnr-script,scripts/flat_timing.tcl,$(TIMING_WORK)/$(1)/flat_timing.log,\
-	  $(call TIMING_SESSION,$(1)) MODES="$(TIMING_MODES)")
+	  $(call TIMING_SESSION,$(1)) SDC_DIR=$(TIMING_WORK)/$(1)/model/sdc MODES="$(TIMING_MODES)")
 	grep -E "^\S+ $(1): setup WNS" $(TIMING_WORK)/$(1)/flat_timing.log
 
 # The top with the partition's timing model, as the top's flow sees it
@@ -108,7 +107,7 @@ $(TIMING_WORK)/$(1)/model/slack.tsv: $(call TIMING_MODEL_INPUTS,$(1)) scripts/fl
 	mkdir -p $(TIMING_WORK)/$(1)/model
 	$$(call pnr-script,scripts/flat_timing.tcl,$(TIMING_WORK)/$(1)/model/flat_timing.log,\
 	  $(call TIMING_SESSION,$(1)) OUT_DIR=$(TIMING_WORK)/$(1)/model PARTITION_VIEW=liberty \
-	  PARTITION_LIB=$(TIMING_PARTITION_LIB_$(1)) MODES="$(TIMING_MODES)")
+	  PARTITION_LIB=$(TIMING_PARTITION_LIB_$(1)) WRITE_SDC_DIR=$(TIMING_WORK)/$(1)/model/sdc MODES="$(TIMING_MODES)")
 	grep -E "^\S+ $(1): setup WNS" $(TIMING_WORK)/$(1)/model/flat_timing.log
 
 $(TIMING_WORK)/clock_$(1).txt: $(call TIMING_INPUTS,$(1)) scripts/clock_report.tcl constraints/aurochs_fb/func.sdc
