@@ -123,15 +123,26 @@ $(FB_ABSTRACT)/fb_gather.sdc: $(FB_ECO_RESULTS)/6_final.sdc
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(FB_ABSTRACT)/fb_gather_slow.lib $(FB_ABSTRACT)/fb_gather.lef &: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl
+FB_MODEL_BUDGETS = flow/fb_gather/model_budgets.py constraints/fb_gather/budgets.toml
+
+# Carry the output load budgets into a model
+define model-budgets
+	python3 flow/fb_gather/model_budgets.py constraints/fb_gather/budgets.toml $(1).model $(1) | tee -a $(2)
+	rm $(1).model
+endef
+
+$(FB_ABSTRACT)/fb_gather_slow.lib $(FB_ABSTRACT)/fb_gather.lef &: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl \
+    $(FB_MODEL_BUDGETS)
 	$(call pnr-script,flow/common/abstract.tcl,$(FB_ABSTRACT)/slow.log,\
-	  $(FB_ABSTRACT_VARS) CORNER=slow LIB_FILES="$(FB_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(FB_ABSTRACT))/fb_gather_slow.lib \
+	  $(FB_ABSTRACT_VARS) CORNER=slow LIB_FILES="$(FB_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(FB_ABSTRACT))/fb_gather_slow.lib.model \
 	  LEF_OUT=$(abspath $(FB_ABSTRACT))/fb_gather.lef ABSTRACT_PIN_LAYER=Metal4 \
 	  ABSTRACT_CLOSED_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5")
+	$(call model-budgets,$(FB_ABSTRACT)/fb_gather_slow.lib,$(FB_ABSTRACT)/slow.log)
 
-$(FB_ABSTRACT)/fb_gather_%.lib: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl
+$(FB_ABSTRACT)/fb_gather_%.lib: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl $(FB_MODEL_BUDGETS)
 	$(call pnr-script,flow/common/abstract.tcl,$(FB_ABSTRACT)/$*.log,\
-	  $(FB_ABSTRACT_VARS) CORNER=$* LIB_FILES="$(FB_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@))
+	  $(FB_ABSTRACT_VARS) CORNER=$* LIB_FILES="$(FB_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@).model)
+	$(call model-budgets,$@,$(FB_ABSTRACT)/$*.log)
 
 # Clock tree, routing, fill, the timing ECO and GDS
 # final.def and final.gds are the patched layout that sign-off and the top
