@@ -67,9 +67,17 @@ check_placement
 
 # Route again the nets of any violation left
 # A spacing violation at a partition's pin strip can outlast the router's
-# passes. Its nets are ripped up and routed afresh, up to two rounds.
+# passes, where the wire leaves an antenna diode's pin off the partition
+# pin's track and jogs just below the strip. Its nets are ripped up and routed
+# afresh. A violation that comes back moves the net's diodes by a site, east
+# and then west, and takes the nets of the cells within 10 um along, so that
+# the router reaches the pin another way.
 set block [ord::get_db_block]
-for {set round 0} {$round < 2} {incr round} {
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {10 * $dbu}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set diode_shifts [list 0 $site_width [expr {-2 * $site_width}]]
+for {set round 0} {$round < 3} {incr round} {
   detailed_route -check_only -output_drc $::env(DRC_OUT)
   set report [open $::env(DRC_OUT)]
   set text [read $report]
@@ -86,6 +94,50 @@ for {set round 0} {$round < 2} {incr round} {
   }
   if {[llength $nets] == 0} {
     break
+  }
+
+  # Move the diodes on the nets and add the nets round each violation
+  if {$round > 0} {
+    set moved 0
+    remove_fillers
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni $::env(ECO_DIODE_CELLS)} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [lindex $diode_shifts $round]}] $y
+        incr moved
+      }
+    }
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    puts "ECO reroute: $moved diodes moved by [expr {[lindex $diode_shifts $round] / double($dbu)}] um"
+
+    foreach {match x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+      set xlow [expr {round($x0 * $dbu) - $reach}]
+      set ylow [expr {round($y0 * $dbu) - $reach}]
+      set xhigh [expr {round($x1 * $dbu) + $reach}]
+      set yhigh [expr {round($y1 * $dbu) + $reach}]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $xlow || [$box xMin] > $xhigh || [$box yMax] < $ylow || [$box yMin] > $yhigh} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+            lappend nets $net
+          }
+        }
+      }
+    }
   }
   puts "ECO reroute: [llength $nets] nets of the violations left"
   global_route -start_incremental
