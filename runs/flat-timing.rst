@@ -224,6 +224,92 @@ outline with these fixes (``build/bnd``, ECO +0.171 ns setup and +0.105 ns
 hold), but without a top it was not timed flat. The loads must be measured
 again on the replanned top, and the budgets set from them.
 
+Run 6: one reference for both views, budgets in the model
+----------------------------------------------------------
+
+Run 5 left 801 misses in the boundary comparison, of two kinds: slack that
+differed on ``scan_in`` and ``scan_out`` by up to 0.229 ns, and loads over the
+partition's budgets on its outputs.
+
+Cause of the slack differences. The top's port budgets count from the
+register nearest the mean clock arrival, which the SDC finds when it is read.
+With the partitions as timing models that is a top register, and in the flat
+netlist it is a partition register, so every path that starts or ends at a
+top scan port was timed against another clock edge in each view. On the run 5
+layouts, func at the slow corner, the hold path through
+``u_gather0/scan_out[7]`` to ``scan_out[15]``::
+
+    model    2.173  clock network delay   u_frame_out.g_entry[4].stored[198]/CLK   -0.046 pessimism
+    netlist  2.053  clock network delay   u_gather0/u_offsets.same_division_3[2]/CLK  -0.153 pessimism
+
+The arrival at the partition pin agreed within 5 ps. The 0.12 ns of setup on
+``scan_in[6]`` is the same shift of the reference.
+
+Cause of the loads. The model gave each output the limit of its driver (up to
+4.8 pF), so the top's repairs had no reason to buffer a long wire near a
+partition pin, and hung up to 0.46 pF on pins whose drivers were sized for
+0.225 and 0.255 pF.
+
+Fixes:
+
+* The model view writes each mode's constraints as it read them
+  (``write_sdc``, with the reference pin resolved), and the netlist view
+  reads those, so both time a port path from the same register.
+* ``flow/fb_gather/model_budgets.py`` writes the load budgets of
+  ``constraints/fb_gather/budgets.toml`` into each timing model as the
+  output pins' ``max_capacitance`` (0.225 pF on ``scan_out``, 0.255 pF on
+  the slice outputs, 0.020 pF on ``bist_fail``). The top's repairs then
+  buffer the wire at the pin (run record *Top global route*, run 6).
+
+The first fix alone, on the run 5 layouts, brought every slack within 7 ps
+and left 194 misses, all of them loads. On the layouts of commit ``e82942f``
+(both fixes, and the top's ECO at a 0.25 ns setup margin), ``make flat-timing
+clock-report`` gives:
+
+========= ========== ========== ========== ==========
+mode      setup slow setup fast hold slow  hold fast
+========= ========== ========== ========== ==========
+func      +0.169     +2.282     +0.131     +0.056
+bist      +0.169     +2.282     +0.131     +0.056
+shift     +6.237     +7.244     +0.238     +0.076
+capture   +0.169     +2.282     +0.237     +0.075
+========= ========== ========== ========== ==========
+
+::
+
+    Every boundary slack agrees within 50 ps and every load is within budget
+
+===================================== ======= ========== ========== ===========
+layouts and views                     misses  largest    largest    largest
+                                              slow       fast       load (pF)
+===================================== ======= ========== ========== ===========
+run 5                                 801     -0.229     -0.091     0.458
+run 5, one reference                  194     -0.007     -0.005     0.458
+``e82942f``, both fixes               0       -0.003     -0.003     0.204
+===================================== ======= ========== ========== ===========
+
+The largest load is now 0.204 pF on ``u_gather1/slice_data[44]`` (budget
+0.255), 0.179 pF on ``scan_out`` (0.225) and 0.011 pF on ``bist_fail``
+(0.020). The worst setup path is still the one inside ``u_gather0`` (a segment
+register to a bank address register), and the worst hold path at the fast
+corner runs from a data register to ``A_DIN`` of a partition SRAM.
+
+Clock arrival on these layouts, slow corner, in ns:
+
+=============================== ====== ======= ======= ======= =======
+group                           pins   min     mean    max     skew
+=============================== ====== ======= ======= ======= =======
+top registers                   3,685  2.024   2.087   2.160   0.136
+partition registers, per        2,936  1.800   1.846   1.911   0.111
+instance (range of the four)           to      to      to
+                                       2.003   2.049   2.114
+all registers                   15,429 1.800   1.981   2.160   0.360
+=============================== ====== ======= ======= ======= =======
+
+The skew over all registers is 0.141 ns at the fast corner. The SRAM clock pins
+lead their level's register mean by 0.787 to 0.788 ns in the partitions and
+0.798 ns at the top at the slow corner (0.296 to 0.305 ns at the fast one).
+
 Clock arrival across levels
 ---------------------------
 

@@ -33,4 +33,6 @@ partition, IR drop estimate  IR drop       --        --        --        --     
 top, frozen outline, ten     detail route  --        --        --        <=13,499  <=2,012 --            top-frozen-outline.rst
 partition, pre-freeze again  sign-off      +0.049    0.000     +0.056    2         0       1,069,011     signoff-runs.rst
 flat, layouts 23674ed        flat timing   +0.169    0.000     +0.028    --        --      --            flat-timing.rst
+flat, one reference, budgets flat timing   +0.169    0.000     +0.056    --        --      --            flat-timing.rst
+top, outputs held to budgets detail route  +0.296    0.000     +0.079    578       0       --            top-route.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

@@ -92,3 +92,54 @@ warp banks' trunk. The warp banks lead the registers' mean arrival by 0.809 ns
 at the slow corner with no delay cell. The tree builder reports a latency of
 0.70 to 1.92 ns to the sinks that it sees, the partition clock pins being the
 earliest, since each partition adds its own tree behind its pin.
+
+Run 6: partition outputs held to their budgets
+----------------------------------------------
+
+The partition's timing models now carry its output load budgets as each
+pin's maximum capacitance (run record *Flat timing*, run 6), so the top's
+repairs put buffers at the partition outputs. At placement they found 74
+capacitance violations and inserted 713 buffers, and the timing repair after
+detailed placement inserted 869. Placement setup slack at the slow corner is
++0.908 ns.
+
+The global router ended 578 tracks over the derated capacity on 578 gcell
+edges, 2 of them short of physical tracks, and the detailed router left 3
+violations::
+
+    [WARNING DRT-9910] 3 violations are left after 4 rounds; this layout does not close.
+
+The ECO stage rerouted their nets, and one Metal4 spacing violation stayed at
+``u_gather0``'s ``scan_en`` pin through two more reroutes of the net and of
+the nets within 10 um::
+
+    violation type: Metal Spacing
+        srcs: net:net12458 inst:u_gather0
+        bbox = (768.8600, 351.5400) - (768.9600, 352.5400) on Layer Metal4
+
+The wire left the antenna diode below the pin on an off-track column 0.1 um
+east of the pin's track and jogged onto it 0.84 um below the partition's edge.
+Moving that diode one site east let the router reach the pin with a longer
+jog, and the violation was gone. The ECO stage now moves the diodes on a
+violation's nets by a site, east and then west, in its second and third
+reroutes, with the nets of the cells within 10 um. On these layouts it
+moved one diode::
+
+    ECO reroute: 3 nets of the violations left
+    ECO reroute: 1 diodes moved by 0.48 um
+    ECO reroute: 5 nets of the violations left
+    ECO after: setup 0.296 ns, hold 0.079 ns
+
+The check that ran before the moves were added repeated the violation in the
+same place, and an earlier trial reroute of the same nets from another state
+had cleared it, so the router's result at such a pin depends on the order of
+what it reroutes.
+
+============================== ============ ============
+figure                         run 5        run 6
+============================== ============ ============
+global route, tracks over      2,220        578
+gcell edges short of tracks    0            2
+detailed route, left           0            3
+after the ECO stage            --           0
+============================== ============ ============
