@@ -19,7 +19,7 @@ was made for these notes.
 Note that the layouts are still on the outline used before RTL freeze, a die
 of 3.43 x 2.22 mm with partitions of 1.70 x 0.92 mm, because no top built on
 the outline derived at freeze has routed (run record *Top on the frozen
-outline*). The figures below are those of the layouts of commit ``23674ed``
+outline*). The figures below are those of the layouts of commit ``e82942f``
 unless a run is named. Expect the die to shrink to about 3.25 x 2.16 mm when
 the frozen outline is laid out.
 
@@ -248,22 +248,22 @@ Insertion delay and skew
 
 The clock report of flat timing (``make clock-report``) gives the arrival at
 every register of both levels, measured from the ``clk`` pin, on the layouts
-of commit ``23674ed``:
+of commit ``e82942f``:
 
 =============================== ====== ======== ======== ======== ======= ======== =======
 group                           pins   slow     slow     slow     slow    fast     fast
                                        min      mean     max      skew    mean     skew
 =============================== ====== ======== ======== ======== ======= ======== =======
-top registers                   3,685  2.003    2.070    2.133    0.129   0.905    0.047
-registers of one partition      2,936  1.767 to 1.813 to 1.878 to 0.111   0.790 to 0.038
-(range over the four)                  1.991    2.037    2.102            0.902
-all registers                   15,429 1.767    1.956    2.133    0.366   0.857    0.152
+top registers                   3,685  2.024    2.087    2.160    0.136   0.901    0.059
+registers of one partition      2,936  1.800 to 1.846 to 1.911 to 0.111   0.805 to 0.038
+(range over the four)                  2.003    2.049    2.114            0.892
+all registers                   15,429 1.800    1.981    2.160    0.360   0.863    0.141
 =============================== ====== ======== ======== ======== ======= ======== =======
 
 Times are in ns. The north partitions see the edge about 0.2 ns before the
 south ones, because their ``clk`` pins are nearer the top's tree root. The
-formatter ports start and end at top registers, whose mean arrival is 2.070 ns
-at the slow corner and 0.905 ns at the fast one. Balance the ``clk`` pin
+formatter ports start and end at top registers, whose mean arrival is 2.087 ns
+at the slow corner and 0.901 ns at the fast one. Balance the ``clk`` pin
 against your own registers with that insertion delay, because the block's port
 budgets count from the mean arrival (see `Port budgets`_).
 
@@ -276,9 +276,9 @@ macros need at their data inputs. The layout flow sets the lead on placement
 estimates and the ECO stage sets it again on extracted wires. ``make
 clock-report`` measures it on the extracted layouts against the mean of the
 same level's registers. On the final layouts it is 0.787 to 0.788 ns in the
-partitions and 0.805 ns at the top at the slow corner, and 0.296 and 0.333 ns
-at the fast corner, where the lead shrinks with the tree (clock report on the
-layouts of commit ``23674ed``). The lead concerns only the paths into and out
+partitions and 0.798 ns at the top at the slow corner, and 0.296 to 0.297 ns
+and 0.305 ns at the fast corner, where the lead shrinks with the tree (clock
+report on the layouts of commit ``e82942f``). The lead concerns only the paths into and out
 of the SRAMs inside the block.
 
 Test clock
@@ -396,7 +396,12 @@ partition's SDC of each mode.
 Each port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load, except
 ``scan_out`` (225 fF) and ``slice_*`` (255 fF), which carry the largest load
 that the top's extracted wires put on any instance's pin, as flat timing
-measures it. The input and output budgets are derived from the top's wires. An
+measured it before the top buffered them. The partition's timing models give
+each output these loads as its ``max_capacitance``, so your repairs buffer a
+wire that would load a pin past its budget. On the current layouts the top
+hangs at most 0.179 pF on ``scan_out``, 0.204 pF on a slice output and
+0.011 pF on ``bist_fail`` (run 6 of the run record *Flat timing*). The input
+and output budgets are derived from the top's wires. An
 input is launched by a top register in the strip and crosses the buffered wire
 to a north partition's farthest pin. An output crosses the same wire back and
 then the top's miss counter adder or the frame FIFO's bypass mux before a top
@@ -434,10 +439,10 @@ the period, less 0.24 ns of uncertainty, for its own side, where every port is
 registered.
 
 The scan ports do not follow this derivation. They get half the period inside
-the partition and half outside the top, which leaves no time for the wire of up
-to 3 mm between a partition's ``scan_out`` and the west edge (run record *Top
-placement timing*, section What was not checked). This is why flat timing
-misses on ``scan_out`` ports (see `Timing across both levels`_).
+the partition and half outside, and the top's wire of up to 3 mm between a
+partition's ``scan_out`` and the west edge must fit in the outer half. The
+partition's scan outputs are driven for their 225 fF budget, and flat timing
+meets these paths (see `Timing across both levels`_).
 
 Test access
 -----------
@@ -570,22 +575,28 @@ at both ends.
 Results
 ~~~~~~~
 
-Run 5 of the run record *Flat timing*, on the layouts of commit ``23674ed``,
+Run 6 of the run record *Flat timing*, on the layouts of commit ``e82942f``,
 gave (worst slack in ns, no failing endpoint in any mode):
 
 ========= ========== ========== ========== ==========
 mode      setup slow setup fast hold slow  hold fast
 ========= ========== ========== ========== ==========
-func      +0.169     +2.396     +0.104     +0.028
-bist      +0.169     +2.396     +0.104     +0.028
-shift     +5.783     +7.069     +0.104     +0.028
-capture   +0.169     +2.395     +0.104     +0.028
+func      +0.169     +2.282     +0.131     +0.056
+bist      +0.169     +2.282     +0.131     +0.056
+shift     +6.237     +7.244     +0.238     +0.076
+capture   +0.169     +2.282     +0.237     +0.075
 ========= ========== ========== ========== ==========
 
 The worst setup path runs inside ``u_gather0`` (a segment register to a bank
-address register), and the worst hold path from ``scan_in[1]`` to a frame
-FIFO register of the top. The comparison of the partition's netlist with its
-timing model at every partition pin fails (see `What is open`_).
+address register), and the worst hold path at the fast corner from a data
+register to ``A_DIN`` of a partition SRAM. The same run times the top a
+second time with the partitions as their timing models and sets the slack
+through every partition pin in the two views against each other. They agree
+within 3 ps at both corners in every mode, so you can time the block with the
+partition's Liberty and get the figures of the netlists. The netlist view
+reads the constraints that the model view wrote, because the reference
+register of the port budgets (the one nearest the mean clock arrival) is a
+top register in one view and may be a partition register in the other.
 
 Slow and fast corners use the same extracted RC, because the platform's
 extraction rules hold one model, and only the libraries differ. The pin
@@ -680,15 +691,8 @@ the run record *Sign-off runs* gives the sign-off command's report lines:
      - 48 Metal5 straps over the four warp SRAMs, besides TopMetal1 and
        TopMetal2
      - none at the block's boundary
-   * - partition boundary in flat timing
-     - the top hangs up to 0.460 pF on partition outputs budgeted for 0.225
-       and 0.255 pF, and the partition's timing model differs from its
-       netlist by up to 0.229 ns on ``scan_in`` and ``scan_out``. Flat timing
-       itself meets setup (+0.169 ns) and hold (+0.028 ns).
-     - time the block with both netlists and their SPEF, not the
-       partition's Liberty, until this closes
    * - global route overflow
-     - 2 tracks (partition) and 1,195 tracks (top) over the router's derated
-       capacity, none short of physical tracks, and no detailed route
-       violation
+     - 5 tracks (partition) and 578 tracks (top) over the router's derated
+       capacity, 2 top gcell edges short of physical tracks, and no detailed
+       route violation after the ECO stage
      - none
