@@ -35,4 +35,5 @@ partition, pre-freeze again  sign-off      +0.049    0.000     +0.056    2      
 flat, layouts 23674ed        flat timing   +0.169    0.000     +0.028    --        --      --            flat-timing.rst
 flat, one reference, budgets flat timing   +0.169    0.000     +0.056    --        --      --            flat-timing.rst
 top, outputs held to budgets detail route  +0.296    0.000     +0.079    578       0       --            top-route.rst
+top, frozen, strip between  detail route  +0.419    0.000     +0.054    2,788     0       --            top-frozen-outline.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

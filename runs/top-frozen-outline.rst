@@ -188,3 +188,162 @@ a layer above the partitions for jogs (TopMetal2, which the plan keeps for the
 grid), or segment and row pins on the partitions' north edge for the north
 row, which would need a second partition view.
 
+
+Run 11: strip between the rows
+------------------------------
+
+In this arrangement the top's strip lies between the two partition rows
+instead of below them. The north row stands as the partition is drawn
+(``u_gather1`` R0, ``u_gather2`` MY), with its pins on its south edge. The
+south row is flipped about the x axis (``u_gather0`` MX, ``u_gather3`` R180),
+so its pins face north into the strip as well. The rows sit on the core's
+south and north edges, which leaves a strip of 275.94 um between them and a
+20.16 um channel between the columns. Each broadcast bit then has its north
+and south pins at one x on the two sides of the strip, and no partition wire
+crosses a partition. The die, the partitions and the channel are those of the
+earlier runs, and the partition is the routed frozen one of run 10.
+
+Only the 327 formatter pins still leave the strip. They are placed on
+TopMetal1 at the south edge, each on a track that misses the south
+partitions' strap pairs, the core grid's TopMetal1 straps in the strip and
+the channel. Each wire then runs straight south over the south row. The
+frame halves lie under the logic columns at the die's ends, frame_data[0] to
+[127] between x = 12 and 1,250 um and frame_data[128] to [255] mirrored at the
+east end. The control, clock, reset, step and ingest pins lie between them in
+the middle. The test and scan pins stay on the west edge, inside the strip.
+
+The frame FIFO halves take the strip's ends, beside the slice pins and above
+their frame pins. The four warp banks stand upright in one row across the
+middle of the strip (x = 720.96 to 2,527.68 um, 30 um between the banks of a
+pair and 80 um between the pairs, at the channel). This leaves bands of 79.38
+um below and 77.78 um above the banks, because every partition edge carries
+pins along its whole width. The warp engine, ingest, sequencer, BIST
+controller and TAP fill those bands and the gaps.
+
+Each run was ``make place-aurochs_fb route-aurochs_fb NUM_CORES=4`` in a
+scratch build folder, with the partition's abstract and GDS from the run-10
+partition build. Placement slack is the flow's report at the slow corner with
+ideal clocks. Overflow is the last ``GRT-9038`` line of the global route, in
+tracks over the derated capacity and gcell edges short of physical tracks.
+
+===== ============================================ ========= ============= ============== ==================
+run   change                                       placement global route  detailed route end
+                                                   WNS (ns)  overflow      left
+===== ============================================ ========= ============= ============== ==================
+11a   strip between the rows                       -0.223    2,542, 0      300            stopped
+11b   band below the south row closed on Metal1    -0.070    3,079, 352    5              extraction stopped
+      to Metal5
+11c   channel beside each row closed               +0.087    3,580, 240    1              power check stopped
+11d   both closures made after the grid, on        +0.132    3,261, 430    5              extraction stopped
+      Metal2 to Metal5 only
+11e   a free track between formatter pins          +0.290    2,788, 4      0              routed, GDS
+11f   band above the north row closed as well      -0.298    2,399, 1      1              ECO stopped
+===== ============================================ ========= ============= ============== ==================
+
+Run 11a. The detailed router cleared the strip within four passes and then
+stalled at 274 to 475 violations, every one on TopMetal1 over the south row
+(x = 200 to 600 and 2,400 to 3,000 um). The formatter wires came down on other
+tracks than their pins and jogged along the 3.78 um band below the south
+partitions, which was open on Metal2 to Metal5::
+
+    violation type: Metal Spacing
+        srcs: net:frame_data[60] net:frame_data[72]
+        bbox = (473.6500, 1.7800) - (474.2700, 1.7900) on Layer Metal5
+
+The pin of frame_data[60] is at x = 401.80 um. The run was stopped after ten
+iterations.
+
+Run 11b. With the band closed, every formatter wire kept its own track and
+the router reached 5 violations. Four were Metal4 spacing at north partition
+pins, and one was a short between in_data[31] and [32] next to the channel,
+where in_data[32] had jogged on TopMetal1 into the channel and climbed it on
+Metal5. The final report then stopped on the short (``RCX-0577``).
+
+Run 11c. No partition pin faces the channel, so the channel beside each row
+was closed to signal wires. One Metal4 spacing violation at a ``u_gather1``
+pin was left after 25 rounds. The final report stopped on the power check
+(``PSM-0069``), because the band closure, made on Metal1 before the grid,
+had removed the Metal1 rail of the first row in the channel.
+
+Run 11d. Both closures are now made once the grid is built, on Metal2 to
+Metal5 only, and the rail is back. The router left three Metal4 spacing
+violations at north partition pins and two TopMetal1 shorts over the south
+row, between frame_data[224] and [225] and between [246] and [247]. In this
+run and in runs 11b and 11c, every TopMetal1 fault over the south row lay
+between two formatter pins on neighbouring tracks. The router had moved one
+wire aside over the partition to reach its via in the strip.
+
+Run 11e. Each group of pins now takes at least two free tracks a pin, so no
+two formatter pins stand on neighbouring tracks. The frame halves spread over
+1,250 um from each end. The detailed route closed, and the timing ECO, fill
+and GDS ran through::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO after: setup 0.419 ns, hold 0.054 ns
+    ECO SRAM clock lead: 4 pins within 0.800 +- 0.050 ns at the slow corner, extracted
+
+============================== ==============================================
+item                           run 11e
+============================== ==============================================
+placed utilization             63.3%, cells and macros over the die less the
+                               partitions (420,725 um\ :sup:`2` of cells)
+cells, routed, without fill    28,131
+global route                   2,788 tracks on 1,928 gcell edges, 4 short
+detailed route                 2,786 violations after the first pass, 0
+                               after the ninth iteration
+ECO's detailed route check     0 violations
+setup, slow corner             +0.419 ns, extracted by the ECO
+hold, fast corner              +0.054 ns, extracted by the ECO
+SRAM clock lead                4 pins within 0.80 +- 0.05 ns
+============================== ==============================================
+
+The global route overflow lies in the bands above and below the banks
+between x = 1.2 and 1.6 mm, nearly all of it horizontal. It was not brought to
+zero, and the detailed router still closed. Four repeater nets of the strip
+(``net3464``, ``net3465``, ``net4465``, ``net9629``) left it on TopMetal1 over
+the north row and ran along the 3.78 um band above it on Metal5, up to 1.5 mm.
+The layout is clean, but it has wire at the die's edge (``DRT-9970``).
+
+Run 11f. The band above the north row was closed as well. The global route
+came to 2,399 tracks over, and the detailed route to one Metal4 spacing
+violation at a ``u_gather2`` pin. The ECO then stopped, because its clock
+tree left the warp banks' clock lead at 0.638 to 0.692 ns against 0.80 +-
+0.05 ns (``FLW-0965``). This placement also came out 0.59 ns worse than that of
+run 11e. The closure is not kept, and the scripts of this branch give run 11e.
+
+Open items
+~~~~~~~~~~
+
+* Metal4 spacing at partition pins came back in every run but 11e (one to four
+  pins of 1,092). The wire enters the pin after a jog of 0.01 to 0.2 um just
+  below the partition, towards a via of the antenna diode or cell placed under
+  the pin. A diode placed beside the pin, rather than under it, was not tried.
+* The router reported 1,996 violations that it does not count, among cells,
+  supplies and blockages (``DRT-9916``), from run 11c on, when the channel
+  closures came in. They were not listed with ``check_drc``. The sign-off DRC
+  was not run, so whether any of them reaches the GDS is not known.
+* Global route overflow stays at 2,400 to 3,600 tracks over the derated
+  capacity in the strip's bands.
+* No sign-off run, flat timing, equivalence check or routed simulation was
+  made on these layouts. Setup and hold are the ECO's own extracted figures.
+* The floorplan check passes on run 11e's placement. Its fault cases for a
+  moved formatter pin, a test pin beside a row, an unflipped south partition
+  and signals above TopMetal1 each failed the expected check when they were
+  run by hand. ``make check-floorplan-faults`` itself, and the partition's
+  fault cases, were not run.
+
+The scripts of run 11e are kept on the branch ``middle-strip`` of this
+repository, on top of the frozen-outline scripts of runs 1 to 10. They are not
+yet on the main line: adopting them means merging them with the main line's
+later flow changes (the partition's output budgets in its timing model, the
+ECO stage's reroutes and margins), laying out both levels again on the frozen
+outline and signing them off. Until then the layouts of the main line stay on
+the pre-freeze outline.
+
+.. image:: aurochs_fb_placed_middle.png
+   :width: 480
+   :alt: run 11e placed: strip between the partition rows, warp banks in one row across its middle
+
+.. image:: aurochs_fb_routed_middle.png
+   :width: 480
+   :alt: run 11e routed: formatter wires straight south on TopMetal1 over the south row
