@@ -691,6 +691,15 @@ the run record *Sign-off runs* gives the sign-off command's report lines:
      - 48 Metal5 straps over the four warp SRAMs, besides TopMetal1 and
        TopMetal2
      - none at the block's boundary
+   * - top timed from the hand-off views
+     - setup slack up to 0.194 ns better than sign-off's (0.316 against
+       0.200 ns in func at the slow corner), hold within 3 ps
+     - take setup figures from sign-off's run, not from your own timing of
+       the views, until this closes
+   * - flat timing at the slow corner's capacitance
+     - +0.169 ns on nominal parasitics, but -0.048 ns on 8 registers inside
+       the partitions in a probe at 1.12 times the capacitance
+     - leave margin on the partitions' internal paths
    * - global route overflow
      - 5 tracks (partition) and 578 tracks (top) over the router's derated
        capacity, 2 top gcell edges short of physical tracks, and no detailed

@@ -310,6 +310,51 @@ The skew over all registers is 0.141 ns at the fast corner. The SRAM clock pins
 lead their level's register mean by 0.787 to 0.788 ns in the partitions and
 0.798 ns at the top at the slow corner (0.296 to 0.305 ns at the fast one).
 
+Run 7: a probe at each corner's capacitance
+-------------------------------------------
+
+Sign-off reads the platform's extraction rules as nominal and takes its slow
+corner at 1.12 times their capacitance and its fast corner at 0.88 times (a
+note of its corners check). The project's SPEF of both corners is the nominal
+extraction. The hand-off check found the difference, because the top timed
+from the hand-off views kept up to 0.194 ns more setup slack than sign-off
+(run record *Sign-off runs*). As a probe, each corner's extracted SPEF of the
+layouts of commit ``e82942f`` was scaled by those factors (capacitance only)
+and flat timing and the hand-off check were run again:
+
+========= ========== ========== ========== ==========
+mode      setup slow setup fast hold slow  hold fast
+========= ========== ========== ========== ==========
+func      -0.048     +2.385     +0.152     +0.049
+bist      -0.048     +2.385     +0.152     +0.049
+shift     +6.063     +7.261     +0.237     +0.075
+capture   -0.048     +2.385     +0.236     +0.075
+========= ========== ========== ========== ==========
+
+Eight endpoints then miss setup at the slow corner in func, bist and
+capture, all inside the partitions::
+
+    u_gather0/addr_q[0][7]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.561    9.609   -0.048 (VIOLATED)
+    u_gather2/addr_q[0][7]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.371    9.406   -0.035 (VIOLATED)
+    u_gather2/u_select.slice_data[11]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.321    9.335   -0.014 (VIOLATED)
+
+The worst path, from ``u_address.seg_dy_q[0]`` to the bank address register
+``addr_q[0][7]``, keeps +0.049 ns in the partition's own sign-off. The
+partition's ECO repairs to 0.15 ns on nominal extraction, which the slow
+corner's capacitance nearly uses up. Flat timing clocks the partition
+through the top's tree, and the further 0.097 ns that it loses there was not
+traced.
+
+The scaling did not reproduce sign-off's timing either. The top timed from
+the hand-off views moved from 0.116 ns more setup slack than sign-off to
+0.083 ns less at the slow corner, and to 0.155 ns more at the fast one, so
+sign-off's corner parasitics are not the nominal extraction with its
+capacitance scaled. The boundary comparison failed as well (1,796 misses),
+because the partition's timing models are written from nominal extraction.
+The scaling was therefore not kept, and the figures of run 6 stand as the
+project's flat timing. The probe's setup miss and the hand-off check's
+difference stand in ``signoff/pending``.
+
 Clock arrival across levels
 ---------------------------
 

@@ -205,3 +205,75 @@ nominal extraction (its worst setup slack was +0.336 ns), and the sign-off's
 slow corner, with 12% more wire capacitance, puts it 7 ps short. It stands in ``signoff/pending``.
 The same miss made the routed slack step of the first CI run of this commit
 fail before the row was added.
+
+Clean checkout of commit e82942f
+--------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit ``e82942f`` with an empty build folder, from 07:03 to 10:26 UTC. It
+built both levels to GDS (the layouts are byte for byte those of the working
+build), made the hand-off views and ran both sign-offs on 8 jobs, then the
+project's checks.
+
+The partition::
+
+    PASS  slack        72 of 72 items passed, 671 s
+    PASS  lvs          10 of 10 items passed, 1048 s
+    PASS  ir           2 of 2 items passed, 1272 s
+    PASS  gatesim      24 of 24 items passed, 1606 s
+    PASS  drc          3 of 3 items passed, 2229 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2/max: 1.564e+06 (at most 1.517e+06) [open: ...]
+    SIGNOFF OPEN fb_gather (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The top::
+
+    PASS  slack        90 of 90 items passed, 437 s
+    PASS  lvs          11 of 11 items passed, 1280 s
+    PASS  ir           2 of 2 items passed, 1536 s
+    PASS  mutants      2 of 2 items passed, 2179 s
+    PASS  drc          3 of 3 items passed, 8304 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail fb_gather: .../signoff/fb_gather/report.json says OPEN [open: listed at the block's level]
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail die_area_um2/max: 7.6109e+06 (at most 7.026e+06) [open: ...]
+    SIGNOFF OPEN aurochs_fb (not signed off): 27 passed; open: levels, goals; not applicable: lock, frozen, rebuilt, faults, record
+
+Every check but the die-area goals passed at both levels, the top's setup
+included. The top's drc took 138 minutes, nearly all of it in one deck run on
+a single thread. The figures went to ``runs/signoff.csv``:
+
+======================== ============ ============
+figure                   partition    top
+======================== ============ ============
+setup slack, slow        +0.049 ns    +0.200 ns
+hold slack, fast         +0.056 ns    +0.080 ns
+clock latency, slow      1.412 ns     2.231 ns
+clock skew               0.107 ns     0.142 ns
+placed cells             28,878       28,197
+power (func, typical)    40.3 mW      182.5 mW
+static IR drop           0.12%        0.14%
+router violations        0            0
+DRC violations           0            0
+======================== ============ ============
+
+The top's setup slack rose from -0.007 ns in the earlier run to +0.200 ns,
+because the top's ECO now repairs to a 0.25 ns margin on nominal extraction.
+
+Of the project's checks that followed, ``targets`` failed on the three listed
+misses (the outline of both levels and the top's Metal5 straps), flat timing
+and the clock report passed (run 6 of the run record *Flat timing*), and the
+routed simulation flushed all 40 chains and ran the March C- BIST in 10,253
+cycles. The hand-off check failed. Timed from the hand-off views, the top's
+setup slack was up to 0.194 ns better than sign-off's (0.316 against 0.200
+ns in func at the slow corner), while hold agreed within 3 ps::
+
+    FAIL setup WNS 0.316 ns in func at slow differs from sign-off's 0.200 ns by more than 50 ps
+
+The hand-off SPEF comes from the platform's nominal extraction rules, and
+sign-off takes its slow corner at 1.12 times their capacitance and its fast
+corner at 0.88 times. A probe with the hand-off SPEF scaled that way left the
+top's setup 0.083 ns below sign-off's at the slow corner and 0.155 ns above
+it at the fast one (run 7 of the run record *Flat timing*), so the cause is
+not that scaling alone. The miss stands in ``signoff/pending``. ``make
+signoff`` therefore ended with exit status 2.

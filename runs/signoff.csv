@@ -5,20 +5,20 @@ aurochs_fb,bench_lanes,32
 aurochs_fb,bench_segment_latency,8
 aurochs_fb,bench_workload_end_ns,380165
 aurochs_fb,bench_workload_start_ns,1725
-aurochs_fb,cell_area_um2,477080
+aurochs_fb,cell_area_um2,472834
 aurochs_fb,core_area_um2,7.56371e+06
 aurochs_fb,die_area_um2,7.61087e+06
 aurochs_fb,excepted_endpoints,844
 aurochs_fb,exceptions,36
 aurochs_fb,frame_cycles_at_64_lanes,1540.5
-aurochs_fb,hold_slack_ns,0.059067
+aurochs_fb,hold_slack_ns,0.079714
 aurochs_fb,max_delays_ns,8
 aurochs_fb,period_ns,8
-aurochs_fb,power_mw,177.753
-aurochs_fb,setup_slack_ns,0.265534
+aurochs_fb,power_mw,182.547
+aurochs_fb,setup_slack_ns,0.19973
 aurochs_fb,synth_cells,19381
-aurochs_fb,timed_endpoints,36201
-aurochs_fb,wire_length_um,3.28748e+06
+aurochs_fb,timed_endpoints,36197
+aurochs_fb,wire_length_um,3.2977e+06
 fb_gather,bench_bist_cycles,10253
 fb_gather,bench_frame_cycles,3081
 fb_gather,bench_lanes,32
