@@ -342,7 +342,7 @@ foreach inst $macros {
       set allowed {R0 MX}
     }
     fb_gather {
-      set allowed [dict get {u_gather0 R0 u_gather1 MY u_gather2 R0 u_gather3 MY} \
+      set allowed [dict get {u_gather0 R0 u_gather1 R0 u_gather2 MY u_gather3 MY} \
         [expr {[regexp {u_gather[0-3]$} $name partition] ? $partition : "u_gather0"}]]
       if {![regexp {u_gather[0-3]$} $name]} {
         lappend wrong "$name is no planned partition instance"

@@ -24,13 +24,12 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Outline
-# Across, two partitions of 1700 um and a 20 um channel leave 5 um at each
-# edge. Up, two partitions of 920 um and a channel sit on the south strip of
-# about 360 um. The die follows the partition outline of the partition's
-# settings until RTL freeze, when it is set from 62% utilization in the top's
-# share. Width and height are whole sites and rows, 1.55:1.
-export TOP_WIDTH ?= 3430.08
-export TOP_HEIGHT ?= 2218.86
+# The die is the one derived at RTL freeze, on whole sites and rows. Across,
+# two partitions of 1,609.44 um and a 20.16 um channel leave 4.8 um at each
+# edge. Up, two partitions of 937.44 um and a 26.46 um channel stand on the
+# south strip of 249.5 um of rows. 3,248.64 x 2,158.38 um is 1.505:1.
+export TOP_WIDTH ?= 3248.64
+export TOP_HEIGHT ?= 2158.38
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell echo "$(TOP_WIDTH) - 4.8" | bc) $(shell echo "$(TOP_HEIGHT) - 3.78" | bc)
 
@@ -47,10 +46,14 @@ export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 4 4
 export TOP_CHANNEL ?= 20
+# The channel between the rows holds the antenna diodes of the north
+# partitions' inputs, and every wire into those partitions drops into it from
+# TopMetal1 to reach its Metal4 pin. At 18.9 um it overflowed by 4,800 tracks.
+export TOP_ROW_CHANNEL ?= 26.46
 export TOP_CHANNEL_LIMIT = 30
-export TOP_WARP_BAND ?= 40
-export TOP_WARP_MARGIN ?= 6
-export TOP_WARP_SOUTH_MARGIN ?= 24
+export TOP_WARP_WEST_MARGIN ?= 60
+export TOP_WARP_EAST_MARGIN ?= 20
+export TOP_WARP_NORTH_GAP ?= 12
 export TOP_WARP_HALO ?= 8
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
@@ -67,9 +70,6 @@ export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 
-# Floorplan targets, read by the floorplan check
-export UTILIZATION_TARGET = 62
-
 # Clock tree
 # The tree is built without timing repair, and the hook reads the constraints
 # again behind it before repairing, so that port delays follow the tree.
@@ -78,6 +78,7 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export FLOW_SDC = $(TOP_SDC)
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/wire_rc.tcl
 export SRAM_CLOCK_EARLY = 0.8
 export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 

@@ -1,15 +1,18 @@
 # Top placement finish
 
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(COMMON_DIR)/fanout_tree.tcl
 source $::env(TOP_DIR)/fanout_nets.tcl
+source $::env(TOP_DIR)/north_pins.tcl
 
 # Build the reset and scan enable trees by location
 # Buffered by the resizer, the reset ran through more than 30 buffers across
 # the south strip before it reached the east partitions' rst_n pins.
 estimate_parasitics -placement
 foreach {name net} [top_tree_nets] {
-  rebuild_net_tree $name $net 8 sg13g2_buf_8 400
+  rebuild_net_tree $name $net 8 sg13g2_buf_4 400
 }
+buffer_north_inputs sg13g2_buf_4
 detailed_placement
 
 # Buffer the long wires to the partitions and repair setup

@@ -7,13 +7,17 @@ set dbu [$block getDbUnitsPerMicron]
 set outline [top_outline]
 
 # Place the partitions in two columns of two
-# Each partition's logic column must stand over its own frame slice pins, so
-# the north row's logic columns face the channel between the columns and the
-# south row's face the die edges.
+# A partition's segment and row pins lie under its macros and its frame
+# slice pins under its logic column. The south row faces its logic columns
+# to the die edges, so that each slice drops onto its own frame pins. The
+# north row takes the same orientation as the partition below it, so that
+# each broadcast bit's pins of the two partitions in a column stand at one x
+# and the wire between them runs straight up on TopMetal1. The north slices
+# drop at the die edges instead, about 650 um from their frame pins.
 set slots {
   u_gather0 west south R0
-  u_gather1 west north MY
-  u_gather2 east north R0
+  u_gather1 west north R0
+  u_gather2 east north MY
   u_gather3 east south MY
 }
 foreach {name column row orient} $slots {
@@ -38,40 +42,43 @@ if {[llength $banks] != 4} {
   utl::error FLW 951 "Expected four warp grid banks, found [llength $banks]"
 }
 
-# Stand them in two facing pairs at the ends of the south strip
-# In a row across the middle of the strip they stood between the south
-# partitions' pins and the top's logic, and global routing overflowed in the
-# gap above them and in the logic below (run record *Top global route*). At
-# the ends, the lower bank of a pair is flipped (MX) so that its pins face the
-# upper one's across a band, which opens towards the logic in the middle. The
-# pairs keep a margin from the south edge, where the formatter's pins under
-# them leave sideways.
+# Stand them in pairs side by side at the ends of the south strip
+# The strip is 257 um tall, too low for two banks stacked with a pin band
+# between them. Each bank stands upright (R0) with its pins facing the logic
+# below it, and its top a gap short of the south partitions, so that the
+# partitions' pins above it reach Metal5 and TopMetal1 over it. At the ends
+# the banks sit under the south partitions' frame slices and the north
+# partitions' segment and row buses, which arrive on TopMetal1 and pass over
+# them, and they leave the middle of the strip to the south partitions' own
+# buses, the warp engine and the ingest. The west pair keeps a margin from
+# the west edge, where the test and scan pins enter along the whole strip.
 set master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$master getWidth] / double($dbu)}]
 set bank_height [expr {[$master getHeight] / double($dbu)}]
-set band $::env(TOP_WARP_BAND)
+set halo $::env(TOP_WARP_HALO)
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
-set lower_y [expr {$core_y0 + 3.78 * ceil($::env(TOP_WARP_SOUTH_MARGIN) / 3.78)}]
-set upper_y [expr {$lower_y + 3.78 * ceil(($bank_height + $band) / 3.78)}]
-if {$upper_y + $bank_height > [dict get $outline strip_top] - $::env(TOP_WARP_HALO)} {
-  utl::error FLW 952 "A pair of warp banks and a $band um band do not fit below the partitions"
+set top_y [expr {[dict get $outline strip_top] - $::env(TOP_WARP_NORTH_GAP) - $bank_height}]
+set bank_y [expr {$core_y0 + 3.78 * floor(($top_y - $core_y0) / 3.78)}]
+if {$bank_y - $halo < $core_y0 + 90.0} {
+  utl::error FLW 952 "The warp banks leave less than 90 um of rows below them"
 }
-set west_x [expr {$core_x0 + 0.48 * ceil($::env(TOP_WARP_MARGIN) / 0.48)}]
-set east_x [expr {$core_x0 + 0.48 * floor(($core_x1 - $::env(TOP_WARP_MARGIN) - $bank_width - $core_x0) / 0.48)}]
-foreach name $banks x [list $west_x $west_x $east_x $east_x] y [list $lower_y $upper_y $lower_y $upper_y] \
-    orient {MX R0 MX R0} {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-  puts "Placed $name at ([format %.2f $x], [format %.2f $y]) $orient"
+set pitch [expr {0.48 * ceil(($bank_width + 2 * $halo) / 0.48)}]
+set west_x [expr {$core_x0 + 0.48 * ceil($::env(TOP_WARP_WEST_MARGIN) / 0.48)}]
+set east_x [expr {$core_x0 + 0.48 * floor(($core_x1 - $::env(TOP_WARP_EAST_MARGIN) - $bank_width - $core_x0) / 0.48)}]
+set xs [list $west_x [expr {$west_x + $pitch}] [expr {$east_x - $pitch}] $east_x]
+foreach name $banks x $xs {
+  place_macro -macro_name $name -location [list $x $bank_y] -orientation R0 -exact
+  puts "Placed $name at ([format %.2f $x], [format %.2f $bank_y]) R0"
 }
 
 # Keep cells off a margin round every macro
 # The margin leaves room for pin access and for the partitions' antenna
 # diodes, which are placed in the channels beside their inputs.
 set partition_halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set warp_halo $::env(TOP_WARP_HALO)
+set warp_halo $halo
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name eq "fb_gather"} {
@@ -82,8 +89,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  create_blockage -region [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
-    [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+  set die [$block getDieArea]
+  create_blockage -region [list [expr {max([$box xMin] / double($dbu) - $halo, [$die xMin] / double($dbu))}] \
+    [expr {max([$box yMin] / double($dbu) - $halo, [$die yMin] / double($dbu))}] \
+    [expr {min([$box xMax] / double($dbu) + $halo, [$die xMax] / double($dbu))}] \
+    [expr {min([$box yMax] / double($dbu) + $halo, [$die yMax] / double($dbu))}]]
 }
 
 # Report the channels

@@ -2,7 +2,8 @@
 
 # Return the slots of the partitions and the top of the south strip
 # Two columns of two partitions, centred across the die, the north row
-# against the core's north edge and one channel between rows and columns.
+# against the core's north edge, one channel between the columns and one
+# between the rows.
 # Every corner lies on the site and row grid.
 proc top_outline {} {
   set block [ord::get_db_block]
@@ -19,8 +20,11 @@ proc top_outline {} {
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set channel $::env(TOP_CHANNEL)
-  if {$channel > $::env(TOP_CHANNEL_LIMIT)} {
-    utl::error FLW 944 "Channel of $channel um is wider than $::env(TOP_CHANNEL_LIMIT) um"
+  set row_channel $::env(TOP_ROW_CHANNEL)
+  foreach gap [list $channel $row_channel] {
+    if {$gap > $::env(TOP_CHANNEL_LIMIT)} {
+      utl::error FLW 944 "Channel of $gap um is wider than $::env(TOP_CHANNEL_LIMIT) um"
+    }
   }
 
   set die_width [expr {[$die dx] / double($dbu)}]
@@ -37,7 +41,7 @@ proc top_outline {} {
   }
 
   set north [expr {$core_y0 + floor(($core_y1 - $height - $core_y0) / $row + 1e-6) * $row}]
-  set south [expr {$north - $channel - $height}]
+  set south [expr {$north - $row_channel - $height}]
   set south [expr {$core_y0 + round(($south - $core_y0) / $row) * $row}]
 
   return [dict create width $width height $height west $west east $east \

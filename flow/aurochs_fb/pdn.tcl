@@ -40,9 +40,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells fb_gather -grid_over_pg_pins -halo 4
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# Cross the warp banks' Metal4 supply pins with Metal5 stripes
-# The stock grid stops above an SRAM, whose supply pins run upright on Metal4.
-define_pdn_grid -name warp_bank -macro -cells RM_IHPSG13_1P_256x32_c2_bm_bist -grid_over_boundary -halo 2
-add_pdn_stripe -grid warp_bank -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
-add_pdn_connect -grid warp_bank -layers {Metal4 Metal5}
-add_pdn_connect -grid warp_bank -layers {Metal5 TopMetal1}
+# Join the warp banks' Metal4 supply pins to the TopMetal2 straps across them
+# The banks stand upright, so their supply pins run the same way as
+# TopMetal1 and only TopMetal2 crosses them. Two straps of each supply cross
+# every bank, and each crossing gets a via stack with landing pads on Metal5
+# and TopMetal1 only, so the grid keeps to TopMetal1 and TopMetal2. The
+# release step keeps the stacks at the banks' ends only.
+define_pdn_grid -name warp_bank -macro -cells RM_IHPSG13_1P_256x32_c2_bm_bist -grid_over_pg_pins -halo 2
+add_pdn_connect -grid warp_bank -layers {Metal4 TopMetal2}

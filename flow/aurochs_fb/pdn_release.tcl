@@ -19,3 +19,85 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "Released TopMetal1 over $released partitions"
+
+# Remove the macro placer's soft blockages below the warp banks
+# The placer marks the rows between a bank and the south edge as a notch to
+# keep cells out of, but those rows hold the frame buffer under its pins.
+set removed 0
+foreach blockage [$block getBlockages] {
+  set inst [$blockage getInstance]
+  if {![$blockage isSoft] || $inst eq "NULL"} {
+    continue
+  }
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+    continue
+  }
+  if {[[$blockage getBBox] yMax] <= [[$inst getBBox] yMin]} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "Removed $removed soft blockages below the warp banks"
+
+# Keep the via stacks at the ends of each warp bank
+# A stack on each of the banks' 72 Metal4 supply pins put a TopMetal1 pad
+# every 5.6 um across the bank under each TopMetal2 strap. The north
+# partitions' wires pass over the banks on TopMetal1, and with those pads,
+# and then with a stack on every fourth pin, the detailed router stopped at
+# 1,000 to 2,000 shorts there. The pins of each supply are joined inside the
+# macro, so the two outermost pins of each supply at each end, and the four
+# VDD! pins in the middle, feed it.
+proc warp_stack_columns {net bank} {
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
+        dict lappend columns $x $box
+      }
+    }
+  }
+  return $columns
+}
+
+set kept 0
+set dropped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+    continue
+  }
+  set bank [$inst getBBox]
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 956 "[$inst getName] is not placed R0"
+  }
+  set periphery {}
+  foreach mpin [[[$inst getMaster] findMTerm VDD!] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "Metal4" && [$shape dy] > 50 * [$block getDbUnitsPerMicron]} {
+        lappend periphery [expr {[[$inst getBBox] xMin] + [$shape xMin]}] [expr {[[$inst getBBox] xMin] + [$shape xMax]}]
+      }
+    }
+  }
+  set periphery [list [tcl::mathfunc::min {*}$periphery] [tcl::mathfunc::max {*}$periphery]]
+  foreach net_name {VDD VSS} {
+    set columns [warp_stack_columns [$block findNet $net_name] $bank]
+    set xs [lsort -integer [dict keys $columns]]
+    set index 0
+    foreach x $xs {
+      if {$index < 2 || $index >= [llength $xs] - 2 || ($x >= [lindex $periphery 0] && $x <= [lindex $periphery 1])} {
+        incr kept
+      } else {
+        foreach box [dict get $columns $x] {
+          odb::dbSBox_destroy $box
+        }
+        incr dropped
+      }
+      incr index
+    }
+  }
+}
+puts "Warp bank via stacks: $kept columns kept, $dropped taken out"

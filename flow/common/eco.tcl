@@ -36,7 +36,7 @@ remove_fillers
 set pads_removed 0
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
-  set_sram_clock_lead slow $lead_target $lead_tolerance $::sram_lead_cells $::sram_leaf_cells
+  set_sram_clock_lead slow $lead_target $lead_tolerance $::sram_lead_cells $::sram_leaf_cells 1
 
   # Take out the SRAM input pads that hold at the set lead does not need
   # The hold repair padded them on estimated wires.

@@ -34,34 +34,29 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Drive a group of pins from one buffer at their centre, and return its input
-# A group larger than a leaf is cut by its median x, and again by its median y
-# where it holds more than two leaves; each part gets its own subtree, and a
-# buffer at the centre drives their inputs.
-proc build_tree {port pins leaf cell} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {[llength $pins] > $leaf} {
-    set by_x [lsort -integer -index 1 $pins]
-    set half [expr {[llength $by_x] / 2}]
-    set parts {}
-    foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
-      if {[llength $pins] > 2 * $leaf} {
-        set by_y [lsort -integer -index 2 $side]
-        set quarter [expr {[llength $by_y] / 2}]
-        lappend parts [lrange $by_y 0 [expr {$quarter - 1}]] [lrange $by_y $quarter end]
-      } else {
-        lappend parts $side
-      }
-    }
-    set inputs {}
-    foreach part $parts {
-      if {[llength $part] > 0} {
-        lappend inputs [build_tree $port $part $leaf $cell]
-      }
-    }
-    set pins $inputs
+# Cut placed pins into groups of at most size pins, each group compact
+# The cut runs across the longer side of the pins' box, and the two parts
+# take whole numbers of groups, so that every group but a few is full.
+proc cluster_pins {pins size} {
+  set count [llength $pins]
+  if {$count <= $size} {
+    return [list $pins]
   }
+  set groups [expr {($count + $size - 1) / $size}]
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $pins]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [cluster_pins [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [cluster_pins [lrange $sorted $first end] $size]]
+}
 
+# Drive a group of pins from one buffer at their centre, and return its input
+proc drive_group {port pins cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x 0
   set y 0
   set loads {}
@@ -77,6 +72,22 @@ proc build_tree {port pins leaf cell} {
     -buffer_name "${port}_tree" -net_name "${port}_tree"]
   set iterm [[sta::sta_to_db_inst $buffer] findITerm A]
   return [concat [list $iterm] [iterm_centre $iterm]]
+}
+
+# Build a tree of buffers over placed pins, and return the root buffer's input
+# Every buffer drives as many pins as the fanout limit allows, leaves and
+# inner levels alike, so a tree over n pins takes about n / (leaf - 1)
+# buffers.
+proc build_tree {port pins leaf cell} {
+  set level $pins
+  while {[llength $level] > $leaf} {
+    set next {}
+    foreach group [cluster_pins $level $leaf] {
+      lappend next [drive_group $port $group $cell]
+    }
+    set level $next
+  }
+  return [drive_group $port $level $cell]
 }
 
 # Rebuild the tree of each port from its placed loads

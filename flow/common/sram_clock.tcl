@@ -246,18 +246,13 @@ proc build_sram_clock {port_name early_target scene} {
     detailed_placement
     estimate_routed_wires
   }
-  # Trim, then route again, since a changed net is estimated from the
-  # placement until then
-  for {set round 0} {$round < 3} {incr round} {
-    set_sram_clock_lead $scene $early_target $::sram_lead_tolerance $::sram_lead_cells $::sram_leaf_cells
-    global_connect
-    estimate_routed_wires
-    set deviation [lead_deviation [lindex [register_insertion $scene] 1] $scene $early_target]
-    puts [format "SRAM clock lead on a new global route: farthest pin %.3f ns off %.3f ns" $deviation $early_target]
-    if {$deviation <= $::sram_lead_tolerance / 2.0} {
-      break
-    }
-  }
+  # Trim the trunk, then route again
+  # The routed stage sets the lead at every pin, leaves too.
+  set_sram_clock_lead $scene $early_target $::sram_lead_tolerance $::sram_lead_cells $::sram_leaf_cells 0
+  global_connect
+  estimate_routed_wires
+  set deviation [lead_deviation [lindex [register_insertion $scene] 1] $scene $early_target]
+  puts [format "SRAM clock lead on a new global route: farthest pin %.3f ns off %.3f ns" $deviation $early_target]
 
   # Keep timing repair off the trunk and the tree's delay cells
   foreach inst [$block getInsts] {
@@ -364,12 +359,13 @@ proc lead_cost {register_mean scene target} {
 }
 
 # Set the lead on the trunk and its leaves alone
-# Each step tries every change of one cell, timed and taken back, and keeps
-# the one that brings the pins nearest the target. The register tree stays as
-# built, so that port timing and the top's balance of the partitions'
-# insertion delay do not move. New wires are estimated until the caller
-# routes them.
-proc set_sram_clock_lead {scene target tolerance masters leaf_masters} {
+# Each step times every change of one cell and takes it back, then makes the
+# best ones in turn until one brings the pins nearer the target once placed.
+# With leaves 0 only the trunk changes, which is quick and serves where one
+# lead fits every pin. The register tree stays as built, so that port timing
+# and the top's balance of the partitions' insertion delay do not move. New
+# wires are estimated until the caller routes them.
+proc set_sram_clock_lead {scene target tolerance masters leaf_masters leaves} {
   set block [ord::get_db_block]
   set register_mean [lindex [register_insertion $scene] 1]
   set cost [lead_cost $register_mean $scene $target]
@@ -385,23 +381,26 @@ proc set_sram_clock_lead {scene target tolerance masters leaf_masters} {
 
     # List the changes of one cell
     set changes {}
-    set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] sram_clk_leaf_buf_*]
     if {$lead > $target} {
       foreach master $masters {
         lappend changes [list add sram_clk_root $master]
       }
     }
-    foreach leaf $leaves {
-      foreach master $masters {
-        lappend changes [list add $leaf $master]
-      }
-      foreach master $leaf_masters {
-        if {$master ne [[[$block findInst $leaf] getMaster] getName]} {
-          lappend changes [list swap $leaf $master]
+    set cells [trunk_delay_cells]
+    if {$leaves} {
+      lappend cells {*}[leaf_delay_cells]
+      foreach leaf [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] sram_clk_leaf_buf_*] {
+        foreach master $masters {
+          lappend changes [list add $leaf $master]
+        }
+        foreach master $leaf_masters {
+          if {$master ne [[[$block findInst $leaf] getMaster] getName]} {
+            lappend changes [list swap $leaf $master]
+          }
         }
       }
     }
-    foreach cell [concat [trunk_delay_cells] [leaf_delay_cells]] {
+    foreach cell $cells {
       lappend changes [list drop [$cell getName] ""]
       foreach master $masters {
         if {$master ne [[$cell getMaster] getName]} {
@@ -413,40 +412,43 @@ proc set_sram_clock_lead {scene target tolerance masters leaf_masters} {
     # Time each change and take it back
     # Only a change at the trunk's head moves the port net's load, and with it
     # the register mean.
-    set best ""
-    set best_cost $cost
+    set ranked {}
     foreach change $changes {
       begin_trial
       change_sram_clock $change
-      detailed_placement
       set trial_mean $register_mean
       if {[string match sram_clk_trunk_delay_* [lindex $change 1]] || [lindex $change 1] eq "sram_clk_root"} {
         set trial_mean [lindex [register_insertion $scene] 1]
       }
       set trial_cost [lead_cost $trial_mean $scene $target]
       end_trial -undo
-      if {$trial_cost < $best_cost - 0.002} {
-        set best $change
-        set best_cost $trial_cost
+      if {$trial_cost < $cost - 0.002} {
+        lappend ranked [list $trial_cost $change]
       }
     }
-    if {$best eq ""} {
+
+    # Keep the first change that gains once placed
+    set kept ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
+      set change [lindex $entry 1]
+      begin_trial
+      change_sram_clock $change
+      detailed_placement
+      set new_mean [lindex [register_insertion $scene] 1]
+      set new_cost [lead_cost $new_mean $scene $target]
+      if {$new_cost < $cost - 0.002} {
+        end_trial -keep
+        set kept $change
+        break
+      }
+      end_trial -undo
+      puts "SRAM clock lead: [join $change { }] gains nothing once placed"
+    }
+    if {$kept eq ""} {
       puts "SRAM clock lead: no change of one cell brings the pins nearer the target"
       break
     }
-    # Keep the change only if it gains as it did on trial
-    begin_trial
-    change_sram_clock $best
-    detailed_placement
-    set new_mean [lindex [register_insertion $scene] 1]
-    set new_cost [lead_cost $new_mean $scene $target]
-    if {$new_cost >= $cost - 0.002} {
-      end_trial -undo
-      puts "SRAM clock lead: [join $best { }] gains nothing once placed"
-      break
-    }
-    end_trial -keep
-    puts "SRAM clock change: [join $best { }]"
+    puts "SRAM clock change: [join $kept { }]"
     set register_mean $new_mean
     set cost $new_cost
   }

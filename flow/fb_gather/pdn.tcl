@@ -29,10 +29,12 @@ foreach {west east} $banks {
 # The TopMetal1 straps are the partition's supply pins, which the top joins
 # from TopMetal2. Each VDD and VSS pair stands 7 um apart, and the pitch puts
 # one pair over each pin band, because the bands' short rows reach no other
-# strap. Five pitches span the two bands.
+# strap. Three pitches span the two bands. The top's wires into the north
+# partitions cross the south ones on TopMetal1 between these straps, and at
+# five pitches between the bands the top's detailed router could not fit them.
 set strap_width 3.0
 set strap_spacing 4.0
-set pitch [expr {round(([lindex $band_centres 1] - [lindex $band_centres 0]) / 5.0 * 100) / 100.0}]
+set pitch [expr {round(([lindex $band_centres 1] - [lindex $band_centres 0]) / 3.0 * 100) / 100.0}]
 set first [expr {[lindex $band_centres 0] - ($strap_width + $strap_spacing / 2) - $core_x0}]
 set offset [expr {fmod($first, $pitch)}]
 puts "TopMetal1 straps: pitch $pitch um, offset $offset um, bands at $band_centres"
