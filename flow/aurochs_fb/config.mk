@@ -26,8 +26,8 @@ export LOAD_ADDITIONAL_FILES = 0
 # Outline
 # The die is the one derived at RTL freeze, on whole sites and rows. Across,
 # two partitions of 1,609.44 um and a 20.16 um channel leave 4.8 um at each
-# edge. Up, two partitions of 937.44 um and a 26.46 um channel stand on the
-# south strip of 249.5 um of rows. 3,248.64 x 2,158.38 um is 1.505:1.
+# edge. Up, the partition rows stand on the core's south and north edges and
+# leave a strip of 275.94 um between them. 3,248.64 x 2,158.38 um is 1.505:1.
 export TOP_WIDTH ?= 3248.64
 export TOP_HEIGHT ?= 2158.38
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -46,17 +46,16 @@ export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 4 4
 export TOP_CHANNEL ?= 20
-# The channel between the rows holds the antenna diodes of the north
-# partitions' inputs, and every wire into those partitions drops into it from
-# TopMetal1 to reach its Metal4 pin. At 18.9 um it overflowed by 4,800 tracks.
-export TOP_ROW_CHANNEL ?= 26.46
 export TOP_CHANNEL_LIMIT = 30
-export TOP_WARP_WEST_MARGIN ?= 60
-export TOP_WARP_EAST_MARGIN ?= 20
-export TOP_WARP_NORTH_GAP ?= 12
+export TOP_WARP_GAP ?= 30
+export TOP_WARP_MIDDLE_GAP ?= 80
+export TOP_WARP_RAISE ?= 0
 export TOP_WARP_HALO ?= 8
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export TOP_STRAP_WIDTH = 2.2
+export TOP_STRAP_PITCH = 75.6
+export TOP_STRAP_OFFSET = 13.6
 export POST_PDN_TCL = $(TOP_DIR)/pdn_release.tcl
 
 # Placement

@@ -6,21 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outline [top_outline]
 
-# Place the partitions in two columns of two
-# A partition's segment and row pins lie under its macros and its frame
-# slice pins under its logic column. The south row faces its logic columns
-# to the die edges, so that each slice drops onto its own frame pins. The
-# north row takes the same orientation as the partition below it, so that
-# each broadcast bit's pins of the two partitions in a column stand at one x
-# and the wire between them runs straight up on TopMetal1. The north slices
-# drop at the die edges instead, about 650 um from their frame pins.
-set slots {
-  u_gather0 west south R0
-  u_gather1 west north R0
-  u_gather2 east north MY
-  u_gather3 east south MY
-}
-foreach {name column row orient} $slots {
+# Place the partitions in two rows facing the strip
+# Each broadcast bit's pins in a column stand at one x on both sides of the
+# strip, and the frame slices lie at the die's ends, above and below their
+# own frame pins.
+foreach {name column row orient} $::top_slots {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne "fb_gather"} {
     utl::error FLW 950 "No partition instance $name"
@@ -42,43 +32,43 @@ if {[llength $banks] != 4} {
   utl::error FLW 951 "Expected four warp grid banks, found [llength $banks]"
 }
 
-# Stand them in pairs side by side at the ends of the south strip
-# The strip is 257 um tall, too low for two banks stacked with a pin band
-# between them. Each bank stands upright (R0) with its pins facing the logic
-# below it, and its top a gap short of the south partitions, so that the
-# partitions' pins above it reach Metal5 and TopMetal1 over it. At the ends
-# the banks sit under the south partitions' frame slices and the north
-# partitions' segment and row buses, which arrive on TopMetal1 and pass over
-# them, and they leave the middle of the strip to the south partitions' own
-# buses, the warp engine and the ingest. The west pair keeps a margin from
-# the west edge, where the test and scan pins enter along the whole strip.
+# Stand the banks in one row across the middle of the strip
+# Every partition edge carries pins along its whole width, so a bank leaves
+# a band of rows on both sides for the pins above and below it. Wires
+# between the bands cross the banks on Metal5 and TopMetal1 or pass through
+# the gaps, the widest of them at the channel, where the partitions' BIST
+# pins meet. The frame FIFO halves keep the strip's ends to themselves.
 set master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$master getWidth] / double($dbu)}]
 set bank_height [expr {[$master getHeight] / double($dbu)}]
-set halo $::env(TOP_WARP_HALO)
+set gap $::env(TOP_WARP_GAP)
+set middle_gap $::env(TOP_WARP_MIDDLE_GAP)
+set row_width [expr {4 * $bank_width + 2 * $gap + $middle_gap}]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
-set top_y [expr {[dict get $outline strip_top] - $::env(TOP_WARP_NORTH_GAP) - $bank_height}]
-set bank_y [expr {$core_y0 + 3.78 * floor(($top_y - $core_y0) / 3.78)}]
-if {$bank_y - $halo < $core_y0 + 90.0} {
-  utl::error FLW 952 "The warp banks leave less than 90 um of rows below them"
-}
-set pitch [expr {0.48 * ceil(($bank_width + 2 * $halo) / 0.48)}]
-set west_x [expr {$core_x0 + 0.48 * ceil($::env(TOP_WARP_WEST_MARGIN) / 0.48)}]
-set east_x [expr {$core_x0 + 0.48 * floor(($core_x1 - $::env(TOP_WARP_EAST_MARGIN) - $bank_width - $core_x0) / 0.48)}]
-set xs [list $west_x [expr {$west_x + $pitch}] [expr {$east_x - $pitch}] $east_x]
+set strip_bottom [dict get $outline strip_bottom]
+set strip_top [dict get $outline strip_top]
+set bank_y [expr {($strip_bottom + $strip_top - $bank_height) / 2 + $::env(TOP_WARP_RAISE)}]
+set bank_y [expr {$core_y0 + 3.78 * round(($bank_y - $core_y0) / 3.78)}]
+set x [expr {($die_width - $row_width) / 2}]
+set xs [list $x [expr {$x + $bank_width + $gap}] \
+  [expr {$x + 2 * $bank_width + $gap + $middle_gap}] [expr {$x + 3 * $bank_width + 2 * $gap + $middle_gap}]]
 foreach name $banks x $xs {
+  set x [expr {$core_x0 + 0.48 * round(($x - $core_x0) / 0.48)}]
   place_macro -macro_name $name -location [list $x $bank_y] -orientation R0 -exact
   puts "Placed $name at ([format %.2f $x], [format %.2f $bank_y]) R0"
 }
+puts [format "Strip %.2f to %.2f um; bands of %.2f um below and %.2f um above the banks" $strip_bottom $strip_top \
+  [expr {$bank_y - $strip_bottom}] [expr {$strip_top - $bank_y - $bank_height}]]
 
 # Keep cells off a margin round every macro
 # The margin leaves room for pin access and for the partitions' antenna
-# diodes, which are placed in the channels beside their inputs.
+# diodes, which are placed beside their inputs.
 set partition_halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set warp_halo $halo
+set warp_halo $::env(TOP_WARP_HALO)
+set die [$block getDieArea]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name eq "fb_gather"} {
@@ -89,33 +79,29 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set die [$block getDieArea]
   create_blockage -region [list [expr {max([$box xMin] / double($dbu) - $halo, [$die xMin] / double($dbu))}] \
     [expr {max([$box yMin] / double($dbu) - $halo, [$die yMin] / double($dbu))}] \
     [expr {min([$box xMax] / double($dbu) + $halo, [$die xMax] / double($dbu))}] \
     [expr {min([$box yMax] / double($dbu) + $halo, [$die yMax] / double($dbu))}]]
 }
 
-# Report the channels
+# Report the channel
 set west_box [[$block findInst u_gather0] getBBox]
 set east_box [[$block findInst u_gather3] getBBox]
-set north_box [[$block findInst u_gather1] getBBox]
 set columns [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]
-set rows [expr {([$north_box yMin] - [$west_box yMax]) / double($dbu)}]
-puts "Channels: [format %.2f $columns] um between columns, [format %.2f $rows] um between rows"
+puts "Channel: [format %.2f $columns] um between columns"
 
-# Keep cells out of the channels until the antenna diodes go in
-# Repeaters placed there strung their nets along the channels, which carry
+# Keep cells out of the channel beside each row until the antenna diodes go in
+# Repeaters placed there strung their nets along the channel, which carries
 # only about 40 tracks a layer. The blockages are taken off again before
-# global routing, so that the diodes can sit beside the partition pins.
-set south_box [[$block findInst u_gather0] getBBox]
-set north_top [[$block findInst u_gather1] getBBox]
-set channels [list \
-  [list [expr {[$west_box xMax] / double($dbu)}] [expr {[$south_box yMin] / double($dbu)}] \
-     [expr {[$east_box xMin] / double($dbu)}] [expr {[$north_top yMax] / double($dbu)}]] \
-  [list [expr {[$west_box xMin] / double($dbu)}] [expr {[$west_box yMax] / double($dbu)}] \
-     [expr {[$east_box xMax] / double($dbu)}] [expr {[$north_box yMin] / double($dbu)}]]]
-foreach channel $channels {
-  set blockage [create_blockage -region $channel]
+# global routing, so that the diodes can sit beside the partition pins. The
+# strip's own stretch of the channel stays open.
+set channel_x0 [expr {[$west_box xMax] / double($dbu)}]
+set channel_x1 [expr {[$east_box xMin] / double($dbu)}]
+foreach name {u_gather0 u_gather1} {
+  set box [[$block findInst $name] getBBox]
+  set channel [list $channel_x0 [expr {[$box yMin] / double($dbu)}] $channel_x1 [expr {[$box yMax] / double($dbu)}]]
+  create_blockage -region $channel
+  puts "Channel blocked: $channel"
 }
-puts "Channels blocked: $channels"
+

@@ -5,13 +5,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set west_box [[$block findInst u_gather0] getBBox]
 set east_box [[$block findInst u_gather3] getBBox]
-set north_box [[$block findInst u_gather1] getBBox]
 set released 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set in_columns [expr {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin]}]
-  set in_rows [expr {[$box yMin] >= [$west_box yMax] && [$box yMax] <= [$north_box yMin]}]
-  if {$in_columns || $in_rows} {
+  if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin]} {
     odb::dbBlockage_destroy $blockage
     incr released
   }
@@ -55,7 +52,7 @@ foreach inst [$block getInsts] {
       if {$y - [$box yMin] < [$box yMax] - $y} {
         set y [expr {[$box yMin] - 5 * $dbu}]
       } else {
-        set y [expr {[$box yMax] + $dbu}]
+        set y [expr {[$box yMax] + 4 * $dbu}]
       }
       place_diode $block $diode_master $net $x $y
       incr diodes

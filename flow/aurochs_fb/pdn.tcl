@@ -13,8 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Keep the core grid's TopMetal1 straps off the partitions
 # The partitions' own TopMetal1 straps are their supply pins, and the tracks
-# between them carry the north partitions' wires. The obstructions go again
-# once the grid is built, so that the router may use those tracks.
+# between them carry the formatter wires over the south row. The
+# obstructions go again once the grid is built, so that the router may use
+# those tracks.
 set block [ord::get_db_block]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach inst [$block getInsts] {
@@ -29,8 +30,10 @@ foreach inst [$block getInsts] {
 # across, with the block's supply pins on TopMetal2.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) -pitch $::env(TOP_STRAP_PITCH) \
+  -offset $::env(TOP_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TOP_STRAP_WIDTH) -pitch $::env(TOP_STRAP_PITCH) \
+  -offset $::env(TOP_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

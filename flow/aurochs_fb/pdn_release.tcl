@@ -20,9 +20,9 @@ foreach obstruction [$block getObstructions] {
 }
 puts "Released TopMetal1 over $released partitions"
 
-# Remove the macro placer's soft blockages below the warp banks
-# The placer marks the rows between a bank and the south edge as a notch to
-# keep cells out of, but those rows hold the frame buffer under its pins.
+# Remove the macro placer's soft blockages beside the warp banks
+# The placer marks the bands between a bank and the partitions as notches to
+# keep cells out of, but those bands hold the warp engine and the ingest.
 set removed 0
 foreach blockage [$block getBlockages] {
   set inst [$blockage getInstance]
@@ -32,19 +32,27 @@ foreach blockage [$block getBlockages] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
     continue
   }
-  if {[[$blockage getBBox] yMax] <= [[$inst getBBox] yMin]} {
+  set box [$blockage getBBox]
+  if {[$box yMax] <= [[$inst getBBox] yMin] || [$box yMin] >= [[$inst getBBox] yMax]} {
     odb::dbBlockage_destroy $blockage
     incr removed
   }
 }
-puts "Removed $removed soft blockages below the warp banks"
+puts "Removed $removed soft blockages beside the warp banks"
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+puts "Soft blockages left: $soft"
 
 # Keep the via stacks at the ends of each warp bank
 # A stack on each of the banks' 72 Metal4 supply pins put a TopMetal1 pad
-# every 5.6 um across the bank under each TopMetal2 strap. The north
-# partitions' wires pass over the banks on TopMetal1, and with those pads,
-# and then with a stack on every fourth pin, the detailed router stopped at
-# 1,000 to 2,000 shorts there. The pins of each supply are joined inside the
+# every 5.6 um across the bank under each TopMetal2 strap. Wires between
+# the bands above and below a bank cross it on TopMetal1, and with those
+# pads, and then with a stack on every fourth pin, the detailed router
+# stopped at 1,000 to 2,000 shorts over the banks. The pins of each supply are joined inside the
 # macro, so the two outermost pins of each supply at each end, and the four
 # VDD! pins in the middle, feed it.
 proc warp_stack_columns {net bank} {
