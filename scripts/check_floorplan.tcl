@@ -342,7 +342,7 @@ foreach inst $macros {
       set allowed {R0 MX}
     }
     fb_gather {
-      set allowed [dict get {u_gather0 R0 u_gather1 R0 u_gather2 MY u_gather3 MY} \
+      set allowed [dict get {u_gather0 MX u_gather1 R0 u_gather2 MY u_gather3 R180} \
         [expr {[regexp {u_gather[0-3]$} $name partition] ? $partition : "u_gather0"}]]
       if {![regexp {u_gather[0-3]$} $name]} {
         lappend wrong "$name is no planned partition instance"
@@ -444,10 +444,16 @@ if {$level eq "aurochs_fb"} {
   set frame [port_bits {frame_data\[*\]}]
   set south [concat [lrange $frame 0 127] frame_valid frame_ready clk rst_n stage_step \
     [port_bits {in_data\[*\]}] in_valid in_ready [lrange $frame 128 end]]
+  set strip_bottom [$die yMin]
   set strip_top [$die yMax]
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "fb_gather"} {
-      set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+      set box [$inst getBBox]
+      if {[$box yMin] < ([$die yMin] + [$die yMax]) / 2} {
+        set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+      } else {
+        set strip_top [expr {min($strip_top, [$box yMin])}]
+      }
     }
   }
   set last_x -1
@@ -475,8 +481,8 @@ if {$level eq "aurochs_fb"} {
     set bterm [$block findBTerm $name]
     if {[port_edge $bterm] ne "west"} {
       lappend wrong "$name is on the [port_edge $bterm] edge, expected west"
-    } elseif {[[$bterm getBBox] yMax] > $strip_top} {
-      lappend wrong "$name lies beside a partition, above the south strip"
+    } elseif {[[$bterm getBBox] yMin] < $strip_bottom || [[$bterm getBBox] yMax] > $strip_top} {
+      lappend wrong "$name lies beside a partition, off the strip between the rows"
     }
   }
   set text "[llength $south] formatter pins south in order, [expr {[llength $signal_ports] - [llength $south]}] test and scan pins west"
@@ -513,9 +519,6 @@ if {$level eq "aurochs_fb"} {
     foreach {west east} {u_gather0 u_gather3 u_gather1 u_gather2} {
       lappend gaps [microns [expr {[[dict get $boxes $east] xMin] - [[dict get $boxes $west] xMax]}]]
     }
-    foreach {south north} {u_gather0 u_gather1 u_gather3 u_gather2} {
-      lappend gaps [microns [expr {[[dict get $boxes $north] yMin] - [[dict get $boxes $south] yMax]}]]
-    }
     set text "[join [lmap gap $gaps {format %.2f $gap}] {, }] um, limit $limit um"
     if {[tcl::mathfunc::max {*}$gaps] > $limit || [tcl::mathfunc::min {*}$gaps] <= 0} {
       report FAIL channels $text
@@ -523,25 +526,29 @@ if {$level eq "aurochs_fb"} {
       report PASS channels $text
     }
 
-    # Each partition's slice pins must overlap its frame pins along the edge
+    # Each column's slice pins must overlap its half of the frame pins
+    # The two partitions of a column stand at one x, so both slices lie over
+    # the column's 128 frame pins.
     set wrong {}
-    foreach partition {u_gather0 u_gather1 u_gather2 u_gather3} index {0 1 2 3} {
+    foreach column {{u_gather0 u_gather1} {u_gather3 u_gather2}} half {0 1} {
       set xs {}
-      foreach iterm [[$block findInst $partition] getITerms] {
-        if {[string match slice_data* [[$iterm getMTerm] getName]]} {
-          set pin_box [$iterm getBBox]
-          lappend xs [$pin_box xMin] [$pin_box xMax]
+      foreach partition $column {
+        foreach iterm [[$block findInst $partition] getITerms] {
+          if {[string match slice_data* [[$iterm getMTerm] getName]]} {
+            set pin_box [$iterm getBBox]
+            lappend xs [$pin_box xMin] [$pin_box xMax]
+          }
         }
       }
       set frame_xs {}
-      for {set bit [expr {64 * $index}]} {$bit < 64 * ($index + 1)} {incr bit} {
+      for {set bit [expr {128 * $half}]} {$bit < 128 * ($half + 1)} {incr bit} {
         set bterm [$block findBTerm "frame_data\[$bit\]"]
         if {$bterm ne "NULL"} {
           lappend frame_xs [[$bterm getBBox] xMin]
         }
       }
       if {[llength $xs] == 0 || [llength $frame_xs] == 0} {
-        lappend wrong "$partition has no slice or frame pins"
+        lappend wrong "[join $column { and }] have no slice or frame pins"
         continue
       }
       set slice_x0 [tcl::mathfunc::min {*}$xs]
@@ -549,14 +556,14 @@ if {$level eq "aurochs_fb"} {
       set frame_x0 [tcl::mathfunc::min {*}$frame_xs]
       set frame_x1 [tcl::mathfunc::max {*}$frame_xs]
       if {$slice_x1 < $frame_x0 || $slice_x0 > $frame_x1} {
-        lappend wrong [format "%s slice at %.0f-%.0f um, its frame pins at %.0f-%.0f um" $partition \
+        lappend wrong [format "%s slices at %.0f-%.0f um, their frame pins at %.0f-%.0f um" [join $column { and }] \
           [microns $slice_x0] [microns $slice_x1] [microns $frame_x0] [microns $frame_x1]]
       }
     }
     if {[llength $wrong] > 0} {
       report FAIL slices [join $wrong "; "]
     } else {
-      report PASS slices "each partition's slice pins lie over its frame pins"
+      report PASS slices "each column's slice pins lie over its frame pins"
     }
   }
 }

@@ -152,6 +152,12 @@ check-floorplan-faults: $(TOP_WORK)/placed.def
 	sed -f $(FAULTS)/moved_frame_valid.sed $(TOP_WORK)/placed.def > $(CHECK_WORK)/moved_frame_valid.def
 	@$(call expect-fault,CHECK_LEVEL=aurochs_fb CHECK_DEF=$(CHECK_WORK)/moved_frame_valid.def \
 	  CHECK_CONFIG=flow/aurochs_fb/config.mk CHECK_LEFS="$(TOP_MACRO_LEFS)" $(FLOORPLAN_CHECK),moved_frame_valid,pins)
+	sed -f $(FAULTS)/west_pin_beside_row.sed $(TOP_WORK)/placed.def > $(CHECK_WORK)/west_pin_beside_row.def
+	@$(call expect-fault,CHECK_LEVEL=aurochs_fb CHECK_DEF=$(CHECK_WORK)/west_pin_beside_row.def \
+	  CHECK_CONFIG=flow/aurochs_fb/config.mk CHECK_LEFS="$(TOP_MACRO_LEFS)" $(FLOORPLAN_CHECK),west_pin_beside_row,pins)
+	sed -f $(FAULTS)/unflipped_south.sed $(TOP_WORK)/placed.def > $(CHECK_WORK)/unflipped_south.def
+	@$(call expect-fault,CHECK_LEVEL=aurochs_fb CHECK_DEF=$(CHECK_WORK)/unflipped_south.def \
+	  CHECK_CONFIG=flow/aurochs_fb/config.mk CHECK_LEFS="$(TOP_MACRO_LEFS)" $(FLOORPLAN_CHECK),unflipped_south,orientation)
 	@$(call expect-fault,CHECK_LEVEL=aurochs_fb CHECK_DEF=$(TOP_WORK)/placed.def \
 	  CHECK_CONFIG=$(FAULTS)/top_above_topmetal1.mk CHECK_LEFS="$(TOP_MACRO_LEFS)" $(FLOORPLAN_CHECK),top_above_topmetal1,layers)
 	@echo "Every fault was caught"

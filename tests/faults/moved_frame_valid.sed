@@ -1,2 +1,2 @@
 # Deliberate fault for the floorplan check: frame_valid moved ahead of frame_data[0]
-/^ *- frame_valid + NET/,/;/ s/\(FIXED\|PLACED\) ( [0-9]* 500 )/\1 ( 10080 500 )/
+/^ *- frame_valid + NET/,/;/ s/\(FIXED\|PLACED\) ( [0-9]* \([0-9]*\) )/\1 ( 10080 \2 )/
