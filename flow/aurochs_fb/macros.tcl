@@ -105,15 +105,3 @@ foreach name {u_gather0 u_gather1} {
   puts "Channel blocked: $channel"
 }
 
-# Keep the lower layers out of the band below the south row
-# The formatter pins sit on TopMetal1 in the 3.78 um below the partitions.
-# With Metal2 to Metal5 open there, the global router jogged formatter wires
-# along the band to other TopMetal1 tracks over the partition, and the
-# detailed router left 300 shorts on TopMetal1 over the south row. Without
-# them each wire keeps its own track from the strip to its pin.
-set south_y [expr {round([dict get $outline south] * $dbu)}]
-foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $south_y
-}
-puts "Band below the south row closed on Metal1 to Metal5"

@@ -109,3 +109,37 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Warp bank via stacks: $kept columns kept, $dropped taken out"
+
+# Close the band below the south row to the layers under TopMetal1
+# The formatter pins sit on TopMetal1 in the 3.78 um below the partitions.
+# With Metal2 to Metal5 open there, the global router jogged formatter wires
+# along the band to other TopMetal1 tracks over the partition, and the
+# detailed router left 300 shorts on TopMetal1 over the south row. Without
+# them each wire keeps its own track from the strip to its pin. The band is
+# closed once the grid is built, so that the rails of the first row stay
+# whole.
+set die [$block getDieArea]
+set south_y [[[$block findInst u_gather0] getBBox] yMin]
+foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $south_y
+}
+puts "Closed the band below the south row on Metal2 to Metal5"
+
+# Close the channel beside each row to signal wires
+# No partition pin faces the channel, but the router took it as a way from
+# the formatter pins next to it into the strip, and jogged there on
+# TopMetal1 into the wire of the neighbouring pin. The grid is built by now,
+# so the channel keeps its supply vias.
+set west_box [[$block findInst u_gather0] getBBox]
+set east_box [[$block findInst u_gather3] getBBox]
+set closed 0
+foreach name {u_gather0 u_gather1} {
+  set box [[$block findInst $name] getBBox]
+  foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$west_box xMax] [$box yMin] [$east_box xMin] [$box yMax]
+    incr closed
+  }
+}
+puts "Closed the channel beside both rows on Metal2 to Metal5 ($closed obstructions)"
