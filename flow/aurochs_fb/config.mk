@@ -47,6 +47,7 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 4 4
 export TOP_CHANNEL ?= 20
 export TOP_CHANNEL_LIMIT = 30
+export TOP_FRAME_PIN_SPAN ?= 1250
 export TOP_WARP_GAP ?= 30
 export TOP_WARP_MIDDLE_GAP ?= 80
 export TOP_WARP_RAISE ?= 0

@@ -90,8 +90,13 @@ for {set track 0} {$offset + $track * $pitch < $die_width} {incr track} {
 # Spread each group evenly over the free tracks of its stretch
 # The frame halves lie under the partitions' logic columns at the die's
 # ends, below the frame FIFO halves, and the ingest and control pins lie in
-# the middle, below the ingest.
-set stretches [list {12 820} [list 1250 [expr {$die_width - 1250}]] [list [expr {$die_width - 820}] [expr {$die_width - 12}]]]
+# the middle, below the ingest. Each stretch holds at least two free tracks
+# a pin, so that no two pins stand on neighbouring tracks. Pins one track
+# apart left the detailed router with shorts between their wires over the
+# south row, where it had moved one wire aside to reach a via in the strip.
+set end $::env(TOP_FRAME_PIN_SPAN)
+set stretches [list [list 12 $end] [list [expr {$end + 12}] [expr {$die_width - $end - 12}]] \
+  [list [expr {$die_width - $end}] [expr {$die_width - 12}]]]
 foreach group $groups stretch $stretches {
   set tracks {}
   foreach x $free {
@@ -99,10 +104,10 @@ foreach group $groups stretch $stretches {
       lappend tracks $x
     }
   }
-  if {[llength $tracks] < [llength $group]} {
-    utl::error FLW 946 "[llength $group] pins need as many free tracks in $stretch, found [llength $tracks]"
-  }
   set count [llength $group]
+  if {[llength $tracks] < 2 * $count - 1} {
+    utl::error FLW 946 "$count pins need [expr {2 * $count - 1}] free tracks in $stretch, found [llength $tracks]"
+  }
   set index 0
   foreach name $group {
     set x [lindex $tracks [expr {int(round($index * ([llength $tracks] - 1) / double(max($count - 1, 1))))}]]
