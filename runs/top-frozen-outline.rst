@@ -282,22 +282,20 @@ and GDS ran through::
     ECO after: setup 0.419 ns, hold 0.054 ns
     ECO SRAM clock lead: 4 pins within 0.800 +- 0.050 ns at the slow corner, extracted
 
-================================================ ==========================
-item                                             run 11e
-================================================ ==========================
-placed utilization, cells and macros over the    63.3% (420,725 um\ :sup:`2`
-die less the partitions                          of cells)
-cells in the routed layout, without fill         28,131
-global route                                     2,788 tracks on 1,928
-                                                 gcell edges, 4 short
-detailed route, first pass and last              2,786, then 0 after 9
-                                                 iterations
-ECO's detailed route check                       0 violations
-setup, slow corner, extracted by the ECO         +0.419 ns
-hold, fast corner, extracted by the ECO          +0.054 ns
-SRAM clock lead                                  4 pins within 0.80 +-
-                                                 0.05 ns
-================================================ ==========================
+============================== ==============================================
+item                           run 11e
+============================== ==============================================
+placed utilization             63.3%, cells and macros over the die less the
+                               partitions (420,725 um\ :sup:`2` of cells)
+cells, routed, without fill    28,131
+global route                   2,788 tracks on 1,928 gcell edges, 4 short
+detailed route                 2,786 violations after the first pass, 0
+                               after the ninth iteration
+ECO's detailed route check     0 violations
+setup, slow corner             +0.419 ns, extracted by the ECO
+hold, fast corner              +0.054 ns, extracted by the ECO
+SRAM clock lead                4 pins within 0.80 +- 0.05 ns
+============================== ==============================================
 
 The global route overflow lies in the bands above and below the banks
 between x = 1.2 and 1.6 mm, nearly all of it horizontal. It was not brought to
