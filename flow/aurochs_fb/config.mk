@@ -24,13 +24,12 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Outline
-# Across, two partitions of 1700 um and a 20 um channel leave 5 um at each
-# edge. Up, two partitions of 920 um and a channel sit on the south strip of
-# about 360 um. The die follows the partition outline of the partition's
-# settings until RTL freeze, when it is set from 62% utilization in the top's
-# share. Width and height are whole sites and rows, 1.55:1.
-export TOP_WIDTH ?= 3430.08
-export TOP_HEIGHT ?= 2218.86
+# The die is the one derived at RTL freeze, on whole sites and rows. Across,
+# two partitions of 1,609.44 um and a 20.16 um channel leave 4.8 um at each
+# edge. Up, the partition rows stand on the core's south and north edges and
+# leave a strip of 275.94 um between them. 3,248.64 x 2,158.38 um is 1.505:1.
+export TOP_WIDTH ?= 3248.64
+export TOP_HEIGHT ?= 2158.38
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell echo "$(TOP_WIDTH) - 4.8" | bc) $(shell echo "$(TOP_HEIGHT) - 3.78" | bc)
 
@@ -48,12 +47,16 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 4 4
 export TOP_CHANNEL ?= 20
 export TOP_CHANNEL_LIMIT = 30
-export TOP_WARP_BAND ?= 40
-export TOP_WARP_MARGIN ?= 6
-export TOP_WARP_SOUTH_MARGIN ?= 24
+export TOP_FRAME_PIN_SPAN ?= 1250
+export TOP_WARP_GAP ?= 30
+export TOP_WARP_MIDDLE_GAP ?= 80
+export TOP_WARP_RAISE ?= 0
 export TOP_WARP_HALO ?= 8
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export TOP_STRAP_WIDTH = 2.2
+export TOP_STRAP_PITCH = 75.6
+export TOP_STRAP_OFFSET = 13.6
 export POST_PDN_TCL = $(TOP_DIR)/pdn_release.tcl
 
 # Placement
@@ -67,9 +70,6 @@ export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 
-# Floorplan targets, read by the floorplan check
-export UTILIZATION_TARGET = 62
-
 # Clock tree
 # The tree is built without timing repair, and the hook reads the constraints
 # again behind it before repairing, so that port delays follow the tree.
@@ -78,6 +78,7 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export FLOW_SDC = $(TOP_SDC)
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/wire_rc.tcl
 export SRAM_CLOCK_EARLY = 0.8
 export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 

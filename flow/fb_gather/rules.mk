@@ -157,6 +157,14 @@ route-fb_gather: fb_gather-inputs
 	cmp -s $(FB_ECO_RESULTS)/6_final.v $(FB_FLOW)/final.v || cp $(FB_ECO_RESULTS)/6_final.v $(FB_FLOW)/final.v
 	@echo "Routed layout in $(FB_FLOW)/final.def and final.gds"
 
+# Setup margin of the partition's ECO
+# Sign-off's slow corner takes about 12% more capacitance than nominal
+# extraction. Flat timing with each level's parasitics scaled so missed by
+# 0.048 ns inside the partitions when their ECO kept 0.15 ns, so the
+# partition keeps the top's margin.
+FB_ECO_SETUP_MARGIN ?= 0.25
+$(FB_ECO_RESULTS)/6_final.odb: ECO_SETUP_MARGIN = $(FB_ECO_SETUP_MARGIN)
+
 $(FB_ECO_RESULTS)/6_final.odb: $(FB_RESULTS)/6_final.odb flow/common/eco.tcl flow/eco.mk
 	$(call eco-run,$(FB_RESULTS),$(FB_ECO_RESULTS),$(FB_CORNER_LIBS_slow),$(FB_CORNER_LIBS_fast))
 
