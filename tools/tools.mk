@@ -25,6 +25,15 @@ define pnr-script
 	$(3) $(PNR_TOOL_EXE) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
+# Extract a routed level's parasitics: $(1) script, $(2) log, $(3) variables
+# The layout tool's own extraction gave about 4% more capacitance than the
+# open OpenROAD release that sign-off extracts with, on the same layout and
+# rules, so the hand-off and flat-timing parasitics come from that release.
+EXTRACT_TOOL_EXE ?= $(shell command -v openroad)
+define extract-script
+	$(3) $(EXTRACT_TOOL_EXE) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
 # Equivalence of a level's netlist with its RTL: $(1) level, $(2) netlist, $(3) folder
 # The scan enable is held low and the scan outputs are taken off both sides,
 # because the RTL ties them low and the chains drive them in the netlist.
