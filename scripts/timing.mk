@@ -43,6 +43,7 @@ TIMING_ODB_$(1) ?= $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/eco/6_final.odb
 TIMING_NETLIST_$(1) ?= $(BUILD)/$(1)/final.v
 TIMING_SPEF_DIR_$(1) ?= $(BUILD)/$(1)
 TIMING_SPEF_NAME_$(1) = final_
+TIMING_DEF_$(1) ?= $(BUILD)/$(1)/final.def
 TIMING_PARASITICS_$(1) = extracted
 endif
 endef
@@ -62,15 +63,40 @@ endef
 $(foreach level,$(TIMING_LEVELS),$(if $(filter placed,$(TIMING_LAYOUT_$(level))),\
   $(eval $(call timing-netlist,$(level)))))
 
+# Capacitance of each extraction corner against the rules file's one model
+# Sign-off's parasitics take the slow corner at 1.12 and the fast at 0.88
+# times the extracted capacitance (the capacitance unit of its SPEF files),
+# and resistance as extracted.
+TIMING_C_SCALE_slow = 1.12
+TIMING_C_SCALE_fast = 0.88
+TIMING_C_SCALE_typ = 1
+
+# Layouts read by the extraction of a routed level
+TIMING_LEFS_fb_gather = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+TIMING_LEFS_aurochs_fb = $(TIMING_LEFS_fb_gather) $(GATHER_ABSTRACT)/fb_gather.lef
+
 # Parasitics of each level at each corner
+# A routed level is extracted from its DEF and LEFs by the extraction recipe;
+# a placed one is estimated from its database by the layout tool.
 define timing-spef
+ifeq ($$(TIMING_PARASITICS_$(1)),extracted)
+$(call TIMING_SPEF,$(1),$(2)): $(TIMING_DEF_$(1)) flow/common/write_spef.tcl
+	@echo "Parasitics of $(1) at the $(2) corner (extracted, capacitance times $(TIMING_C_SCALE_$(2)))"
+	mkdir -p $(TIMING_WORK)/logs
+	$$(call extract-script,flow/common/write_spef.tcl,$(TIMING_WORK)/logs/spef_$(1)_$(2).log,\
+	  DEF_FILE=$(abspath $(TIMING_DEF_$(1))) LEF_FILES="$(abspath $(TIMING_LEFS_$(1)))" \
+	  SPEF_FILE=$(abspath $(call TIMING_SPEF,$(1),$(2))) C_SCALE=$(TIMING_C_SCALE_$(2)) \
+	  CORNER=$(2) THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PARASITICS=extracted LIB_FILES="$(TIMING_LIBS_$(2))")
+else
 $(call TIMING_SPEF,$(1),$(2)): $(TIMING_ODB_$(1)) flow/common/write_spef.tcl
-	@echo "Parasitics of $(1) at the $(2) corner ($(TIMING_PARASITICS_$(1)))"
+	@echo "Parasitics of $(1) at the $(2) corner (estimated)"
 	mkdir -p $(TIMING_WORK)/logs
 	$$(call pnr-script,flow/common/write_spef.tcl,$(TIMING_WORK)/logs/spef_$(1)_$(2).log,\
 	  ODB_FILE=$(abspath $(TIMING_ODB_$(1))) SPEF_FILE=$(abspath $(call TIMING_SPEF,$(1),$(2))) \
 	  CORNER=$(2) THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PARASITICS=$(TIMING_PARASITICS_$(1)) LIB_FILES="$(TIMING_LIBS_$(2))")
+	  PARASITICS=estimate LIB_FILES="$(TIMING_LIBS_$(2))")
+endif
 endef
 $(foreach level,$(TIMING_LEVELS),$(foreach corner,$(TIMING_CORNERS),\
   $(eval $(call timing-spef,$(level),$(corner)))))
