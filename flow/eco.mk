@@ -2,6 +2,7 @@
 
 ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.05
+ECO_FILL_SHARE ?= 0.008
 ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 ECO_DIODE_CELLS = sg13g2_antennanp
 
@@ -19,7 +20,7 @@ define eco-run
 	$(call pnr-script,flow/common/eco.tcl,$(2)/eco.log,\
 	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  SLOW_LIB_FILES="$(3)" FAST_LIB_FILES="$(4)" FILL_CELLS="$(ECO_FILL_CELLS)" ECO_DIODE_CELLS="$(ECO_DIODE_CELLS)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_SHARE=$(ECO_FILL_SHARE) \
 	  SRAM_CLOCK_EARLY=$(call eco-lead-target,$(1)) \
 	  ODB_IN=$(abspath $(1))/6_final.odb SDC_IN=$(abspath $(1))/6_final.sdc \
 	  ODB_OUT=$(abspath $(2))/6_final.odb DEF_OUT=$(abspath $(2))/6_final.def \

@@ -56,11 +56,15 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Repair on extracted wires, then route what changed
-# The fillers go back once the route is final. The margins cover the
-# sign-off's maximum RC at the slow corner and minimum RC at the fast one,
-# which the single set of extraction rules here does not give.
+# The fillers go back once the route is final. Sign-off takes the slow
+# corner at 1.12 times the capacitance of the rules file's one model, which
+# the extraction here does not give, and its extraction reads about 4% less
+# capacitance than this one. A fill share of ECO_FILL_SHARE puts ten times
+# that share on the wire capacitance of paths near the target, so that those
+# paths are repaired with sign-off's wire load; the margins come on top.
 repair_routed_timing -extract_args [list -ext_model_file $rules] \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -fill_share $::env(ECO_FILL_SHARE)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
