@@ -13,8 +13,7 @@ TOP_CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 TOP_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/$(SRAM_256)_typ_1p20V_25C.lib $(abspath $(GATHER_ABSTRACT))/fb_gather_typ.lib
 TOP_ABSTRACT_VARS = DESIGN_NAME=aurochs_fb PLATFORM_DIR=$(PLATFORM_DIR) \
-  ODB_FILE=$(abspath $(TOP_ECO_RESULTS))/6_final.odb SDC_FILE=$(abspath $(TOP_ABSTRACT))/aurochs_fb.sdc \
-  EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+  ODB_FILE=$(abspath $(TOP_ECO_RESULTS))/6_final.odb SDC_FILE=$(abspath $(TOP_ABSTRACT))/aurochs_fb.sdc
 
 .PHONY: abstract-aurochs_fb handoff handoff-fb_gather handoff-aurochs_fb handoff-check handoff-check-faults signoff
 
@@ -27,14 +26,16 @@ $(TOP_ABSTRACT)/aurochs_fb.sdc: $(TOP_ECO_RESULTS)/6_final.sdc
 
 # The top's pins lie on two edges and two layers, so its LEF keeps the
 # layout's own obstructions rather than closing whole layers.
-$(TOP_ABSTRACT)/aurochs_fb_slow.lib $(TOP_ABSTRACT)/aurochs_fb.lef &: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ABSTRACT)/aurochs_fb.sdc flow/common/abstract.tcl
+$(TOP_ABSTRACT)/aurochs_fb_slow.lib $(TOP_ABSTRACT)/aurochs_fb.lef &: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ABSTRACT)/aurochs_fb.sdc flow/common/abstract.tcl \
+    $(TOP_WORK)/final_slow.spef
 	$(call pnr-script,flow/common/abstract.tcl,$(TOP_ABSTRACT)/slow.log,\
-	  $(TOP_ABSTRACT_VARS) CORNER=slow LIB_FILES="$(TOP_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(TOP_ABSTRACT))/aurochs_fb_slow.lib \
+	  $(TOP_ABSTRACT_VARS) SPEF_FILE=$(abspath $(TOP_WORK))/final_slow.spef CORNER=slow LIB_FILES="$(TOP_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(TOP_ABSTRACT))/aurochs_fb_slow.lib \
 	  LEF_OUT=$(abspath $(TOP_ABSTRACT))/aurochs_fb.lef ABSTRACT_PIN_LAYER=Metal2 ABSTRACT_CLOSED_LAYERS="")
 
-$(TOP_ABSTRACT)/aurochs_fb_%.lib: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ABSTRACT)/aurochs_fb.sdc flow/common/abstract.tcl
+$(TOP_ABSTRACT)/aurochs_fb_%.lib: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ABSTRACT)/aurochs_fb.sdc flow/common/abstract.tcl \
+    $(TOP_WORK)/final_%.spef
 	$(call pnr-script,flow/common/abstract.tcl,$(TOP_ABSTRACT)/$*.log,\
-	  $(TOP_ABSTRACT_VARS) CORNER=$* LIB_FILES="$(TOP_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@))
+	  $(TOP_ABSTRACT_VARS) SPEF_FILE=$(abspath $(TOP_WORK))/final_$*.spef CORNER=$* LIB_FILES="$(TOP_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@))
 
 # Views of one level, a row each: hand-off name, source, make target, flow
 # stage and log: $(1) level, $(2) level folder, $(3) abstract, $(4) ECO results

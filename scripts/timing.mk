@@ -12,6 +12,12 @@ TIMING_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib
 TIMING_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
+TIMING_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_256)_typ_1p20V_25C.lib
+
+# Corners whose parasitics are written: flat timing's, and the typical one
+# of the timing models
+TIMING_SPEF_CORNERS = slow fast typ
 
 # Timing model of the partition at each corner, for the boundary comparison
 TIMING_PARTITION_LIB_slow ?= $(BUILD)/fb_gather/abstract/fb_gather_slow.lib
@@ -98,7 +104,7 @@ $(call TIMING_SPEF,$(1),$(2)): $(TIMING_ODB_$(1)) flow/common/write_spef.tcl
 	  PARASITICS=estimate LIB_FILES="$(TIMING_LIBS_$(2))")
 endif
 endef
-$(foreach level,$(TIMING_LEVELS),$(foreach corner,$(TIMING_CORNERS),\
+$(foreach level,$(TIMING_LEVELS),$(foreach corner,$(TIMING_SPEF_CORNERS),\
   $(eval $(call timing-spef,$(level),$(corner)))))
 
 $(foreach level,$(TIMING_LEVELS),\

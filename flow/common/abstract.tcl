@@ -11,20 +11,9 @@ read_db $::env(ODB_FILE)
 # driver into every arc of the model.
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(EXTRACTION_RULES)]} {
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-
-  # Hand the extracted wires to the timer through a SPEF
-  # Extraction alone left the timer without wires, and the model's clock to
-  # output arcs came out up to 1.6 ns short of flat timing.
-  set spef_file $::env(LIB_OUT).spef
-  write_spef $spef_file
-  read_spef $spef_file
-  file delete $spef_file
-
-  # Stop on a driver without parasitics
-  # Tie cells are left out, because their constant outputs are not timed.
+# Stop on a driver without parasitics
+# Tie cells are left out, because their constant outputs are not timed.
+proc check_annotation {} {
   utl::redirectStringBegin
   report_parasitic_annotation -report_unannotated
   set annotation [utl::redirectStringEnd]
@@ -42,6 +31,27 @@ if {[info exists ::env(EXTRACTION_RULES)]} {
   if {[llength $unannotated]} {
     error "[llength $unannotated] drivers have no parasitics, first [lrange $unannotated 0 9]"
   }
+}
+
+if {[info exists ::env(SPEF_FILE)]} {
+  # Time the block on its corner's parasitics
+  # They are the extraction that the hand-off carries, at the corner's
+  # capacitance, so that the model gives what flat timing and sign-off read.
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF_FILE)
+  check_annotation
+} elseif {[info exists ::env(EXTRACTION_RULES)]} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+
+  # Hand the extracted wires to the timer through a SPEF
+  # Extraction alone left the timer without wires, and the model's clock to
+  # output arcs came out up to 1.6 ns short of flat timing.
+  set spef_file $::env(LIB_OUT).spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+  check_annotation
 } else {
   estimate_parasitics -placement
 }

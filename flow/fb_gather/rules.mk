@@ -106,14 +106,14 @@ $(FB_GROUTE)/congestion.png: $(FB_GROUTE)/fb_gather_groute.odb flow/fb_gather/co
 
 # Abstract of the routed partition for the top
 # Each corner's timing view is written in a session of its own, from the
-# routed constraints without set_driving_cell and with extracted parasitics.
+# routed constraints without set_driving_cell and with the parasitics of that
+# corner that the hand-off carries (the extraction recipe of flat timing).
 FB_ABSTRACT = $(FB_FLOW)/abstract
 FB_CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib
 FB_CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib
 FB_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib
 FB_ABSTRACT_VARS = DESIGN_NAME=fb_gather PLATFORM_DIR=$(PLATFORM_DIR) \
-  ODB_FILE=$(abspath $(FB_ECO_RESULTS))/6_final.odb SDC_FILE=$(abspath $(FB_ABSTRACT))/fb_gather.sdc \
-  EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+  ODB_FILE=$(abspath $(FB_ECO_RESULTS))/6_final.odb SDC_FILE=$(abspath $(FB_ABSTRACT))/fb_gather.sdc
 
 abstract-fb_gather: route-fb_gather
 	$(MAKE) --no-print-directory $(addprefix $(FB_ABSTRACT)/fb_gather,.lef _slow.lib _fast.lib _typ.lib)
@@ -132,16 +132,17 @@ define model-budgets
 endef
 
 $(FB_ABSTRACT)/fb_gather_slow.lib $(FB_ABSTRACT)/fb_gather.lef &: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl \
-    $(FB_MODEL_BUDGETS)
+    $(FB_MODEL_BUDGETS) $(FB_FLOW)/final_slow.spef
 	$(call pnr-script,flow/common/abstract.tcl,$(FB_ABSTRACT)/slow.log,\
-	  $(FB_ABSTRACT_VARS) CORNER=slow LIB_FILES="$(FB_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(FB_ABSTRACT))/fb_gather_slow.lib.model \
+	  $(FB_ABSTRACT_VARS) SPEF_FILE=$(abspath $(FB_FLOW))/final_slow.spef CORNER=slow LIB_FILES="$(FB_CORNER_LIBS_slow)" LIB_OUT=$(abspath $(FB_ABSTRACT))/fb_gather_slow.lib.model \
 	  LEF_OUT=$(abspath $(FB_ABSTRACT))/fb_gather.lef ABSTRACT_PIN_LAYER=Metal4 \
 	  ABSTRACT_CLOSED_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5")
 	$(call model-budgets,$(FB_ABSTRACT)/fb_gather_slow.lib,$(FB_ABSTRACT)/slow.log)
 
-$(FB_ABSTRACT)/fb_gather_%.lib: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl $(FB_MODEL_BUDGETS)
+$(FB_ABSTRACT)/fb_gather_%.lib: $(FB_ECO_RESULTS)/6_final.odb $(FB_ABSTRACT)/fb_gather.sdc flow/common/abstract.tcl $(FB_MODEL_BUDGETS) \
+    $(FB_FLOW)/final_%.spef
 	$(call pnr-script,flow/common/abstract.tcl,$(FB_ABSTRACT)/$*.log,\
-	  $(FB_ABSTRACT_VARS) CORNER=$* LIB_FILES="$(FB_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@).model)
+	  $(FB_ABSTRACT_VARS) SPEF_FILE=$(abspath $(FB_FLOW))/final_$*.spef CORNER=$* LIB_FILES="$(FB_CORNER_LIBS_$*)" LIB_OUT=$(abspath $@).model)
 	$(call model-budgets,$@,$(FB_ABSTRACT)/$*.log)
 
 # Clock tree, routing, fill, the timing ECO and GDS
