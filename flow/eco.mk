@@ -12,7 +12,8 @@ eco-level = $(notdir $(patsubst %/base,%,$(1)))
 eco-lead-target = $(or $(SRAM_CLOCK_EARLY),$(shell sed -n 's/^export SRAM_CLOCK_EARLY *[?:]*= *//p' flow/$(call eco-level,$(1))/config.mk))
 
 # Repair a level's routed database: $(1) base results, $(2) ECO results,
-# $(3) slow libraries, $(4) fast libraries
+# $(3) slow libraries, $(4) fast libraries, $(5) the base stage it starts
+# from (6_final unless given)
 # The patched layout is written as the 6_final files of a flow variant of
 # its own, whose GDS the flow then streams.
 define eco-run
@@ -22,7 +23,7 @@ define eco-run
 	  SLOW_LIB_FILES="$(3)" FAST_LIB_FILES="$(4)" FILL_CELLS="$(ECO_FILL_CELLS)" ECO_DIODE_CELLS="$(ECO_DIODE_CELLS)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_SHARE=$(ECO_FILL_SHARE) \
 	  SRAM_CLOCK_EARLY=$(call eco-lead-target,$(1)) \
-	  ODB_IN=$(abspath $(1))/6_final.odb SDC_IN=$(abspath $(1))/6_final.sdc \
+	  ODB_IN=$(abspath $(1))/$(or $(5),6_final).odb SDC_IN=$(abspath $(1))/$(or $(5),6_final).sdc \
 	  ODB_OUT=$(abspath $(2))/6_final.odb DEF_OUT=$(abspath $(2))/6_final.def \
 	  VERILOG_OUT=$(abspath $(2))/6_final.v SDC_OUT=$(abspath $(2))/6_final.sdc DRC_OUT=$(abspath $(2))/eco_drc.rpt)
 	grep -E "^ECO (before|after|hold|SRAM)" $(2)/eco.log

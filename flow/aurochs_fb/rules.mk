@@ -81,15 +81,17 @@ $(TOP_WORK)/placed.def: $(TOP_STAMPS)/place
 
 # Clock tree, routing, fill, the timing ECO and GDS on the placed layout
 # final.def and final.gds are the layout that sign-off reads; the GDS holds
-# the partitions' own GDS.
+# the partitions' own GDS. The ECO starts from the filled route: the flow's
+# final report would extract it first, and the extraction stops on a short
+# that the router left, which the ECO's reroute of violations clears.
 route-aurochs_fb: $(TOP_WORK)/final.def
 
 $(TOP_WORK)/final.def: ECO_SETUP_MARGIN = $(TOP_ECO_SETUP_MARGIN)
 
 $(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS) $(TOP_STAMPS)/route
 	@echo "Routing aurochs_fb in $(TOP_WORK)"
-	$(TOP_FLOW) finish
-	$(call eco-run,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LIBS_slow),$(TOP_ECO_LIBS_fast))
+	$(TOP_FLOW) $(abspath $(TOP_RESULTS))/6_1_fill.odb $(abspath $(TOP_RESULTS))/6_1_fill.sdc
+	$(call eco-run,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LIBS_slow),$(TOP_ECO_LIBS_fast),6_1_fill)
 	mkdir -p $(TOP_WORK)/logs/$(PLATFORM)/aurochs_fb/eco $(TOP_WORK)/objects/$(PLATFORM)/aurochs_fb/eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 	cmp -s $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds || cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
