@@ -569,16 +569,18 @@ the area of cells and macros over the outline, as the estimates above count it.
 
     north
     +------------------+--+------------------+
-    | u_gather1   MY   |  | u_gather2   R0   |
-    | SRAMs  | logic   |  | logic  | SRAMs   |
-    +------------------+--+------------------+   channels at most 30 um
-    | u_gather0   R0   |  | u_gather3   MY   |
+    | u_gather1   R0   |  | u_gather2   MY   |
     | logic  | SRAMs   |  | SRAMs  | logic   |
-    +------+-----------+--+-----------+------+
-    | warp |  TAP, BIST, warp engine, | warp |
-    | 0, 1 |  ingest and frame FIFO   | 2, 3 |
-    +------+--------------------------+------+
-    south
+    | pins (south)     |  |     pins (south) |
+    +------------------+--+------------------+
+    | FIFO  warp 0  warp 1    warp 2  warp 3 FIFO |  strip, 275.94 um
+    | TAP, BIST, ingest, sequencer, warp engine  |
+    +------------------+--+------------------+
+    | pins (north)     |  |     pins (north) |
+    | logic  | SRAMs   |  | SRAMs  | logic   |
+    | u_gather0   MX   |  | u_gather3  R180  |   channel 20.16 um
+    +------------------+--+------------------+
+    south: formatter pins on TopMetal1
 
 RTL freeze
 ~~~~~~~~~~
@@ -611,23 +613,23 @@ of its limits, the die to 1.45 to 1.55:1 and the channels to 30 um, and they
 report the placed utilization (cells and macros over the outline, at the top
 over the die less the four partition outlines) as a figure.
 
-The layouts are still built on the outline that the partition's global route
-asked for before freeze, 1.70 x 0.92 mm a partition and a die of 3.43 x 2.22
-mm (1.55:1), and miss the frozen outline (``signoff/pending``). On the frozen
-outline the partition routes clean, but no top built on it has routed. The
-wires into the north partitions, which cross the south ones on TopMetal1 alone,
-left 1,300 to 2,000 shorts in the detailed router in every arrangement tried
-(run record *Top on the frozen outline*).
+Both levels are laid out on this outline, on whole sites and rows: the
+partition at 1,609.44 x 937.44 um and the die at 3,248.64 x 2,158.38 um
+(1.505:1). The top's share keeps the derived height, 275.94 um of rows, but
+lies between the two partition rows rather than along the south edge (see
+`Top strip`_). Ten arrangements with the strip along the south edge failed in
+the detailed router, because the wires into the north partitions had to cross
+the south ones on TopMetal1 alone (run record *Top on the frozen outline*).
 
 Partitions
 ~~~~~~~~~~
 
-The partitions sit in two columns of two. Each one is about 1.6 x 0.88 mm. Its
+The partitions sit in two columns of two. Each one is 1.609 x 0.937 mm. Its
 four 512x64 macros are turned a quarter turn. Each is then 191 um wide and
 784 um tall with its pins on a vertical edge. They stand side by side in two facing
 pairs. In the partition's own frame the west macro of a pair is placed R90 (pins
 east) and the east one MXR90 (pins west). Between the macros of a pair runs a
-pin band about 60 um wide that holds the read-data, address and BIST compare
+pin band 80 um wide that holds the read-data, address and BIST compare
 registers. Pair A (banks 0 and 1) lies next to the logic column and pair B
 beyond it.
 
@@ -635,10 +637,10 @@ beyond it.
 item                                         size
 ============================================ =================
 four turned macros, 4 x 191.34 um            765 um
-two pin bands                                120 um
-logic column                                 715 um
-partition width                              1,600 um
-rows below the macro stack, 880 - 784.5 um   95 um
+two pin bands and the gap between the pairs  172 um
+logic column, with its keep-out              661 um
+partition width                              1,609 um
+rows below the macro stack                   140 um
 macro area                                   0.60 mm\ :sup:`2`
 ============================================ =================
 
@@ -655,33 +657,53 @@ cells and macros, which leaves about 0.29 mm\ :sup:`2` for standard cells. At
 RTL freeze the outline is recomputed from the measured cell area in the same
 way.
 
-=============== ============ ============= =======================
-instance        place        orientation   logic column
-=============== ============ ============= =======================
-``u_gather0``   south-west   R0            west
-``u_gather1``   north-west   MY            east
-``u_gather2``   north-east   R0            west
-``u_gather3``   south-east   MY            east
-=============== ============ ============= =======================
+=============== ============ ============= ============= ===========
+instance        place        orientation   logic column  pin edge
+=============== ============ ============= ============= ===========
+``u_gather0``   south-west   MX            west          north
+``u_gather1``   north-west   R0            west          south
+``u_gather2``   north-east   MY            east          south
+``u_gather3``   south-east   R180          east          north
+=============== ============ ============= ============= ===========
 
-The partitions are mirrored so that each one's logic column lies above its own
-frame slice pins on the south edge.
+Every partition's pin edge faces the strip. The logic columns, and with them
+the frame slice pins, lie at the die's west and east ends, over the
+formatter's frame pins of their half. A bit that the top broadcasts to a
+column meets its two partitions at one x on the two sides of the strip.
 
 Top strip
 ~~~~~~~~~
 
-The top's share is a strip of about 3.4 x 0.35 mm along the south edge. The
-four warp SRAMs (417 x 119 um each) stand in two facing pairs at its west and
-east ends, 24 um above the die edge. In each pair the lower bank is flipped
-(MX) so that its pins face the upper bank's (R0) across a 40 um band, which
-opens towards the logic in the middle of the strip. In a row across the middle
-of the strip, the banks stood between the south partitions' pins and the logic
-and global routing overflowed (run record *Top global route*). The warp engine,
-ingest, frame FIFO, BIST controller and TAP fill the strip between the pairs,
-the frame FIFO registers along the south edge under their pins. The channels
-between the partitions are plain and at most 30 um wide, and are kept free of
-cells except for the partitions' antenna diodes. The top crosses the
-partitions on TopMetal1 only.
+The top's share is a strip of 3,239 x 275.94 um between the partition rows,
+with a 20.16 um channel between the columns of each row. It is planned from
+the data flow:
+
+- The ingest takes the formatter's ingest pins in the middle of the south
+  edge and the sequencer and warp engine drive the segment and row buses,
+  which every partition takes. Both rows face the strip with their pins, so
+  these buses run across the strip's middle and drop straight into the pin
+  edges above and below, and no wire of the top crosses a partition to reach
+  another one.
+- The four warp banks (416.88 x 118.78 um each) stand upright in one row
+  across the middle of the strip, x 721 to 2,528 um, 30 um apart and 80 um at
+  the channel, where the partitions' BIST pins meet. Every partition edge
+  carries pins along its whole width, so the banks leave bands of 79 um below
+  and 78 um above them for the pins, and the warp engine sits between the
+  bands next to its banks. Facing pairs at the strip's ends, as on the earlier
+  die, would need 2 x 118.78 um and a 40 um band, 278 um, which the strip does
+  not have.
+- The four slices reach the frame FIFO, whose two halves hold the strip's
+  west and east ends under and over the logic columns. The FIFO drives the
+  formatter's frame pins on the south edge on TopMetal1, straight south
+  across the south partition of its column on tracks clear of its straps.
+- The test port, the BIST controller and the scan ends sit at the strip's west
+  end, by the test and scan pins on the west edge within the strip.
+
+The band below the south row and the channel beside each row are closed to
+Metal2 to Metal5 once the grid is built, so that the formatter wires keep
+their TopMetal1 tracks and no logic is placed where no pin needs it. The
+placed and routed layouts are in the run record *Top on the frozen outline*
+and in ``runs/``.
 
 Pins
 ~~~~
@@ -690,8 +712,10 @@ Every formatter pin is on the south edge, in the formatter's order from west to
 east: ``frame_data[0]`` to ``frame_data[127]``, ``frame_valid``,
 ``frame_ready``, ``clk``, ``rst_n``, ``stage_step``, ``in_data[0]`` to
 ``in_data[63]``, ``in_valid``, ``in_ready``, then ``frame_data[128]`` to
-``frame_data[255]``. These are 327 pins at a pitch of about 10 um. The test port
-and the scan ports, 87 pins, are on the west edge.
+``frame_data[255]``. These are 327 pins at a pitch of about 10 um. The pins stand on TopMetal1 tracks that miss
+every strap over the south row, with at least one free track between two
+pins, and each frame half spreads over 1,250 um under its FIFO half. The test
+port and the scan ports, 87 pins, are on the west edge within the strip.
 
 A partition has 273 signal pins, all on its south edge. The slice pins lie in
 bit order under the logic column, and the others spread along the rest of the
@@ -713,24 +737,26 @@ level            signal layers       power grid
 Crossing on TopMetal1
 ~~~~~~~~~~~~~~~~~~~~~
 
-The north partitions reach the top strip through the channel between the rows
-and then on TopMetal1 over the south partition of their column. A south
-partition's abstract blocks TopMetal1 only under its straps.
+The formatter's wires run from the strip south to their pins on TopMetal1
+over the south partitions, whose abstract blocks TopMetal1 only under their
+straps. TopMetal1 runs north to south and cannot jog there, so each pin stands
+on a track that is clear of the partition's strap pairs, of the core grid's
+straps and of the channel, by a wire's spacing and half its width:
 
 ================================================== ===============
 item                                               figure
 ================================================== ===============
 TopMetal1 pitch (1.64 um width, 1.64 um spacing)   3.28 um
-tracks across a partition, 1,700 / 3.28            518
-partition straps, ten pairs at 158.24 um           about 40 tracks
-tracks left for crossing wires                     about 478
-signal pins of one north partition                 273
-use of the crossing tracks                         57%
+free tracks under the west frame half (12-1,250)   261 for 128 pins
+free tracks in the middle (1,262-1,987)            154 for 71 pins
+free tracks under the east frame half              260 for 128 pins
 ================================================== ===============
 
-This holds only with the pins spread over the whole edge. Under a 0.8 mm pin
-edge there would be about 244 tracks before straps for about 300 wires. The
-partition's buses are kept narrow for the same reason. Configuration and row
+The track counts are those that the pin script printed for the layouts of
+the run record *Top on the frozen outline*. Every pin has a free track on
+each side, since pins on neighbouring tracks left the detailed router with
+shorts where it moved one wire aside to reach a via in the strip. The
+partition's buses are kept narrow for the same reason: configuration and row
 words share one ingest bus, and the BIST background is generated inside the
 partition. Top wires into a partition get antenna diodes.
 
@@ -768,9 +794,13 @@ The partition grid has Metal1 rails on the cell rows, Metal5 straps and
 TopMetal1 straps. Once the macros are turned, their Metal4 supply pins run east
 to west, and the Metal5 straps lie along them and are joined to them by vias
 over their length. The TopMetal1 straps run north to south, are the partition's
-supply pins, and may take at most a quarter of its width (see `Crossing on
+supply pins, and stand in pairs at three pitches between the pin bands, which
+leaves the tracks between them to the formatter wires (see `Crossing on
 TopMetal1`_). The top has its grid on TopMetal1 and TopMetal2, joined to each
-partition's TopMetal1 straps.
+partition's TopMetal1 straps from TopMetal2. The warp banks stand upright, so
+their Metal4 supply pins run north to south like TopMetal1; TopMetal2 straps
+cross them and reach the pins through via stacks with landing pads on Metal5
+and TopMetal1 only, so the top's grid keeps to TopMetal1 and TopMetal2.
 
 Static IR drop is limited to 3% per rail. The drops of the two levels add, so
 the limit is split between them:

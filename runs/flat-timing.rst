@@ -355,6 +355,50 @@ The scaling was therefore not kept, and the figures of run 6 stand as the
 project's flat timing. The probe's setup miss and the hand-off check's
 difference stand in ``signoff/pending``.
 
+Run 8: sign-off's parasitics
+----------------------------
+
+The cause of the hand-off check's difference (run 7) was found in the
+extraction itself. Sign-off writes one SPEF a level from its own database of
+the DEF and LEFs, with the platform's rules file, and gives the slow and fast
+corners the same file with a capacitance unit of 1.12 and 0.88 pF in its
+header. The same extraction command, run in the open OpenROAD release on
+sign-off's database of the partition (layouts of commit ``e82942f``), gave
+every one of the 29,323 nets the capacitance of sign-off's file. The layout
+tool's extraction, on the same DEF, LEFs and rules (partition of commit
+``069b3c9``), gave more:
+
+================================ ============ ============
+partition, 28,525 nets           total C (pF) median ratio
+================================ ============ ============
+open release (sign-off's)        262.002      0.959
+layout tool                      268.908      1
+================================ ============ ============
+
+The median ratio is that of each net of over 2 fF to the layout tool's
+figure. The project's SPEF were the layout tool's nominal extraction, so its
+slow corner read about 7% less capacitance than sign-off's, which is why the
+top timed from the hand-off views kept up to 0.194 ns more setup slack; the
+probe of run 7 scaled the layout tool's extraction and overshot by its 4%.
+
+Fixes, each in its own commit:
+
+- The routed levels' SPEF are extracted by the open release from the DEF and
+  LEFs, as sign-off reads them, and written at 1.12 (slow), 0.88 (fast) and 1
+  (typical) times the capacitance through the SPEF's capacitance unit
+  (``flow/common/write_spef.tcl``, ``scripts/timing.mk``). These are the
+  hand-off's SPEF and flat timing's parasitics.
+- Each timing model of both levels is written on its corner's SPEF, in place
+  of the layout tool's nominal extraction (``flow/common/abstract.tcl``).
+- The ECO stage repairs with a fill share of 0.008, which puts 8% more
+  capacitance on the wires of paths near the target, between the layout
+  tool's nominal reading and sign-off's slow corner. With the setup margin of
+  0.25 ns alone, the partition's ECO kept +0.279 ns by its own extraction and
+  sign-off's slow corner missed by 0.022 ns on one path
+  (``u_strip.stage_head`` to ``addr_q[2][8]``, a weak gate on 72 fF); with the
+  fill share the ECO kept +0.354 ns and sign-off's slack run read +0.183 ns on
+  the same partition placement.
+
 Clock arrival across levels
 ---------------------------
 
