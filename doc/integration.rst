@@ -16,33 +16,29 @@ behind the floorplan and clocking in *Aurochs-FB plan*. Every figure below names
 the run or the committed file that gave it. No layout, sign-off or timing run
 was made for these notes.
 
-Note that the layouts are still on the outline used before RTL freeze, a die
-of 3.43 x 2.22 mm with partitions of 1.70 x 0.92 mm, because no top built on
-the outline derived at freeze has routed (run record *Top on the frozen
-outline*). The figures below are those of the layouts of commit ``e82942f``
-unless a run is named. Expect the die to shrink to about 3.25 x 2.16 mm when
-the frozen outline is laid out.
+The layouts are on the outline derived at RTL freeze. The figures below are
+those of the layouts of commit ``1f3df3b`` unless a run is named.
 
 Outline and floorplan
 ---------------------
 
-The four partitions stand in two columns of two. The top's logic and its four
-warp-grid SRAMs fill a strip along the south edge, below the partitions. The
-channels between the partitions are plain and are kept free of cells except
-for the partitions' antenna diodes.
+The four partitions stand in two columns of two, with their pin edges facing
+a strip between the two rows. The top's logic and its four warp-grid SRAMs
+fill that strip. The channel between the columns is plain and is kept free of
+cells except for the partitions' antenna diodes.
 
 ::
 
     north
     +------------------+--+------------------+
-    | u_gather1   MY   |  | u_gather2   R0   |
+    | u_gather1   R0   |  | u_gather2   MY   |
     +------------------+--+------------------+
-    | u_gather0   R0   |  | u_gather3   MY   |
+    | top strip: frame FIFO halves at the ends, warp SRAMs |
+    | in one row, TAP, BIST, ingest, sequencer, warp engine|
     +------------------+--+------------------+
-    | top strip: warp SRAMs, TAP, BIST,      |
-    | warp engine, ingest and frame FIFO     |
-    +----------------------------------------+
-    south: formatter pins           west: test and scan pins
+    | u_gather0   MX   |  | u_gather3  R180  |
+    +------------------+--+------------------+
+    south: formatter pins           west (within the strip): test and scan pins
 
 .. list-table::
    :header-rows: 1
@@ -52,36 +48,36 @@ for the partitions' antenna diodes.
      - value
      - source
    * - die, width x height
-     - 3,430.08 x 2,218.86 um
-     - the top's flow settings. The 3.238 x 2.159 mm derived at RTL freeze
-       (*Aurochs-FB plan*, section RTL freeze) is not laid out yet.
+     - 3,248.64 x 2,158.38 um (7,011,800 um2, 1.505:1)
+     - the top's flow settings, the outline derived at RTL freeze
+       (*Aurochs-FB plan*, section RTL freeze), on whole sites and rows
    * - partition, width x height
-     - 1,700 x 920 um
-     - the partition's flow settings. The 1.609 x 0.938 mm derived at RTL
-       freeze is not laid out yet.
+     - 1,609.44 x 937.44 um (1,508,753 um2)
+     - the partition's flow settings, 3,353 sites by 248 rows
    * - core inset from the die edge
      - 4.8 um west and east, 3.78 um south and north
      - the top's flow settings
-   * - channels between rows and columns
-     - 20 um, at most 30 um
-     - the top's flow settings, and *Aurochs-FB plan*, section Top strip
-   * - south strip and warp SRAM places
-     - about 360 um of rows, with the four warp SRAMs in two facing pairs at the
-       strip's west and east ends, the lower one of each pair flipped (MX)
-       24 um above the south edge, their pins facing across a 40 um band
+   * - channel between the columns
+     - 20.16 um, at most 30 um
+     - the top's flow settings and ``make targets``
+   * - strip between the rows
+     - 275.94 um of rows, y 941.22 to 1,217.16 um
+     - the top's outline script
+   * - warp SRAM places
+     - four upright (R0) in one row across the strip's middle at y 1,020.6
+       um, x 720.96, 1,167.84, 1,664.16 and 2,111.04 um
      - the top's macro placement script
 
-The partitions are mirrored so that each one's logic column, and with it its
-64-bit frame slice, lies above its own share of ``frame_data`` on the south
-edge:
+Each partition's logic column, and with it its 64-bit frame slice, lies at
+the die's west or east end, over the formatter's frame pins of its half:
 
 =============== ============ =========== ============== ================ ===========
 instance        place        orientation logic column   ``frame_data``   ``part_id``
 =============== ============ =========== ============== ================ ===========
-``u_gather0``   south-west   R0          west           63:0             0
-``u_gather1``   north-west   MY          east           127:64           1
-``u_gather2``   north-east   R0          west           191:128          2
-``u_gather3``   south-east   MY          east           255:192          3
+``u_gather0``   south-west   MX          west           63:0             0
+``u_gather1``   north-west   R0          west           127:64           1
+``u_gather2``   north-east   MY          east           191:128          2
+``u_gather3``   south-east   R180        east           255:192          3
 =============== ============ =========== ============== ================ ===========
 
 Pins
@@ -89,16 +85,18 @@ Pins
 
 The block has 414 signal pins on two edges, as the top's pin script places
 them. The 327 formatter pins are on the south edge and the 87 test and scan
-pins on the west edge, at its south end beside the strip. The exact pin shapes
+pins on the west edge, within the strip between the partition rows. The exact pin shapes
 and positions are in the LEF of the hand-off (see `Hand-off views`_).
 
 South edge
 ~~~~~~~~~~
 
-The south pins follow the formatter's order from west to east. They are
-on Metal2, 0.24 um wide and 1.0 um deep, spread evenly between 20 um margins
-at each corner and snapped to a 0.48 um grid, which gives a pitch of
-(die width - 40 um) / 326, about 10 um.
+The south pins follow the formatter's order from west to east. They are on
+TopMetal1, 1.64 um wide and 2.0 um deep, each on a TopMetal1 track (pitch
+3.28 um, first track at 1.64 um) that runs clear of every supply strap over the
+south partitions, with at least one free track between two pins. The frame
+pins of each half spread over 12 to 1,250 um from their corner, and the
+control and ingest pins over the middle, 1,262 to 1,987 um, at about 10 um.
 
 =========== ==========================================
 position    pins
@@ -119,9 +117,10 @@ West edge
 ~~~~~~~~~
 
 The test and scan pins are on Metal3, 1.0 um deep and 0.24 um wide, from
-10 um above the south edge to 10 um below the top of the south strip, snapped
-to a 0.42 um grid. They stay along the strip, because beside the partitions
-every layer that could carry their wires east is closed. From south to north:
+10 um above the bottom of the strip to 10 um below its top (y 951.2 to
+1,207.2 um), about 2.9 um apart and snapped to a 0.42 um grid. They stay along
+the strip, because the partitions' abstracts close every layer that could
+carry their wires east beside the rows. From south to north:
 
 =========== ==========================================
 position    pins
@@ -132,9 +131,10 @@ position    pins
             39
 =========== ==========================================
 
-Inside the block, each partition has 273 signal pins on its south edge, on
-Metal4. The north partitions reach the strip through the channel between the
-rows and then on TopMetal1 over the south partition of their column.
+Inside the block, each partition has 273 signal pins on its own south edge,
+on Metal4, which faces the strip in every instance. No wire of the top
+crosses a partition except the formatter wires, which run straight south on
+TopMetal1 over the south partitions.
 
 Layers
 ------
@@ -146,12 +146,12 @@ TopMetal1 and TopMetal2.
 layer           use inside the outline
 =============== ==============================================================
 Metal1          cell rails and signals
-Metal2 to       signals in the strip and inside the partitions. Metal2 carries
-Metal5          the south pins and Metal3 the west pins. Metal5 also carries
-                power straps over the four warp SRAMs (see `What is open`_).
-TopMetal1       signals from the north partitions across the south ones, the
-                partitions' supply straps, and the top grid's straps in the
-                strip
+Metal2 to       signals in the strip and inside the partitions. Metal3 carries
+Metal5          the west pins. Metal5 and TopMetal1 carry landing pads of the
+                via stacks from TopMetal2 to the warp SRAMs' supply pins.
+TopMetal1       the south pins and the formatter wires across the south
+                partitions, the partitions' supply straps, the top grid's
+                straps in the strip, and signals in the strip
 TopMetal2       the block's supply straps, which are its supply pins, and
                 nothing else
 =============== ==============================================================
@@ -191,8 +191,11 @@ top          TopMetal2    2.2 um     75.6 um a net,   supply pins, across the
 top          TopMetal1    2.2 um     75.6 um          north to south in the strip
                                                       and channels, kept off the
                                                       partitions
-top          Metal5       2.0 um     20 um            over the four warp SRAMs
-                                                      only
+top          via stacks   --         at each end of   from the TopMetal2 straps
+                                     each warp SRAM   down to the warp SRAMs'
+                                                      Metal4 supply pins, with
+                                                      pads on Metal5 and
+                                                      TopMetal1 only
 top          Metal1       0.44 um    every row        cell rails
 partition    TopMetal1    3.0 um,    see below        partition supply pins,
                           VDD and                     joined by vias from the
@@ -206,8 +209,7 @@ partition    Metal1       0.44 um    every row        cell rails
 
 The partition's TopMetal1 pairs are spaced so that one pair lies over each of
 its two SRAM pin bands, with three pitches between the bands' centres, which
-gives a pitch of 158.24 um (23 straps). They take under a tenth of the 518
-TopMetal1 tracks over a partition, so that the top's wires can cross the south
+gives a pitch of 158.24 um. The top's formatter wires cross the south
 partitions on TopMetal1 between them.
 
 IR drop
@@ -248,24 +250,24 @@ Insertion delay and skew
 
 The clock report of flat timing (``make clock-report``) gives the arrival at
 every register of both levels, measured from the ``clk`` pin, on the layouts
-of commit ``e82942f``:
+of commit ``1f3df3b`` and sign-off's corner parasitics:
 
 =============================== ====== ======== ======== ======== ======= ======== =======
 group                           pins   slow     slow     slow     slow    fast     fast
                                        min      mean     max      skew    mean     skew
 =============================== ====== ======== ======== ======== ======= ======== =======
-top registers                   3,685  2.024    2.087    2.160    0.136   0.901    0.059
-registers of one partition      2,936  1.800 to 1.846 to 1.911 to 0.111   0.805 to 0.038
-(range over the four)                  2.003    2.049    2.114            0.892
-all registers                   15,429 1.800    1.981    2.160    0.360   0.863    0.141
+top registers                   3,685  2.227    2.299    2.390    0.163   0.925    0.100
+registers of one partition      2,936  1.942 to 1.996 to 2.103 to 0.162   0.836 to 0.054
+(range over the four)                  2.007    2.061    2.169            0.885
+all registers                   15,429 1.942    2.093    2.390    0.448   0.876    0.163
 =============================== ====== ======== ======== ======== ======= ======== =======
 
-Times are in ns. The north partitions see the edge about 0.2 ns before the
-south ones, because their ``clk`` pins are nearer the top's tree root. The
-formatter ports start and end at top registers, whose mean arrival is 2.087 ns
-at the slow corner and 0.901 ns at the fast one. Balance the ``clk`` pin
-against your own registers with that insertion delay, because the block's port
-budgets count from the mean arrival (see `Port budgets`_).
+Times are in ns. The north partitions see the edge about 0.065 ns before the
+south ones at the slow corner. The formatter ports start and end at top
+registers, whose mean arrival is 2.299 ns at the slow corner and 0.925 ns at
+the fast one. Balance the ``clk`` pin against your own registers with that
+insertion delay, because the block's port budgets count from the mean arrival
+(see `Port budgets`_).
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -273,13 +275,14 @@ SRAM clock lead
 Every SRAM clock pin, in the partitions and at the top, is tapped early from
 its level's tree, by about 0.8 ns at the slow corner, to meet the hold that the
 macros need at their data inputs. The layout flow sets the lead on placement
-estimates and the ECO stage sets it again on extracted wires. ``make
-clock-report`` measures it on the extracted layouts against the mean of the
-same level's registers. On the final layouts it is 0.787 to 0.788 ns in the
-partitions and 0.798 ns at the top at the slow corner, and 0.296 to 0.297 ns
-and 0.305 ns at the fast corner, where the lead shrinks with the tree (clock
-report on the layouts of commit ``e82942f``). The lead concerns only the paths into and out
-of the SRAMs inside the block.
+estimates and the ECO stage sets it again on its own extraction. ``make
+clock-report`` measures it on sign-off's corner parasitics against the mean of
+the same level's registers: 0.792 to 0.813 ns in the partitions and 0.879 to
+0.940 ns at the top at the slow corner, and 0.321 to 0.337 ns and 0.324 to
+0.373 ns at the fast corner, where the lead shrinks with the tree. The top's
+lead is over the 0.8 +- 0.05 ns that the ECO aims at (see `What is open`_).
+The lead concerns only the paths into and out of the SRAMs inside the block,
+which keep at least 0.501 ns of setup slack in ``func`` (``make targets``).
 
 Test clock
 ~~~~~~~~~~
@@ -361,9 +364,11 @@ Partition instances
 ~~~~~~~~~~~~~~~~~~~
 
 The four instances share one hardened layout and one set of timing views, so
-they carry the same budgets. The budgets are set for the farthest case, a
-north partition, whose pins lie up to 2.7 mm of wire from the top registers in
-the strip. They are held in ``constraints/fb_gather/budgets.toml`` and in the
+they carry the same budgets. The budgets were set on the earlier floorplan
+for its farthest case, a north partition whose pins lay up to 2.7 mm of wire
+from the top registers in the strip. On the frozen floorplan every
+partition's pins face the strip, so the top's wires to them are shorter, and
+the budgets are kept. They are held in ``constraints/fb_gather/budgets.toml`` and in the
 partition's SDC of each mode.
 
 .. list-table::
@@ -398,9 +403,10 @@ Each port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load, except
 that the top's extracted wires put on any instance's pin, as flat timing
 measured it before the top buffered them. The partition's timing models give
 each output these loads as its ``max_capacitance``, so your repairs buffer a
-wire that would load a pin past its budget. On the current layouts the top
-hangs at most 0.179 pF on ``scan_out``, 0.204 pF on a slice output and
-0.011 pF on ``bist_fail`` (run 6 of the run record *Flat timing*). The input
+wire that would load a pin past its budget. On the layouts of commit ``1f3df3b`` the
+top hangs at most 0.166 pF on ``scan_out``, 0.179 pF on a slice output and
+0.014 pF on ``bist_fail`` at the slow corner (``make flat-timing``,
+``build/flat_timing/boundary.txt``). The input
 and output budgets are derived from the top's wires. An
 input is launched by a top register in the strip and crosses the buffered wire
 to a north partition's farthest pin. An output crosses the same wire back and
@@ -440,7 +446,10 @@ registered.
 
 The scan ports do not follow this derivation. They get half the period inside
 the partition and half outside, and the top's wire of up to 3 mm between a
-partition's ``scan_out`` and the west edge must fit in the outer half. The
+partition's scan port and the west edge must fit in the outer half. The
+tightest path of the top's sign-off is one of these, from ``scan_in[34]`` on
+the west edge to ``u_gather3``'s ``scan_in[2]`` at the far end of the south
+row, with +0.078 ns. The
 partition's scan outputs are driven for their 225 fF budget, and flat timing
 meets these paths (see `Timing across both levels`_).
 
@@ -575,32 +584,36 @@ at both ends.
 Results
 ~~~~~~~
 
-Run 6 of the run record *Flat timing*, on the layouts of commit ``e82942f``,
-gave (worst slack in ns, no failing endpoint in any mode):
+Flat timing on the layouts of commit ``1f3df3b`` (``make flat-timing``, run
+8 of the run record *Flat timing*) gave, in ns, with no failing endpoint in
+any mode:
 
 ========= ========== ========== ========== ==========
 mode      setup slow setup fast hold slow  hold fast
 ========= ========== ========== ========== ==========
-func      +0.169     +2.282     +0.131     +0.056
-bist      +0.169     +2.282     +0.131     +0.056
-shift     +6.237     +7.244     +0.238     +0.076
-capture   +0.169     +2.282     +0.237     +0.075
+func      +0.078     +2.379     +0.251     +0.064
+bist      +0.078     +2.379     +0.251     +0.064
+shift     +6.078     +7.323     +0.251     +0.075
+capture   +0.079     +2.378     +0.250     +0.076
 ========= ========== ========== ========== ==========
 
-The worst setup path runs inside ``u_gather0`` (a segment register to a bank
-address register), and the worst hold path at the fast corner from a data
-register to ``A_DIN`` of a partition SRAM. The same run times the top a
-second time with the partitions as their timing models and sets the slack
-through every partition pin in the two views against each other. They agree
-within 3 ps at both corners in every mode, so you can time the block with the
-partition's Liberty and get the figures of the netlists. The netlist view
-reads the constraints that the model view wrote, because the reference
-register of the port budgets (the one nearest the mean clock arrival) is a
-top register in one view and may be a partition register in the other.
+The worst setup path is the top's scan input path into ``u_gather3``
+described under `Port budgets`_, the same as in the top's sign-off. The same
+run times the top a second time with the partitions as their timing models
+and sets the slack through every partition pin in the two views against each
+other. They agree within 10 ps at both corners in every mode, so you can time
+the block with the partition's Liberty and get the figures of the netlists.
+The netlist view reads the constraints that the model view wrote, because the
+reference register of the port budgets (the one nearest the mean clock
+arrival) is a top register in one view and may be a partition register in
+the other.
 
-Slow and fast corners use the same extracted RC, because the platform's
-extraction rules hold one model, and only the libraries differ. The pin
-capacitance of the top's antenna diodes is not timed.
+Both views read the parasitics that the hand-off carries. They are extracted
+from each level's DEF and LEFs with the platform's rules file, which holds one
+model, by the open OpenROAD release that sign-off extracts with, and the slow
+and fast SPEF carry 1.12 and 0.88 times that capacitance through their
+capacitance unit, as sign-off's corners take it. The pin capacitance of the
+top's antenna diodes is not timed.
 
 Repeating it
 ~~~~~~~~~~~~
@@ -646,21 +659,24 @@ Hand-off views
 =================================== ==============================================
 file                                contents
 =================================== ==============================================
-``final.gds``                       layout. The top's holds the partitions and the
+``<level>.gds``                     layout. The top's holds the partitions and the
                                     SRAMs.
-``final.def``                       placed and routed design
-``final.v``                         routed netlist. The top's instantiates
+``<level>.def``, ``<level>.odb``    placed and routed design, as DEF and as the
+                                    layout tool's database
+``<level>.v``                       routed netlist. The top's instantiates
                                     ``fb_gather`` four times, so gate-level work
                                     needs the partition's netlist as well.
 ``<level>.lef``                     abstract
 ``lib/<level>_<corner>.lib``        timing model at the slow, typical and fast
                                     corners
-``spef/final_<corner>.spef``        extracted parasitics at the slow and fast
+``spef/<level>_<corner>.spef``      extracted parasitics at the slow and fast
                                     corners
 ``sdc/<mode>.sdc``                  constraints of the func, bist, shift and
                                     capture modes
-``MANIFEST``                        SHA-256 of every file
 =================================== ==============================================
+
+``build/handoff/manifest.tsv`` names, for every file, its SHA-256, the commit
+and the make target, flow stage and log that made it.
 
 The mode constraints take the mean register arrival from SDC procedures that
 the installed sign-off command provides, and they source them from its
@@ -671,8 +687,8 @@ and then runs the project's checks.
 What is open
 ------------
 
-The design is not signed off. Every miss stands in ``signoff/pending``, and
-the run record *Sign-off runs* gives the sign-off command's report lines:
+Every miss stands in ``signoff/pending``, and the run record *Sign-off runs*
+gives the sign-off command's report lines:
 
 .. list-table::
    :header-rows: 1
@@ -681,27 +697,19 @@ the run record *Sign-off runs* gives the sign-off command's report lines:
    * - item
      - figure
      - what it means for you
-   * - outline of both levels
-     - die 7.61 mm\ :sup:`2` against 6.956 to 7.026, partition 1.564
-       mm\ :sup:`2` against 1.502 to 1.517. The die-area goals of the
-       sign-off fail.
-     - the die will shrink to about 3.25 x 2.16 mm (see `Outline and
-       floorplan`_)
-   * - layers of the top's grid
-     - 48 Metal5 straps over the four warp SRAMs, besides TopMetal1 and
-       TopMetal2
-     - none at the block's boundary
-   * - top timed from the hand-off views
-     - setup slack up to 0.194 ns better than sign-off's (0.316 against
-       0.200 ns in func at the slow corner), hold within 3 ps
-     - take setup figures from sign-off's run, not from your own timing of
-       the views, until this closes
-   * - flat timing at the slow corner's capacitance
-     - +0.169 ns on nominal parasitics, but -0.048 ns on 8 registers inside
-       the partitions in a probe at 1.12 times the capacitance
-     - leave margin on the partitions' internal paths
+   * - SRAM clock lead at the top
+     - 0.879 to 0.940 ns at the slow corner on sign-off's parasitics, over
+       the 0.8 +- 0.05 ns aimed at; the partitions' leads are 0.792 to
+       0.813 ns
+     - none at the block's boundary; the SRAM paths keep at least 0.501 ns
+       of setup slack
    * - global route overflow
-     - 5 tracks (partition) and 578 tracks (top) over the router's derated
-       capacity, 2 top gcell edges short of physical tracks, and no detailed
-       route violation after the ECO stage
+     - 5 tracks (partition) and 7,499 tracks (top) over the router's derated
+       capacity, 560 top gcell edges short of physical tracks, nearly all
+       horizontal over and beside the warp SRAMs; no detailed route
+       violation after the ECO stage
+     - none
+   * - partition placement slack
+     - -0.063 ns of setup with ideal clocks at placement; positive after the
+       clock tree, routing and the ECO stage
      - none

@@ -332,13 +332,43 @@ Open items
   run by hand. ``make check-floorplan-faults`` itself, and the partition's
   fault cases, were not run.
 
-The scripts of run 11e are kept on the branch ``middle-strip`` of this
-repository, on top of the frozen-outline scripts of runs 1 to 10. They are not
-yet on the main line: adopting them means merging them with the main line's
-later flow changes (the partition's output budgets in its timing model, the
-ECO stage's reroutes and margins), laying out both levels again on the frozen
-outline and signing them off. Until then the layouts of the main line stay on
-the pre-freeze outline.
+Run 12: the strip on the main line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts of run 11e were merged with the main line's later flow changes
+(the partition's output budgets in its timing models, the ECO stage's
+reroutes and margins) in commit ``069b3c9``, with the partition on its frozen
+outline of 1,609.44 x 937.44 um. Both levels were then laid out from a clean
+checkout (``make signoff``, build of that commit), and again after the
+extraction and ECO fixes of run 8 of the run record *Flat timing* (commits up
+to ``1f3df3b``):
+
+================================ ================ ================
+figure                           commit 069b3c9   commit 1f3df3b
+================================ ================ ================
+partition ECO, setup / hold      +0.279 / +0.106  +0.354 / +0.085
+partition sign-off slow setup    -0.022 (fail)    see *Sign-off runs*
+top global route overflow        3,015 (8 short)  7,499 (560 short)
+top detailed route, violations   1, then 0 (ECO)  8, then 0 (ECO)
+top ECO, setup / hold            +0.397 / +0.061  +0.446 / +0.063
+top sign-off slack run           setup and hold   +0.078 / +0.064
+                                 passed
+================================ ================ ================
+
+Setup and hold of the ECO rows are its own readings on the layout tool's
+extraction. With the partition of commit ``1f3df3b`` the top's first route
+left a TopMetal1 short between ``in_data[27]`` and ``in_data[28]`` at the
+south edge, on which the flow's final report stopped in extraction. The top's
+ECO now starts from the filled route, and its reroute of the violations left
+cleared the short and the seven Metal4 spacing violations at partition pins.
+On the layouts of commit ``1f3df3b`` every project target passes (``make
+targets``: 22 passed), among them the outline of both levels, the channel of
+20.16 um and a top grid on TopMetal1 and TopMetal2 alone, the warp banks
+being joined from TopMetal2 through via stacks. The placed utilization is
+69.6% of the partition's outline and 66.9% of the top's share. The top's
+global route overflow grew with the new partition models and lies over and
+beside the warp banks, nearly all of it on Metal3 and Metal5; it stays in
+``signoff/pending``.
 
 .. image:: aurochs_fb_placed_middle.png
    :width: 480
