@@ -277,3 +277,57 @@ top's setup 0.083 ns below sign-off's at the slow corner and 0.155 ns above
 it at the fast one (run 7 of the run record *Flat timing*), so the cause is
 not that scaling alone. The miss stands in ``signoff/pending``. ``make
 signoff`` therefore ended with exit status 2.
+
+The frozen outline
+------------------
+
+Clean checkout of commit 069b3c9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit ``069b3c9``, the first with both levels on the frozen outline, built
+both levels in about 12 minutes and signed off the partition first::
+
+    FAIL  slack        69 of 72 items passed, 538 s
+            fail setup/func/slow_1p08V_125C: -0.021804 ns (at least 0), u_strip.stage_head$_DFFE_PN0P_/Q to addr_q[2][8]$_DFFE_PN0P_/D; 1 of 6467 endpoints miss, by 0.0218 ns in all
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail pending/die_area_um2/max: nothing fails under the pending row fb_gather:goals:die_area_um2/max: remove the row
+    SIGNOFF FAIL fb_gather (not signed off): 26 passed; failed: slack, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The die-area goal itself passed (1,508,753 um2); only the pending row from
+the earlier outline was left. The setup miss is on a path that the
+partition's ECO had kept +0.279 ns on by its own extraction; run 8 of the run
+record *Flat timing* gives its cause and the fixes. The top's run that
+followed passed every check that ended, among them slack (90 of 90), routing,
+lvs, ir, power, gatesim and mutants, and seven of the eight DRC decks had
+reported no marker when the run was stopped, with the eighth deck still
+running, to sign off the fixed layouts instead.
+
+Layouts of commit 1f3df3b
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fixes of run 8 of the run record *Flat timing*, both levels were
+laid out again in a worktree of commit ``1f3df3b``, whose build started from
+the clean checkout's synthesis and partition route above, the later stages
+being redone by their content stamps. ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` then ran there. While the partition's run went on,
+the worktree moved to commit ``b77108a``, which changes only the pending
+list and documents; the partition's run had read the list at its start::
+
+    PASS  slack        72 of 72 items passed, 844 s
+    PASS  drc          3 of 3 items passed, 1704 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail pending/die_area_um2/max: nothing fails under the pending row fb_gather:goals:die_area_um2/max: remove the row
+    SIGNOFF FAIL fb_gather (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check of the partition passed but the goals, which failed only on the
+row that commit ``b77108a`` removes. ``signoff run signoff/fb_gather.toml
+--only placement,goals`` on the same layout and the new list then gave::
+
+    PASS  placement    3 of 3 items passed, 19 s
+    PASS  goals        2 of 2 items passed, 0 s
+
+This is not a whole run, so the partition is not signed off by it. Figures
+of the partition's whole run (``runs/signoff.csv``): setup +0.183 ns (slow),
+hold +0.079 ns (fast), clock skew 0.161 ns, 28,064 placed cells, 40.8 mW in
+func at the typical corner, static IR drop 0.17%, die 1,508,753 um2.
