@@ -223,16 +223,16 @@ on top of it.
 =============== ======== ========== ============================================
 level           limit    measured   run
 =============== ======== ========== ============================================
-``fb_gather``   2%       0.11%      sign-off of the routed partition, third
-                                    run (*Sign-off runs*)
-``aurochs_fb``  1%       0.12%      sign-off of the routed top, second whole
-                                    run (*Sign-off runs*)
-block           3%       0.23%      the sum of the two
+``fb_gather``   2%       0.17%      sign-off of the routed partition, layouts
+                                    of commit ``1f3df3b`` (*Sign-off runs*)
+``aurochs_fb``  1%       0.16%      sign-off of the routed top, same layouts
+block           3%       0.33%      the sum of the two
 =============== ======== ========== ============================================
 
-The same runs report 39.1 mW for the partition and 177.8 mW for the top. The
-record does not say how the top's figure splits between its own logic and the
-partitions.
+The same runs report 40.8 mW for a partition and 184.2 mW for the top, each
+in mode func at the typical corner with the activity of the bench's
+``workload`` run. The record does not say how the top's figure splits between
+its own logic and the partitions.
 
 Clock
 -----

@@ -35,5 +35,9 @@ partition, pre-freeze again  sign-off      +0.049    0.000     +0.056    2      
 flat, layouts 23674ed        flat timing   +0.169    0.000     +0.028    --        --      --            flat-timing.rst
 flat, one reference, budgets flat timing   +0.169    0.000     +0.056    --        --      --            flat-timing.rst
 top, outputs held to budgets detail route  +0.296    0.000     +0.079    578       0       --            top-route.rst
-top, frozen, strip between  detail route  +0.419    0.000     +0.054    2,788     0       --            top-frozen-outline.rst
+top, frozen, strip between   detail route  +0.419    0.000     +0.054    2,788     0       --            top-frozen-outline.rst
+partition, frozen, 069b3c9   sign-off      -0.022    -0.022    +0.076    5         0       1,508,753     signoff-runs.rst
+partition, frozen, 1f3df3b   sign-off      +0.183    0.000     +0.079    5         0       1,508,753     signoff-runs.rst
+flat, sign-off parasitics    flat timing   +0.078    0.000     +0.064    --        --      --            flat-timing.rst
+top, frozen, 1f3df3b         sign-off      +0.078    0.000     +0.064    7,499     0       7,011,800     signoff-runs.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

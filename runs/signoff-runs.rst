@@ -331,3 +331,48 @@ This is not a whole run, so the partition is not signed off by it. Figures
 of the partition's whole run (``runs/signoff.csv``): setup +0.183 ns (slow),
 hold +0.079 ns (fast), clock skew 0.161 ns, 28,064 placed cells, 40.8 mW in
 func at the typical corner, static IR drop 0.17%, die 1,508,753 um2.
+
+The top's whole run that followed, on the same layouts and the new pending
+list, passed every check but ``levels``, which reads the partition's verdict
+from the partition's run above::
+
+    PASS  slack        90 of 90 items passed, 505 s
+    PASS  lvs          11 of 11 items passed, 1239 s
+    PASS  ir           2 of 2 items passed, 1258 s
+    PASS  drc          3 of 3 items passed, 4766 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fb_gather: build/signoff/fb_gather/report.json says FAIL
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL aurochs_fb (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults, record
+
+The die-area goal passed (7,011,800 um2), and with it the outline. The DRC
+took 79 minutes, and every deck reported no marker, so none of the 1,996
+violations that the router does not count (run record *Top on the frozen
+outline*) reached the GDS. The figures went to ``runs/signoff.csv``:
+
+======================== ============ ============
+figure                   partition    top
+======================== ============ ============
+setup slack, slow        +0.183 ns    +0.078 ns
+hold slack, fast         +0.079 ns    +0.064 ns
+clock latency, slow      --           2.298 ns
+clock skew               0.161 ns     0.163 ns
+placed cells             28,064       27,649
+power (func, typical)    40.8 mW      184.2 mW
+static IR drop           0.17%        0.16%
+router violations        0            0
+DRC violations           0            0
+======================== ============ ============
+
+The project's checks that ``make signoff`` ran next all passed: ``targets``
+(22 passed, 0 failed), flat timing and the clock report (run 8 of the run
+record *Flat timing*), the routed simulation (scan shift through all 40
+chains, March C- in 10,253 cycles, the four-state reset check) and the
+hand-off check, whose every figure lay within 1 ps of the top's sign-off::
+
+    Sign-off run: aurochs_fb, verdict FAIL, 11 of its inputs are hand-off views
+    func     slow   setup         0.078     0.078  -0.000         0.000     0.000
+    func     fast   hold          0.064     0.064  -0.000         0.000     0.000
+    PASS every hand-off figure lies within 50 ps of sign-off
+
+``make signoff`` ended with exit status 2, for the two sign-off verdicts.
