@@ -697,6 +697,11 @@ gives the sign-off command's report lines:
    * - item
      - figure
      - what it means for you
+   * - sign-off of the top
+     - every check of the top's whole run passed but ``levels``, which read
+       the partition's first run; the partition's second whole run gave
+       SIGNOFF PASS, and ``levels`` alone then passed
+     - the top is not signed off until a whole run of it passes
    * - SRAM clock lead at the top
      - 0.879 to 0.940 ns at the slow corner on sign-off's parasitics, over
        the 0.8 +- 0.05 ns aimed at; the partitions' leads are 0.792 to

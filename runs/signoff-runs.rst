@@ -376,3 +376,23 @@ hand-off check, whose every figure lay within 1 ps of the top's sign-off::
     PASS every hand-off figure lies within 50 ps of sign-off
 
 ``make signoff`` ended with exit status 2, for the two sign-off verdicts.
+
+Once the top's run had ended, the partition was signed off again, whole, on
+the same layouts and the new pending list (``signoff run
+signoff/fb_gather.toml --record -j 8``)::
+
+    PASS  slack        72 of 72 items passed, 684 s
+    PASS  drc          3 of 3 items passed, 2004 s
+    PASS  mutants      2 of 2 items passed, 2144 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS fb_gather: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures equal those of its first run. ``signoff run
+signoff/aurochs_fb.toml --only levels`` then read the new verdict::
+
+    PASS  levels       1 of 1 items passed, 7 s
+
+That is not a whole run, so the top is not signed off by it. A whole run of
+the top after the partition's PASS, which would take about 80 minutes, was
+not made in this session. A CI run of ``.ci/run`` in a clean clone of commit
+``1c834bb`` with an empty home passed in 2,333 s.

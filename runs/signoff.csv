@@ -5,35 +5,35 @@ aurochs_fb,bench_lanes,32
 aurochs_fb,bench_segment_latency,8
 aurochs_fb,bench_workload_end_ns,380165
 aurochs_fb,bench_workload_start_ns,1725
-aurochs_fb,cell_area_um2,472834
-aurochs_fb,core_area_um2,7.56371e+06
-aurochs_fb,die_area_um2,7.61087e+06
-aurochs_fb,excepted_endpoints,844
+aurochs_fb,cell_area_um2,455982
+aurochs_fb,core_area_um2,6.96659e+06
+aurochs_fb,die_area_um2,7.0118e+06
+aurochs_fb,excepted_endpoints,848
 aurochs_fb,exceptions,36
 aurochs_fb,frame_cycles_at_64_lanes,1540.5
-aurochs_fb,hold_slack_ns,0.079714
+aurochs_fb,hold_slack_ns,0.064336
 aurochs_fb,max_delays_ns,8
 aurochs_fb,period_ns,8
-aurochs_fb,power_mw,182.547
-aurochs_fb,setup_slack_ns,0.19973
+aurochs_fb,power_mw,184.234
+aurochs_fb,setup_slack_ns,0.077828
 aurochs_fb,synth_cells,19381
-aurochs_fb,timed_endpoints,36197
-aurochs_fb,wire_length_um,3.2977e+06
+aurochs_fb,timed_endpoints,36203
+aurochs_fb,wire_length_um,2.41912e+06
 fb_gather,bench_bist_cycles,10253
 fb_gather,bench_frame_cycles,3081
 fb_gather,bench_lanes,32
 fb_gather,bench_segment_latency,8
 fb_gather,bench_workload_end_ns,380165
 fb_gather,bench_workload_start_ns,1725
-fb_gather,cell_area_um2,468601
-fb_gather,core_area_um2,1.544e+06
-fb_gather,die_area_um2,1.564e+06
+fb_gather,cell_area_um2,450133
+fb_gather,core_area_um2,1.49212e+06
+fb_gather,die_area_um2,1.50875e+06
 fb_gather,excepted_endpoints,0
 fb_gather,exceptions,12
-fb_gather,hold_slack_ns,0.055824
+fb_gather,hold_slack_ns,0.079333
 fb_gather,period_ns,8
-fb_gather,power_mw,40.2551
-fb_gather,setup_slack_ns,0.049416
+fb_gather,power_mw,40.7784
+fb_gather,setup_slack_ns,0.182993
 fb_gather,synth_cells,23139
-fb_gather,timed_endpoints,30244
-fb_gather,wire_length_um,1.79514e+06
+fb_gather,timed_endpoints,30247
+fb_gather,wire_length_um,1.74413e+06
