@@ -59,3 +59,61 @@ slow one, and would cost the read paths the same amount of setup.
 
 The designed lead of 0.8 ns was kept and not derived again from the fast
 corner's hold, and the count of hold cells was not brought down.
+
+Top
+---
+
+The top's four warp banks are clocked from their own trunk in the strip. Three
+ways of setting their lead were run; figures are the slow corner, leads
+against the mean of the top's 3,685 registers.
+
+========================================= ================ ==================
+attempt                                   lead as the flow lead on sign-off's
+                                          read it (ns)     slow parasitics
+                                                           (ns)
+========================================= ================ ==================
+1. clock tree stage, placement estimates  0.8 (estimated)  1.44 after
+   (first full pass)                                       extraction
+2. ECO stage, the layout tool's own       0.804 to 0.851   0.879 to 0.940
+   extraction (layouts of commit
+   ``1f3df3b``)
+3. ECO stage, sign-off's slow             0.771 to 0.800   0.771 to 0.800
+   parasitics (branch ``sram-lead-rc``,
+   commit ``b6c824c``), top alone
+3. the same, partition rebuilt by the     0.651 to 0.827   0.651 to 0.827
+   same stage
+========================================= ================ ==================
+
+Attempt 2 set the lead on the layout tool's extraction, which reads about 4%
+more capacitance than sign-off's open extraction and carries no corner scale;
+sign-off takes the slow corner at 1.12 times the extracted capacitance. The
+registers' tree is deeper than the SRAM trunk and slows more with the
+capacitance, so the lead grew by about 0.08 ns on sign-off's parasitics.
+
+Attempt 3 writes the routed layout out in each round of the ECO's lead loop,
+extracts it as sign-off does at its slow-corner scale (the same script as the
+hand-off parasitics), and reads that for the slow corner; the fast corner and
+the repair keep the tool's extraction. Its reading before the ECO equalled the
+clock report's of attempt 2 to the picosecond (0.879 to 0.940 ns). Run on the
+top alone, in a build folder holding the layouts of commit ``1f3df3b``
+(``make route-aurochs_fb NUM_CORES=8`` with the partition held), the loop
+added one ``sg13g2_buf_1`` to the trunk, and the ECO ended with::
+
+    ECO after: setup 0.446 ns, hold 0.063 ns
+    slow   SRAM lead                            4    0.788    0.771    0.800    0.028
+    ECO SRAM clock lead: 4 of 4 pins within 0.800 +- 0.050 ns at the slow corner, on sign-off's parasitics
+
+with no router violation and 1,032 hold cells, as on commit ``1f3df3b``.
+
+The same stage then rebuilt the partition. Its lead already lay within the
+tolerance on sign-off's parasitics (0.791 to 0.812 ns), so the loop made one
+reroute round instead of three, and the partition's wires and its timing
+views came out slightly different (ECO setup and hold +0.354 and +0.085 ns, as
+before). On those views the top placed differently, its route left 124
+violations where it had left 1, its hold repair grew from 1,051 to 1,520
+cells, and the ECO ended at setup +0.018 ns, hold +0.034 ns, 457 violations
+and leads of 0.651 to 0.827 ns. The top's routing is that close to its limit
+(global route overflow, ``signoff/pending``) that a small change in the
+partition's model moved it this far. Attempt 3 is therefore kept on its branch
+and not merged; the lead stays in ``signoff/pending`` until the top routes
+with margin.
