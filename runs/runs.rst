@@ -40,4 +40,5 @@ partition, frozen, 069b3c9   sign-off      -0.022    -0.022    +0.076    5      
 partition, frozen, 1f3df3b   sign-off      +0.183    0.000     +0.079    5         0       1,508,753     signoff-runs.rst
 flat, sign-off parasitics    flat timing   +0.078    0.000     +0.064    --        --      --            flat-timing.rst
 top, frozen, 1f3df3b         sign-off      +0.078    0.000     +0.064    7,499     0       7,011,800     signoff-runs.rst
+both, clean checkout f1ab89f sign-off      +0.078    0.000     +0.064    7,499     0       7,011,800     signoff-runs.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

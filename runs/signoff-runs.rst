@@ -396,3 +396,67 @@ That is not a whole run, so the top is not signed off by it. A whole run of
 the top after the partition's PASS, which would take about 80 minutes, was
 not made in this session. A CI run of ``.ci/run`` in a clean clone of commit
 ``1c834bb`` with an empty home passed in 2,333 s.
+
+Clean checkout of commit f1ab89f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit ``f1ab89f``, whose layout scripts are those of commit ``1f3df3b``,
+rebuilt both levels from the RTL, wrote the hand-off folder (28 views, its
+manifest naming the clean checkout), and signed off the partition and then the
+top. It took 2 hours 29 minutes in all. The routed DEF of each level came out
+byte for byte equal to that of the worktree build above, so the layouts of
+commit ``1f3df3b`` are rebuilt exactly from committed files. The partition::
+
+    PASS  slack        72 of 72 items passed, 669 s
+    PASS  lvs          10 of 10 items passed, 765 s
+    PASS  ir           2 of 2 items passed, 1533 s
+    PASS  gatesim      24 of 24 items passed, 1689 s
+    PASS  drc          3 of 3 items passed, 2063 s
+    PASS  mutants      2 of 2 items passed, 2218 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS fb_gather: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The top, reading the partition's verdict of the same run::
+
+    PASS  slack        90 of 90 items passed, 857 s
+    PASS  lvs          11 of 11 items passed, 1270 s
+    PASS  ir           2 of 2 items passed, 1422 s
+    PASS  gatesim      24 of 24 items passed, 1434 s
+    PASS  mutants      2 of 2 items passed, 2193 s
+    PASS  drc          3 of 3 items passed, 4973 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS aurochs_fb: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+``lock`` is not applicable in a clone, which holds no copy of the locked
+limits to compare with; ``signoff lock`` in the working tree compares them.
+``--record`` wrote the same figures as the runs above, so
+``runs/signoff.csv`` did not change: setup +0.183 and +0.078 ns at the slow
+corner, hold +0.079 and +0.064 ns at the fast corner, 40.8 and 184.2 mW,
+partition and top.
+
+The project's checks that ``make signoff`` ran next all passed, and the
+target ended with status 0::
+
+    targets: 22 passed, 0 failed
+    func     slow        0.078      0.000        0     0.251     0.000        0
+    func     fast        2.379      0.000        0     0.064     0.000        0
+    Every boundary slack agrees within 50 ps and every load is within budget
+    SCAN SHIFT PASS
+    BIST PASS
+    XCHECK PASS
+    Sign-off run: aurochs_fb, verdict PASS, 11 of its inputs are hand-off views
+    PASS every hand-off figure lies within 50 ps of sign-off
+
+The clock report of the same run gave the SRAM leads of ``signoff/pending``:
+0.792 to 0.813 ns in the four partitions and 0.879 to 0.940 ns at the top, at
+the slow corner; skew over all 15,429 registers 0.448 ns (slow) and 0.163 ns
+(fast).
+
+Both levels are thus signed off by the sign-off command from a clean
+checkout. Three of the project's own targets, which the command does not
+measure, stay unmet and listed in ``signoff/pending``: the global route
+overflow against the derated capacity, the partition's setup slack at
+placement, and the top's SRAM clock lead.
