@@ -687,8 +687,12 @@ and then runs the project's checks.
 What is open
 ------------
 
-Every miss stands in ``signoff/pending``, and the run record *Sign-off runs*
-gives the sign-off command's report lines:
+``make signoff`` from a clean checkout of commit ``f1ab89f`` rebuilt these
+layouts exactly and gave SIGNOFF PASS at the partition and at the top, and
+every project check passed (run record *Sign-off runs*, section *Clean
+checkout of commit f1ab89f*). Three of the project's own targets, which the
+sign-off command does not measure, are still missed; each stands in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -697,15 +701,12 @@ gives the sign-off command's report lines:
    * - item
      - figure
      - what it means for you
-   * - sign-off of the top
-     - every check of the top's whole run passed but ``levels``, which read
-       the partition's first run; the partition's second whole run gave
-       SIGNOFF PASS, and ``levels`` alone then passed
-     - the top is not signed off until a whole run of it passes
    * - SRAM clock lead at the top
      - 0.879 to 0.940 ns at the slow corner on sign-off's parasitics, over
        the 0.8 +- 0.05 ns aimed at; the partitions' leads are 0.792 to
-       0.813 ns
+       0.813 ns. Setting the lead on sign-off's parasitics met it on the
+       top alone, but not yet together with a rebuilt partition (run record
+       *SRAM clock lead*)
      - none at the block's boundary; the SRAM paths keep at least 0.501 ns
        of setup slack
    * - global route overflow
