@@ -460,3 +460,35 @@ checkout. Three of the project's own targets, which the command does not
 measure, stay unmet and listed in ``signoff/pending``: the global route
 overflow against the derated capacity, the partition's setup slack at
 placement, and the top's SRAM clock lead.
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+In the same clone and build, once ``make signoff`` had ended, each level was
+run again with the release bars, partition first, each into a folder of its
+own so that the top's ``levels`` check kept reading the partition's run
+above (``signoff run signoff/NAME.toml --release -j 8 --out
+build/signoff/NAME_release``). The partition, in 32 minutes::
+
+    PASS  slack        72 of 72 items passed, 537 s
+    PASS  lvs          10 of 10 items passed, 913 s
+    PASS  drc          3 of 3 items passed, 977 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fb_gather: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top, in 33 minutes::
+
+    PASS  slack        90 of 90 items passed, 812 s
+    PASS  lvs          11 of 11 items passed, 1252 s
+    PASS  drc          3 of 3 items passed, 1472 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS aurochs_fb: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+With the release bars the ``record`` check compares each figure with
+``runs/signoff.csv`` instead of writing it, and every one matched. Every
+other check gave the verdict and figures of the runs above. Both release
+runs passed with the project's own three rows still in ``signoff/pending``;
+those targets stay open.
+A CI run of ``.ci/run`` in a clean clone of commit ``d1ac369`` with an empty
+home passed in 2,484 s while the top's release run went on.
