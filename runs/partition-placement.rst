@@ -54,3 +54,47 @@ Not checked, or still open
 * The tie cells beside the macro pins were first left without supplies. The
   placement check (``make check-placed-fb_gather``) found 1,032 open supply
   pins and the flow now connects them.
+
+Placement slack on the frozen outline
+-------------------------------------
+
+On the frozen outline the placed partition reads -0.063 ns of setup at the
+slow corner with ideal clocks (``make place-fb_gather``, layouts of commit
+``1f3df3b``), at one endpoint, ``addr_q[3][7]``; the next is +0.01 ns. The
+repair after detailed placement (``flow/common/place_repair.tcl``) ended at
+-0.06 ns, and the report after legalization kept that.
+
+One attempt at it was run on the branch ``placed-margin`` (commit
+``a031199``), with the layouts of commit ``1f3df3b`` as its start: the repair
+aims at a setup margin of 0.1 ns at the partition (none at the top), so that
+what legalization takes back leaves the path positive. Figures are the flow's
+own, on the layout tool's extraction for the ECO rows:
+
+================================ ================ ================
+figure                           commit 1f3df3b   branch, a031199
+================================ ================ ================
+placed setup, slow, ideal clocks -0.063 ns        +0.037 ns
+buffers inserted at placement    587              552
+partition global route overflow  5 tracks         7 tracks
+partition router violations      0                0
+partition ECO setup / hold       +0.354 / +0.085  +0.336 / +0.092
+top global route overflow        7,499 tracks     7,091 tracks
+top router violations, route /   1 / 0            2 / 0
+after the ECO
+top ECO setup / hold             +0.446 / +0.063  +0.428 / +0.056
+top hold cells after the ECO     1,032            1,472
+================================ ================ ================
+
+Both levels routed clean on the branch, and the placed slack is met. No
+sign-off run was made on these layouts, so the branch is not merged; the row
+stays in ``signoff/pending``. The top again came out with a different hold
+repair (440 more cells) on a partition whose timing views had changed only
+a little, as in the third attempt of the run record *SRAM clock lead*.
+
+Running the branch showed a gap in the flow's restart: ``make
+route-aurochs_fb`` remakes the partition's ECO and timing views when their
+inputs change, but not the partition's clock tree and routing after a new
+placement, and not ``build/fb_gather/final.gds``, which only ``make
+route-fb_gather`` copies. A build from a clean checkout (CI, ``make
+signoff``) runs every stage and is not affected; an incremental build must
+call ``make route-fb_gather`` first.
