@@ -117,3 +117,28 @@ and leads of 0.651 to 0.827 ns. The top's routing is that close to its limit
 partition's model moved it this far. Attempt 3 is therefore kept on its branch
 and not merged; the lead stays in ``signoff/pending`` until the top routes
 with margin.
+
+Attempt 3 with the placement margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The branch ``placed-margin`` (run record *Partition placement*, section
+*Placement slack on the frozen outline*) was merged with this one (commit
+``0a05316``) and both levels were laid out again (``make route-fb_gather``,
+then ``make route-aurochs_fb``, ``NUM_CORES=8``). Both routed with no
+violation after the ECO stage, and every SRAM clock pin came within the
+tolerance on sign-off's slow parasitics:
+
+================================ ================ ================
+figure                           partition        top
+================================ ================ ================
+lead, slow, sign-off parasitics  0.799 to 0.811   0.783 to 0.812
+lead, fast, own extraction       0.292 to 0.304   0.292 to 0.330
+ECO setup / hold, own extraction +0.336 / +0.092  +0.428 / +0.056
+hold cells after the ECO         264              1,472
+global route overflow            7 tracks         7,091 tracks
+================================ ================ ================
+
+The partition's ECO result equalled that of the placement branch alone, so
+the top placed and routed as there. These layouts have not been signed off
+whole; they are the candidate that would take the SRAM lead and the placed
+setup rows off ``signoff/pending``.
