@@ -704,9 +704,9 @@ sign-off command does not measure, are still missed; each stands in
    * - SRAM clock lead at the top
      - 0.879 to 0.940 ns at the slow corner on sign-off's parasitics, over
        the 0.8 +- 0.05 ns aimed at; the partitions' leads are 0.792 to
-       0.813 ns. Setting the lead on sign-off's parasitics met it on the
-       top alone, but not yet together with a rebuilt partition (run record
-       *SRAM clock lead*)
+       0.813 ns. Setting the lead on sign-off's parasitics met it at both
+       levels on a branch that is not yet signed off (run record *SRAM clock
+       lead*)
      - none at the block's boundary; the SRAM paths keep at least 0.501 ns
        of setup slack
    * - global route overflow
