@@ -142,3 +142,13 @@ The partition's ECO result equalled that of the placement branch alone, so
 the top placed and routed as there. These layouts have not been signed off
 whole; they are the candidate that would take the SRAM lead and the placed
 setup rows off ``signoff/pending``.
+
+On these layouts ``signoff run signoff/aurochs_fb.toml --only slack`` (its
+own output folder) passed::
+
+    PASS  slack        90 of 90 items passed, 215 s
+    figures: period_ns=8 setup_slack_ns=0.30271 hold_slack_ns=0.05181
+
+That is setup +0.303 ns at the slow corner and hold +0.052 ns at the fast
+corner, against +0.078 and +0.064 ns on the released layouts. It is not a
+whole run.
