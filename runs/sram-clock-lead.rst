@@ -152,3 +152,20 @@ own output folder) passed::
 That is setup +0.303 ns at the slow corner and hold +0.052 ns at the fast
 corner, against +0.078 and +0.064 ns on the released layouts. It is not a
 whole run.
+
+The partition of these layouts was signed off whole without ``--record``
+(``signoff run signoff/fb_gather.toml -j 8``, own output folder). Every check
+passed but ``record``, which held the new figures to those of the released
+layouts in ``runs/signoff.csv``::
+
+    PASS  slack        72 of 72 items passed, 545 s
+    PASS  drc          3 of 3 items passed, 2216 s
+    PASS  mutants      2 of 2 items passed, 2351 s
+    FAIL  record       18 of 20 items passed, 0 s
+            fail power_mw: 39.388, recorded as 40.778 (within 0.816)
+            fail wire_length_um: 1.8122e+06, recorded as 1.7441e+06 (within 3.49e+04)
+    SIGNOFF FAIL fb_gather (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup was +0.195 ns and hold +0.071 ns. The two figures moved with the new
+placement (3.9% more wire, 3.4% less power); merging the branches needs whole
+runs of both levels with ``--record``, which write the new figures.
