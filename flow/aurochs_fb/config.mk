@@ -65,6 +65,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export FANOUT_TREE_PORTS = scan_en
 export PLACE_DENSITY ?= 0.66
+export PLACE_SETUP_MARGIN ?= 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1

@@ -13,7 +13,7 @@ detailed_placement
 # the logic column and the pin bands need buffers at placement already, and
 # buffers put in before legalization are moved too far by it.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -58,6 +58,10 @@ export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/detail_place.tcl
 export PLACE_DENSITY ?= 0.75
+# Setup margin of the repair after detailed placement
+# Legalization moves the repaired cells and takes back part of the gain, so
+# the repair aims past zero.
+export PLACE_SETUP_MARGIN ?= 0.1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export FANOUT_TREE_PORTS = rst_n scan_en test_mode
