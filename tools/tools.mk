@@ -30,8 +30,9 @@ endef
 # open OpenROAD release that sign-off extracts with, on the same layout and
 # rules, so the hand-off and flat-timing parasitics come from that release.
 EXTRACT_TOOL_EXE ?= $(shell command -v openroad)
+EXTRACT_COMMAND = $(EXTRACT_TOOL_EXE) -no_splash -exit
 define extract-script
-	$(3) $(EXTRACT_TOOL_EXE) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	$(3) $(EXTRACT_COMMAND) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
 # Equivalence of a level's netlist with its RTL: $(1) level, $(2) netlist, $(3) folder
