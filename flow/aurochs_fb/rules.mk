@@ -20,7 +20,7 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 # rules read. The ECO's own scripts restart routing only. A setting that the
 # configuration lets the command line override counts by its value.
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_ROUTE_FILES = flow/common/eco.tcl flow/eco.mk
+TOP_ROUTE_FILES = flow/common/eco.tcl flow/eco.mk flow/common/write_spef.tcl
 TOP_OTHER_FILES = flow/aurochs_fb/rules.mk \
   $(addprefix flow/common/,abstract.tcl picture.tcl report_place.tcl write_netlist.tcl write_spef.tcl)
 TOP_FLOW_FILES = $(filter-out $(TOP_ROUTE_FILES) $(TOP_OTHER_FILES),$(sort $(wildcard flow/aurochs_fb/* flow/common/*.tcl)))
@@ -91,7 +91,7 @@ $(TOP_WORK)/final.def: ECO_SETUP_MARGIN = $(TOP_ECO_SETUP_MARGIN)
 $(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS) $(TOP_STAMPS)/route
 	@echo "Routing aurochs_fb in $(TOP_WORK)"
 	$(TOP_FLOW) $(abspath $(TOP_RESULTS))/6_1_fill.odb $(abspath $(TOP_RESULTS))/6_1_fill.sdc
-	$(call eco-run,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LIBS_slow),$(TOP_ECO_LIBS_fast),6_1_fill)
+	$(call eco-run,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_LIBS_slow),$(TOP_ECO_LIBS_fast),$(TIMING_LEFS_aurochs_fb),6_1_fill)
 	mkdir -p $(TOP_WORK)/logs/$(PLATFORM)/aurochs_fb/eco $(TOP_WORK)/objects/$(PLATFORM)/aurochs_fb/eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 	cmp -s $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds || cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds

@@ -20,12 +20,40 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set lead_target $::env(SRAM_CLOCK_EARLY)
 set lead_tolerance $::sram_lead_tolerance
 
+# Time the slow corner on sign-off's parasitics
+# Sign-off extracts the routed DEF with the open extraction and takes its slow
+# corner at ECO_SLOW_C_SCALE times the extracted capacitance. This tool's own
+# extraction reads about 4% more capacitance and has no corner scale, and on
+# it the top's SRAM leads came out 0.08 ns short of what sign-off's slow
+# corner then measured, because the registers' deeper tree slows more with
+# the capacitance than the SRAM trunk does. The lead is therefore set and
+# reported on the layout as written out and extracted that way. The fast
+# corner keeps this tool's extraction.
+proc read_signoff_slow_parasitics {tag} {
+  set dir [file dirname $::env(ODB_OUT)]
+  set def $dir/lead_$tag.def
+  set spef $dir/lead_$tag.spef
+  set log $dir/lead_$tag.log
+  write_def $def
+  if {[catch {exec env DEF_FILE=$def SPEF_FILE=$spef LEF_FILES=$::env(ECO_LEF_FILES) \
+        LIB_FILES=$::env(SLOW_LIB_FILES) CORNER=slow C_SCALE=$::env(ECO_SLOW_C_SCALE) \
+        THREADS=$::env(NUM_CORES) PLATFORM_DIR=$::env(PLATFORM_DIR) PARASITICS=extracted \
+        {*}$::env(ECO_EXTRACT_COMMAND) $::env(ECO_SPEF_SCRIPT) > $log 2>@1} message]} {
+    utl::error FLW 965 "Extraction of $def for the slow corner failed ($message); see $log"
+  }
+  read_spef -corner slow $spef
+  file delete $def
+  puts "Slow corner timed on sign-off's parasitics ($spef)"
+}
+
 # Time the routed layout as it stands
 extract_parasitics -for_timing -ext_model_file $rules
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "ECO before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 report_sram_clock "SRAM clock before the ECO, extracted (ns)" {slow fast}
+read_signoff_slow_parasitics before
+report_sram_clock "SRAM clock before the ECO, slow corner on sign-off's parasitics (ns)" {slow}
 lassign [report_hold_cells "ECO before"] hold_cells_before pad_cells_before
 
 # Set the SRAM clock lead on extracted wires
@@ -48,6 +76,7 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 0
   extract_parasitics -for_timing -ext_model_file $rules
+  read_signoff_slow_parasitics round$round
   set deviation [lead_deviation [lindex [register_insertion slow] 1] slow $lead_target]
   puts [format "SRAM clock lead routed: farthest pin %.3f ns off %.3f ns" $deviation $lead_target]
   if {$deviation <= $lead_tolerance / 2.0} {
@@ -159,7 +188,9 @@ extract_parasitics -for_timing -ext_model_file $rules
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
 puts [format "ECO after: setup %.3f ns, hold %.3f ns" $setup_after $hold_after]
-set leads [report_sram_clock "SRAM clock after the ECO, extracted (ns)" {slow fast}]
+report_sram_clock "SRAM clock after the ECO, extracted (ns)" {slow fast}
+read_signoff_slow_parasitics after
+set leads [report_sram_clock "SRAM clock after the ECO, slow corner on sign-off's parasitics (ns)" {slow}]
 lassign [report_hold_cells "ECO after"] hold_cells_after pad_cells_after
 puts [format "ECO hold cells: %d before, %d after; in front of SRAM inputs %d before, %d removed, %d after" \
   $hold_cells_before $hold_cells_after $pad_cells_before $pads_removed $pad_cells_after]
@@ -176,7 +207,7 @@ foreach pin [sram_clock_pins] lead $leads {
     incr missed
   }
 }
-puts [format "ECO SRAM clock lead: %d of %d pins within %.3f +- %.3f ns at the slow corner, extracted" \
+puts [format "ECO SRAM clock lead: %d of %d pins within %.3f +- %.3f ns at the slow corner, on sign-off's parasitics" \
   [expr {[llength $leads] - $missed}] [llength $leads] $lead_target $lead_tolerance]
 
 # Write the patched layout

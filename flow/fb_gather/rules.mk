@@ -166,8 +166,8 @@ route-fb_gather: fb_gather-inputs
 FB_ECO_SETUP_MARGIN ?= 0.25
 $(FB_ECO_RESULTS)/6_final.odb: ECO_SETUP_MARGIN = $(FB_ECO_SETUP_MARGIN)
 
-$(FB_ECO_RESULTS)/6_final.odb: $(FB_RESULTS)/6_final.odb flow/common/eco.tcl flow/eco.mk
-	$(call eco-run,$(FB_RESULTS),$(FB_ECO_RESULTS),$(FB_CORNER_LIBS_slow),$(FB_CORNER_LIBS_fast))
+$(FB_ECO_RESULTS)/6_final.odb: $(FB_RESULTS)/6_final.odb flow/common/eco.tcl flow/eco.mk flow/common/write_spef.tcl
+	$(call eco-run,$(FB_RESULTS),$(FB_ECO_RESULTS),$(FB_CORNER_LIBS_slow),$(FB_CORNER_LIBS_fast),$(TIMING_LEFS_fb_gather))
 
 $(FB_ECO_RESULTS)/6_final.gds: $(FB_ECO_RESULTS)/6_final.odb
 	mkdir -p $(FB_FLOW)/logs/$(PLATFORM)/fb_gather/eco $(FB_FLOW)/objects/$(PLATFORM)/fb_gather/eco
