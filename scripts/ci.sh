@@ -85,6 +85,7 @@ step route_drc_fb_gather scripts/check_route.sh fb_gather \
 step route_drc_aurochs_fb scripts/check_route.sh aurochs_fb \
   build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco.log build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco_drc.rpt
 step route_drc_fault bash -c '! scripts/check_route.sh aurochs_fb tests/faults/route_drc.log tests/faults/route_drc.rpt'
+step sram_lead_fault bash -c '! python3 scripts/check_sram_lead.py tests/faults/clock_lead_slow.txt /dev/null'
 step equivalence_fb_gather make equivalence-fb_gather
 step equivalence_aurochs_fb make equivalence-aurochs_fb
 step reset_xcheck make xcheck

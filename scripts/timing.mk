@@ -159,7 +159,10 @@ flat-timing: $(TIMING_WORK)/summary.txt $(foreach corner,$(TIMING_CORNERS),$(TIM
 $(TIMING_WORK)/summary.txt: $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/$(corner)/slack.tsv) scripts/timing_summary.py
 	python3 scripts/timing_summary.py merge $(TIMING_WORK) $(TIMING_CORNERS) --modes "$(TIMING_MODES)"
 
+# The clock report of each corner, and the SRAM clock lead held at the slow
+# corner to the designed lead (scripts/check_sram_lead.py)
 clock-report: $(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/clock_$(corner).txt)
+	python3 scripts/check_sram_lead.py $(TIMING_WORK)/clock_slow.txt
 
 # Flat timing on bad inputs
 # Each case must stop the session with its own message: a missing partition
