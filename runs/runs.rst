@@ -41,4 +41,8 @@ partition, frozen, 1f3df3b   sign-off      +0.183    0.000     +0.079    5      
 flat, sign-off parasitics    flat timing   +0.078    0.000     +0.064    --        --      --            flat-timing.rst
 top, frozen, 1f3df3b         sign-off      +0.078    0.000     +0.064    7,499     0       7,011,800     signoff-runs.rst
 both, clean checkout f1ab89f sign-off      +0.078    0.000     +0.064    7,499     0       7,011,800     signoff-runs.rst
+top, overflow baseline       global route  +0.102    0.000     -0.315    7,091     not run --            global-route-overflow.rst
+top, wider bank gaps         global route  +0.202    0.000     -0.495    7,017     not run --            global-route-overflow.rst
+top, routability target 0.85 global route  -0.122    -0.122    -0.334    7,349     not run --            global-route-overflow.rst
+top, bank row by north row   global route  -0.257    -1.173    -0.485    4,777     not run --            global-route-overflow.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================
