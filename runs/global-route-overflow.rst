@@ -123,8 +123,12 @@ the other row of partitions crosses it. Raising the row by 60.48 um
 below it and 17.30 um above it, room for the antenna diodes beside the north
 partitions' pins. The overflow fell by a third, to 4,777 tracks, still in
 the band's middle (x = 1,200 to 1,800 um), with a little in the thin band at
-the channel. Placement slack fell to -0.257 ns; the layout was not routed
-further. With the gaps of attempt 1 as well the overflow was 5,279 tracks. The row
+the channel. Placement slack fell to -0.257 ns. Routed on to the ECO stage
+(``make route-aurochs_fb`` on its branch, 8 threads), it left 6 violations
+after detailed routing and one Metal4 spacing violation at ``u_gather3``'s
+edge after the ECO's reroute, with setup +0.466 ns and hold +0.100 ns on the
+ECO's own extraction and 2,064 hold cells (1,369 before the ECO; the signed-off
+top has 1,472). It was not signed off. With the gaps of attempt 1 as well the overflow was 5,279 tracks. The row
 lowered by as much against the south row, which leaves the wide band above
 it, away from the ingest pins in the middle of the south edge, overflowed so
 far (9,980 tracks in the stage's first incremental reroute) that the router
@@ -143,5 +147,5 @@ with Metal5 over the banks reachable only through the TopMetal1 tracks that
 the north-south crossings also need. No placement of the strip's logic
 removes the crossings of the broadcast buses, and the strip's height is
 fixed by the outline frozen at RTL freeze. Attempt 3 is the best figure and
-the direction to follow: it is kept on a branch of its own and has not been
-routed in detail, timed after the tree or signed off.
+the direction to follow: it is kept on a branch of its own, routes to one
+violation, and has not been signed off.

@@ -25,15 +25,15 @@ fb_gather,bench_lanes,32
 fb_gather,bench_segment_latency,8
 fb_gather,bench_workload_end_ns,380165
 fb_gather,bench_workload_start_ns,1725
-fb_gather,cell_area_um2,450133
+fb_gather,cell_area_um2,447226
 fb_gather,core_area_um2,1.49212e+06
 fb_gather,die_area_um2,1.50875e+06
 fb_gather,excepted_endpoints,0
 fb_gather,exceptions,12
-fb_gather,hold_slack_ns,0.079333
+fb_gather,hold_slack_ns,0.071356
 fb_gather,period_ns,8
-fb_gather,power_mw,40.7784
-fb_gather,setup_slack_ns,0.182993
+fb_gather,power_mw,39.3884
+fb_gather,setup_slack_ns,0.195314
 fb_gather,synth_cells,23139
 fb_gather,timed_endpoints,30247
-fb_gather,wire_length_um,1.74413e+06
+fb_gather,wire_length_um,1.81221e+06
