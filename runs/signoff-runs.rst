@@ -492,3 +492,48 @@ runs passed with the project's own three rows still in ``signoff/pending``;
 those targets stay open.
 A CI run of ``.ci/run`` in a clean clone of commit ``d1ac369`` with an empty
 home passed in 2,484 s while the top's release run went on.
+
+The merged placement margin and SRAM lead
+-----------------------------------------
+
+The placement margin of the partition and the ECO stage that sets the SRAM
+clock lead on sign-off's slow-corner parasitics (run records *Partition
+placement* and *SRAM clock lead*) were merged as commits ``112ff52``,
+``193bf19`` and ``0e0d192``; the layout scripts are those of commit
+``0e0d192``. Its layouts were built on the branch of those changes, from the
+same scripts, and signed off whole with ``--record``, partition first
+(``signoff run signoff/NAME.toml --record -j 8 --out build/signoff/NAME``).
+The partition, in 37 minutes::
+
+    PASS  lvs          10 of 10 items passed, 760 s
+    PASS  slack        72 of 72 items passed, 934 s
+    PASS  ir           2 of 2 items passed, 1591 s
+    PASS  gatesim      24 of 24 items passed, 1660 s
+    PASS  drc          3 of 3 items passed, 1955 s
+    PASS  mutants      2 of 2 items passed, 2142 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fb_gather: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top, reading that run's verdict, in 85 minutes::
+
+    PASS  slack        90 of 90 items passed, 934 s
+    PASS  lvs          11 of 11 items passed, 1265 s
+    PASS  ir           2 of 2 items passed, 1284 s
+    PASS  gatesim      24 of 24 items passed, 1654 s
+    PASS  mutants      2 of 2 items passed, 2299 s
+    PASS  drc          3 of 3 items passed, 5064 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS aurochs_fb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The figures written to ``runs/signoff.csv``: setup +0.195 and +0.303 ns at
+the slow corner, hold +0.071 and +0.052 ns at the fast corner, 39.4 and
+178.7 mW, wire length 1.812 and 2.443 m, partition and top. Against the
+layouts of commit ``1f3df3b`` the partition's power fell by 3.4% and its wire
+length rose by 3.9%, past the record's 2%, which is why the record was
+written anew; the top's setup slack rose from +0.078 ns. The partition's
+whole run without ``--record`` on the same layouts had passed every check
+but ``record`` for those two figures.

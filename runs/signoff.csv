@@ -5,20 +5,20 @@ aurochs_fb,bench_lanes,32
 aurochs_fb,bench_segment_latency,8
 aurochs_fb,bench_workload_end_ns,380165
 aurochs_fb,bench_workload_start_ns,1725
-aurochs_fb,cell_area_um2,455982
+aurochs_fb,cell_area_um2,463381
 aurochs_fb,core_area_um2,6.96659e+06
 aurochs_fb,die_area_um2,7.0118e+06
 aurochs_fb,excepted_endpoints,848
 aurochs_fb,exceptions,36
 aurochs_fb,frame_cycles_at_64_lanes,1540.5
-aurochs_fb,hold_slack_ns,0.064336
+aurochs_fb,hold_slack_ns,0.05181
 aurochs_fb,max_delays_ns,8
 aurochs_fb,period_ns,8
-aurochs_fb,power_mw,184.234
-aurochs_fb,setup_slack_ns,0.077828
+aurochs_fb,power_mw,178.695
+aurochs_fb,setup_slack_ns,0.302714
 aurochs_fb,synth_cells,19381
 aurochs_fb,timed_endpoints,36203
-aurochs_fb,wire_length_um,2.41912e+06
+aurochs_fb,wire_length_um,2.44309e+06
 fb_gather,bench_bist_cycles,10253
 fb_gather,bench_frame_cycles,3081
 fb_gather,bench_lanes,32
