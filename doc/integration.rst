@@ -17,7 +17,7 @@ the run or the committed file that gave it. No layout, sign-off or timing run
 was made for these notes.
 
 The layouts are on the outline derived at RTL freeze. The figures below are
-those of the layouts of commit ``1f3df3b`` unless a run is named.
+those of the layouts of commit ``0e0d192`` unless a run is named.
 
 Outline and floorplan
 ---------------------
@@ -224,12 +224,12 @@ on top of it.
 level           limit    measured   run
 =============== ======== ========== ============================================
 ``fb_gather``   2%       0.17%      sign-off of the routed partition, layouts
-                                    of commit ``1f3df3b`` (*Sign-off runs*)
+                                    of commit ``0e0d192`` (*Sign-off runs*)
 ``aurochs_fb``  1%       0.16%      sign-off of the routed top, same layouts
 block           3%       0.33%      the sum of the two
 =============== ======== ========== ============================================
 
-The same runs report 40.8 mW for a partition and 184.2 mW for the top, each
+The same runs report 39.4 mW for a partition and 178.7 mW for the top, each
 in mode func at the typical corner with the activity of the bench's
 ``workload`` run. The record does not say how the top's figure splits between
 its own logic and the partitions.
@@ -250,22 +250,22 @@ Insertion delay and skew
 
 The clock report of flat timing (``make clock-report``) gives the arrival at
 every register of both levels, measured from the ``clk`` pin, on the layouts
-of commit ``1f3df3b`` and sign-off's corner parasitics:
+of commit ``0e0d192`` and sign-off's corner parasitics:
 
 =============================== ====== ======== ======== ======== ======= ======== =======
 group                           pins   slow     slow     slow     slow    fast     fast
                                        min      mean     max      skew    mean     skew
 =============================== ====== ======== ======== ======== ======= ======== =======
-top registers                   3,685  2.227    2.299    2.390    0.163   0.925    0.100
-registers of one partition      2,936  1.942 to 1.996 to 2.103 to 0.162   0.836 to 0.054
-(range over the four)                  2.007    2.061    2.169            0.885
-all registers                   15,429 1.942    2.093    2.390    0.448   0.876    0.163
+top registers                   3,685  2.388    2.466    2.553    0.164   1.011    0.112
+registers of one partition      2,936  2.237 to 2.272 to 2.330 to 0.093   0.941 to 0.059
+(range over the four)                  2.258    2.293    2.351            0.954
+all registers                   15,429 2.237    2.325    2.553    0.315   0.963    0.145
 =============================== ====== ======== ======== ======== ======= ======== =======
 
-Times are in ns. The north partitions see the edge about 0.065 ns before the
-south ones at the slow corner. The formatter ports start and end at top
-registers, whose mean arrival is 2.299 ns at the slow corner and 0.925 ns at
-the fast one. Balance the ``clk`` pin against your own registers with that
+Times are in ns. The four partitions see the edge within 0.021 ns of each
+other at the slow corner, and their registers about 0.19 ns before the top's.
+The formatter ports start and end at top registers, whose mean arrival is
+2.466 ns at the slow corner and 1.011 ns at the fast one. Balance the ``clk`` pin against your own registers with that
 insertion delay, because the block's port budgets count from the mean arrival
 (see `Port budgets`_).
 
@@ -275,14 +275,15 @@ SRAM clock lead
 Every SRAM clock pin, in the partitions and at the top, is tapped early from
 its level's tree, by about 0.8 ns at the slow corner, to meet the hold that the
 macros need at their data inputs. The layout flow sets the lead on placement
-estimates and the ECO stage sets it again on its own extraction. ``make
+estimates, and the ECO stage trims it again on sign-off's slow-corner
+parasitics, extracted from the routed layout as sign-off extracts it. ``make
 clock-report`` measures it on sign-off's corner parasitics against the mean of
-the same level's registers: 0.792 to 0.813 ns in the partitions and 0.879 to
-0.940 ns at the top at the slow corner, and 0.321 to 0.337 ns and 0.324 to
-0.373 ns at the fast corner, where the lead shrinks with the tree. The top's
-lead is over the 0.8 +- 0.05 ns that the ECO aims at (see `What is open`_).
-The lead concerns only the paths into and out of the SRAMs inside the block,
-which keep at least 0.501 ns of setup slack in ``func`` (``make targets``).
+the same level's registers and holds it to 0.8 +- 0.05 ns at the slow corner:
+0.798 to 0.812 ns in the partitions and 0.783 to 0.812 ns at the top, and
+0.288 to 0.299 ns and 0.305 to 0.342 ns at the fast corner, where the lead
+shrinks with the tree. The lead concerns only the paths into and out of the
+SRAMs inside the block, which keep at least 0.687 ns of setup slack in
+``func`` (``make targets``).
 
 Test clock
 ~~~~~~~~~~
@@ -403,9 +404,9 @@ Each port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load, except
 that the top's extracted wires put on any instance's pin, as flat timing
 measured it before the top buffered them. The partition's timing models give
 each output these loads as its ``max_capacitance``, so your repairs buffer a
-wire that would load a pin past its budget. On the layouts of commit ``1f3df3b`` the
-top hangs at most 0.166 pF on ``scan_out``, 0.179 pF on a slice output and
-0.014 pF on ``bist_fail`` at the slow corner (``make flat-timing``,
+wire that would load a pin past its budget. On the layouts of commit ``0e0d192`` the
+top hangs at most 0.131 pF on ``scan_out``, 0.150 pF on a slice output and
+0.013 pF on ``bist_fail`` at the slow corner (``make flat-timing``,
 ``build/flat_timing/boundary.txt``). The input
 and output budgets are derived from the top's wires. An
 input is launched by a top register in the strip and crosses the buffered wire
@@ -447,9 +448,9 @@ registered.
 The scan ports do not follow this derivation. They get half the period inside
 the partition and half outside, and the top's wire of up to 3 mm between a
 partition's scan port and the west edge must fit in the outer half. The
-tightest path of the top's sign-off is one of these, from ``scan_in[34]`` on
-the west edge to ``u_gather3``'s ``scan_in[2]`` at the far end of the south
-row, with +0.078 ns. The
+tightest of them in the top's sign-off runs from ``scan_in[30]`` on the west
+edge into ``u_gather2``, with +0.346 ns at the slow corner; the top's
+tightest path, +0.303 ns, lies inside its warp engine. The
 partition's scan outputs are driven for their 225 fF budget, and flat timing
 meets these paths (see `Timing across both levels`_).
 
@@ -584,21 +585,24 @@ at both ends.
 Results
 ~~~~~~~
 
-Flat timing on the layouts of commit ``1f3df3b`` (``make flat-timing``, run
-8 of the run record *Flat timing*) gave, in ns, with no failing endpoint in
-any mode:
+Flat timing on the layouts of commit ``0e0d192`` (``make flat-timing`` in
+the clean-checkout ``make signoff`` of the run record *Sign-off runs*) gave,
+in ns, with no failing endpoint in any mode:
 
 ========= ========== ========== ========== ==========
 mode      setup slow setup fast hold slow  hold fast
 ========= ========== ========== ========== ==========
-func      +0.078     +2.379     +0.251     +0.064
-bist      +0.078     +2.379     +0.251     +0.064
-shift     +6.078     +7.323     +0.251     +0.075
-capture   +0.079     +2.378     +0.250     +0.076
+func      +0.133     +2.373     +0.212     +0.052
+bist      +0.133     +2.373     +0.212     +0.052
+shift     +6.348     +7.387     +0.212     +0.052
+capture   +0.133     +2.372     +0.212     +0.052
 ========= ========== ========== ========== ==========
 
-The worst setup path is the top's scan input path into ``u_gather3``
-described under `Port budgets`_, the same as in the top's sign-off. The same
+The worst setup path lies inside ``u_gather3``, from a lane offset register
+to a slice data register; the partition's own sign-off gives that level
++0.195 ns, and the 62 ps between the two was not traced. The worst setup
+slack through a partition pin is +0.348 ns at the slow corner, on the
+scan input paths described under `Port budgets`_. The same
 run times the top a second time with the partitions as their timing models
 and sets the slack through every partition pin in the two views against each
 other. They agree within 10 ps at both corners in every mode, so you can time
@@ -687,12 +691,12 @@ and then runs the project's checks.
 What is open
 ------------
 
-``make signoff`` from a clean checkout of commit ``f1ab89f`` rebuilt these
-layouts exactly and gave SIGNOFF PASS at the partition and at the top, and
-every project check passed (run record *Sign-off runs*, section *Clean
-checkout of commit f1ab89f*). Three of the project's own targets, which the
-sign-off command does not measure, are still missed; each stands in
-``signoff/pending``:
+``make signoff`` from a clean checkout of commit ``b72047f`` rebuilt these
+layouts and gave SIGNOFF PASS at the partition and at the top, and every
+project check passed (run record *Sign-off runs*, section *Clean checkout of
+commit b72047f*). One of the project's own targets, which the sign-off
+command does not measure, is still missed, so the design is not signed off
+against all of its targets; it stands in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -701,21 +705,13 @@ sign-off command does not measure, are still missed; each stands in
    * - item
      - figure
      - what it means for you
-   * - SRAM clock lead at the top
-     - 0.879 to 0.940 ns at the slow corner on sign-off's parasitics, over
-       the 0.8 +- 0.05 ns aimed at; the partitions' leads are 0.792 to
-       0.813 ns. Setting the lead on sign-off's parasitics met it at both
-       levels on a branch that is not yet signed off (run record *SRAM clock
-       lead*)
-     - none at the block's boundary; the SRAM paths keep at least 0.501 ns
-       of setup slack
    * - global route overflow
-     - 5 tracks (partition) and 7,499 tracks (top) over the router's derated
-       capacity, 560 top gcell edges short of physical tracks, nearly all
-       horizontal over and beside the warp SRAMs; no detailed route
-       violation after the ECO stage
-     - none
-   * - partition placement slack
-     - -0.063 ns of setup with ideal clocks at placement; positive after the
-       clock tree, routing and the ECO stage
-     - none
+     - 8 tracks (partition) and 7,091 tracks (top, 401 gcell edges short of
+       physical tracks) over the router's derated capacity, nearly all
+       horizontal in the top strip's bands beside the warp SRAMs; no
+       detailed route violation after the ECO stage. The best of three
+       attempts, the SRAM row raised against the north partitions, gave
+       4,777 tracks and is not signed off (run record *Global route
+       overflow*)
+     - none: the routed layouts are clean; a later layout of the top may
+       move the warp SRAMs within the strip

@@ -45,4 +45,6 @@ top, overflow baseline       global route  +0.102    0.000     -0.315    7,091  
 top, wider bank gaps         global route  +0.202    0.000     -0.495    7,017     not run --            global-route-overflow.rst
 top, routability target 0.85 global route  -0.122    -0.122    -0.334    7,349     not run --            global-route-overflow.rst
 top, bank row by north row   global route  -0.257    -1.173    -0.485    4,777     not run --            global-route-overflow.rst
+both, merged 0e0d192         sign-off      +0.303    0.000     +0.052    7,091     0       7,011,800     signoff-runs.rst
+both, clean checkout b72047f sign-off      +0.303    0.000     +0.052    7,091     0       7,011,800     signoff-runs.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

@@ -537,3 +537,67 @@ length rose by 3.9%, past the record's 2%, which is why the record was
 written anew; the top's setup slack rose from +0.078 ns. The partition's
 whole run without ``--record`` on the same layouts had passed every check
 but ``record`` for those two figures.
+
+Clean checkout of commit b72047f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` in a fresh clone of commit ``b72047f``, whose
+layout scripts are those of commit ``0e0d192``, rebuilt both levels from the
+RTL, wrote the hand-off folder, signed off the partition and then the top,
+and ran the project's checks. It took 2 hours 7 minutes. This time the
+sign-off runs were made without ``--record``, so ``record`` compared every
+figure with the ``runs/signoff.csv`` that the runs above wrote. The routed DEF
+of each level came out byte for byte equal to that of the branch build above;
+the GDS differ in their header's date only. The partition::
+
+    PASS  slack        72 of 72 items passed, 774 s
+    PASS  ir           2 of 2 items passed, 869 s
+    PASS  lvs          10 of 10 items passed, 919 s
+    PASS  gatesim      24 of 24 items passed, 1597 s
+    PASS  drc          3 of 3 items passed, 1859 s
+    PASS  mutants      2 of 2 items passed, 2005 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fb_gather: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top, reading the partition's verdict of the same run::
+
+    PASS  slack        90 of 90 items passed, 409 s
+    PASS  lvs          11 of 11 items passed, 1068 s
+    PASS  ir           2 of 2 items passed, 1336 s
+    PASS  gatesim      24 of 24 items passed, 1424 s
+    PASS  mutants      2 of 2 items passed, 1979 s
+    PASS  drc          3 of 3 items passed, 3741 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS aurochs_fb: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in a clone, which holds no copy of the locked
+limits; ``signoff lock`` in the working tree compares them. The project's
+checks that followed all passed (``make signoff`` ended with status 0):
+
+* ``make targets``: every item PASS; SRAM path slack 1.169 ns (partition)
+  and 0.687 ns (top) against 0.30 ns; placed utilization 69.4% of the
+  partition's outline and 67.7% of the top's share; outline, aspect 1.505:1,
+  channels 20.16 um, pins, layers, grid, orientation, keep-out, slices;
+  chains 8 x 367 and 8 x 460 to 461, longest over shortest 1.256.
+* ``make flat-timing``: no failing endpoint in any mode; setup +0.133 ns
+  (slow) and +2.372 ns (fast), hold +0.212 ns (slow) and +0.052 ns (fast);
+  "Every boundary slack agrees within 50 ps and every load is within
+  budget".
+* ``make clock-report``: skew 0.315 ns over the 15,429 registers at the
+  slow corner; the new lead check read 0.783 to 0.812 ns at the top and
+  0.798 to 0.812 ns in the partitions, "every level within the designed
+  lead".
+* ``make sim-routed``: the March C- BIST through the test port on both
+  routed netlists passed in 10,253 cycles by its counter; the reset check
+  and the scan flush of all 40 chains passed.
+* ``make handoff-check``: "every hand-off figure lies within 50 ps of
+  sign-off", each within 1 ps.
+
+The placed and routed pictures in ``runs/`` are drawn from these layouts. The
+release bars were not run on them. A CI run of ``.ci/run`` in a clean clone
+of commit ``5430bb2`` with an empty home passed in 2,144 s while the top's
+DRC went on.
