@@ -597,7 +597,29 @@ checks that followed all passed (``make signoff`` ended with status 0):
 * ``make handoff-check``: "every hand-off figure lies within 50 ps of
   sign-off", each within 1 ps.
 
-The placed and routed pictures in ``runs/`` are drawn from these layouts. The
-release bars were not run on them. A CI run of ``.ci/run`` in a clean clone
+The placed and routed pictures in ``runs/`` are drawn from these layouts.
+
+In the same clone and build, once ``make signoff`` had ended, each level was
+run again with the release bars, partition first, each into a folder of its
+own (``signoff run signoff/NAME.toml --release -j 8 --out
+build/signoff/NAME_release``). The partition, in 26 minutes::
+
+    PASS  lvs          10 of 10 items passed, 645 s
+    PASS  slack        72 of 72 items passed, 685 s
+    PASS  drc          3 of 3 items passed, 872 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fb_gather: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top, in 34 minutes::
+
+    PASS  lvs          11 of 11 items passed, 1167 s
+    PASS  drc          3 of 3 items passed, 1242 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS aurochs_fb: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both passed with the project's ``global_route_overflow`` row still in
+``signoff/pending``, which the sign-off command does not judge; that target
+stays open. A CI run of ``.ci/run`` in a clean clone
 of commit ``5430bb2`` with an empty home passed in 2,144 s while the top's
 DRC went on.
