@@ -25,6 +25,9 @@ define pnr-script
 	$(3) $(PNR_TOOL_EXE) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
+# The layout tool's own timer settings for the project's timing scripts
+TIMER_SETTINGS = $(CURDIR)/tools/timer_settings.tcl
+
 # Extract a routed level's parasitics: $(1) script, $(2) log, $(3) variables
 # The layout tool's own extraction gave about 4% more capacitance than the
 # open OpenROAD release that sign-off extracts with, on the same layout and
