@@ -18,6 +18,16 @@ set out_dir [setting OUT_DIR build/flat_timing/$corner]
 file mkdir $out_dir
 set_thread_count [setting THREADS 4]
 
+# Apply the timer's own settings
+# They hold the timer to sign-off's delay model (see tools/README.rst).
+set timer_settings [setting TIMER_SETTINGS ""]
+if {$timer_settings ne ""} {
+  puts "Timer settings from $timer_settings"
+  source $timer_settings
+} else {
+  puts "No timer settings given"
+}
+
 # Pick the partition's view
 # The liberty view links each instance to the partition's timing model, as
 # the top's own flow and sign-off see it, so that its boundary slack can be

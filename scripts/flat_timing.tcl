@@ -110,6 +110,7 @@ puts $output "# partition netlist: $partition_netlist ([join $partition_instance
 puts $output "# top parasitics: $top_spef"
 puts $output "# partition parasitics: $partition_spef"
 puts $output "# antenna diodes not timed: $diodes"
+puts $output "# timer settings: [expr {$timer_settings eq {} ? {none} : $timer_settings}]"
 puts $output [join {mode corner setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing \
   setup_start setup_end setup_slack hold_start hold_end hold_slack} "\t"]
 puts $output [join $rows "\n"]

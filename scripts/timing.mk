@@ -111,15 +111,15 @@ $(foreach level,$(TIMING_LEVELS),\
   $(eval spef-$(level): $(foreach corner,$(TIMING_CORNERS),$(call TIMING_SPEF,$(level),$(corner)))))
 
 # Settings of a flat session at one corner
-TIMING_SESSION = CORNER=$(1) LIB_FILES="$(TIMING_LIBS_$(1))" THREADS=$(TIMING_THREADS) \
+TIMING_SESSION = CORNER=$(1) LIB_FILES="$(TIMING_LIBS_$(1))" THREADS=$(TIMING_THREADS) TIMER_SETTINGS=$(TIMER_SETTINGS) \
   TOP_NETLIST=$(TIMING_NETLIST_aurochs_fb) PARTITION_NETLIST=$(TIMING_NETLIST_fb_gather) \
   TOP_SPEF=$(call TIMING_SPEF,aurochs_fb,$(1)) PARTITION_SPEF=$(call TIMING_SPEF,fb_gather,$(1)) \
   TOP_PARASITICS=$(TIMING_PARASITICS_aurochs_fb) PARTITION_PARASITICS=$(TIMING_PARASITICS_fb_gather) \
   PARTITION_INSTANCES="$(TIMING_INSTANCES)" SDC_DIR=constraints/aurochs_fb OUT_DIR=$(TIMING_WORK)/$(1)
 TIMING_INPUTS = $(TIMING_NETLIST_aurochs_fb) $(TIMING_NETLIST_fb_gather) \
-  $(call TIMING_SPEF,aurochs_fb,$(1)) $(call TIMING_SPEF,fb_gather,$(1)) scripts/flat_load.tcl
+  $(call TIMING_SPEF,aurochs_fb,$(1)) $(call TIMING_SPEF,fb_gather,$(1)) scripts/flat_load.tcl $(TIMER_SETTINGS)
 TIMING_MODEL_INPUTS = $(TIMING_NETLIST_aurochs_fb) $(call TIMING_SPEF,aurochs_fb,$(1)) \
-  $(TIMING_PARTITION_LIB_$(1)) scripts/flat_load.tcl
+  $(TIMING_PARTITION_LIB_$(1)) scripts/flat_load.tcl $(TIMER_SETTINGS)
 
 # Flat timing of every mode, one session a corner
 # Each session takes TIMING_THREADS threads, so make -j runs both corners at
