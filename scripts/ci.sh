@@ -3,7 +3,8 @@
 # Runs the model's self-tests, the bench, mutants and coverage at both levels,
 # the flow at full size through detailed routing at both levels, the early
 # sign-off of each placed level, the floorplan, scan and target checks with their fault
-# cases, the router's violations on the final layouts and the routed slack against the pending list,
+# cases, the router's violations and the global route's physical tracks on the
+# final layouts, the routed slack against the pending list,
 # the equivalence of each routed netlist, the four-state reset check, the scan
 # shift through every chain and the memory BIST on the routed netlists.
 set -uo pipefail
@@ -81,10 +82,16 @@ step floorplan_faults make check-floorplan-faults
 step target_faults make targets-faults
 step placed_slack_fb_gather scripts/check_placed_slack.sh fb_gather build/fb_gather/place_timing.log
 step route_drc_fb_gather scripts/check_route.sh fb_gather \
-  build/fb_gather/results/ihp-sg13g2/fb_gather/eco/eco.log build/fb_gather/results/ihp-sg13g2/fb_gather/eco/eco_drc.rpt
+  build/fb_gather/results/ihp-sg13g2/fb_gather/eco/eco.log build/fb_gather/results/ihp-sg13g2/fb_gather/eco/eco_drc.rpt \
+  build/fb_gather/logs/ihp-sg13g2/fb_gather/base/5_1_grt.log
 step route_drc_aurochs_fb scripts/check_route.sh aurochs_fb \
-  build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco.log build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco_drc.rpt
+  build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco.log build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco_drc.rpt \
+  build/aurochs_fb/logs/ihp-sg13g2/aurochs_fb/base/5_1_grt.log
 step route_drc_fault bash -c '! scripts/check_route.sh aurochs_fb tests/faults/route_drc.log tests/faults/route_drc.rpt'
+step route_tracks_fault bash -c 'if out=$(scripts/check_route.sh aurochs_fb \
+  build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco.log build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco_drc.rpt \
+  tools/faults/global_route_short.log 2>&1); then echo "$out"; exit 1; fi; echo "$out"
+  echo "$out" | grep -q "edges short of physical tracks that signoff/pending does not list"'
 step sram_lead_fault bash -c '! python3 scripts/check_sram_lead.py tests/faults/clock_lead_slow.txt /dev/null'
 step equivalence_fb_gather make equivalence-fb_gather
 step equivalence_aurochs_fb make equivalence-aurochs_fb
