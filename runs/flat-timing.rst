@@ -477,3 +477,64 @@ The SRAM clock pins lead their level's register mean by 0.787 to 0.788 ns in
 the partitions and 0.805 ns at the top at the slow corner (0.296 and 0.333 ns
 at the fast one), within the 0.8 +- 0.05 ns that the ECO stage sets (run
 record *SRAM clock lead*).
+
+Run 6: flat against the partition's sign-off
+--------------------------------------------
+
+On the signed-off layouts of commit ``0e0d192`` (clean checkout of
+``b72047f``, run record *Sign-off runs*), flat timing's worst setup at the
+slow corner was +0.133 ns, inside ``u_gather3``, while the partition's own
+sign-off gave +0.195 ns. The flat worst path is the one that sign-off
+reports at +0.209 ns on the partition alone
+(``u_offsets.merge_split[1]`` to ``u_select.slice_data[7]``), so the same
+path read 76 ps worse in flat timing.
+
+The clock side is not the cause. Flat timing gives the path a launch
+arrival of 2.373 ns, a capture arrival of 2.164 ns and 0.153 ns of clock
+reconvergence pessimism removal, 0.056 ns of net skew. The partition alone
+gives 1.464 ns, 1.342 ns and 0.067 ns, the same 0.056 ns. The top's part of
+the clock path, its derates and the partition's clock pin arrival cancel
+out. Nor are the parasitics: the nets of the path are the same in the
+project's SPEF and in sign-off's, and the libraries are the same files.
+
+The data path differs at one stage. Sign-off (on the partition)::
+
+     1    5.1583    0.2073    0.1576    4.4850 ^ _22631_/Y (sg13g2_a221oi_1)
+
+Flat timing (in ``u_gather3``)::
+
+     1    0.005     0.223     0.228     5.465 ^ u_gather3/_22631_/Y (sg13g2_a221oi_1)
+
+Every other stage agrees within 4 ps. The same partition netlist, SPEF and
+SDC timed alone in the layout tool's timer gave the flat figure again
+(+0.133 ns), so the difference is the timer's and not the hierarchy's. The
+table value of the ``C1`` fall to ``Y`` rise arc is 0.150 ns in both timers.
+The layout tool's timer adds a term for inputs of one gate that carry the
+same signal switching together (0.067 ns here, see ``tools/README.rst``),
+which sign-off's timer does not have. Flat timing was therefore more
+pessimistic than sign-off on gates whose inputs share a signal, by up to
+70 ps, and not optimistic anywhere.
+
+Fix: the flat timing and clock report sessions now source the timer
+settings in ``tools/`` (``TIMER_SETTINGS``), which time the inputs of a
+gate one at a time, as sign-off does. The same partition alone then gave
++0.209 ns on the path, sign-off's figure within 1 ps. Flat timing of the
+signed-off layouts with the fix (``make flat-timing`` on the same build):
+
+========= ========== ========== ========== ==========
+mode      setup slow setup fast hold slow  hold fast
+========= ========== ========== ========== ==========
+func      +0.195     +2.373     +0.212     +0.052
+bist      +0.195     +2.373     +0.212     +0.052
+shift     +6.348     +7.387     +0.212     +0.052
+capture   +0.195     +2.372     +0.212     +0.052
+========= ========== ========== ========== ==========
+
+The flat slow-corner setup now equals the partition's sign-off (+0.195 ns),
+and the top timed with the partition's model reads +0.303 ns, the top's
+sign-off figure. The boundary comparison still agrees within 50 ps on every
+pin (largest difference 0.040 ns, on ``u_gather0/seg_valid`` hold at the
+slow corner), and every load is within its budget. Hold and the fast corner
+did not change. Simultaneous switching is a physical effect that neither
+sign-off nor flat timing now counts; its size on this design is the 76 ps
+above on the worst path, within the 0.195 ns that the path keeps.
