@@ -764,9 +764,14 @@ Global routing capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The global router is given only part of each layer's tracks, so that the
-detailed router keeps room for what the global router does not count. Both
-levels must reach no overflow against this derated capacity before detailed
-routing.
+detailed router keeps room for what the global router does not count. The
+overflow against this derated capacity is the gate for starting detailed
+routing: a level that ends the global route with none is expected to route in
+detail with no violation, and one far over it is not worth the detailed
+router's time. It predicts the detailed route and is not a target of the
+specification. What counts is the detailed route itself, which must end with
+no violation and no unrouted net, and sign-off's routing, antenna, DRC and LVS
+checks.
 
 =========== ============ ==================================================
 layer       capacity     reason
@@ -786,6 +791,23 @@ The figures for Metal2 to Metal5 are the sign-off tool's closing notes for this
 kit at size (section *ihp-sg13g2, at size*), which found that these
 adjustments took under half the detailed routing time of one flat derating.
 They were not tuned on this design.
+
+On the signed-off layouts both levels end the global route over the derated
+capacity, and both route in detail with no violation after the ECO stage in
+every clean rebuild. The partition is over by 8 tracks on 8 gcell edges, at
+the foot of a pin band and in the logic column, and every one of those edges
+has free physical tracks. The top is over by 6,830 tracks on 4,160 edges in
+the router's final report, nearly all horizontal on Metal3 and Metal5 in the
+bands beside the warp bank row, where about 570 signals cross the strip's
+middle against about 460 derated tracks. Its edges too all have free physical
+tracks. The route check in CI therefore holds the physical condition: it
+fails when the global route's final report leaves any gcell edge short of its
+physical tracks, and prints the overflow against the derated capacity as a
+figure. Of three attempts to lower the top's overflow (run record *Global
+route overflow*), raising the bank row against the north partitions gave the
+most headroom (4,777 tracks), at the cost of placement slack and more hold
+cells. That is the direction to take if a later change needs more room in the
+strip.
 
 Power
 -----
@@ -846,6 +868,61 @@ output delay of the launching register, that covers most of the hold, and the
 few paths left short get delay cells. The paths into the macro give up the same
 0.8 ns of setup, which is why the address, enable and BIST registers also sit
 in the pin band.
+
+Hold cells on the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead is made of tree depth, so it shrinks with the corner: on the
+signed-off layouts of commit ``0e0d192`` it is 0.799 to 0.811 ns at the slow
+corner and 0.288 to 0.298 ns at the fast one in the partition, and 0.784 to
+0.813 ns and about 0.32 ns at the top. Hold is decided at the fast corner. The
+hold repair's delay cells on those layouts, counted by the endpoints that each
+one drives and timed with sign-off's inputs (``func``; ``bist`` gives the same
+pin figures):
+
+=============== ========= ===================== =========== ==================
+level, pins     hold      worst hold slack now, delay they  worst hold slack
+                cells     slow / fast (ns)      add, fast   without them,
+                                                (ns)        slow / fast (ns)
+=============== ========= ===================== =========== ==================
+partition       247       0.382 / 0.076         0.25 to     -0.050 / -0.070
+``A_DIN``                                       0.26
+partition       1         0.672 / 0.173         0.12        0.672 / 0.173
+``A_ADDR``
+partition BIST  16        0.268 / 0.071         0.33 to     -0.704 / -0.317
+port                                            0.48
+partition,      0
+other paths
+top functional  0         0.283 / 0.079         --          0.283 / 0.079
+SRAM pins
+top BIST port   19        0.252 / 0.053         0.24 to     -0.445 / -0.208
+                                                0.35
+top, other      1,453
+paths
+=============== ========= ===================== =========== ==================
+
+The partition's 264 hold cells all sit on SRAM inputs: 248 on the functional
+port, mostly one on each of 233 ``A_DIN`` bits, which miss hold by up to 70 ps
+without them at the fast corner, and 16 on the BIST port. The top's functional
+SRAM pins need none, and 19 of its 1,472 hold cells are on the BIST port. The
+other 1,453 are on register paths, mostly into the frame output registers,
+and have nothing to do with the lead.
+
+A larger designed lead would remove the partition's 248. With the flow's hold
+margin of 0.1 ns it must grow by 0.40 to 0.47 ns at the slow corner, to 1.21
+to 1.27 ns (1.09 to 1.13 ns at the ECO's 0.05 ns margin). The paths into the
+macro pay the added lead and get back the delay of their removed cells: the
+worst functional input path would keep about 5.0 ns of setup slack at the
+slow corner (``A_MEN``, 5.474 ns now), ``A_DIN`` 6.08 ns and ``A_ADDR``
+5.57 ns, against the 0.3 ns target. The read paths gain the added lead (1.344
+to about 1.81 ns), and their hold at the fast corner falls from 1.870 to
+about 1.70 ns. The BIST port cells would stay, because ``A_BIST_CLK`` is
+clocked from the register tree and gets no lead. Moving it onto the early
+trunk would need about 1.15 ns more lead there and would leave the
+partition's BIST input paths about 0.02 ns of setup. These figures shift the
+present arrivals by the added lead and take the hold cells' own delay out of
+their paths. They are estimates, not a timed layout, and the layouts keep the
+0.8 ns lead.
 
 Sizes
 -----

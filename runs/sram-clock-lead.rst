@@ -55,7 +55,9 @@ about 0.1 ns of clock to output. About 230 ``A_DIN`` bits therefore keep
 their delay cells. The ECO removed the cells that hold did not need at the
 set lead, and its hold repair, which keeps a 0.05 ns margin, put more back in
 each run. A lead that holds at the fast corner would be about 1.1 ns at the
-slow one, and would cost the read paths the same amount of setup.
+slow one. It would cost the paths into the macro the added lead, of the
+more than 5 ns of setup slack they keep, and give it to the read paths (plan,
+section *Hold cells on the SRAM inputs*).
 
 The designed lead of 0.8 ns was kept and not derived again from the fast
 corner's hold, and the count of hold cells was not brought down.
