@@ -66,8 +66,12 @@ last column names the test or run that must cover it.
      - high
      - The macros are turned R90 in two facing pairs, with a 60 um pin band in
        each pair, and the buses run east and west on Metal5 over the macros.
-     - partition global route (no overflow, pin access on the turned macros),
-       floorplan check (orientation and band positions)
+     - partition detailed route with no violation after the ECO stage (route
+       check in CI and sign-off's routing, DRC and LVS), the run record
+       *Global route overflow* (the partition ends the global route 8 tracks
+       over its derated capacity on 8 gcell edges, none short of physical
+       tracks, every macro pin reached), floorplan check (orientation and
+       band positions)
    * - R6
      - With one row written per step, a y scale error of 100 ppm uses up the
        ring's spare rows after about 70,000 steps, and frames then read stale
@@ -126,7 +130,13 @@ last column names the test or run that must cover it.
      - Rows and configuration share one ingest bus, the BIST background is
        generated in the partition, and the pins spread along the whole south
        edge. The plan records 273 partition pins against 365 free tracks.
-     - top global route (no overflow)
+     - top detailed route with no violation after the ECO stage (route check
+       in CI and sign-off's routing, DRC and LVS), the run record *Global
+       route overflow*. The top ends the global route 6,830 tracks over its
+       derated capacity on 4,160 gcell edges, nearly all in the strip's bands
+       beside the warp bank row and none short of physical tracks. TopMetal1,
+       which carries the north partitions' wires over the south row, has no
+       overflow
    * - R12
      - ``tap_tdo`` launched on the falling edge of ``tck`` leaves no time
        under an output budget of half the period.

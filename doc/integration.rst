@@ -164,6 +164,31 @@ closing whole layers, because the block's pins lie on two edges and two
 layers. If your router must keep off Metal1 to TopMetal1 over the block, add a
 routing blockage on those layers over the outline, clear of the pin edges.
 
+Routing room in the strip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip's congestion is the main limit on a later ECO at the top. The
+global route of the signed-off layouts ends 6,830 tracks over the router's
+derated capacity, on 4,160 gcell edges, although every edge keeps free
+physical tracks and the detailed route has no violation (run record *Global
+route overflow*). Nearly all of it is horizontal, on Metal3 and Metal5, in
+the two bands of rows beside the warp SRAM row, between x = 600 and 2,400 um
+and worst between 1,200 and 1,800 um, where about 570 signals cross the
+strip's middle. The vertical overflow lies over the SRAM row, in and beside
+its three gaps. Room is left in these places:
+
+- the strip's two ends (the frame output halves and the test port at the
+  west end), which have no overflow on any layer;
+- TopMetal1, used at about 19% over the die and with no overflow, which
+  carries north-south wires over the SRAM row and over the south partitions;
+- Metal5 over the warp SRAMs, which is reached only from TopMetal1 and was
+  used at about 40% in the columns read.
+
+A change that adds wires across the middle of the strip, east to west, will
+meet the full bands. Keep new logic near its fan-in, and prefer the ends of
+the strip. The top's placed utilization is 67.7%, so free sites are few in
+the bands as well.
+
 Power
 -----
 
