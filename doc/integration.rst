@@ -611,27 +611,32 @@ Results
 ~~~~~~~
 
 Flat timing on the layouts of commit ``0e0d192`` (``make flat-timing`` in
-the clean-checkout ``make signoff`` of the run record *Sign-off runs*) gave,
-in ns, with no failing endpoint in any mode:
+the clean-checkout ``make signoff`` of release 1.2, run record *Sign-off
+runs*) gave, in ns, with no failing endpoint in any mode:
 
 ========= ========== ========== ========== ==========
 mode      setup slow setup fast hold slow  hold fast
 ========= ========== ========== ========== ==========
-func      +0.133     +2.373     +0.212     +0.052
-bist      +0.133     +2.373     +0.212     +0.052
+func      +0.195     +2.373     +0.212     +0.052
+bist      +0.195     +2.373     +0.212     +0.052
 shift     +6.348     +7.387     +0.212     +0.052
-capture   +0.133     +2.372     +0.212     +0.052
+capture   +0.195     +2.372     +0.212     +0.052
 ========= ========== ========== ========== ==========
 
 The worst setup path lies inside ``u_gather3``, from a lane offset register
-to a slice data register; the partition's own sign-off gives that level
-+0.195 ns, and the 62 ps between the two was not traced. The worst setup
+to a slice data register, and equals the partition's own sign-off
+(+0.195 ns). The timing sessions hold the timer to sign-off's delay model,
+which times the inputs of a gate one at a time (run record *Flat timing*,
+run 6). The worst setup
 slack through a partition pin is +0.348 ns at the slow corner, on the
 scan input paths described under `Port budgets`_. The same
 run times the top a second time with the partitions as their timing models
 and sets the slack through every partition pin in the two views against each
-other. They agree within 10 ps at both corners in every mode, so you can time
-the block with the partition's Liberty and get the figures of the netlists.
+other. They agree within 40 ps at both corners in every mode (within 10 ps
+for setup), so you can time the block with the partition's Liberty and get
+the figures of the netlists. The largest difference is hold through
+``u_gather0/seg_valid`` at the slow corner, where the model reads 40 ps less
+slack than the netlists.
 The netlist view reads the constraints that the model view wrote, because the
 reference register of the port budgets (the one nearest the mean clock
 arrival) is a top register in one view and may be a partition register in
@@ -716,12 +721,11 @@ and then runs the project's checks.
 What is open
 ------------
 
-``make signoff`` from a clean checkout of commit ``b72047f`` rebuilt these
+``make signoff`` from a clean checkout of commit ``ffee319`` rebuilt these
 layouts and gave SIGNOFF PASS at the partition and at the top, and every
-project check passed (run record *Sign-off runs*, section *Clean checkout of
-commit b72047f*). One of the project's own targets, which the sign-off
-command does not measure, is still missed, so the design is not signed off
-against all of its targets; it stands in ``signoff/pending``:
+project script passed (run record *Sign-off runs*, section *Release 1.2*).
+``signoff/pending`` holds no row, so no target of the specification is
+missed. These figures are not targets but bear on your integration:
 
 .. list-table::
    :header-rows: 1
@@ -730,13 +734,16 @@ against all of its targets; it stands in ``signoff/pending``:
    * - item
      - figure
      - what it means for you
-   * - global route overflow
-     - 8 tracks (partition) and 7,091 tracks (top, 401 gcell edges short of
-       physical tracks) over the router's derated capacity, nearly all
-       horizontal in the top strip's bands beside the warp SRAMs; no
-       detailed route violation after the ECO stage. The best of three
-       attempts, the SRAM row raised against the north partitions, gave
-       4,777 tracks and is not signed off (run record *Global route
+   * - global route over its derated capacity
+     - 8 tracks on 8 gcell edges (partition) and 6,830 tracks on 4,160
+       edges (top), every edge inside its physical tracks; no detailed
+       route violation after the ECO stage (run record *Global route
        overflow*)
-     - none: the routed layouts are clean; a later layout of the top may
-       move the warp SRAMs within the strip
+     - a later ECO at the top has little room across the strip's middle
+       (see `Routing room in the strip`_)
+   * - hold cells on SRAM inputs
+     - 248 on the partition's ``A_DIN`` and ``A_ADDR`` pins and 16 on its
+       BIST port; 19 on the top's BIST port (plan, section *Hold cells on
+       the SRAM inputs*)
+     - none; a later layout could remove the partition's 248 with a lead
+       of about 1.2 ns at the slow corner

@@ -4,7 +4,9 @@ Runs
 One line for each run that decided something. Slack is at the slow corner,
 with ideal clocks and estimated wires until the clock tree is built, and from
 the sign-off command once a level is routed; hold is at the fast corner. Overflow
-is the global router's count of overflowing tracks. Area is the placed design
+is the global router's count of tracks over its derated capacity, the top's
+last pass for the rows before release 1.2 and its final report from then on
+(7,091 and 6,830 on the same layout). Area is the placed design
 area with the macros and, at the top, the partitions, as the placer reports it.
 
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================
@@ -47,4 +49,6 @@ top, routability target 0.85 global route  -0.122    -0.122    -0.334    7,349  
 top, bank row by north row   global route  -0.257    -1.173    -0.485    4,777     not run --            global-route-overflow.rst
 both, merged 0e0d192         sign-off      +0.303    0.000     +0.052    7,091     0       7,011,800     signoff-runs.rst
 both, clean checkout b72047f sign-off      +0.303    0.000     +0.052    7,091     0       7,011,800     signoff-runs.rst
+flat, timer settings         flat timing   +0.195    0.000     +0.052    --        --      --            flat-timing.rst
+both, release 1.2, ffee319   sign-off      +0.303    0.000     +0.052    6,830     0       7,011,800     signoff-runs.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

@@ -623,3 +623,102 @@ Both passed with the project's ``global_route_overflow`` row still in
 stays open. A CI run of ``.ci/run`` in a clean clone
 of commit ``5430bb2`` with an empty home passed in 2,144 s while the top's
 DRC went on.
+
+Release 1.2
+-----------
+
+``make signoff NUM_CORES=8`` ran in a fresh clone of commit ``ffee319``,
+with the locked limits beside the clone where the sign-off command looks for
+them, as a new user's checkout has them. The layout scripts are those of
+commit ``0e0d192``; the commits after it change the flat timing's timer
+settings, the route check and documents. It rebuilt both levels from the
+RTL, wrote the hand-off folder, signed off the partition and then the top,
+and ran the project's scripts, in 2 hours 35 minutes (8:39 to 11:14). The
+routed DEF of each level came out byte for byte equal to that of the clean
+checkout of ``b72047f`` above; the GDS differ in their header's date only.
+Each sign-off run compared its figures with ``runs/signoff.csv`` and every
+figure matched. The partition::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        72 of 72 items passed, 744 s
+    PASS  lvs          10 of 10 items passed, 984 s
+    PASS  ir           2 of 2 items passed, 1320 s
+    PASS  gatesim      24 of 24 items passed, 1806 s
+    PASS  drc          3 of 3 items passed, 2108 s
+    PASS  mutants      2 of 2 items passed, 2281 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fb_gather: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top, reading the partition's verdict of the same run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        90 of 90 items passed, 830 s
+    PASS  lvs          11 of 11 items passed, 1283 s
+    PASS  ir           2 of 2 items passed, 1534 s
+    PASS  gatesim      24 of 24 items passed, 1699 s
+    PASS  mutants      2 of 2 items passed, 2364 s
+    PASS  drc          3 of 3 items passed, 4944 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS aurochs_fb: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ``lock`` check is judged only where the locked limits stand beside the
+checkout. In the clone of ``b72047f`` above they did not, so ``lock`` was
+not applicable and the runs printed 29 and 30 checks passed; here it passed,
+and the runs print 30 and 31. The project's scripts that followed all
+passed (``make signoff`` ended with status 0):
+
+* ``make targets``: every item PASS; SRAM path slack 1.169 ns (partition)
+  and 0.687 ns (top) against 0.30 ns; placed utilization 69.4% of the
+  partition's outline and 67.7% of the top's share; outline, aspect 1.505:1,
+  channels 20.16 um, pins, layers, grid, orientation, keep-out, slices;
+  chains 8 x 367 and 8 x 460 to 461, longest over shortest 1.256.
+* ``make flat-timing``, now with the timer settings of run 6 of the run
+  record *Flat timing*: no failing endpoint in any mode; setup +0.195 ns
+  (slow) and +2.372 ns (fast), hold +0.212 ns (slow) and +0.052 ns (fast);
+  the top with the partition's model reads +0.303 ns of setup at the slow
+  corner; "Every boundary slack agrees within 50 ps and every load is within
+  budget".
+* ``make clock-report``: skew 0.315 ns over the 15,429 registers at the
+  slow corner, insertion 2.237 to 2.553 ns; SRAM leads 0.783 to 0.812 ns at
+  the top and 0.798 to 0.812 ns in the partitions, "every level within the
+  designed lead".
+* ``make sim-routed``: the scan flush of all 40 chains, the March C- BIST
+  through the test port on both routed netlists (10,253 cycles by its
+  counter, 10,505 ``clk`` cycles from the start level to the done snapshot)
+  and the reset X check passed.
+* ``make handoff-check``: "every hand-off figure lies within 50 ps of
+  sign-off", each within 1 ps.
+
+The global route stage's final report in this build left no gcell edge short
+of physical tracks at either level (8 tracks over the derated capacity on 8
+edges at the partition, 6,830 on 4,160 at the top), as the route check in CI
+reads it.
+
+In the same clone and build, once ``make signoff`` had ended, each level was
+run again with the release bars, partition first, each into a folder of its
+own (``signoff run signoff/NAME.toml --release -j 8 --out
+build/signoff/NAME_release``). The partition, in 31 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        72 of 72 items passed, 797 s
+    PASS  drc          3 of 3 items passed, 856 s
+    PASS  lvs          10 of 10 items passed, 1068 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fb_gather: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top, in 34 minutes::
+
+    PASS  slack        90 of 90 items passed, 526 s
+    PASS  lvs          11 of 11 items passed, 1355 s
+    PASS  drc          3 of 3 items passed, 1401 s
+    PASS  mutants      2 of 2 items passed, 2009 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS aurochs_fb: 31 passed; not applicable: frozen, rebuilt, faults
+
+``signoff/pending`` held no row, so nothing was open at either level. This is
+release 1.2.
