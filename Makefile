@@ -105,3 +105,6 @@ include tools/sim.mk
 include scripts/targets.mk
 include scripts/timing.mk
 include flow/handoff.mk
+
+# ECOs on the frozen release, applied to a copy of the sources
+-include eco/eco.mk

@@ -1,0 +1,200 @@
+Status clear ECO
+================
+
+Host software reads BLOCK_STATUS once per strip and wants each read to give
+the counts since the previous read. With this change a snapshot asked for by
+BLOCK_STATUS clears the miss, step error and packet error counters in the
+``clk`` cycle in which it is loaded. An event that the counters take in that
+cycle counts in the next interval, so the reads add up to the events unless a
+counter saturates within one interval. A BIST_STATUS snapshot clears nothing.
+Reset values, saturation and the rest of the design stay as released.
+
+``make eco-status-clear-src`` copies the sources to
+``build/eco/status_clear/src`` and applies ``rtl.patch``, ``interface.patch``
+and, when they exist, ``tb.patch`` and ``model.patch``.
+
+Design
+------
+
+The test port notes the kind of every status request in a register that is
+written together with the request's toggle at Update-IR (1 for BLOCK_STATUS,
+0 for BIST_STATUS). It is cleared when a snapshot is captured or the TAP
+passes Test-Logic-Reset while the acknowledge equals the request, and it is
+reset by ``trst_n``. It crosses to ``clk`` through its own two-flop
+synchronizer. The ``clk`` side serves a request one cycle later than
+released, from a delayed copy of the synchronized request and of the
+synchronized echo, so the synchronized kind has settled at the load whichever
+edge each synchronizer resolves at. ``fb_test`` drives
+
+``counter_clear = snapshot_load && snapshot_clears_seen``
+
+to ``fb_ingest``, ``fb_sequencer`` and ``fb_frame_out``. In that cycle
+``packet_errors`` and ``step_errors`` load 0 or 1 (that cycle's malformed
+header or dropped strobe) and ``miss_count`` loads ``miss_total``, while the
+holding registers take the values before the edge, as before. A cleared
+counter cannot saturate in its first cycle.
+
+The clear at capture is there because ``rst_n`` reopens a request whose level
+is 1. Without it, the repeated load after the release would clear the
+counters again, and the events between the release and that load would be in
+no read. The clear happens only while the acknowledge equals the request,
+which is at least one ``tck`` edge before the ``clk`` side can see the
+acknowledge change, and the delayed echo adds one ``clk`` cycle to that.
+
+Registers and gates
+-------------------
+
+============================================== ====== ==================================
+register (flat name)                           clock  reset
+============================================== ====== ==================================
+``u_test.u_tap.snapshot_clears_counters``      tck    ``trst_n``, to 0
+``u_test.u_kind_sync.stage1``                  clk    ``rst_n``, to 0
+``u_test.u_kind_sync.stage2``                  clk    ``rst_n``, to 0
+``u_test.snapshot_request_delayed``            clk    ``rst_n``, to 0
+``u_test.snapshot_echo_delayed``               clk    ``rst_n``, to 1
+============================================== ====== ==================================
+
+The four ``clk`` registers are plain flops with an asynchronous reset and join
+a scan chain. The ``tck`` register stays off the chains like the rest of the
+TAP. The logic added is about 50 gates, counted by hand and not from
+synthesis: the kind register's next-state logic (about 5), the AND of
+``counter_clear``, a clear term on each of the 16 bits of ``packet_errors``
+and ``step_errors`` with their enables (about 18), and an AND on each of the
+24 bits of the ``miss_count`` addend. No register is renamed, and the
+partitions do not change.
+
+Handshake timing
+----------------
+
+A request now reaches the ``clk`` side within 4 ``clk`` cycles and is answered
+in the next one, 40 ns in all, which is still within one ``tck`` cycle. In the
+directed runs the snapshot was valid at most 3 ``tck`` edges after Update-IR,
+as in the release, against the host's wait of 8 ``tck`` cycles. Two status
+loads are at least 8 ``tck`` cycles apart (BLOCK_STATUS needs 3 shift cycles),
+and the delayed echo adds one ``clk`` cycle to the return, so a handshake
+always ends before the next request. Every path from ``tck`` to ``clk`` is
+bounded by ``set_max_delay`` of one ``clk`` period, which puts the request
+and the kind, launched at the same ``tck`` edge, at most one ``clk`` edge
+apart at their synchronizers. Nothing depends on the ratio of the two clocks.
+
+Cases
+-----
+
+============================================ ===========================================
+case                                         what the design does
+============================================ ===========================================
+BLOCK_STATUS read, then BLOCK_STATUS again   each load clears, and each snapshot holds the
+                                             events since the previous load
+BIST_STATUS read between two BLOCK_STATUS    the BIST_STATUS toggle writes 0 and its load
+reads                                        clears nothing. The second BLOCK_STATUS
+                                             snapshot holds the events since the first
+status load while a request is open          cannot happen with ``rst_n`` high, because
+                                             two loads are 8 ``tck`` cycles apart. After
+                                             a short ``rst_n`` the kind is written with
+                                             every toggle, so the load that follows has
+                                             the kind of the last toggle
+event in the load cycle                      the holding register takes the count before
+                                             the edge, and the counter restarts at that
+                                             cycle's events (1 or ``miss_total``)
+``rst_n`` alone, before the load             a request at 1 is loaded after the release
+                                             with its own kind, and a BLOCK_STATUS scan
+                                             gives the events since the release. A
+                                             request at 0 is lost (see below)
+``rst_n`` alone, after the load and before   a request at 1 is reopened and loaded again
+the capture                                  with its kind still set, so the scan gives
+                                             the events since the release. A request at
+                                             0 is not reloaded, and the scan gives the
+                                             snapshot from before the reset
+``rst_n`` alone, after the capture           the kind is 0, so a reopened request loads
+                                             without clearing, and the next read gives
+                                             the events since the release
+``trst_n`` alone, in the first ``clk`` cycle the kind is reset before its synchronizer
+after Update-IR                              takes it. The load, if the request is seen
+                                             at all, clears nothing, and the counts go to
+                                             the next read
+``trst_n`` alone, from the second ``clk``    the load clears as requested, and that
+cycle after Update-IR                        read's counts are lost with the read. The
+                                             load that answers the request's reset
+                                             clears nothing
+``trst_n`` alone, after the acknowledge      the kind was already 0 or is reset, and no
+                                             further load clears
+saturated counter                            reads 255 (2^24 - 1 for misses) until the
+                                             next BLOCK_STATUS load, which clears it.
+                                             BIST_STATUS loads leave it saturated
+power-up with no ``tck`` edge                ``trst_n`` holds the request and the kind at
+                                             0, so nothing loads and nothing clears
+scan capture                                 ``trst_n`` is low, so the kind is 0 at the
+                                             synchronizer's input. ``counter_clear`` is
+                                             built from scan flops only and is never X
+============================================ ===========================================
+
+A request at 0 can be lost to ``rst_n``, as in the release. If ``rst_n``
+falls from about 80 ns (2 ``tck`` cycles) before to about 24 ns after a
+status Update-IR that sets the request to 0, the reset returns the
+acknowledge to 0 before the load, no snapshot is loaded, and the scan gives
+the previous snapshot with bit 0 set. With the clear a host that adds it up
+counts that interval twice. ``interface.patch`` states the window (rounded to
+28 ns after Update-IR) and tells the host to discard the first BLOCK_STATUS
+read after ``rst_n`` when its Update-IR lay in it. The window ended at 14 ns
+after Update-IR in the release and ends one ``clk`` cycle later here.
+
+Crossings
+---------
+
+The kind is a new synchronized level, so the synchronizer entry gains it.
+The replacement entry for ``signoff/aurochs_fb.toml``::
+
+    [[crossing]]
+    scheme = "synchroniser"
+    from = ["u_test.snapshot_ack", "u_test.u_tap.snapshot_request", "u_test.u_tap.snapshot_clears_counters", "u_test.u_tap.start_level", "u_test.u_tap.u_ack_sync.stage2"]
+    reason = "BIST start level, snapshot request and kind, snapshot acknowledge and its echo, each a level through a two-flop synchronizer; the kind is written with the request's toggle or while the acknowledge equals the request, and the load comes one clk cycle after the synchronized request or echo changes, so the synchronized kind has settled when it is used"
+
+The draft's qualified entry for the kind is withdrawn, because the kind now
+passes a synchronizer. The holding register entry is unchanged.
+
+Review findings
+---------------
+
+========================= ==================================================== ===================================================
+finding                   cause                                                fix
+========================= ==================================================== ===================================================
+C1, kind lost after a     the kind was written only while the acknowledge      the kind is written with every status toggle and
+short ``rst_n``           equalled the request, and ``rst_n`` reopens the      crosses with it. The ``rst_n`` sweep of 0 to 200 ns
+                          request                                              before Update-IR counts exactly in every trial
+C2, stale snapshot        ``rst_n`` returns the acknowledge to 0 before a      documented in the interface with its window (80 ns
+counted twice             request at 0 is loaded (release handshake)           before to 28 ns after Update-IR) and the rule to
+                                                                               discard that read
+C3, X into the counters   the kind had no reset and no scan flop, so it was X  the kind is reset by ``trst_n``, and the ``clk``
+in scan capture           in capture                                           side reads it only through scan flops
+minimum spacing of two    the note gave 9 ``tck`` cycles                       8 (BLOCK_STATUS has 3 shift cycles)
+status loads
+stability under           the argument relied on the 125 / 25 MHz ratio        the kind is synchronized and the load waits one
+``trst_n``                without saying so                                    ``clk`` cycle for it, which holds at any ratio
+========================= ==================================================== ===================================================
+
+Verification
+------------
+
+======================================= =====================================================
+check                                   result
+======================================= =====================================================
+``make eco-status-clear-src``           applies cleanly
+Verilator lint, ``-Wall``               the same 34 warnings as the release, none new
+testbench ``workload``, ``bist``,       BENCH PASS
+``bist_traffic``, ``limits``, ``scan``
+testbench ``errors``, ``resets``        fail where they expect the counters to accumulate
+                                        across reads (2 and 10 errors), which the
+                                        testbench patch must change
+directed ``rst_n`` sweep, 0 to 200 ns   draft: 40 of 121 BLOCK_STATUS trials count twice
+before to 40 ns after Update-IR, 2 ns   (``rst_n`` 80 to 158 ns before). Fix: all 484 trials
+steps, both directions, both            exact, with the stale read of the window discarded
+instructions, traffic running
+directed ``trst_n`` sweep, 0 to 16      every trial exact, the only loss being the snapshot
+``clk`` cycles after Update-IR          of a load that cleared before the read was cut
+======================================= =====================================================
+
+The directed runs used one ``tck`` phase for the whole sweep and two more for
+the BLOCK_STATUS sweep with the request going to 0. They drive strobes with no
+strip and malformed headers, so the miss counter was not exercised. The gate
+count and the timing of the added paths are not yet taken from synthesis or
+from the layout.

@@ -1,0 +1,70 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 557782d..5bfb73b 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -300,6 +300,8 @@ grid write and warp read of one memory         never in one cycle, because the
+ step while a frame is issued or waiting        see `Steps`_
+ STRIP while the previous strip is unfinished   held (see `Strip changes`_)
+ BIST start during traffic                      see `Memory BIST`_
++BLOCK_STATUS load and a counted event          the event counts in the next
++                                               snapshot (see `Test port`_)
+ ``frame_ready`` low                            issue stops when the FIFO is
+                                                full, and nothing is dropped
+ lane outside window, words, rows or ring       0 and one miss
+@@ -330,7 +332,9 @@ BIST_CTRL is written at Update-DR and captures its own value. Each time
+ BIST_STATUS or BLOCK_STATUS is loaded at Update-IR, the test port asks the
+ ``clk`` domain for a snapshot of the status. Bit 0 of both registers says that
+ the snapshot has arrived. Wait at least 8 ``tck`` cycles after Update-IR
+-before Capture-DR, or scan again while bit 0 is 0.
++before Capture-DR, or scan again while bit 0 is 0. A snapshot asked for by
++BLOCK_STATUS clears the block counters (see below); one asked for by
++BIST_STATUS clears nothing.
+ 
+ BIST_STATUS:
+ 
+@@ -361,7 +365,44 @@ bits   field                  meaning
+ 40:33  ``packet_errors``      malformed headers, saturating
+ ====== ====================== =================================================
+ 
+-The counters are cleared by ``rst_n`` only.
++Each snapshot asked for by BLOCK_STATUS clears the three counters in the
++``clk`` cycle in which it is loaded, whether or not it is then scanned, and
++an event that the counters take in that same cycle counts in the next
++snapshot. The snapshots of successive BLOCK_STATUS loads therefore add up to
++the events exactly, unless a counter saturates. A saturated counter reads its
++largest value until the next BLOCK_STATUS snapshot clears it. ``rst_n`` also
++clears the counters. A request is open from Update-IR until its snapshot has
++arrived.
++
++=========================================== =======================================
++case                                        outcome
++=========================================== =======================================
++BLOCK_STATUS loaded again after a scan      each snapshot counts the events since
++                                            the one before
++BIST_STATUS between two BLOCK_STATUS loads  clears nothing, and the second
++                                            BLOCK_STATUS snapshot counts from the
++                                            first
++event in the cycle of a BLOCK_STATUS load   counts in the next snapshot
++``rst_n`` while a request is open           unless the request is lost (see
++                                            below), the snapshot is loaded after
++                                            the release and clears if the request
++                                            came from BLOCK_STATUS, so the scan
++                                            gives the events since the release
++``rst_n`` after the capture                 the next snapshot counts from the
++                                            release
++``trst_n`` in the first ``clk`` cycle after nothing clears, and the counts go to
++Update-IR                                   the next snapshot
++``trst_n`` later in the transfer            the load may already have cleared the
++                                            counters, and then the counts of the
++                                            interrupted read are lost
++=========================================== =======================================
++
++Note that a request can be lost to ``rst_n``. If ``rst_n`` falls from 80 ns
++(2 ``tck`` cycles) before to 28 ns after the Update-IR of a status
++instruction, no snapshot may be loaded for it, and the register then returns
++the snapshot from before the reset with bit 0 set. You should discard the
++first BLOCK_STATUS read after ``rst_n`` if its Update-IR lay in that window,
++because it repeats counts that the previous read gave.
+ 
+ Memory BIST
+ -----------

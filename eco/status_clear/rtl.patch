@@ -1,0 +1,223 @@
+diff --git a/rtl/aurochs_fb.sv b/rtl/aurochs_fb.sv
+index 8182341..cab0aac 100644
+--- a/rtl/aurochs_fb.sv
++++ b/rtl/aurochs_fb.sv
+@@ -58,6 +58,7 @@ module aurochs_fb
+   logic [23:0] miss_count;
+   logic [7:0]  step_errors;
+   logic [7:0]  packet_errors;
++  logic        counter_clear;
+   logic        traffic_idle;
+   logic        bist_stop;
+ 
+@@ -116,6 +117,7 @@ module aurochs_fb
+     .grid_done(grid_done),
+     .bist_stop(bist_stop),
+     .at_boundary(at_boundary),
++    .counter_clear(counter_clear),
+     .packet_errors(packet_errors)
+   );
+ 
+@@ -167,6 +169,7 @@ module aurochs_fb
+     .bist_running(bist_running),
+     .bist_finished(bist_finished),
+     .idle(sequencer_idle),
++    .counter_clear(counter_clear),
+     .step_errors(step_errors)
+   );
+ 
+@@ -356,6 +359,7 @@ module aurochs_fb
+     .frame_ready(frame_ready),
+     .beat_sent(beat_sent),
+     .slice_arrived(slice_arrived),
++    .counter_clear(counter_clear),
+     .miss_count(miss_count)
+   );
+ 
+@@ -386,6 +390,7 @@ module aurochs_fb
+     .miss_count(miss_count),
+     .step_errors(step_errors),
+     .packet_errors(packet_errors),
++    .counter_clear(counter_clear),
+     .test_mode(test_mode)
+   );
+ 
+diff --git a/rtl/fb_frame_out.sv b/rtl/fb_frame_out.sv
+index 7f8a569..7043602 100644
+--- a/rtl/fb_frame_out.sv
++++ b/rtl/fb_frame_out.sv
+@@ -17,6 +17,7 @@ module fb_frame_out #(
+   output logic          beat_sent,
+   output logic          slice_arrived,
+ 
++  input  logic          counter_clear,
+   output logic [23:0]   miss_count
+ );
+ 
+@@ -117,7 +118,8 @@ module fb_frame_out #(
+ 
+   logic [24:0] miss_next;
+ 
+-  assign miss_next = {1'b0, miss_count} + {16'b0, miss_total};
++  // A BLOCK_STATUS snapshot load restarts the count from the misses added in its cycle
++  assign miss_next = {1'b0, counter_clear ? 24'd0 : miss_count} + {16'b0, miss_total};
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+diff --git a/rtl/fb_ingest.sv b/rtl/fb_ingest.sv
+index ac7e2c3..1f96197 100644
+--- a/rtl/fb_ingest.sv
++++ b/rtl/fb_ingest.sv
+@@ -38,6 +38,7 @@ module fb_ingest
+ 
+   input  logic                bist_stop,
+   output logic                at_boundary,
++  input  logic                counter_clear,
+   output logic [7:0]          packet_errors
+ );
+ 
+@@ -313,10 +314,12 @@ module fb_ingest
+     end
+   end
+ 
+-  // Count malformed headers
++  // Count malformed headers, from the one of this cycle when a BLOCK_STATUS snapshot is loaded
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       packet_errors <= '0;
++    end else if (counter_clear) begin
++      packet_errors <= {7'd0, is_bad};
+     end else if (is_bad && packet_errors != 8'hff) begin
+       packet_errors <= packet_errors + 8'd1;
+     end
+diff --git a/rtl/fb_sequencer.sv b/rtl/fb_sequencer.sv
+index 335263e..e98bf69 100644
+--- a/rtl/fb_sequencer.sv
++++ b/rtl/fb_sequencer.sv
+@@ -45,6 +45,7 @@ module fb_sequencer
+   input  logic                bist_finished,
+ 
+   output logic                idle,
++  input  logic                counter_clear,
+   output logic [7:0]          step_errors
+ );
+ 
+@@ -99,6 +100,8 @@ module fb_sequencer
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       step_errors <= '0;
++    end else if (counter_clear) begin
++      step_errors <= {7'd0, strobe_error};
+     end else if (strobe_error && step_errors != 8'hff) begin
+       step_errors <= step_errors + 8'd1;
+     end
+diff --git a/rtl/fb_tap.sv b/rtl/fb_tap.sv
+index 64cbf12..3622650 100644
+--- a/rtl/fb_tap.sv
++++ b/rtl/fb_tap.sv
+@@ -8,6 +8,7 @@ module fb_tap (
+   output logic        tap_tdo,
+   output logic        start_level,
+   output logic        snapshot_request,
++  output logic        snapshot_clears_counters,
+   input  logic        snapshot_ack,
+   output logic        snapshot_ack_seen,
+   input  logic [40:0] bist_status_hold,
+@@ -135,6 +136,19 @@ module fb_tap (
+   // Take the holding registers only while the acknowledge matches the request, because only then does the clk side leave them alone.
+   assign snapshot_valid = (snapshot_ack_seen == snapshot_request);
+ 
++  // Note whether the open status request clears the block counters. It is written with every toggle and cleared once its snapshot is
++  // captured or the TAP is reset, so that a request reopened by rst_n after the capture clears nothing. It changes at no other time, and
++  // never while the acknowledge differs from the request.
++  always_ff @(posedge tck or negedge trst_n) begin
++    if (!trst_n) begin
++      snapshot_clears_counters <= 1'b0;
++    end else if (state == UPDATE_IR && status_selected) begin
++      snapshot_clears_counters <= (instruction_shift == BLOCK_STATUS);
++    end else if (snapshot_valid && (state == CAPTURE_DR || state == TEST_LOGIC_RESET)) begin
++      snapshot_clears_counters <= 1'b0;
++    end
++  end
++
+   // Select the capture value
+   always_comb begin
+     case (instruction)
+diff --git a/rtl/fb_test.sv b/rtl/fb_test.sv
+index c58e345..5067a0c 100644
+--- a/rtl/fb_test.sv
++++ b/rtl/fb_test.sv
+@@ -23,16 +23,21 @@ module fb_test (
+   input  logic [23:0] miss_count,
+   input  logic [7:0]  step_errors,
+   input  logic [7:0]  packet_errors,
++  output logic        counter_clear,
+   input  logic        test_mode
+ );
+ 
+   logic start_level_tck;
+   logic start_level;
+   logic snapshot_request;
++  logic snapshot_clears_counters;
++  logic snapshot_clears_seen;
+   logic snapshot_request_seen;
++  logic snapshot_request_delayed;
+   logic snapshot_ack;
+   logic snapshot_ack_seen;
+   logic snapshot_echo;
++  logic snapshot_echo_delayed;
+   logic snapshot_load;
+   logic [40:0] bist_status;
+   logic [39:0] block_status;
+@@ -57,6 +62,7 @@ module fb_test (
+     .tap_tdo(tap_tdo),
+     .start_level(start_level_tck),
+     .snapshot_request(snapshot_request),
++    .snapshot_clears_counters(snapshot_clears_counters),
+     .snapshot_ack(snapshot_ack),
+     .snapshot_ack_seen(snapshot_ack_seen),
+     .bist_status_hold(bist_status_hold),
+@@ -123,15 +129,41 @@ module fb_test (
+     .q(snapshot_echo)
+   );
+ 
++  // Synchronize the kind of request
++  fb_sync2 #(
++    .RESET_VALUE(1'b0)
++  ) u_kind_sync (
++    .clk(clk),
++    .rst_n(rst_n),
++    .d(snapshot_clears_counters),
++    .q(snapshot_clears_seen)
++  );
++
++  // Serve a request one cycle after the request or the echo is seen to change. The kind changes at a tck edge with the request, or
++  // before the acknowledge that the echo returns, and may resolve one cycle later in its own synchronizer. The extra stages let it
++  // settle before the load.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      snapshot_request_delayed <= 1'b0;
++      snapshot_echo_delayed <= 1'b1;
++    end else begin
++      snapshot_request_delayed <= snapshot_request_seen;
++      snapshot_echo_delayed <= snapshot_echo;
++    end
++  end
++
+   // Serve a new request once the tck side has seen the last acknowledge
+-  assign snapshot_load = (snapshot_request_seen != snapshot_ack) && (snapshot_echo == snapshot_ack);
++  assign snapshot_load = (snapshot_request_delayed != snapshot_ack) && (snapshot_echo_delayed == snapshot_ack);
++
++  // Clear the block counters with a BLOCK_STATUS load
++  assign counter_clear = snapshot_load && snapshot_clears_seen;
+ 
+   // Acknowledge a request with the load
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       snapshot_ack <= 1'b0;
+     end else if (snapshot_load) begin
+-      snapshot_ack <= snapshot_request_seen;
++      snapshot_ack <= snapshot_request_delayed;
+     end
+   end
+ 
