@@ -165,3 +165,11 @@ BENCH16_RTL = $(BENCH16_PKG) $(filter-out $(RTL_PKG),$(DESIGN_FILES))
 bench-lanes16:
 	$(MAKE) --no-print-directory LANES=16 $(BENCH16_PKG)
 	$(call sim-run,fb_tb,$(SIM_WORK)/bench_lanes16,$(BENCH16_RTL) $(filter-out tests/xcheck/%,$(shell cat tests/xcheck/files.f)) tb/fb_tb.sv +lanes=16 +test=workload +period_ns=8,BENCH PASS)
+
+# Status clear ECO: snapshot handshake in scan capture, four-state only
+# It runs on the ECO's patched copy of the sources.
+ECO_CAPTURE_SRC = $(BUILD)/eco/status_clear/src
+
+.PHONY: eco-status-clear-capture
+eco-status-clear-capture: eco-status-clear-src
+	$(call sim-run,fb_capture_tb,$(SIM_WORK)/eco_status_clear_capture,$(addprefix $(ECO_CAPTURE_SRC)/,$(DESIGN_FILES)) $(filter-out tests/xcheck/%,$(shell cat tests/xcheck/files.f)) $(ECO_CAPTURE_SRC)/tb/fb_capture_tb.sv,BENCH PASS)
