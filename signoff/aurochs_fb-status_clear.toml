@@ -79,7 +79,12 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 # Modules that the ECO leaves as released
 # Their mutants run in signoff/aurochs_fb.toml and signoff/fb_gather.toml,
 # so the draw here comes from the modules that the ECO changes (aurochs_fb,
-# fb_tap, fb_test, fb_ingest, fb_sequencer and fb_frame_out).
+# fb_tap, fb_test, fb_ingest, fb_sequencer and fb_frame_out). The other
+# unchanged modules (fb_gather_align, fb_gather_bist, fb_gather_select,
+# fb_lane_address, fb_lane_offsets, fb_sram_256x32, fb_sram_512x64 and
+# fb_strip_stage) are instantiated only inside fb_gather or fb_warp, which
+# are kept whole, so they are left out here: sign-off fails an entry for a
+# module that the mutated design does not instantiate.
 [[mutants.keep]]
 module = "fb_bist_ctrl"
 reason = "unchanged by the ECO; its mutants run in the release's configuration"
@@ -93,39 +98,7 @@ module = "fb_gather"
 reason = "unchanged by the ECO; its mutants run in the release's configuration"
 
 [[mutants.keep]]
-module = "fb_gather_align"
-reason = "unchanged by the ECO; its mutants run in the release's configuration"
-
-[[mutants.keep]]
-module = "fb_gather_bist"
-reason = "unchanged by the ECO; its mutants run in the release's configuration"
-
-[[mutants.keep]]
-module = "fb_gather_select"
-reason = "unchanged by the ECO; its mutants run in the release's configuration"
-
-[[mutants.keep]]
-module = "fb_lane_address"
-reason = "unchanged by the ECO; its mutants run in the release's configuration"
-
-[[mutants.keep]]
-module = "fb_lane_offsets"
-reason = "unchanged by the ECO; its mutants run in the release's configuration"
-
-[[mutants.keep]]
 module = "fb_reset_sync"
-reason = "unchanged by the ECO; its mutants run in the release's configuration"
-
-[[mutants.keep]]
-module = "fb_sram_256x32"
-reason = "unchanged by the ECO; its mutants run in the release's configuration"
-
-[[mutants.keep]]
-module = "fb_sram_512x64"
-reason = "unchanged by the ECO; its mutants run in the release's configuration"
-
-[[mutants.keep]]
-module = "fb_strip_stage"
 reason = "unchanged by the ECO; its mutants run in the release's configuration"
 
 [[mutants.keep]]
