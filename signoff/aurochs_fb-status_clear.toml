@@ -108,3 +108,28 @@ reason = "unchanged by the ECO; its mutants run in the release's configuration"
 [[mutants.keep]]
 module = "fb_warp"
 reason = "unchanged by the ECO; its mutants run in the release's configuration"
+
+# Equivalent mutants
+# The survivors of the default draw are argued here for every input
+# sequence that the interface specification allows at 32 lanes, as in
+# signoff/aurochs_fb.toml.
+#
+# 16, fb_test.sv:108, bist_men without its !test_mode term. The controller
+# raises its memory enable only in the March phase, and bist_en, bist_wen and
+# bist_ren keep the term. The partitions and the warp register the enable and
+# gate it with test_mode again at the bank pins (bank_bist_men in
+# fb_gather_bist, bist_men_pin in fb_warp), so the extra high level reaches a
+# bank only in the first cycle after test_mode falls. In that cycle the
+# bank's A_BIST_EN and its write and read enables still hold the values
+# registered in test mode, which are 0, and a bank ignores A_BIST_MEN while
+# A_BIST_EN is low. No access and no output changes.
+#
+# 94, fb_ingest.sv:243, grid_valid without its reset. This is mutant 107 of
+# the release's draw, on a line that the ECO moved by one. In reset in_ready
+# is 0 and no segment issues, so grid_done equals grid_valid unless the
+# warp's functional_block holds it. That block lasts from the lead of a BIST
+# run to 3 cycles after bist_en falls, 6 cycles before the run ends, and a
+# run starts only at a packet boundary with no grid word waiting and stops
+# ingest to its end. grid_valid therefore clears at the first edge within the
+# reset, the warp's port registers, held in reset, drop the write it asks
+# for, and the rest of what it drives is held by the reset until then.

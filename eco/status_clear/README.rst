@@ -198,3 +198,64 @@ the BLOCK_STATUS sweep with the request going to 0. They drive strobes with no
 strip and malformed headers, so the miss counter was not exercised. The gate
 count and the timing of the added paths are not yet taken from synthesis or
 from the layout.
+
+Function sign-off
+-----------------
+
+The ECO has its own sign-off configuration,
+``signoff/aurochs_fb-status_clear.toml``. Sign-off reads every path in a
+design description from the project root, so ``eco/status_clear/design.json``
+names the patched copy in ``build/eco/status_clear/src``, and every run gets
+``+cases=build/eco/status_clear/src/tests/cases/`` because the case
+``status_reads`` exists only in the copy. You build the copy before each run::
+
+    make eco-status-clear-src
+    signoff run signoff/aurochs_fb-status_clear.toml \
+        --only lock,design,bench,mutants,coverage -j 3 \
+        --out build/signoff/eco_status_clear_function
+
+The testbench keeps the release's twelve runs and works only through the
+ports. The case ``status_reads``, the reads back to back and after
+saturation, the errors aimed at the load and the loads in mid-frame run in
+``errors``, and the ``rst_n`` sweep before Update-IR runs in ``resets``. The
+configuration keeps the unchanged modules out of the mutant draw, so the
+mutants come from ``aurochs_fb``, ``fb_tap``, ``fb_test``, ``fb_ingest``,
+``fb_sequencer`` and ``fb_frame_out``. The layout of the ECO is not built, so
+the configuration has no ``[files]`` and the layout checks are not run.
+
+========== ====================================================================
+check      result
+========== ====================================================================
+lock       not applicable, no ``../shared/lock`` beside the work tree
+design     PASS, 14 of 14 items
+bench      PASS, twelve runs in 73 s on a busy machine (``resets`` 16.8 s,
+           ``limits`` 16.6 s, ``origins`` 9.7 s, ``backpressure`` 7.8 s,
+           ``errors`` 7.1 s)
+coverage   PASS, 3 of 3 items
+mutants    PASS, 29 of 30 over all modules and 19 of 20 in control logic, two
+           replaced as equivalent
+========== ====================================================================
+
+The verdict was ``SIGNOFF PARTIAL aurochs_fb-status_clear (not signed off)``.
+The first draw left five survivors. Three of them are now caught by new parts
+of the ``backpressure`` run (see the testbench README, section Backpressure
+cases), and the other two are argued in the configuration.
+
+======= ======================================================= ================================
+mutant  change                                                  outcome
+======= ======================================================= ================================
+10      ``position_x_next[7]`` stuck at 0 where a frame ends    caught by a frame started from
+        with nothing waiting (``fb_sequencer``)                 idle on a strip with fractional
+                                                                steps
+22      ``drained`` without its ``!current_valid &&             caught by a STRIP offered while
+        !waiting_valid`` term (``fb_sequencer``)                the last frame is stalled
+98      ``gap_commits`` never counts a commit                   caught by a frame held behind a
+        (``fb_sequencer``)                                      full output while rows wait
+16      ``bist_men`` without its ``!test_mode`` term            argued, the banks gate it again
+        (``fb_test``)
+94      ``grid_valid`` without its reset (``fb_ingest``)        argued, as the release's 107
+======= ======================================================= ================================
+
+The survivors were judged against the RTL of ``eco/status_clear/rtl.patch``
+only. Gate-level simulation, the logic checks and the layout are left for the
+layout ECO.
