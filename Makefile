@@ -107,4 +107,4 @@ include scripts/timing.mk
 include flow/handoff.mk
 
 # ECOs on the frozen release, applied to a copy of the sources
--include eco/eco.mk
+include eco/eco.mk

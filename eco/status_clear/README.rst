@@ -175,29 +175,27 @@ stability under           the argument relied on the 125 / 25 MHz ratio        t
 Verification
 ------------
 
-======================================= =====================================================
-check                                   result
-======================================= =====================================================
-``make eco-status-clear-src``           applies cleanly
-Verilator lint, ``-Wall``               the same 34 warnings as the release, none new
-testbench ``workload``, ``bist``,       BENCH PASS
-``bist_traffic``, ``limits``, ``scan``
-testbench ``errors``, ``resets``        fail where they expect the counters to accumulate
-                                        across reads (2 and 10 errors), which the
-                                        testbench patch must change
-directed ``rst_n`` sweep, 0 to 200 ns   draft: 40 of 121 BLOCK_STATUS trials count twice
-before to 40 ns after Update-IR, 2 ns   (``rst_n`` 80 to 158 ns before). Fix: all 484 trials
-steps, both directions, both            exact, with the stale read of the window discarded
-instructions, traffic running
-directed ``trst_n`` sweep, 0 to 16      every trial exact, the only loss being the snapshot
-``clk`` cycles after Update-IR          of a load that cleared before the read was cut
-======================================= =====================================================
+=========================================== =================================================
+check                                       result
+=========================================== =================================================
+``make eco-status-clear-src``               applies the rtl, interface, tb and model patches
+Verilator lint, ``-Wall``                   the same 34 warnings as the release, none new
+``make eco-status-clear-capture``           BENCH PASS: in four-state simulation the clear
+(four states, scan capture)                 and the three counters stay known through three
+                                            capture edges
+the model's self-tests, patched             18 pass
+synthesis of the patched top                5 registers more than the release, those of the
+                                            table above, and none removed
+=========================================== =================================================
 
-The directed runs used one ``tck`` phase for the whole sweep and two more for
-the BLOCK_STATUS sweep with the request going to 0. They drive strobes with no
-strip and malformed headers, so the miss counter was not exercised. The gate
-count and the timing of the added paths are not yet taken from synthesis or
-from the layout.
+The new checks were each seen failing: the reads of the patched testbench,
+then in a run of their own, against the release RTL (its snapshots clear
+nothing), the ``rst_n`` sweep
+against the first draft of the change (11 trials counted twice), the capture
+check against the draft (8 unknowns), and the stale window checks with the
+window narrowed. Directed simulations written while the change was designed,
+and not kept, showed the same for C1 (40 of 121 trials on the draft, none on
+the fix) and swept ``trst_n`` from 0 to 16 ``clk`` cycles after Update-IR.
 
 Function sign-off
 -----------------
@@ -226,7 +224,7 @@ the configuration has no ``[files]`` and the layout checks are not run.
 ========== ====================================================================
 check      result
 ========== ====================================================================
-lock       not applicable, no ``../shared/lock`` beside the work tree
+lock       not applicable, the locked limits were not beside the work tree
 design     PASS, 14 of 14 items
 bench      PASS, twelve runs in 73 s on a busy machine (``resets`` 16.8 s,
            ``limits`` 16.6 s, ``origins`` 9.7 s, ``backpressure`` 7.8 s,
@@ -259,3 +257,13 @@ mutant  change                                                  outcome
 The survivors were judged against the RTL of ``eco/status_clear/rtl.patch``
 only. Gate-level simulation, the logic checks and the layout are left for the
 layout ECO.
+
+Open
+----
+
+The ECO on the routed top is not built yet. No script brings the patched
+cones into the release's routed database, so the configuration has no
+``[files]``, ``[frozen]`` table or size goals, and the gate-level runs, the
+logic, timing and layout checks, the hand-off views, the run record and
+release 1.3 are still to come. The plan's crossing table (section *Clocks*)
+still describes the release.
