@@ -212,3 +212,71 @@ consistent: the strip-buffer addressing (highest bank address 509, and rows
 banking, the frame cycles with row writes, the BIST length, the outline
 (3.23 x 2.14 mm), the south-edge pin pitch of about 10 um and the split of the
 IR drop between the levels.
+
+Status clear ECO
+----------------
+
+The change that makes a BLOCK_STATUS snapshot clear the miss, step error and
+packet error counters (``eco/status_clear``) was read against the
+specification by a reviewer who had no part in it, before it was revised.
+The reviewer read the change note, the RTL patch and the interface patch as
+first drafted, and worked cases through them with simulations of its own:
+reads in mid-traffic, reads in the cycle of an event, back-to-back reads, a
+BIST_STATUS read between two BLOCK_STATUS reads, saturation, power-up with no
+``tck`` edge, scan capture, and ``rst_n`` alone and ``trst_n`` alone at each
+point of the transfer. The draft was then revised for every finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The request's kind was written at Update-IR only while the
+       acknowledge equalled the request. An ``rst_n`` that fell 84 to 160 ns
+       before a status Update-IR reopened the previous request, so the new
+       request toggled without its kind: a BLOCK_STATUS load then cleared
+       nothing (52 step errors read for 50 events), or a BIST_STATUS load
+       cleared.
+     - medium
+     - The kind is written at every status Update-IR with the toggle, reset by
+       ``trst_n``, carried to ``clk`` through its own synchronizer, and the
+       load waits one more ``clk`` cycle so that the synchronized kind has
+       settled.
+     - ECO bench run resets, ``rst_n`` sweep 0 to 203 ns before Update-IR in
+       7 ns steps, both instructions and both toggle directions with errors
+       arriving (120 trials); failed in 11 trials on the draft
+   * - C2
+     - A read whose Update-IR falls in a window around the fall of ``rst_n``
+       returns the previous snapshot marked valid (a behavior of the
+       release's handshake). With the clear, a host that adds its reads up
+       counts that interval twice, and the draft interface did not say so.
+     - medium
+     - The interface gives the window (80 ns before to 28 ns after the
+       Update-IR) and tells the host to discard that read. The handshake is
+       unchanged.
+     - ECO bench run resets: a read in the window is fresh or an exact
+       repeat, and a repeat outside it fails; seen failing with the window
+       narrowed
+   * - C3
+     - The kind register had no reset and no scan flop, so in scan capture,
+       with ``trst_n`` held low and ``tck`` at 0, it was X, and a load made
+       by the scanned-in handshake flops put X into the counters.
+     - low
+     - The kind register is reset by ``trst_n``, and the ``clk`` side reads it
+       only through its synchronizer's flops.
+     - ECO capture bench (``make eco-status-clear-capture``, four states):
+       the clear and the counters stay known through three capture edges;
+       failed with 8 errors on the draft
+   * - C4
+     - The change note gave 9 ``tck`` cycles as the least spacing of two
+       status loads (it is 8), and its case for ``trst_n`` rested on the
+       125 and 25 MHz clocks without saying so.
+     - low
+     - The note is corrected, and the synchronized kind holds at any ratio
+       of the clocks.
+     - ECO change note
