@@ -235,6 +235,10 @@ mutants    PASS, 29 of 30 over all modules and 19 of 20 in control logic, two
 ========== ====================================================================
 
 The verdict was ``SIGNOFF PARTIAL aurochs_fb-status_clear (not signed off)``.
+The same run in a clean clone of commit ``d71b584``, after ``make
+eco-status-clear-src``, gave the same verdict with ``-j 4``: design 14 of
+14, bench 16 of 16, coverage 3 of 3 and mutants 8 of 8 items passed, in 12
+minutes.
 The first draw left five survivors. Three of them are now caught by new parts
 of the ``backpressure`` run (see the testbench README, section Backpressure
 cases), and the other two are argued in the configuration.
