@@ -5,10 +5,11 @@ PNR_TOOL_EXE ?= $(shell command -v laypnr)
 EQUIV_TOOL ?= eqcheck
 SDC_HELPER_DIR ?= /opt/signoff
 
-# Synthesis of one level: $(1) level, $(2) output folder
+# Synthesis of one level: $(1) level, $(2) output folder, $(3) sources if
+# not the level's own
 define synth-run
 	mkdir -p $(2)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(2)) SYNTH_RTL="$(SYNTH_RTL_$(1))" \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(2)) SYNTH_RTL="$(or $(3),$(SYNTH_RTL_$(1)))" \
 	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" SYNTH_SDC=$(abspath $(SDC_$(1))) \
 	SYNTH_MACRO_LIBS="$(SRAM_SLOW_LIBS)" SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -38,7 +39,8 @@ define extract-script
 	$(3) $(EXTRACT_COMMAND) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-# Equivalence of a level's netlist with its RTL: $(1) level, $(2) netlist, $(3) folder
+# Equivalence of a level's netlist with its RTL: $(1) level, $(2) netlist, $(3) folder,
+# $(4) sources and $(5) synthesis folder if not the level's own
 # The scan enable is held low and the scan outputs are taken off both sides,
 # because the RTL ties them low and the chains drive them in the netlist.
 # The checker refuses paths through links, so it runs in the real folder with
@@ -52,10 +54,10 @@ define eqcheck-run
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(SYNTH_TOOL) ref --top $(1) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) $(foreach box,$(SYNTH_BLACKBOX_$(1)),--blackbox $(box)) \
-	  --remove-port scan_out --findings $(3)/in/ref.found -o $(3)/in/ref.v $(SYNTH_RTL_$(1)) > $(3)/ref.log 2>&1 \
+	  --remove-port scan_out --findings $(3)/in/ref.found -o $(3)/in/ref.v $(or $(4),$(SYNTH_RTL_$(1))) > $(3)/ref.log 2>&1 \
 	  || { tail -20 $(3)/ref.log; exit 1; }
 	python3 tools/drop_output.py $(2) $(3)/in/netlist.v $(1) scan_out
-	cp -r $(SYNTH_DIR_$(1))/stages $(3)/in/stages
+	cp -r $(or $(5),$(SYNTH_DIR_$(1)))/stages $(3)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
