@@ -19,6 +19,34 @@ was made for these notes.
 The layouts are on the outline derived at RTL freeze. The figures below are
 those of the layouts of commit ``0e0d192`` unless a run is named.
 
+Builds
+------
+
+Two builds of the top share these notes. Release 1.2 is what ``make``
+rebuilds from the committed sources. The status clear ECO is built from
+release 1.2's routed top by ``make eco-status-clear``, from patches in
+``eco/status_clear`` applied to a copy of the sources, and changes one
+behaviour: a BLOCK_STATUS read clears the miss, step error and packet error
+counters. Its interface is *Aurochs-FB interface* with the ECO's patch
+applied (``make eco-status-clear-src`` writes it to
+``build/eco/status_clear/src/doc/interface.rst``).
+
+============================ ================================== ==================================
+item                         release 1.2                        status clear ECO
+============================ ================================== ==================================
+BLOCK_STATUS read            leaves the counters running        clears them at the snapshot's load
+partitions                   ``build/fb_gather``                the same views, unchanged
+top layout                   ``build/aurochs_fb/final.def``     ``build/eco/status_clear/final.def``
+ports, pins, outline         as in this document                the same
+scan chains of the top       eight of 460 or 461 flops          four new flops on chain 3 (465)
+hand-off views               ``build/handoff``                  ``build/eco/status_clear/handoff``
+sign-off configuration       ``signoff/aurochs_fb.toml``        ``signoff/aurochs_fb-status_clear.toml``
+============================ ================================== ==================================
+
+Everything else in these notes, the pins, layers, power, clocks and
+budgets, holds for both builds. Where the ECO's figures differ from the
+release's, its run record (*Status clear ECO*) gives them.
+
 Outline and floorplan
 ---------------------
 

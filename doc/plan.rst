@@ -380,21 +380,30 @@ port only. ``tap_tdo`` is launched on the rising edge of ``tck``. Its output
 budget is half the period, and a launch on the falling edge, as IEEE 1149.1
 draws it, would leave no time at all.
 
-Five signals cross between the clocks:
+In release 1.2 five signals cross between the clocks. The build of the
+status clear ECO (``eco/status_clear``, ``make eco-status-clear``) adds a
+sixth, the kind of a status request, and serves each request one ``clk``
+cycle later:
 
-======================== ========== ===========================================
-signal                   direction  crossing
-======================== ========== ===========================================
-BIST start level         tck to clk two-flop synchronizer and edge detector,
-                                    both reset to 1 by ``rst_n``
-snapshot request         tck to clk level toggled at Update-IR, two-flop
-                                    synchronizer
-snapshot acknowledge     clk to tck level, two-flop synchronizer
-acknowledge echo         tck to clk the acknowledge as the ``tck`` side sees it,
-                                    two-flop synchronizer reset to 1
-BIST and block status    clk to tck holding registers, sampled without a
-                                    synchronizer
-======================== ========== ===========================================
+======================== ========== ================================ ================================
+signal                   direction  release 1.2                      status clear ECO
+======================== ========== ================================ ================================
+BIST start level         tck to clk two-flop synchronizer and edge   as released
+                                    detector, both reset to 1 by
+                                    ``rst_n``
+snapshot request         tck to clk level toggled at Update-IR,      as released, then one more
+                                    two-flop synchronizer            ``clk`` register before the load
+request kind             tck to clk none                             level written with the request's
+                                                                     toggle (1 for BLOCK_STATUS),
+                                                                     reset by ``trst_n``, two-flop
+                                                                     synchronizer reset to 0
+snapshot acknowledge     clk to tck level, two-flop synchronizer     as released
+acknowledge echo         tck to clk the acknowledge as the ``tck``   as released, then one more
+                                    side sees it, two-flop           ``clk`` register, reset to 1
+                                    synchronizer reset to 1
+BIST and block status    clk to tck holding registers, sampled       as released
+                                    without a synchronizer
+======================== ========== ================================ ================================
 
 The ``clk`` side loads the holding registers only when a new request has
 arrived and the echo shows that the ``tck`` side has seen the last
@@ -406,9 +415,10 @@ seen the cleared acknowledge. Every crossing is bounded by ``set_max_delay`` of
 one ``clk`` period, 8 ns, which keeps the status settled long before the
 synchronized acknowledge that qualifies it.
 
-A request reaches the ``clk`` side within 3 ``clk`` cycles, less than one
-``tck`` cycle, is answered in the next cycle, and the acknowledge returns within
-3 ``tck`` cycles. The 8 ``tck`` cycles that the host waits after Update-IR (see
+A request reaches the ``clk`` side within 3 ``clk`` cycles (4 in the ECO's
+build, where the load waits for the synchronized kind), less than one ``tck``
+cycle, is answered in the next cycle, and the acknowledge returns within 3
+``tck`` cycles. The 8 ``tck`` cycles that the host waits after Update-IR (see
 *Aurochs-FB interface*, section Test port) therefore leave margin.
 
 Resets

@@ -116,6 +116,9 @@ equivalence-eco-status-clear: $(ECO_SC)/final.def
 	$(call eqcheck-run,aurochs_fb,$(ECO_SC)/final.v,$(ECO_SC_EQ_DIR),$(ECO_SC_RTL),$(ECO_SC_SYNTH))
 
 # Parasitics of the ECO's top at each corner, extracted as the release's are
+# The checks below time the ECO through the release's rules with the top's
+# folder pointed here, and those rules then make these files.
+ifneq ($(abspath $(TIMING_SPEF_DIR_aurochs_fb)),$(abspath $(ECO_SC)))
 $(foreach corner,$(TIMING_SPEF_CORNERS),$(eval \
 $(ECO_SC)/final_$(corner).spef: $(ECO_SC)/final.def flow/common/write_spef.tcl ; \
 	mkdir -p $(ECO_SC)/logs && \
@@ -124,6 +127,7 @@ $(ECO_SC)/final_$(corner).spef: $(ECO_SC)/final.def flow/common/write_spef.tcl ;
 	  SPEF_FILE=$(abspath $(ECO_SC))/final_$(corner).spef C_SCALE=$(TIMING_C_SCALE_$(corner)) \
 	  CORNER=$(corner) THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PARASITICS=extracted LIB_FILES="$(TIMING_LIBS_$(corner))")))
+endif
 
 # Abstract of the ECO's top, one corner a session
 ECO_SC_ABSTRACT = $(ECO_SC)/abstract
@@ -161,7 +165,16 @@ ECO_SC_VIEWS = \
   $(foreach corner,$(TIMING_CORNERS),aurochs_fb/spef/aurochs_fb_$(corner).spef,$(ECO_SC)/final_$(corner).spef,eco-status-clear-handoff,extraction-$(corner),$(ECO_SC)/logs/spef_$(corner).log) \
   $(foreach mode,$(HANDOFF_MODES),aurochs_fb/sdc/$(mode).sdc,constraints/aurochs_fb/$(mode).sdc,committed,-,-)
 
-.PHONY: eco-status-clear-handoff eco-status-clear-checks eco-status-clear-signoff
+.PHONY: eco-status-clear-handoff eco-status-clear-checks eco-status-clear-signoff eco-status-clear-picture
+
+# Picture of the strip's west half with the ECO's cells highlighted
+eco-status-clear-picture: $(ECO_SC)/status_clear.png
+
+$(ECO_SC)/status_clear.png: $(ECO_SC)/final.def $(ECO_STATUS_CLEAR_DIR)/picture.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_AREA="150 550 2050 1450" ECO_REGISTERS='$(ECO_SC_REGISTERS)' \
+	LEF_FILES="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit $(ECO_STATUS_CLEAR_DIR)/picture.tcl \
+	  > $(ECO_SC)/picture.log 2>&1 || { tail -20 $(ECO_SC)/picture.log; exit 1; }
+	@echo "Picture in $@"
 
 eco-status-clear-handoff: handoff-fb_gather $(ECO_SC_ABSTRACT)/aurochs_fb.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(ECO_SC_ABSTRACT)/aurochs_fb_$(corner).lib) \

@@ -194,7 +194,9 @@ handoff-check-faults: $(HANDOFF)/manifest.tsv $(HANDOFF_FAULT_SESSIONS) scripts/
 	@echo "Every fault was caught"
 
 # Every level to GDS, the sign-off of each, and the project's own checks
-# The partition signs off first, since the top's run reads its views.
+# The partition signs off first, since the top's run reads its views. The
+# status clear ECO follows on the release's routed top, with its own
+# sign-off and checks (eco/eco.mk).
 # Every step runs whatever an earlier one gave, and the target fails at the
 # end if any did.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
@@ -208,4 +210,5 @@ signoff: handoff
 	for check in targets flat-timing clock-report sim-routed handoff-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-status-clear-signoff || status=1; \
 	exit $$status

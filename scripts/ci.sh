@@ -95,6 +95,11 @@ step route_tracks_fault bash -c 'if out=$(scripts/check_route.sh aurochs_fb \
 step sram_lead_fault bash -c '! python3 scripts/check_sram_lead.py tests/faults/clock_lead_slow.txt /dev/null'
 step equivalence_fb_gather make equivalence-fb_gather
 step equivalence_aurochs_fb make equivalence-aurochs_fb
+step eco_status_clear make eco-status-clear
+step route_drc_eco_status_clear scripts/check_route.sh aurochs_fb-status_clear \
+  build/eco/status_clear/layout/4_route.log build/eco/status_clear/layout/route_drc.rpt \
+  build/eco/status_clear/layout/4_route.log
+step equivalence_eco_status_clear make equivalence-eco-status-clear
 step reset_xcheck make xcheck
 step sim_routed make sim-routed
 step simulation_faults make sim-faults
