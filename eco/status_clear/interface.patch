@@ -1,8 +1,24 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 557782d..5bfb73b 100644
+index 557782d..c3de17d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -300,6 +300,8 @@ grid write and warp read of one memory         never in one cycle, because the
+@@ -275,9 +275,12 @@ Frame output
+ Beats leave in segment order. The frame output holds a FIFO of beats, and a beat
+ that finds it empty goes straight to the output register. The sequencer issues a
+ segment only while the FIFO has room for every segment in flight, so no beat is
+-ever lost while ``frame_ready`` is low. The latency from the segment's base
+-register in the warp engine to the beat on the bus is 7 cycles at 64 lanes, 8 at
+-32 and 10 at 16, counted when ``frame_ready`` is high.
++ever lost while ``frame_ready`` is low. With ``frame_ready`` held low the frame
++output fills to 13 beats at 64 lanes, 7 at 32 and 4 at 16 (the FIFO and the
++output register), and no further segment is issued until a beat leaves. The
++latency from the segment's base register in the warp engine to the beat on the
++bus is 7 cycles at 64 lanes, 8 at 32 and 10 at 16, counted when ``frame_ready``
++is high.
+ 
+ When a strobe finds the block idle, with no row write due and the FIFO empty,
+ the first segment's base is registered exactly 5 cycles after the edge that
+@@ -300,6 +303,8 @@ grid write and warp read of one memory         never in one cycle, because the
  step while a frame is issued or waiting        see `Steps`_
  STRIP while the previous strip is unfinished   held (see `Strip changes`_)
  BIST start during traffic                      see `Memory BIST`_
@@ -11,7 +27,7 @@ index 557782d..5bfb73b 100644
  ``frame_ready`` low                            issue stops when the FIFO is
                                                 full, and nothing is dropped
  lane outside window, words, rows or ring       0 and one miss
-@@ -330,7 +332,9 @@ BIST_CTRL is written at Update-DR and captures its own value. Each time
+@@ -330,7 +335,9 @@ BIST_CTRL is written at Update-DR and captures its own value. Each time
  BIST_STATUS or BLOCK_STATUS is loaded at Update-IR, the test port asks the
  ``clk`` domain for a snapshot of the status. Bit 0 of both registers says that
  the snapshot has arrived. Wait at least 8 ``tck`` cycles after Update-IR
@@ -22,7 +38,7 @@ index 557782d..5bfb73b 100644
  
  BIST_STATUS:
  
-@@ -361,7 +365,44 @@ bits   field                  meaning
+@@ -361,7 +368,44 @@ bits   field                  meaning
  40:33  ``packet_errors``      malformed headers, saturating
  ====== ====================== =================================================
  
