@@ -197,6 +197,34 @@ window narrowed. Directed simulations written while the change was designed,
 and not kept, showed the same for C1 (40 of 121 trials on the draft, none on
 the fix) and swept ``trst_n`` from 0 to 16 ``clk`` cycles after Update-IR.
 
+Frame output capacity
+---------------------
+
+``interface.patch`` also states how many beats the frame output holds while
+``frame_ready`` is low, which the backpressure run needs and which the
+released interface left to the RTL. A segment holds a credit from its issue
+until its beat leaves the bus, 11 + 64/LANES cycles with ``frame_ready`` high,
+and a segment issues every 64/LANES cycles. The RTL therefore sizes the FIFO
+at (11 + 64/LANES) / (64/LANES) beats, rounded down, and gives the output
+register one credit more:
+
+===== ======== ==== =====================================
+LANES 64/LANES FIFO beats held with ``frame_ready`` low
+===== ======== ==== =====================================
+64    1        12   13
+32    2        6    7
+16    4        3    4
+===== ======== ==== =====================================
+
+The testbench takes the last column from a table of its own and checks it at
+the ports (see the testbench README, section Backpressure cases). The
+``backpressure`` run passed at 32 lanes, and also in copies of the patched
+sources with ``LANES`` set to 16 and to 64 in ``fb_pkg``, where the output
+held 4 and 13 beats. With the testbench's figure for 32 lanes changed to 8
+the run failed at the second hold (``words of rows 29 and 30 taken with 8
+beats of the frame left is 0, expected 10``), and with 6 at the first (``10
+words taken with 7 beats of the frame left, so its last segment issued``).
+
 Function sign-off
 -----------------
 
@@ -224,21 +252,21 @@ the configuration has no ``[files]`` and the layout checks are not run.
 ========== ====================================================================
 check      result
 ========== ====================================================================
-lock       not applicable, the locked limits were not beside the work tree
+lock       not run, the locked limits are not beside the work tree
 design     PASS, 14 of 14 items
-bench      PASS, twelve runs in 73 s on a busy machine (``resets`` 16.8 s,
-           ``limits`` 16.6 s, ``origins`` 9.7 s, ``backpressure`` 7.8 s,
-           ``errors`` 7.1 s)
+bench      PASS, 16 of 16 items, the twelve runs in 68 s of simulation on a
+           machine that other work kept busy (see Bench time)
 coverage   PASS, 3 of 3 items
 mutants    PASS, 29 of 30 over all modules and 19 of 20 in control logic, two
            replaced as equivalent
 ========== ====================================================================
 
 The verdict was ``SIGNOFF PARTIAL aurochs_fb-status_clear (not signed off)``.
-The same run in a clean clone of commit ``d71b584``, after ``make
-eco-status-clear-src``, gave the same verdict with ``-j 4``: design 14 of
-14, bench 16 of 16, coverage 3 of 3 and mutants 8 of 8 items passed, in 12
-minutes.
+The table gives the run after the testbench's waits were shortened, with
+``--only design,bench,mutants,coverage -j 2``, which took 22 minutes. The
+first run, on commit ``d71b584``, passed the same items with the same mutant
+figures, and its bench check took 73 s. The same run in a clean clone of that
+commit gave the same verdict with ``-j 4`` in 12 minutes.
 The first draw left five survivors. Three of them are now caught by new parts
 of the ``backpressure`` run (see the testbench README, section Backpressure
 cases), and the other two are argued in the configuration.
@@ -261,6 +289,129 @@ mutant  change                                                  outcome
 The survivors were judged against the RTL of ``eco/status_clear/rtl.patch``
 only. Gate-level simulation, the logic checks and the layout are left for the
 layout ECO.
+
+Bench time
+----------
+
+The twelve runs took 73 s in the ECO's first sign-off bench check, on a busy
+machine. A run's time follows the ``clk`` cycles that it simulates, because
+every edge evaluates the whole block whatever the testbench is doing. Under
+callgrind the ``resets``, ``errors`` and ``backpressure`` runs of all three
+benches below took 115,000 to 126,000 instructions a cycle. The ECO added 317,210 cycles (23%) to three
+runs, and the other nine simulate exactly as many cycles as in the release,
+so the 16.6 s of ``limits`` and 9.7 s of ``origins`` in the first check came
+from the load of the machine.
+
+================ ========= ==================================================
+run              cycles    added by
+================ ========= ==================================================
+``resets``       +213,335  the snapshot sweep, 210 trials instead of 60
+                           (+89,000), and the ``rst_n`` sweep before
+                           Update-IR, 120 trials (+124,300)
+``errors``       +64,550   the case ``status_reads`` (21,300), the errors
+                           aimed at the load (24,200), the loads in mid-frame
+                           (14,800), the reads back to back and after
+                           saturation (4,300)
+``backpressure`` +39,325   the STRIP offered during a stall (11,700), the
+                           strobes around the end of issue (20,000), the
+                           frame held by a full output (7,700)
+================ ========= ==================================================
+
+Three waits were longer than the interface or the check needs, and were
+shortened. No trial or check was dropped.
+
+=============================================== ============= ============ ======
+wait                                            before        after        cycles
+                                                                           saved
+=============================================== ============= ============ ======
+Update-IR to Capture-DR of every status scan    13 ``tck``    8 ``tck``    20,500
+after each reset of the snapshot sweep          45 ``clk``    16 ``clk``   6,100
+for a stray beat after a case with              3,000 ``clk`` 100 ``clk``  46,400
+``frame_ready`` high
+=============================================== ============= ============ ======
+
+The 8 ``tck`` cycles are the host's wait of *Aurochs-FB interface*, section
+Test port, and a snapshot was valid at most 3 ``tck`` edges after Update-IR
+in the directed runs (section Handshake timing). The block serves a request that
+``rst_n`` reopened within 7 ``clk`` edges of the release. A stray beat would
+follow the case's last beat within a few tens of cycles, and the monitor
+checks beats up to the next ``rst_n``. While the formatter stalls at random
+(the ``limit_ring`` case of ``backpressure``) the case still waits 3,000
+cycles. The frame held by a full output now holds the formatter twice, which
+adds 300 cycles (see Frame output capacity).
+
+========================== ========= ========= ========= ======= ======= =======
+run                        release   ECO       ECO       release ECO     ECO
+                           cycles    before    after     s       before  after
+========================== ========= ========= ========= ======= ======= =======
+``workload``                  55,565    55,565    52,615    2.24    1.88    1.66
+``bist``                      39,240    39,240    38,895    1.20    1.16    1.39
+``bist_fault``, 2 memories    11,015    11,015    10,880    0.40    0.43    0.34
+``bist_fault``, all 20        11,015    11,015    10,880    0.51    0.51    0.38
+``random``                   164,545   164,545   161,620    5.53    5.19    5.63
+``origins``                  181,940   181,940   179,015    5.87    6.07    6.45
+``backpressure``             111,520   150,845   151,020    3.42    5.15    5.09
+``limits``                   433,580   433,580   407,205   13.20   13.28   12.14
+``errors``                    79,860   144,410   130,435    2.51    4.22    3.70
+``resets``                   226,250   439,585   416,630    6.37   12.05   11.55
+``bist_traffic``              40,120    40,120    40,060    1.10    1.06    1.19
+``scan``                      22,098    22,098    22,023    0.71    0.89    0.64
+total                      1,376,748 1,693,958 1,621,278    43.0    51.9    50.2
+========================== ========= ========= ========= ======= ======= =======
+
+The three benches were built by ``signoff run CONFIG --only bench -j 2
+--out build/signoff/NAME``, the release's from ``signoff/aurochs_fb.toml`` and
+the ECO's from ``signoff/aurochs_fb-status_clear.toml`` after ``make
+eco-status-clear-src``, at commit ``2fe1316`` and with the patches that this
+note describes.
+Each run was then repeated from the command line that sign-off wrote beside
+its log, one run at a time, in six passes that took the three benches in turn
+for every run. The table gives the median wall time. The machine has 15
+cores, and other work kept its load average at 2.5 to 4 in the first three
+passes and at 9 to 14 in the last three, so the six times of one run spread
+by up to three quarters. The cycles are the sign-off probe's count of 8 ns
+``clk`` periods (``SIGNOFF clock clk``), the same in every pass, and leave out
+the 20 ns shift cycles of ``scan``. They are the figures to compare, and so
+are the instruction counts under callgrind:
+
+================ ========== ========== ==========
+run              release    ECO before ECO after
+================ ========== ========== ==========
+``resets``       26.23e9    50.76e9    48.15e9
+``errors``       9.79e9     17.57e9    15.95e9
+``backpressure`` 13.72e9    18.92e9    18.93e9
+================ ========== ========== ==========
+
+Removing the time step 1 ns after every rising edge of ``clk`` that the
+formatter's driver and the testbench's wait loops add, with event waits in
+place of the loops, was tried and not kept: it made ``origins`` 17% slower
+(4.8 s to 5.6 s, two runs of each, both built alike) and gave ``resets`` no
+measurable gain.
+
+The rest of the added time stands, because each part of it is a case. The two
+reset sweeps are bound by the test port, which runs at the interface's 25 MHz,
+5 ``clk`` cycles a ``tck`` cycle. Every trial needs its own status load (an IR
+scan of 10 ``tck`` cycles), the 8 ``tck`` cycles before Capture-DR and a
+41-bit DR scan (45 ``tck`` cycles) for the read that judges it, about 320
+``clk`` cycles, and the trials that scan their own snapshot or load three
+times need two or three of these. Cutting further would take offsets out of
+the sweeps, let one read judge several trials or run ``tck`` faster than the
+interface allows. The errors aimed at the load are bound by the test port in
+the same way. The loads in mid-frame and the new parts of ``backpressure``
+need four and ten frames of 3,072 cycles each at 32 lanes, and the case
+``status_reads`` is the model's.
+
+The new checks were rerun against the release RTL with the shortened waits and
+failed as before: ``errors`` from the second read of the case ``status_reads``
+on (68 errors) and ``resets`` from its snapshot sweep on (262 errors). With
+the ECO's RTL changed so that a load drops the error of its own cycle, each
+aimed sweep failed in exactly the trial issued 2 ``clk`` edges after the
+toggle (2 errors). With the window for a repeated snapshot narrowed to 40 ns
+before Update-IR and none allowed in the snapshot sweep, ``resets`` failed at
+42 to 77 ns (6 errors) and at 1 to 8 ``clk`` cycles (8 errors). The first
+draft of the change, against which the ``rst_n`` sweep failed, is not kept,
+so that failure was not repeated. The capture check did not change and was
+not rerun.
 
 Open
 ----
