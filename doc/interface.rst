@@ -7,6 +7,12 @@ partition, and at the registers of the test port, is defined below, and the
 testbench and the reference model are checked against it. *Aurochs-FB plan*
 gives the reasons.
 
+This document defines release 1.2. The build of the status clear ECO
+(*Aurochs-FB integration*, section Builds) differs in one behaviour: a
+BLOCK_STATUS read clears the block's miss, step error and packet error
+counters. Its interface is this document with the ECO's patch applied, which
+``make eco-status-clear-src`` writes into its copy of the sources.
+
 Number formats
 --------------
 

@@ -1,8 +1,23 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 557782d..c3de17d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -275,9 +275,12 @@ Frame output
+@@ -7,11 +7,10 @@
+ testbench and the reference model are checked against it. *Aurochs-FB plan*
+ gives the reasons.
+ 
+-This document defines release 1.2. The build of the status clear ECO
+-(*Aurochs-FB integration*, section Builds) differs in one behaviour: a
+-BLOCK_STATUS read clears the block's miss, step error and packet error
+-counters. Its interface is this document with the ECO's patch applied, which
+-``make eco-status-clear-src`` writes into its copy of the sources.
++This document defines the build of the status clear ECO (*Aurochs-FB
++integration*, section Builds). Release 1.2 differs in one behaviour: a
++BLOCK_STATUS read leaves the block's miss, step error and packet error
++counters running (section Test port gives the ECO's clear).
+ 
+ Number formats
+ --------------
+@@ -281,9 +280,12 @@
  Beats leave in segment order. The frame output holds a FIFO of beats, and a beat
  that finds it empty goes straight to the output register. The sequencer issues a
  segment only while the FIFO has room for every segment in flight, so no beat is
@@ -18,7 +33,7 @@ index 557782d..c3de17d 100644
  
  When a strobe finds the block idle, with no row write due and the FIFO empty,
  the first segment's base is registered exactly 5 cycles after the edge that
-@@ -300,6 +303,8 @@ grid write and warp read of one memory         never in one cycle, because the
+@@ -306,6 +308,8 @@
  step while a frame is issued or waiting        see `Steps`_
  STRIP while the previous strip is unfinished   held (see `Strip changes`_)
  BIST start during traffic                      see `Memory BIST`_
@@ -27,7 +42,7 @@ index 557782d..c3de17d 100644
  ``frame_ready`` low                            issue stops when the FIFO is
                                                 full, and nothing is dropped
  lane outside window, words, rows or ring       0 and one miss
-@@ -330,7 +335,9 @@ BIST_CTRL is written at Update-DR and captures its own value. Each time
+@@ -336,7 +340,9 @@
  BIST_STATUS or BLOCK_STATUS is loaded at Update-IR, the test port asks the
  ``clk`` domain for a snapshot of the status. Bit 0 of both registers says that
  the snapshot has arrived. Wait at least 8 ``tck`` cycles after Update-IR
@@ -38,7 +53,7 @@ index 557782d..c3de17d 100644
  
  BIST_STATUS:
  
-@@ -361,7 +368,44 @@ bits   field                  meaning
+@@ -367,7 +373,44 @@
  40:33  ``packet_errors``      malformed headers, saturating
  ====== ====================== =================================================
  
