@@ -151,8 +151,9 @@ $(ECO_SC_ABSTRACT)/aurochs_fb_%.lib: $(ECO_SC)/final.def $(ECO_SC_ABSTRACT)/auro
 	  LIB_OUT=$(abspath $@))
 
 # Hand-off views of the ECO
-# The folder holds the release's partition views and the ECO's top, with one
-# manifest, so that it is read as the release's folder is.
+# The folder holds the release's partition views, as make handoff collects
+# them, and the ECO's top, with one manifest, so that it is read as the
+# release's folder is.
 ECO_SC_HANDOFF = $(ECO_SC)/handoff
 ECO_SC_LOG = $(ECO_SC_LAYOUT)/4_route.log
 ECO_SC_VIEWS = \
@@ -176,19 +177,17 @@ $(ECO_SC)/status_clear.png: $(ECO_SC)/final.def $(ECO_STATUS_CLEAR_DIR)/picture.
 	  > $(ECO_SC)/picture.log 2>&1 || { tail -20 $(ECO_SC)/picture.log; exit 1; }
 	@echo "Picture in $@"
 
-eco-status-clear-handoff: handoff-fb_gather $(ECO_SC_ABSTRACT)/aurochs_fb.lef \
+eco-status-clear-handoff: handoff $(ECO_SC_ABSTRACT)/aurochs_fb.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(ECO_SC_ABSTRACT)/aurochs_fb_$(corner).lib) \
     $(foreach corner,$(TIMING_CORNERS),$(ECO_SC)/final_$(corner).spef)
 	rm -rf $(ECO_SC_HANDOFF)
 	mkdir -p $(ECO_SC_HANDOFF)
 	cp -r $(HANDOFF)/fb_gather $(ECO_SC_HANDOFF)/fb_gather
 	@python3 scripts/handoff_manifest.py $(ECO_SC_HANDOFF) $(ECO_SC_HANDOFF)/aurochs_fb/manifest.tsv $(ECO_SC_VIEWS)
-	grep -v '^file' $(HANDOFF)/fb_gather/manifest.tsv > $(ECO_SC_HANDOFF)/manifest.tsv || true
-	head -3 $(ECO_SC_HANDOFF)/aurochs_fb/manifest.tsv | grep '^file' > $(ECO_SC_HANDOFF)/header.tsv
-	{ grep '^#' $(ECO_SC_HANDOFF)/aurochs_fb/manifest.tsv; cat $(ECO_SC_HANDOFF)/header.tsv; \
-	  grep -v '^#' $(HANDOFF)/fb_gather/manifest.tsv | tail -n +2; \
+	{ grep '^#' $(ECO_SC_HANDOFF)/aurochs_fb/manifest.tsv; grep '^file' $(ECO_SC_HANDOFF)/aurochs_fb/manifest.tsv; \
+	  grep '^fb_gather/' $(HANDOFF)/manifest.tsv; \
 	  grep -v '^#' $(ECO_SC_HANDOFF)/aurochs_fb/manifest.tsv | tail -n +2; } > $(ECO_SC_HANDOFF)/manifest.tsv
-	rm $(ECO_SC_HANDOFF)/header.tsv $(ECO_SC_HANDOFF)/aurochs_fb/manifest.tsv
+	rm $(ECO_SC_HANDOFF)/aurochs_fb/manifest.tsv
 	@echo "Hand-off views of the status clear ECO in $(ECO_SC_HANDOFF), listed in $(ECO_SC_HANDOFF)/manifest.tsv"
 
 # The project's own checks on the ECO's top
