@@ -6,7 +6,8 @@ with ideal clocks and estimated wires until the clock tree is built, and from
 the sign-off command once a level is routed; hold is at the fast corner. Overflow
 is the global router's count of tracks over its derated capacity, the top's
 last pass for the rows before release 1.2 and its final report from then on
-(7,091 and 6,830 on the same layout). Area is the placed design
+(7,091 and 6,830 on the same layout), and for the status clear ECO its
+incremental session's final report. Area is the placed design
 area with the macros and, at the top, the partitions, as the placer reports it.
 
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================
@@ -51,4 +52,5 @@ both, merged 0e0d192         sign-off      +0.303    0.000     +0.052    7,091  
 both, clean checkout b72047f sign-off      +0.303    0.000     +0.052    7,091     0       7,011,800     signoff-runs.rst
 flat, timer settings         flat timing   +0.195    0.000     +0.052    --        --      --            flat-timing.rst
 both, release 1.2, ffee319   sign-off      +0.303    0.000     +0.052    6,830     0       7,011,800     signoff-runs.rst
+top, status clear ECO        sign-off      +0.142    0.000     +0.052    54        0       7,011,800     status-clear-eco.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

@@ -246,8 +246,9 @@ saturation, the errors aimed at the load and the loads in mid-frame run in
 ``errors``, and the ``rst_n`` sweep before Update-IR runs in ``resets``. The
 configuration keeps the unchanged modules out of the mutant draw, so the
 mutants come from ``aurochs_fb``, ``fb_tap``, ``fb_test``, ``fb_ingest``,
-``fb_sequencer`` and ``fb_frame_out``. The layout of the ECO is not built, so
-the configuration has no ``[files]`` and the layout checks are not run.
+``fb_sequencer`` and ``fb_frame_out``. This run left the layout's checks out
+(``--only``); the whole sign-off of the ECO's layout is in `Sign-off of the
+layout`_.
 
 ========== ====================================================================
 check      result
@@ -287,8 +288,8 @@ mutant  change                                                  outcome
 ======= ======================================================= ================================
 
 The survivors were judged against the RTL of ``eco/status_clear/rtl.patch``
-only. Gate-level simulation, the logic checks and the layout are left for the
-layout ECO.
+only. Gate-level simulation, the logic checks and the layout's checks ran on
+the layout (`Sign-off of the layout`_).
 
 Bench time
 ----------
@@ -413,12 +414,136 @@ draft of the change, against which the ``rst_n`` sweep failed, is not kept,
 so that failure was not repeated. The capture check did not change and was
 not rerun.
 
+Layout
+------
+
+``make eco-status-clear`` builds the ECO on release 1.2's routed top in less
+than two minutes, after the release's levels (``make route-fb_gather
+route-aurochs_fb``). Each step is a script in this folder and leaves a
+database or file of its own in ``build/eco/status_clear``:
+
+====== ============== =============================================================
+step   script         what it does
+====== ============== =============================================================
+1      synthesis      synthesizes the patched top with the release's synthesis
+                      script and settings (``synth/``)
+2      ``cones.py``   finds the changed register inputs against the release's
+                      routed netlist, and their new logic (``cones/``)
+3      ``patch.tcl``  adds the new registers and gates to a copy of the routed
+                      database, moves the changed inputs onto them and removes
+                      the release logic that drives nothing then
+4      ``place.tcl``  places the new cells with every other cell locked
+5      ``hook.tcl``   hangs the new registers on their clock, reset and scan
+                      enable trees and stitches the four ``clk`` registers into
+                      the chains
+6      ``route.tcl``  buffers and sizes the new logic, routes the changed nets,
+                      refills, and writes the database, DEF, netlist and SDC
+====== ============== =============================================================
+
+The flow then streams the GDS with the release's partitions, as for the
+release. ``make equivalence-eco-status-clear`` proves the routed netlist
+equal to the patched RTL, and ``make eco-status-clear-picture`` draws the
+strip's west half with the ECO's cells highlighted.
+
+``cones.py`` compares nets by their values on 448 random patterns, in blocks
+whose inputs are 1 with chances from 0.001 to 0.999, so that wide compares
+and saturation terms see both values. Of the release's nets, only those
+proved equal to a patched net over every value of their leaves are taken,
+by truth table up to 28 leaves and by the open synthesis tool's SAT command
+beyond. 137 register inputs changed: ``miss_count`` (24), ``packet_errors``
+(8), ``step_errors`` (8), the holding registers (81), ``snapshot_ack`` and
+the 15 inputs of the five new registers. The patch adds 367 gates and the five
+registers, takes 32 release nets, and removes 333 release cells.
+
+The four new ``clk`` registers join scan chain 3, in front of the nearest
+flop of any chain that stays within 10% of the shortest. That flop was on
+chain 3 each time, 7 to 10 um away, so chain 3 grows from 461 to 465 flops
+and the eight chains span 460 to 465. The ``tck`` register stays off the
+chains like the rest of the test port. Each new register's clock hangs on the
+nearest leaf of its tree. The reset and scan enable branches nearest to the
+four ``clk`` registers already drove the library's fanout limit of 8, so a
+new buffer of the branch's own cell takes the nearest release flop off the
+branch and drives it and the new register (8 buffers).
+
+The new cells sit at the test port and the status counters at the strip's
+west end, where the strip has room (integration notes, section *Routing room
+in the strip*), and along the band south of the warp SRAMs, where the packet
+error count's new logic runs from the ingest port's buffers to the counter.
+Before routing, the new logic is buffered and sized with the release's cells
+and untouched nets held by dont_touch (97 buffers). The incremental global
+route accepts the strip's overflow instead of rerouting the release's nets
+around it, and the route ends with no violation and no antenna fault. The run
+record *Status clear ECO* gives the attempts that failed on the way.
+
+Sign-off of the layout
+----------------------
+
+``make eco-status-clear-signoff`` runs the whole sign-off of
+``signoff/aurochs_fb-status_clear.toml`` on the ECO's layout and then the
+project's own checks on the ECO's top (``make eco-status-clear-checks``);
+``make signoff`` runs it after the release's levels. The run below was made
+in the work tree with the limits beside it, ``--record`` and ``-j 8``, on the
+layout that a clean checkout of commit ``7a473ef`` also builds, byte for
+byte, and it gave ``SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not
+applicable: rebuilt, faults, record``. The record row of ``runs/signoff.csv``
+was written by that run.
+
+=============== ================================================================
+check           result
+=============== ================================================================
+equiv, rtl      PASS, the routed netlist against the patched synthesis and the
+                patched RTL
+bench, gatesim  PASS, 16 and 24 items; the twelve runs in 46 s of simulation
+coverage        PASS, lines 100%, branches 99.5%
+mutants         PASS, 29 of 30 (96.7%), 19 of 20 in control logic (95%)
+crossings       PASS, 10 items, with the kind of a request in the synchronizer
+                entry
+slack, corners  PASS, every mode at every corner: setup +0.142 ns (slow, the
+                new packet error logic), hold +0.052 ns (fast)
+frozen          PASS, 7 of 7: ports, pins, pin order, outline, placement and
+                clock tree as released, but for the listed cells
+goals           PASS: 477 cells added (goal 744), 333 removed (628), 1,228 nets
+                rerouted (1,228)
+drc, lvs        PASS, no violation; LVS with the partitions and SRAMs as boxes
+antenna, ir     PASS; static IR drop 0.16%
+power           179.1 mW on the workload (release 1.2: 178.7 mW)
+=============== ================================================================
+
+The project's own checks on the ECO's top all passed in ``make
+eco-status-clear-checks``, run in the work tree after that sign-off (9 minutes):
+
+=================================== ===========================================
+check                               result
+=================================== ===========================================
+targets (floorplan, scan, SRAM      22 passed; chains 460 to 465 flops; SRAM
+paths)                              paths 0.691 ns worst at the top (0.3 ns)
+flat timing, both levels            setup +0.142 ns (slow), hold +0.052 ns
+                                    (fast); the partition model within 50 ps
+clock report                        SRAM clock lead 0.785 to 0.813 ns at the
+                                    top (0.8 +- 0.05 ns)
+scan shift, 40 chains               SCAN SHIFT PASS, lengths as the ECO's chain
+                                    report
+BIST on the routed netlists         BIST PASS, 10,253 cycles
+four-state reset check              XCHECK PASS on the patched RTL and on the
+                                    routed netlists
+four-state capture check            BENCH PASS
+hand-off check                      PASS, the views of
+                                    ``build/eco/status_clear/handoff`` give
+                                    sign-off's slack in every mode and corner
+=================================== ===========================================
+
 Open
 ----
 
-The ECO on the routed top is not built yet. No script brings the patched
-cones into the release's routed database, so the configuration has no
-``[files]``, ``[frozen]`` table or size goals, and the gate-level runs, the
-logic, timing and layout checks, the hand-off views, the run record and
-release 1.3 are still to come. The plan's crossing table (section *Clocks*)
-still describes the release.
+Release 1.3 is not made. Its run, a clean-checkout ``make signoff`` that
+rebuilds release 1.2's levels and then the ECO and signs off each, followed by
+``--release`` on the ECO's configuration, did not fit the session that built
+the layout ECO; the whole sign-off above and the clean-checkout build stand
+in for it until then.
+
+The rerouted nets meet their goal exactly (1,228 of 1,228), so a change that
+adds a net or moves one more wire fails it. The ECO's own path from the
+ingest port to ``packet_errors`` is the top's worst setup path, with 0.142 ns
+at the slow corner where the release had 0.303 ns. The bench's twelve runs
+took 46 s in this sign-off, over the command's aim of 40 s (see `Bench
+time`_).
