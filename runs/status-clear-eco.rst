@@ -174,6 +174,12 @@ the record row of ``runs/signoff.csv``::
 
   SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not applicable: rebuilt, faults, record
 
+The release bars (``--release``) on the same build then passed, with the
+figures matching that record row::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS aurochs_fb-status_clear: 32 passed; not applicable: rebuilt, faults
+
 What was and was not run
 ------------------------
 
@@ -181,9 +187,10 @@ A clean checkout of commit ``7a473ef`` ran ``make route-fb_gather
 abstract-fb_gather route-aurochs_fb eco-status-clear
 equivalence-eco-status-clear`` in 18 minutes: both release levels came out
 byte for byte as the layouts of ``0e0d192``, the ECO's DEF and netlist as the
-ones signed off here, and the equivalence check passed. A CI rehearsal of
-commit ``6fd484e`` (``.ci/run`` in a clean clone with an empty HOME) passed
-in 1,915 s with the ECO's build, route check and equivalence.
+ones signed off here, and the equivalence check passed. CI rehearsals
+(``.ci/run`` in a clean clone with an empty HOME) of commits ``6fd484e`` and
+``6eddb1f`` passed in 1,915 s and 2,103 s with the ECO's build, route check
+and equivalence.
 
 As a probe outside sign-off, the kit's antenna deck made stricter as
 ``signoff help closing`` describes (a driver joined only by a higher metal
@@ -191,6 +198,6 @@ counts as no diode) ran on the top's GDS of the release and of the ECO, 31
 minutes each, and reported no violation in either. It was not seen to fail on
 a bad input.
 
-Release 1.3's clean-checkout ``make signoff`` of both builds and the
-``--release`` run of the ECO's configuration were not run. The density rules
+Release 1.3's clean-checkout ``make signoff`` of both builds, and the
+``--release`` run of the ECO's configuration on that build, were not run. The density rules
 were not checked, as at release 1.2.

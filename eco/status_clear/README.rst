@@ -486,7 +486,10 @@ in the work tree with the limits beside it, ``--record`` and ``-j 8``, on the
 layout that a clean checkout of commit ``7a473ef`` also builds, byte for
 byte, and it gave ``SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not
 applicable: rebuilt, faults, record``. The record row of ``runs/signoff.csv``
-was written by that run.
+was written by that run. ``signoff run signoff/aurochs_fb-status_clear.toml
+--release`` on the same build then gave ``SIGNOFF PASS
+aurochs_fb-status_clear: 32 passed; not applicable: rebuilt, faults``, its
+figures matching the record in 22 of 22 items.
 
 =============== ================================================================
 check           result
@@ -539,7 +542,7 @@ Release 1.3 is not made. Its run, a clean-checkout ``make signoff`` that
 rebuilds release 1.2's levels and then the ECO and signs off each, followed by
 ``--release`` on the ECO's configuration, did not fit the session that built
 the layout ECO; the whole sign-off above and the clean-checkout build stand
-in for it until then.
+in for it until then, with the ``--release`` run on the work tree's build.
 
 The rerouted nets meet their goal exactly (1,228 of 1,228), so a change that
 adds a net or moves one more wire fails it. The ECO's own path from the
