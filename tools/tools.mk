@@ -101,3 +101,11 @@ TOP_EQ_DIR = $(shell mkdir -p $(TOP_WORK) && realpath $(TOP_WORK))/eqcheck
 .PHONY: equivalence-aurochs_fb
 equivalence-aurochs_fb: route-aurochs_fb
 	$(call eqcheck-run,aurochs_fb,$(TOP_WORK)/final.v,$(TOP_EQ_DIR))
+
+# Equivalence of the status clear ECO's routed netlist with the patched RTL
+# The ECO's folders and sources are set in eco/eco.mk.
+ECO_SC_EQ_DIR = $(shell mkdir -p $(ECO_SC) && realpath $(ECO_SC))/eqcheck
+
+.PHONY: equivalence-eco-status-clear
+equivalence-eco-status-clear: eco-status-clear
+	$(call eqcheck-run,aurochs_fb,$(ECO_SC)/final.v,$(ECO_SC_EQ_DIR),$(ECO_SC_RTL),$(ECO_SC_SYNTH))
