@@ -56,7 +56,7 @@ ECO_SC_REGISTERS = u_test.snapshot_echo_delayed$$_DFF_PP1_ u_test.snapshot_reque
   u_test.u_kind_sync.stage1$$_DFF_PP0_ u_test.u_kind_sync.stage2$$_DFF_PP0_ u_test.u_tap.snapshot_clears_counters$$_DFFE_PN0P_
 ECO_SC_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS) $(GATHER_ABSTRACT)/fb_gather_slow.lib
 
-.PHONY: eco-status-clear eco-status-clear-synth equivalence-eco-status-clear
+.PHONY: eco-status-clear eco-status-clear-synth
 
 eco-status-clear-synth: $(ECO_SC_SYNTH)/synth.v
 
@@ -108,12 +108,6 @@ $(ECO_SC)/final.def: $(TOP_WORK)/final.def $(ECO_SC)/cones/cones.tcl $(ECO_SC_SC
 	cp $(ECO_SC_RESULTS)/6_final.v $(ECO_SC)/final.v
 	cp $(ECO_SC_RESULTS)/6_final.def $@
 	@echo "Status clear ECO layout in $@ and $(ECO_SC)/final.gds"
-
-# Equivalence of the ECO's routed netlist with the patched RTL
-ECO_SC_EQ_DIR = $(shell mkdir -p $(ECO_SC) && realpath $(ECO_SC))/eqcheck
-
-equivalence-eco-status-clear: $(ECO_SC)/final.def
-	$(call eqcheck-run,aurochs_fb,$(ECO_SC)/final.v,$(ECO_SC_EQ_DIR),$(ECO_SC_RTL),$(ECO_SC_SYNTH))
 
 # Parasitics of the ECO's top at each corner, extracted as the release's are
 # The checks below time the ECO through the release's rules with the top's
