@@ -188,9 +188,9 @@ abstract-fb_gather route-aurochs_fb eco-status-clear
 equivalence-eco-status-clear`` in 18 minutes: both release levels came out
 byte for byte as the layouts of ``0e0d192``, the ECO's DEF and netlist as the
 ones signed off here, and the equivalence check passed. CI rehearsals
-(``.ci/run`` in a clean clone with an empty HOME) of commits ``6fd484e`` and
-``6eddb1f`` passed in 1,915 s and 2,103 s with the ECO's build, route check
-and equivalence.
+(``.ci/run`` in a clean clone with an empty HOME) of commits ``6fd484e``,
+``6eddb1f`` and ``4b96f76`` passed in 1,915 s, 2,103 s and 1,882 s with the
+ECO's build, route check and equivalence.
 
 As a probe outside sign-off, the kit's antenna deck made stricter as
 ``signoff help closing`` describes (a driver joined only by a higher metal
