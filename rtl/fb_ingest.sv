@@ -62,6 +62,8 @@ module fb_ingest
   logic [8:0]  grid_left;
   logic [7:0]  grid_next_row;
   logic        grid_pending_next;
+  logic        row_drop_armed;
+  logic        row_dropped;
 
   // Working and shadow configuration
   logic [POS_W-1:0]  shadow_x0;
@@ -93,7 +95,10 @@ module fb_ingest
 
   // A header is taken only once it can act. The source holds its word
   // steady until the transfer, so the word is inspected while in_ready is
-  // low, and a ROW or STRIP that must wait is never taken.
+  // low, and a ROW or STRIP that must wait is never taken. A ROW that finds
+  // both staging places full while a STRIP would be taken belongs to no strip
+  // that can still write it, so it is taken and dropped rather than left to
+  // block the STRIP behind it.
   logic header_offered;
   logic header_can_act;
 
@@ -101,7 +106,7 @@ module fb_ingest
 
   always_comb begin
     case (header_kind)
-      KIND_ROW: header_can_act = row_room;
+      KIND_ROW: header_can_act = row_room || strip_allowed;
       KIND_STRIP: header_can_act = strip_allowed && !grid_valid;
       default: header_can_act = 1'b1;
     endcase
@@ -121,6 +126,23 @@ module fb_ingest
   assign is_row = header_taken && header_kind == KIND_ROW;
   assign is_strip = header_taken && header_kind == KIND_STRIP;
   assign is_bad = header_taken && !is_config && !is_grid && !is_row && !is_strip;
+
+  // Note at the decision whether a ROW goes to staging or is dropped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_drop_armed <= 1'b0;
+    end else begin
+      row_drop_armed <= !row_room;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_dropped <= 1'b0;
+    end else if (is_row) begin
+      row_dropped <= row_drop_armed;
+    end
+  end
 
   assign strip_take = is_strip;
   assign strip_frames = in_data[23:0];
@@ -206,7 +228,7 @@ module fb_ingest
   logic       broadcast;
   logic [1:0] broadcast_kind;
 
-  assign broadcast = is_config || is_row || is_strip || row_word;
+  assign broadcast = is_config || (is_row && !row_drop_armed) || is_strip || (row_word && !row_dropped);
 
   always_comb begin
     if (row_word) begin
@@ -228,7 +250,7 @@ module fb_ingest
     end else begin
       row_valid <= broadcast;
       row_kind <= broadcast_kind;
-      row_done <= row_last_word || (is_row && cfg_row_words == 7'd0);
+      row_done <= (row_last_word && !row_dropped) || (is_row && !row_drop_armed && cfg_row_words == 7'd0);
     end
   end
 

@@ -10,6 +10,7 @@ module fb_tap (
   output logic        snapshot_request,
   input  logic        snapshot_ack,
   output logic        snapshot_ack_seen,
+  input  logic        snapshot_live,
   input  logic [40:0] bist_status_hold,
   input  logic [39:0] block_status_hold
 );
@@ -133,7 +134,9 @@ module fb_tap (
   );
 
   // Take the holding registers only while the acknowledge matches the request, because only then does the clk side leave them alone.
-  assign snapshot_valid = (snapshot_ack_seen == snapshot_request);
+  // A clk reset clears the acknowledge but not the request, so the match means nothing until the clk side has loaded once after
+  // its release.
+  assign snapshot_valid = snapshot_live && (snapshot_ack_seen == snapshot_request);
 
   // Select the capture value
   always_comb begin

@@ -34,6 +34,9 @@ module fb_test (
   logic snapshot_ack_seen;
   logic snapshot_echo;
   logic snapshot_load;
+  logic snapshot_loaded;
+  logic snapshot_live;
+  logic status_copy;
   logic [40:0] bist_status;
   logic [39:0] block_status;
   logic [40:0] bist_status_hold;
@@ -59,6 +62,7 @@ module fb_test (
     .snapshot_request(snapshot_request),
     .snapshot_ack(snapshot_ack),
     .snapshot_ack_seen(snapshot_ack_seen),
+    .snapshot_live(snapshot_live),
     .bist_status_hold(bist_status_hold),
     .block_status_hold(block_status_hold)
   );
@@ -135,13 +139,35 @@ module fb_test (
     end
   end
 
+  // Load once after every release of rst_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_loaded <= 1'b0;
+    end else begin
+      snapshot_loaded <= 1'b1;
+    end
+  end
+
+  assign status_copy = snapshot_load || !snapshot_loaded;
+
+  // Tell the tck side that the holding registers were loaded since the last rst_n. rst_n clears this synchronizer at once, so no
+  // capture during or after a reset takes a snapshot from before it.
+  fb_sync2 #(
+    .RESET_VALUE(1'b0)
+  ) u_live_sync (
+    .clk(tck),
+    .rst_n(rst_n),
+    .d(snapshot_loaded),
+    .q(snapshot_live)
+  );
+
   // Gather the status
   assign bist_status = {start_level, status_cycles, status_fail, status_stale, status_pass, status_done, bist_request};
   assign block_status = {packet_errors, step_errors, miss_count};
 
   // Copy the status. The holding registers have no reset, because a reset would change them while the tck side may still take them as valid.
   always_ff @(posedge clk) begin
-    if (snapshot_load) begin
+    if (status_copy) begin
       bist_status_hold <= bist_status;
       block_status_hold <= block_status;
     end

@@ -65,7 +65,7 @@ index 7f8a569..7043602 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff --git a/rtl/fb_ingest.sv b/rtl/fb_ingest.sv
-index ac7e2c3..1f96197 100644
+index 656e845..f326889 100644
 --- a/rtl/fb_ingest.sv
 +++ b/rtl/fb_ingest.sv
 @@ -38,6 +38,7 @@ module fb_ingest
@@ -76,7 +76,7 @@ index ac7e2c3..1f96197 100644
    output logic [7:0]          packet_errors
  );
  
-@@ -313,10 +314,12 @@ module fb_ingest
+@@ -335,10 +336,12 @@ module fb_ingest
      end
    end
  
@@ -112,7 +112,7 @@ index 335263e..e98bf69 100644
        step_errors <= step_errors + 8'd1;
      end
 diff --git a/rtl/fb_tap.sv b/rtl/fb_tap.sv
-index 64cbf12..3622650 100644
+index 3bd611e..47f1d10 100644
 --- a/rtl/fb_tap.sv
 +++ b/rtl/fb_tap.sv
 @@ -8,6 +8,7 @@ module fb_tap (
@@ -122,10 +122,10 @@ index 64cbf12..3622650 100644
 +  output logic        snapshot_clears_counters,
    input  logic        snapshot_ack,
    output logic        snapshot_ack_seen,
-   input  logic [40:0] bist_status_hold,
-@@ -135,6 +136,19 @@ module fb_tap (
-   // Take the holding registers only while the acknowledge matches the request, because only then does the clk side leave them alone.
-   assign snapshot_valid = (snapshot_ack_seen == snapshot_request);
+   input  logic        snapshot_live,
+@@ -138,6 +139,19 @@ module fb_tap (
+   // its release.
+   assign snapshot_valid = snapshot_live && (snapshot_ack_seen == snapshot_request);
  
 +  // Note whether the open status request clears the block counters. It is written with every toggle and cleared once its snapshot is
 +  // captured or the TAP is reset, so that a request reopened by rst_n after the capture clears nothing. It changes at no other time, and
@@ -144,7 +144,7 @@ index 64cbf12..3622650 100644
    always_comb begin
      case (instruction)
 diff --git a/rtl/fb_test.sv b/rtl/fb_test.sv
-index c58e345..5067a0c 100644
+index 3ddd8d1..c231604 100644
 --- a/rtl/fb_test.sv
 +++ b/rtl/fb_test.sv
 @@ -23,16 +23,21 @@ module fb_test (
@@ -167,17 +167,17 @@ index c58e345..5067a0c 100644
    logic snapshot_echo;
 +  logic snapshot_echo_delayed;
    logic snapshot_load;
-   logic [40:0] bist_status;
-   logic [39:0] block_status;
-@@ -57,6 +62,7 @@ module fb_test (
+   logic snapshot_loaded;
+   logic snapshot_live;
+@@ -60,6 +65,7 @@ module fb_test (
      .tap_tdo(tap_tdo),
      .start_level(start_level_tck),
      .snapshot_request(snapshot_request),
 +    .snapshot_clears_counters(snapshot_clears_counters),
      .snapshot_ack(snapshot_ack),
      .snapshot_ack_seen(snapshot_ack_seen),
-     .bist_status_hold(bist_status_hold),
-@@ -123,15 +129,41 @@ module fb_test (
+     .snapshot_live(snapshot_live),
+@@ -127,15 +133,41 @@ module fb_test (
      .q(snapshot_echo)
    );
  
