@@ -60,9 +60,9 @@ set_output_delay {*}$test_port -min 0.0 [get_ports tap_tdo]
 # Resets
 set crossing_bound 8.0
 set_input_delay {*}$test_port 0.0 [get_ports trst_n]
-# trst_n is asserted asynchronously and released through a synchronizer. Its
-# delay is bounded to one clk period and the hold check, which has no meaning
-# for it, is dropped.
+# trst_n resets the test port directly and is released asynchronously, with
+# tck stopped or tap_tms high. Its delay is bounded to one clk period and the
+# hold check, which has no meaning for it, is dropped.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

@@ -61,9 +61,11 @@ set_output_delay {*}$test_port -min 0.0 [get_ports tap_tdo]
 set crossing_bound 8.0
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_input_delay {*}$test_port 0.0 [get_ports trst_n]
-# rst_n and trst_n are asserted asynchronously and released through
-# synchronizers. Their delay is bounded to one clk period and the hold check,
-# which has no meaning for them, is dropped.
+# rst_n is asserted asynchronously and released through the reset
+# synchronizer. trst_n resets the test port directly and is released
+# asynchronously, with tck stopped or tap_tms high. The delay of both is
+# bounded to one clk period and the hold check, which has no meaning for them,
+# is dropped.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
