@@ -26,70 +26,68 @@ reason = "the five registers are the ECO's new ones, on leaves of the release's 
 except = [
   "u_test.snapshot_echo_delayed$_DFF_PP1_", "u_test.snapshot_request_delayed$_DFF_PP0_",
   "u_test.u_kind_sync.stage1$_DFF_PP0_", "u_test.u_kind_sync.stage2$_DFF_PP0_",
-  "u_test.u_tap.snapshot_clears_counters$_DFFE_PN0P_",
-  "_17256_", "_17257_", "_17258_", "_17262_", "_29831_", "_29832_", "_29833_", "_29837_",
-  "_29838_", "_29839_", "_29841_", "_29842_", "_29843_", "_29844_", "_29845_", "_29846_",
-  "_29847_", "_29848_", "_29849_", "_29850_", "_29851_", "_29852_", "_29857_", "_29858_",
-  "_29859_", "_29860_", "_29861_", "_29862_", "_29863_", "_29865_", "_29866_", "_29868_",
-  "_29870_", "_29871_", "_29922_", "_29923_", "_29935_", "_29936_", "_29937_", "_29938_",
-  "_29939_", "_29940_", "_29941_", "_29942_", "_29943_", "_29944_", "_29945_", "_29946_",
-  "_29947_", "_29948_", "_29949_", "_29950_", "_29972_", "_29973_", "_29974_", "_29975_",
-  "_29976_", "_29977_", "_29978_", "_29979_", "_29980_", "_29981_", "_29982_", "_29983_",
-  "_29984_", "_29985_", "_29986_", "_29987_", "_29988_", "_29989_", "_29990_", "_29991_",
-  "_29992_", "_29993_", "_29994_", "_29995_", "_29996_", "_29997_", "_29998_", "_29999_",
-  "_30000_", "_30001_", "_30002_", "_30003_", "_30004_", "_30005_", "_30006_", "_30007_",
-  "_30008_", "_30009_", "_30010_", "_30011_", "_30012_", "_30013_", "_30014_", "_30015_",
-  "_30016_", "_30017_", "_30018_", "_30019_", "_30020_", "_30021_", "_30022_", "_30023_",
-  "_30024_", "_30025_", "_30026_", "_30027_", "_30028_", "_30029_", "_30030_", "_30031_",
-  "_30032_", "_30033_", "_30034_", "_30035_", "_30036_", "_30037_", "_30038_", "_30039_",
-  "_30040_", "_30041_", "_30042_", "_30043_", "_30044_", "_30045_", "_30046_", "_30047_",
-  "_30048_", "_30049_", "_30050_", "_30051_", "_30052_", "_30440_", "_30444_", "_30445_",
-  "_30450_", "_30451_", "_30460_", "_30461_", "_30462_", "_30463_", "_30464_", "_30465_",
-  "_30467_", "_30468_", "_30469_", "_30470_", "_30471_", "_30472_", "_30473_", "_30474_",
-  "_30475_", "_30476_", "_30480_", "_30481_", "_30482_", "_30483_", "_30484_", "_30485_",
-  "_30489_", "_30490_", "_30491_", "_30492_", "_30495_", "_30496_", "_30497_", "_30498_",
-  "_30499_", "_30500_", "_30501_", "_30502_", "_30504_", "_30505_", "_30506_", "_30507_",
-  "_30508_", "_30509_", "_30510_", "_30511_", "_30512_", "_30513_", "_30514_", "_30515_",
-  "_30517_", "_30518_", "_30519_", "_30520_", "_30524_", "_30525_", "_30527_", "_30528_",
-  "_30529_", "_30530_", "_30532_", "_30533_", "_30534_", "_30535_", "_30536_", "_30537_",
-  "_30538_", "_30539_", "_30540_", "_30541_", "_30542_", "_30543_", "_30544_", "_30545_",
-  "_30546_", "_30547_", "_30548_", "_30549_", "_30550_", "_30551_", "_30552_", "_30553_",
-  "_31176_", "_31177_", "_31178_", "_31179_", "_31180_", "_31181_", "_31182_", "_31183_",
-  "_31184_", "_31185_", "_31186_", "_31187_", "_31188_", "_31189_", "_31190_", "_31191_",
-  "_31192_", "_31193_", "_31194_", "_31195_", "_31196_", "_31197_", "_31198_", "_31199_",
-  "_31200_", "_31201_", "_31202_", "_31203_", "_31204_", "_31205_", "_31206_", "_31207_",
-  "_31208_", "_31209_", "_31210_", "_31211_", "_31212_", "_31213_", "_31214_", "_31215_",
-  "_31216_", "_31217_", "_31218_", "_31219_", "_31220_", "_31221_", "_31222_", "_31223_",
-  "_31224_", "_31225_", "_31226_", "_31227_", "_31228_", "_31229_", "_31230_", "_31231_",
-  "_31232_", "_31233_", "_31234_", "_31235_", "_31236_", "_31237_", "_31238_", "_31239_",
-  "_31240_", "_31241_", "_31242_", "_31243_", "_31244_", "_31245_", "_31246_", "_31247_",
-  "_31248_", "_31249_", "_31250_", "_31251_", "_31252_", "_31253_", "_31254_", "_31513_",
-  "fanout8196", "rebuffer5341", "rebuffer5343", "rebuffer5344", "rebuffer5346", "rebuffer5347",
-  "rebuffer5348", "rebuffer5349", "rebuffer5350", "rebuffer5351", "rebuffer5352", "rebuffer5353",
-  "rebuffer5354", "rebuffer5355", "rebuffer5356", "rebuffer5357", "rebuffer5358", "rebuffer5359",
-  "rebuffer5360", "rebuffer5361", "rebuffer5362", "rebuffer5363", "rebuffer5364", "rebuffer5365",
-  "rebuffer5366", "rebuffer5368", "rebuffer5369", "rebuffer5370", "rebuffer5371", "rebuffer6000",
-  "rebuffer7617", "rebuffer7618", "remap10278", "remap10336", "remap10337", "remap10375",
-  "remap10376"
+  "u_test.u_tap.snapshot_clears_counters$_DFFE_PN0P_", "_16464_", "_16465_", "_29831_", "_29834_",
+  "_29835_", "_29836_", "_29837_", "_29839_", "_29841_", "_29842_", "_29843_", "_29846_",
+  "_29847_", "_29848_", "_29850_", "_29851_", "_29852_", "_29854_", "_29855_", "_29856_",
+  "_29857_", "_29906_", "_29907_", "_29908_", "_29909_", "_29910_", "_29911_", "_29912_",
+  "_29913_", "_29914_", "_29915_", "_29916_", "_29917_", "_29918_", "_29919_", "_29920_",
+  "_29921_", "_29922_", "_29923_", "_29924_", "_29925_", "_29926_", "_29927_", "_29928_",
+  "_29929_", "_29930_", "_29931_", "_29932_", "_29933_", "_29934_", "_29935_", "_29936_",
+  "_29937_", "_29938_", "_29939_", "_29940_", "_29941_", "_29942_", "_29943_", "_29944_",
+  "_29945_", "_29946_", "_29947_", "_29948_", "_29949_", "_29950_", "_29952_", "_29953_",
+  "_29954_", "_29955_", "_29956_", "_29957_", "_29958_", "_29959_", "_29960_", "_29961_",
+  "_29962_", "_29963_", "_29965_", "_29966_", "_29967_", "_29968_", "_29969_", "_29970_",
+  "_29971_", "_29972_", "_29973_", "_29974_", "_29975_", "_29976_", "_29977_", "_29978_",
+  "_29979_", "_29980_", "_29981_", "_29982_", "_29983_", "_29984_", "_29985_", "_29986_",
+  "_29987_", "_29988_", "_29989_", "_29990_", "_29991_", "_29992_", "_29993_", "_29994_",
+  "_29995_", "_29996_", "_29997_", "_29998_", "_29999_", "_30370_", "_30371_", "_30372_",
+  "_30373_", "_30374_", "_30375_", "_30386_", "_30387_", "_30390_", "_30391_", "_30403_",
+  "_30404_", "_30406_", "_30407_", "_30408_", "_30409_", "_30413_", "_30414_", "_30415_",
+  "_30416_", "_30417_", "_30418_", "_30420_", "_30421_", "_30422_", "_30423_", "_30424_",
+  "_30425_", "_30426_", "_30427_", "_30428_", "_30429_", "_30430_", "_30431_", "_30432_",
+  "_30433_", "_30434_", "_30435_", "_30436_", "_30437_", "_30438_", "_30439_", "_30440_",
+  "_30441_", "_30442_", "_30443_", "_30446_", "_30447_", "_30448_", "_30449_", "_30450_",
+  "_30451_", "_30452_", "_30453_", "_30454_", "_30455_", "_30458_", "_30459_", "_30460_",
+  "_30461_", "_30462_", "_30463_", "_30464_", "_30465_", "_30467_", "_30468_", "_30470_",
+  "_30471_", "_30472_", "_30473_", "_30474_", "_30475_", "_30477_", "_30478_", "_30480_",
+  "_30481_", "_30482_", "_30483_", "_30484_", "_30485_", "_30486_", "_30487_", "_30488_",
+  "_30489_", "_30490_", "_30491_", "_30492_", "_30493_", "_30652_", "_31073_", "_31074_",
+  "_31075_", "_31076_", "_31077_", "_31078_", "_31079_", "_31080_", "_31081_", "_31082_",
+  "_31083_", "_31084_", "_31085_", "_31086_", "_31087_", "_31088_", "_31089_", "_31090_",
+  "_31091_", "_31092_", "_31093_", "_31094_", "_31095_", "_31096_", "_31097_", "_31098_",
+  "_31099_", "_31100_", "_31101_", "_31102_", "_31103_", "_31104_", "_31105_", "_31106_",
+  "_31107_", "_31108_", "_31109_", "_31110_", "_31111_", "_31112_", "_31113_", "_31114_",
+  "_31115_", "_31116_", "_31117_", "_31118_", "_31119_", "_31120_", "_31121_", "_31122_",
+  "_31123_", "_31124_", "_31125_", "_31126_", "_31127_", "_31128_", "_31129_", "_31130_",
+  "_31131_", "_31132_", "_31133_", "_31134_", "_31135_", "_31136_", "_31137_", "_31138_",
+  "_31139_", "_31140_", "_31141_", "_31142_", "_31143_", "_31144_", "_31145_", "_31146_",
+  "_31147_", "_31148_", "_31149_", "_31150_", "_31151_", "_31152_", "_31410_", "fanout10591",
+  "fanout12052", "fanout12465", "fanout12466", "fanout12472", "fanout12476", "fanout12478",
+  "fanout12538", "fanout12540", "rebuffer5370", "rebuffer5371", "rebuffer5373", "rebuffer5374",
+  "rebuffer5375", "rebuffer5376", "rebuffer5378", "rebuffer5379", "rebuffer5380", "rebuffer5381",
+  "rebuffer5382", "rebuffer5383", "rebuffer5384", "rebuffer5385", "rebuffer5386", "rebuffer5387",
+  "rebuffer5388", "rebuffer5389", "rebuffer5390", "rebuffer5392", "rebuffer5393", "rebuffer5394",
+  "rebuffer9480", "rebuffer10715", "rebuffer10850", "rebuffer10851", "rebuffer11121", "remap9919",
+  "remap9920"
 ]
 
 # Size of the change
 # Each bound is twice the count of the patched synthesis's changed cones,
 # as eco/status_clear/cones.py counts them (build/eco/status_clear/cones/
-# cones.txt): 372 new cells (367 gates and 5 registers) against the
-# release's routed netlist, 314 gates of the release's synthesis left without
-# a load, and 614 nets on the new cells' pins and the changed inputs.
+# cones.txt): 370 new cells (365 gates and 5 registers) against the
+# release's routed netlist, 311 gates of the release's synthesis left without
+# a load, and 615 nets on the new cells' pins and the changed inputs.
 [[goal]]
 figure = "cells_added"
-max = 744
+max = 740
 
 [[goal]]
 figure = "cells_removed"
-max = 628
+max = 622
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1228
+max = 1230
 
 # Modes
 [[mode]]
@@ -120,8 +118,8 @@ model = ["models/sram_single_port_model.v", "models/RM_IHPSG13_1P_256x32_c2_bm_b
 # Crossings between clk and tck, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test.snapshot_ack", "u_test.u_tap.snapshot_request", "u_test.u_tap.snapshot_clears_counters", "u_test.u_tap.start_level", "u_test.u_tap.u_ack_sync.stage2"]
-reason = "BIST start level, snapshot request and kind, snapshot acknowledge and its echo, each a level through a two-flop synchronizer; the kind is written with the request's toggle or while the acknowledge equals the request, and the load comes one clk cycle after the synchronized request or echo changes, so the synchronized kind has settled when it is used"
+from = ["u_test.snapshot_ack", "u_test.u_tap.snapshot_request", "u_test.u_tap.snapshot_clears_counters", "u_test.u_tap.start_level", "u_test.u_tap.u_ack_sync.stage2", "u_test.snapshot_loaded"]
+reason = "BIST start level, snapshot request and kind, snapshot acknowledge and its echo, and the snapshot loaded level, each a level through a two-flop synchronizer; the kind is written with the request's toggle or while the acknowledge equals the request, and the load comes one clk cycle after the synchronized request or echo changes, so the synchronized kind has settled when it is used"
 
 [[crossing]]
 scheme = "reset"
@@ -131,11 +129,18 @@ to = ["u_reset_sync.u_release_sync.stage1", "u_reset_sync.u_release_sync.stage2"
 reason = "rst_n is released through the two-flop reset synchronizer; in capture test_mode bypasses it"
 
 [[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["u_reset_sync.u_release_sync.stage2"]
+to = ["u_test.u_live_sync.stage1", "u_test.u_live_sync.stage2"]
+reason = "the synchronized rst_n clears the tck side's snapshot loaded synchronizer at its assertion, so no capture in or after a reset takes a snapshot from before it; the release needs no synchronizing on tck because the synchronizer's input, the snapshot loaded level, is still 0 then and rises one clk cycle later"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_test.bist_status_hold", "u_test.block_status_hold"]
 to = ["u_test.u_tap.data_shift"]
-gated_by = ["u_test.u_tap.u_ack_sync.stage2"]
-reason = "holding registers loaded on clk only between handshakes and captured on tck only while the synchronized acknowledge equals the request, so they never change while sampled"
+gated_by = ["u_test.u_tap.u_ack_sync.stage2", "u_test.u_live_sync.stage2"]
+reason = "holding registers loaded on clk only between handshakes and captured on tck only while the synchronized snapshot loaded level is 1 and the synchronized acknowledge equals the request, so they never change while sampled"
 
 [[crossing]]
 scheme = "other"

@@ -38,8 +38,8 @@ model = ["models/sram_single_port_model.v", "models/RM_IHPSG13_1P_256x32_c2_bm_b
 # Crossings between clk and tck, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test.snapshot_ack", "u_test.u_tap.snapshot_request", "u_test.u_tap.start_level", "u_test.u_tap.u_ack_sync.stage2"]
-reason = "BIST start level, snapshot request, snapshot acknowledge and its echo, each a level through a two-flop synchronizer, as the plan's section Clocks gives them"
+from = ["u_test.snapshot_ack", "u_test.u_tap.snapshot_request", "u_test.u_tap.start_level", "u_test.u_tap.u_ack_sync.stage2", "u_test.snapshot_loaded"]
+reason = "BIST start level, snapshot request, snapshot acknowledge and its echo, and the snapshot loaded level, each a level through a two-flop synchronizer, as the plan's section Clocks gives them"
 
 [[crossing]]
 scheme = "reset"
@@ -49,11 +49,18 @@ to = ["u_reset_sync.u_release_sync.stage1", "u_reset_sync.u_release_sync.stage2"
 reason = "rst_n is released through the two-flop reset synchronizer; in capture test_mode bypasses it"
 
 [[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["u_reset_sync.u_release_sync.stage2"]
+to = ["u_test.u_live_sync.stage1", "u_test.u_live_sync.stage2"]
+reason = "the synchronized rst_n clears the tck side's snapshot loaded synchronizer at its assertion, so no capture in or after a reset takes a snapshot from before it; the release needs no synchronizing on tck because the synchronizer's input, the snapshot loaded level, is still 0 then and rises one clk cycle later"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_test.bist_status_hold", "u_test.block_status_hold"]
 to = ["u_test.u_tap.data_shift"]
-gated_by = ["u_test.u_tap.u_ack_sync.stage2"]
-reason = "holding registers loaded on clk only between handshakes and captured on tck only while the synchronized acknowledge equals the request, so they never change while sampled"
+gated_by = ["u_test.u_tap.u_ack_sync.stage2", "u_test.u_live_sync.stage2"]
+reason = "holding registers loaded on clk only between handshakes and captured on tck only while the synchronized snapshot loaded level is 1 and the synchronized acknowledge equals the request, so they never change while sampled"
 
 [[crossing]]
 scheme = "other"
