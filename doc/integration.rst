@@ -22,9 +22,9 @@ those of the layouts of commit ``0e0d192`` unless a run is named.
 Builds
 ------
 
-Two builds of the top share these notes. Release 1.2 is what ``make``
+Two builds of the top share these notes. The release is what ``make``
 rebuilds from the committed sources. The status clear ECO is built from
-release 1.2's routed top by ``make eco-status-clear``, from patches in
+the release's routed top by ``make eco-status-clear``, from patches in
 ``eco/status_clear`` applied to a copy of the sources, and changes one
 behaviour: a BLOCK_STATUS read clears the miss, step error and packet error
 counters. Its interface is *Aurochs-FB interface* with the ECO's patch
@@ -32,7 +32,7 @@ applied (``make eco-status-clear-src`` writes it to
 ``build/eco/status_clear/src/doc/interface.rst``).
 
 ============================ ================================== ==================================
-item                         release 1.2                        status clear ECO
+item                         release                            status clear ECO
 ============================ ================================== ==================================
 BLOCK_STATUS read            leaves the counters running        clears them at the snapshot's load
 partitions                   ``build/fb_gather``                the same views, unchanged
@@ -342,7 +342,7 @@ Test clock
 ~~~~~~~~~~
 
 ``tck`` enters as the southernmost pin of the west edge. It runs at 25 MHz,
-asynchronous to ``clk``, and clocks the test port only. Its five crossings to
+asynchronous to ``clk``, and clocks the test port only. Its crossings to
 and from ``clk`` are two-flop synchronizers or qualified holding registers, and
 each crossing path is bounded to 8 ns (*Aurochs-FB plan*, section Clocks).
 
@@ -406,8 +406,10 @@ ports                                      direction budget
 ``scan_out``                               out       half the ``clk`` period
 ``tap_tms``, ``tap_tdi``                   in        half the ``tck`` period, 20 ns
 ``tap_tdo``                                out       half the ``tck`` period, 20 ns
-``rst_n``, ``trst_n``                      in        asynchronous, 8 ns to their
-                                                     synchronizers
+``rst_n``                                  in        asynchronous, 8 ns to its
+                                                     synchronizer
+``trst_n``                                 in        asynchronous, 8 ns to the test
+                                                     port's registers
 ``test_mode``, ``scan_en``                 in        static in each mode
 ========================================== ========= =====================================
 

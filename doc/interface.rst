@@ -7,7 +7,7 @@ partition, and at the registers of the test port, is defined below, and the
 testbench and the reference model are checked against it. *Aurochs-FB plan*
 gives the reasons.
 
-This document defines release 1.2. The build of the status clear ECO
+This document defines the release that ``make`` builds. The build of the status clear ECO
 (*Aurochs-FB integration*, section Builds) differs in one behaviour: a
 BLOCK_STATUS read clears the block's miss, step error and packet error
 counters. Its interface is this document with the ECO's patch applied, which
@@ -59,7 +59,8 @@ port             dir   width function
 
 Both streams use valid/ready handshakes, in which a word or beat moves at a
 rising edge of ``clk`` where valid and ready are both high. The source keeps
-valid and its data steady until the transfer. ``in_ready`` and
+valid and its data steady until the transfer. The source must not wait for
+``in_ready`` before raising ``in_valid``. ``in_ready`` and
 ``frame_valid`` are driven from registers. Scan chains 7 to 0 are the top's,
 and chains ``8p+15`` to ``8p+8`` belong to partition instance
 ``u_gather<p>``.
@@ -95,7 +96,7 @@ kind   name         fields of the header, and the words that follow
 others              malformed
 ====== ============ =========================================================
 
-A malformed header (an unknown kind, or a GRID header with a count of 0 or
+Header bits outside these fields are ignored. A malformed header (an unknown kind, or a GRID header with a count of 0 or
 past row 256) is dropped as one word and counts in the packet error counter.
 
 Bitmap word ``k`` of a ROW packet holds pixels ``64k`` to ``64k+63`` of the row,
@@ -172,7 +173,8 @@ The segment's base (position format) and step (step format) are then::
 
 A node difference in units of 1/256 pixel across 1024 columns is the same
 integer as a per-column step in units of 2^-18, so the step needs no scaling.
-All sums wrap to their format's width.
+All sums wrap to their format's width. Node differences are taken at full
+width; only Wx, OX, OY, base and step wrap.
 
 Lanes, window and ring
 ----------------------
@@ -233,7 +235,10 @@ Writes take place while no frame is being issued, or in the gap after a frame's
 last segment, at most two rows per gap. A row that may not yet be written stays
 staged, and ``in_ready`` stays low once both staging places are full, so the
 formatter cannot overwrite rows that the next frame still needs. Rows
-0 to 407 can be loaded before the first step of a strip.
+0 to 407 can be loaded before the first step of a strip. While the next STRIP
+would be taken (no strip active, or the strip finished as `Strip changes`_
+defines it), a ROW packet that finds both staging places full is taken and
+dropped, because no frame can read its row.
 
 Grid writes
 -----------
@@ -273,7 +278,9 @@ it is finished, that is, until all ``F`` of its steps have arrived and no frame
 of it is held or in the gather. The first STRIP after reset or after a BIST run
 is taken at once. Taking a STRIP copies the shadow registers, swaps the two
 halves of the grid, empties the ring (no row is resident) and sets ``n`` to 0.
-Rows and grid words that follow it belong to the new strip.
+Rows and grid words that follow it belong to the new strip. A ROW packet taken
+while no strip is active has the working ROW_WORDS words, and its row is never
+written.
 
 Frame output
 ------------
@@ -305,6 +312,11 @@ grid write and warp read of one memory         never in one cycle, because the
                                                a read
 step while a frame is issued or waiting        see `Steps`_
 STRIP while the previous strip is unfinished   held (see `Strip changes`_)
+strobe and STRIP take                          a strobe sampled at or after the
+                                               edge that transfers the STRIP
+                                               header belongs to the new strip,
+                                               one sampled before it to the
+                                               strip before
 BIST start during traffic                      see `Memory BIST`_
 ``frame_ready`` low                            issue stops when the FIFO is
                                                full, and nothing is dropped
@@ -326,7 +338,8 @@ significant bit first.
 instruction name         width data register
 =========== ============ ===== ==============================================
 ``0001``    IDCODE       32    ``0x1AF8B001``, selected after Test-Logic-Reset
-``0100``    BIST_CTRL    1     bit 0: BIST start level
+``0100``    BIST_CTRL    1     bit 0: BIST start level. Test-Logic-Reset,
+                               however it is entered, clears it.
 ``0101``    BIST_STATUS  42    see below, captured from a snapshot
 ``0110``    BLOCK_STATUS 41    see below, captured from a snapshot
 ``1111``    BYPASS       1     captures 0, and any other code selects it
@@ -334,9 +347,16 @@ instruction name         width data register
 
 BIST_CTRL is written at Update-DR and captures its own value. Each time
 BIST_STATUS or BLOCK_STATUS is loaded at Update-IR, the test port asks the
-``clk`` domain for a snapshot of the status. Bit 0 of both registers says that
-the snapshot has arrived. Wait at least 8 ``tck`` cycles after Update-IR
-before Capture-DR, or scan again while bit 0 is 0.
+``clk`` domain for a snapshot of the status, at the rising edge of ``tck`` that
+leaves Update-IR. Bit 0 of both registers says that the snapshot has arrived.
+Wait at least 8 ``tck`` cycles after that edge before Capture-DR, or scan again
+while bit 0 is 0.
+
+``rst_n`` clears bit 0 at its assertion, and the ``clk`` domain loads a new
+snapshot after the release. A request that ``rst_n`` meets, before, during or
+after its Update-IR and at any reset length, is therefore answered with a
+snapshot loaded after the release. A load before the reset with the capture
+after it gives bit 0 = 0 until that snapshot has arrived.
 
 BIST_STATUS:
 
@@ -352,7 +372,9 @@ bits   field               meaning
                            level was left at 1)
 24:5   ``fail``            one bit per memory, ``4p+b`` for bank ``b`` of
                            partition ``p``, 16 + ``b`` for warp bank ``b``
-40:25  ``cycles``          ``clk`` cycles of the last run
+40:25  ``cycles``          ``clk`` cycles of the last run, from the start of
+                           the march, after held frames have drained, to its
+                           end
 41     ``start_level``     the start level as seen in the ``clk`` domain
 ====== =================== ====================================================
 
@@ -373,15 +395,16 @@ Memory BIST
 -----------
 
 A run starts when the start level, as seen in the ``clk`` domain, changes from 0
-to 1. From then on every strobe is dropped and counted as a step error, and
-ingest stops at the next packet boundary with ``in_ready`` low. Frames that are
+to 1. A rise while a run is requested or running starts nothing. From then on
+every strobe is dropped and counted as a step error, and ingest stops at the
+next packet boundary with ``in_ready`` low. Frames that are
 held are completed and the FIFO drains (this needs ``frame_ready``), and
 staged rows are discarded. The run then covers all 20 memories at once with
 March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), first with a
 solid background and then with a checkerboard, one operation per cycle. The
 256-word memories are idle while the address counter is 256 or more. A run takes
-about 10,300 cycles. When it ends, ``done`` is set, the fail bits stand until
-the next run, and traffic resumes with no strip active. The host must send the
+about 10,300 cycles. When it ends, ``done`` is set, the fail bits and ``cycles`` stand
+until the next run or ``rst_n``, and traffic resumes with no strip active. The host must send the
 configuration, the grid, a STRIP and the rows again.
 
 Resets

@@ -380,13 +380,13 @@ port only. ``tap_tdo`` is launched on the rising edge of ``tck``. Its output
 budget is half the period, and a launch on the falling edge, as IEEE 1149.1
 draws it, would leave no time at all.
 
-In release 1.2 five signals cross between the clocks. The build of the
+In the release six signals cross between the clocks. The build of the
 status clear ECO (``eco/status_clear``, ``make eco-status-clear``) adds a
-sixth, the kind of a status request, and serves each request one ``clk``
+seventh, the kind of a status request, and serves each request one ``clk``
 cycle later:
 
 ======================== ========== ================================ ================================
-signal                   direction  release 1.2                      status clear ECO
+signal                   direction  release                          status clear ECO
 ======================== ========== ================================ ================================
 BIST start level         tck to clk two-flop synchronizer and edge   as released
                                     detector, both reset to 1 by
@@ -403,22 +403,34 @@ acknowledge echo         tck to clk the acknowledge as the ``tck``   as released
                                     synchronizer reset to 1
 BIST and block status    clk to tck holding registers, sampled       as released
                                     without a synchronizer
+snapshot loaded          clk to tck level set in the first ``clk`` cycle  as released
+                                    after each release of ``rst_n``,
+                                    two-flop synchronizer on ``tck``
+                                    that ``rst_n`` clears at once
 ======================== ========== ================================ ================================
 
 The ``clk`` side loads the holding registers only when a new request has
 arrived and the echo shows that the ``tck`` side has seen the last
 acknowledge. The ``tck`` side takes them only while the acknowledge it sees
 equals its request. The status therefore never changes while it is sampled.
-The echo resets to 1, the opposite of the cleared acknowledge, so after
-``rst_n`` the holding registers keep their contents until the ``tck`` side has
-seen the cleared acknowledge. Every crossing is bounded by ``set_max_delay`` of
+``rst_n`` clears the acknowledge but not the request, so after a reset that
+equality says nothing. The ``clk`` side therefore loads the holding registers
+once in the first cycle after every release, and the ``tck`` side takes them
+only once the synchronized snapshot loaded level shows that load. ``rst_n``
+clears that synchronizer at its assertion, so no capture during or after a
+reset takes a snapshot from before it, at any reset length. The release of
+that synchronizer's reset needs no synchronizing, because its input is still 0
+then. The echo resets to 1, the opposite of the cleared acknowledge, so after
+``rst_n`` a request is served only once the ``tck`` side has seen the cleared
+acknowledge. Every crossing is bounded by ``set_max_delay`` of
 one ``clk`` period, 8 ns, which keeps the status settled long before the
 synchronized acknowledge that qualifies it.
 
 A request reaches the ``clk`` side within 3 ``clk`` cycles (4 in the ECO's
 build, where the load waits for the synchronized kind), less than one ``tck``
 cycle, is answered in the next cycle, and the acknowledge returns within 3
-``tck`` cycles. The 8 ``tck`` cycles that the host waits after Update-IR (see
+``tck`` cycles. The 8 ``tck`` cycles that the host waits after the ``tck`` edge
+that leaves Update-IR (see
 *Aurochs-FB interface*, section Test port) therefore leave margin.
 
 Resets
@@ -434,7 +446,9 @@ reset       clears                           leaves alone
 ``rst_n``   the whole ``clk`` domain, with   the TAP, the BIST start level
             ingest, sequencer, warp engine,  and the SRAM contents
             partitions, frame FIFO, BIST
-            controller and counters
+            controller and counters, and
+            the ``tck`` side's snapshot
+            loaded synchronizer
 ``trst_n``  the TAP (to Test-Logic-Reset,    the ``clk`` domain, including a
             with IDCODE) and the BIST start  running BIST
             level

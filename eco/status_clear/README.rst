@@ -99,12 +99,17 @@ event in the load cycle                      the holding register takes the coun
 ``rst_n`` alone, before the load             a request at 1 is loaded after the release
                                              with its own kind, and a BLOCK_STATUS scan
                                              gives the events since the release. A
-                                             request at 0 is lost (see below)
-``rst_n`` alone, after the load and before   a request at 1 is reopened and loaded again
-the capture                                  with its kind still set, so the scan gives
-                                             the events since the release. A request at
-                                             0 is not reloaded, and the scan gives the
-                                             snapshot from before the reset
+                                             request at 0 is answered by the load that
+                                             follows every release, which clears
+                                             nothing and holds the counts that the reset
+                                             has just cleared, so the next read gives
+                                             the events since the release
+``rst_n`` alone, after the load and before   bit 0 reads 0 from the assertion. A request
+the capture                                  at 1 is reopened and loaded again with its
+                                             kind still set, so the scan gives the
+                                             events since the release. A request at 0 is
+                                             answered by the load after the release, as
+                                             above
 ``rst_n`` alone, after the capture           the kind is 0, so a reopened request loads
                                              without clearing, and the next read gives
                                              the events since the release
@@ -127,16 +132,6 @@ scan capture                                 ``trst_n`` is low, so the kind is 0
                                              synchronizer's input. ``counter_clear`` is
                                              built from scan flops only and is never X
 ============================================ ===========================================
-
-A request at 0 can be lost to ``rst_n``, as in the release. If ``rst_n``
-falls from about 80 ns (2 ``tck`` cycles) before to about 24 ns after a
-status Update-IR that sets the request to 0, the reset returns the
-acknowledge to 0 before the load, no snapshot is loaded, and the scan gives
-the previous snapshot with bit 0 set. With the clear a host that adds it up
-counts that interval twice. ``interface.patch`` states the window (rounded to
-28 ns after Update-IR) and tells the host to discard the first BLOCK_STATUS
-read after ``rst_n`` when its Update-IR lay in it. The window ended at 14 ns
-after Update-IR in the release and ends one ``clk`` cycle later here.
 
 Crossings
 ---------
@@ -161,9 +156,9 @@ finding                   cause                                                f
 C1, kind lost after a     the kind was written only while the acknowledge      the kind is written with every status toggle and
 short ``rst_n``           equalled the request, and ``rst_n`` reopens the      crosses with it. The ``rst_n`` sweep of 0 to 200 ns
                           request                                              before Update-IR counts exactly in every trial
-C2, stale snapshot        ``rst_n`` returns the acknowledge to 0 before a      documented in the interface with its window (80 ns
-counted twice             request at 0 is loaded (release handshake)           before to 28 ns after Update-IR) and the rule to
-                                                                               discard that read
+C2, stale snapshot        ``rst_n`` returns the acknowledge to 0, so a         mended in both builds: ``rst_n`` clears a ``tck``
+counted twice             request at 0 equals it and the previous snapshot     synchronizer at once, and no snapshot is valid until
+                          reads as valid (release handshake)                   the ``clk`` side has loaded once after the release
 C3, X into the counters   the kind had no reset and no scan flop, so it was X  the kind is reset by ``trst_n``, and the ``clk``
 in scan capture           in capture                                           side reads it only through scan flops
 minimum spacing of two    the note gave 9 ``tck`` cycles                       8 (BLOCK_STATUS has 3 shift cycles)

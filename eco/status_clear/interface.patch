@@ -1,23 +1,24 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
+index f03bd39..7a56714 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -7,11 +7,10 @@
+@@ -7,11 +7,10 @@ partition, and at the registers of the test port, is defined below, and the
  testbench and the reference model are checked against it. *Aurochs-FB plan*
  gives the reasons.
  
--This document defines release 1.2. The build of the status clear ECO
+-This document defines the release that ``make`` builds. The build of the status clear ECO
 -(*Aurochs-FB integration*, section Builds) differs in one behaviour: a
 -BLOCK_STATUS read clears the block's miss, step error and packet error
 -counters. Its interface is this document with the ECO's patch applied, which
 -``make eco-status-clear-src`` writes into its copy of the sources.
 +This document defines the build of the status clear ECO (*Aurochs-FB
-+integration*, section Builds). Release 1.2 differs in one behaviour: a
++integration*, section Builds). The release differs in one behaviour: a
 +BLOCK_STATUS read leaves the block's miss, step error and packet error
 +counters running (section Test port gives the ECO's clear).
  
  Number formats
  --------------
-@@ -281,9 +280,12 @@
+@@ -288,9 +287,12 @@ Frame output
  Beats leave in segment order. The frame output holds a FIFO of beats, and a beat
  that finds it empty goes straight to the output register. The sequencer issues a
  segment only while the FIFO has room for every segment in flight, so no beat is
@@ -33,27 +34,26 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  
  When a strobe finds the block idle, with no row write due and the FIFO empty,
  the first segment's base is registered exactly 5 cycles after the edge that
-@@ -306,6 +308,8 @@
- step while a frame is issued or waiting        see `Steps`_
- STRIP while the previous strip is unfinished   held (see `Strip changes`_)
+@@ -318,6 +320,8 @@ strobe and STRIP take                          a strobe sampled at or after the
+                                                one sampled before it to the
+                                                strip before
  BIST start during traffic                      see `Memory BIST`_
 +BLOCK_STATUS load and a counted event          the event counts in the next
 +                                               snapshot (see `Test port`_)
  ``frame_ready`` low                            issue stops when the FIFO is
                                                 full, and nothing is dropped
  lane outside window, words, rows or ring       0 and one miss
-@@ -336,7 +340,9 @@
- BIST_STATUS or BLOCK_STATUS is loaded at Update-IR, the test port asks the
- ``clk`` domain for a snapshot of the status. Bit 0 of both registers says that
- the snapshot has arrived. Wait at least 8 ``tck`` cycles after Update-IR
--before Capture-DR, or scan again while bit 0 is 0.
-+before Capture-DR, or scan again while bit 0 is 0. A snapshot asked for by
-+BLOCK_STATUS clears the block counters (see below); one asked for by
-+BIST_STATUS clears nothing.
+@@ -350,7 +354,8 @@ BIST_STATUS or BLOCK_STATUS is loaded at Update-IR, the test port asks the
+ ``clk`` domain for a snapshot of the status, at the rising edge of ``tck`` that
+ leaves Update-IR. Bit 0 of both registers says that the snapshot has arrived.
+ Wait at least 8 ``tck`` cycles after that edge before Capture-DR, or scan again
+-while bit 0 is 0.
++while bit 0 is 0. A snapshot asked for by BLOCK_STATUS clears the block
++counters (see below); one asked for by BIST_STATUS clears nothing.
  
- BIST_STATUS:
- 
-@@ -367,7 +373,44 @@
+ ``rst_n`` clears bit 0 at its assertion, and the ``clk`` domain loads a new
+ snapshot after the release. A request that ``rst_n`` meets, before, during or
+@@ -389,7 +394,39 @@ bits   field                  meaning
  40:33  ``packet_errors``      malformed headers, saturating
  ====== ====================== =================================================
  
@@ -76,11 +76,13 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 +                                            BLOCK_STATUS snapshot counts from the
 +                                            first
 +event in the cycle of a BLOCK_STATUS load   counts in the next snapshot
-+``rst_n`` while a request is open           unless the request is lost (see
-+                                            below), the snapshot is loaded after
-+                                            the release and clears if the request
-+                                            came from BLOCK_STATUS, so the scan
-+                                            gives the events since the release
++``rst_n`` while a request is open           the snapshot is loaded after the
++                                            release, so the scan gives the events
++                                            from the release to its load
++``rst_n`` between the load and the capture  bit 0 is 0 until a snapshot loaded
++                                            after the release has arrived, and
++                                            that snapshot gives the events from
++                                            the release to its load
 +``rst_n`` after the capture                 the next snapshot counts from the
 +                                            release
 +``trst_n`` in the first ``clk`` cycle after nothing clears, and the counts go to
@@ -89,13 +91,6 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 +                                            counters, and then the counts of the
 +                                            interrupted read are lost
 +=========================================== =======================================
-+
-+Note that a request can be lost to ``rst_n``. If ``rst_n`` falls from 80 ns
-+(2 ``tck`` cycles) before to 28 ns after the Update-IR of a status
-+instruction, no snapshot may be loaded for it, and the register then returns
-+the snapshot from before the reset with bit 0 set. You should discard the
-+first BLOCK_STATUS read after ``rst_n`` if its Update-IR lay in that window,
-+because it repeats counts that the previous read gave.
  
  Memory BIST
  -----------
