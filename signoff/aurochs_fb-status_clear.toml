@@ -74,12 +74,12 @@ except = [
 # Size of the change
 # Each bound is twice the count of the patched synthesis's changed cones,
 # as eco/status_clear/cones.py counts them (build/eco/status_clear/cones/
-# cones.txt): 370 new cells (365 gates and 5 registers) against the
+# cones.txt): 371 new cells (366 gates and 5 registers) against the
 # release's routed netlist, 311 gates of the release's synthesis left without
 # a load, and 615 nets on the new cells' pins and the changed inputs.
 [[goal]]
 figure = "cells_added"
-max = 740
+max = 742
 
 [[goal]]
 figure = "cells_removed"

@@ -74,8 +74,8 @@ def compile_function(text):
 
 # Random words give each net a value over 448 patterns, in blocks of 64
 # whose bits are 1 with the chances below, so that wide compares and
-# saturation terms see both values. Equal words are taken as equal
-# functions, and the equivalence check proves the result.
+# saturation terms see both values. Equal words only propose a match, and
+# each match is proved over its leaves before the patch uses it.
 CHANCES = (0.5, 0.5, 0.9, 0.1, 0.99, 0.01, 0.999)
 WIDTH = 64 * len(CHANCES)
 MASK = (1 << WIDTH) - 1
@@ -488,12 +488,28 @@ def main():
 
     # Values that name a constant, a port or a register pin
     leaves = {}
+    patched_leaf_nets = {}
     for design in (routed, patched):
         for net, (name, pin) in design.driver.items():
             if name == 'PORT':
                 leaves[design.signature(net)] = ('port', pin)
             elif design.kind(name) == 'boundary':
                 leaves[design.signature(net)] = ('register', design.source(name), pin)
+            else:
+                continue
+            if design is patched:
+                patched_leaf_nets[design.signature(net)] = net
+
+    # Take a gate's net as a port or register pin only if it is proved to be one.
+    # A net such as "pin or rarely true term" has the pin's random word.
+    def is_leaf(net, signature):
+        name = patched.driver[net][0]
+        if name == 'PORT' or patched.kind(name) in ('boundary', 'buffer'):
+            return True
+        leaf_net = patched_leaf_nets.get(signature)
+        if leaf_net is None:
+            return False
+        return exactly_equal(patched, net, patched, leaf_net, (supports[0], supports[0])) is True
 
     # Endpoints whose function changed against the routed release
     # The scan pins that the layout added have no partner and are left out,
@@ -561,7 +577,7 @@ def main():
         name, pin = patched.driver[net]
         if name == 'PORT' or patched.kind(name) == 'tie':
             return
-        if signature in leaves:
+        if signature in leaves and is_leaf(net, signature):
             return
         master, pins = patched.instances[name]
         if signature in release_nets and patched.kind(name) != 'buffer':
@@ -612,6 +628,8 @@ def main():
             return ['const', '1' if 'hi' in patched.instances[driver[0]][0] else '0']
         signature = patched.signature(net)
         leaf = leaves.get(signature)
+        if leaf and driver and not is_leaf(net, signature):
+            raise SystemExit(f'net {net} of the patched netlist looks like {leaf[-1]} but is not proved to be it')
         if leaf and leaf[0] == 'port':
             return ['port', leaf[1]]
         if leaf:
