@@ -138,10 +138,20 @@ lassign [report_slack "routed"] setup hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair hold and setup of the change on extracted wires
+# The release's cells are locked so that legalizing a new buffer moves none
+# of them.
 if {$hold < $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
   set cells_before [llength [$block getInsts]]
   set known [cell_names]
+  set status {}
+  foreach inst $protected_cells {
+    lappend status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
   eco_repair_routed $rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  foreach {inst old} $status {
+    $inst setPlacementStatus $old
+  }
   name_repair_cells $known
   lassign [report_slack "repaired"] setup hold
   puts "ECO repair after routing: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
