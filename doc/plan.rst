@@ -403,7 +403,7 @@ acknowledge echo         tck to clk the acknowledge as the ``tck``   as released
                                     synchronizer reset to 1
 BIST and block status    clk to tck holding registers, sampled       as released
                                     without a synchronizer
-snapshot loaded          clk to tck level set in the first ``clk`` cycle  as released
+snapshot loaded          clk to tck level set in the third ``clk`` cycle  as released
                                     after each release of ``rst_n``,
                                     two-flop synchronizer on ``tck``
                                     that ``rst_n`` clears at once
@@ -415,7 +415,8 @@ acknowledge. The ``tck`` side takes them only while the acknowledge it sees
 equals its request. The status therefore never changes while it is sampled.
 ``rst_n`` clears the acknowledge but not the request, so after a reset that
 equality says nothing. The ``clk`` side therefore loads the holding registers
-once in the first cycle after every release, and the ``tck`` side takes them
+once in the third cycle after every release, when the start level's
+synchronizer has left its reset value of 1, and the ``tck`` side takes them
 only once the synchronized snapshot loaded level shows that load. ``rst_n``
 clears that synchronizer at its assertion, so no capture during or after a
 reset takes a snapshot from before it, at any reset length. The release of

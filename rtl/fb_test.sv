@@ -34,6 +34,7 @@ module fb_test (
   logic snapshot_ack_seen;
   logic snapshot_echo;
   logic snapshot_load;
+  logic [2:0] release_age;
   logic snapshot_loaded;
   logic snapshot_live;
   logic status_copy;
@@ -139,16 +140,18 @@ module fb_test (
     end
   end
 
-  // Load once after every release of rst_n
+  // Load once after every release of rst_n, in the third cycle, because the start level's synchronizer shows its reset value of 1
+  // until then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_loaded <= 1'b0;
+      release_age <= '0;
     end else begin
-      snapshot_loaded <= 1'b1;
+      release_age <= {release_age[1:0], 1'b1};
     end
   end
 
-  assign status_copy = snapshot_load || !snapshot_loaded;
+  assign snapshot_loaded = release_age[2];
+  assign status_copy = snapshot_load || (release_age[1] && !release_age[2]);
 
   // Tell the tck side that the holding registers were loaded since the last rst_n. rst_n clears this synchronizer at once, so no
   // capture during or after a reset takes a snapshot from before it.

@@ -118,7 +118,7 @@ model = ["models/sram_single_port_model.v", "models/RM_IHPSG13_1P_256x32_c2_bm_b
 # Crossings between clk and tck, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test.snapshot_ack", "u_test.u_tap.snapshot_request", "u_test.u_tap.snapshot_clears_counters", "u_test.u_tap.start_level", "u_test.u_tap.u_ack_sync.stage2", "u_test.snapshot_loaded"]
+from = ["u_test.snapshot_ack", "u_test.u_tap.snapshot_request", "u_test.u_tap.snapshot_clears_counters", "u_test.u_tap.start_level", "u_test.u_tap.u_ack_sync.stage2", "u_test.release_age"]
 reason = "BIST start level, snapshot request and kind, snapshot acknowledge and its echo, and the snapshot loaded level, each a level through a two-flop synchronizer; the kind is written with the request's toggle or while the acknowledge equals the request, and the load comes one clk cycle after the synchronized request or echo changes, so the synchronized kind has settled when it is used"
 
 [[crossing]]

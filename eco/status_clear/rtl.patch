@@ -144,7 +144,7 @@ index 3bd611e..47f1d10 100644
    always_comb begin
      case (instruction)
 diff --git a/rtl/fb_test.sv b/rtl/fb_test.sv
-index 3ddd8d1..c231604 100644
+index 053aea8..8e61947 100644
 --- a/rtl/fb_test.sv
 +++ b/rtl/fb_test.sv
 @@ -23,16 +23,21 @@ module fb_test (
@@ -167,9 +167,9 @@ index 3ddd8d1..c231604 100644
    logic snapshot_echo;
 +  logic snapshot_echo_delayed;
    logic snapshot_load;
+   logic [2:0] release_age;
    logic snapshot_loaded;
-   logic snapshot_live;
-@@ -60,6 +65,7 @@ module fb_test (
+@@ -61,6 +66,7 @@ module fb_test (
      .tap_tdo(tap_tdo),
      .start_level(start_level_tck),
      .snapshot_request(snapshot_request),
@@ -177,7 +177,7 @@ index 3ddd8d1..c231604 100644
      .snapshot_ack(snapshot_ack),
      .snapshot_ack_seen(snapshot_ack_seen),
      .snapshot_live(snapshot_live),
-@@ -127,15 +133,41 @@ module fb_test (
+@@ -128,15 +134,41 @@ module fb_test (
      .q(snapshot_echo)
    );
  
