@@ -1468,6 +1468,7 @@ module fb_tb;
     snapshot_sweep();
     first_access();
     start_level_sweep();
+    status_resets();
 
     // trst_n alone does not stop a BIST run
     note("trst_n during a BIST run");
@@ -2114,6 +2115,278 @@ module fb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Status reads across rst_n
+
+  bit status_strobes = 1'b0;
+  longint status_steps = 0;
+  longint status_headers = 0;
+  bit status_request = 1'b0;
+  realtime status_toggle_time = 0.0;
+  bit status_capture_in_reset = 1'b0;
+  longint status_steps_at_capture = 0;
+  int status_retried = 0;
+  int status_reset_captures = 0;
+
+  // Strobe in every third cycle, from the fifth edge after a release
+  // The sequencer counts every strobe from the third edge on, so the
+  // testbench knows the step errors since the release exactly.
+  always @(posedge clk) begin
+    #1;
+    if (status_strobes)
+      stage_step = rst_n && edges_since_release >= 4 && cycle % 3 == 0;
+  end
+
+  always @(posedge clk)
+    if (rst_n && stage_step)
+      status_steps++;
+
+  always @(negedge rst_n) begin
+    status_steps = 0;
+    status_headers = 0;
+  end
+
+  // Follow the snapshot request, which toggles at the edge that leaves Update-IR
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_request = 1'b0;
+    end else if (tap_state == UPDATE_IR && (tap_ir_shift == IR_BIST_STATUS || tap_ir_shift == IR_BLOCK_STATUS)) begin
+      status_request = !status_request;
+      status_toggle_time = $realtime;
+    end
+  end
+
+  always @(posedge tck)
+    if (trst_n && tap_state == CAP_DR) begin
+      status_capture_in_reset = !rst_n;
+      status_steps_at_capture = status_steps;
+    end
+
+  task automatic status_strobes_stop();
+    @(negedge clk);
+    status_strobes = 1'b0;
+    stage_step = 1'b0;
+  endtask
+
+  // Bring the request to a level with a BIST_STATUS load
+  task automatic status_request_to(input bit level);
+    if (status_request != level) begin
+      tap_ir(IR_BIST_STATUS);
+      tap_idle(2);
+    end
+  endtask
+
+  function automatic string status_name(input logic [3:0] code);
+    return code == IR_BLOCK_STATUS ? "BLOCK_STATUS" : "BIST_STATUS";
+  endfunction
+
+  // Capture 9 tck cycles after Update-IR, then scan again while bit 0 is 0
+  task automatic status_capture(input logic [3:0] code, input string what, output logic [63:0] value);
+    int width, retries;
+    width = code == IR_BIST_STATUS ? BIST_STATUS_BITS : BLOCK_STATUS_BITS;
+    tap_idle(5);
+    retries = 0;
+    forever begin
+      tap_dr(width, 64'h0, value);
+      if (status_capture_in_reset) begin
+        status_reset_captures++;
+        if (value[0] !== 1'b0)
+          fail($sformatf("%s: a capture with rst_n low gives bit 0 = %b (%h)", what, value[0], value));
+      end
+      if (value[0] === 1'b1 || retries == 8)
+        break;
+      retries++;
+      tap_idle(4);
+    end
+    if (retries > 0)
+      status_retried++;
+    if (value[0] !== 1'b1)
+      fail($sformatf("%s: bit 0 still 0 after %0d scans", what, retries + 1));
+    if ($isunknown(value & ((64'h1 << width) - 1)))
+      fail($sformatf("%s: the snapshot holds unknown bits: %h", what, value));
+  endtask
+
+  // Fields that the block can have only after the release
+  // No malformed header and no frame follows the release, and the step
+  // errors cannot exceed the strobes since it. The start level stays 1 from
+  // before the reset, so BIST_STATUS shows a stale request and nothing else.
+  task automatic status_check_fresh(input logic [3:0] code, input logic [63:0] value, input string what);
+    if (code == IR_BLOCK_STATUS) begin
+      if (value[24:1] != 0 || value[40:33] != 0 || value[32:25] > status_steps_at_capture)
+        fail($sformatf("%s: snapshot from before the release: misses %0d, step errors %0d, packet errors %0d, with %0d strobes since the release",
+                       what, value[24:1], value[32:25], value[40:33], status_steps_at_capture));
+    end else begin
+      if (value[41:1] !== {1'b1, 16'h0, 20'h0, 1'b1, 3'b000})
+        fail($sformatf("%s: snapshot from before the release: %s", what, bist_text(value)));
+    end
+  endtask
+
+  // Time of the planned reset, set for the process that drives it
+  realtime status_planned_toggle = 0.0;
+  int status_fall_offset = 0;
+  int status_fall_length = 0;
+  bit status_reset_done = 1'b1;
+
+  // A status load with rst_n falling offset ns from the edge that leaves Update-IR, held for length ns
+  // That edge comes 8 tck cycles after the one that enters Select-IR.
+  task automatic status_reset_load(input logic [3:0] code, input int offset, input int length, input string what,
+                                   output logic [63:0] value);
+    status_fall_offset = offset;
+    status_fall_length = length;
+    status_reset_done = 1'b0;
+    fork
+      begin
+        wait (tap_state == SEL_IR);
+        status_planned_toggle = $realtime + 8 * tck_period;
+        #(status_planned_toggle + status_fall_offset - $realtime);
+        rst_n = 1'b0;
+        #(status_fall_length);
+        rst_n = 1'b1;
+        clear_expectations();
+        status_reset_done = 1'b1;
+      end
+    join_none
+    tap_ir(code);
+    if (status_toggle_time < status_planned_toggle - 0.01 || status_toggle_time > status_planned_toggle + 0.01)
+      fail($sformatf("%s: Update-IR left at %0.1f ns, planned for %0.1f ns", what, status_toggle_time, status_planned_toggle));
+    status_capture(code, what, value);
+    wait (status_reset_done);
+    status_check_fresh(code, value, what);
+  endtask
+
+  // One trial of the sweep
+  // A malformed header and a load before the trial give every snapshot from
+  // before the reset a packet error, and for BIST_STATUS a run held by an
+  // unfinished GRID packet. With exact set, the strobes stop first and a
+  // BLOCK_STATUS read must give the errors since the last release.
+  task automatic status_reset_trial(input logic [3:0] code, input bit level, input int offset, input int length,
+                                    input bit exact);
+    logic [63:0] value, captured;
+    string what;
+    what = $sformatf("%s load with the request at %0d, rst_n %0d ns from Update-IR for %0d ns",
+                     status_name(code), level, offset, length);
+    status_request_to(!level);
+    if (exact) begin
+      status_strobes_stop();
+      wait_cycles(8);
+    end
+    send_word(64'hC300_0000_0000_0000);
+    status_headers++;
+
+    // Hold a run behind half a GRID packet
+    if (code == IR_BIST_STATUS) begin
+      send_word(grid_word(8'd0, 9'd256));
+      send_word(64'h0);
+      bist_start_level(1'b0);
+      tap_dr(1, 64'h1, captured);
+    end
+
+    if (exact) begin
+      wait_cycles(8);
+      check_block_status(0, status_steps, status_headers);
+      status_strobes = 1'b1;
+    end else begin
+      tap_ir(IR_BIST_STATUS);
+    end
+    if (status_request != level)
+      fail($sformatf("%s: the request is at %0d", what, status_request));
+    status_reset_load(code, offset, length, what, value);
+  endtask
+
+  // Count the trials that failed, the captures in reset and the trials scanned again
+  int status_trials_failed = 0;
+
+  task automatic status_report(input string what, input int trials);
+    note($sformatf("%s: %0d trials, %0d failed, %0d captures with rst_n low, %0d trials scanned again",
+                   what, trials, status_trials_failed, status_reset_captures, status_retried));
+    status_trials_failed = 0;
+    status_reset_captures = 0;
+    status_retried = 0;
+  endtask
+
+  // rst_n swept across a status Update-IR
+  task automatic status_reset_sweep();
+    int lengths [4] = '{32, 64, 128, 400};
+    int errors_before;
+    logic [3:0] code;
+    for (int c = 0; c < 2; c++) begin
+      code = c == 0 ? IR_BLOCK_STATUS : IR_BIST_STATUS;
+      for (int level = 1; level >= 0; level--)
+        for (int l = 0; l < 4; l++) begin
+          for (int k = 0; k < 44; k++) begin
+            errors_before = errors;
+            status_reset_trial(code, level, -198 + 6 * k, lengths[l], k % 11 == 0);
+            if (errors != errors_before)
+              status_trials_failed++;
+          end
+          status_report($sformatf("%s, request at %0d, rst_n of %0d ns falling from 198 ns before to 60 ns after Update-IR",
+                                  status_name(code), level, lengths[l]), 44);
+        end
+    end
+  endtask
+
+  // The reported case: a read, then 60 to 160 clk cycles later a BLOCK_STATUS load inside rst_n
+  // rst_n falls 120 ns before the edge that leaves Update-IR and rises 8 ns after it.
+  task automatic status_reported_case(input bit level, input int trials);
+    logic [63:0] first, value;
+    string what;
+    int gap, errors_before;
+    for (int trial = 0; trial < trials; trial++) begin
+      errors_before = errors;
+      status_request_to(!level);
+      tap_ir(IR_BLOCK_STATUS);
+      status_capture(IR_BLOCK_STATUS, "read before the reset", first);
+      gap = 60 + int'(rand32() % 101);
+      wait_cycles(gap);
+      what = $sformatf("BLOCK_STATUS load %0d clk cycles after a read, request at %0d, rst_n from 120 ns before Update-IR for 128 ns",
+                       gap, level);
+      status_reset_load(IR_BLOCK_STATUS, -120, 128, what, value);
+      note($sformatf("%s: step errors %0d before, %0d after", what, first[32:25], value[32:25]));
+      if (value[40:0] === first[40:0])
+        fail($sformatf("%s: the scan repeats the read before the reset", what));
+      if (errors != errors_before)
+        status_trials_failed++;
+    end
+    status_report($sformatf("reported case, request at %0d", level), trials);
+  endtask
+
+  // Loads 1 to 8 tck cycles before rst_n, captures after it
+  task automatic status_load_before_reset();
+    int errors_before;
+    logic [3:0] code;
+    for (int c = 0; c < 2; c++) begin
+      code = c == 0 ? IR_BLOCK_STATUS : IR_BIST_STATUS;
+      for (int level = 1; level >= 0; level--) begin
+        for (int delay = 1; delay <= 8; delay++) begin
+          errors_before = errors;
+          status_reset_trial(code, level, 40 * delay - 20, 32, delay == 1);
+          if (errors != errors_before)
+            status_trials_failed++;
+        end
+        status_report($sformatf("%s, request at %0d, rst_n of 32 ns falling 20 to 300 ns after Update-IR",
+                                status_name(code), level), 8);
+      end
+    end
+  endtask
+
+  task automatic status_resets();
+    note("status reads across rst_n, with a strobe in every third cycle and no strip");
+    pulse_rst(4);
+    next_cycle();
+    status_strobes = 1'b1;
+    wait_cycles(300);
+    status_reported_case(1'b1, 4);
+    status_reported_case(1'b0, 4);
+    status_reset_sweep();
+    status_load_before_reset();
+
+    // Leave the block idle with start level 0
+    status_strobes_stop();
+    pulse_rst(4);
+    bist_start_level(1'b0);
+    wait_cycles(8);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -2148,6 +2421,8 @@ module fb_tb;
       "origins":      watchdog_ns = 10000000;
       "random":       watchdog_ns = 6000000;
       "limits":       watchdog_ns = 6000000;
+      "resets":       watchdog_ns = 8000000;
+      "status_resets": watchdog_ns = 6000000;
       default:        watchdog_ns = 4000000;
     endcase
     note($sformatf("clk %0.2f ns, tck %0.1f ns, watchdog %0d ns", clk_period, tck_period, watchdog_ns));
@@ -2170,6 +2445,7 @@ module fb_tb;
       "limits":       test_limits();
       "errors":       test_errors();
       "resets":       test_resets();
+      "status_resets": status_resets();
       "bist_traffic": test_bist_traffic();
       "scan":         test_scan();
       default:        fail($sformatf("unknown test %s", test_name));
