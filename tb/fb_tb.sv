@@ -2220,7 +2220,7 @@ module fb_tb;
     end
   endtask
 
-  // Time of the planned reset, set for the process that drives it
+  // Planned reset, for the process that drives it
   realtime status_planned_toggle = 0.0;
   int status_fall_offset = 0;
   int status_fall_length = 0;
