@@ -1383,6 +1383,159 @@ module fb_tb;
     check_block_status(expected_misses, 0, 0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Rows that no strip will write, ahead of the next STRIP
+
+  // A word offered for this many cycles ends the feed
+  // A row that waits for the frames before it is taken within two frames,
+  // which take 12,288 cycles at 16 lanes.
+  localparam int FEED_LIMIT = 40000;
+
+  bit feed_watched = 1'b0;
+  bit feed_stalled = 1'b0;
+  int feed_wait = 0;
+  int feed_strip = 0;
+  longint feed_words = 0;
+  string feed_stage = "";
+
+  // Watch the word on the bus
+  always @(negedge clk) begin
+    if (!feed_watched || !rst_n || !in_valid || in_ready === 1'b1) begin
+      feed_wait = 0;
+    end else if (!feed_stalled) begin
+      feed_wait++;
+      if (feed_wait >= FEED_LIMIT) begin
+        fail($sformatf("%s: word %h waited %0d cycles for in_ready, %0d words into the feed, %s",
+                       feed_stage, in_data, feed_wait, words_seen - feed_words,
+                       strip_newest[feed_strip] < 0 ? "before any row of the strip"
+                       : $sformatf("after row %0d of the strip", strip_newest[feed_strip])));
+        feed_stalled = 1'b1;
+        ingest_abort = 1'b1;
+      end
+    end
+  end
+
+  task automatic feed_begin(input string stage, input int s);
+    feed_stage = stage;
+    feed_strip = s;
+    feed_words = words_seen;
+    note(stage);
+  endtask
+
+  // Clear a stalled feed and reset the block
+  task automatic feed_restart();
+    feed_stalled = 1'b0;
+    ingest_abort = 1'b0;
+    pulse_rst(4);
+    next_cycle();
+  endtask
+
+  // Last row that frame n of a bench strip reads, with a tilt of either sign
+  function automatic longint frame_last_row(input int s, input longint n);
+    longint y, tilt;
+    tilt = sign_extend(strip_reg[s][7], 21);
+    y = (sign_extend(strip_reg[s][1], 24) <<< 10) + n * sign_extend(strip_reg[s][3], 21)
+        + 383 * sign_extend(strip_reg[s][5], 21) + (tilt > 0 ? 1023 * tilt : 0);
+    return y >>> 18;
+  endfunction
+
+  task automatic test_strip_rows();
+    probe_lanes();
+    feed_watched = 1'b1;
+    rows_past_strip();
+    rows_before_strip();
+    feed_watched = 1'b0;
+    ingest_abort = 1'b0;
+  endtask
+
+  // Rows of a strip that only dropped frames would read, then the next STRIP
+  // Strip A steps 2 rows a strobe with 0.98 rows a mirror row and a tilt of
+  // 1/256. Its 24 strobes come in consecutive cycles, so frames 0 and 1 are
+  // made and the other 22 strobes are step errors. Rows 408 and 409 fit
+  // after frame 1 and rows 410 and 411 stay staged. The host sends every
+  // row that the 24 frames would read, so the rows after 411 must be taken
+  // and dropped once A has finished, and STRIP B behind them taken. B's
+  // frames start at row 0, so rows of A still staged at the STRIP would
+  // show in them: the partitions would write those before B's rows 0 and 1.
+  task automatic rows_past_strip();
+    int a, b;
+    longint last_a;
+    a = 2;
+    b = 3;
+    define_strip(a, 0, 0, 2 << 18, 256901, 0, 16, 24, 121);
+    strip_reg[a][7] = 32'h400;
+    define_strip(b, 5, 0, 1 << 18, 1 << 18, 0, 17, 2, 122);
+    last_a = frame_last_row(a, 23);
+    feed_restart();
+
+    feed_begin("strip A of 24 frames and its rows 0 to 407", a);
+    send_setup(a);
+    send_strip(a);
+    send_rows(a, 0, 407);
+    if (feed_stalled)
+      return;
+    wait_cycles(64);
+    expect_frame(a, 0);
+    expect_frame(a, 1);
+    strobe(24);
+
+    // Send the rest of A, then B, with in_valid high throughout
+    feed_begin($sformatf("rows 408 to %0d of strip A, then the set-up and STRIP of strip B", last_a), a);
+    send_rows(a, 408, last_a);
+    send_setup(b);
+    send_strip(b);
+    if (feed_stalled) begin
+      wait_frames_done(100);
+      return;
+    end
+    note($sformatf("STRIP B taken after %0d beats of strip A", beats_seen));
+
+    feed_begin("rows of strip B", b);
+    send_rows(b, 0, frame_last_row(b, 1));
+    if (feed_stalled)
+      return;
+    wait_cycles(64);
+    expect_frame(b, 0);
+    expect_frame(b, 1);
+    strobe(2);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 22, 0);
+  endtask
+
+  // ROW packets between rst_n and the first STRIP
+  // Until a STRIP the working ROW_WORDS is its reset value 1, so each of
+  // these packets is a header and one word, whatever the CONFIG before it
+  // wrote. Two are staged, the other three must be dropped, and none may
+  // reach the strip that follows. Their words would be malformed headers
+  // if they were parsed as such.
+  task automatic rows_before_strip();
+    int c;
+    c = 4;
+    define_strip(c, 2, 1, 1 << 18, 1 << 18, 0, 17, 2, 123);
+    feed_restart();
+
+    feed_begin("five ROW packets of one word after rst_n, then the set-up and STRIP of strip C", c);
+    for (int y = 0; y < 5 && !feed_stalled; y++) begin
+      send_word(row_word());
+      send_word(bitmap_word(strip_seed[c] + 1, y, 0));
+      if (y == 1)
+        send_setup(c);
+    end
+    send_strip(c);
+    if (feed_stalled)
+      return;
+    feed_begin("rows of strip C", c);
+    send_rows(c, 0, frame_last_row(c, 1));
+    if (feed_stalled)
+      return;
+    wait_cycles(64);
+    expect_frame(c, 0);
+    expect_frame(c, 1);
+    strobe(2);
+    wait_frames_done(100);
+    check_block_status(expected_misses, 0, 0);
+  endtask
+
   // Reset of the clk domain in mid-packet, mid-frame and at minimum length
   task automatic test_resets();
     logic [63:0] status;
@@ -2172,6 +2325,7 @@ module fb_tb;
       "resets":       test_resets();
       "bist_traffic": test_bist_traffic();
       "scan":         test_scan();
+      "strip_rows":   test_strip_rows();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
