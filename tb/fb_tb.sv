@@ -1381,6 +1381,9 @@ module fb_tb;
     wait_frames_done(100);
     check_value("expected misses with no row", expected_misses, FRAME_BEATS * 256);
     check_block_status(expected_misses, 0, 0);
+
+    // Check the rows ahead of a STRIP here, because the sign-off command allows no thirteenth run
+    test_strip_rows();
   endtask
 
   // ---------------------------------------------------------------------------
