@@ -296,7 +296,7 @@ class Result:
 
 @dataclass
 class _Row:
-    number: int
+    number: int | None
     remaining: int
     pixels: int = 0
     received: int = 0
@@ -387,10 +387,17 @@ class Block:
                 else:
                     self.grid_packet = (first, count)
             elif kind == KIND_ROW:
-                if self._places_used() == 2:
+                # Once no strip can write it, a row that finds no place is taken and dropped
+                finished = self._strip_may_start()
+                if finished:
+                    self._write_staged()
+                if self._places_used() < 2:
+                    self.receiving = _Row(self.row_count, self.working["ROW_WORDS"])
+                    self.row_count += 1
+                elif finished:
+                    self.receiving = _Row(None, self.working["ROW_WORDS"])
+                else:
                     return
-                self.receiving = _Row(self.row_count, self.working["ROW_WORDS"])
-                self.row_count += 1
                 if self.receiving.remaining == 0:
                     self._stage()
             elif kind == KIND_STRIP:
@@ -410,15 +417,15 @@ class Block:
             self._stage()
 
     def _stage(self):
-        self.staged.append(self.receiving)
+        if self.receiving.number is not None:
+            self.staged.append(self.receiving)
         self.receiving = None
 
     def _packet_error(self):
         self.packet_errors = min(self.packet_errors + 1, PACKET_ERROR_LIMIT)
 
     def _take_strip(self, frame_total):
-        if self.staged or self.receiving is not None:
-            raise ScriptError("rows of the previous strip are still staged at STRIP")
+        self.staged.clear()
         self.working = dict(self.shadow)
         self.grid_current = 1 - self.grid_current
         self.strip_active = True
@@ -433,7 +440,7 @@ class Block:
 
     def _write_staged(self, limit=None):
         written = 0
-        while self.staged and (limit is None or written < limit):
+        while self.strip_active and self.staged and (limit is None or written < limit):
             row = self.staged[0]
             if row.number > self.lowest + RING_ROWS - 1:
                 break

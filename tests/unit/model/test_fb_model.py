@@ -263,6 +263,56 @@ class Protocol(unittest.TestCase):
         with self.assertRaises(fb.ScriptError):
             fb.run_script(script)
 
+    def test_rows_past_finished_strip(self):
+        nodes = np.zeros((256, 4), dtype=np.int64)
+        first = registers(STEP_Y=2 * ONE, ORIGIN1=256, ORIGIN2=512, ORIGIN3=768)
+        script = setup_words(first, nodes, 24)
+        for y in range(408):
+            script += row_items(y * 0x9E3779B97F4A7C15, 16)
+        script.append((fb.OP_BURST, (24, "idle")))
+        for y in range(408, 430):
+            script += row_items(y * 0x9E3779B97F4A7C15, 16)
+        second = registers(X0=256 * 5, ROW_WORDS=17, ORIGIN0=5, ORIGIN1=261, ORIGIN2=517, ORIGIN3=773)
+        tail = setup_words(second, nodes, 2)
+        for y in range(390):
+            tail += row_items(y * 0x51ED270B27A4B1F3, 17)
+        tail += [(fb.OP_STEP, None), (fb.OP_STEP, None), (fb.OP_END, None)]
+
+        # Rows 412 to 429 are dropped once all 24 steps have come, and the next strip starts clean
+        for late in (False, True):
+            both = fb.run_script(script + tail, late=late)
+            alone = fb.run_script(tail, late=late)
+            self.assertEqual(both.step_errors, 22)
+            self.assertEqual([f.strip for f in both.frames], [0, 0, 1, 1])
+            self.assertEqual([f.newest_row for f in both.frames[:2]], [407, 407])
+            for a, b in zip(both.frames[2:], alone.frames):
+                self.assertTrue(np.array_equal(a.slices, b.slices))
+            self.assertEqual((both.misses, both.packet_errors), (0, 0))
+
+    def test_rows_before_strip(self):
+        values = registers(ORIGIN1=256, ORIGIN2=512, ORIGIN3=768)
+        setup = setup_words(values, np.zeros((256, 4), dtype=np.int64), 2)
+        early = [row_items(y * 0x2545F4914F6CDD1D, 1) for y in range(5)]
+        rows = []
+        for y in range(390):
+            rows += row_items(y * 0x9E3779B97F4A7C15, 16)
+        rows += [(fb.OP_STEP, None), (fb.OP_STEP, None), (fb.OP_END, None)]
+
+        # Five one-word rows with no strip, the CONFIG after the second, are never written
+        script = early[0] + early[1] + setup[:-1] + early[2] + early[3] + early[4] + setup[-1:] + rows
+        result = fb.run_script(script)
+        plain = fb.run_script(setup + rows)
+        self.assertEqual(len(result.frames), 2)
+        for a, b in zip(result.frames, plain.frames):
+            self.assertTrue(np.array_equal(a.slices, b.slices))
+        self.assertEqual((result.misses, result.step_errors, result.packet_errors), (0, 0, 0))
+
+        # No row reaches the banks before the STRIP
+        block = fb.Block()
+        block.run(early[0] + early[1] + setup[:-1] + early[2] + early[3] + early[4] + [(fb.OP_END, None)])
+        self.assertFalse(block.banks.any())
+        self.assertEqual(len(block.staged), 2)
+
 
 class AgainstReference(unittest.TestCase):
     def test_random_lanes(self):
