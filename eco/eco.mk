@@ -56,12 +56,6 @@ ECO_SC_REGISTERS = u_test.snapshot_echo_delayed$$_DFF_PP1_ u_test.snapshot_reque
   u_test.u_kind_sync.stage1$$_DFF_PP0_ u_test.u_kind_sync.stage2$$_DFF_PP0_ u_test.u_tap.snapshot_clears_counters$$_DFFE_PN0P_
 ECO_SC_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS) $(GATHER_ABSTRACT)/fb_gather_slow.lib
 
-# Setup margin of the change's own repair
-# Sign-off read the new path from the ingest port to the packet error counter
-# 0.29 ns below this step's extraction (its 5% derate and the slow corner's
-# capacitance), so the change is repaired to 0.5 ns here.
-ECO_SC_SETUP_MARGIN = 0.5
-
 .PHONY: eco-status-clear eco-status-clear-synth
 
 eco-status-clear-synth: $(ECO_SC_SYNTH)/synth.v
@@ -101,7 +95,7 @@ $(ECO_SC)/final.def: $(TOP_WORK)/final.def $(ECO_SC)/cones/cones.tcl $(ECO_SC_SC
 	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  SLOW_LIB_FILES="$(TOP_ECO_LIBS_slow)" FAST_LIB_FILES="$(TOP_ECO_LIBS_fast)" FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_HOOKS=$(abspath tools/eco_hooks.tcl) ECO_REGISTERS='$(ECO_SC_REGISTERS)' \
-	  ECO_SETUP_MARGIN=$(ECO_SC_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ODB_IN=$(abspath $(ECO_SC_LAYOUT))/3_hook.odb SDC_IN=$(abspath $(TOP_ECO_RESULTS))/6_final.sdc \
 	  TOUCHED_NETS=$(abspath $(ECO_SC_LAYOUT))/touched_nets.txt DRC_OUT=$(abspath $(ECO_SC_LAYOUT))/route_drc.rpt \
 	  ODB_OUT=$(abspath $(ECO_SC_RESULTS))/6_final.odb DEF_OUT=$(abspath $(ECO_SC_RESULTS))/6_final.def \

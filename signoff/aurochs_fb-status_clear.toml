@@ -26,68 +26,66 @@ reason = "the five registers are the ECO's new ones, on leaves of the release's 
 except = [
   "u_test.snapshot_echo_delayed$_DFF_PP1_", "u_test.snapshot_request_delayed$_DFF_PP0_",
   "u_test.u_kind_sync.stage1$_DFF_PP0_", "u_test.u_kind_sync.stage2$_DFF_PP0_",
-  "u_test.u_tap.snapshot_clears_counters$_DFFE_PN0P_", "_16464_", "_16465_", "_29831_", "_29834_",
-  "_29835_", "_29836_", "_29837_", "_29839_", "_29841_", "_29842_", "_29843_", "_29846_",
-  "_29847_", "_29848_", "_29850_", "_29851_", "_29852_", "_29854_", "_29855_", "_29856_",
-  "_29857_", "_29906_", "_29907_", "_29908_", "_29909_", "_29910_", "_29911_", "_29912_",
-  "_29913_", "_29914_", "_29915_", "_29916_", "_29917_", "_29918_", "_29919_", "_29920_",
+  "u_test.u_tap.snapshot_clears_counters$_DFFE_PN0P_", "_24609_", "_24610_", "_24611_", "_24612_",
+  "_24613_", "_24614_", "_24615_", "_24616_", "_24617_", "_24618_", "_24619_", "_24620_",
+  "_24621_", "_24622_", "_24623_", "_24624_", "_24625_", "_24626_", "_24627_", "_24628_",
+  "_24629_", "_24630_", "_24631_", "_24632_", "_24633_", "_29800_", "_29804_", "_29805_",
+  "_29806_", "_29807_", "_29808_", "_29809_", "_29814_", "_29815_", "_29825_", "_29826_",
+  "_29827_", "_29828_", "_29829_", "_29833_", "_29835_", "_29838_", "_29893_", "_29894_",
+  "_29895_", "_29896_", "_29897_", "_29898_", "_29899_", "_29900_", "_29901_", "_29902_",
+  "_29903_", "_29904_", "_29905_", "_29906_", "_29907_", "_29908_", "_29909_", "_29910_",
+  "_29911_", "_29912_", "_29913_", "_29916_", "_29917_", "_29918_", "_29919_", "_29920_",
   "_29921_", "_29922_", "_29923_", "_29924_", "_29925_", "_29926_", "_29927_", "_29928_",
   "_29929_", "_29930_", "_29931_", "_29932_", "_29933_", "_29934_", "_29935_", "_29936_",
-  "_29937_", "_29938_", "_29939_", "_29940_", "_29941_", "_29942_", "_29943_", "_29944_",
-  "_29945_", "_29946_", "_29947_", "_29948_", "_29949_", "_29950_", "_29952_", "_29953_",
-  "_29954_", "_29955_", "_29956_", "_29957_", "_29958_", "_29959_", "_29960_", "_29961_",
-  "_29962_", "_29963_", "_29965_", "_29966_", "_29967_", "_29968_", "_29969_", "_29970_",
-  "_29971_", "_29972_", "_29973_", "_29974_", "_29975_", "_29976_", "_29977_", "_29978_",
-  "_29979_", "_29980_", "_29981_", "_29982_", "_29983_", "_29984_", "_29985_", "_29986_",
-  "_29987_", "_29988_", "_29989_", "_29990_", "_29991_", "_29992_", "_29993_", "_29994_",
-  "_29995_", "_29996_", "_29997_", "_29998_", "_29999_", "_30370_", "_30371_", "_30372_",
-  "_30373_", "_30374_", "_30375_", "_30386_", "_30387_", "_30390_", "_30391_", "_30403_",
-  "_30404_", "_30406_", "_30407_", "_30408_", "_30409_", "_30413_", "_30414_", "_30415_",
-  "_30416_", "_30417_", "_30418_", "_30420_", "_30421_", "_30422_", "_30423_", "_30424_",
+  "_29937_", "_29938_", "_29939_", "_29940_", "_29941_", "_29943_", "_29944_", "_29945_",
+  "_29946_", "_29947_", "_29948_", "_29949_", "_29950_", "_29951_", "_29952_", "_29953_",
+  "_29954_", "_29955_", "_29956_", "_29957_", "_29958_", "_29959_", "_29960_", "_30345_",
+  "_30346_", "_30347_", "_30348_", "_30349_", "_30350_", "_30351_", "_30358_", "_30359_",
+  "_30361_", "_30362_", "_30374_", "_30375_", "_30378_", "_30379_", "_30381_", "_30382_",
+  "_30384_", "_30385_", "_30386_", "_30387_", "_30388_", "_30389_", "_30390_", "_30391_",
+  "_30392_", "_30393_", "_30396_", "_30397_", "_30400_", "_30401_", "_30402_", "_30403_",
+  "_30404_", "_30405_", "_30406_", "_30407_", "_30408_", "_30409_", "_30412_", "_30413_",
+  "_30417_", "_30418_", "_30419_", "_30420_", "_30421_", "_30422_", "_30423_", "_30424_",
   "_30425_", "_30426_", "_30427_", "_30428_", "_30429_", "_30430_", "_30431_", "_30432_",
-  "_30433_", "_30434_", "_30435_", "_30436_", "_30437_", "_30438_", "_30439_", "_30440_",
-  "_30441_", "_30442_", "_30443_", "_30446_", "_30447_", "_30448_", "_30449_", "_30450_",
-  "_30451_", "_30452_", "_30453_", "_30454_", "_30455_", "_30458_", "_30459_", "_30460_",
-  "_30461_", "_30462_", "_30463_", "_30464_", "_30465_", "_30467_", "_30468_", "_30470_",
-  "_30471_", "_30472_", "_30473_", "_30474_", "_30475_", "_30477_", "_30478_", "_30480_",
-  "_30481_", "_30482_", "_30483_", "_30484_", "_30485_", "_30486_", "_30487_", "_30488_",
-  "_30489_", "_30490_", "_30491_", "_30492_", "_30493_", "_30652_", "_31073_", "_31074_",
-  "_31075_", "_31076_", "_31077_", "_31078_", "_31079_", "_31080_", "_31081_", "_31082_",
-  "_31083_", "_31084_", "_31085_", "_31086_", "_31087_", "_31088_", "_31089_", "_31090_",
-  "_31091_", "_31092_", "_31093_", "_31094_", "_31095_", "_31096_", "_31097_", "_31098_",
-  "_31099_", "_31100_", "_31101_", "_31102_", "_31103_", "_31104_", "_31105_", "_31106_",
-  "_31107_", "_31108_", "_31109_", "_31110_", "_31111_", "_31112_", "_31113_", "_31114_",
-  "_31115_", "_31116_", "_31117_", "_31118_", "_31119_", "_31120_", "_31121_", "_31122_",
-  "_31123_", "_31124_", "_31125_", "_31126_", "_31127_", "_31128_", "_31129_", "_31130_",
-  "_31131_", "_31132_", "_31133_", "_31134_", "_31135_", "_31136_", "_31137_", "_31138_",
-  "_31139_", "_31140_", "_31141_", "_31142_", "_31143_", "_31144_", "_31145_", "_31146_",
-  "_31147_", "_31148_", "_31149_", "_31150_", "_31151_", "_31152_", "_31410_", "fanout10591",
-  "fanout12052", "fanout12465", "fanout12466", "fanout12472", "fanout12476", "fanout12478",
-  "fanout12538", "fanout12540", "rebuffer5370", "rebuffer5371", "rebuffer5373", "rebuffer5374",
-  "rebuffer5375", "rebuffer5376", "rebuffer5378", "rebuffer5379", "rebuffer5380", "rebuffer5381",
-  "rebuffer5382", "rebuffer5383", "rebuffer5384", "rebuffer5385", "rebuffer5386", "rebuffer5387",
-  "rebuffer5388", "rebuffer5389", "rebuffer5390", "rebuffer5392", "rebuffer5393", "rebuffer5394",
-  "rebuffer9480", "rebuffer10715", "rebuffer10850", "rebuffer10851", "rebuffer11121", "remap9919",
-  "remap9920"
+  "_30433_", "_30434_", "_30435_", "_30436_", "_30439_", "_30440_", "_30441_", "_30442_",
+  "_30445_", "_30446_", "_30447_", "_30448_", "_30449_", "_30450_", "_30451_", "_30452_",
+  "_30453_", "_30454_", "_30455_", "_30456_", "_30457_", "_30458_", "_30459_", "_30460_",
+  "_30461_", "_30462_", "_30463_", "_30464_", "_30465_", "_30466_", "_30467_", "_30468_",
+  "_31057_", "_31058_", "_31059_", "_31060_", "_31061_", "_31062_", "_31063_", "_31064_",
+  "_31065_", "_31066_", "_31067_", "_31068_", "_31069_", "_31070_", "_31071_", "_31072_",
+  "_31073_", "_31074_", "_31075_", "_31076_", "_31077_", "_31078_", "_31079_", "_31080_",
+  "_31081_", "_31082_", "_31083_", "_31084_", "_31085_", "_31086_", "_31087_", "_31088_",
+  "_31089_", "_31090_", "_31091_", "_31092_", "_31093_", "_31094_", "_31095_", "_31096_",
+  "_31097_", "_31098_", "_31099_", "_31100_", "_31101_", "_31102_", "_31103_", "_31104_",
+  "_31105_", "_31106_", "_31107_", "_31108_", "_31109_", "_31110_", "_31111_", "_31112_",
+  "_31113_", "_31114_", "_31115_", "_31116_", "_31117_", "_31118_", "_31119_", "_31120_",
+  "_31121_", "_31122_", "_31123_", "_31124_", "_31125_", "_31126_", "_31127_", "_31128_",
+  "_31129_", "_31130_", "_31131_", "_31132_", "_31133_", "_31134_", "_31135_", "_31136_",
+  "_31390_", "_31391_", "fanout11858", "rebuffer5453", "rebuffer5454", "rebuffer5455",
+  "rebuffer5456", "rebuffer5458", "rebuffer5459", "rebuffer5460", "rebuffer5461", "rebuffer5462",
+  "rebuffer5463", "rebuffer5464", "rebuffer5465", "rebuffer5466", "rebuffer5467", "rebuffer5468",
+  "rebuffer5469", "rebuffer5470", "rebuffer5471", "rebuffer5472", "rebuffer5473", "rebuffer5474",
+  "rebuffer5475", "rebuffer5476", "rebuffer5477", "rebuffer5478", "rebuffer5479", "rebuffer6242",
+  "rebuffer6243", "remap10495", "remap10496", "remap10497", "remap10498"
 ]
 
 # Size of the change
 # Each bound is twice the count of the patched synthesis's changed cones,
 # as eco/status_clear/cones.py counts them (build/eco/status_clear/cones/
-# cones.txt): 371 new cells (366 gates and 5 registers) against the
-# release's routed netlist, 311 gates of the release's synthesis left without
-# a load, and 615 nets on the new cells' pins and the changed inputs.
+# cones.txt): 389 new cells (384 gates and 5 registers) against the
+# release's routed netlist, 309 gates of the release's synthesis left without
+# a load, and 643 nets on the new cells' pins and the changed inputs.
 [[goal]]
 figure = "cells_added"
-max = 742
+max = 778
 
 [[goal]]
 figure = "cells_removed"
-max = 622
+max = 618
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1230
+max = 1286
 
 # Modes
 [[mode]]

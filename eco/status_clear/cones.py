@@ -580,7 +580,12 @@ def main():
         if signature in leaves and is_leaf(net, signature):
             return
         master, pins = patched.instances[name]
-        if signature in release_nets and patched.kind(name) != 'buffer':
+        # Rebuild a function of one port or register pin, such as its inverse,
+        # from the pin itself. The release's copy can sit at the end of a
+        # buffer chain that serves far loads (2 ns after the in_data port's
+        # buffer on one layout of the top).
+        single = len(patched.support(net, supports[0])) == 1
+        if signature in release_nets and patched.kind(name) != 'buffer' and not single:
             proof = True if net in proved else exactly_equal(patched, net, routed, release_nets[signature], supports)
             if proof:
                 reused[net] = release_nets[signature]

@@ -43,12 +43,16 @@ foreach name $::env(ECO_REGISTERS) {
   dict set registers $name 1
 }
 set new_cells {}
+set release_cells {}
 set protected_cells {}
 set protected_nets {}
 foreach inst [$block getInsts] {
   if {[string match eco* [$inst getName]] || [dict exists $registers [$inst getName]]} {
     lappend new_cells $inst
-  } elseif {![$inst isDoNotTouch]} {
+    continue
+  }
+  lappend release_cells $inst
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend protected_cells $inst
   }
@@ -93,7 +97,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 name_repair_cells $known
 set status {}
-foreach inst $protected_cells {
+foreach inst $release_cells {
   lappend status $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
@@ -138,13 +142,13 @@ lassign [report_slack "routed"] setup hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair hold and setup of the change on extracted wires
-# The release's cells are locked so that legalizing a new buffer moves none
-# of them.
+# The release's cells, the tree buffers among them, are locked so that
+# legalizing a new buffer moves none of them.
 if {$hold < $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
   set cells_before [llength [$block getInsts]]
   set known [cell_names]
   set status {}
-  foreach inst $protected_cells {
+  foreach inst $release_cells {
     lappend status $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
