@@ -251,17 +251,20 @@ point of the transfer. The draft was then revised for every finding below.
        7 ns steps, both instructions and both toggle directions with errors
        arriving (120 trials); failed in 11 trials on the draft
    * - C2
-     - A read whose Update-IR falls in a window around the fall of ``rst_n``
-       returns the previous snapshot marked valid (a behavior of the
-       release's handshake). With the clear, a host that adds its reads up
-       counts that interval twice, and the draft interface did not say so.
+     - A read whose Update-IR lies inside an ``rst_n``, or just before or
+       after it, returns the previous snapshot marked valid (a behavior of
+       the release's handshake, at any reset length). With the clear, a host
+       that adds its reads up counts that interval twice.
      - medium
-     - The interface gives the window (80 ns before to 28 ns after the
-       Update-IR) and tells the host to discard that read. The handshake is
-       unchanged.
-     - ECO bench run resets: a read in the window is fresh or an exact
-       repeat, and a repeat outside it fails; seen failing with the window
-       narrowed
+     - Both builds: ``rst_n`` clears a ``tck`` synchronizer at once, the
+       ``clk`` side loads the holding registers once in the third cycle
+       after every release, and the test port takes no snapshot until that
+       load has reached it.
+     - Bench run resets (and ``status_resets`` alone), both builds:
+       ``rst_n`` falls swept around the Update-IR edge at four lengths, both
+       instructions and both request levels; a repeated or stale snapshot
+       fails. Failed in 316 trials (release) and 348 (ECO) on the handshake
+       before the mend
    * - C3
      - The kind register had no reset and no scan flop, so in scan capture,
        with ``trst_n`` held low and ``tck`` at 0, it was X, and a load made
