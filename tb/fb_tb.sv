@@ -566,6 +566,9 @@ module fb_tb;
   logic [3:0] tap_instruction = IR_IDCODE;
   bit tap_reset_seen = 1'b0;
   bit tap_fresh = 1'b1;
+  logic host_start_shift = 1'b0;
+  logic host_start_level = 1'b0;
+  bit host_start_rose = 1'b0;
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
     case (state)
@@ -588,24 +591,38 @@ module fb_tb;
     endcase
   endfunction
 
-  // Follow the controller and the instruction it holds
+  // Follow the controller, the instruction it holds and the start level written through BIST_CTRL
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tap_state <= TLR;
       tap_fresh <= 1'b1;
       tap_instruction <= IR_IDCODE;
+      host_start_level <= 1'b0;
     end else begin
       tap_state <= tap_next(tap_state, tap_tms);
       tap_fresh <= 1'b0;
       case (tap_state)
-        TLR:       tap_instruction <= IR_IDCODE;
+        TLR: begin
+          tap_instruction <= IR_IDCODE;
+          host_start_level <= 1'b0;
+        end
         CAP_IR:    tap_ir_shift <= 4'b0001;
         SHIFT_IR:  tap_ir_shift <= {tap_tdi, tap_ir_shift[3:1]};
         UPDATE_IR: tap_instruction <= tap_ir_shift;
+        CAP_DR:    if (tap_instruction == IR_BIST_CTRL) host_start_shift <= host_start_level;
+        SHIFT_DR:  if (tap_instruction == IR_BIST_CTRL) host_start_shift <= tap_tdi;
+        UPDATE_DR: if (tap_instruction == IR_BIST_CTRL) begin
+          host_start_level <= host_start_shift;
+          if (host_start_shift && !host_start_level && rst_n)
+            host_start_rose <= 1'b1;
+        end
         default:   ;
       endcase
     end
   end
+
+  always @(negedge rst_n)
+    host_start_rose <= 1'b0;
 
   // tap_tdo is 0 outside the shift states and never unknown once trst_n has acted
   always @(negedge tck) begin
@@ -2361,18 +2378,29 @@ module fb_tb;
       fail($sformatf("%s: the snapshot holds unknown bits: %h", what, value));
   endtask
 
+  // Compare the start level and the stale request with the level that the host wrote
+  // rst_n does not change the host's level, and a level of 1 that has not
+  // risen since the release is a stale request.
+  task automatic status_check_start(input logic [63:0] value, input string what);
+    logic stale;
+    stale = host_start_level && !host_start_rose;
+    if (value[41] !== host_start_level || value[4] !== stale)
+      fail($sformatf("%s: start_level %b and stale_request %b, expected %b and %b with the host's level at %b: %s",
+                     what, value[41], value[4], host_start_level, stale, host_start_level, bist_text(value)));
+  endtask
+
   // Fields that the block can have only after the release
   // No malformed header and no frame follows the release, and the step
-  // errors cannot exceed the strobes since it. The start level stays 1 from
-  // before the reset, so BIST_STATUS shows a stale request and nothing else.
+  // errors cannot exceed the strobes since it. BIST_STATUS shows no run.
   task automatic status_check_fresh(input logic [3:0] code, input logic [63:0] value, input string what);
     if (code == IR_BLOCK_STATUS) begin
       if (value[24:1] != 0 || value[40:33] != 0 || value[32:25] > status_steps_at_capture)
         fail($sformatf("%s: snapshot from before the release: misses %0d, step errors %0d, packet errors %0d, with %0d strobes since the release",
                        what, value[24:1], value[32:25], value[40:33], status_steps_at_capture));
     end else begin
-      if (value[41:1] !== {1'b1, 16'h0, 20'h0, 1'b1, 3'b000})
+      if (value[40:5] !== 36'h0 || value[3:1] !== 3'b000)
         fail($sformatf("%s: snapshot from before the release: %s", what, bist_text(value)));
+      status_check_start(value, what);
     end
   endtask
 
@@ -2413,13 +2441,16 @@ module fb_tb;
   // A malformed header and a load before the trial give every snapshot from
   // before the reset a packet error, and for BIST_STATUS a run held by an
   // unfinished GRID packet. With exact set, the strobes stop first and a
-  // BLOCK_STATUS read must give the errors since the last release.
+  // BLOCK_STATUS read must give the errors since the last release. The host
+  // leaves the start level at start_level once the run is held.
   task automatic status_reset_trial(input logic [3:0] code, input bit level, input int offset, input int length,
-                                    input bit exact);
+                                    input bit exact, input bit start_level = 1'b1);
     logic [63:0] value, captured;
     string what;
     what = $sformatf("%s load with the request at %0d, rst_n %0d ns from Update-IR for %0d ns",
                      status_name(code), level, offset, length);
+    if (code == IR_BIST_STATUS && !start_level)
+      what = {what, ", start level 0"};
     status_request_to(!level);
     if (exact) begin
       status_strobes_stop();
@@ -2434,6 +2465,10 @@ module fb_tb;
       send_word(64'h0);
       bist_start_level(1'b0);
       tap_dr(1, 64'h1, captured);
+      if (!start_level)
+        tap_dr(1, 64'h0, captured);
+      if (host_start_level !== start_level)
+        fail($sformatf("%s: the testbench follows a start level of %b", what, host_start_level));
     end
 
     if (exact) begin
@@ -2480,6 +2515,24 @@ module fb_tb;
     end
   endtask
 
+  // BIST_STATUS with the start level back at 0 and the run still held
+  // Offsets of 30 ns move the fall through the phases of clk in steps of 2 ns.
+  task automatic status_level_zero_sweep();
+    int lengths [4] = '{32, 64, 128, 400};
+    int errors_before;
+    for (int level = 1; level >= 0; level--)
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 10; k++) begin
+          errors_before = errors;
+          status_reset_trial(IR_BIST_STATUS, level, -198 + 30 * k, lengths[l], k == 0, 1'b0);
+          if (errors != errors_before)
+            status_trials_failed++;
+        end
+        status_report($sformatf("BIST_STATUS, start level 0, request at %0d, rst_n of %0d ns falling from 198 ns before to 72 ns after Update-IR",
+                                level, lengths[l]), 10);
+      end
+  endtask
+
   // The reported case: a read, then 60 to 160 clk cycles later a BLOCK_STATUS load inside rst_n
   // rst_n falls 120 ns before the edge that leaves Update-IR and rises 8 ns after it.
   task automatic status_reported_case(input bit level, input int trials);
@@ -2506,20 +2559,21 @@ module fb_tb;
   endtask
 
   // Loads 1 to 8 tck cycles before rst_n, captures after it
+  // The third pass repeats BIST_STATUS with the start level back at 0
   task automatic status_load_before_reset();
     int errors_before;
     logic [3:0] code;
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 3; c++) begin
       code = c == 0 ? IR_BLOCK_STATUS : IR_BIST_STATUS;
       for (int level = 1; level >= 0; level--) begin
         for (int delay = 1; delay <= 8; delay++) begin
           errors_before = errors;
-          status_reset_trial(code, level, 40 * delay - 20, 32, delay == 1);
+          status_reset_trial(code, level, 40 * delay - 20, 32, delay == 1, c != 2);
           if (errors != errors_before)
             status_trials_failed++;
         end
-        status_report($sformatf("%s, request at %0d, rst_n of 32 ns falling 20 to 300 ns after Update-IR",
-                                status_name(code), level), 8);
+        status_report($sformatf("%s%s, request at %0d, rst_n of 32 ns falling 20 to 300 ns after Update-IR",
+                                status_name(code), c == 2 ? ", start level 0" : "", level), 8);
       end
     end
   endtask
@@ -2533,6 +2587,7 @@ module fb_tb;
     status_reported_case(1'b1, 4);
     status_reported_case(1'b0, 4);
     status_reset_sweep();
+    status_level_zero_sweep();
     status_load_before_reset();
 
     // Leave the block idle with start level 0
