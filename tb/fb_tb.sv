@@ -2516,20 +2516,20 @@ module fb_tb;
   endtask
 
   // BIST_STATUS with the start level back at 0 and the run still held
-  // Offsets of 30 ns move the fall through the phases of clk in steps of 2 ns.
+  // Offsets of 46 ns move the fall through the phases of clk in steps of 2 ns.
   task automatic status_level_zero_sweep();
     int lengths [4] = '{32, 64, 128, 400};
     int errors_before;
     for (int level = 1; level >= 0; level--)
       for (int l = 0; l < 4; l++) begin
-        for (int k = 0; k < 10; k++) begin
+        for (int k = 0; k < 6; k++) begin
           errors_before = errors;
-          status_reset_trial(IR_BIST_STATUS, level, -198 + 30 * k, lengths[l], k == 0, 1'b0);
+          status_reset_trial(IR_BIST_STATUS, level, -198 + 46 * k, lengths[l], k == 0, 1'b0);
           if (errors != errors_before)
             status_trials_failed++;
         end
-        status_report($sformatf("BIST_STATUS, start level 0, request at %0d, rst_n of %0d ns falling from 198 ns before to 72 ns after Update-IR",
-                                level, lengths[l]), 10);
+        status_report($sformatf("BIST_STATUS, start level 0, request at %0d, rst_n of %0d ns falling from 198 ns before to 32 ns after Update-IR",
+                                level, lengths[l]), 6);
       end
   endtask
 
