@@ -568,7 +568,8 @@ module fb_tb;
   bit tap_fresh = 1'b1;
   logic host_start_shift = 1'b0;
   logic host_start_level = 1'b0;
-  bit host_start_rose = 1'b0;
+  int host_start_rises = 0;
+  int host_start_rises_at_reset = 0;
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
     case (state)
@@ -614,15 +615,19 @@ module fb_tb;
         UPDATE_DR: if (tap_instruction == IR_BIST_CTRL) begin
           host_start_level <= host_start_shift;
           if (host_start_shift && !host_start_level && rst_n)
-            host_start_rose <= 1'b1;
+            host_start_rises <= host_start_rises + 1;
         end
         default:   ;
       endcase
     end
   end
 
+  // Note the rises of the start level at rst_n
+  // Every register here has a single driver. A flag cleared here and set in
+  // the follower drew Verilator's MULTIDRIVEN warning and ran the bench up to
+  // three times slower.
   always @(negedge rst_n)
-    host_start_rose <= 1'b0;
+    host_start_rises_at_reset = host_start_rises;
 
   // tap_tdo is 0 outside the shift states and never unknown once trst_n has acted
   always @(negedge tck) begin
@@ -2383,7 +2388,7 @@ module fb_tb;
   // risen since the release is a stale request.
   task automatic status_check_start(input logic [63:0] value, input string what);
     logic stale;
-    stale = host_start_level && !host_start_rose;
+    stale = host_start_level && host_start_rises == host_start_rises_at_reset;
     if (value[41] !== host_start_level || value[4] !== stale)
       fail($sformatf("%s: start_level %b and stale_request %b, expected %b and %b with the host's level at %b: %s",
                      what, value[41], value[4], host_start_level, stale, host_start_level, bist_text(value)));
