@@ -4,9 +4,11 @@
 import re
 import sys
 
-# The router's closing verdict on the adjusted (derated) capacity
+# The router's closing verdict on the adjusted (derated) capacity: all
+# edges with free tracks, some short, or both counts in one line
 FREE = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks\.$")
 SHORT = re.compile(r"\[WARNING GRT-9012\] .* (\d+) gcell edges short of free tracks")
+OVER_SHORT = re.compile(r"\[WARNING GRT-9016\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks, and (\d+) have more wires than free tracks;")
 TABLE_TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$")
 
 
@@ -36,6 +38,12 @@ def main():
                 sys.exit(f"route_log: {path}:{number}: unparsed verdict: {line}")
             total = tables_after[-1] if tables_after else None
             verdict = (number, total, None, int(match.group(1)))
+            tables_after = []
+        elif "GRT-9016" in line:
+            match = OVER_SHORT.search(line)
+            if not match:
+                sys.exit(f"route_log: {path}:{number}: unparsed verdict: {line}")
+            verdict = (number, int(match.group(2)), int(match.group(1)), int(match.group(3)))
             tables_after = []
         elif "GRT-0096" in line:
             in_table = True
