@@ -283,3 +283,39 @@ point of the transfer. The draft was then revised for every finding below.
      - The note is corrected, and the synchronized kind holds at any ratio
        of the clocks.
      - ECO change note
+
+Status reads across rst_n and rows ahead of a STRIP
+---------------------------------------------------
+
+The two mends of release 1.3 (a snapshot valid only once the ``clk`` side has
+loaded after ``rst_n``, and rows dropped while the next STRIP would be taken)
+were read by the engineers who wrote their tests and had no part in the RTL.
+They worked the cases below through simulations of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The first version loaded the snapshot in the first ``clk`` cycle after
+       the release, while the start level's synchronizer still showed its
+       reset value of 1. A BIST_STATUS read whose request the reset met gave
+       ``start_level`` = 1 and ``stale_request`` = 1 with the host's level at
+       0 (4 of 4 trials).
+     - low
+     - The load waits for the third cycle after the release.
+     - Bench run resets, BIST_STATUS trials with the start level at 0; 24
+       errors on the first version
+   * - M2
+     - A design that still sends a dropped row on the row bus passes every
+       test, because both staging places are full and the next STRIP
+       empties them, so no port shows the difference.
+     - low
+     - None needed: the drop keeps the partitions' staging count equal to
+       the sequencer's, which no port can observe.
+     - None at the ports; a mutant there would survive

@@ -17,7 +17,9 @@ the run or the committed file that gave it. No layout, sign-off or timing run
 was made for these notes.
 
 The layouts are on the outline derived at RTL freeze. The figures below are
-those of the layouts of commit ``0e0d192`` unless a run is named.
+those of release 1.3's layouts (commit ``d2f4d0f``, from the clean-checkout
+``make signoff`` in run record *Sign-off runs*, section *Release 1.3*) unless
+a run is named. The partition's layout is the same as release 1.2's.
 
 Builds
 ------
@@ -38,7 +40,8 @@ BLOCK_STATUS read            leaves the counters running        clears them at t
 partitions                   ``build/fb_gather``                the same views, unchanged
 top layout                   ``build/aurochs_fb/final.def``     ``build/eco/status_clear/final.def``
 ports, pins, outline         as in this document                the same
-scan chains of the top       eight of 460 or 461 flops          four new flops on chain 3 (465)
+scan chains of the top       eight of 461 or 462 flops          one new flop on chain 2 (462) and
+                                                                three on chain 3 (465)
 hand-off views               ``build/handoff``                  ``build/eco/status_clear/handoff``
 sign-off configuration       ``signoff/aurochs_fb.toml``        ``signoff/aurochs_fb-status_clear.toml``
 ============================ ================================== ==================================
@@ -196,14 +199,15 @@ Routing room in the strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The strip's congestion is the main limit on a later ECO at the top. The
-global route of the signed-off layouts ends 6,830 tracks over the router's
-derated capacity, on 4,160 gcell edges, although every edge keeps free
-physical tracks and the detailed route has no violation (run record *Global
-route overflow*). Nearly all of it is horizontal, on Metal3 and Metal5, in
-the two bands of rows beside the warp SRAM row, between x = 600 and 2,400 um
-and worst between 1,200 and 1,800 um, where about 570 signals cross the
-strip's middle. The vertical overflow lies over the SRAM row, in and beside
-its three gaps. Room is left in these places:
+global route of release 1.3's top ends 3,801 tracks over the router's
+derated capacity, on 2,733 gcell edges, one of which holds more wires than
+free tracks beside warp bank 0, and the detailed route has no violation
+(release 1.2's top: 6,830 tracks on 4,160 edges, none short; run records
+*Global route overflow* and *Release 1.3*). On release 1.2's top nearly all
+of it was horizontal, on Metal3 and Metal5, in the two bands of rows beside
+the warp SRAM row, between x = 600 and 2,400 um and worst between 1,200 and
+1,800 um, where about 570 signals cross the strip's middle, and the vertical
+overflow lay over the SRAM row, in and beside its three gaps. Room is left in these places:
 
 - the strip's two ends (the frame output halves and the test port at the
   west end), which have no overflow on any layer;
@@ -276,13 +280,12 @@ on top of it.
 =============== ======== ========== ============================================
 level           limit    measured   run
 =============== ======== ========== ============================================
-``fb_gather``   2%       0.17%      sign-off of the routed partition, layouts
-                                    of commit ``0e0d192`` (*Sign-off runs*)
-``aurochs_fb``  1%       0.16%      sign-off of the routed top, same layouts
-block           3%       0.33%      the sum of the two
+``fb_gather``   2%       0.17%      sign-off of the routed partition
+``aurochs_fb``  1%       0.15%      sign-off of the routed top
+block           3%       0.32%      the sum of the two
 =============== ======== ========== ============================================
 
-The same runs report 39.4 mW for a partition and 178.7 mW for the top, each
+The same runs report 39.4 mW for a partition and 178.8 mW for the top, each
 in mode func at the typical corner with the activity of the bench's
 ``workload`` run. The record does not say how the top's figure splits between
 its own logic and the partitions.
@@ -302,23 +305,23 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock report of flat timing (``make clock-report``) gives the arrival at
-every register of both levels, measured from the ``clk`` pin, on the layouts
-of commit ``0e0d192`` and sign-off's corner parasitics:
+every register of both levels, measured from the ``clk`` pin, on
+sign-off's corner parasitics:
 
 =============================== ====== ======== ======== ======== ======= ======== =======
 group                           pins   slow     slow     slow     slow    fast     fast
                                        min      mean     max      skew    mean     skew
 =============================== ====== ======== ======== ======== ======= ======== =======
-top registers                   3,685  2.388    2.466    2.553    0.164   1.011    0.112
-registers of one partition      2,936  2.237 to 2.272 to 2.330 to 0.093   0.941 to 0.059
-(range over the four)                  2.258    2.293    2.351            0.954
-all registers                   15,429 2.237    2.325    2.553    0.315   0.963    0.145
+top registers                   3,690  2.356    2.432    2.549    0.194   1.001    0.152
+registers of one partition      2,936  2.291 to 2.326 to 2.384 to 0.093   0.930 to 0.059
+(range over the four)                  2.320    2.355    2.413            0.975
+all registers                   15,434 2.291    2.363    2.549    0.258   0.964    0.184
 =============================== ====== ======== ======== ======== ======= ======== =======
 
-Times are in ns. The four partitions see the edge within 0.021 ns of each
-other at the slow corner, and their registers about 0.19 ns before the top's.
+Times are in ns. The four partitions see the edge within 0.029 ns of each
+other at the slow corner, and their registers about 0.09 ns before the top's.
 The formatter ports start and end at top registers, whose mean arrival is
-2.466 ns at the slow corner and 1.011 ns at the fast one. Balance the ``clk`` pin against your own registers with that
+2.432 ns at the slow corner and 1.001 ns at the fast one. Balance the ``clk`` pin against your own registers with that
 insertion delay, because the block's port budgets count from the mean arrival
 (see `Port budgets`_).
 
@@ -332,11 +335,13 @@ estimates, and the ECO stage trims it again on sign-off's slow-corner
 parasitics, extracted from the routed layout as sign-off extracts it. ``make
 clock-report`` measures it on sign-off's corner parasitics against the mean of
 the same level's registers and holds it to 0.8 +- 0.05 ns at the slow corner:
-0.798 to 0.812 ns in the partitions and 0.783 to 0.812 ns at the top, and
-0.288 to 0.299 ns and 0.305 to 0.342 ns at the fast corner, where the lead
-shrinks with the tree. The lead concerns only the paths into and out of the
-SRAMs inside the block, which keep at least 0.687 ns of setup slack in
-``func`` (``make targets``).
+0.798 to 0.812 ns in the partitions, and 0.742 to 0.765 ns at the top, which
+misses it and stands in ``signoff/pending``. At the fast corner, where the
+lead shrinks with the tree, they are 0.288 to 0.299 ns and 0.274 to 0.329 ns.
+The lead concerns only the paths into and out of the SRAMs inside the block.
+Those keep at least 1.169 ns of setup slack in ``func`` in the partitions and
+0.236 ns at the top, where warp bank 1's read path misses the specification's
+0.3 ns and stands in ``signoff/pending`` (``make targets``).
 
 Test clock
 ~~~~~~~~~~
@@ -459,9 +464,9 @@ Each port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load, except
 that the top's extracted wires put on any instance's pin, as flat timing
 measured it before the top buffered them. The partition's timing models give
 each output these loads as its ``max_capacitance``, so your repairs buffer a
-wire that would load a pin past its budget. On the layouts of commit ``0e0d192`` the
-top hangs at most 0.131 pF on ``scan_out``, 0.150 pF on a slice output and
-0.013 pF on ``bist_fail`` at the slow corner (``make flat-timing``,
+wire that would load a pin past its budget. The top hangs at most 0.183 pF
+on ``scan_out``, 0.194 pF on a slice output and 0.015 pF on ``bist_fail`` at
+the slow corner (``make flat-timing``,
 ``build/flat_timing/boundary.txt``). The input
 and output budgets are derived from the top's wires. An
 input is launched by a top register in the strip and crosses the buffered wire
@@ -504,8 +509,8 @@ The scan ports do not follow this derivation. They get half the period inside
 the partition and half outside, and the top's wire of up to 3 mm between a
 partition's scan port and the west edge must fit in the outer half. The
 tightest of them in the top's sign-off runs from ``scan_in[30]`` on the west
-edge into ``u_gather2``, with +0.346 ns at the slow corner; the top's
-tightest path, +0.303 ns, lies inside its warp engine. The
+edge into ``u_gather2``; the top's tightest path, +0.022 ns at the slow
+corner, runs from ``frame_ready`` to the frame output's data registers. The
 partition's scan outputs are driven for their 225 fF budget, and flat timing
 meets these paths (see `Timing across both levels`_).
 
@@ -591,7 +596,7 @@ chains.
 =========== =========================== ============== ==================
 chains      ports                       level          flops per chain
 =========== =========================== ============== ==================
-0 to 7      ``scan_in[7:0]``,           top            460 or 461
+0 to 7      ``scan_in[7:0]``,           top            461 or 462
             ``scan_out[7:0]``
 8 to 15     ``scan_in[15:8]``,          ``u_gather0``  367
             ``scan_out[15:8]``
@@ -640,32 +645,32 @@ at both ends.
 Results
 ~~~~~~~
 
-Flat timing on the layouts of commit ``0e0d192`` (``make flat-timing`` in
-the clean-checkout ``make signoff`` of release 1.2, run record *Sign-off
-runs*) gave, in ns, with no failing endpoint in any mode:
+Flat timing (``make flat-timing`` in the clean-checkout ``make signoff`` of
+release 1.3, run record *Sign-off runs*) gave, in ns, with no failing
+endpoint in any mode:
 
 ========= ========== ========== ========== ==========
 mode      setup slow setup fast hold slow  hold fast
 ========= ========== ========== ========== ==========
-func      +0.195     +2.373     +0.212     +0.052
-bist      +0.195     +2.373     +0.212     +0.052
-shift     +6.348     +7.387     +0.212     +0.052
-capture   +0.195     +2.372     +0.212     +0.052
+func      +0.019     +2.119     +0.191     +0.031
+bist      +0.019     +2.119     +0.191     +0.031
+shift     +6.179     +7.296     +0.278     +0.049
+capture   +0.020     +2.119     +0.278     +0.049
 ========= ========== ========== ========== ==========
 
-The worst setup path lies inside ``u_gather3``, from a lane offset register
-to a slice data register, and equals the partition's own sign-off
-(+0.195 ns). The timing sessions hold the timer to sign-off's delay model,
+The worst setup path runs from ``frame_ready`` to the frame output's data
+registers at the top (+0.019 ns against +0.022 ns in the top's sign-off with
+the partitions as models); inside the partitions the worst equals the
+partition's own sign-off (+0.195 ns). The timing sessions hold the timer to sign-off's delay model,
 which times the inputs of a gate one at a time (run record *Flat timing*,
 run 6). The worst setup
-slack through a partition pin is +0.348 ns at the slow corner, on the
-scan input paths described under `Port budgets`_. The same
+slack through a partition pin is +0.179 ns at the slow corner. The same
 run times the top a second time with the partitions as their timing models
 and sets the slack through every partition pin in the two views against each
-other. They agree within 40 ps at both corners in every mode (within 10 ps
+other. They agree within 41 ps at both corners in every mode (within 11 ps
 for setup), so you can time the block with the partition's Liberty and get
 the figures of the netlists. The largest difference is hold through
-``u_gather0/seg_valid`` at the slow corner, where the model reads 40 ps less
+``u_gather0/seg_valid`` at the slow corner, where the model reads 41 ps less
 slack than the netlists.
 The netlist view reads the constraints that the model view wrote, because the
 reference register of the port budgets (the one nearest the mean clock
@@ -751,11 +756,20 @@ and then runs the project's checks.
 What is open
 ------------
 
-``make signoff`` from a clean checkout of commit ``ffee319`` rebuilt these
-layouts and gave SIGNOFF PASS at the partition and at the top, and every
-project script passed (run record *Sign-off runs*, section *Release 1.2*).
-``signoff/pending`` holds no row, so no target of the specification is
-missed. These figures are not targets but bear on your integration:
+``make signoff`` from a clean checkout of commit ``d2f4d0f`` rebuilt these
+layouts and gave SIGNOFF PASS at the partition, at the top and at the status
+clear ECO's top (run record *Sign-off runs*, section *Release 1.3*). Three
+items stand in ``signoff/pending``, so the block is not signed off:
+
+* warp bank 1's read path keeps 0.236 ns of setup in ``func`` at the slow
+  corner, against the specification's 0.3 ns (0.226 ns on the ECO's top);
+* the top's SRAM clock pins lead its registers by 0.742 to 0.765 ns, outside
+  the clock report's 0.8 +- 0.05 ns;
+* the top's global route ends with one gcell edge that holds more wires than
+  free tracks, which the detailed router routes with no violation.
+
+Sign-off's slack check passes every path, these included. These figures are
+not targets but bear on your integration:
 
 .. list-table::
    :header-rows: 1
@@ -765,10 +779,10 @@ missed. These figures are not targets but bear on your integration:
      - figure
      - what it means for you
    * - global route over its derated capacity
-     - 8 tracks on 8 gcell edges (partition) and 6,830 tracks on 4,160
-       edges (top), every edge inside its physical tracks; no detailed
-       route violation after the ECO stage (run record *Global route
-       overflow*)
+     - 8 tracks on 8 gcell edges (partition) and 3,801 tracks on 2,733
+       edges (top), one of them short of free tracks; no detailed route
+       violation after the ECO stage (run records *Global route overflow*
+       and *Release 1.3*)
      - a later ECO at the top has little room across the strip's middle
        (see `Routing room in the strip`_)
    * - hold cells on SRAM inputs

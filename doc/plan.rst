@@ -403,10 +403,11 @@ acknowledge echo         tck to clk the acknowledge as the ``tck``   as released
                                     synchronizer reset to 1
 BIST and block status    clk to tck holding registers, sampled       as released
                                     without a synchronizer
-snapshot loaded          clk to tck level set in the third ``clk`` cycle  as released
-                                    after each release of ``rst_n``,
-                                    two-flop synchronizer on ``tck``
-                                    that ``rst_n`` clears at once
+snapshot loaded          clk to tck level set in the third ``clk``    as released
+                                    cycle after each release of
+                                    ``rst_n``, two-flop synchronizer
+                                    on ``tck`` that ``rst_n`` clears
+                                    at once
 ======================== ========== ================================ ================================
 
 The ``clk`` side loads the holding registers only when a new request has

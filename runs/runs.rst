@@ -53,4 +53,9 @@ both, clean checkout b72047f sign-off      +0.303    0.000     +0.052    7,091  
 flat, timer settings         flat timing   +0.195    0.000     +0.052    --        --      --            flat-timing.rst
 both, release 1.2, ffee319   sign-off      +0.303    0.000     +0.052    6,830     0       7,011,800     signoff-runs.rst
 top, status clear ECO        sign-off      +0.142    0.000     +0.052    54        0       7,011,800     status-clear-eco.rst
+top, 1.3 layout A            slack check   +0.248    0.000     +0.083    --        0       --            release-1-3.rst
+top, 1.3 layout B, d2f4d0f   sign-off      +0.022    0.000     +0.031    3,801     0       7,011,800     release-1-3.rst
+top, 1.3 ECO margin 0.35     targets       --        --        --        --        --      --            release-1-3.rst
+top, 1.3 corner regs at pins global route  --        --        --        failed    not run --            release-1-3.rst
+top, status clear ECO, 1.3   sign-off      +0.026    0.000     +0.032    78        0       7,011,800     status-clear-eco.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

@@ -722,3 +722,68 @@ The top, in 34 minutes::
 
 ``signoff/pending`` held no row, so nothing was open at either level. This is
 release 1.2.
+
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+``d2f4d0f`` with the locked limits beside it, in 104 minutes on 8 cores. It
+rebuilt both levels (each routed DEF byte for byte as the work tree's),
+signed off the partition, the top and then the status clear ECO's top, and
+ran the project's scripts after each top. ``--record`` wrote each run's
+figures to ``runs/signoff.csv`` instead of comparing them, because the new
+top's figures differ from release 1.2's. The partition::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          10 of 10 items passed, 338 s
+    PASS  slack        72 of 72 items passed, 376 s
+    PASS  gatesim      24 of 24 items passed, 882 s
+    PASS  drc          3 of 3 items passed, 970 s
+    PASS  mutants      2 of 2 items passed, 1060 s
+    SIGNOFF PASS fb_gather: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top::
+
+    PASS  slack        90 of 90 items passed, 309 s
+    PASS  lvs          11 of 11 items passed, 615 s
+    PASS  gatesim      24 of 24 items passed, 896 s
+    PASS  mutants      2 of 2 items passed, 1423 s
+    PASS  drc          3 of 3 items passed, 1983 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS aurochs_fb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The status clear ECO's top::
+
+    PASS  crossings    11 of 11 items passed, 130 s
+    PASS  frozen       7 of 7 items passed, 249 s
+    PASS  equiv        6 of 6 items passed, 367 s
+    PASS  slack        90 of 90 items passed, 433 s
+    PASS  drc          3 of 3 items passed, 1781 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not applicable: rebuilt, faults, record
+
+Setup and hold at the top are +0.022 ns (slow, ``frame_ready`` to the frame
+output's data registers) and +0.031 ns (fast, a warp bank's data input), and
++0.026 and +0.032 ns on the ECO's top. The project's scripts then gave:
+
+* ``make targets``: 21 passed, 1 failed. ``aurochs_fb FAIL sram-slack 1 of
+  4 SRAMs short, worst 0.236 ns at u_warp.u_warp_bank1.u_macro/A_DOUT[5]``
+  (0.226 ns on the ECO's top); the partition's SRAM paths keep 1.169 ns.
+  Utilization 69.4% (partition) and 67.2% (top's share), chains 8 x 367 and
+  8 x 461 to 462 (461 to 465 on the ECO's top).
+* ``make flat-timing``: no failing endpoint; setup +0.019 ns and hold +0.031
+  ns (ECO: +0.023 and +0.032); "Every boundary slack agrees within 50 ps and
+  every load is within budget".
+* ``make clock-report``: skew 0.258 ns over 15,434 registers, insertion
+  2.291 to 2.549 ns; ``SRAM clock lead aurochs_fb: 4 pins, 0.742 to 0.765 ns
+  (outside 0.8 +- 0.05 ns)`` (ECO 0.734 to 0.757 ns), the partitions 0.798
+  to 0.812 ns. The check failed, as ``signoff/pending`` had no row then.
+* ``make sim-routed`` and the ECO's own checks: scan shift through all 40
+  chains, the routed BIST (10,253 cycles) and the four-state reset checks
+  passed on both tops, and both hand-off checks gave "every hand-off figure
+  lies within 50 ps of sign-off".
+
+The route check that CI runs reads the top's global route as 3,801 tracks
+over the derated capacity on 2,733 edges, with 1 edge holding more wires than
+free tracks; the detailed router left no violation. The three misses are
+listed in ``signoff/pending`` (run record *Release 1.3*).

@@ -201,3 +201,36 @@ a bad input.
 Release 1.3's clean-checkout ``make signoff`` of both builds, and the
 ``--release`` run of the ECO's configuration on that build, were not run. The density rules
 were not checked, as at release 1.2.
+
+On release 1.3's top
+--------------------
+
+Release 1.3 mends two faults of the top's RTL in both builds and lays the top
+out again, so the ECO was built again on that routed top with the same
+scripts. Three faults of the scripts showed there and were mended in them
+(run record *Release 1.3*): a net matched to a register pin by its random
+word alone (the equivalence check found it NOT-EQUIVALENT), the inverse of
+an input taken from the release's inverter at the end of a slow buffer chain
+(-0.83 ns in sign-off's slack check), and tree buffers that the repair's
+legalization moved because they were not locked (the frozen check failed on
+four). A repair margin of 0.5 ns rerouted 1,353 nets against the goal of
+1,286 and was taken back to 0.25 ns.
+
+========================== ==================== ====================
+figure                     on release 1.2       on release 1.3
+========================== ==================== ====================
+new gates and registers    367 and 5            384 and 5
+release nets taken         32                   31
+cells added, goal          477 of 744           484 of 778
+cells removed, goal        333 of 628           311 of 618
+nets rerouted, goal        1,228 of 1,228       1,264 of 1,286
+setup slow, worst          +0.142 (its own)     +0.026 (the release's)
+hold fast                  +0.052               +0.032
+chains                     460 to 465           461 to 465
+power                      179.1 mW             179.3 mW
+========================== ==================== ====================
+
+The ECO's sign-off on release 1.3's top is in *Sign-off runs*, section
+*Release 1.3*: SIGNOFF PASS with 31 checks, the frozen check 7 of 7 and the
+goals passing. Its project checks miss on the release's two items, the warp
+read path (0.226 ns) and the SRAM clock lead (0.734 to 0.757 ns).

@@ -412,8 +412,8 @@ not rerun.
 Layout
 ------
 
-``make eco-status-clear`` builds the ECO on release 1.2's routed top in less
-than two minutes, after the release's levels (``make route-fb_gather
+``make eco-status-clear`` builds the ECO on the release's routed top in less
+than two minutes, after the release's levels (``make abstract-fb_gather
 route-aurochs_fb``). Each step is a script in this folder and leaves a
 database or file of its own in ``build/eco/status_clear``:
 
@@ -442,33 +442,35 @@ strip's west half with the ECO's cells highlighted.
 
 ``cones.py`` compares nets by their values on 448 random patterns, in blocks
 whose inputs are 1 with chances from 0.001 to 0.999, so that wide compares
-and saturation terms see both values. Of the release's nets, only those
-proved equal to a patched net over every value of their leaves are taken,
-by truth table up to 28 leaves and by the open synthesis tool's SAT command
-beyond. 137 register inputs changed: ``miss_count`` (24), ``packet_errors``
-(8), ``step_errors`` (8), the holding registers (81), ``snapshot_ack`` and
-the 15 inputs of the five new registers. The patch adds 367 gates and the five
-registers, takes 32 release nets, and removes 333 release cells.
+and saturation terms see both values. Equal values only propose a match.
+A release net, a port or a register pin is taken for a patched net only when
+the two are proved equal over every value of their leaves, by truth table up
+to 28 leaves and by the open synthesis tool's SAT command beyond. A function
+of a single port or register pin, such as its inverse, is built anew from the
+pin, because the release's copy can sit at the end of a buffer chain that
+serves far loads. 137 register inputs changed: ``miss_count`` (24),
+``packet_errors`` (8), ``step_errors`` (8), the holding registers (81),
+``snapshot_ack`` and the 15 inputs of the five new registers. On release
+1.3's top the patch adds 384 gates and the five registers, takes 31 release
+nets, and removes 311 release cells.
 
-The four new ``clk`` registers join scan chain 3, in front of the nearest
-flop of any chain that stays within 10% of the shortest. That flop was on
-chain 3 each time, 7 to 10 um away, so chain 3 grows from 461 to 465 flops
-and the eight chains span 460 to 465. The ``tck`` register stays off the
-chains like the rest of the test port. Each new register's clock hangs on the
-nearest leaf of its tree. The reset and scan enable branches nearest to the
-four ``clk`` registers already drove the library's fanout limit of 8, so a
-new buffer of the branch's own cell takes the nearest release flop off the
-branch and drives it and the new register (8 buffers).
+The four new ``clk`` registers join the chains in front of the nearest flop
+of any chain that stays within 10% of the shortest: one joins chain 2 and
+three join chain 3, 6 to 14 um from their neighbours, so the eight chains
+span 461 to 465 flops. The ``tck`` register stays off the chains like the
+rest of the test port. Each new register's clock hangs on the nearest leaf of
+its tree. The reset and scan enable branches nearest to the four ``clk``
+registers already drove the library's fanout limit of 8, so a new buffer of
+the branch's own cell takes the nearest release flop off the branch and
+drives it and the new register (8 buffers).
 
-The new cells sit at the test port and the status counters at the strip's
-west end, where the strip has room (integration notes, section *Routing room
-in the strip*), and along the band south of the warp SRAMs, where the packet
-error count's new logic runs from the ingest port's buffers to the counter.
 Before routing, the new logic is buffered and sized with the release's cells
-and untouched nets held by dont_touch (97 buffers). The incremental global
-route accepts the strip's overflow instead of rerouting the release's nets
-around it, and the route ends with no violation and no antenna fault. The run
-record *Status clear ECO* gives the attempts that failed on the way.
+and untouched nets held by dont_touch (66 buffers), and every release cell
+stays locked through each legalization. The incremental global route accepts
+the strip's overflow instead of rerouting the release's nets around it, the
+route ends with no violation and no antenna fault, and the repair on
+extracted wires adds 21 cells. The run records *Status clear ECO* and
+*Release 1.3* give the attempts that failed on the way.
 
 Sign-off of the layout
 ----------------------
@@ -476,49 +478,47 @@ Sign-off of the layout
 ``make eco-status-clear-signoff`` runs the whole sign-off of
 ``signoff/aurochs_fb-status_clear.toml`` on the ECO's layout and then the
 project's own checks on the ECO's top (``make eco-status-clear-checks``);
-``make signoff`` runs it after the release's levels. The run below was made
-in the work tree with the limits beside it, ``--record`` and ``-j 8``, on the
-layout that a clean checkout of commit ``7a473ef`` also builds, byte for
-byte, and it gave ``SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not
-applicable: rebuilt, faults, record``. The record row of ``runs/signoff.csv``
-was written by that run. ``signoff run signoff/aurochs_fb-status_clear.toml
---release`` on the same build then gave ``SIGNOFF PASS
-aurochs_fb-status_clear: 32 passed; not applicable: rebuilt, faults``, its
-figures matching the record in 22 of 22 items.
+``make signoff`` runs it after the release's levels. In the clean-checkout
+``make signoff`` of commit ``d2f4d0f`` (``--record``, ``-j 8``) it gave
+``SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not applicable: rebuilt,
+faults, record``:
 
 =============== ================================================================
 check           result
 =============== ================================================================
 equiv, rtl      PASS, the routed netlist against the patched synthesis and the
                 patched RTL
-bench, gatesim  PASS, 16 and 24 items; the twelve runs in 46 s of simulation
+bench, gatesim  PASS, 16 and 24 items
 coverage        PASS, lines 100%, branches 99.5%
 mutants         PASS, 29 of 30 (96.7%), 19 of 20 in control logic (95%)
-crossings       PASS, 10 items, with the kind of a request in the synchronizer
-                entry
-slack, corners  PASS, every mode at every corner: setup +0.142 ns (slow, the
-                new packet error logic), hold +0.052 ns (fast)
+crossings       PASS, 11 items, with the kind of a request and the snapshot
+                loaded level in the synchronizer entry
+slack, corners  PASS, every mode at every corner: setup +0.026 ns (slow, the
+                release's path from ``frame_ready``), hold +0.032 ns (fast)
 frozen          PASS, 7 of 7: ports, pins, pin order, outline, placement and
                 clock tree as released, but for the listed cells
-goals           PASS: 477 cells added (goal 744), 333 removed (628), 1,228 nets
-                rerouted (1,228)
+goals           PASS: 484 cells added (goal 778), 311 removed (618), 1,264 nets
+                rerouted (1,286)
 drc, lvs        PASS, no violation; LVS with the partitions and SRAMs as boxes
-antenna, ir     PASS; static IR drop 0.16%
-power           179.1 mW on the workload (release 1.2: 178.7 mW)
+antenna, ir     PASS; static IR drop 0.15%
+power           179.3 mW on the workload (the release: 178.8 mW)
 =============== ================================================================
 
-The project's own checks on the ECO's top all passed in ``make
-eco-status-clear-checks``, run in the work tree after that sign-off (9 minutes):
+The goals are twice the counts of ``cones.py`` on release 1.3's top: 389 new
+cells (384 gates and 5 registers), 309 gates of the release's synthesis left
+without a load, and 643 nets on the new cells' pins and the changed inputs.
+
+The project's own checks on the ECO's top, in the same run:
 
 =================================== ===========================================
 check                               result
 =================================== ===========================================
-targets (floorplan, scan, SRAM      22 passed; chains 460 to 465 flops; SRAM
-paths)                              paths 0.691 ns worst at the top (0.3 ns)
-flat timing, both levels            setup +0.142 ns (slow), hold +0.052 ns
+targets (floorplan, scan, SRAM      21 passed; chains 461 to 465 flops; SRAM
+paths)                              paths 0.226 ns at warp bank 1, **missed**
+flat timing, both levels            setup +0.023 ns (slow), hold +0.032 ns
                                     (fast); the partition model within 50 ps
-clock report                        SRAM clock lead 0.785 to 0.813 ns at the
-                                    top (0.8 +- 0.05 ns)
+clock report                        SRAM clock lead 0.734 to 0.757 ns at the
+                                    top, **outside** 0.8 +- 0.05 ns
 scan shift, 40 chains               SCAN SHIFT PASS, lengths as the ECO's chain
                                     report
 BIST on the routed netlists         BIST PASS, 10,253 cycles
@@ -533,15 +533,6 @@ hand-off check                      PASS, the views of
 Open
 ----
 
-Release 1.3 is not made. Its run, a clean-checkout ``make signoff`` that
-rebuilds release 1.2's levels and then the ECO and signs off each, followed by
-``--release`` on the ECO's configuration, did not fit the session that built
-the layout ECO; the whole sign-off above and the clean-checkout build stand
-in for it until then, with the ``--release`` run on the work tree's build.
-
-The rerouted nets meet their goal exactly (1,228 of 1,228), so a change that
-adds a net or moves one more wire fails it. The ECO's own path from the
-ingest port to ``packet_errors`` is the top's worst setup path, with 0.142 ns
-at the slow corner where the release had 0.303 ns. The bench's twelve runs
-took 46 s in this sign-off, over the command's aim of 40 s (see `Bench
-time`_).
+The two misses are the release top's (``signoff/pending``), which the ECO
+keeps: warp bank 1's read path and the top's SRAM clock lead. The bench's
+runs take longer than the command's aim of 40 s (see `Bench time`_).
