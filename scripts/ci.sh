@@ -87,8 +87,10 @@ step route_drc_fb_gather scripts/check_route.sh fb_gather \
 step route_drc_aurochs_fb scripts/check_route.sh aurochs_fb \
   build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco.log build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco_drc.rpt \
   build/aurochs_fb/logs/ihp-sg13g2/aurochs_fb/base/5_1_grt.log
-step route_drc_fault bash -c '! scripts/check_route.sh aurochs_fb tests/faults/route_drc.log tests/faults/route_drc.rpt'
-step route_tracks_fault bash -c 'if out=$(scripts/check_route.sh aurochs_fb \
+# The fault probes run under a level name of their own, so that no pending
+# row of a real level can hide the fault they plant.
+step route_drc_fault bash -c '! scripts/check_route.sh fault tests/faults/route_drc.log tests/faults/route_drc.rpt'
+step route_tracks_fault bash -c 'if out=$(scripts/check_route.sh fault \
   build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco.log build/aurochs_fb/results/ihp-sg13g2/aurochs_fb/eco/eco_drc.rpt \
   tools/faults/global_route_short.log 2>&1); then echo "$out"; exit 1; fi; echo "$out"
   echo "$out" | grep -q "edges short of physical tracks that signoff/pending does not list"'
