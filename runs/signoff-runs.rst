@@ -787,3 +787,18 @@ The route check that CI runs reads the top's global route as 3,801 tracks
 over the derated capacity on 2,733 edges, with 1 edge holding more wires than
 free tracks; the detailed router left no violation. The three misses are
 listed in ``signoff/pending`` (run record *Release 1.3*).
+
+The bench's check of the start level at 0 across ``rst_n`` was merged after
+``d2f4d0f``. In the same build, with the sources of commit ``521c5a4`` (the
+RTL and layouts unchanged), the function checks were run again for each
+configuration (``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 4``), each into a folder of its
+own and side by side::
+
+    SIGNOFF PARTIAL fb_gather (not signed off): 6 passed
+    SIGNOFF PARTIAL aurochs_fb (not signed off): 6 passed
+    SIGNOFF PARTIAL aurochs_fb-status_clear (not signed off): 6 passed
+
+Coverage and mutants read as in the whole runs (top: lines 100%, branches
+99.45%, mutants 90% and 90% in control logic; ECO: 99.46%, 96.7% and 95%),
+and the bench's RTL simulation took 32 s of its 40 s aim.
