@@ -127,3 +127,9 @@ in the same build, see *Sign-off runs*, section *Release 1.3*).
 Not run: a third attempt at the warp read path, such as a path-specific
 repair of the routed top; an attempt at the lead beyond the ECO stage's own
 loop; the stricter antenna deck.
+
+CI (``.ci/run`` in a fresh clone with an empty home folder) passed on commit
+``30518dc`` in 1,171 s. Its rehearsal on ``07dc12c`` had failed one step,
+the route check's fault probe, because the planted short edges were read as
+listed under the top's pending row; the probes now run under a level name of
+their own.
