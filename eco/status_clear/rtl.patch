@@ -144,10 +144,10 @@ index 3bd611e..47f1d10 100644
    always_comb begin
      case (instruction)
 diff --git a/rtl/fb_test.sv b/rtl/fb_test.sv
-index 053aea8..8e61947 100644
+index 053aea8..31f0e02 100644
 --- a/rtl/fb_test.sv
 +++ b/rtl/fb_test.sv
-@@ -23,16 +23,21 @@ module fb_test (
+@@ -23,18 +23,24 @@ module fb_test (
    input  logic [23:0] miss_count,
    input  logic [7:0]  step_errors,
    input  logic [7:0]  packet_errors,
@@ -168,8 +168,11 @@ index 053aea8..8e61947 100644
 +  logic snapshot_echo_delayed;
    logic snapshot_load;
    logic [2:0] release_age;
++  logic release_load;
    logic snapshot_loaded;
-@@ -61,6 +66,7 @@ module fb_test (
+   logic snapshot_live;
+   logic status_copy;
+@@ -61,6 +67,7 @@ module fb_test (
      .tap_tdo(tap_tdo),
      .start_level(start_level_tck),
      .snapshot_request(snapshot_request),
@@ -177,7 +180,7 @@ index 053aea8..8e61947 100644
      .snapshot_ack(snapshot_ack),
      .snapshot_ack_seen(snapshot_ack_seen),
      .snapshot_live(snapshot_live),
-@@ -128,15 +134,41 @@ module fb_test (
+@@ -128,15 +135,38 @@ module fb_test (
      .q(snapshot_echo)
    );
  
@@ -207,9 +210,6 @@ index 053aea8..8e61947 100644
    // Serve a new request once the tck side has seen the last acknowledge
 -  assign snapshot_load = (snapshot_request_seen != snapshot_ack) && (snapshot_echo == snapshot_ack);
 +  assign snapshot_load = (snapshot_request_delayed != snapshot_ack) && (snapshot_echo_delayed == snapshot_ack);
-+
-+  // Clear the block counters with a BLOCK_STATUS load
-+  assign counter_clear = snapshot_load && snapshot_clears_seen;
  
    // Acknowledge a request with the load
    always_ff @(posedge clk or negedge rst_n) begin
@@ -221,3 +221,17 @@ index 053aea8..8e61947 100644
      end
    end
  
+@@ -151,7 +181,12 @@ module fb_test (
+   end
+ 
+   assign snapshot_loaded = release_age[2];
+-  assign status_copy = snapshot_load || (release_age[1] && !release_age[2]);
++  assign release_load = release_age[1] && !release_age[2];
++  assign status_copy = snapshot_load || release_load;
++
++  // Clear the block counters with the load that answers a BLOCK_STATUS request. After rst_n, a request whose toggle equals the
++  // cleared acknowledge is answered by the load in the third cycle, and no later load serves it.
++  assign counter_clear = snapshot_clears_seen && (snapshot_load || (release_load && (snapshot_request_seen == snapshot_ack)));
+ 
+   // Tell the tck side that the holding registers were loaded since the last rst_n. rst_n clears this synchronizer at once, so no
+   // capture during or after a reset takes a snapshot from before it.
