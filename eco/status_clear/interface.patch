@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f03bd39..7a56714 100644
+index f03bd39..6a18c9f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -7,11 +7,10 @@ partition, and at the registers of the test port, is defined below, and the
@@ -67,30 +67,30 @@ index f03bd39..7a56714 100644
 +clears the counters. A request is open from Update-IR until its snapshot has
 +arrived.
 +
-+=========================================== =======================================
-+case                                        outcome
-+=========================================== =======================================
-+BLOCK_STATUS loaded again after a scan      each snapshot counts the events since
-+                                            the one before
-+BIST_STATUS between two BLOCK_STATUS loads  clears nothing, and the second
-+                                            BLOCK_STATUS snapshot counts from the
-+                                            first
-+event in the cycle of a BLOCK_STATUS load   counts in the next snapshot
-+``rst_n`` while a request is open           the snapshot is loaded after the
-+                                            release, so the scan gives the events
-+                                            from the release to its load
-+``rst_n`` between the load and the capture  bit 0 is 0 until a snapshot loaded
-+                                            after the release has arrived, and
-+                                            that snapshot gives the events from
-+                                            the release to its load
-+``rst_n`` after the capture                 the next snapshot counts from the
-+                                            release
-+``trst_n`` in the first ``clk`` cycle after nothing clears, and the counts go to
-+Update-IR                                   the next snapshot
-+``trst_n`` later in the transfer            the load may already have cleared the
-+                                            counters, and then the counts of the
-+                                            interrupted read are lost
-+=========================================== =======================================
++===================================================== =====================================
++case                                                  outcome
++===================================================== =====================================
++BLOCK_STATUS loaded again after a scan                each snapshot counts the events since
++                                                      the one before
++BIST_STATUS between two BLOCK_STATUS loads            clears nothing, and the second
++                                                      BLOCK_STATUS snapshot counts from the
++                                                      first
++event in the cycle of a BLOCK_STATUS load             counts in the next snapshot
++``rst_n`` while a request is open                     the snapshot is loaded after the
++                                                      release, so the scan gives the events
++                                                      from the release to its load
++``rst_n`` between the load and the capture            bit 0 is 0 until a snapshot loaded
++                                                      after the release has arrived, and
++                                                      that snapshot gives the events from
++                                                      the release to its load
++``rst_n`` after the capture                           the next snapshot counts from the
++                                                      release
++``trst_n`` in the first ``clk`` cycle after Update-IR nothing clears, and the counts go to
++                                                      the next snapshot
++``trst_n`` later in the transfer                      the load may already have cleared the
++                                                      counters, and then the counts of the
++                                                      interrupted read are lost
++===================================================== =====================================
  
  Memory BIST
  -----------
