@@ -26,9 +26,12 @@ released, from a delayed copy of the synchronized request and of the
 synchronized echo, so the synchronized kind has settled at the load whichever
 edge each synchronizer resolves at. ``fb_test`` drives
 
-``counter_clear = snapshot_load && snapshot_clears_seen``
+``counter_clear = snapshot_clears_seen && (snapshot_load || (release_load && snapshot_request_seen == snapshot_ack))``
 
-to ``fb_ingest``, ``fb_sequencer`` and ``fb_frame_out``. In that cycle
+to ``fb_ingest``, ``fb_sequencer`` and ``fb_frame_out``. ``release_load`` is
+the release's load in the third ``clk`` cycle after every release of
+``rst_n``. It answers a request whose toggle equals the cleared acknowledge,
+and no later load serves that request, so it clears when the kind is set. In that cycle
 ``packet_errors`` and ``step_errors`` load 0 or 1 (that cycle's malformed
 header or dropped strobe) and ``miss_count`` loads ``miss_total``, while the
 holding registers take the values before the edge, as before. A cleared
@@ -77,6 +80,16 @@ bounded by ``set_max_delay`` of one ``clk`` period, which puts the request
 and the kind, launched at the same ``tck`` edge, at most one ``clk`` edge
 apart at their synchronizers. Nothing depends on the ratio of the two clocks.
 
+The load in the third cycle after a release reads the synchronized request
+and kind of the same edge, and has no older sample to wait for. If the
+Update-IR edge of a new BLOCK_STATUS request reaches the kind's synchronizer
+at the first ``clk`` edge after the release and the request's synchronizer
+one edge later, that load sees the new kind with the old request and clears
+the counters. The events of the first two cycles after the release are then
+in no read. The window is the skew between the two wires, once per reset,
+and no test can place an edge inside it in simulation, where both
+synchronizers take the same edge.
+
 Cases
 -----
 
@@ -99,17 +112,15 @@ event in the load cycle                      the holding register takes the coun
 ``rst_n`` alone, before the load             a request at 1 is loaded after the release
                                              with its own kind, and a BLOCK_STATUS scan
                                              gives the events since the release. A
-                                             request at 0 is answered by the load that
-                                             follows every release, which clears
-                                             nothing and holds the counts that the reset
-                                             has just cleared, so the next read gives
-                                             the events since the release
+                                             request at 0 is answered by the load in
+                                             the third cycle after the release, which
+                                             clears the counters if the kind is set
 ``rst_n`` alone, after the load and before   bit 0 reads 0 from the assertion. A request
 the capture                                  at 1 is reopened and loaded again with its
                                              kind still set, so the scan gives the
                                              events since the release. A request at 0 is
                                              answered by the load after the release, as
-                                             above
+                                             above, which clears for BLOCK_STATUS
 ``rst_n`` alone, after the capture           the kind is 0, so a reopened request loads
                                              without clearing, and the next read gives
                                              the events since the release

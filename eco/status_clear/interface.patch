@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f03bd39..6a18c9f 100644
+index f03bd39..c6881ac 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -7,11 +7,10 @@ partition, and at the registers of the test port, is defined below, and the
@@ -53,7 +53,7 @@ index f03bd39..6a18c9f 100644
  
  ``rst_n`` clears bit 0 at its assertion, and the ``clk`` domain loads a new
  snapshot after the release. A request that ``rst_n`` meets, before, during or
-@@ -389,7 +394,39 @@ bits   field                  meaning
+@@ -389,7 +394,42 @@ bits   field                  meaning
  40:33  ``packet_errors``      malformed headers, saturating
  ====== ====================== =================================================
  
@@ -67,9 +67,9 @@ index f03bd39..6a18c9f 100644
 +clears the counters. A request is open from Update-IR until its snapshot has
 +arrived.
 +
-+===================================================== =====================================
++===================================================== ======================================
 +case                                                  outcome
-+===================================================== =====================================
++===================================================== ======================================
 +BLOCK_STATUS loaded again after a scan                each snapshot counts the events since
 +                                                      the one before
 +BIST_STATUS between two BLOCK_STATUS loads            clears nothing, and the second
@@ -77,12 +77,15 @@ index f03bd39..6a18c9f 100644
 +                                                      first
 +event in the cycle of a BLOCK_STATUS load             counts in the next snapshot
 +``rst_n`` while a request is open                     the snapshot is loaded after the
-+                                                      release, so the scan gives the events
-+                                                      from the release to its load
++                                                      release, and clears the counters if
++                                                      BLOCK_STATUS asked for it, so the scan
++                                                      gives the events from the release to
++                                                      its load
 +``rst_n`` between the load and the capture            bit 0 is 0 until a snapshot loaded
-+                                                      after the release has arrived, and
-+                                                      that snapshot gives the events from
-+                                                      the release to its load
++                                                      after the release has arrived. That
++                                                      snapshot gives the events from the
++                                                      release to its load, and clears the
++                                                      counters if BLOCK_STATUS asked for it
 +``rst_n`` after the capture                           the next snapshot counts from the
 +                                                      release
 +``trst_n`` in the first ``clk`` cycle after Update-IR nothing clears, and the counts go to
@@ -90,7 +93,7 @@ index f03bd39..6a18c9f 100644
 +``trst_n`` later in the transfer                      the load may already have cleared the
 +                                                      counters, and then the counts of the
 +                                                      interrupted read are lost
-+===================================================== =====================================
++===================================================== ======================================
  
  Memory BIST
  -----------
