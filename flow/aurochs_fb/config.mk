@@ -82,6 +82,7 @@ export FLOW_SDC = $(TOP_SDC)
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/wire_rc.tcl
 export SRAM_CLOCK_EARLY = 0.8
 export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+export SRAM_TRUNK_ROOT = middle
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/partition_diodes.tcl

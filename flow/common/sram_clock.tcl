@@ -194,10 +194,21 @@ proc build_sram_clock {port_name early_target scene} {
   set port_net [[$block findBTerm $port_name] getNet]
   set iterms [lmap pin [sram_clock_pins] {sta::sta_to_db_pin $pin}]
 
-  # Place the trunk root beside the clock port
+  # Place the trunk root beside the clock port, or below the middle of the SRAM clock pins
+  # At the top the warp banks stand in one row 1.8 mm long, mostly east of
+  # the port. A root beside the port reached the east banks 0.15 ns after the
+  # west ones, which the leaf trims took back from the lead.
   set port_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
-  set root_x [$port_box xMin]
-  set root_y [expr {[$port_box yMax] + 4000}]
+  set port_x [$port_box xMin]
+  set port_y [expr {[$port_box yMax] + 4000}]
+  set root_x $port_x
+  set root_y $port_y
+  if {[info exists ::env(SRAM_TRUNK_ROOT)] && $::env(SRAM_TRUNK_ROOT) eq "middle"} {
+    set pin_xs [lmap iterm $iterms {[$iterm getBBox] xMin}]
+    set pin_ys [lmap iterm $iterms {[$iterm getBBox] yMin}]
+    set root_x [expr {round(([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0)}]
+    set root_y [expr {[tcl::mathfunc::min {*}$pin_ys] - 12000}]
+  }
   set trunk [odb::dbNet_create $block sram_clk_trunk]
   set root [new_clock_cell $block sg13g2_buf_16 sram_clk_root $root_x $root_y]
   [iterm_of $root A] connect $port_net
@@ -240,7 +251,7 @@ proc build_sram_clock {port_name early_target scene} {
         lappend driven $iterm
       }
     }
-    insert_clock_delay $::env(SRAM_CLOCK_DELAY_CELL) clk_tree_delay $driven $root_x $root_y
+    insert_clock_delay $::env(SRAM_CLOCK_DELAY_CELL) clk_tree_delay $driven $port_x $port_y
     incr tree_delays
     global_connect
     detailed_placement
