@@ -28,13 +28,20 @@ TOP_PLACE_INPUTS = $(TOP_NETLIST) $(SDC_aurochs_fb) \
   $(addprefix $(GATHER_ABSTRACT)/fb_gather,.lef _slow.lib _fast.lib) $(TOP_FLOW_FILES)
 TOP_SETTINGS := $(shell sed -n 's/^ *export *\([A-Z_0-9]*\) *?=.*/\1/p' flow/aurochs_fb/config.mk)
 TOP_PLACE_VALUES = $(foreach name,$(TOP_SETTINGS),$(name)=$($(name)))
-TOP_ROUTE_VALUES = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+TOP_ROUTE_VALUES = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_READ_DERATE=$(TOP_ECO_SRAM_READ_DERATE)
 
 # Setup margin of the top's ECO
 # Sign-off's slow corner adds about 12% to the capacitance of nominal
 # extraction, and the top's long wires feel it most: a scan input path that
 # kept 0.15 ns here missed by 0.007 ns there.
 TOP_ECO_SETUP_MARGIN ?= 0.25
+
+# Extra setup slack asked of the warp banks' reads in the top's ECO
+# The specification asks 0.3 ns of every SRAM path, 0.05 ns above the margin,
+# and sign-off's slow corner has read a long read wire below the ECO's own
+# timing. A late derate of 1.075 on the banks' clock to output of about 5 ns,
+# against the constraints' 1.05, asks those paths for 0.125 ns more.
+TOP_ECO_SRAM_READ_DERATE ?= 1.075
 
 # The flow itself goes by time stamps, so it is told that every input above
 # is old, and the stamps decide.
@@ -87,6 +94,7 @@ $(TOP_WORK)/placed.def: $(TOP_STAMPS)/place
 route-aurochs_fb: $(TOP_WORK)/final.def
 
 $(TOP_WORK)/final.def: ECO_SETUP_MARGIN = $(TOP_ECO_SETUP_MARGIN)
+$(TOP_WORK)/final.def: ECO_SRAM_READ_DERATE = $(TOP_ECO_SRAM_READ_DERATE)
 
 $(TOP_WORK)/final.def: $(TOP_WORK)/placed.def $(GATHER_GDS) $(TOP_STAMPS)/route
 	@echo "Routing aurochs_fb in $(TOP_WORK)"

@@ -46,6 +46,17 @@ proc read_signoff_slow_parasitics {tag} {
   puts "Slow corner timed on sign-off's parasitics ($spef)"
 }
 
+# Print the worst setup slack of the reads from some SRAMs
+proc report_sram_reads {title srams} {
+  foreach sram $srams {
+    set path [lindex [find_timing_paths -from $sram -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+      utl::error FLW 966 "No timed path from [get_full_name $sram]"
+    }
+    puts [format "%s: %s %.3f ns" $title [get_full_name $sram] [get_property $path slack]]
+  }
+}
+
 # Time the routed layout as it stands
 extract_parasitics -for_timing -ext_model_file $rules
 set setup_before [sta::worst_slack -max]
@@ -91,9 +102,31 @@ for {set round 0} {$round < 3} {incr round} {
 # capacitance than this one. A fill share of ECO_FILL_SHARE puts ten times
 # that share on the wire capacitance of paths near the target, so that those
 # paths are repaired with sign-off's wire load; the margins come on top.
+#
+# Where ECO_SRAM_READ_DERATE is set, the SRAMs' clock to output is lengthened
+# by that derate for the repair alone, so that reads are repaired to more
+# than the margin, and the constraints' own derates are set again after it.
+set read_derate [expr {[info exists ::env(ECO_SRAM_READ_DERATE)] ? $::env(ECO_SRAM_READ_DERATE) : ""}]
+if {$read_derate ne ""} {
+  set srams [lmap pin [sram_clock_pins] {get_cells -of_objects $pin}]
+  report_sram_reads "ECO SRAM reads before the repair, constraints' derates" $srams
+  set_timing_derate -late -data -cell_delay $read_derate $srams
+  report_sram_reads "ECO SRAM reads before the repair, clock to output derated by $read_derate" $srams
+}
 repair_routed_timing -extract_args [list -ext_model_file $rules] \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -fill_share $::env(ECO_FILL_SHARE)
+if {$read_derate ne ""} {
+  unset_timing_derate
+  set sdc [open $::env(SDC_IN)]
+  foreach line [split [read $sdc] \n] {
+    if {[string match "set_timing_derate *" $line]} {
+      eval $line
+    }
+  }
+  close $sdc
+  report_sram_reads "ECO SRAM reads after the repair, constraints' derates" $srams
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
