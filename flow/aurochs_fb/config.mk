@@ -85,5 +85,5 @@ export SRAM_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export SRAM_TRUNK_ROOT = middle
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/partition_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
