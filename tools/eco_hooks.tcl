@@ -10,8 +10,10 @@ proc eco_extract {rules} {
 
 # Repair timing and limits on the routed layout, route and extract again
 # The cells and nets that the change left alone carry dont_touch while this
-# runs, so only the change's own logic is repaired.
-proc eco_repair_routed {rules setup_margin hold_margin} {
+# runs, so only the change's own logic is repaired. The fill share puts
+# sign-off's wire load on the paths near the target, as in the levels' own
+# timing ECO.
+proc eco_repair_routed {rules setup_margin hold_margin fill_share} {
   repair_routed_timing -extract_args [list -ext_model_file $rules] \
-    -setup_margin $setup_margin -hold_margin $hold_margin -skip_layers
+    -setup_margin $setup_margin -hold_margin $hold_margin -skip_layers -fill_share $fill_share
 }
