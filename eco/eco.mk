@@ -95,7 +95,7 @@ $(ECO_SC)/final.def: $(TOP_WORK)/final.def $(ECO_SC)/cones/cones.tcl $(ECO_SC_SC
 	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  SLOW_LIB_FILES="$(TOP_ECO_LIBS_slow)" FAST_LIB_FILES="$(TOP_ECO_LIBS_fast)" FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_HOOKS=$(abspath tools/eco_hooks.tcl) ECO_REGISTERS='$(ECO_SC_REGISTERS)' \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_SHARE=$(ECO_FILL_SHARE) \
 	  ODB_IN=$(abspath $(ECO_SC_LAYOUT))/3_hook.odb SDC_IN=$(abspath $(TOP_ECO_RESULTS))/6_final.sdc \
 	  TOUCHED_NETS=$(abspath $(ECO_SC_LAYOUT))/touched_nets.txt DRC_OUT=$(abspath $(ECO_SC_LAYOUT))/route_drc.rpt \
 	  ODB_OUT=$(abspath $(ECO_SC_RESULTS))/6_final.odb DEF_OUT=$(abspath $(ECO_SC_RESULTS))/6_final.def \

@@ -34,6 +34,28 @@ foreach name [split [read $list] "\n"] {
 close $list
 puts "ECO route: [llength $touched] nets changed pins"
 
+# Drop the length bound of the formatter nets that the change leaves alone
+# The release routes its formatter wires first under a length bound that the
+# database keeps. Those that miss it would otherwise be routed again here,
+# though the change does not touch them.
+set die_bottom [[$block getDieArea] yMin]
+set unbounded 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[dict exists $touched_names [$net getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] == $die_bottom} {
+        set_net_routing -reset [get_nets [$net getName]]
+        incr unbounded
+      }
+    }
+  }
+}
+puts "ECO route: length bound dropped on $unbounded formatter nets that the change leaves alone"
+
 # Keep the release's own logic out of the repairs
 # Every cell that the patch did not add and every net whose pins did not
 # change gets dont_touch, so that repair buffers and resizes only the change.
@@ -127,7 +149,20 @@ foreach net [$block getNets] {
 # free tracks on every edge, so the overflow is accepted rather than mended
 # by rerouting the release's nets around it.
 global_route -end_incremental -allow_congestion -congestion_iterations 0
-detailed_route -droute_end_iter 64 -verbose 0
+
+# Have the release's routed nets give way last
+# Routed among the rest, the changed nets had the detailed router move about
+# 330 release nets beside them, and the rerouted count passed its goal.
+proc release_routed_nets {block touched_names} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched_names [$net getName]] && [$net getWire] ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+detailed_route -droute_end_iter 64 -verbose 0 -first_nets [release_routed_nets $block $touched_names]
 puts "ECO route: $rerouted nets routed"
 
 # Time the layout on extracted wires
@@ -152,7 +187,7 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN)} {
     lappend status $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
-  eco_repair_routed $rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  eco_repair_routed $rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_FILL_SHARE)
   foreach {inst old} $status {
     $inst setPlacementStatus $old
   }
@@ -174,7 +209,7 @@ check_antennas
 set antenna_nets [ant::antenna_violation_count]
 if {$antenna_nets > 0} {
   repair_antennas -iterations 3
-  detailed_route -droute_end_iter 64 -verbose 0
+  detailed_route -droute_end_iter 64 -verbose 0 -first_nets [release_routed_nets $block $touched_names]
   check_antennas
 }
 
