@@ -30,8 +30,8 @@ except = [
   "_24613_", "_24614_", "_24615_", "_24616_", "_24617_", "_24618_", "_24619_", "_24620_",
   "_24621_", "_24622_", "_24623_", "_24624_", "_24625_", "_24626_", "_24627_", "_24628_",
   "_24629_", "_24630_", "_24631_", "_24632_", "_24633_", "_29800_", "_29804_", "_29805_",
-  "_29806_", "_29807_", "_29808_", "_29809_", "_29814_", "_29815_", "_29825_", "_29826_",
-  "_29827_", "_29828_", "_29829_", "_29833_", "_29835_", "_29838_", "_29893_", "_29894_",
+  "_29806_", "_29807_", "_29808_", "_29809_", "_29814_", "_29815_", "_29825_", "_29827_",
+  "_29829_", "_29832_", "_29833_", "_29835_", "_29837_", "_29838_", "_29893_", "_29894_",
   "_29895_", "_29896_", "_29897_", "_29898_", "_29899_", "_29900_", "_29901_", "_29902_",
   "_29903_", "_29904_", "_29905_", "_29906_", "_29907_", "_29908_", "_29909_", "_29910_",
   "_29911_", "_29912_", "_29913_", "_29916_", "_29917_", "_29918_", "_29919_", "_29920_",
@@ -61,7 +61,7 @@ except = [
   "_31113_", "_31114_", "_31115_", "_31116_", "_31117_", "_31118_", "_31119_", "_31120_",
   "_31121_", "_31122_", "_31123_", "_31124_", "_31125_", "_31126_", "_31127_", "_31128_",
   "_31129_", "_31130_", "_31131_", "_31132_", "_31133_", "_31134_", "_31135_", "_31136_",
-  "_31390_", "_31391_", "fanout11858", "rebuffer5453", "rebuffer5454", "rebuffer5455",
+  "_31390_", "_31391_", "rebuffer11739", "rebuffer5453", "rebuffer5454", "rebuffer5455",
   "rebuffer5456", "rebuffer5458", "rebuffer5459", "rebuffer5460", "rebuffer5461", "rebuffer5462",
   "rebuffer5463", "rebuffer5464", "rebuffer5465", "rebuffer5466", "rebuffer5467", "rebuffer5468",
   "rebuffer5469", "rebuffer5470", "rebuffer5471", "rebuffer5472", "rebuffer5473", "rebuffer5474",
@@ -72,12 +72,12 @@ except = [
 # Size of the change
 # Each bound is twice the count of the patched synthesis's changed cones,
 # as eco/status_clear/cones.py counts them (build/eco/status_clear/cones/
-# cones.txt): 389 new cells (384 gates and 5 registers) against the
+# cones.txt): 379 new cells (374 gates and 5 registers) against the
 # release's routed netlist, 309 gates of the release's synthesis left without
-# a load, and 643 nets on the new cells' pins and the changed inputs.
+# a load, and 645 nets on the new cells' pins and the changed inputs.
 [[goal]]
 figure = "cells_added"
-max = 778
+max = 758
 
 [[goal]]
 figure = "cells_removed"
@@ -85,7 +85,7 @@ max = 618
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1286
+max = 1290
 
 # Modes
 [[mode]]
