@@ -290,7 +290,8 @@ Status reads across rst_n and rows ahead of a STRIP
 The two mends of release 1.3 (a snapshot valid only once the ``clk`` side has
 loaded after ``rst_n``, and rows dropped while the next STRIP would be taken)
 were read by the engineers who wrote their tests and had no part in the RTL.
-They worked the cases below through simulations of their own.
+They worked the cases below through simulations of their own. M3 was found in
+the status clear ECO after release 1.3, and M4 in the reading of its mend.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +320,27 @@ They worked the cases below through simulations of their own.
      - None needed: the drop keeps the partitions' staging count equal to
        the sequencer's, which no port can observe.
      - None at the ports; a mutant there would survive
+   * - M3
+     - In the status clear ECO, the load in the third ``clk`` cycle after a
+       release of ``rst_n`` answers a request whose toggle equals the cleared
+       acknowledge, but it cleared no counters. A BLOCK_STATUS read that
+       ``rst_n`` met with the toggle going to 0 gave ``step_errors`` = 1,
+       and the next read gave the same event again.
+     - medium
+     - That load also clears when the synchronized kind is set and the
+       synchronized request equals the acknowledge.
+     - ECO bench run resets (``+test=release_load`` alone): a strobe at
+       each of the first eight edges after the release, ``rst_n`` across
+       Update-IR and between the load and the capture, toggle to 0 and to 1
+       (32 trials, 32 and 64 lanes); 2 trials failed before the mend, and
+       a copy whose load after the release always clears fails 2 others
+   * - M4
+     - The mended load reads the synchronized request and kind of the same
+       edge. If a new BLOCK_STATUS request's kind reaches its synchronizer
+       at the first ``clk`` edge after a release and its toggle one edge
+       later, the load clears for the previous request, and the events of
+       the first two cycles after the release are in no read.
+     - low
+     - None: the window is the skew between the two wires, once per reset.
+       The ECO note states it.
+     - None; in simulation both synchronizers take the same edge
