@@ -462,12 +462,12 @@ pin, because the release's copy can sit at the end of a buffer chain that
 serves far loads. 137 register inputs changed: ``miss_count`` (24),
 ``packet_errors`` (8), ``step_errors`` (8), the holding registers (81),
 ``snapshot_ack`` and the 15 inputs of the five new registers. On release
-1.3's top the patch adds 384 gates and the five registers, takes 31 release
+1.4's top the patch adds 374 gates and the five registers, takes 35 release
 nets, and removes 311 release cells.
 
 The four new ``clk`` registers join the chains in front of the nearest flop
 of any chain that stays within 10% of the shortest: one joins chain 2 and
-three join chain 3, 6 to 14 um from their neighbours, so the eight chains
+three join chain 3, 6 to 13 um from their neighbours, so the eight chains
 span 461 to 465 flops. The ``tck`` register stays off the chains like the
 rest of the test port. Each new register's clock hangs on the nearest leaf of
 its tree. The reset and scan enable branches nearest to the four ``clk``
@@ -476,12 +476,17 @@ the branch's own cell takes the nearest release flop off the branch and
 drives it and the new register (8 buffers).
 
 Before routing, the new logic is buffered and sized with the release's cells
-and untouched nets held by dont_touch (66 buffers), and every release cell
+and untouched nets held by dont_touch (86 buffers), and every release cell
 stays locked through each legalization. The incremental global route accepts
-the strip's overflow instead of rerouting the release's nets around it, the
-route ends with no violation and no antenna fault, and the repair on
-extracted wires adds 21 cells. The run records *Status clear ECO* and
-*Release 1.3* give the attempts that failed on the way.
+the strip's overflow instead of rerouting the release's nets around it. The
+detailed router takes every routed release net as one that gives way last,
+and the release's length bound on the formatter nets (the top's global route
+routes them first) is dropped on the 326 that the change leaves alone, so
+that the router moves as few release wires as it can. The route ends with no
+violation and no antenna fault, and the repair on extracted wires, with
+sign-off's wire load on the paths near the target, adds 6 cells. The run
+records *Status clear ECO*, *Release 1.3* and *Release 1.4* give the attempts
+that failed on the way.
 
 Sign-off of the layout
 ----------------------
