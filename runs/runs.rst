@@ -58,4 +58,9 @@ top, 1.3 layout B, d2f4d0f   sign-off      +0.022    0.000     +0.031    3,801  
 top, 1.3 ECO margin 0.35     targets       --        --        --        --        --      --            release-1-3.rst
 top, 1.3 corner regs at pins global route  --        --        --        failed    not run --            release-1-3.rst
 top, status clear ECO, 1.3   sign-off      +0.026    0.000     +0.032    78        0       7,011,800     status-clear-eco.rst
+top, 1.4 layout A            slack check   +0.066    0.000     +0.035    3,852     0       --            release-1-4.rst
+top, 1.4 layout B            detail route  --        --        --        10,342    78      --            release-1-4.rst
+top, 1.4 layout C, 78c352b   sign-off      +0.057    0.000     +0.045    9,262     0       7,011,800     release-1-4.rst
+top, 1.4 layout D            ECO stage     --        --        --        9,262     0       --            release-1-4.rst
+top, status clear ECO, 1.4   sign-off      +0.052    0.000     +0.038    72        0       7,011,800     release-1-4.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

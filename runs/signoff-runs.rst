@@ -802,3 +802,71 @@ own and side by side::
 Coverage and mutants read as in the whole runs (top: lines 100%, branches
 99.45%, mutants 90% and 90% in control logic; ECO: 99.46%, 96.7% and 95%),
 and the bench's RTL simulation took 32 s of its 40 s aim.
+
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+``78c352b`` with the locked limits beside it, in 96 minutes on 8 cores. It
+rebuilt both levels (the partition's DEF byte for byte as releases 1.2 and
+1.3 had it, the top's and the ECO's as the work tree's), signed off the
+partition, the top and then the status clear ECO's top, and ran the
+project's scripts after each top. ``--record`` wrote each run's figures to
+``runs/signoff.csv``, because the new top's figures differ from release
+1.3's. The partition::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          10 of 10 items passed, 428 s
+    PASS  slack        72 of 72 items passed, 489 s
+    PASS  drc          3 of 3 items passed, 950 s
+    PASS  gatesim      24 of 24 items passed, 995 s
+    PASS  mutants      2 of 2 items passed, 1206 s
+    SIGNOFF PASS fb_gather: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top::
+
+    PASS  slack        90 of 90 items passed, 198 s
+    PASS  lvs          11 of 11 items passed, 550 s
+    PASS  gatesim      24 of 24 items passed, 941 s
+    PASS  mutants      2 of 2 items passed, 1299 s
+    PASS  drc          3 of 3 items passed, 1734 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS aurochs_fb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The status clear ECO's top::
+
+    PASS  equiv        6 of 6 items passed, 117 s
+    PASS  frozen       7 of 7 items passed, 175 s
+    PASS  crossings    11 of 11 items passed, 179 s
+    PASS  slack        90 of 90 items passed, 345 s
+    PASS  drc          3 of 3 items passed, 1644 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not applicable: rebuilt, faults, record
+
+Setup and hold at the top are +0.057 ns (slow, ``frame_ready`` to the frame
+output's data registers) and +0.045 ns (fast, a warp bank's BIST read
+enable), and +0.052 and +0.038 ns on the ECO's top. The project's scripts
+then gave:
+
+* ``make targets``: 22 passed, none failed, on both tops. The top's SRAM
+  paths keep 0.834 ns (0.784 ns on the ECO's top), the partition's 1.169 ns.
+  Utilization 69.4% (partition) and 67.4% (top's share), chains 8 x 367 and
+  8 x 461 to 462 (461 to 465 on the ECO's top).
+* ``make flat-timing``: no failing endpoint; setup +0.056 ns and hold +0.045
+  ns (ECO: +0.051 and +0.038); "Every boundary slack agrees within 50 ps and
+  every load is within budget".
+* ``make clock-report``: skew 0.258 ns over 15,434 registers, insertion
+  2.335 to 2.593 ns; ``SRAM clock lead aurochs_fb: 4 pins, 0.788 to 0.818 ns
+  (within 0.8 +- 0.05 ns)`` (ECO 0.758 to 0.788 ns), the partitions 0.798
+  to 0.812 ns.
+* ``make sim-routed`` and the ECO's own checks: scan shift through all 40
+  chains, the routed BIST (10,253 cycles) and the four-state reset checks
+  passed on both tops, the ECO's four-state capture check passed, and both
+  hand-off checks gave "every hand-off figure lies within 50 ps of sign-off".
+
+The route check that CI runs reads the top's global route as 9,262 tracks
+over the derated capacity on 4,818 edges, with no edge short of its tracks,
+and the detailed router left no violation. ``signoff/pending`` holds no row.
+
+CI (``.ci/run`` in a fresh clone of ``78c352b`` with an empty home folder,
+run beside this sign-off) passed in 1,239 s.

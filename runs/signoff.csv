@@ -5,40 +5,40 @@ aurochs_fb,bench_lanes,32
 aurochs_fb,bench_segment_latency,8
 aurochs_fb,bench_workload_end_ns,380165
 aurochs_fb,bench_workload_start_ns,1725
-aurochs_fb,cell_area_um2,458795
+aurochs_fb,cell_area_um2,460086
 aurochs_fb,core_area_um2,6.96659e+06
 aurochs_fb,die_area_um2,7.0118e+06
 aurochs_fb,excepted_endpoints,864
 aurochs_fb,exceptions,36
 aurochs_fb,frame_cycles_at_64_lanes,1540.5
-aurochs_fb,hold_slack_ns,0.031446
+aurochs_fb,hold_slack_ns,0.045019
 aurochs_fb,max_delays_ns,8
 aurochs_fb,period_ns,8
-aurochs_fb,power_mw,178.819
-aurochs_fb,setup_slack_ns,0.021752
+aurochs_fb,power_mw,178.942
+aurochs_fb,setup_slack_ns,0.056772
 aurochs_fb,synth_cells,19334
 aurochs_fb,timed_endpoints,36251
-aurochs_fb,wire_length_um,2.54718e+06
+aurochs_fb,wire_length_um,2.51644e+06
 aurochs_fb-status_clear,bench_bist_cycles,10253
 aurochs_fb-status_clear,bench_frame_cycles,3081
 aurochs_fb-status_clear,bench_lanes,32
 aurochs_fb-status_clear,bench_segment_latency,8
 aurochs_fb-status_clear,bench_workload_end_ns,380165
 aurochs_fb-status_clear,bench_workload_start_ns,1725
-aurochs_fb-status_clear,cell_area_um2,460687
+aurochs_fb-status_clear,cell_area_um2,461964
 aurochs_fb-status_clear,core_area_um2,6.96659e+06
 aurochs_fb-status_clear,die_area_um2,7.0118e+06
 aurochs_fb-status_clear,excepted_endpoints,880
 aurochs_fb-status_clear,exceptions,36
 aurochs_fb-status_clear,frame_cycles_at_64_lanes,1540.5
-aurochs_fb-status_clear,hold_slack_ns,0.0322
+aurochs_fb-status_clear,hold_slack_ns,0.038201
 aurochs_fb-status_clear,max_delays_ns,8
 aurochs_fb-status_clear,period_ns,8
-aurochs_fb-status_clear,power_mw,179.273
-aurochs_fb-status_clear,setup_slack_ns,0.025609
-aurochs_fb-status_clear,synth_cells,19369
+aurochs_fb-status_clear,power_mw,179.399
+aurochs_fb-status_clear,setup_slack_ns,0.052121
+aurochs_fb-status_clear,synth_cells,19362
 aurochs_fb-status_clear,timed_endpoints,36299
-aurochs_fb-status_clear,wire_length_um,2.56748e+06
+aurochs_fb-status_clear,wire_length_um,2.54124e+06
 fb_gather,bench_bist_cycles,10253
 fb_gather,bench_frame_cycles,3081
 fb_gather,bench_lanes,32
