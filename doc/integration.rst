@@ -17,8 +17,8 @@ the run or the committed file that gave it. No layout, sign-off or timing run
 was made for these notes.
 
 The layouts are on the outline derived at RTL freeze. The figures below are
-those of release 1.3's layouts (commit ``d2f4d0f``, from the clean-checkout
-``make signoff`` in run record *Sign-off runs*, section *Release 1.3*) unless
+those of release 1.4's layouts (commit ``78c352b``, from the clean-checkout
+``make signoff`` in run record *Sign-off runs*, section *Release 1.4*) unless
 a run is named. The partition's layout is the same as release 1.2's.
 
 Builds
@@ -199,11 +199,10 @@ Routing room in the strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The strip's congestion is the main limit on a later ECO at the top. The
-global route of release 1.3's top ends 3,801 tracks over the router's
-derated capacity, on 2,733 gcell edges, one of which holds more wires than
-free tracks beside warp bank 0, and the detailed route has no violation
-(release 1.2's top: 6,830 tracks on 4,160 edges, none short; run records
-*Global route overflow* and *Release 1.3*). On release 1.2's top nearly all
+global route of release 1.4's top ends 9,262 tracks over the router's
+derated capacity, on 4,818 gcell edges, every one with free tracks, and the
+detailed route has no violation (release 1.2's top: 6,830 tracks on 4,160
+edges; run records *Global route overflow* and *Release 1.4*). On release 1.2's top nearly all
 of it was horizontal, on Metal3 and Metal5, in the two bands of rows beside
 the warp SRAM row, between x = 600 and 2,400 um and worst between 1,200 and
 1,800 um, where about 570 signals cross the strip's middle, and the vertical
@@ -285,7 +284,7 @@ level           limit    measured   run
 block           3%       0.32%      the sum of the two
 =============== ======== ========== ============================================
 
-The same runs report 39.4 mW for a partition and 178.8 mW for the top, each
+The same runs report 39.4 mW for a partition and 178.9 mW for the top, each
 in mode func at the typical corner with the activity of the bench's
 ``workload`` run. The record does not say how the top's figure splits between
 its own logic and the partitions.
@@ -312,16 +311,16 @@ sign-off's corner parasitics:
 group                           pins   slow     slow     slow     slow    fast     fast
                                        min      mean     max      skew    mean     skew
 =============================== ====== ======== ======== ======== ======= ======== =======
-top registers                   3,690  2.356    2.432    2.549    0.194   1.001    0.152
-registers of one partition      2,936  2.291 to 2.326 to 2.384 to 0.093   0.930 to 0.059
-(range over the four)                  2.320    2.355    2.413            0.975
-all registers                   15,434 2.291    2.363    2.549    0.258   0.964    0.184
+top registers                   3,690  2.414    2.488    2.593    0.179   1.018    0.127
+registers of one partition      2,936  2.335 to 2.370 to 2.428 to 0.093   0.942 to 0.059
+(range over the four)                  2.377    2.412    2.470            0.985
+all registers                   15,434 2.335    2.415    2.593    0.258   0.976    0.166
 =============================== ====== ======== ======== ======== ======= ======== =======
 
-Times are in ns. The four partitions see the edge within 0.029 ns of each
-other at the slow corner, and their registers about 0.09 ns before the top's.
+Times are in ns. The four partitions see the edge within 0.042 ns of each
+other at the slow corner, and their registers about 0.1 ns before the top's.
 The formatter ports start and end at top registers, whose mean arrival is
-2.432 ns at the slow corner and 1.001 ns at the fast one. Balance the ``clk`` pin against your own registers with that
+2.488 ns at the slow corner and 1.018 ns at the fast one. Balance the ``clk`` pin against your own registers with that
 insertion delay, because the block's port budgets count from the mean arrival
 (see `Port budgets`_).
 
@@ -335,13 +334,12 @@ estimates, and the ECO stage trims it again on sign-off's slow-corner
 parasitics, extracted from the routed layout as sign-off extracts it. ``make
 clock-report`` measures it on sign-off's corner parasitics against the mean of
 the same level's registers and holds it to 0.8 +- 0.05 ns at the slow corner:
-0.798 to 0.812 ns in the partitions, and 0.742 to 0.765 ns at the top, which
-misses it and stands in ``signoff/pending``. At the fast corner, where the
-lead shrinks with the tree, they are 0.288 to 0.299 ns and 0.274 to 0.329 ns.
-The lead concerns only the paths into and out of the SRAMs inside the block.
-Those keep at least 1.169 ns of setup slack in ``func`` in the partitions and
-0.236 ns at the top, where warp bank 1's read path misses the specification's
-0.3 ns and stands in ``signoff/pending`` (``make targets``).
+0.798 to 0.812 ns in the partitions and 0.788 to 0.818 ns at the top. At the
+fast corner, where the lead shrinks with the tree, they are 0.288 to
+0.299 ns and 0.307 to 0.330 ns. The lead concerns only the paths into and
+out of the SRAMs inside the block. Those keep at least 1.169 ns of setup
+slack in ``func`` in the partitions and 0.834 ns at the top, against the
+specification's 0.3 ns (``make targets``).
 
 Test clock
 ~~~~~~~~~~
@@ -509,7 +507,7 @@ The scan ports do not follow this derivation. They get half the period inside
 the partition and half outside, and the top's wire of up to 3 mm between a
 partition's scan port and the west edge must fit in the outer half. The
 tightest of them in the top's sign-off runs from ``scan_in[30]`` on the west
-edge into ``u_gather2``; the top's tightest path, +0.022 ns at the slow
+edge into ``u_gather2``; the top's tightest path, +0.057 ns at the slow
 corner, runs from ``frame_ready`` to the frame output's data registers. The
 partition's scan outputs are driven for their 225 fF budget, and flat timing
 meets these paths (see `Timing across both levels`_).
@@ -646,25 +644,25 @@ Results
 ~~~~~~~
 
 Flat timing (``make flat-timing`` in the clean-checkout ``make signoff`` of
-release 1.3, run record *Sign-off runs*) gave, in ns, with no failing
+release 1.4, run record *Sign-off runs*) gave, in ns, with no failing
 endpoint in any mode:
 
 ========= ========== ========== ========== ==========
 mode      setup slow setup fast hold slow  hold fast
 ========= ========== ========== ========== ==========
-func      +0.019     +2.119     +0.191     +0.031
-bist      +0.019     +2.119     +0.191     +0.031
-shift     +6.179     +7.296     +0.278     +0.049
-capture   +0.020     +2.119     +0.278     +0.049
+func      +0.056     +2.140     +0.246     +0.045
+bist      +0.056     +2.140     +0.246     +0.045
+shift     +6.271     +7.303     +0.246     +0.057
+capture   +0.058     +2.139     +0.246     +0.057
 ========= ========== ========== ========== ==========
 
 The worst setup path runs from ``frame_ready`` to the frame output's data
-registers at the top (+0.019 ns against +0.022 ns in the top's sign-off with
+registers at the top (+0.056 ns against +0.057 ns in the top's sign-off with
 the partitions as models); inside the partitions the worst equals the
 partition's own sign-off (+0.195 ns). The timing sessions hold the timer to sign-off's delay model,
 which times the inputs of a gate one at a time (run record *Flat timing*,
 run 6). The worst setup
-slack through a partition pin is +0.179 ns at the slow corner. The same
+slack through a partition pin is +0.270 ns at the slow corner. The same
 run times the top a second time with the partitions as their timing models
 and sets the slack through every partition pin in the two views against each
 other. They agree within 41 ps at both corners in every mode (within 11 ps
@@ -756,20 +754,13 @@ and then runs the project's checks.
 What is open
 ------------
 
-``make signoff`` from a clean checkout of commit ``d2f4d0f`` rebuilt these
+``make signoff`` from a clean checkout of commit ``78c352b`` rebuilt these
 layouts and gave SIGNOFF PASS at the partition, at the top and at the status
-clear ECO's top (run record *Sign-off runs*, section *Release 1.3*). Three
-items stand in ``signoff/pending``, so the block is not signed off:
+clear ECO's top (run record *Sign-off runs*, section *Release 1.4*), and
+every project script passed. ``signoff/pending`` holds no row, so the block
+is signed off.
 
-* warp bank 1's read path keeps 0.236 ns of setup in ``func`` at the slow
-  corner, against the specification's 0.3 ns (0.226 ns on the ECO's top);
-* the top's SRAM clock pins lead its registers by 0.742 to 0.765 ns, outside
-  the clock report's 0.8 +- 0.05 ns;
-* the top's global route ends with one gcell edge that holds more wires than
-  free tracks, which the detailed router routes with no violation.
-
-Sign-off's slack check passes every path, these included. These figures are
-not targets but bear on your integration:
+These figures are not targets but bear on your integration:
 
 .. list-table::
    :header-rows: 1
@@ -779,10 +770,10 @@ not targets but bear on your integration:
      - figure
      - what it means for you
    * - global route over its derated capacity
-     - 8 tracks on 8 gcell edges (partition) and 3,801 tracks on 2,733
-       edges (top), one of them short of free tracks; no detailed route
+     - 8 tracks on 8 gcell edges (partition) and 9,262 tracks on 4,818
+       edges (top), every edge with free tracks; no detailed route
        violation after the ECO stage (run records *Global route overflow*
-       and *Release 1.3*)
+       and *Release 1.4*)
      - a later ECO at the top has little room across the strip's middle
        (see `Routing room in the strip`_)
    * - hold cells on SRAM inputs

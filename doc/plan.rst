@@ -372,7 +372,11 @@ at the middle of the south edge. The top builds its tree to its own registers,
 the four warp SRAMs and the four partition clock pins, and balances its
 registers against the insertion delay that the partition timing views give.
 At both levels the SRAM clock pins are tapped early, about 0.8 ns at the slow
-corner, to meet hold at the SRAM inputs (see `SRAM timing`_). The setup
+corner, to meet hold at the SRAM inputs (see `SRAM timing`_). The SRAMs hang
+on a trunk of their own from the clock port, with a leaf buffer at each
+clock pin. In the partition the trunk's root stands beside the port. At the
+top it stands below the middle of the warp bank row, which is 1.8 mm long
+and lies mostly east of the port, so that the four leaves are reached alike. The setup
 uncertainty is 0.24 ns and the hold uncertainty 50 ps.
 
 ``tck`` runs at 25 MHz (40 ns), asynchronous to ``clk``, and clocks the test
@@ -822,14 +826,19 @@ On the signed-off layouts both levels end the global route over the derated
 capacity, and both route in detail with no violation after the ECO stage in
 every clean rebuild. The partition is over by 8 tracks on 8 gcell edges, at
 the foot of a pin band and in the logic column, and every one of those edges
-has free physical tracks. The top is over by 6,830 tracks on 4,160 edges in
+has free physical tracks. The top is over by 9,262 tracks on 4,818 edges in
 the router's final report, nearly all horizontal on Metal3 and Metal5 in the
 bands beside the warp bank row, where about 570 signals cross the strip's
 middle against about 460 derated tracks. Its edges too all have free physical
-tracks. The route check in CI therefore holds the physical condition: it
-fails when the global route's final report leaves any gcell edge short of its
-physical tracks, and prints the overflow against the derated capacity as a
-figure. Of three attempts to lower the top's overflow (run record *Global
+tracks. The router stops its rounds once every edge has free tracks, so this
+figure is higher than on layouts where one edge stayed short to the end. The
+route check in CI therefore holds the physical condition: it fails when the
+global route's final report leaves any gcell edge short of its physical
+tracks, and prints the overflow against the derated capacity as a figure.
+The top routes its 327 formatter nets first, under a length bound of
+1,200 um, so that each keeps its pin's TopMetal1 track across the south
+partitions. Left among the rest, one of them was led off its track over a
+partition and back through a gcell edge with no free track. Of three attempts to lower the top's overflow (run record *Global
 route overflow*), raising the bank row against the north partitions gave the
 most headroom (4,777 tracks), at the cost of placement slack and more hold
 cells. That is the direction to take if a later change needs more room in the

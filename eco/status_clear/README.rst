@@ -495,7 +495,7 @@ Sign-off of the layout
 ``signoff/aurochs_fb-status_clear.toml`` on the ECO's layout and then the
 project's own checks on the ECO's top (``make eco-status-clear-checks``);
 ``make signoff`` runs it after the release's levels. In the clean-checkout
-``make signoff`` of commit ``d2f4d0f`` (``--record``, ``-j 8``) it gave
+``make signoff`` of commit ``78c352b`` (``--record``, ``-j 8``) it gave
 ``SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not applicable: rebuilt,
 faults, record``:
 
@@ -509,32 +509,32 @@ coverage        PASS, lines 100%, branches 99.5%
 mutants         PASS, 29 of 30 (96.7%), 19 of 20 in control logic (95%)
 crossings       PASS, 11 items, with the kind of a request and the snapshot
                 loaded level in the synchronizer entry
-slack, corners  PASS, every mode at every corner: setup +0.026 ns (slow, the
-                release's path from ``frame_ready``), hold +0.032 ns (fast)
+slack, corners  PASS, every mode at every corner: setup +0.052 ns (slow, the
+                release's path from ``frame_ready``), hold +0.038 ns (fast)
 frozen          PASS, 7 of 7: ports, pins, pin order, outline, placement and
                 clock tree as released, but for the listed cells
-goals           PASS: 484 cells added (goal 778), 311 removed (618), 1,264 nets
-                rerouted (1,286)
+goals           PASS: 479 cells added (goal 758), 311 removed (618), 1,238 nets
+                rerouted (1,290)
 drc, lvs        PASS, no violation; LVS with the partitions and SRAMs as boxes
 antenna, ir     PASS; static IR drop 0.15%
-power           179.3 mW on the workload (the release: 178.8 mW)
+power           179.4 mW on the workload (the release: 178.9 mW)
 =============== ================================================================
 
-The goals are twice the counts of ``cones.py`` on release 1.3's top: 389 new
-cells (384 gates and 5 registers), 309 gates of the release's synthesis left
-without a load, and 643 nets on the new cells' pins and the changed inputs.
+The goals are twice the counts of ``cones.py`` on release 1.4's top: 379 new
+cells (374 gates and 5 registers), 309 gates of the release's synthesis left
+without a load, and 645 nets on the new cells' pins and the changed inputs.
 
 The project's own checks on the ECO's top, in the same run:
 
 =================================== ===========================================
 check                               result
 =================================== ===========================================
-targets (floorplan, scan, SRAM      21 passed; chains 461 to 465 flops; SRAM
-paths)                              paths 0.226 ns at warp bank 1, **missed**
-flat timing, both levels            setup +0.023 ns (slow), hold +0.032 ns
+targets (floorplan, scan, SRAM      22 passed; chains 461 to 465 flops; SRAM
+paths)                              paths 0.784 ns at warp bank 0
+flat timing, both levels            setup +0.051 ns (slow), hold +0.038 ns
                                     (fast); the partition model within 50 ps
-clock report                        SRAM clock lead 0.734 to 0.757 ns at the
-                                    top, **outside** 0.8 +- 0.05 ns
+clock report                        SRAM clock lead 0.758 to 0.788 ns at the
+                                    top, within 0.8 +- 0.05 ns
 scan shift, 40 chains               SCAN SHIFT PASS, lengths as the ECO's chain
                                     report
 BIST on the routed netlists         BIST PASS, 10,253 cycles
@@ -549,6 +549,5 @@ hand-off check                      PASS, the views of
 Open
 ----
 
-The two misses are the release top's (``signoff/pending``), which the ECO
-keeps: warp bank 1's read path and the top's SRAM clock lead. The bench's
-runs take longer than the command's aim of 40 s (see `Bench time`_).
+Nothing stands in ``signoff/pending``. The bench's runs take longer than the
+command's aim of 40 s (see `Bench time`_).
