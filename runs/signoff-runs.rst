@@ -869,4 +869,5 @@ over the derated capacity on 4,818 edges, with no edge short of its tracks,
 and the detailed router left no violation. ``signoff/pending`` holds no row.
 
 CI (``.ci/run`` in a fresh clone of ``78c352b`` with an empty home folder,
-run beside this sign-off) passed in 1,239 s.
+run beside this sign-off) passed in 1,239 s, and again on ``ee8f07c``, whose
+commits after ``78c352b`` change documents and run records only, in 1,197 s.
