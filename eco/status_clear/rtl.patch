@@ -144,10 +144,10 @@ index 3bd611e..47f1d10 100644
    always_comb begin
      case (instruction)
 diff --git a/rtl/fb_test.sv b/rtl/fb_test.sv
-index 053aea8..31f0e02 100644
+index 053aea8..6585d70 100644
 --- a/rtl/fb_test.sv
 +++ b/rtl/fb_test.sv
-@@ -23,18 +23,24 @@ module fb_test (
+@@ -23,18 +23,27 @@ module fb_test (
    input  logic [23:0] miss_count,
    input  logic [7:0]  step_errors,
    input  logic [7:0]  packet_errors,
@@ -160,6 +160,7 @@ index 053aea8..31f0e02 100644
    logic snapshot_request;
 +  logic snapshot_clears_counters;
 +  logic snapshot_clears_seen;
++  logic snapshot_clears_delayed;
    logic snapshot_request_seen;
 +  logic snapshot_request_delayed;
    logic snapshot_ack;
@@ -169,10 +170,12 @@ index 053aea8..31f0e02 100644
    logic snapshot_load;
    logic [2:0] release_age;
 +  logic release_load;
++  logic release_loaded;
++  logic crossing_settled;
    logic snapshot_loaded;
    logic snapshot_live;
    logic status_copy;
-@@ -61,6 +67,7 @@ module fb_test (
+@@ -61,6 +70,7 @@ module fb_test (
      .tap_tdo(tap_tdo),
      .start_level(start_level_tck),
      .snapshot_request(snapshot_request),
@@ -180,7 +183,7 @@ index 053aea8..31f0e02 100644
      .snapshot_ack(snapshot_ack),
      .snapshot_ack_seen(snapshot_ack_seen),
      .snapshot_live(snapshot_live),
-@@ -128,15 +135,38 @@ module fb_test (
+@@ -128,20 +138,46 @@ module fb_test (
      .q(snapshot_echo)
    );
  
@@ -194,22 +197,26 @@ index 053aea8..31f0e02 100644
 +    .q(snapshot_clears_seen)
 +  );
 +
-+  // Serve a request one cycle after the request or the echo is seen to change. The kind changes at a tck edge with the request, or
-+  // before the acknowledge that the echo returns, and may resolve one cycle later in its own synchronizer. The extra stages let it
-+  // settle before the load.
++  // Keep the synchronized request, kind and echo of the cycle before
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      snapshot_request_delayed <= 1'b0;
++      snapshot_clears_delayed <= 1'b0;
 +      snapshot_echo_delayed <= 1'b1;
 +    end else begin
 +      snapshot_request_delayed <= snapshot_request_seen;
++      snapshot_clears_delayed <= snapshot_clears_seen;
 +      snapshot_echo_delayed <= snapshot_echo;
 +    end
 +  end
 +
++  // Act on the request and its kind only when both held for a cycle. They change at one tck edge and can resolve one clk edge apart in
++  // their own synchronizers, so a change of either may be seen while the other is still old. Two equal cycles of both show one request.
++  assign crossing_settled = (snapshot_request_seen == snapshot_request_delayed) && (snapshot_clears_seen == snapshot_clears_delayed);
++
    // Serve a new request once the tck side has seen the last acknowledge
 -  assign snapshot_load = (snapshot_request_seen != snapshot_ack) && (snapshot_echo == snapshot_ack);
-+  assign snapshot_load = (snapshot_request_delayed != snapshot_ack) && (snapshot_echo_delayed == snapshot_ack);
++  assign snapshot_load = crossing_settled && (snapshot_request_delayed != snapshot_ack) && (snapshot_echo_delayed == snapshot_ack);
  
    // Acknowledge a request with the load
    always_ff @(posedge clk or negedge rst_n) begin
@@ -221,16 +228,35 @@ index 053aea8..31f0e02 100644
      end
    end
  
-@@ -151,7 +181,12 @@ module fb_test (
+-  // Load once after every release of rst_n, in the third cycle, because the start level's synchronizer shows its reset value of 1
+-  // until then
++  // Count the cycles after every release of rst_n
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       release_age <= '0;
+@@ -150,8 +186,24 @@ module fb_test (
+     end
    end
  
-   assign snapshot_loaded = release_age[2];
+-  assign snapshot_loaded = release_age[2];
 -  assign status_copy = snapshot_load || (release_age[1] && !release_age[2]);
-+  assign release_load = release_age[1] && !release_age[2];
++  // Load once after every release of rst_n, from the fourth cycle on, in the first cycle in which the request and the kind have settled.
++  // The start level's synchronizer shows its reset value of 1 until the third cycle, and the delayed copies hold a sample taken after
++  // the release from the fourth.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      release_loaded <= 1'b0;
++    end else if (release_load) begin
++      release_loaded <= 1'b1;
++    end
++  end
++
++  assign release_load = release_age[2] && !release_loaded && crossing_settled;
++  assign snapshot_loaded = release_loaded;
 +  assign status_copy = snapshot_load || release_load;
 +
 +  // Clear the block counters with the load that answers a BLOCK_STATUS request. After rst_n, a request whose toggle equals the
-+  // cleared acknowledge is answered by the load in the third cycle, and no later load serves it.
++  // cleared acknowledge is answered by the load after the release, and no later load serves it.
 +  assign counter_clear = snapshot_clears_seen && (snapshot_load || (release_load && (snapshot_request_seen == snapshot_ack)));
  
    // Tell the tck side that the holding registers were loaded since the last rst_n. rst_n clears this synchronizer at once, so no
