@@ -53,6 +53,7 @@ ECO_SC_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/aurochs_fb/$(ECO_SC_VARIANT)
 ECO_SC_RTL = $(patsubst rtl/%,$(ECO_STATUS_CLEAR_SRC)/rtl/%,$(SYNTH_RTL))
 ECO_SC_SCRIPTS = $(addprefix $(ECO_STATUS_CLEAR_DIR)/,cones.py patch.tcl place.tcl hook.tcl route.tcl) tools/eco_hooks.tcl
 ECO_SC_REGISTERS = u_test.snapshot_echo_delayed$$_DFF_PP1_ u_test.snapshot_request_delayed$$_DFF_PP0_ \
+  u_test.snapshot_clears_delayed$$_DFF_PP0_ u_test.release_loaded$$_DFFE_PP0P_ \
   u_test.u_kind_sync.stage1$$_DFF_PP0_ u_test.u_kind_sync.stage2$$_DFF_PP0_ u_test.u_tap.snapshot_clears_counters$$_DFFE_PN0P_
 ECO_SC_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS) $(GATHER_ABSTRACT)/fb_gather_slow.lib
 
