@@ -291,7 +291,8 @@ The two mends of release 1.3 (a snapshot valid only once the ``clk`` side has
 loaded after ``rst_n``, and rows dropped while the next STRIP would be taken)
 were read by the engineers who wrote their tests and had no part in the RTL.
 They worked the cases below through simulations of their own. M3 was found in
-the status clear ECO after release 1.3, and M4 in the reading of its mend.
+the status clear ECO after release 1.3, M4 in the reading of its mend, and M5
+in simulations of M4's mend.
 
 .. list-table::
    :header-rows: 1
@@ -337,10 +338,33 @@ the status clear ECO after release 1.3, and M4 in the reading of its mend.
    * - M4
      - The mended load reads the synchronized request and kind of the same
        edge. If a new BLOCK_STATUS request's kind reaches its synchronizer
-       at the first ``clk`` edge after a release and its toggle one edge
-       later, the load clears for the previous request, and the events of
-       the first two cycles after the release are in no read.
+       one ``clk`` edge before its toggle, just after a release, the load
+       clears for the previous request, and the events of the first cycles
+       after the release are in no read. A simulation with one ``clk``
+       register added on the request's path read 0 and 0 in 8 of 57
+       trials where 1 and 0 are due.
      - low
-     - None: the window is the skew between the two wires, once per reset.
-       The ECO note states it.
-     - None; in simulation both synchronizers take the same edge
+     - Every load of the ECO waits for a cycle in which the synchronized
+       request and kind both equal their values of the cycle before, so
+       both belong to one request whichever synchronizer resolves first.
+       The load after the release comes in the first such cycle from the
+       fourth on.
+     - ECO bench run resets (``+test=settle`` alone, 57 trials), with the
+       request one ``clk`` edge late and with the kind one edge late
+       (``make eco-status-clear-skew``)
+   * - M5
+     - After a reset that reopens a request at 1 whose snapshot was already
+       captured, a BLOCK_STATUS toggle to 0 made after the load that follows
+       the release, and before the reopened request is served, equals the
+       cleared acknowledge. It is answered by that earlier load, which did
+       not clear, so the events between the release and that load are
+       counted again in the next read. A directed simulation, not kept,
+       counted the one strobe twice with the Update-IR edge 30 to 48 ns
+       after the release (10 of 55 trials in 2 ns steps), the same with
+       either synchronizer late; the ECO of release 1.4 fails the same way
+       from 22 ns.
+     - low
+     - None yet: the load after the release answers only a request that
+       equals the cleared acknowledge, and a request made after it cannot
+       be told from one made before. The ECO note lists it as open.
+     - None

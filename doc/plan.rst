@@ -387,7 +387,9 @@ draws it, would leave no time at all.
 In the release six signals cross between the clocks. The build of the
 status clear ECO (``eco/status_clear``, ``make eco-status-clear``) adds a
 seventh, the kind of a status request, and serves each request one ``clk``
-cycle later:
+cycle later, or two when the request and its kind resolve one edge apart,
+because it loads only in a cycle in which both equal their values of the
+cycle before:
 
 ======================== ========== ================================ ================================
 signal                   direction  release                          status clear ECO
@@ -400,17 +402,18 @@ snapshot request         tck to clk level toggled at Update-IR,      as released
 request kind             tck to clk none                             level written with the request's
                                                                      toggle (1 for BLOCK_STATUS),
                                                                      reset by ``trst_n``, two-flop
-                                                                     synchronizer reset to 0
+                                                                     synchronizer reset to 0, then
+                                                                     one more ``clk`` register
 snapshot acknowledge     clk to tck level, two-flop synchronizer     as released
 acknowledge echo         tck to clk the acknowledge as the ``tck``   as released, then one more
                                     side sees it, two-flop           ``clk`` register, reset to 1
                                     synchronizer reset to 1
 BIST and block status    clk to tck holding registers, sampled       as released
                                     without a synchronizer
-snapshot loaded          clk to tck level set in the third ``clk``    as released
-                                    cycle after each release of
-                                    ``rst_n``, two-flop synchronizer
-                                    on ``tck`` that ``rst_n`` clears
+snapshot loaded          clk to tck level set in the third ``clk``   level of a register of its own,
+                                    cycle after each release of      set by the load in the first
+                                    ``rst_n``, two-flop synchronizer settled cycle from the fourth
+                                    on ``tck`` that ``rst_n`` clears on, synchronizer as released
                                     at once
 ======================== ========== ================================ ================================
 

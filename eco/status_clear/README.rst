@@ -21,21 +21,33 @@ written together with the request's toggle at Update-IR (1 for BLOCK_STATUS,
 0 for BIST_STATUS). It is cleared when a snapshot is captured or the TAP
 passes Test-Logic-Reset while the acknowledge equals the request, and it is
 reset by ``trst_n``. It crosses to ``clk`` through its own two-flop
-synchronizer. The ``clk`` side serves a request one cycle later than
-released, from a delayed copy of the synchronized request and of the
-synchronized echo, so the synchronized kind has settled at the load whichever
-edge each synchronizer resolves at. ``fb_test`` drives
+synchronizer.
+
+The request and the kind change at one ``tck`` edge, but each resolves in its
+own synchronizer, so the ``clk`` side can see either of them change one edge
+before the other. The ``clk`` side therefore keeps the synchronized request,
+kind and echo of the cycle before, and loads only in a cycle in which the
+request and the kind both equal their values of the cycle before
+(``crossing_settled``). Both then belong to one request, whichever
+synchronizer resolved first. A new request is served from the delayed copies
+one cycle after its toggle is seen, or one cycle later when its kind resolved
+last. ``fb_test`` drives
 
 ``counter_clear = snapshot_clears_seen && (snapshot_load || (release_load && snapshot_request_seen == snapshot_ack))``
 
 to ``fb_ingest``, ``fb_sequencer`` and ``fb_frame_out``. ``release_load`` is
-the release's load in the third ``clk`` cycle after every release of
-``rst_n``. It answers a request whose toggle equals the cleared acknowledge,
-and no later load serves that request, so it clears when the kind is set. In that cycle
-``packet_errors`` and ``step_errors`` load 0 or 1 (that cycle's malformed
-header or dropped strobe) and ``miss_count`` loads ``miss_total``, while the
-holding registers take the values before the edge, as before. A cleared
-counter cannot saturate in its first cycle.
+the load that follows every release of ``rst_n``. It comes in the first
+settled cycle from the fourth on, because the start level's synchronizer
+shows its reset value of 1 until the third cycle and the delayed copies hold
+a sample taken after the release only from the fourth. The register
+``release_loaded`` marks it done and is the snapshot loaded level that the
+``tck`` side waits for. That load answers a request whose toggle equals the
+cleared acknowledge, and no later load serves that request, so it clears when
+the kind is set. In a clearing cycle ``packet_errors`` and ``step_errors``
+load 0 or 1 (that cycle's malformed header or dropped strobe) and
+``miss_count`` loads ``miss_total``, while the holding registers take the
+values before the edge, as before. A cleared counter cannot saturate in its
+first cycle.
 
 The clear at capture is there because ``rst_n`` reopens a request whose level
 is 1. Without it, the repeated load after the release would clear the
@@ -54,41 +66,30 @@ register (flat name)                           clock  reset
 ``u_test.u_kind_sync.stage1``                  clk    ``rst_n``, to 0
 ``u_test.u_kind_sync.stage2``                  clk    ``rst_n``, to 0
 ``u_test.snapshot_request_delayed``            clk    ``rst_n``, to 0
+``u_test.snapshot_clears_delayed``             clk    ``rst_n``, to 0
 ``u_test.snapshot_echo_delayed``               clk    ``rst_n``, to 1
+``u_test.release_loaded``                      clk    ``rst_n``, to 0
 ============================================== ====== ==================================
 
-The four ``clk`` registers are plain flops with an asynchronous reset and join
+The six ``clk`` registers are plain flops with an asynchronous reset and join
 a scan chain. The ``tck`` register stays off the chains like the rest of the
-TAP. The logic added is about 50 gates, counted by hand and not from
-synthesis: the kind register's next-state logic (about 5), the AND of
-``counter_clear``, a clear term on each of the 16 bits of ``packet_errors``
-and ``step_errors`` with their enables (about 18), and an AND on each of the
-24 bits of the ``miss_count`` addend. No register is renamed, and the
-partitions do not change.
+TAP. ``release_loaded`` takes over the snapshot loaded level from bit 2 of
+``release_age``, which now only counts the cycles after the release. No
+register is renamed, and the partitions do not change.
 
 Handshake timing
 ----------------
 
-A request now reaches the ``clk`` side within 4 ``clk`` cycles and is answered
-in the next one, 40 ns in all, which is still within one ``tck`` cycle. In the
-directed runs the snapshot was valid at most 3 ``tck`` edges after Update-IR,
-as in the release, against the host's wait of 8 ``tck`` cycles. Two status
-loads are at least 8 ``tck`` cycles apart (BLOCK_STATUS needs 3 shift cycles),
-and the delayed echo adds one ``clk`` cycle to the return, so a handshake
-always ends before the next request. Every path from ``tck`` to ``clk`` is
-bounded by ``set_max_delay`` of one ``clk`` period, which puts the request
-and the kind, launched at the same ``tck`` edge, at most one ``clk`` edge
-apart at their synchronizers. Nothing depends on the ratio of the two clocks.
-
-The load in the third cycle after a release reads the synchronized request
-and kind of the same edge, and has no older sample to wait for. If the
-Update-IR edge of a new BLOCK_STATUS request reaches the kind's synchronizer
-at the first ``clk`` edge after the release and the request's synchronizer
-one edge later, that load sees the new kind with the old request and clears
-the counters. The events of the first two cycles after the release are then
-in no read. The window is the skew between the two wires, once per reset,
-and no test can place an edge inside it in simulation, where both
-synchronizers take the same edge.
+A request reaches the ``clk`` side within 4 ``clk`` cycles and is answered in
+the next one, or in the one after when its kind resolves last, 48 ns in all.
+Two status loads are at least 8 ``tck`` cycles apart (BLOCK_STATUS needs 3
+shift cycles), and the delayed echo adds one ``clk`` cycle to the return, so a
+handshake always ends before the next request. Every path from ``tck`` to
+``clk`` is bounded by ``set_max_delay`` of one ``clk`` period, which puts the
+request and the kind, launched at the same ``tck`` edge, at most one ``clk``
+edge apart at their synchronizers. Two equal cycles of both therefore show a
+pair from one ``tck`` edge, and a change in progress delays a load by one
+cycle at most. Nothing depends on the ratio of the two clocks.
 
 Cases
 -----
@@ -112,9 +113,9 @@ event in the load cycle                      the holding register takes the coun
 ``rst_n`` alone, before the load             a request at 1 is loaded after the release
                                              with its own kind, and a BLOCK_STATUS scan
                                              gives the events since the release. A
-                                             request at 0 is answered by the load in
-                                             the third cycle after the release, which
-                                             clears the counters if the kind is set
+                                             request at 0 is answered by the load that
+                                             follows the release, which clears the
+                                             counters if the kind is set
 ``rst_n`` alone, after the load and before   bit 0 reads 0 from the assertion. A request
 the capture                                  at 1 is reopened and loaded again with its
                                              kind still set, so the scan gives the
@@ -124,6 +125,18 @@ the capture                                  at 1 is reopened and loaded again w
 ``rst_n`` alone, after the capture           the kind is 0, so a reopened request loads
                                              without clearing, and the next read gives
                                              the events since the release
+Update-IR in the first cycles after the      the load that follows the release waits
+release of ``rst_n``                         until the new request and its kind are
+                                             both seen, or both not yet, and clears
+                                             only for a BLOCK_STATUS toggle that equals
+                                             the cleared acknowledge. A toggle away
+                                             from it is loaded and cleared as usual
+BLOCK_STATUS toggle to 0 after the load that the request equals the cleared
+follows the release, while a request that    acknowledge, so it is answered by that
+``rst_n`` reopened at 1 is not yet loaded    earlier load, which did not clear. The
+                                             events between the release and that load
+                                             are counted again in the next read (see
+                                             `Open`_)
 ``trst_n`` alone, in the first ``clk`` cycle the kind is reset before its synchronizer
 after Update-IR                              takes it. The load, if the request is seen
                                              at all, clears nothing, and the counts go to
@@ -147,16 +160,11 @@ scan capture                                 ``trst_n`` is low, so the kind is 0
 Crossings
 ---------
 
-The kind is a new synchronized level, so the synchronizer entry gains it.
-The replacement entry for ``signoff/aurochs_fb.toml``::
-
-    [[crossing]]
-    scheme = "synchroniser"
-    from = ["u_test.snapshot_ack", "u_test.u_tap.snapshot_request", "u_test.u_tap.snapshot_clears_counters", "u_test.u_tap.start_level", "u_test.u_tap.u_ack_sync.stage2"]
-    reason = "BIST start level, snapshot request and kind, snapshot acknowledge and its echo, each a level through a two-flop synchronizer; the kind is written with the request's toggle or while the acknowledge equals the request, and the load comes one clk cycle after the synchronized request or echo changes, so the synchronized kind has settled when it is used"
-
-The draft's qualified entry for the kind is withdrawn, because the kind now
-passes a synchronizer. The holding register entry is unchanged.
+The synchronizer entry of ``signoff/aurochs_fb-status_clear.toml`` names the
+kind and the ``clk`` side's snapshot loaded level (``release_loaded``, in
+place of the release's ``release_age``), and its reason gives the settled
+cycle as what keeps a request and its kind together. The holding register
+entry is unchanged.
 
 Review findings
 ---------------
@@ -176,6 +184,9 @@ minimum spacing of two    the note gave 9 ``tck`` cycles                       8
 status loads
 stability under           the argument relied on the 125 / 25 MHz ratio        the kind is synchronized and the load waits one
 ``trst_n``                without saying so                                    ``clk`` cycle for it, which holds at any ratio
+M4, request and kind of   the load after a release read both at one edge,      every load waits for a cycle in which both equal
+one edge after ``rst_n``  and a new kind seen one edge before its toggle       their values of the cycle before
+                          cleared for the previous request
 ========================= ==================================================== ===================================================
 
 Verification
@@ -190,7 +201,7 @@ Verilator lint, ``-Wall``                   the same 34 warnings as the release,
 (four states, scan capture)                 and the three counters stay known through three
                                             capture edges
 the model's self-tests, patched             18 pass
-synthesis of the patched top                5 registers more than the release, those of the
+synthesis of the patched top                7 registers more than the release, those of the
                                             table above, and none removed
 =========================================== =================================================
 
@@ -459,34 +470,36 @@ the two are proved equal over every value of their leaves, by truth table up
 to 28 leaves and by the open synthesis tool's SAT command beyond. A function
 of a single port or register pin, such as its inverse, is built anew from the
 pin, because the release's copy can sit at the end of a buffer chain that
-serves far loads. 137 register inputs changed: ``miss_count`` (24),
+serves far loads. 144 register inputs changed: ``miss_count`` (24),
 ``packet_errors`` (8), ``step_errors`` (8), the holding registers (81),
-``snapshot_ack`` and the 15 inputs of the five new registers. On release
-1.4's top the patch adds 374 gates and the five registers, takes 35 release
-nets, and removes 311 release cells.
+``snapshot_ack``, the input of the snapshot loaded synchronizer and the 21
+inputs of the seven new registers. On release 1.4's top the patch adds 381
+gates and the seven registers, takes 21 release nets, and removes 315 release
+cells.
 
-The four new ``clk`` registers join the chains in front of the nearest flop
-of any chain that stays within 10% of the shortest: one joins chain 2 and
-three join chain 3, 6 to 13 um from their neighbours, so the eight chains
-span 461 to 465 flops. The ``tck`` register stays off the chains like the
+The six new ``clk`` registers join the chains in front of the nearest flop
+of any chain that stays within 10% of the shortest: two join chain 2 and
+four join chain 3, 5 to 14 um from their neighbours, so the eight chains
+span 461 to 466 flops. The ``tck`` register stays off the chains like the
 rest of the test port. Each new register's clock hangs on the nearest leaf of
-its tree. The reset and scan enable branches nearest to the four ``clk``
+its tree. The reset and scan enable branches nearest to the six ``clk``
 registers already drove the library's fanout limit of 8, so a new buffer of
 the branch's own cell takes the nearest release flop off the branch and
-drives it and the new register (8 buffers).
+drives it and the new register (12 buffers).
 
 Before routing, the new logic is buffered and sized with the release's cells
-and untouched nets held by dont_touch (86 buffers), and every release cell
+and untouched nets held by dont_touch (73 buffers), and every release cell
 stays locked through each legalization. The incremental global route accepts
 the strip's overflow instead of rerouting the release's nets around it. The
 detailed router takes every routed release net as one that gives way last,
 and the release's length bound on the formatter nets (the top's global route
 routes them first) is dropped on the 326 that the change leaves alone, so
 that the router moves as few release wires as it can. The route ends with no
-violation and no antenna fault, and the repair on extracted wires, with
-sign-off's wire load on the paths near the target, adds 6 cells. The run
-records *Status clear ECO*, *Release 1.3* and *Release 1.4* give the attempts
-that failed on the way.
+violation and no antenna fault. On extracted wires it already keeps the
+repair's margins (setup +0.308 ns, hold +0.060 ns), so the repair after
+routing adds no cell. The run records *Status clear ECO*, *Release 1.3*,
+*Release 1.4* and *Status clear ECO, settled crossing* give the attempts that
+failed on the way.
 
 Sign-off of the layout
 ----------------------
@@ -549,5 +562,15 @@ hand-off check                      PASS, the views of
 Open
 ----
 
-Nothing stands in ``signoff/pending``. The bench's runs take longer than the
-command's aim of 40 s (see `Bench time`_).
+Nothing stands in ``signoff/pending``. One defect is known and not mended
+(*Aurochs-FB design review*, M5). After a reset that reopens a request at 1
+whose snapshot was already captured, a BLOCK_STATUS toggle to 0 made after
+the load that follows the release, and before the reopened request is
+served, equals the cleared acknowledge. It is answered by that earlier load,
+which did not clear, so the events between the release and that load are
+counted again in the next read. A directed simulation, not kept, found it
+with the Update-IR edge 30 to 48 ns after the release, whichever
+synchronizer was late. The bench has no trial of it.
+
+The bench's runs take longer than the command's aim of 40 s (see `Bench
+time`_).
