@@ -16,6 +16,9 @@ define sim-run
 	grep -q "^$(4)$$" $(2)/sim.log || { echo "No '$(4)' in $(2)/sim.log"; exit 1; }
 endef
 
+# Macro defined for one run: $(1) name
+sim-define = -D$(1)
+
 # Four-state reset check of the RTL and of the synthesized netlists
 # XCHECK_RTL_DIR points the RTL run at a copy of rtl/ with the same file names.
 XCHECK_RTL_DIR ?= rtl
