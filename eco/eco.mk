@@ -39,6 +39,30 @@ $(ECO_STATUS_CLEAR_APPLIED): $(ECO_STATUS_CLEAR_PATCHES) $(ECO_SRC_FILES) eco/ec
 	touch $@
 	@echo "eco-status-clear-src: patched sources in $(ECO_STATUS_CLEAR_SRC)"
 
+# Crossing skew of the status request, outside sign-off
+# The bench's loads toggled after a release run alone at 32 lanes, once with
+# the request's synchronizer one clk edge behind the kind's and once the other
+# way round. The skew forces nets inside the RTL by name, so sign-off, which
+# runs the same bench on gate-level netlists, never sets its defines.
+ECO_SC_SKEW_WORK = $(SIM_WORK)/eco_status_clear_skew
+ECO_SC_SKEW_DEFINE_request = FB_TB_REQUEST_LATE
+ECO_SC_SKEW_DEFINE_kind = FB_TB_KIND_LATE
+ECO_SC_SKEW_FILES = $(addprefix $(ECO_STATUS_CLEAR_SRC)/,$(DESIGN_FILES)) \
+  $(filter-out tests/xcheck/%,$(shell cat tests/xcheck/files.f)) $(ECO_STATUS_CLEAR_SRC)/tb/fb_tb.sv
+ECO_SC_SKEW_ARGS = +lanes=32 +test=release_skew +period_ns=8 +cases=$(ECO_STATUS_CLEAR_SRC)/tests/cases/
+
+.PHONY: eco-status-clear-skew eco-status-clear-skew-request eco-status-clear-skew-kind
+
+# Run both even when the first fails, then show their counts
+eco-status-clear-skew:
+	status=0; $(MAKE) --no-print-directory --keep-going eco-status-clear-skew-request eco-status-clear-skew-kind || status=$$?; \
+	grep -H "53 trials\|skewed as set\|^BENCH" $(ECO_SC_SKEW_WORK)/*/sim.log || true; exit $$status
+
+eco-status-clear-skew-request eco-status-clear-skew-kind: eco-status-clear-skew-%: $(ECO_STATUS_CLEAR_APPLIED)
+	grep -q "localparam int LANES = 32;" $(ECO_STATUS_CLEAR_SRC)/rtl/fb_pkg.sv
+	@echo "Status clear ECO bench, +test=release_skew at 32 lanes with $(ECO_SC_SKEW_DEFINE_$*) ($* one clk edge late)"
+	$(call sim-run,fb_tb,$(ECO_SC_SKEW_WORK)/$*,$(call sim-define,$(ECO_SC_SKEW_DEFINE_$*)) $(ECO_SC_SKEW_FILES) $(ECO_SC_SKEW_ARGS),BENCH PASS)
+
 # Layout ECO on the release's routed top
 # Synthesis of the patched top with the release's script and settings, the
 # changed cones found against the release's netlist, and four steps on a
