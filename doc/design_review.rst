@@ -349,9 +349,10 @@ in simulations of M4's mend.
        both belong to one request whichever synchronizer resolves first.
        The load after the release comes in the first such cycle from the
        fourth on.
-     - ECO bench run resets (``+test=settle`` alone, 57 trials), with the
-       request one ``clk`` edge late and with the kind one edge late
-       (``make eco-status-clear-skew``)
+     - ECO bench run resets (``+test=release_skew`` alone, 53 trials), and
+       the same trials with the request one ``clk`` edge late and with the
+       kind one edge late (``make eco-status-clear-skew``); 8 of 53 failed
+       with the request late before the mend
    * - M5
      - After a reset that reopens a request at 1 whose snapshot was already
        captured, a BLOCK_STATUS toggle to 0 made after the load that follows

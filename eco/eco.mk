@@ -223,6 +223,7 @@ eco-status-clear-checks: $(ECO_SC)/final.def $(foreach corner,$(TIMING_CORNERS),
 	status=0; \
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL_DIR=$(ECO_STATUS_CLEAR_SRC)/rtl SIM_WORK=$(ECO_SC)/sim || status=1; \
 	$(MAKE) --no-print-directory eco-status-clear-capture || status=1; \
+	$(MAKE) --no-print-directory eco-status-clear-skew || status=1; \
 	for check in targets flat-timing clock-report sim-routed handoff-check; do \
 	  $(MAKE) --no-print-directory $(ECO_SC_CHECK_VARS) $$check || status=1; \
 	done; \

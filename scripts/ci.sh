@@ -98,6 +98,7 @@ step sram_lead_fault bash -c '! python3 scripts/check_sram_lead.py tests/faults/
 step equivalence_fb_gather make equivalence-fb_gather
 step equivalence_aurochs_fb make equivalence-aurochs_fb
 step eco_status_clear make eco-status-clear
+step eco_status_clear_skew make eco-status-clear-skew
 step route_drc_eco_status_clear scripts/check_route.sh aurochs_fb-status_clear \
   build/eco/status_clear/layout/4_route.log build/eco/status_clear/layout/route_drc.rpt \
   build/eco/status_clear/layout/4_route.log
