@@ -40,15 +40,16 @@ BLOCK_STATUS read            leaves the counters running        clears them at t
 partitions                   ``build/fb_gather``                the same views, unchanged
 top layout                   ``build/aurochs_fb/final.def``     ``build/eco/status_clear/final.def``
 ports, pins, outline         as in this document                the same
-scan chains of the top       eight of 461 or 462 flops          one new flop on chain 2 (462) and
-                                                                three on chain 3 (465)
+scan chains of the top       eight of 461 or 462 flops          two new flops on chain 2 (463) and
+                                                                four on chain 3 (466)
 hand-off views               ``build/handoff``                  ``build/eco/status_clear/handoff``
 sign-off configuration       ``signoff/aurochs_fb.toml``        ``signoff/aurochs_fb-status_clear.toml``
 ============================ ================================== ==================================
 
 Everything else in these notes, the pins, layers, power, clocks and
 budgets, holds for both builds. Where the ECO's figures differ from the
-release's, its run record (*Status clear ECO*) gives them.
+release's, its run records (*Status clear ECO* and *Status clear ECO,
+settled crossing*) give them.
 
 Outline and floorplan
 ---------------------
@@ -759,6 +760,15 @@ layouts and gave SIGNOFF PASS at the partition, at the top and at the status
 clear ECO's top (run record *Sign-off runs*, section *Release 1.4*), and
 every project script passed. ``signoff/pending`` holds no row, so the block
 is signed off.
+
+The status clear ECO was built and signed off again on commit ``add0079``
+(run record *Status clear ECO, settled crossing*). It has one known fault
+that host software can meet (*Aurochs-FB design review*, M5). After a reset
+of the ``clk`` domain that reopens a status request whose snapshot was
+already scanned, a BLOCK_STATUS load whose toggle goes to 0 within about six
+``clk`` cycles of the release, before the reopened request is served, is
+answered by the snapshot loaded after the release, which did not clear. The
+events of the first cycles after the reset then appear in two reads.
 
 These figures are not targets but bear on your integration:
 

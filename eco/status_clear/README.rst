@@ -428,8 +428,8 @@ toggle (2 errors). With the window for a repeated snapshot narrowed to 40 ns
 before Update-IR and none allowed in the snapshot sweep, ``resets`` failed at
 42 to 77 ns (6 errors) and at 1 to 8 ``clk`` cycles (8 errors). The first
 draft of the change, against which the ``rst_n`` sweep failed, is not kept,
-so that failure was not repeated. The capture check did not change and was
-not rerun.
+so that failure was not repeated. The capture check was not part of that
+rerun.
 
 Layout
 ------
@@ -451,7 +451,7 @@ step   script         what it does
                       the release logic that drives nothing then
 4      ``place.tcl``  places the new cells with every other cell locked
 5      ``hook.tcl``   hangs the new registers on their clock, reset and scan
-                      enable trees and stitches the four ``clk`` registers into
+                      enable trees and stitches the six ``clk`` registers into
                       the chains
 6      ``route.tcl``  buffers and sizes the new logic, routes the changed nets,
                       refills, and writes the database, DEF, netlist and SDC
@@ -507,10 +507,13 @@ Sign-off of the layout
 ``make eco-status-clear-signoff`` runs the whole sign-off of
 ``signoff/aurochs_fb-status_clear.toml`` on the ECO's layout and then the
 project's own checks on the ECO's top (``make eco-status-clear-checks``);
-``make signoff`` runs it after the release's levels. In the clean-checkout
-``make signoff`` of commit ``78c352b`` (``--record``, ``-j 8``) it gave
-``SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not applicable: rebuilt,
-faults, record``:
+``make signoff`` runs it after the release's levels. The layout of commit
+``add0079`` was signed off with ``make eco-status-clear-signoff
+SIGNOFF_FLAGS=--record`` (``-j 8``) in a clone whose release levels came from
+the clean-checkout ``make signoff`` of release 1.4 (commit ``78c352b``, the
+partition's sign-off beside them). The ECO's DEF and netlist came out byte
+for byte as the work tree's. It gave ``SIGNOFF PASS aurochs_fb-status_clear:
+31 passed; not applicable: rebuilt, faults, record`` in 29 minutes:
 
 =============== ================================================================
 check           result
@@ -519,41 +522,48 @@ equiv, rtl      PASS, the routed netlist against the patched synthesis and the
                 patched RTL
 bench, gatesim  PASS, 16 and 24 items
 coverage        PASS, lines 100%, branches 99.5%
-mutants         PASS, 29 of 30 (96.7%), 19 of 20 in control logic (95%)
-crossings       PASS, 11 items, with the kind of a request and the snapshot
-                loaded level in the synchronizer entry
-slack, corners  PASS, every mode at every corner: setup +0.052 ns (slow, the
-                release's path from ``frame_ready``), hold +0.038 ns (fast)
+mutants         PASS, 29 of 30 (96.7%), 19 of 20 in control logic (95%); the
+                two survivors are the argued ones (``bist_men`` without
+                ``!test_mode`` and ``grid_valid`` without its reset)
+crossings       PASS, 11 items, with the kind of a request and
+                ``release_loaded`` in the synchronizer entry
+slack, corners  PASS, every mode at every corner: setup +0.053 ns (slow, the
+                release's path from ``frame_ready``), hold +0.045 ns (fast)
 frozen          PASS, 7 of 7: ports, pins, pin order, outline, placement and
                 clock tree as released, but for the listed cells
-goals           PASS: 479 cells added (goal 758), 311 removed (618), 1,238 nets
-                rerouted (1,290)
+goals           PASS: 473 cells added (goal 776), 315 removed (618), 1,217 nets
+                rerouted (1,270)
 drc, lvs        PASS, no violation; LVS with the partitions and SRAMs as boxes
 antenna, ir     PASS; static IR drop 0.15%
 power           179.4 mW on the workload (the release: 178.9 mW)
 =============== ================================================================
 
-The goals are twice the counts of ``cones.py`` on release 1.4's top: 379 new
-cells (374 gates and 5 registers), 309 gates of the release's synthesis left
-without a load, and 645 nets on the new cells' pins and the changed inputs.
+The goals are twice the counts of ``cones.py`` on release 1.4's top: 388 new
+cells (381 gates and 7 registers), 309 gates of the release's synthesis left
+without a load, and 635 nets on the new cells' pins and the changed inputs.
 
 The project's own checks on the ECO's top, in the same run:
 
 =================================== ===========================================
 check                               result
 =================================== ===========================================
-targets (floorplan, scan, SRAM      22 passed; chains 461 to 465 flops; SRAM
-paths)                              paths 0.784 ns at warp bank 0
-flat timing, both levels            setup +0.051 ns (slow), hold +0.038 ns
+targets (floorplan, scan, SRAM      22 passed; chains 461 to 466 flops; SRAM
+paths)                              paths 0.812 ns at warp bank 0
+flat timing, both levels            setup +0.052 ns (slow), hold +0.045 ns
                                     (fast); the partition model within 50 ps
-clock report                        SRAM clock lead 0.758 to 0.788 ns at the
+clock report                        SRAM clock lead 0.782 to 0.812 ns at the
                                     top, within 0.8 +- 0.05 ns
 scan shift, 40 chains               SCAN SHIFT PASS, lengths as the ECO's chain
                                     report
 BIST on the routed netlists         BIST PASS, 10,253 cycles
 four-state reset check              XCHECK PASS on the patched RTL and on the
                                     routed netlists
-four-state capture check            BENCH PASS
+crossing skew                       53 trials with the request late and 53 with
+(``make eco-status-clear-skew``)    the kind late, none failed
+four-state capture check            BENCH PASS, rerun alone with the ECO's
+                                    other checks after its chain load gained
+                                    the kind's delayed copy (commit
+                                    ``e4276a6``); in the run above it failed
 hand-off check                      PASS, the views of
                                     ``build/eco/status_clear/handoff`` give
                                     sign-off's slack in every mode and corner
