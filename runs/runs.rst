@@ -63,4 +63,5 @@ top, 1.4 layout B            detail route  --        --        --        10,342 
 top, 1.4 layout C, 78c352b   sign-off      +0.057    0.000     +0.045    9,262     0       7,011,800     release-1-4.rst
 top, 1.4 layout D            ECO stage     --        --        --        9,262     0       --            release-1-4.rst
 top, status clear ECO, 1.4   sign-off      +0.052    0.000     +0.038    72        0       7,011,800     release-1-4.rst
+ECO, settled, add0079        sign-off      +0.053    0.000     +0.045    92        0       7,011,800     status-clear-settled.rst
 ============================ ============= ========= ========= ========= ========= ======= ============= ===========================

@@ -871,3 +871,39 @@ and the detailed router left no violation. ``signoff/pending`` holds no row.
 CI (``.ci/run`` in a fresh clone of ``78c352b`` with an empty home folder,
 run beside this sign-off) passed in 1,239 s, and again on ``ee8f07c``, whose
 commits after ``78c352b`` change documents and run records only, in 1,197 s.
+
+Status clear ECO, settled crossing
+----------------------------------
+
+Only the ECO changed: its RTL patch waits for the request and its kind to
+settle, and its layout is built again on release 1.4's routed top. ``make
+eco-status-clear-signoff SIGNOFF_FLAGS=--record`` ran on commit ``add0079``
+in the clone of release 1.4's clean-checkout run, whose partition and top
+are that run's and whose partition sign-off stands beside them (the
+locked limits beside it too). The ECO's DEF and netlist came out as the work
+tree's. The ECO's top, in 29 minutes::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  crossings    11 of 11 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  frozen       7 of 7 items passed, 129 s
+    PASS  bench        16 of 16 items passed, 402 s
+    PASS  slack        90 of 90 items passed, 468 s
+    PASS  lvs          11 of 11 items passed, 558 s
+    PASS  gatesim      24 of 24 items passed, 1046 s
+    PASS  mutants      8 of 8 items passed, 1101 s
+    PASS  drc          3 of 3 items passed, 1752 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS aurochs_fb-status_clear: 31 passed; not applicable: rebuilt, faults, record
+
+``--record`` wrote the ECO's new figures to ``runs/signoff.csv``. The
+project's scripts on the ECO's top then gave 22 targets passed (SRAM paths
+0.812 ns, chains 461 to 466 flops), flat timing with no failing endpoint
+(+0.052 and +0.045 ns), the SRAM clock lead at 0.782 to 0.812 ns, the scan
+shift, the routed BIST (10,253 cycles), the four-state reset checks, both
+crossing skews (53 trials each, none failed) and the hand-off check.
+The four-state capture check failed in that run, because its chain load
+left out the kind's new delayed copy. With that flop loaded (commit
+``e4276a6``, a change of the ECO's testbench patch only, which the sign-off
+bench does not run), ``make eco-status-clear-checks`` on commit ``634171f``
+passed every check, the capture check included, on the same ECO layout.

@@ -25,20 +25,20 @@ aurochs_fb-status_clear,bench_lanes,32
 aurochs_fb-status_clear,bench_segment_latency,8
 aurochs_fb-status_clear,bench_workload_end_ns,380165
 aurochs_fb-status_clear,bench_workload_start_ns,1725
-aurochs_fb-status_clear,cell_area_um2,461964
+aurochs_fb-status_clear,cell_area_um2,461808
 aurochs_fb-status_clear,core_area_um2,6.96659e+06
 aurochs_fb-status_clear,die_area_um2,7.0118e+06
 aurochs_fb-status_clear,excepted_endpoints,880
 aurochs_fb-status_clear,exceptions,36
 aurochs_fb-status_clear,frame_cycles_at_64_lanes,1540.5
-aurochs_fb-status_clear,hold_slack_ns,0.038201
+aurochs_fb-status_clear,hold_slack_ns,0.045177
 aurochs_fb-status_clear,max_delays_ns,8
 aurochs_fb-status_clear,period_ns,8
-aurochs_fb-status_clear,power_mw,179.399
-aurochs_fb-status_clear,setup_slack_ns,0.052121
+aurochs_fb-status_clear,power_mw,179.407
+aurochs_fb-status_clear,setup_slack_ns,0.053257
 aurochs_fb-status_clear,synth_cells,19362
-aurochs_fb-status_clear,timed_endpoints,36299
-aurochs_fb-status_clear,wire_length_um,2.54124e+06
+aurochs_fb-status_clear,timed_endpoints,36319
+aurochs_fb-status_clear,wire_length_um,2.53732e+06
 fb_gather,bench_bist_cycles,10253
 fb_gather,bench_frame_cycles,3081
 fb_gather,bench_lanes,32
