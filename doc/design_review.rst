@@ -340,9 +340,7 @@ in simulations of M4's mend.
        edge. If a new BLOCK_STATUS request's kind reaches its synchronizer
        one ``clk`` edge before its toggle, just after a release, the load
        clears for the previous request, and the events of the first cycles
-       after the release are in no read. A simulation with one ``clk``
-       register added on the request's path read 0 and 0 in 8 of 57
-       trials where 1 and 0 are due.
+       after the release are in no read.
      - low
      - Every load of the ECO waits for a cycle in which the synchronized
        request and kind both equal their values of the cycle before, so
@@ -363,7 +361,7 @@ in simulations of M4's mend.
        counted the one strobe twice with the Update-IR edge 30 to 48 ns
        after the release (10 of 55 trials in 2 ns steps), the same with
        either synchronizer late; the ECO of release 1.4 fails the same way
-       from 22 ns.
+       from 22 ns (run record *Status clear ECO, settled crossing*).
      - low
      - None yet: the load after the release answers only a request that
        equals the cleared acknowledge, and a request made after it cannot
