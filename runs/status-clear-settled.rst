@@ -161,5 +161,6 @@ sign-off above stands for the ECO's final patches.
 Not run: Verilator at 64 lanes with either skew (the simulator ran them),
 and a whole ``make signoff`` from a clean checkout, because the release's
 levels are release 1.4's and did not change. CI rehearsals in fresh clones
-with an empty home folder passed on ``9a051c8`` (1,315 s) and ``add0079``
-(1,177 s).
+with an empty home folder passed on ``9a051c8`` (1,315 s), ``add0079``
+(1,177 s) and ``9e4e0a7`` (1,243 s, with the crossing skew step); the commit
+after ``9e4e0a7`` changes the design review only.
